@@ -1,0 +1,168 @@
+Thunersee-QM integration notes
+==============================
+
+Thunersee-QM is delivered as one hardened block, ``qm_top``, which contains
+eight copies of the hardened slice ``qm_slice``. You place it as a 5:2
+rectangle of about 536 x 214 um with its lanes on the west and east edges,
+AHB-Lite on the north edge and clock, reset and test on the south edge. The
+block routes signals up to M7 and carries power on M8 and M9. The
+specification of its ports and registers is the Thunersee-QM interface, and
+its floorplan and budgets are in the Thunersee-QM plan.
+
+Pins of the top
+---------------
+
+===== =================================================== ==============================
+Edge  Ports                                               Budget at the pins
+===== =================================================== ==============================
+west  ``enq_*``, ``deq_*``, ``free_*``, grouped by lane,  ``enq_`` and ``free_`` 470 ps,
+      lanes 0 to 3 in the north half and lanes 4 to 7     ``deq_`` 590 ps
+      in the south half
+east  ``ptr_*``, grouped by lane in the same way          530 ps
+north ``fabric_clk``, ``fabric_rst_n``, ``h*`` (AHB-Lite) 1.25 ns on ``fabric_clk``
+south ``core_clk``, ``core_rst_n``, ``scan_enable``,      ``core_rst_n`` asynchronous,
+      ``test_mode``, ``mbist_mode``, ``scan_in``,         scan ports in the shift mode
+      ``scan_out``, ``slice_scan_in``, ``slice_scan_out`` only
+===== =================================================== ==============================
+
+The budgets are input and output delays counted from the mean clock
+arrival at the top registers. A credit wire carries the budget of its
+link. The east port has no backpressure, so buffer read must take every
+``ptr_valid`` response.
+
+Clocks
+------
+
+=============== ======== ================================================
+Clock           Pin edge Requirement
+=============== ======== ================================================
+``core_clk``    south    850 MHz, 100 MHz for scan shift. Must run
+                         during and after a core reset, since the
+                         registers reset synchronously.
+``fabric_clk``  north    400 MHz, asynchronous to ``core_clk``. Must
+                         run during ``fabric_rst_n``.
+=============== ======== ================================================
+
+The top builds its own clock tree from each pin. The timing views include
+the insertion delay from the pin to the port registers, so you balance the
+chip's clock against the views rather than against a number in this note.
+In the shift mode both clocks run at 10 ns and in phase.
+
+Power
+-----
+
+The 3% static drop that the specification allows on each rail is shared
+between the levels, because their drops add. Inside a slice the share is
+1.0%, and the top takes 2.0% from the bumps to the slice supply pins. Both
+are computed with 2.0 mW for each of the 48 SRAMs. The drop in the package
+and above the bumps is not part of these figures.
+
+The top needs VDD and VSS bumps 40 um apart on each rail, each a 16 um pad
+on the M9 straps, and a row of bumps over each row of slice macros. For the
+present outline this gives the pattern below, with the origin at the lower
+left corner of the block. The positions move with the outline. The final
+list is the one that the top's sign-off ``ir`` check takes as its sources.
+
+====== =================================== ===================================
+Rail   Rows (y, um)                        Columns (x, um)
+====== =================================== ===================================
+VDD    34, 74, 114, 154, 194               28 to 508, every 40
+VSS    14, 54, 94, 134, 174                48 to 528, every 40
+====== =================================== ===================================
+
+The slice macro rows lie at about y = 23 to 65 um (south row) and y = 113
+to 155 um (north row), so each has a VDD and a VSS row over it. The grid
+is a mesh on M8 and M9, joined to the slices by M7 straps, and each pad
+feeds it at the M9 straps under the pad.
+
+Reset and mode sequencing
+-------------------------
+
+``core_rst_n`` may be asserted at any time, asynchronously. The top
+synchronizes its release and stretches it, so a pulse shorter than a cycle
+is enough. ``fabric_rst_n`` is HRESETn. You must release it on a
+``fabric_clk`` edge, with the 1.25 ns budget of the AHB-Lite inputs, since
+the block uses it without a synchronizer. Either reset may be applied
+alone. A fabric reset keeps the class limits, counters and traffic. A core
+reset clears every queue and sets the class limits to 32,767 and CONTROL
+to 0, so software must write them again.
+
+``mbist_mode`` may change only while ``core_rst_n`` is asserted, and
+``test_mode`` and ``scan_enable`` are 0 except on the tester. To run the
+memory BIST:
+
+1. Assert ``core_rst_n``, set ``mbist_mode`` to 1 and release the reset.
+2. Wait until STATUS shows ``core_ready`` and ``mbist_mode``.
+3. Write 1 to BIST_CONTROL.start.
+4. Poll BIST_STATUS until done is 1, then read BIST_FAIL_LOW,
+   BIST_FAIL_HIGH and BIST_CYCLES.
+5. Assert ``core_rst_n``, set ``mbist_mode`` to 0 and release the reset.
+6. Write the class limits and CONTROL again.
+
+The reset in step 5 clears the BIST results, so read them first. An AHB
+access to a core-domain register while the core is in reset gets an ERROR
+response.
+
+Traffic around a core reset
+---------------------------
+
+When ``core_rst_n`` is asserted, ingress and the egress scheduler discard
+the credits and free pointers they hold, and ignore the credit and
+``free_`` wires until the reset is released. Egress ignores ``ptr_valid``
+during the reset. After the release each slice clears its tables for 128
+cycles and then returns its 8 enqueue and 8 dequeue credits as one pulse
+per cycle. The first ``enq_credit`` reaches the top pins about 135 cycles
+after ``core_rst_n`` rises (estimate). Ingress grants its free-pointer
+depth (1 to 31) only after it receives the lane's first ``enq_credit``
+after the reset, so no grant is lost while the slice is still in reset.
+The depth must cover ingress's own round trip if it is to receive a free
+pointer in every cycle.
+
+A fabric reset does not affect traffic.
+
+Hand-off views
+--------------
+
+``make handoff`` builds the views of both levels from a clean checkout,
+after the flow has reached GDS, and writes them under
+``build/handoff/qm_slice/`` and ``build/handoff/qm_top/``.
+
+========= ===================================================================
+View      Contents
+========= ===================================================================
+GDS       the routed layout, with the slices' GDS merged into the top's
+LEF       the abstract
+Liberty   one file for each corner (SS, TT, FF), each written in a session
+          of its own with only that corner loaded
+netlist   the final Verilog netlist
+SPEF      extracted parasitics for each corner
+SDC       the func, shift and bist constraints
+========= ===================================================================
+
+The Liberty views are written from the constraints without a driving cell
+on the clock port, so that no driver delay is counted into every arc. The
+scan chain list and the per-macro BIST order (macro ``m`` of slice ``s`` is
+index ``6*s + m``) come with the views. Figures that rest on the SRAMs'
+typical-only views are estimates.
+
+Slice pins
+----------
+
+Every slice copy has the same pins, in the same order, since the slices
+are never mirrored. The pins are on M4 on the west and east edges and on
+M5 on the north and south edges, in these groups along each edge (south
+to north, or west to east):
+
+====== ========================================================================
+Edge   Pin groups
+====== ========================================================================
+west   ``free_*``, ``core_rst_n``, ``core_clk`` (near the middle of the edge),
+       ``deq_*``, ``enq_*``
+east   ``ptr_*``
+north  ``timestamp``, ``cfg_*``, ``drop_*``, ``error_parity``
+south  ``scan_in``, ``scan_out``, ``scan_enable``, ``test_mode``,
+       ``mbist_mode``, ``bist_*``, east of the macro row
+====== ========================================================================
+
+The slice budgets are the input and output delays of the Slice port
+budgets section of the plan. They hold for every position in the top.

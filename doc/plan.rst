@@ -1,0 +1,545 @@
+Thunersee-QM plan
+=================
+
+Thunersee-QM is the packet-aging queue manager of one traffic-manager pipe,
+built in ASAP7 for an 850 MHz core clock. Eight identical hardened slices
+each keep 128 queues of singly linked cells over 1,024 cells, take one
+enqueue and one dequeue per cycle for any pattern of queues, and drop
+packets whose head has aged past its class limit. The top holds the lane
+stations, the AHB-Lite registers, the timestamp, the drop counters and the
+memory BIST sequencer.
+
+========= ======================== ===================== ==========================================
+Level     Instances                Own cells (estimate)  Macros
+========= ======================== ===================== ==========================================
+qm_slice  ``u_slice_0`` to         24,000 each           4 fakeram7_256x32 (link banks),
+          ``u_slice_7``                                  2 fakeregfile_128x64 (head and tail tables)
+qm_top    1                        14,000                none of its own
+========= ======================== ===================== ==========================================
+
+The ports, registers and the outcome of the races that software or a
+neighbour can see are specified in the Thunersee-QM interface, which this
+plan does not repeat. The units of each level are described in Thunersee-QM
+slice and Thunersee-QM top, and the protocol checks in Thunersee-QM
+protocol models.
+
+Data flow
+---------
+
+Lane ``s`` of the top ports belongs to slice ``u_slice_s``. Ingress sends a
+cell descriptor on ``enq_`` with a cell pointer that the slice issued
+earlier on ``free_``. The west station registers it and passes it to the
+slice, where it waits in a credit-sized skid FIFO. The enqueue pipeline
+reads the tail table, bypassing the tails of enqueues to the same queue
+still in flight, writes the new cell's own link word with a null successor
+and rewrites the old tail's word with the new successor. It then writes the
+tail table. A queue's first and second cells also update its head, and
+those updates wait in the head update store.
+
+The egress scheduler sends a dequeue request on ``deq_``. The slice reads
+the queue's head from the head table, overlaid with the head update store,
+and sends the cell pointer east on ``ptr_`` through the east station. In
+the same three cycles it reads the link word at the next head and writes
+the new head back to the head table. Delivered cells return to the free
+lists, and the allocator sends them to ingress again on ``free_`` once the
+reuse distance has passed.
+
+The age sweep uses the head-table read slots that dequeue leaves idle. It
+compares each head's age with its class limit, and an expired head that
+starts a packet starts a drop walk. The walk frees the packet's cells and
+reports one drop to the top's drop counters on ``drop_``.
+
+================== ================== ==========================================================
+Memory             Macro              Contents
+================== ================== ==========================================================
+link bank 0 to 3   fakeram7_256x32    one word per cell: successor (its own pointer when it has
+                                      none), SOP, EOP, 16-bit timestamp, one parity bit per byte
+head table         fakeregfile_128x64 head and next-head pointers, the head's SOP, EOP and
+                                      timestamp, class, dequeued packet count
+tail table         fakeregfile_128x64 tail pointer, the tail cell's SOP, EOP and timestamp,
+                                      enqueued packet count
+free lists         flops              one 256-bit bitmap per bank
+queue state        flops              per queue: occupancy (11 bits), walk lock, broken flag,
+                                      discard flag
+head update store  flops              one entry per queue
+================== ================== ==========================================================
+
+A cell pointer is ``{bank[1:0], index[7:0]}``. Every pipeline reads the
+queue state in its first stage, so no pipeline needs the other's table, and
+a table entry is trusted only while its queue is occupied. Only the dequeue
+pipeline writes the head table.
+
+Clocks, resets and modes
+------------------------
+
+============== ======================= =============================================
+Clock          Period                  Drives
+============== ======================= =============================================
+``core_clk``   1,176 ps (850 MHz)      slices, stations, timestamp, drop counters,
+                                       BIST sequencer, core side of the registers
+``fabric_clk`` 2,500 ps (400 MHz),     AHB-Lite slave and the fabric side of the
+               asynchronous            registers
+============== ======================= =============================================
+
+There is no generated or divided clock. The timestamp advances on an
+enable once every 64 core cycles, and clock gates are instances of
+``qm_clock_gate``. Setup is signed off at SS (0.63 V, 100 C) and hold at SS
+and FF, with 5% OCV on cells and nets, 35 ps of setup and 8 ps of hold
+uncertainty. The SRAMs have only a typical Liberty view, so they carry a
+10% derate and the figures that rest on them are estimates.
+
+The core reset pin ``core_rst_n`` is asserted asynchronously. In the top,
+``qm_reset_sync`` asserts its output at once and releases it two core
+edges after the pin rises. A counter then holds the synchronized reset
+asserted for at least five cycles, which is the depth of the reset
+pipeline (three registers) plus two. The pipeline is one register at the
+synchronizer, one register per slice in the top and the input register
+of the slice on ``core_rst_n``. The stretch makes a pin pulse shorter than a
+cycle reach the end of the pipeline and hold the slice registers in reset
+for at least two edges.
+
+========================================================== ===========================
+Event after the pin rises                                  Core edge (estimate)
+========================================================== ===========================
+synchronizer releases                                      2
+slice logic leaves reset (two top registers, slice input)  5
+table clear ends (128 cycles)                              133
+first ``enq_credit`` and ``deq_credit`` at the top pins    about 135
+========================================================== ===========================
+
+``fabric_rst_n`` is HRESETn. The fabric releases it synchronously to
+``fabric_clk``, which runs during reset, so it is timed as a
+``fabric_clk`` input and used without a second synchronizer. The registers
+that hold data across the clock crossing have no reset, so a fabric reset
+during a class-limit write never sends the slices a value that software
+did not write. In ``test_mode`` the
+core synchronizer passes the reset pin straight through.
+
+====== ================================== ========================================
+Mode   Clocks                             Static inputs
+====== ================================== ========================================
+func   core 1,176 ps, fabric 2,500 ps     test_mode 0, scan_enable 0, mbist_mode 0
+shift  both 10 ns, in phase               test_mode 1, scan_enable 1, mbist_mode 0
+bist   core 1,176 ps, fabric 2,500 ps     test_mode 0, scan_enable 0, mbist_mode 1
+====== ================================== ========================================
+
+``mbist_mode`` changes only while ``core_rst_n`` is asserted. While it is 1,
+the slices' functional logic is held in reset, so no credit is granted and
+only the BIST collars reach the macros. You leave BIST through a core reset
+after reading the results.
+
+Floorplan
+---------
+
+Slice
+~~~~~
+
+The slice is a rectangle of 3:2 aspect sized for 52% utilization, counted as
+cells and macros over the core area:
+
+::
+
+    core area = (placed cells x mean cell area + macro area) / 0.52
+    width     = sqrt(1.5 x core area)
+    height    = width / 1.5
+
+The macro area is 4 x 8.36 x 42.0 + 2 x 8.36 x 33.6 = 1,966 um2. With the
+first estimate of 24,000 cells at 0.12 um2, the core is
+(2,880 + 1,966) / 0.52 = 9,320 um2, or 118 x 79 um, and the die with a
+margin of about 2 um on each side is about 122 x 82 um. These figures are
+replaced by the placed cell count and cell area of the first placement.
+
+The first estimate is likely to be low. The flops of the slice, estimated
+below, take about 3,100 um2 as scan flops (SDFHx1, 0.36 um2) before any
+logic. A slice of about 34,000 cells at 0.145 um2 would need a core of
+about 141 x 94 um, and the top would grow with it. The port budgets below
+were checked for that case as well.
+
+========================== ===================================== =========================
+Unit                       Flops                                 Estimate
+========================== ===================================== =========================
+free lists                 4 x 256                               1,024
+queue state                128 x 14                              1,792
+head update store          128 entries of about 30 bits          3,840
+link write buffers         4 banks of 4 entries of 40 bits       640
+enqueue skid FIFO          8 entries of 24 bits                  192
+drop walks                 8 contexts of about 32 bits           256
+class limits               8 x 15                                120
+other registers            pipelines, ports, sweep, BIST collars about 750
+total                                                            about 8,600
+========================== ===================================== =========================
+
+The six macros stand in one row along the south edge. Their pins are all on
+their west edge, on M4, so they are placed in pairs whose pins face each
+other across a shared pin channel of about 10 um. The head table (MY) and
+the tail table (R0) form the pair at the west end, then come link banks 0
+(MY) and 1 (R0), and link banks 2 (MY) and 3 (R0). Neighbouring pairs stand
+back to back. The row is about 82 um wide and 42 um tall. The channels
+leave room for the hold buffers that the macro inputs need at all
+corners. The dequeue and enqueue logic is placed north of the
+tables near the west inputs, the queue state, free lists and drop walks
+north of the link banks, and the ``ptr_`` output register near the east
+edge. M5 straps cross the macros and meet their M4 supply pins.
+
+The lane ports are on the west and east edges, the configuration,
+timestamp and drop ports on the north edge, and the test and BIST ports on
+the south edge, east of the macro row (about 36 um at 24,000 cells). The
+``core_clk`` pin is near the middle of the west edge, and the order of the
+pins is given in the Thunersee-QM integration notes. Slice signals route
+on M2 to M6.
+
+Top
+~~~
+
+The top is a rectangle of 5:2 aspect. The slices stand in four columns and
+two rows, all in R0: ``u_slice_0`` to ``u_slice_3`` in
+the north row from west to east, and ``u_slice_4`` to ``u_slice_7`` in the
+south row. The channels between slices are 8 um wide and hold only routing
+and repeaters. A strip on each side holds the top's logic:
+
+============ ======================================================= ===========
+Strip        Contents                                                Size
+============ ======================================================= ===========
+north        AHB-Lite slave, registers, timestamp, drop counters     about 21 um
+             above each slice column, north row lanes
+south        BIST sequencer, scan ports, south row lanes             about 21 um
+west         west stations, west pins                                12 um
+east         east stations, east pins                                12 um
+============ ======================================================= ===========
+
+The width is 12 + 4 x 122 + 3 x 8 + 12 = 536 um, and 5:2 makes the height
+536 / 2.5 = 214 um. Two rows and the middle channel take 2 x 82 + 8 = 172
+um, so 42 um remain for the north and south strips. The strips are sized by
+the lane wiring and the aspect rather than by cells: 14,000 cells at
+0.12 um2 fill less than a tenth of them.
+
+The top routes on M1 to M7. M7 is vertical and M8 carries power, so no
+horizontal top signal can cross a slice. The north row's lanes run west to
+east in the north strip and turn down the vertical channel at the slice's
+west edge, and the south row's lanes do the same from the south strip. A
+west lane to ``u_slice_3`` or ``u_slice_7`` is the longest, with about 60 um
+from the west station to the strip, 400 um along it and up to 80 um down
+the channel. This is the station hop of about 540 um used below. The east
+lanes of ``u_slice_0`` and ``u_slice_4`` run the same distance the other
+way. The north-edge signals of the south row cross the north row on M7,
+which the slices leave free.
+
+The clock trunk runs along the middle channel and branches up and down each
+vertical channel and the west strip to the slices' ``core_clk`` pins. The
+top's tree reaches each slice pin earlier than the top registers by
+the slice's insertion delay.
+
+Slice port budgets
+------------------
+
+The budgets below are the input and output delays that the slice
+constraints place on the slice pins. They are counted from the mean clock
+arrival at the slice registers. Each slice input is registered near its
+pin and each slice output comes from a register, so each budget covers
+one hop in the top between a slice pin and the top register at the other
+end. The hop was taken to the farthest placed slice (about 540 um of wire,
+see Floorplan), so the same numbers hold for every instance.
+
+======================== ============================================= ======== ========
+Group                    Ports                                         Max (ps) Min (ps)
+======================== ============================================= ======== ========
+west inputs              ``enq_valid``, ``enq_queue``, ``enq_cell``,   480      0
+                         ``enq_sop``, ``enq_eop``, ``enq_class``,
+                         ``deq_valid``, ``deq_queue``, ``free_credit``
+west outputs             ``enq_credit``, ``deq_credit``,               400      -30
+                         ``free_valid``, ``free_cell``
+west reset               ``core_rst_n``                                520      0
+east outputs             ``ptr_valid``, ``ptr_cell``, ``ptr_sop``,     400      -30
+                         ``ptr_eop``, ``ptr_queue``, ``ptr_empty``,
+                         ``ptr_error``
+north inputs             ``timestamp``, ``cfg_valid``,                 520      0
+                         ``cfg_address``, ``cfg_data``
+north outputs            ``drop_valid``, ``drop_class``,               400      -30
+                         ``error_parity``
+south inputs             ``bist_valid``, ``bist_write``,               520      0
+                         ``bist_address``, ``bist_pattern``,
+                         ``bist_clear``, ``bist_end``
+south outputs            ``bist_fail``, ``bist_done``                  400      -30
+south static inputs      ``mbist_mode``, ``test_mode``                 520      0
+scan inputs, shift mode  ``scan_in``, ``scan_enable``                  3,000    0
+scan outputs, shift mode ``scan_out``                                  3,000    -30
+======================== ============================================= ======== ========
+
+The max figures apply in the func and bist modes (1,176 ps), and the scan
+figures in the shift mode (10 ns). ``mbist_mode`` and ``test_mode`` are held
+by case analysis in all modes, so their budget matters only to the
+constraint check. A negative min output delay means that the slice must
+hold the output for that long after the clock edge at its registers.
+
+The inputs of the derivation are ASAP7 RVT figures at the slow corner
+(0.63 V, 100 C) from the platform's Liberty and RC settings, and the fast
+corner for hold. The line delays were computed with OpenSTA on a register
+to register line of BUFx12f repeaters with a distributed RC load for each
+segment. LVT is faster, so these figures are conservative for a flow that
+lists LVT first.
+
+=================================================== ==========================================
+Item                                                Figure
+=================================================== ==========================================
+M6 wire (horizontal, in the strips)                 11.9 ohm/um, 0.176 fF/um
+M7 wire (vertical, in the channels and over slices) 12.5 ohm/um, 0.147 fF/um
+M4 and M5 wire                                      20.3 and 19.3 ohm/um, 0.189 and 0.172 fF/um
+DFFHQNx2 clock to QN into a BUFx12f, SS             81 to 91 ps
+DFFHQNx2 setup at a 66 ps input slew, SS            31 ps
+BUFx12f driving 135 um of M6, SS                    46 ps cell, 19 ps wire
+540 um of M6, four BUFx12f at 135 um, SS            251 ps
+540 um of M6, three BUFx12f at 180 um, SS           244 ps
+540 um of M4, five BUFx12f, SS                      338 ps
+DFFHQNx2 clock to QN, FF                            36 ps
+BUFx4 with a short load, FF                         23 ps
+DFFHQNx2 hold, FF                                   6 ps
+=================================================== ==========================================
+
+The hop runs on M6 and M7, since M4 costs about 90 ps more over the same
+length. Two further terms are assumed. The clock offset between a top
+register and the mean arrival at a slice's registers is taken as 40 ps,
+because the top's tree reaches each slice's ``core_clk`` pin early by the
+slice's insertion delay and that balance is approximate. A register that
+drives all eight slices (the timestamp, the configuration bus, the BIST bus
+and the reset pipeline) needs one more buffer level, about 30 ps.
+
+An input's max delay is the top register's clock to output plus the hop,
+with the 5% late derate, plus the clock offset: 91 + 251 = 342 ps,
+342 x 1.05 = 359 ps and 359 + 40 = 399 ps. A margin of 20% gives 480 ps. A
+broadcast input adds the buffer level: (399 + 30) x 1.2 = 515, so 520 ps.
+An output's max delay is the hop from the pin, where the first repeater is
+placed, plus the setup of the top register, with the derate and the offset:
+(251 + 31) x 1.05 + 40 = 336 ps, and with about 20% margin 400 ps.
+
+For hold, an input arrives no earlier than 36 + 23 - 40 = 19 ps after the
+edge, which is rounded down to 0 ps. The top register needs an output held
+for 6 + 40 - 23 = 23 ps, which is rounded to -30 ps.
+
+This leaves the slice 1,176 - 35 - 480 = 661 ps from an input pin to its
+input register and 1,176 - 35 - 400 = 741 ps from an output register to its
+pin. A pin buffer, up to 120 um of M4 or M5 and a register take about
+110 ps on the input side and about 170 ps on the output side. The slice
+keeps most of its share as margin on purpose, because the top's wire is
+the less certain part of each hop.
+
+If the placed count grows the slice to 141 x 94 um, the hop becomes about
+630 um. The same arithmetic then gives 443 ps for an input, 473 ps for a
+broadcast input and 380 ps for an output, so the table still holds with
+less margin. A larger slice needs the budgets derived again.
+
+In the shift mode a scan hop is at most one hop of this kind at 100 MHz, so
+3,000 ps on each side of a 10 ns cycle leaves both levels more than 6 ns.
+
+Dequeue latency
+---------------
+
+A dequeue request passes five registers between the pins. The cycle counts
+are the same for all slices, because each hop fits in one cycle at the
+farthest position.
+
+====== ============================================ ==========================
+Edge   Register                                     Budget of the hop into it
+====== ============================================ ==========================
+0      scheduler launches ``deq_valid``             
+1      top west station captures ``deq_*``          590 ps input delay at the
+                                                    top pin
+2      slice input register                         480 ps at the slice pin
+3      head-table read address captured             1,176 - 35 - 55 - 40
+                                                    = 1,046 ps after the register
+4      slice output register (``ptr_*``)            1,176 - 35 - 240 - 30 - 40
+                                                    = 831 ps after the macro
+5      top east station                             400 ps at the slice pin
+6      receiver captures ``ptr_valid``              530 ps output delay at the
+                                                    top pin
+====== ============================================ ==========================
+
+The response is captured at edge 6, which uses 6 of the 9 cycles that the
+egress scheduler allows. The three spare cycles can take a parity check or
+another station outside the head loop, but not inside it. The bench
+figure ``dequeue_latency_max`` counts from the edge that launches
+``deq_valid`` at the west pins to the edge that captures ``ptr_valid`` at
+the east pins.
+
+Head loop
+---------
+
+The head loop is a head-table read, a link read at the next head and a
+head-table write, in three cycles that are never stretched, because the
+scheduler may request one queue every third cycle. Each of its two hops
+runs from a macro output to a macro input, which leaves
+1,176 - 35 - 240 - 55 - 40 = 806 ps.
+
+The terms are the period, the setup uncertainty, the macro clock to output
+(218 ps with the 10% derate), the macro setup (50 ps with the derate) and
+the 40 ps of setup slack that the specification demands on each path into
+or out of a macro. The 806 ps cover logic, wire and skew. At 12 to 15 gate
+levels between registers they leave room for the bank decode, the fixed
+dequeue priority of the link arbiter and the BIST collar mux. The 40 ps
+margin is checked on the routed database by a project script, because the
+sign-off command does not measure it.
+
+Link banks
+----------
+
+Each link bank takes one access per cycle, so the four banks offer four
+slots per cycle. The arbiter serves the dequeue read first, then the
+enqueue writes through a write buffer per bank (which reads bypass), and
+then the drop-walk reads.
+
+A walk needs the successor from one read before it can issue the next, so
+one walk reads about one cell in three cycles (estimate). The drop rate is
+therefore the smaller of DROP_WALKS / 3 cells per cycle and the slots left
+over.
+
+=============================== ======== ========= ============== ==========================
+Traffic                         Dequeue  Enqueue   Left for walks Cells dropped per cycle,
+                                reads    writes                   DROP_WALKS = 8 (4)
+=============================== ======== ========= ============== ==========================
+full rate both ways             1        2         1              1 (1)
+80% dequeue, full enqueue       0.8      2         1.2            1.2 (1.2)
+no dequeue, full enqueue        0        2         2              2 (1.3)
+=============================== ======== ========= ============== ==========================
+
+At full rate three of the four slots are in use, so beyond two or three
+walks the banks rather than DROP_WALKS set the drop rate. When a class is
+held by the scheduler and ingress keeps sending it at one cell per cycle,
+the walks must free at least one cell per cycle to keep up, which needs at
+least three walks. The figures above count slots over all banks. A walk
+waits when its next cell is in a busy bank, and the allocator's choice of
+the bank with the most free cells keeps the banks evenly used.
+
+Head table ports
+----------------
+
+The head table has one read and one write port. Reads go to the dequeue
+pipeline first and to the age sweep in the slots it leaves. A request that
+the queue state can answer without a read (empty, locked, broken or too
+soon) may leave its slot to the sweep, which only adds to the idle slots
+counted here. At 80% dequeue load at least 204 of every
+1,024 read slots are idle (1,024 x 0.2 = 204.8), against at most 128 heads
+to visit, since the sweep skips empty, locked and broken queues without a
+read. A head passed over because no walk context is free is visited again
+in the next round.
+
+Writes go to the dequeue pipeline first, once for each dequeue that leaves
+its queue occupied. The head update store drains on the slots that are
+left, and an entry is also absorbed by the queue's next dequeue write. The
+store has one entry per queue and cannot fill up, and reads overlay it, so
+a late drain changes no result. At full rate every write slot can be taken
+by dequeues, and the store then empties only by absorption.
+
+Drop walks
+----------
+
+The parameter DROP_WALKS (4 to 16) sets the number of walks in flight in
+each slice. It is 8 until the first placement, and is then set so that the
+placed slice comes nearest 24,000 cells:
+
+::
+
+    C_walk     = (N_8 - N_4) / 4
+    DROP_WALKS = round(8 + (24,000 - N_8) / C_walk), limited to 4 to 16
+
+Here N_8 and N_4 are the placed cell counts with 8 and 4 walks, taken from
+the first two global placements of qm_slice in the run table. If the slice has more
+than 24,000 placed cells at 4 walks, DROP_WALKS is 4 and the planned size
+and the outline are corrected from that count.
+
+============================== ==================================================
+Figure                         Value
+============================== ==================================================
+N_8, N_4, C_walk               not run yet
+DROP_WALKS                     8 (planned), to be set from the runs above
+============================== ==================================================
+
+Power and IR drop
+-----------------
+
+The specification allows 3% of static drop on each rail, and the drops of
+the two levels add. The share is 1.0% inside a slice and 2.0% at the top,
+with 2.0 mW for each SRAM.
+
+A slice uses M1 and M2 rails and M5 and M6 straps, with its supply pins on
+M6. The top joins the slices with M7 straps and carries a mesh on M8 and
+M9, fed by VDD and VSS bumps 40 um apart on each rail. Each bump is a 16 um
+pad on the M9 straps, and a row of bumps lies over each row of slice
+macros.
+
+=============================== ============ ===================================
+Item                            Estimate     Basis
+=============================== ============ ===================================
+slice SRAMs                     12 mW        6 x 2.0 mW
+slice logic                     about 8 mW   clock on 8,600 flops, 10% activity
+slice                           about 20 mW
+top                             about 8 mW   3,100 flops and the lane wires
+whole design                    about 170 mW
+power density                   1.5 W/mm2    over 536 x 214 um
+drop inside a slice             about 0.2%   rails and straps by hand
+drop at the top                 about 0.8%   scaled from a bump pitch of 50 um
+=============================== ============ ===================================
+
+The top figure scales the sign-off command's note on ASAP7 (1.3% at 1.6 W/mm2 with
+bumps 50 um apart and feed points on the straps under a 16 um pad) by the
+square of the bump pitch and by the power density: 1.3 x (40/50)^2 x
+1.5/1.6 = 0.8%. Both levels are measured by the sign-off ``ir`` check, the
+top with the bumps given as its sources.
+
+Scan
+----
+
+Each slice has 8 chains and the top has 4, each within 10% of the longest
+chain at its level. Chains are stitched to equal length within a few
+flops, so that an ECO that adds flops still keeps the 10% rule.
+
+========= =================== ========== ===========================
+Level     Flops (estimate)    Chains     Length (estimate)
+========= =================== ========== ===========================
+qm_slice  8,600               8          about 1,080
+qm_top    3,100               4          about 780
+========= =================== ========== ===========================
+
+At 100 MHz the longest chain loads in about 11 us. The slice has only
+``core_clk`` flops, so its chains need no lockup latch. At the top the
+``fabric_clk`` flops sit together at the end of one chain, and that chain
+crosses from ``core_clk`` once, through a lockup latch (DLLx1). No chain
+ends on the first stage of a synchronizer. ASAP7's scan flop SDFHx1 has only
+an inverted output, so the data inverts at each flop, and the scan chain
+list gives each chain's order for the pattern tools. The top's
+``slice_scan_in[8*s +: 8]`` and ``slice_scan_out[8*s +: 8]`` connect
+straight to the chains of ``u_slice_s``.
+
+Threshold voltage mix
+---------------------
+
+LVT is unrestricted and SLVT may be at most 32% of the cells of each
+level. Synthesis maps to LVT and RVT, with LVT first so that flops and
+clock buffers are LVT. SLVT is allowed only in timing repair after
+placement, and the flow stops the swap at the 32% share. The share is
+counted on the routed database by a project script,
+because the sign-off command does not count it. No run has measured it yet.
+
+Memory BIST
+-----------
+
+The sequencer runs one March C- with a solid and a checkerboard background
+over all 48 macros in parallel. Each address takes 10 operations, so a run
+is 10 x 256 x 2 = 5,120 operations at one per cycle. The BIST bus passes a
+register in the south strip and the slice input register, and each compare
+lands one macro access after its read, which adds a few tens of cycles of
+fill and drain. A run therefore takes well under the 6,000 cycles that the
+interface allows and the 20,000 of the specification. The table macros
+ignore the upper 128 addresses.
+
+The collar muxes sit on the same macro pins as the bank and read-port
+arbitration, so the bist mode must meet the same 40 ps macro margin as the
+func mode. The bench run ``+test=bist`` prints ``FIGURE bist_cycles``, which
+has not been measured yet.
+
+What has been run
+-----------------
+
+The line delays in the Slice port budgets were computed with OpenSTA from
+the kit's Liberty and RC figures, as described there. Nothing else in this
+plan has been measured. The cell counts, flop counts, power, drop, chain
+lengths and cycle counts are estimates until the runs named in each
+section replace them.
