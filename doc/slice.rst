@@ -1,0 +1,592 @@
+Thunersee-QM slice
+==================
+
+A slice keeps 128 queues of singly linked cells over 1,024 cells. It takes
+one enqueue and one dequeue per cycle for any pattern of queues, returns
+free cells to ingress and drops packets whose head has aged past the limit
+of its class. The ports and the outcomes that a neighbour can see are
+specified in the Thunersee-QM interface, and the RTL in ``rtl/slice/``
+follows the pipelines below edge for edge.
+
+========================= ===================================================
+Module                    Job
+========================= ===================================================
+``qm_slice``              input and output registers, reset, BIST bus, wiring
+``qm_dequeue``            the head loop
+``qm_enqueue``            enqueue FIFO, tail lookup, commit, link writes
+``qm_link_arbiter``       one access per link bank per cycle, write buffers
+``qm_queue_state``        occupancy and flags of every queue, in flops
+``qm_head_update_store``  one pending head update per queue
+``qm_age_sweep``          round robin over the heads, age compare, walk start
+``qm_drop_walk``          DROP_WALKS walk contexts
+``qm_free_list``          bitmaps, allocation, reuse delay, ``free_`` port
+``qm_slice_config``       class limits, sweep enable, parity inject, events
+``qm_table_clear``        clear of both tables after reset, initial credits
+========================= ===================================================
+
+Every slice input is registered before use and every output is driven by
+a register. Edges in this chapter are numbered per pipeline, and edge 1 of
+the dequeue is the slice input register that captures ``deq_*``.
+
+Memories
+--------
+
+A cell pointer is ``{bank[1:0], index[7:0]}``. Cell ``c`` has one word in
+link bank ``c[9:8]`` at address ``c[7:0]``. The head table and the tail
+table hold one word per queue, at the queue number.
+
+Link word, 32 bits, always written whole:
+
+======= ============= ==========================================================
+Bits    Field         Meaning
+======= ============= ==========================================================
+9:0     successor     next cell of the queue, or the cell's own pointer (null)
+10      sop           the cell starts a packet
+11      eop           the cell ends a packet
+27:12   timestamp     timestamp when the cell was linked
+31:28   parity        bit 28 + ``i`` is the even parity of data byte ``i``
+======= ============= ==========================================================
+
+The data bytes are bits 7:0, 15:8, 23:16 and 27:24. Bit 28 + ``i`` is the
+XOR of byte ``i``, so every byte together with its parity bit holds an
+even number of ones.
+
+Head-table word, 64 bits:
+
+======= ============== ==========================================================
+Bits    Field          Meaning
+======= ============== ==========================================================
+9:0     head           the queue's head cell
+10      head_sop       SOP of the head cell
+11      head_eop       EOP of the head cell
+27:12   head_timestamp timestamp of the head cell
+37:28   next           the head's successor (valid only when the queue holds
+                       two cells or more)
+63:38   (zero)         written as 0, never read
+======= ============== ==========================================================
+
+Tail-table word, 64 bits:
+
+======= ============== ==========================================================
+Bits    Field          Meaning
+======= ============== ==========================================================
+9:0     tail           the queue's last cell
+10      tail_sop       SOP of the tail cell
+11      tail_eop       EOP of the tail cell
+27:12   tail_timestamp timestamp of the tail cell
+63:28   (zero)         written as 0, never read
+======= ============== ==========================================================
+
+A table word is trusted only while its queue is occupied. The tables hold no
+packet counts, because the occupancy in flops answers every question that a
+count would, and nothing in the slice reads a packet count. The class of a
+queue is kept in flops with the rest of the queue state.
+
+Queue state
+-----------
+
+``qm_queue_state`` keeps these flops for each of the 128 queues:
+
+=========== ===== =========================================================
+Field       Bits  Meaning
+=========== ===== =========================================================
+occupancy   11    linked cells in the queue, 0 to 1,024
+locked      1     a drop walk owns the queue
+broken      1     a parity error was found in one of its link words
+discard     1     later cells are freed up to and including the next EOP
+class       3     class of the queue, taken from the enqueue that makes it
+                  occupied
+=========== ===== =========================================================
+
+Each pipeline reads the state of its queue and changes it in the same
+cycle, at its commit edge, so every decision sees the state as left by
+every earlier commit. The readers see the flags ``zero``, ``one`` and
+``two`` (occupancy 0, 1 and 2) rather than the count.
+
+=================== ============================================ ==================
+Pipeline            Reads                                        Changes
+=================== ============================================ ==================
+dequeue, edge 2     zero, one, locked, broken                    occupancy - 1
+enqueue, commit     zero, one, two, broken, discard              occupancy + 1,
+                                                                 class, discard
+                                                                 cleared
+drop walk, commit   one                                          occupancy - 1,
+                                                                 locked, discard
+                                                                 set, broken
+dequeue, edge 4     (none)                                       broken
+age sweep           eligibility of every queue, class            locked set
+=================== ============================================ ==================
+
+An enqueue and a dequeue of one queue can commit on the same edge, and the
+occupancy then stays as it was. A walk and a dequeue never commit on one
+queue, and the enqueue never commits to the queue on which a walk commits
+in the same cycle (see Drop walks). The occupancy of each queue has its own
+clock gate, enabled when exactly one of the increment and the decrement
+applies.
+
+Head update store
+-----------------
+
+Only the dequeue pipeline and the store's drain write the head table. The
+head changes that enqueue and the walks make wait in ``qm_head_update_store``,
+which has one entry per queue and so never fills.
+
+============== ===== ==========================================================
+Field          Bits  Meaning
+============== ===== ==========================================================
+head_valid     1     head, head_sop, head_eop and head_timestamp are newer
+                     than the table
+next_valid     1     next is newer than the table
+head           10    as in the head-table word
+head_sop       1
+head_eop       1
+head_timestamp 16
+next           10
+============== ===== ==========================================================
+
+An entry is posted one edge after the commit that makes it. A post writes
+the fields it carries and leaves the others. In one cycle at most one post
+is made.
+
+==================================== ===================================================
+Post                                 Fields written
+==================================== ===================================================
+enqueue of a queue's first cell      head fields of the new cell, head_valid 1,
+                                     next_valid 0
+enqueue of a queue's second cell     next = the new cell, next_valid 1
+end of a walk that leaves a new head head fields of the new head, head_valid 1, next =
+                                     its successor with next_valid 1, or next_valid 0
+                                     when the new head is the only cell
+==================================== ===================================================
+
+A read of the head table is overlaid with the entry of the same queue,
+field group by field group. The head fields come from the entry when
+head_valid is 1, and next comes from the entry when next_valid is 1. The
+entry is read on the head-table read address and registered on the read
+edge together with the post and clears of that edge, so the overlay holds
+every post made up to and including the read edge and is ready as early as
+the macro's own output. Only one overlay is built, and the dequeue and the
+sweep share it because they never read in the same cycle.
+
+An entry is cleared in three ways. A post in the same edge always wins over
+a clear.
+
+* A dequeue that delivers a cell clears, on its edge 4, the valid bits that
+  it used in its overlay. A bit is left set if a post to the queue was made
+  on edge 3 or 4 of that dequeue. The head table then holds the word that
+  the dequeue wrote, or the queue is empty.
+* A sweep visit drains the entry. It writes the overlaid word back to the
+  head table and clears both valid bits two edges later, unless a post to
+  the queue was made in between (see Age sweep).
+* A walk that empties its queue clears both valid bits one edge after its
+  commit.
+
+The entry of an idle queue can stay valid indefinitely, because every read
+overlays it. Each entry has two clock gates, one for the head fields and one
+for next.
+
+Dequeue
+-------
+
+The head loop reads the head table on edge 2, reads the link word of the
+next head on edge 3 and writes the head table on edge 4. It is never
+stretched, so the same queue can have its head-table read again on edge 5,
+three cycles after the first request.
+
+==== ==================================== =====================================================
+Edge Register or macro input              Work in the cycle before the edge
+==== ==================================== =====================================================
+1    request register (``deq_valid``,     pins
+     ``deq_queue``)
+2    head-table read address, commit      choose the response code from the queue state and
+                                          the two previous requests, decrement the occupancy
+                                          of a delivering request, set ``deq_credit``
+3    ``ptr_*``, link read address of the  overlay the head-table word with the store, send
+     next head, write-buffer bypass       the head, start the link read of next unless the
+     data                                 cell is the queue's last
+4    head-table write, store clear,       check the link word's parity and write
+     broken flag                          {head = next, its SOP, EOP, timestamp,
+                                          next = its successor}
+==== ==================================== =====================================================
+
+Every valid request takes the head-table read slot of its cycle, whatever
+its code. The code is chosen in this order:
+
+==================================================== ========= =========
+Condition                                            ptr_empty ptr_error
+==================================================== ========= =========
+the same queue was requested one or two cycles ago   1         1
+the queue is broken                                  0         1
+the queue is locked by a walk                        1         1
+the queue is empty                                   1         0
+otherwise the head is delivered                      0         0
+==================================================== ========= =========
+
+A request that is not delivered changes nothing. A delivered request whose
+queue had one cell makes no link read and no head-table write. When the
+link word at edge 4 has a parity error, the head table is not written, the
+queue is marked broken and ``error_parity`` pulses. The cell delivered on
+edge 3 is sent normally.
+
+``deq_credit`` returns one credit for every request on the edge after the
+request register captures it, once the initial credits of the table clear
+have been granted (see Table clear).
+
+Enqueue
+-------
+
+A descriptor waits in an eight-entry FIFO, which is bypassed when it is
+empty. The tail table is read on edge R, and the descriptor commits on
+edge R + 1. With an empty FIFO and no stall, R is 2.
+
+====== ====================================== =================================================
+Edge   Register or macro input                Work in the cycle before the edge
+====== ====================================== =================================================
+1      input register                         pins
+R      tail-table read address                FIFO head, or the input register when the FIFO
+                                              is empty
+R + 1  commit                                 tail-table word with the tail bypass, queue
+                                              state, decide the case, check the write buffers
+                                              for room
+R + 2  write buffers, tail-table write,       compute the link words and their parity
+       store post, free of a refused cell
+====== ====================================== =================================================
+
+The commit increments the occupancy of a linked cell, sets the class of a
+queue that becomes occupied, clears discard on an EOP, and sets
+``enq_credit``, so the credit is returned on the edge at which the
+descriptor leaves the FIFO and the pipeline together.
+
+The cases are decided from the queue state of the commit cycle. ``same``
+means that a dequeue of the same queue delivers a cell on the same edge,
+which makes the queue one cell shorter than the state shows.
+
+================================ ======================== ============ =================
+Queue state at commit            Link writes              Tail table   Store post
+================================ ======================== ============ =================
+broken                           none, the cell is freed  unchanged    none
+discard                          none, the cell is freed, unchanged    none
+                                 discard cleared on EOP
+zero, or one with same           own word                 new cell     first cell
+one without same, or two with    own word, old tail's     new cell     second cell
+same                             word
+any other                        own word, old tail's     new cell     none
+                                 word
+================================ ======================== ============ =================
+
+The own word has the cell as its own successor, the descriptor's SOP and
+EOP and the current timestamp. The old tail's word is rewritten whole with
+the new cell as successor and the tail's SOP, EOP and timestamp from the
+tail-table word.
+
+The tail-table write lands on edge R + 2, so a read on edge R + 2 or
+earlier does not see it. The last two linked commits are kept in a tail
+bypass (queue, cell, SOP, EOP, timestamp), and the commit stage takes the
+tail from the newest entry of its queue, else from the table. Two entries
+cover a read on the edge of the previous commit and on the edge before it.
+
+The commit stalls when a write buffer could not take its writes. The check
+uses only registered state, so it counts the old tail's bank as unknown. A
+commit is allowed when, for every bank ``b``, the buffer entries in use,
+plus the writes of the previous commit that are still to arrive, plus one,
+plus one more when ``b`` is the bank of the new cell, is at most the buffer
+depth of 12. The commit also stalls for one cycle while a walk decides on
+the same queue, and while a walk decides on a new head of any queue, so
+that the walk's post has the post port alone (see Drop walks). While the
+commit stalls, the descriptor behind it has its tail-table word read again
+on every edge, so its word is fresh when it moves up.
+
+Link arbiter
+------------
+
+``qm_link_arbiter`` gives each link bank one access per cycle, in this
+order:
+
+1. the dequeue read of the next head,
+2. the oldest write of the bank's write buffer,
+3. a drop-walk read, only while the bank's write buffer is empty.
+
+Each bank has a write buffer of 12 entries (address 8 bits, word 32 bits),
+kept in arrival order. A write to an address that is already waiting in any
+entry but the oldest replaces that entry's word in place. The oldest entry
+is never replaced, because whether it is written to the bank in the same
+cycle depends on the dequeue read, which is known too late. An address is
+therefore held at most twice, in the oldest entry and in one newer entry.
+The two writes of one enqueue always have different addresses and can both
+enter one buffer on one edge.
+
+The dequeue read is bypassed. On the read edge the buffer of the bank is
+searched for the address, and a hit supplies the word instead of the macro
+in the next cycle, from the newer entry when the address is held twice. A
+walk read needs no bypass, since it is granted only while the bank's buffer
+is empty.
+
+Races on one queue
+------------------
+
+====================================== ==========================================================
+Race                                   Resolution
+====================================== ==========================================================
+enqueue and dequeue commit on one edge Both read the same state. The dequeue answers from it and
+                                       the enqueue takes the case with ``same``. The occupancy
+                                       stays unchanged.
+dequeue takes the last cell while an   If the enqueue commits on the dequeue's edge 2, it sees
+enqueue appends                        one cell with ``same``, posts a first cell and writes no
+                                       old tail. If it commits later, it sees an empty queue. If
+                                       it commits earlier, the dequeue sees two cells.
+dequeue reads the next head while its  An enqueue that committed before the dequeue's edge 2 has
+rewrite is in flight                   its writes in the buffers by edge 2, and the read on edge
+                                       3 finds them by the bypass. An enqueue that commits on
+                                       edge 2 or 3 sees the queue one cell shorter and posts
+                                       next = its cell, which the dequeue's edge 4 clear leaves
+                                       in place and every later read overlays.
+back-to-back enqueues to one queue     The tail bypass supplies the tail of the two previous
+                                       linked commits, so each cell links after the one before.
+walk reads a null successor while an   The walk decides from the occupancy of its commit cycle.
+append is in flight                    A null successor with more than one cell in the queue
+                                       means that the rewrite is not yet visible, and the walk
+                                       reads the same cell again.
+walk and enqueue commit on one queue   The enqueue stalls for that cycle, and the walk
+in one cycle                           commits. The walk therefore never waits for the
+                                       enqueue, even when ingress appends to the walked
+                                       queue in every cycle.
+walk start while a dequeue of the      The start is cancelled if a dequeue of the queue read the
+queue is in flight                     head table on any edge from two before the sweep's read
+                                       to the edge of the lock.
+dequeue while a walk holds the queue   retry code, nothing changes
+append after a walk freed an open      The walk sets discard on its commit, and the append is
+packet's tail                          freed as part of the dropped packet.
+====================================== ==========================================================
+
+Age sweep
+---------
+
+``qm_age_sweep`` visits the queues in increasing order and wraps after
+queue 127. A queue is eligible when it is occupied, unlocked and not broken.
+A scan pointer examines one group of eight queues per cycle and registers
+the first eligible queue at or above the pointer as the candidate, or moves
+the pointer to the next group when there is none, so the queues that are
+skipped cost no read. The candidate is read in the next cycle in which no
+dequeue request takes the head-table read slot, and the pointer then
+continues from the queue after it. After a visit, at least 16 cycles pass
+before the same queue can be read again. The sweep runs only while
+``CONTROL.sweep_enable`` is 1 and the table clear has ended.
+
+====== ================================== =============================================
+Edge   Register or macro input            Work in the cycle before the edge
+====== ================================== =============================================
+S - 1  candidate                          scan one group of eight
+S      head-table read address            read slot left idle by the dequeue
+S + 1  overlaid head word, class          overlay the store entry
+S + 2  expired flag, drain write          age = timestamp - head_timestamp modulo
+                                          65,536, compare with the class limit
+S + 3  walk start: lock, context,         take the lowest free walk context
+       drain clear
+====== ================================== =============================================
+
+A head is expired when its age is greater than the limit of the queue's
+class. An expired head whose SOP is set starts a walk if a context is free.
+An expired head without SOP is left alone, and one that finds no free
+context is passed over until the next round.
+
+The visit is cancelled, with no drain and no walk, when a dequeue of the
+queue reads the head table on edge S - 2 or S - 1, because the word read on
+edge S is then older than that dequeue's write. A dequeue that reads on
+edge S + 1, S + 2 or S + 3 cancels the walk start only.
+
+A visit drains the store entry whenever the entry holds a valid field. The
+overlaid word is written on edge S + 2. That write slot is always free,
+because a dequeue writes two edges after its read and the read slot of
+edge S was the sweep's. The valid bits are cleared on edge S + 3, unless
+the enqueue posted to the queue on edge S + 1 or S + 2.
+
+Drop walks
+----------
+
+``qm_drop_walk`` holds DROP_WALKS contexts (default 8, legal 4 to 16), each
+with its queue, current cell, class and phase. The phase is ``cells`` while
+the walk frees the packet and ``head`` while it reads the new head. One link
+read is requested per cycle. A walk that goes on after its commit requests
+its next read on the commit edge itself, so one walk reads a cell every
+three cycles. In any other cycle a waiting context is chosen in
+round-robin order.
+
+====== ================================== =============================================
+Edge   Register or macro input            Work in the cycle before the edge
+====== ================================== =============================================
+K      walk request (context, cell)       the walk that commits, else a waiting context
+K + 1  link read address                  granted if no dequeue read and an empty
+                                          write buffer on the cell's bank
+K + 2  link word register                 macro output
+K + 3  commit                             parity, successor and queue state, decide
+K + 4  free, store post or clear,         
+       ``drop_valid``
+====== ================================== =============================================
+
+A request that is not granted is dropped, and its context waits to be
+chosen again. Edge K + 3 of one read is edge K of the next read of the same
+walk.
+
+In the ``cells`` phase the commit frees the current cell and decrements the
+occupancy, unless it must read the cell again:
+
+=========================================== ===================================================
+Condition at commit                         Action
+=========================================== ===================================================
+parity error                                queue broken, unlocked, ``error_parity``, nothing
+                                            freed, no drop reported
+successor is null and the queue holds more  read the cell again
+than one cell
+EOP, and the cell was the last              free, queue empty, unlocked, store entry cleared,
+                                            drop reported
+EOP, with cells behind it                   free, phase ``head`` at the successor
+no EOP, and the cell was the last           free, queue empty with discard set, unlocked,
+                                            store entry cleared, drop reported
+no EOP, with cells behind it                free, continue at the successor
+=========================================== ===================================================
+
+In the ``head`` phase the word of the new head is read and nothing is freed:
+
+=========================================== ===================================================
+Condition at commit                         Action
+=========================================== ===================================================
+parity error                                queue broken, unlocked, ``error_parity``, drop
+                                            reported
+successor is null and the queue holds more  read the cell again
+than one cell
+otherwise                                   post the new head, unlock, drop reported
+=========================================== ===================================================
+
+At most one walk commits per cycle, so ``drop_valid`` carries at most one
+drop.
+
+Free list
+---------
+
+``qm_free_list`` keeps one 256-bit bitmap per link bank, with 1 for a free
+cell, and a free count per bank. After reset every cell is free. Cells are
+returned by three sources, each with its own port:
+
+================================= ==============================================
+Source                            Delay
+================================= ==============================================
+cells delivered by the dequeue    13-stage delay line, entered from ``ptr_``
+cells freed by a walk             none
+cells refused by the enqueue      none
+================================= ==============================================
+
+The delay line sets the bitmap bit 14 edges after the ``ptr_`` register
+edge, and the first allocation stage and the ``free_`` register add two
+more, so a delivered cell reaches the ``free_`` register no earlier than 16
+edges after it left on ``ptr_``. Both ports pass one station in the top, so
+the same distance holds at the top pins.
+
+Allocation takes three stages:
+
+1. For each bank and each group of 16 cells, the lowest free index of the
+   group and whether the group has a free cell are registered.
+2. The bank with the most free cells is registered. Ties are broken by a
+   16-bit LFSR (x^16 + x^14 + x^13 + x^11 + 1, 0xACE1 after reset) that
+   advances every cycle: among the tied banks, the first at or after
+   ``lfsr[1:0]`` is chosen.
+3. In the chosen bank, the lowest group that has a free cell gives the
+   cell, which is registered on ``free_valid`` and ``free_cell`` while the
+   free-pointer credit count is above zero.
+
+The bitmap bit of an allocated cell is cleared one edge after the
+allocation, so the group of each of the last two allocations in a bank is
+passed over in stage 3. The free count drops on the allocation edge. The
+free-pointer credit count is 5 bits, resets to zero and counts the
+``free_credit`` pulses less the pointers sent.
+
+Table clear
+-----------
+
+After reset ``qm_table_clear`` writes zero to all 128 words of both tables,
+one word per cycle for 128 cycles. Until it ends no credit is granted and
+the sweep does not run. It then grants ENQ_CREDITS ``enq_credit`` pulses and
+DEQ_CREDITS ``deq_credit`` pulses, one of each per cycle. Each link counts
+the credits it owes, so a credit returned while the initial credits are
+still being granted follows them in a later cycle.
+
+Parity
+------
+
+Parity is checked on every link word that the dequeue or a walk reads.
+A word with an error is never followed and its cell is never freed. The
+queue is marked broken, and from then on its dequeues get the error code,
+the sweep skips it and its enqueues are freed. Its cells return at the next
+reset. ``error_parity`` pulses once in every cycle in which the dequeue or a
+walk finds an error.
+
+A parity inject written on the configuration bus arms a one-shot flag. The
+next enqueue that links a cell writes both of its link words with bit 28
+inverted and clears the flag. A bad word stays bad until it is written
+again. The own word is rewritten with good parity when the next cell of the
+queue is appended, and the old tail's word is never written again while the
+cell is queued. A bad word is found when the dequeue reads it as the next
+head or a walk reads it. For example, if you enqueue a single-cell packet
+to an empty queue, then inject, then enqueue a second single-cell packet to
+it, the first dequeue delivers the first cell and finds the error in the
+second cell's word, and the next dequeue gets the error code.
+
+Configuration
+-------------
+
+``qm_slice_config`` registers the configuration bus and holds:
+
+=============== ======= ======== ===================================================
+Address         Field   Reset    Meaning
+=============== ======= ======== ===================================================
+0 to 7          limit   32,767   class limit in ticks, a write above 32,767 stores
+                                 32,767
+8               [0]     0        sweep enable
+9               [0]     0        arms the parity inject when 1
+=============== ======= ======== ===================================================
+
+It also registers the outputs ``drop_valid``, ``drop_class`` and
+``error_parity``.
+
+Size
+----
+
+The flops follow from the structures above. The per-queue state and the
+head update store hold about 60% of them.
+
+=========================== ============================================== =======
+Unit                        Flops                                          Count
+=========================== ============================================== =======
+head update store           128 entries of 40 bits, and a 40-bit snapshot  5,160
+queue state                 128 queues of 17 bits                          2,176
+link write buffers          4 banks of 12 entries of 41 bits, pointers     2,053
+free list                   bitmaps, group registers, delay line, counts   1,566
+enqueue                     FIFO, pipeline, tail bypass, credits           379
+drop walks                  about 24 bits per context, request pipeline    348
+other                       dequeue, sweep, configuration, BIST, inputs    356
+total (DROP_WALKS = 8)                                                     12,038
+=========================== ============================================== =======
+
+Each walk context adds about 24 flops, so DROP_WALKS = 4 gives 11,945 and
+DROP_WALKS = 16 gives 12,223. The store, the occupancy and class of each
+queue and the write-buffer slots are written one entry at a time behind 560
+clock gates.
+
+Reset, scan and BIST
+--------------------
+
+The slice registers ``core_rst_n`` and ``mbist_mode`` on its input. The
+functional logic is reset while either the registered reset is low or the
+registered ``mbist_mode`` is 1, so no credit is granted in the bist mode
+and only the collars drive the macros. Registers reset synchronously.
+Storage that is read only behind a valid bit (store entries, write-buffer
+slots and FIFO entries) has no reset. ``scan_out`` is driven 0 in the RTL,
+and the flow stitches the chains.
+
+The BIST bus is registered once in the slice and fans out to the six
+collars (link banks 0 to 3 are ``bist_fail[3:0]``, the head table
+``bist_fail[4]`` and the tail table ``bist_fail[5]``). ``bist_done`` rises
+two edges after the edge that registers ``bist_end``, by which time the
+compare of the last read has reached its fail flag, and falls with
+``bist_clear`` or a reset. The BIST registers and ``bist_done`` are reset by
+``core_rst_n`` alone, so they run while ``mbist_mode`` holds the rest of the
+slice in reset.

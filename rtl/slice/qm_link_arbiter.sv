@@ -1,0 +1,118 @@
+// Link bank arbiter
+
+module qm_link_arbiter (
+    input  logic             clk,
+    input  logic             rst_n,
+    input  logic             test_enable,
+
+    input  logic             deq_read_valid,
+    input  logic [9:0]       deq_read_cell,
+    output logic [31:0]      deq_read_data,
+
+    input  logic             walk_read_valid,
+    input  logic [9:0]       walk_read_cell,
+    output logic             walk_read_grant,
+    output logic [31:0]      walk_read_data,
+
+    input  logic [1:0]       write_valid,
+    input  logic [1:0][9:0]  write_cell,
+    input  logic [1:0][31:0] write_data,
+    output logic [3:0][3:0]  buffer_count,
+
+    output logic [3:0]       bank_enable,
+    output logic [3:0]       bank_write,
+    output logic [3:0][7:0]  bank_address,
+    output logic [3:0][31:0] bank_write_data,
+    input  logic [3:0][31:0] bank_read_data
+);
+
+    logic [3:0]        deq_bank;
+    logic [3:0]        walk_bank;
+    logic [3:0]        drain_valid;
+    logic [3:0][7:0]   drain_address;
+    logic [3:0][31:0]  drain_data;
+    logic [3:0]        lookup_hit;
+    logic [3:0][31:0]  lookup_data;
+    logic [1:0]        deq_bank_q;
+    logic              deq_hit_q;
+    logic [31:0]       deq_bypass_q;
+    logic [1:0]        walk_bank_q;
+
+    // Decode the banks of the two reads
+    always_comb begin
+        for (int bank = 0; bank < 4; bank++) begin
+            deq_bank[bank] = deq_read_valid & (deq_read_cell[9:8] == 2'(bank));
+        end
+    end
+
+    // Grant a walk read only to an idle bank with an empty buffer
+    assign walk_read_grant = walk_read_valid
+                           & ~deq_bank[walk_read_cell[9:8]]
+                           & (buffer_count[walk_read_cell[9:8]] == 4'd0);
+
+    always_comb begin
+        for (int bank = 0; bank < 4; bank++) begin
+            walk_bank[bank] = walk_read_grant & (walk_read_cell[9:8] == 2'(bank));
+        end
+    end
+
+    // Buffer the enqueue writes of each bank
+    for (genvar bank = 0; bank < 4; bank++) begin : g_bank
+        logic [1:0] insert_valid;
+
+        assign insert_valid[0] = write_valid[0] & (write_cell[0][9:8] == 2'(bank));
+        assign insert_valid[1] = write_valid[1] & (write_cell[1][9:8] == 2'(bank));
+
+        qm_write_buffer u_buffer (
+            .clk            (clk),
+            .rst_n          (rst_n),
+            .test_enable    (test_enable),
+            .insert_valid   (insert_valid),
+            .insert_address ({write_cell[1][7:0], write_cell[0][7:0]}),
+            .insert_data    (write_data),
+            .drain_block    (deq_bank[bank]),
+            .drain_valid    (drain_valid[bank]),
+            .drain_address  (drain_address[bank]),
+            .drain_data     (drain_data[bank]),
+            .lookup_address (deq_read_cell[7:0]),
+            .lookup_hit     (lookup_hit[bank]),
+            .lookup_data    (lookup_data[bank]),
+            .count          (buffer_count[bank])
+        );
+
+        // Drive the bank: dequeue read, then buffer drain, then walk read
+        assign bank_enable[bank] = deq_bank[bank] | drain_valid[bank] | walk_bank[bank];
+        assign bank_write[bank] = drain_valid[bank];
+        assign bank_write_data[bank] = drain_data[bank];
+
+        always_comb begin
+            if (deq_bank[bank]) begin
+                bank_address[bank] = deq_read_cell[7:0];
+            end else if (drain_valid[bank]) begin
+                bank_address[bank] = drain_address[bank];
+            end else begin
+                bank_address[bank] = walk_read_cell[7:0];
+            end
+        end
+    end
+
+    // Capture the bypass for the dequeue read
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            deq_bank_q <= 2'd0;
+            deq_hit_q <= 1'b0;
+            deq_bypass_q <= '0;
+            walk_bank_q <= 2'd0;
+        end else begin
+            deq_bank_q <= deq_read_cell[9:8];
+            deq_hit_q <= deq_read_valid & lookup_hit[deq_read_cell[9:8]];
+            deq_bypass_q <= lookup_data[deq_read_cell[9:8]];
+            walk_bank_q <= walk_read_cell[9:8];
+        end
+    end
+
+    // Return the words in the cycle after each read
+    assign deq_read_data = deq_hit_q ? deq_bypass_q : bank_read_data[deq_bank_q];
+    assign walk_read_data = bank_read_data[walk_bank_q];
+
+endmodule
