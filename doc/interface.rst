@@ -264,8 +264,10 @@ Free pointers and reuse
 
 After a core reset all 1,024 cells of a slice are free. The slice sends
 one free pointer per cycle while it holds a free-pointer credit and has a
-free cell that may be issued. It picks the link bank with the most free
-cells, breaking ties at random, and the lowest free index in that bank.
+free cell that may be issued. It picks a link bank with the most free
+cells, as counted one cycle earlier, breaking ties at random, and a free
+cell of that bank. Which free cell of the bank is sent is not specified,
+so a checker must not predict it.
 
 A cell delivered on ``ptr_`` in cycle ``t`` at the east pins is not sent on
 ``free_`` at the west pins before cycle ``t + 16`` (REUSE_DISTANCE), so

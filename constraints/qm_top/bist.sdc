@@ -1,0 +1,28 @@
+# qm_top memory BIST mode
+
+set core_period 1176
+set fabric_period 2500
+source [file join [file dirname [info script]] clocks.sdc]
+
+# Hold test_mode low so the core reset goes through its synchronizer
+set_case_analysis 0 [get_ports test_mode]
+
+# Hold scan_enable low so the flops take their functional data
+set_case_analysis 0 [get_ports scan_enable]
+
+# Hold mbist_mode high so the sequencer drives the collars and the slices stay in reset
+set_case_analysis 1 [get_ports mbist_mode]
+
+source [file join [file dirname [info script]] interfaces.sdc]
+
+# South edge, scan chains
+# The last flop of each chain drives its scan output in every mode, so the
+# chain ports keep a budget outside shift too.
+set scan_inputs [get_ports {scan_in* slice_scan_in*}]
+set_input_delay {*}$core_outside -max 400 $scan_inputs
+set_input_delay {*}$core_outside -min 0 $scan_inputs
+set scan_outputs [get_ports {scan_out* slice_scan_out*}]
+set_output_delay {*}$core_outside -max 400 $scan_outputs
+set_output_delay {*}$core_outside -min 0 $scan_outputs
+
+source [file join [file dirname [info script]] crossings.sdc]

@@ -1,0 +1,95 @@
+# qm_top setup
+
+set design qm_top
+set build_dir build/qm_top
+set macro_masters {}
+set slice_views build/qm_slice/[expr {[info exists ::env(SLICE_VIEWS)] ? $::env(SLICE_VIEWS) : "early"}]
+set extra_blocks [list qm_slice [dict create \
+    lef $slice_views/qm_slice.lef \
+    gds $slice_views/qm_slice.gds \
+    SS $slice_views/qm_slice_ss.lib \
+    TT $slice_views/qm_slice_tt.lib \
+    FF $slice_views/qm_slice_ff.lib]]
+
+# Synthesis, with the slice as a black box from its timing view
+set rtl_files [concat [lsort [glob -nocomplain rtl/common/*.sv]] [lsort [glob -nocomplain rtl/top/*.sv]]]
+set rtl_parameters {}
+set keep_modules {qm_sync_2ff qm_reset_sync}
+set synth_vts {LVT RVT}
+set clock_period_ps 1176
+set dont_use {
+    *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DHL* DLL*
+    DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*
+}
+
+# Timing views
+set flow_corners {SS FF}
+set flow_vts {LVT RVT SLVT}
+set slvt_share_max 0.32
+set sdc_flow {constraints/qm_top/func.sdc}
+set mode_ports {test_mode scan_enable mbist_mode}
+
+# Floorplan: slices in four columns and two rows, strips around them
+set aspect 2.5
+set slice_columns 4
+set slice_rows 2
+set channel 8.0
+set strip_west 12.0
+set strip_east 12.0
+set strip_north 21.0
+set strip_south_min 12.0
+set core_margin 1.08
+set macro_halo 1.0
+set macro_orientations {R0}
+set tap_distance 25
+
+# Pins by edge, in order along the edge (south to north, west to east)
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set pins_west {enq_* deq_* free_*}
+set pins_east {ptr_*}
+set pins_north {fabric_clk fabric_rst_n h*}
+set pins_south {scan_in* scan_out* slice_scan_in* slice_scan_out* scan_enable test_mode mbist_mode core_rst_n core_clk}
+set clock_port core_clk
+
+# Power grid: M7 straps join the slices' M6 pins, M8 and M9 carry the mesh
+set rail_width 0.018
+set rail_pitch 0.54
+set strap_m7 {width 0.544 spacing 0.32 pitch 10.8 offset 2.0}
+set strap_m8 {width 1.6 spacing 1.6 pitch 21.6 offset 4.0}
+set strap_m9 {width 1.6 spacing 1.6 pitch 21.6 offset 4.0}
+set supply_pin_layer M9
+
+# Scan
+set scan_chains 4
+set scan_balance 0.10
+set scan_enable_port scan_enable
+set scan_in_ports {scan_in*}
+set scan_out_ports {scan_out*}
+set scan_band 2.16
+set sync_first_stage {*/meta_reg}
+
+# Placement
+set dont_use_place {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* ICG* DHL* DLL*}
+set place_density 0.50
+set setup_margin 0.0
+set hold_margin 0.010
+
+# Clock tree
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_wire_layer M5
+set signal_wire_layers {M3 M4}
+set clock_cluster_size 12
+set clock_cluster_diameter 20
+set macro_clock_pins {core_clk}
+
+# Routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+set layer_adjustment {M2 0.50 M3 0.35 M4 0.25 M5 0.20 M6 0.20 M7 0.20}
+
+# Take a scratch build folder from the environment
+if {[info exists ::env(BUILD_DIR)]} {
+    set build_dir $::env(BUILD_DIR)
+}

@@ -1,0 +1,68 @@
+# Hand-off views
+
+source flow/lib/common.tcl
+set early [expr {[info exists ::env(VIEW_SOURCE)] && $::env(VIEW_SOURCE) eq "early"}]
+set odb [expr {$early ? "$build_dir/3_place.odb" : "$build_dir/final.odb"}]
+set view_dir [expr {$early ? "$build_dir/early" : "$build_dir/views"}]
+file mkdir $view_dir
+
+# Write one corner's Liberty in a session of its own, since a session with
+# several corners gives every view the slow clock-to-output
+if {[info exists ::env(VIEW_CORNER)]} {
+    set corner $::env(VIEW_CORNER)
+    read_db $odb
+    read_kit_libs [list $corner]
+
+    # Leave out the input drivers, which the model would count into every arc
+    set views_without_drivers 1
+    if {!$early} {
+        set clock_tree_built 1
+    }
+    read_constraints 0
+    set_parasitics
+    if {$early} {
+        estimate_parasitics -placement
+    } else {
+        read_spef $build_dir/final.spef
+        set_propagated_clock [all_clocks]
+    }
+    set_clock_latency -source 0 [all_clocks]
+    write_timing_model -library_name ${design}_[string tolower $corner] -cell_name $design \
+        $view_dir/${design}_[string tolower $corner].lib
+    note "wrote the $corner timing view"
+    exit 0
+}
+
+# Write the abstract, netlist and pin order
+read_db $odb
+write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
+write_verilog -remove_cells [list $tap_cell {*}$fill_cells] $view_dir/$design.v
+set channel [open $view_dir/${design}_pins.txt w]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+foreach name [lsort -dictionary [lmap bterm [$block getBTerms] {$bterm getName}]] {
+    set bterm [$block findBTerm $name]
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+            set edge [expr {$x <= 0.5 ? "west" : $x >= [$die xMax] / double($dbu) - 0.5 ? "east" : $y <= 0.5 ? "south" : "north"}]
+            puts $channel [format "%-6s %-20s %-4s %9.3f %9.3f" $edge [$bterm getName] [[$box getTechLayer] getName] $x $y]
+        }
+    }
+}
+close $channel
+note "wrote the abstract, netlist and pin order"
+
+# Copy the layout, parasitics and constraints of the routed block
+if {!$early} {
+    file copy -force $build_dir/final.gds $view_dir/$design.gds
+    file copy -force $build_dir/final.spef $view_dir/$design.spef
+    file copy -force $build_dir/final.sdc $view_dir/$design.sdc
+}
+
+# Write the timing views, one session each
+foreach corner {SS TT FF} {
+    exec env VIEW_CORNER=$corner openroad -threads $::env(THREADS) -no_init -exit flow/views.tcl >@ stdout 2>@ stderr
+}

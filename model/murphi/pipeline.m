@@ -1,0 +1,1298 @@
+-- Thunersee-QM slice pipeline
+
+const
+  QUEUE_COUNT: 2;
+  CELL_COUNT: 4;
+  CELLS_PER_BANK: 2;
+  BANK_COUNT: 2;
+  ENQ_CREDITS: 2;
+  FREE_DEPTH: 2;
+  BUFFER_DEPTH: 3;
+  PROGRESS_LIMIT: 10;
+
+type
+  queue_t: 0..QUEUE_COUNT-1;
+  cell_t: 0..CELL_COUNT-1;
+  bank_t: 0..BANK_COUNT-1;
+  occupancy_t: 0..CELL_COUNT;
+
+  code_t: enum { Delivered, Empty, Retry };
+  post_t: enum { NoPost, FirstCell, SecondCell };
+  phase_t: enum { CellsPhase, HeadPhase };
+
+  link_word_t: record
+    successor: cell_t;
+    sop: boolean;
+    eop: boolean;
+  end;
+
+  head_word_t: record
+    head: cell_t;
+    head_sop: boolean;
+    head_eop: boolean;
+    next: cell_t;
+  end;
+
+  tail_word_t: record
+    tail: cell_t;
+    tail_sop: boolean;
+    tail_eop: boolean;
+  end;
+
+  descriptor_t: record
+    queue: queue_t;
+    cell: cell_t;
+    sop: boolean;
+    eop: boolean;
+  end;
+
+  store_entry_t: record
+    head_valid: boolean;
+    next_valid: boolean;
+    head: cell_t;
+    head_sop: boolean;
+    head_eop: boolean;
+    next: cell_t;
+  end;
+
+  buffer_entry_t: record
+    cell: cell_t;
+    word: link_word_t;
+  end;
+
+  write_buffer_t: record
+    entry: array [0..BUFFER_DEPTH-1] of buffer_entry_t;
+    count: 0..BUFFER_DEPTH;
+  end;
+
+  bitmap_t: array [cell_t] of boolean;
+
+  queue_flags_t: record
+    locked: boolean;
+    discard: boolean;
+  end;
+
+  -- reference list of a queue, in link order
+  reference_t: record
+    entry: array [0..CELL_COUNT-1] of descriptor_t;
+    count: occupancy_t;
+  end;
+
+  -- dequeue stages
+  request_t: record
+    valid: boolean;
+    queue: queue_t;
+  end;
+
+  head_read_t: record
+    valid: boolean;
+    queue: queue_t;
+    code: code_t;
+    last: boolean;
+    word: head_word_t;
+    expected: descriptor_t;
+  end;
+
+  head_write_t: record
+    valid: boolean;
+    queue: queue_t;
+    delivered: boolean;
+    last: boolean;
+    next: cell_t;
+    link: link_word_t;
+    used_head: boolean;
+    used_next: boolean;
+    posted_head: boolean;
+    posted_next: boolean;
+  end;
+
+  -- enqueue stages
+  enqueue_slot_t: record
+    valid: boolean;
+    item: descriptor_t;
+  end;
+
+  fifo_t: record
+    entry: array [0..ENQ_CREDITS-1] of descriptor_t;
+    count: 0..ENQ_CREDITS;
+  end;
+
+  tail_read_t: record
+    valid: boolean;
+    item: descriptor_t;
+    word: tail_word_t;
+  end;
+
+  commit_t: record
+    valid: boolean;
+    item: descriptor_t;
+    linked: boolean;
+    post: post_t;
+    rewrite: boolean;
+    old_tail: tail_word_t;
+  end;
+
+  tail_bypass_t: record
+    valid: boolean;
+    queue: queue_t;
+    word: tail_word_t;
+  end;
+
+  -- sweep stages
+  candidate_t: record
+    valid: boolean;
+    queue: queue_t;
+  end;
+
+  visit_t: record
+    valid: boolean;
+    queue: queue_t;
+    word: head_word_t;
+    drain: boolean;
+    cancel_walk: boolean;
+    posted: boolean;
+    expired: boolean;
+  end;
+
+  -- drop walk
+  walk_context_t: record
+    active: boolean;
+    queue: queue_t;
+    cell: cell_t;
+    phase: phase_t;
+  end;
+
+  walk_read_t: record
+    valid: boolean;
+    cell: cell_t;
+    word: link_word_t;
+  end;
+
+  walk_effect_t: record
+    valid: boolean;
+    queue: queue_t;
+    frees: boolean;
+    cell: cell_t;
+    post: boolean;
+    clears: boolean;
+    word: head_word_t;
+    next_valid: boolean;
+  end;
+
+  -- free list and ingress
+  cell_slot_t: record
+    valid: boolean;
+    cell: cell_t;
+  end;
+
+  pool_t: record
+    entry: array [0..FREE_DEPTH-1] of cell_t;
+    count: 0..FREE_DEPTH;
+  end;
+
+  slice_t: record
+    -- memories
+    link: array [cell_t] of link_word_t;
+    head_table: array [queue_t] of head_word_t;
+    tail_table: array [queue_t] of tail_word_t;
+    buffer: array [bank_t] of write_buffer_t;
+
+    -- per-queue state and head update store
+    flags: array [queue_t] of queue_flags_t;
+    store: array [queue_t] of store_entry_t;
+    reference: array [queue_t] of reference_t;
+
+    -- dequeue
+    request: request_t;
+    head_read: head_read_t;
+    head_write: head_write_t;
+
+    -- enqueue
+    enq_input: enqueue_slot_t;
+    fifo: fifo_t;
+    tail_read: tail_read_t;
+    commit: commit_t;
+    bypass: array [0..1] of tail_bypass_t;
+    enq_credit_pulse: boolean;
+
+    -- age sweep
+    scan_pointer: queue_t;
+    candidate: candidate_t;
+    visit_read: visit_t;
+    visit_overlay: visit_t;
+    visit_compare: visit_t;
+
+    -- drop walk
+    walk: walk_context_t;
+    walk_request: boolean;
+    walk_read: walk_read_t;
+    walk_word: walk_read_t;
+    walk_effect: walk_effect_t;
+
+    -- free list
+    bitmap: bitmap_t;
+    snapshot: bitmap_t;
+    allocated: array [0..1] of cell_slot_t;
+    free_out: cell_slot_t;
+    delay: cell_slot_t;
+    free_credits: 0..FREE_DEPTH;
+    free_credit_pulse: boolean;
+
+    -- ingress
+    pool: pool_t;
+    packet_open: array [queue_t] of boolean;
+    enq_credits: 0..ENQ_CREDITS;
+  end;
+
+var
+  slice: slice_t;
+  traffic_stopped: boolean;
+  idle_cycles: 0..PROGRESS_LIMIT;
+
+-- Helpers
+
+function bank_of(c: cell_t): bank_t;
+begin
+  return c / CELLS_PER_BANK;
+end;
+
+function occupancy(q: queue_t): occupancy_t;
+begin
+  return slice.reference[q].count;
+end;
+
+function overlay(q: queue_t; word: head_word_t): head_word_t;
+var result: head_word_t;
+begin
+  result := word;
+  if slice.store[q].head_valid then
+    result.head := slice.store[q].head;
+    result.head_sop := slice.store[q].head_sop;
+    result.head_eop := slice.store[q].head_eop;
+  end;
+  if slice.store[q].next_valid then
+    result.next := slice.store[q].next;
+  end;
+  return result;
+end;
+
+function buffer_holds(b: bank_t; c: cell_t): boolean;
+begin
+  for i := 0 to BUFFER_DEPTH - 1 do
+    if i < slice.buffer[b].count then
+      if slice.buffer[b].entry[i].cell = c then
+        return true;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+function buffered_word(b: bank_t; c: cell_t): link_word_t;
+var word: link_word_t;
+begin
+  undefine word;
+  for i := 0 to BUFFER_DEPTH - 1 do
+    if i < slice.buffer[b].count then
+      if slice.buffer[b].entry[i].cell = c then
+        word := slice.buffer[b].entry[i].word;
+      end;
+    end;
+  end;
+  return word;
+end;
+
+function pending_writes(b: bank_t): 0..2;
+var count: 0..2;
+begin
+  count := 0;
+  if slice.commit.valid & slice.commit.linked then
+    if bank_of(slice.commit.item.cell) = b then
+      count := count + 1;
+    end;
+    if slice.commit.rewrite then
+      if bank_of(slice.commit.old_tail.tail) = b then
+        count := count + 1;
+      end;
+    end;
+  end;
+  return count;
+end;
+
+function post_to(q: queue_t): boolean;
+begin
+  return slice.commit.valid & slice.commit.post != NoPost & slice.commit.item.queue = q;
+end;
+
+-- Three edges pass between a sweep read and the lock of its walk, so a
+-- queue is read again only once its visit has left the pipeline. The
+-- design keeps 16 cycles between two reads of one queue.
+function visit_in_flight(q: queue_t): boolean;
+begin
+  return slice.visit_read.valid & slice.visit_read.queue = q
+    | slice.visit_overlay.valid & slice.visit_overlay.queue = q
+    | slice.visit_compare.valid & slice.visit_compare.queue = q;
+end;
+
+function walk_in_flight(): boolean;
+begin
+  return slice.walk_request | slice.walk_read.valid | slice.walk_word.valid;
+end;
+
+procedure clear_visit(var visit: visit_t);
+begin
+  undefine visit;
+  visit.valid := false;
+end;
+
+procedure clear_slot(var slot: cell_slot_t);
+begin
+  undefine slot;
+  slot.valid := false;
+end;
+
+procedure clear_store_head(var entry: store_entry_t);
+begin
+  entry.head_valid := false;
+  undefine entry.head;
+  undefine entry.head_sop;
+  undefine entry.head_eop;
+end;
+
+procedure clear_store_next(var entry: store_entry_t);
+begin
+  entry.next_valid := false;
+  undefine entry.next;
+end;
+
+procedure pop_reference(var list: reference_t);
+begin
+  for i := 0 to CELL_COUNT - 1 do
+    if i + 1 < list.count then
+      list.entry[i] := list.entry[i + 1];
+    end;
+  end;
+  undefine list.entry[list.count - 1];
+  list.count := list.count - 1;
+end;
+
+-- Put a write into a bank's buffer. An address already waiting is
+-- overwritten in place, since the drained entry has left by then.
+procedure buffer_write(var buffer: write_buffer_t; c: cell_t; word: link_word_t);
+var found: boolean;
+begin
+  found := false;
+  for i := 0 to BUFFER_DEPTH - 1 do
+    if i < buffer.count then
+      if buffer.entry[i].cell = c then
+        buffer.entry[i].word := word;
+        found := true;
+      end;
+    end;
+  end;
+  if !found then
+    if buffer.count = BUFFER_DEPTH then
+      error "write buffer overflow";
+    end;
+    buffer.entry[buffer.count].cell := c;
+    buffer.entry[buffer.count].word := word;
+    buffer.count := buffer.count + 1;
+  end;
+end;
+
+procedure release_bit(var bitmap: bitmap_t; c: cell_t);
+begin
+  if bitmap[c] then
+    error "cell freed twice";
+  end;
+  bitmap[c] := true;
+end;
+
+-- Ownership
+
+function holders(c: cell_t): 0..16;
+var count: 0..16;
+begin
+  count := 0;
+  if slice.bitmap[c] & !(slice.allocated[0].valid & slice.allocated[0].cell = c) then
+    count := count + 1;
+  end;
+  if slice.free_out.valid & slice.free_out.cell = c then count := count + 1; end;
+  for i := 0 to FREE_DEPTH - 1 do
+    if i < slice.pool.count then
+      if slice.pool.entry[i] = c then count := count + 1; end;
+    end;
+  end;
+  if slice.enq_input.valid & slice.enq_input.item.cell = c then count := count + 1; end;
+  for i := 0 to ENQ_CREDITS - 1 do
+    if i < slice.fifo.count then
+      if slice.fifo.entry[i].cell = c then count := count + 1; end;
+    end;
+  end;
+  if slice.tail_read.valid & slice.tail_read.item.cell = c then count := count + 1; end;
+  if slice.commit.valid & !slice.commit.linked & slice.commit.item.cell = c then
+    count := count + 1;
+  end;
+  for q: queue_t do
+    for i := 0 to CELL_COUNT - 1 do
+      if i < slice.reference[q].count then
+        if slice.reference[q].entry[i].cell = c then count := count + 1; end;
+      end;
+    end;
+  end;
+  if slice.head_read.valid & slice.head_read.code = Delivered & slice.head_read.expected.cell = c then
+    count := count + 1;
+  end;
+  if slice.delay.valid & slice.delay.cell = c then count := count + 1; end;
+  if slice.walk_effect.valid & slice.walk_effect.frees & slice.walk_effect.cell = c then
+    count := count + 1;
+  end;
+  return count;
+end;
+
+function at_rest(): boolean;
+begin
+  return !slice.enq_input.valid & slice.fifo.count = 0 & !slice.tail_read.valid
+    & !slice.commit.valid
+    & !slice.request.valid & !slice.head_read.valid & !slice.head_write.valid
+    & !slice.walk.active & !walk_in_flight() & !slice.walk_effect.valid
+    & !slice.delay.valid
+    & (forall b: bank_t do slice.buffer[b].count = 0 end);
+end;
+
+startstate "table clear ended"
+begin
+  undefine slice;
+
+  for b: bank_t do
+    slice.buffer[b].count := 0;
+  end;
+  for q: queue_t do
+    slice.flags[q].locked := false;
+    slice.flags[q].discard := false;
+    clear_store_head(slice.store[q]);
+    clear_store_next(slice.store[q]);
+    slice.reference[q].count := 0;
+    slice.packet_open[q] := false;
+  end;
+
+  slice.request.valid := false;
+  slice.head_read.valid := false;
+  slice.head_write.valid := false;
+
+  slice.enq_input.valid := false;
+  slice.fifo.count := 0;
+  slice.tail_read.valid := false;
+  slice.commit.valid := false;
+  slice.bypass[0].valid := false;
+  slice.bypass[1].valid := false;
+  slice.enq_credit_pulse := false;
+
+  slice.scan_pointer := 0;
+  slice.candidate.valid := false;
+  clear_visit(slice.visit_read);
+  clear_visit(slice.visit_overlay);
+  clear_visit(slice.visit_compare);
+
+  slice.walk.active := false;
+  slice.walk_request := false;
+  slice.walk_read.valid := false;
+  slice.walk_word.valid := false;
+  slice.walk_effect.valid := false;
+
+  for c: cell_t do
+    slice.bitmap[c] := true;
+    slice.snapshot[c] := true;
+  end;
+  clear_slot(slice.allocated[0]);
+  clear_slot(slice.allocated[1]);
+  clear_slot(slice.free_out);
+  clear_slot(slice.delay);
+  slice.free_credits := FREE_DEPTH;
+  slice.free_credit_pulse := false;
+
+  slice.pool.count := 0;
+  slice.enq_credits := ENQ_CREDITS;
+
+  traffic_stopped := false;
+  idle_cycles := 0;
+end;
+
+function bank_can_allocate(b: bank_t): boolean;
+begin
+  return exists cell: cell_t do
+    bank_of(cell) = b & slice.snapshot[cell]
+    & !(slice.allocated[0].valid & slice.allocated[0].cell = cell)
+    & !(slice.allocated[1].valid & slice.allocated[1].cell = cell)
+  end;
+end;
+
+-- One core clock edge. The rule parameters are the inputs of the cycle:
+-- the enqueue (0 none, else queue and EOP), the dequeue (0 none, else
+-- queue + 1), the bank that the allocator picks, standing in for the LFSR,
+-- and the result of the age compare. The scheduler keeps the three-cycle
+-- spacing of one queue, and the bank choice is left open only while both
+-- banks can give a cell.
+
+function inputs_allowed(enq_choice: 0..2*QUEUE_COUNT; deq_choice: 0..QUEUE_COUNT;
+                        bank_choice: bank_t; expired: boolean): boolean;
+begin
+  if enq_choice > 0 then
+    if traffic_stopped | slice.pool.count = 0 then return false; end;
+    if slice.enq_credits = 0 & !slice.enq_credit_pulse then return false; end;
+  end;
+  if deq_choice > 0 then
+    if traffic_stopped then return false; end;
+    if slice.request.valid & slice.request.queue = deq_choice - 1 then return false; end;
+    if slice.head_read.valid & slice.head_read.queue = deq_choice - 1 then return false; end;
+  end;
+  if bank_choice > 0 then
+    if slice.free_credits = 0 then return false; end;
+    if !(bank_can_allocate(0) & bank_can_allocate(1)) then return false; end;
+  end;
+  if expired & !slice.visit_overlay.valid then return false; end;
+  return true;
+end;
+
+ruleset enq_choice: 0..2*QUEUE_COUNT; deq_choice: 0..QUEUE_COUNT;
+        bank_choice: bank_t; expired: boolean do
+rule "clock edge"
+  inputs_allowed(enq_choice, deq_choice, bank_choice, expired)
+==>
+var next: slice_t;
+var q: queue_t;
+var wq: queue_t;
+var c: cell_t;
+var b: bank_t;
+var code: code_t;
+var word: head_word_t;
+var link: link_word_t;
+var tail: tail_word_t;
+var item: descriptor_t;
+var enq_item: descriptor_t;
+var own: link_word_t;
+var deq_delivers: boolean;
+var deq_read: boolean;
+var deq_read_bank: bank_t;
+var deq_read_cell: cell_t;
+var walk_head_pending: boolean;
+var enq_commit: boolean;
+var enq_linked: boolean;
+var enq_post: post_t;
+var enq_rewrite: boolean;
+var stall: boolean;
+var room: boolean;
+var walk_frees: boolean;
+var walk_commits: boolean;
+var sweep_reads: boolean;
+var scan_from: 0..QUEUE_COUNT;
+var found: boolean;
+var post_count: 0..2;
+var head_writes: 0..2;
+var progress: boolean;
+var popped: array [0..2] of cell_slot_t;
+begin
+  next := slice;
+  progress := false;
+  deq_delivers := false;
+  deq_read := false;
+  enq_commit := false;
+  enq_linked := false;
+  walk_frees := false;
+  walk_commits := false;
+  for i := 0 to 2 do
+    clear_slot(popped[i]);
+  end;
+
+  ---- Dequeue, edge 2: choose the response code
+
+  undefine next.head_read;
+  next.head_read.valid := false;
+  if slice.request.valid then
+    q := slice.request.queue;
+    if (slice.head_read.valid & slice.head_read.queue = q)
+       | (slice.head_write.valid & slice.head_write.queue = q) then
+      code := Retry;
+    elsif slice.flags[q].locked then
+      code := Retry;
+    elsif occupancy(q) = 0 then
+      code := Empty;
+    else
+      code := Delivered;
+    end;
+    next.head_read.valid := true;
+    next.head_read.queue := q;
+    next.head_read.code := code;
+    if code = Delivered then
+      next.head_read.word := slice.head_table[q];
+      deq_delivers := true;
+      next.head_read.last := occupancy(q) = 1;
+      next.head_read.expected := slice.reference[q].entry[0];
+      pop_reference(next.reference[q]);
+      popped[0].valid := true;
+      popped[0].cell := slice.reference[q].entry[0].cell;
+    end;
+  end;
+
+  ---- Enqueue, edge R + 1: commit
+
+  walk_head_pending := slice.walk_word.valid & slice.walk.phase = HeadPhase;
+  if slice.tail_read.valid then
+    enq_item := slice.tail_read.item;
+    q := enq_item.queue;
+
+    -- take the tail from the newest bypass entry of the queue
+    tail := slice.tail_read.word;
+    for i := 1 to 0 by -1 do
+      if slice.bypass[i].valid & slice.bypass[i].queue = q then
+        tail := slice.bypass[i].word;
+      end;
+    end;
+
+    enq_rewrite := false;
+    enq_post := NoPost;
+    if slice.flags[q].discard then
+      enq_linked := false;
+    else
+      enq_linked := true;
+      if occupancy(q) = 0 | occupancy(q) = 1 & deq_delivers & slice.request.queue = q then
+        enq_post := FirstCell;
+      elsif occupancy(q) = 1 | occupancy(q) = 2 & deq_delivers & slice.request.queue = q then
+        enq_post := SecondCell;
+        enq_rewrite := true;
+      else
+        enq_rewrite := true;
+      end;
+    end;
+
+    -- count the old tail's bank as unknown
+    room := true;
+    if enq_linked then
+      for bank: bank_t do
+        if slice.buffer[bank].count + pending_writes(bank) + 1
+           + (bank = bank_of(enq_item.cell) ? 1 : 0) > BUFFER_DEPTH then
+          room := false;
+        end;
+      end;
+    end;
+    stall := walk_head_pending | !room;
+    enq_commit := !stall;
+  end;
+
+  undefine next.commit;
+  next.commit.valid := false;
+  next.enq_credit_pulse := enq_commit;
+  if enq_commit then
+    progress := true;
+    next.commit.valid := true;
+    next.commit.item := enq_item;
+    next.commit.linked := enq_linked;
+    next.commit.post := enq_post;
+    next.commit.rewrite := enq_rewrite;
+    if enq_rewrite then
+      if isundefined(tail.tail) then
+        error "enqueue linked after an untrusted tail word";
+      end;
+      if tail.tail != slice.reference[q].entry[occupancy(q) - 1].cell
+         | tail.tail_sop != slice.reference[q].entry[occupancy(q) - 1].sop
+         | tail.tail_eop != slice.reference[q].entry[occupancy(q) - 1].eop then
+        error "enqueue linked after a stale tail";
+      end;
+      next.commit.old_tail := tail;
+    end;
+    if enq_linked then
+      next.bypass[1] := slice.bypass[0];
+      next.bypass[0].valid := true;
+      next.bypass[0].queue := q;
+      next.bypass[0].word.tail := enq_item.cell;
+      next.bypass[0].word.tail_sop := enq_item.sop;
+      next.bypass[0].word.tail_eop := enq_item.eop;
+    elsif enq_item.eop then
+      next.flags[q].discard := false;
+    end;
+  end;
+
+  ---- Drop walk, edge K + 3: commit
+
+  undefine next.walk_effect;
+  next.walk_effect.valid := false;
+  next.walk_word := slice.walk_read;
+  if slice.walk_word.valid then
+    wq := slice.walk.queue;
+    c := slice.walk_word.cell;
+    link := slice.walk_word.word;
+    if isundefined(link.successor) then
+      error "drop walk read an unwritten link word";
+    end;
+
+    if slice.walk.phase = CellsPhase then
+      if enq_commit & (enq_linked & enq_item.queue = wq | !enq_linked) then
+        next.walk_request := true;
+      elsif link.successor = c & occupancy(wq) > 1 then
+        next.walk_request := true;
+      else
+        walk_commits := true;
+        walk_frees := true;
+        if slice.reference[wq].entry[0].cell != c then
+          error "drop walk freed a cell that is not the head";
+        end;
+        pop_reference(next.reference[wq]);
+        popped[1].valid := true;
+        popped[1].cell := c;
+        next.walk_effect.valid := true;
+        next.walk_effect.queue := wq;
+        next.walk_effect.frees := true;
+        next.walk_effect.cell := c;
+        next.walk_effect.post := false;
+        next.walk_effect.clears := false;
+        if occupancy(wq) = 1 then
+          next.walk_effect.clears := true;
+          next.flags[wq].locked := false;
+          next.flags[wq].discard := !link.eop;
+          undefine next.walk;
+          next.walk.active := false;
+        else
+          next.walk.cell := link.successor;
+          next.walk_request := true;
+          if link.eop then
+            next.walk.phase := HeadPhase;
+          end;
+        end;
+      end;
+    else
+      if link.successor = c & occupancy(wq) > 1 then
+        next.walk_request := true;
+      else
+        walk_commits := true;
+        if slice.reference[wq].entry[0].cell != c
+           | slice.reference[wq].entry[0].sop != link.sop
+           | slice.reference[wq].entry[0].eop != link.eop then
+          error "drop walk posted a wrong head";
+        end;
+        next.walk_effect.valid := true;
+        next.walk_effect.queue := wq;
+        next.walk_effect.frees := false;
+        next.walk_effect.post := true;
+        next.walk_effect.clears := false;
+        next.walk_effect.word.head := c;
+        next.walk_effect.word.head_sop := link.sop;
+        next.walk_effect.word.head_eop := link.eop;
+        next.walk_effect.next_valid := occupancy(wq) >= 2;
+        if occupancy(wq) >= 2 then
+          if link.successor != slice.reference[wq].entry[1].cell then
+            error "drop walk posted a wrong next head";
+          end;
+          next.walk_effect.word.next := link.successor;
+        end;
+        next.flags[wq].locked := false;
+        undefine next.walk;
+        next.walk.active := false;
+      end;
+    end;
+  end;
+  if walk_commits then
+    progress := true;
+  end;
+
+  ---- Dequeue, edge 3: overlay, send the head, read the next head's word
+
+  undefine next.head_write;
+  next.head_write.valid := false;
+  clear_slot(next.delay);
+  if slice.head_read.valid then
+    q := slice.head_read.queue;
+    next.head_write.valid := true;
+    next.head_write.queue := q;
+    next.head_write.delivered := slice.head_read.code = Delivered;
+    if slice.head_read.code = Delivered then
+      progress := true;
+      word := overlay(q, slice.head_read.word);
+      if isundefined(word.head) | isundefined(word.head_sop) | isundefined(word.head_eop) then
+        error "dequeue sent a head from an untrusted word";
+      end;
+      if word.head != slice.head_read.expected.cell then
+        error "dequeue delivered a cell out of order";
+      end;
+      if word.head_sop != slice.head_read.expected.sop | word.head_eop != slice.head_read.expected.eop then
+        error "dequeue delivered wrong SOP or EOP";
+      end;
+      next.delay.valid := true;
+      next.delay.cell := word.head;
+
+      next.head_write.last := slice.head_read.last;
+      next.head_write.used_head := slice.store[q].head_valid;
+      next.head_write.used_next := slice.store[q].next_valid;
+      next.head_write.posted_head := post_to(q) & slice.commit.post = FirstCell;
+      next.head_write.posted_next := post_to(q);
+      if !slice.head_read.last then
+        if isundefined(word.next) then
+          error "dequeue followed an untrusted next pointer";
+        end;
+        if word.next != slice.reference[q].entry[0].cell then
+          error "dequeue followed a wrong next pointer";
+        end;
+        deq_read := true;
+        deq_read_cell := word.next;
+        deq_read_bank := bank_of(word.next);
+        next.head_write.next := word.next;
+        if buffer_holds(deq_read_bank, word.next) then
+          next.head_write.link := buffered_word(deq_read_bank, word.next);
+        else
+          next.head_write.link := slice.link[word.next];
+        end;
+      end;
+    end;
+  end;
+
+  ---- Drop walk, edges K and K + 1: request and grant
+
+  undefine next.walk_read;
+  next.walk_read.valid := false;
+  if slice.walk_request then
+    c := slice.walk.cell;
+    b := bank_of(c);
+    if !(deq_read & deq_read_bank = b) & slice.buffer[b].count = 0 then
+      next.walk_read.valid := true;
+      next.walk_read.cell := c;
+      next.walk_read.word := slice.link[c];
+      next.walk_request := false;
+    end;
+  end;
+  if slice.walk.active & !walk_in_flight() then
+    next.walk_request := true;
+  end;
+
+  ---- Link banks: dequeue read, then the oldest buffered write
+
+  for bank: bank_t do
+    if !(deq_read & deq_read_bank = bank) & slice.buffer[bank].count > 0 then
+      progress := true;
+      next.link[slice.buffer[bank].entry[0].cell] := slice.buffer[bank].entry[0].word;
+      for i := 0 to BUFFER_DEPTH - 1 do
+        if i + 1 < slice.buffer[bank].count then
+          next.buffer[bank].entry[i] := slice.buffer[bank].entry[i + 1];
+        end;
+      end;
+      undefine next.buffer[bank].entry[slice.buffer[bank].count - 1];
+      next.buffer[bank].count := slice.buffer[bank].count - 1;
+    end;
+  end;
+
+  ---- Enqueue, edge R + 2: link writes, tail table
+
+  if slice.commit.valid & slice.commit.linked then
+    item := slice.commit.item;
+    own.successor := item.cell;
+    own.sop := item.sop;
+    own.eop := item.eop;
+    buffer_write(next.buffer[bank_of(item.cell)], item.cell, own);
+    if slice.commit.rewrite then
+      link.successor := item.cell;
+      link.sop := slice.commit.old_tail.tail_sop;
+      link.eop := slice.commit.old_tail.tail_eop;
+      buffer_write(next.buffer[bank_of(slice.commit.old_tail.tail)], slice.commit.old_tail.tail, link);
+    end;
+    next.tail_table[item.queue].tail := item.cell;
+    next.tail_table[item.queue].tail_sop := item.sop;
+    next.tail_table[item.queue].tail_eop := item.eop;
+  end;
+
+  ---- Head table writes: dequeue edge 4 and the sweep drain
+
+  head_writes := 0;
+  if slice.head_write.valid & slice.head_write.delivered & !slice.head_write.last then
+    q := slice.head_write.queue;
+    link := slice.head_write.link;
+    if isundefined(link.successor) then
+      error "dequeue used an unwritten link word";
+    end;
+    if link.sop != slice.reference[q].entry[0].sop | link.eop != slice.reference[q].entry[0].eop then
+      error "dequeue wrote a stale head";
+    end;
+    head_writes := head_writes + 1;
+    next.head_table[q].head := slice.head_write.next;
+    next.head_table[q].head_sop := link.sop;
+    next.head_table[q].head_eop := link.eop;
+    next.head_table[q].next := link.successor;
+  end;
+  if slice.visit_overlay.valid & slice.visit_overlay.drain then
+    head_writes := head_writes + 1;
+    next.head_table[slice.visit_overlay.queue] := slice.visit_overlay.word;
+  end;
+  if head_writes > 1 then
+    error "two head-table writes on one edge";
+  end;
+
+  ---- Head update store: clears, then the one post of the edge
+
+  -- keep only the field groups that a post of edge 3 wrote
+  if slice.head_write.valid & slice.head_write.delivered then
+    q := slice.head_write.queue;
+    if slice.head_write.used_head & !slice.head_write.posted_head then
+      clear_store_head(next.store[q]);
+    end;
+    if slice.head_write.used_next & !slice.head_write.posted_next then
+      clear_store_next(next.store[q]);
+    end;
+  end;
+  if slice.visit_compare.valid & slice.visit_compare.drain & !slice.visit_compare.posted then
+    clear_store_head(next.store[slice.visit_compare.queue]);
+    clear_store_next(next.store[slice.visit_compare.queue]);
+  end;
+  if slice.walk_effect.valid & slice.walk_effect.clears then
+    clear_store_head(next.store[slice.walk_effect.queue]);
+    clear_store_next(next.store[slice.walk_effect.queue]);
+  end;
+
+  post_count := 0;
+  if slice.commit.valid & slice.commit.post != NoPost then
+    post_count := post_count + 1;
+    item := slice.commit.item;
+    if slice.commit.post = FirstCell then
+      next.store[item.queue].head_valid := true;
+      next.store[item.queue].head := item.cell;
+      next.store[item.queue].head_sop := item.sop;
+      next.store[item.queue].head_eop := item.eop;
+      clear_store_next(next.store[item.queue]);
+    else
+      next.store[item.queue].next_valid := true;
+      next.store[item.queue].next := item.cell;
+    end;
+  end;
+  if slice.walk_effect.valid & slice.walk_effect.post then
+    post_count := post_count + 1;
+    q := slice.walk_effect.queue;
+    next.store[q].head_valid := true;
+    next.store[q].head := slice.walk_effect.word.head;
+    next.store[q].head_sop := slice.walk_effect.word.head_sop;
+    next.store[q].head_eop := slice.walk_effect.word.head_eop;
+    if slice.walk_effect.next_valid then
+      next.store[q].next_valid := true;
+      next.store[q].next := slice.walk_effect.word.next;
+    else
+      clear_store_next(next.store[q]);
+    end;
+  end;
+  if post_count > 1 then
+    error "two store posts on one edge";
+  end;
+
+  ---- Age sweep: read slot, overlay, compare, walk start
+
+  -- walk start and drain clear, edge S + 3
+  if slice.visit_compare.valid then
+    q := slice.visit_compare.queue;
+    word := slice.visit_compare.word;
+    if slice.visit_compare.expired & !slice.visit_compare.cancel_walk
+       & !(slice.request.valid & slice.request.queue = q)
+       & !slice.walk.active & !walk_in_flight() & !next.walk.active then
+      if isundefined(word.head_sop) | isundefined(word.head) then
+        error "sweep judged an untrusted head word";
+      end;
+      if word.head_sop then
+        if occupancy(q) = 0 then
+          error "drop walk started on an empty queue";
+        end;
+        if slice.reference[q].entry[0].cell != word.head
+           | !slice.reference[q].entry[0].sop then
+          error "drop walk started on a stale head";
+        end;
+        if slice.flags[q].locked then
+          error "drop walk started on a locked queue";
+        end;
+        next.flags[q].locked := true;
+        next.walk.active := true;
+        next.walk.queue := q;
+        next.walk.cell := word.head;
+        next.walk.phase := CellsPhase;
+      end;
+    end;
+  end;
+
+  -- age compare and drain write, edge S + 2
+  next.visit_compare := slice.visit_overlay;
+  if slice.visit_overlay.valid then
+    q := slice.visit_overlay.queue;
+    next.visit_compare.expired := expired;
+    next.visit_compare.posted := slice.visit_overlay.posted | post_to(q);
+    if slice.request.valid & slice.request.queue = q then
+      next.visit_compare.cancel_walk := true;
+    end;
+  end;
+
+  -- overlay, edge S + 1
+  clear_visit(next.visit_overlay);
+  if slice.visit_read.valid then
+    q := slice.visit_read.queue;
+    next.visit_overlay.valid := true;
+    next.visit_overlay.queue := q;
+    next.visit_overlay.word := overlay(q, slice.visit_read.word);
+    next.visit_overlay.drain := slice.store[q].head_valid | slice.store[q].next_valid;
+    next.visit_overlay.cancel_walk := slice.request.valid & slice.request.queue = q;
+    next.visit_overlay.posted := post_to(q);
+  end;
+
+  -- read slot and scan, edge S
+  clear_visit(next.visit_read);
+  sweep_reads := slice.candidate.valid & !slice.request.valid;
+  scan_from := slice.scan_pointer;
+  if sweep_reads then
+    q := slice.candidate.queue;
+    scan_from := q + 1;
+
+    -- drop a candidate that was emptied or locked while it waited for a slot
+    if occupancy(q) > 0 & !slice.flags[q].locked then
+      if !((slice.head_read.valid & slice.head_read.queue = q)
+           | (slice.head_write.valid & slice.head_write.queue = q)) then
+        next.visit_read.valid := true;
+        next.visit_read.queue := q;
+        next.visit_read.word := slice.head_table[q];
+      end;
+    end;
+  end;
+  if !slice.candidate.valid | sweep_reads then
+    undefine next.candidate;
+    next.candidate.valid := false;
+    found := false;
+    for queue: queue_t do
+      if !found & queue >= scan_from & occupancy(queue) > 0 & !slice.flags[queue].locked
+         & !visit_in_flight(queue) & !(sweep_reads & queue = slice.candidate.queue) then
+        found := true;
+        next.candidate.valid := true;
+        next.candidate.queue := queue;
+      end;
+    end;
+    if found then
+      next.scan_pointer := next.candidate.queue;
+    else
+      next.scan_pointer := 0;
+    end;
+  end;
+
+  ---- Free list
+
+  -- clear the bit of the allocation one edge back
+  if slice.allocated[0].valid then
+    if !slice.bitmap[slice.allocated[0].cell] then
+      error "allocated a cell that was not free";
+    end;
+    next.bitmap[slice.allocated[0].cell] := false;
+  end;
+
+  -- return cells
+  if slice.delay.valid then
+    progress := true;
+    release_bit(next.bitmap, slice.delay.cell);
+  end;
+  if slice.walk_effect.valid & slice.walk_effect.frees
+     & slice.commit.valid & !slice.commit.linked then
+    error "walk and enqueue free on one edge";
+  end;
+  if slice.walk_effect.valid & slice.walk_effect.frees then
+    release_bit(next.bitmap, slice.walk_effect.cell);
+  end;
+  if slice.commit.valid & !slice.commit.linked then
+    release_bit(next.bitmap, slice.commit.item.cell);
+  end;
+
+  -- allocate, passing over the cells of the two previous allocations
+  next.snapshot := slice.bitmap;
+  next.allocated[1] := slice.allocated[0];
+  clear_slot(next.allocated[0]);
+  clear_slot(next.free_out);
+  if slice.free_credits > 0 then
+    found := false;
+    if bank_can_allocate(0) & bank_can_allocate(1) then
+      b := bank_choice;
+    elsif bank_can_allocate(1) then
+      b := 1;
+    else
+      b := 0;
+    end;
+    for cell: cell_t do
+      if !found & bank_of(cell) = b & slice.snapshot[cell]
+         & !(slice.allocated[0].valid & slice.allocated[0].cell = cell)
+         & !(slice.allocated[1].valid & slice.allocated[1].cell = cell) then
+        found := true;
+        next.free_out.valid := true;
+        next.free_out.cell := cell;
+        next.allocated[0] := next.free_out;
+        next.free_credits := slice.free_credits - 1;
+      end;
+    end;
+    if found then
+      progress := true;
+    end;
+  end;
+  if slice.free_credit_pulse then
+    next.free_credits := next.free_credits + 1;
+  end;
+
+  ---- Ingress and the enqueue input stages
+
+  -- take the free pointer of the last edge
+  if slice.free_out.valid then
+    if next.pool.count = FREE_DEPTH then
+      error "free pointer beyond the depth";
+    end;
+    next.pool.entry[next.pool.count] := slice.free_out.cell;
+    next.pool.count := next.pool.count + 1;
+  end;
+
+  -- move the FIFO head or the input register up to the tail-table read
+  if slice.tail_read.valid & !enq_commit then
+    next.tail_read.word := slice.tail_table[slice.tail_read.item.queue];
+    if slice.enq_input.valid then
+      if next.fifo.count = ENQ_CREDITS then
+        error "enqueue FIFO overflow";
+      end;
+      next.fifo.entry[next.fifo.count] := slice.enq_input.item;
+      next.fifo.count := next.fifo.count + 1;
+    end;
+  else
+    undefine next.tail_read;
+    next.tail_read.valid := false;
+    if slice.fifo.count > 0 then
+      next.tail_read.valid := true;
+      next.tail_read.item := slice.fifo.entry[0];
+      for i := 0 to ENQ_CREDITS - 1 do
+        if i + 1 < slice.fifo.count then
+          next.fifo.entry[i] := slice.fifo.entry[i + 1];
+        end;
+      end;
+      undefine next.fifo.entry[slice.fifo.count - 1];
+      next.fifo.count := slice.fifo.count - 1;
+      if slice.enq_input.valid then
+        next.fifo.entry[next.fifo.count] := slice.enq_input.item;
+        next.fifo.count := next.fifo.count + 1;
+      end;
+    elsif slice.enq_input.valid then
+      next.tail_read.valid := true;
+      next.tail_read.item := slice.enq_input.item;
+    end;
+    if next.tail_read.valid then
+      next.tail_read.word := slice.tail_table[next.tail_read.item.queue];
+    end;
+  end;
+
+  -- send this cycle's enqueue
+  undefine next.enq_input;
+  next.enq_input.valid := false;
+  next.free_credit_pulse := false;
+  next.enq_credits := slice.enq_credits + (slice.enq_credit_pulse ? 1 : 0);
+  if enq_choice > 0 then
+    q := (enq_choice - 1) / 2;
+    next.enq_input.valid := true;
+    next.enq_input.item.queue := q;
+    next.enq_input.item.cell := next.pool.entry[0];
+    next.enq_input.item.sop := !slice.packet_open[q];
+    next.enq_input.item.eop := (enq_choice - 1) % 2 = 1;
+    next.packet_open[q] := !next.enq_input.item.eop;
+    next.enq_credits := next.enq_credits - 1;
+    next.free_credit_pulse := true;
+    for i := 0 to FREE_DEPTH - 1 do
+      if i + 1 < next.pool.count then
+        next.pool.entry[i] := next.pool.entry[i + 1];
+      end;
+    end;
+    undefine next.pool.entry[next.pool.count - 1];
+    next.pool.count := next.pool.count - 1;
+  end;
+
+  -- dequeue request register, edge 1
+  undefine next.request;
+  next.request.valid := deq_choice > 0;
+  if deq_choice > 0 then
+    next.request.queue := deq_choice - 1;
+  end;
+
+  ---- Reference lists and untrusted words
+
+  if enq_commit & enq_linked then
+    q := enq_item.queue;
+    next.reference[q].entry[next.reference[q].count] := enq_item;
+    next.reference[q].count := next.reference[q].count + 1;
+  end;
+
+  -- forget the link word of a cell that left its queue
+  for i := 0 to 2 do
+    if popped[i].valid then
+      undefine next.link[popped[i].cell];
+      for bank: bank_t do
+        for j := 0 to BUFFER_DEPTH - 1 do
+          if j < next.buffer[bank].count then
+            if next.buffer[bank].entry[j].cell = popped[i].cell then
+              undefine next.buffer[bank].entry[j].word;
+            end;
+          end;
+        end;
+      end;
+    end;
+  end;
+  for bank: bank_t do
+    for j := 0 to BUFFER_DEPTH - 1 do
+      if j < next.buffer[bank].count then
+        found := false;
+        for queue: queue_t do
+          for k := 0 to CELL_COUNT - 1 do
+            if k < next.reference[queue].count then
+              if next.reference[queue].entry[k].cell = next.buffer[bank].entry[j].cell then
+                found := true;
+              end;
+            end;
+          end;
+        end;
+        if !found then
+          undefine next.buffer[bank].entry[j].word;
+        end;
+      end;
+    end;
+  end;
+
+  -- a table word is trusted only while its queue is occupied
+  for queue: queue_t do
+    if next.reference[queue].count = 0 then
+      undefine next.head_table[queue];
+      undefine next.tail_table[queue];
+    end;
+  end;
+
+  ---- Progress once traffic has stopped
+
+  if traffic_stopped then
+    if progress | at_rest() then
+      idle_cycles := 0;
+    elsif idle_cycles + 1 = PROGRESS_LIMIT then
+      error "slice makes no progress after traffic stopped";
+    else
+      idle_cycles := idle_cycles + 1;
+    end;
+  end;
+
+  slice := next;
+end;
+end;
+
+rule "traffic stops"
+  !traffic_stopped
+==>
+begin
+  traffic_stopped := true;
+end;
+
+-- Ownership and state
+
+invariant "every cell has exactly one holder"
+  forall c: cell_t do
+    holders(c) = 1
+  end;
+
+invariant "the lock is held by the walk"
+  forall q: queue_t do
+    slice.flags[q].locked = (slice.walk.active & slice.walk.queue = q)
+  end;
+
+invariant "a queue in discard state is empty"
+  forall q: queue_t do
+    slice.flags[q].discard -> occupancy(q) = 0
+  end;

@@ -1,0 +1,1312 @@
+// Thunersee-QM bench runs
+
+    // Wait until the queues given hold no cell and their dropped cells are back, or report what is left
+    task automatic wait_emptied(int first_lane, int lane_count, int first, int count, int timeout, string what);
+        int waited = 0;
+        forever begin
+            bit busy = 0;
+            for (int lane = first_lane; lane < first_lane + lane_count; lane++) begin
+                for (int queue = first; queue < first + count; queue++) begin
+                    qm_queue entry = lanes[lane].model.queues[queue];
+                    if (entry.pending() > 0 || entry.drop_outstanding > 0) busy = 1;
+                end
+            end
+            if (!busy) break;
+            waited++;
+            if (waited > timeout) begin
+                for (int lane = first_lane; lane < first_lane + lane_count; lane++) begin
+                    for (int queue = first; queue < first + count; queue++) begin
+                        qm_queue entry = lanes[lane].model.queues[queue];
+                        if (entry.pending() > 0 || entry.drop_outstanding > 0) begin
+                            qm_log::error(cycle, $sformatf("lane %0d: %s: queue %0d still holds %0d cells and %0d dropped cells after %0d cycles",
+                                                           lane, what, queue, entry.pending(), entry.drop_outstanding, timeout));
+                        end
+                    end
+                end
+                break;
+            end
+            wait_cycles(1);
+        end
+    endtask
+
+    task automatic wait_queues_empty(int first, int count, int timeout, string what);
+        wait_emptied(0, LANES, first, count, timeout, what);
+    endtask
+
+    task automatic wait_visible(int queue);
+        int waited = 0;
+        forever begin
+            bit all = 1;
+            foreach (lanes[lane]) begin
+                if (lanes[lane].model.queues[queue].pending() > 0 && !lanes[lane].model.head_visible(queue, cycle)) all = 0;
+            end
+            if (all || waited > 200) break;
+            waited++;
+            wait_cycles(1);
+        end
+    endtask
+
+    // Dequeue one queue on every lane, spaced by the scheduler's rule
+    task automatic dequeue_each(int queue, int times, int spacing);
+        repeat (times) begin
+            foreach (lanes[lane]) push_deq(lane, queue);
+            wait_ops();
+            wait_cycles(spacing - 1);
+        end
+    endtask
+
+    task automatic check_credits_full(string what);
+        foreach (lanes[lane]) begin
+            if (lanes[lane].enq_credits != ENQ_CREDITS || lanes[lane].deq_credits != DEQ_CREDITS) begin
+                qm_log::error(cycle, $sformatf("lane %0d: %s: sender holds %0d enq and %0d deq credits with the links idle",
+                                               lane, what, lanes[lane].enq_credits, lanes[lane].deq_credits));
+            end
+        end
+    endtask
+
+    task automatic wait_free_stream();
+        int waited = 0;
+        forever begin
+            bit all = 1;
+            foreach (lanes[lane]) if (lanes[lane].free_received < CELLS) all = 0;
+            if (all || waited > 1400) break;
+            waited++;
+            wait_cycles(1);
+        end
+    endtask
+
+    task automatic wait_sent(int timeout, string what);
+        int waited = 0;
+        forever begin
+            bit all = 1;
+            foreach (lanes[lane]) if (lanes[lane].enq_budget != 0) all = 0;
+            if (all) break;
+            waited++;
+            if (waited > timeout) begin
+                foreach (lanes[lane]) begin
+                    if (lanes[lane].enq_budget != 0) qm_log::error(cycle, $sformatf("lane %0d: %s: %0d cells not sent after %0d cycles", lane, what, lanes[lane].enq_budget, timeout));
+                end
+                break;
+            end
+            wait_cycles(1);
+        end
+    endtask
+
+    // Sustained full rate on every lane
+    task automatic test_workload();
+        watchdog_limit = 6000;
+        write_ok(ADDRESS_CONTROL, 1);
+        foreach (lanes[lane]) begin
+            lanes[lane].set_flows(0, 32);
+            lanes[lane].flows_random = 1;
+            lanes[lane].packet_min = 1;
+            lanes[lane].packet_max = 4;
+            lanes[lane].enq_on = 1;
+        end
+        $display("cycle %0d: workload: building a backlog on 32 queues per lane", cycle);
+        wait_cycles(160);
+
+        // Run both links at full rate
+        foreach (lanes[lane]) begin
+            lanes[lane].deq_on = 1;
+            lanes[lane].deq_visible_only = 1;
+        end
+        wait_cycles(100);
+        $display("cycle %0d: workload: measuring", cycle);
+        start_window();
+        wait_cycles(1000);
+        stop_window();
+        report_rates("workload");
+
+        drain("workload", 2000);
+        wait_responses();
+        check_credits_full("workload");
+        $display("FIGURE enqueue_per_kcycle %0d", lowest_enq_rate());
+        $display("FIGURE dequeue_per_kcycle %0d", lowest_deq_rate());
+        $display("FIGURE dequeue_latency_max %0d", latency_max());
+    endtask
+
+    // Short packets over all 128 queues, one class held by the scheduler
+    task automatic test_shallow();
+        watchdog_limit = 6000;
+        foreach (lanes[lane]) begin
+            lanes[lane].set_flows(0, QUEUES);
+            lanes[lane].flows_random = 1;
+            lanes[lane].packet_min = 1;
+            lanes[lane].packet_max = 3;
+            lanes[lane].enq_on = 1;
+            lanes[lane].deq_on = 1;
+            lanes[lane].deq_visible_only = 1;
+            for (int queue = 0; queue < QUEUES; queue++) lanes[lane].hold[queue] = lanes[lane].class_of[queue] == 5;
+        end
+        $display("cycle %0d: shallow: 1 to 3 cell packets on 128 queues, class 5 held", cycle);
+        wait_cycles(200);
+        start_window();
+        wait_cycles(800);
+        stop_window();
+        report_rates("shallow");
+
+        // Ingress sends every cycle, and the held eighth of the traffic does not leave
+        if (lowest_enq_rate() < 990) qm_log::error(cycle, $sformatf("shallow: lowest enqueue rate %0d per 1000 cycles", lowest_enq_rate()));
+        if (lowest_deq_rate() < 840) qm_log::error(cycle, $sformatf("shallow: lowest delivery rate %0d per 1000 cycles", lowest_deq_rate()));
+
+        $display("cycle %0d: shallow: releasing class 5 and draining", cycle);
+        drain("shallow", 3000);
+        wait_responses();
+        check_credits_full("shallow");
+    endtask
+
+    // Bank spread: twelve interleaved flows, then three live queues beside 990 held cells
+    task automatic test_banks();
+        watchdog_limit = 8000;
+        foreach (lanes[lane]) begin
+            lanes[lane].set_flows(0, 12);
+            lanes[lane].packet_min = 8;
+            lanes[lane].packet_max = 8;
+            lanes[lane].enq_on = 1;
+        end
+        $display("cycle %0d: banks: twelve flows interleaved cell by cell", cycle);
+        wait_cycles(100);
+        foreach (lanes[lane]) begin
+            lanes[lane].deq_on = 1;
+            lanes[lane].deq_visible_only = 1;
+        end
+        wait_cycles(60);
+        start_window();
+        wait_cycles(600);
+        stop_window();
+        report_rates("banks interleave");
+        if (lowest_enq_rate() < 990) qm_log::error(cycle, $sformatf("banks: lowest enqueue rate %0d per 1000 cycles", lowest_enq_rate()));
+        if (lowest_deq_rate() < 990) qm_log::error(cycle, $sformatf("banks: lowest delivery rate %0d per 1000 cycles", lowest_deq_rate()));
+        drain("banks interleave", 1000);
+
+        // Fill 30 held queues with 33 cells each
+        $display("cycle %0d: banks: holding 990 cells in 30 queues", cycle);
+        foreach (lanes[lane]) begin
+            lanes[lane].traffic_off();
+            lanes[lane].set_flows(12, 30);
+            lanes[lane].hold_range(12, 30, 1);
+            lanes[lane].packet_min = 33;
+            lanes[lane].packet_max = 33;
+            lanes[lane].enq_budget = 990;
+            lanes[lane].enq_on = 1;
+        end
+        wait_sent(1200, "banks");
+
+        // Three live queues at full rate
+        foreach (lanes[lane]) begin
+            lanes[lane].set_flows(0, 3);
+            lanes[lane].packet_min = 1;
+            lanes[lane].packet_max = 4;
+            lanes[lane].enq_budget = -1;
+            lanes[lane].deq_on = 1;
+            lanes[lane].deq_visible_only = 1;
+        end
+        wait_cycles(60);
+        start_window();
+        wait_cycles(400);
+        stop_window();
+        report_rates("banks three live queues");
+        foreach (lanes[lane]) begin
+            if (lanes[lane].window_enq < 200) qm_log::error(cycle, $sformatf("lane %0d: banks: only %0d enqueues in 400 cycles beside the held cells", lane, lanes[lane].window_enq));
+        end
+
+        drain("banks", 2500);
+        wait_responses();
+        check_credits_full("banks");
+    endtask
+
+    // Sweep interval at 80% dequeue load, and expired heads under dequeues every third cycle
+    task automatic test_sweep();
+        int interval = 0;
+        int oldest = 0;
+        watchdog_limit = 9000;
+
+        write_limit(0, CLASS_LIMIT_MAX);
+        write_limit(1, 0);
+        write_limit(2, 0);
+        write_ok(ADDRESS_CONTROL, 1);
+
+        // Let ingress take every free cell while a backlog builds
+        foreach (lanes[lane]) begin
+            lanes[lane].set_hoard(1);
+            for (int queue = 0; queue < QUEUES; queue++) lanes[lane].class_of[queue] = (queue >= 96) ? 1 : 0;
+            lanes[lane].set_flows(0, 96);
+            lanes[lane].flows_random = 1;
+            lanes[lane].packet_min = 1;
+            lanes[lane].packet_max = 3;
+            lanes[lane].enq_percent = 30;
+            lanes[lane].enq_on = 1;
+            lanes[lane].hold_range(96, 32, 1);
+            lanes[lane].probe_first = 96;
+            lanes[lane].probe_count = 32;
+        end
+        $display("cycle %0d: sweep: backlog on 96 live queues while ingress takes every free cell", cycle);
+        wait_free_stream();
+
+        // The figure is the longest time from a probe's enqueue at the west pins to its cell's return on free_.
+        // A probe is a single-cell packet of class 1 (limit 0) in a held queue, and ingress holds every other
+        // free cell, so the probe's cell comes back as soon as its walk frees it. A probe cannot expire before
+        // it is enqueued, so the figure bounds from above how long an expired head waits for a visit, with up
+        // to one tick of stamping and the walk and free_ latency added. With probes kept in 32 queues beside
+        // 96 occupied live queues, the expiry ticks fall at every phase of the round, and the longest wait
+        // approaches the interval between two visits of one head.
+        foreach (lanes[lane]) begin
+            lanes[lane].enq_percent = 80;
+            lanes[lane].deq_percent = 80;
+            lanes[lane].deq_on = 1;
+            lanes[lane].deq_visible_only = 1;
+            lanes[lane].probe_on = 1;
+        end
+        wait_cycles(200);
+        $display("cycle %0d: sweep: measuring probes at 80%% load", cycle);
+        foreach (lanes[lane]) lanes[lane].probe_measure = 1;
+        start_window();
+        wait_cycles(1600);
+        stop_window();
+        foreach (lanes[lane]) begin
+            lanes[lane].probe_on = 0;
+            lanes[lane].probe_measure = 0;
+        end
+        for (int waited = 0; waited < 1300; waited++) begin
+            int left = 0;
+            foreach (lanes[lane]) left += lanes[lane].probe_oldest(cycle) > 0;
+            if (left == 0) break;
+            wait_cycles(1);
+        end
+        foreach (lanes[lane]) begin
+            $display("cycle %0d: sweep lane %0d: %0d probes, longest %0d cycles", cycle, lane, lanes[lane].probe_samples, lanes[lane].probe_interval_max);
+            if (lanes[lane].probe_interval_max > interval) interval = lanes[lane].probe_interval_max;
+            if (lanes[lane].probe_oldest(cycle) > oldest) oldest = lanes[lane].probe_oldest(cycle);
+            if (lanes[lane].probe_samples < 32) qm_log::error(cycle, $sformatf("lane %0d: sweep: only %0d probes came back", lane, lanes[lane].probe_samples));
+        end
+        if (oldest > 0) qm_log::error(cycle, $sformatf("sweep: a probe has waited %0d cycles and is still queued", oldest));
+        if (interval > 1024 + TICK + 64) qm_log::error(cycle, $sformatf("sweep: a probe waited %0d cycles for its drop", interval));
+        report_rates("sweep");
+        if (lowest_deq_rate() < 780) qm_log::error(cycle, $sformatf("sweep: lowest delivery rate %0d per 1000 cycles, below the 80%% load", lowest_deq_rate()));
+        drain("sweep live queues", 2000);
+
+        // Expired heads under dequeues of the same queue every third cycle
+        $display("cycle %0d: sweep: two expiring queues dequeued every third cycle", cycle);
+        foreach (lanes[lane]) begin
+            lanes[lane].traffic_off();
+            lanes[lane].class_of[5] = 2;
+            lanes[lane].class_of[6] = 2;
+            lanes[lane].set_flows(5, 2);
+            lanes[lane].packet_min = 1;
+            lanes[lane].packet_max = 3;
+            lanes[lane].enq_percent = 50;
+            lanes[lane].enq_on = 1;
+            lanes[lane].deq_on = 1;
+        end
+        wait_cycles(800);
+        foreach (lanes[lane]) begin
+            $display("cycle %0d: sweep lane %0d: %0d cells delivered, %0d packets dropped", cycle, lane, lanes[lane].delivered, lanes[lane].model.dropped_total);
+        end
+        drain("sweep", 2000);
+        wait_responses();
+        check_cells("sweep");
+        $display("FIGURE sweep_interval_max %0d", interval);
+    endtask
+
+    // Class limits, drops and the drop counters
+    task automatic test_aging();
+        int limits[CLASSES] = '{CLASS_LIMIT_MAX, 0, 1, 2, 3, 4, 5, 6};
+        int saturating[3] = '{40000, 'hFFFF, CLASS_LIMIT_MAX + 1};
+        watchdog_limit = 8000;
+
+        // Read, write and saturate the limits
+        $display("cycle %0d: aging: class limit registers", cycle);
+        check_limits();
+        foreach (saturating[index]) begin
+            write_limit(7, saturating[index]);
+            expect_read(ADDRESS_CLASS_LIMIT + 4 * 7, CLASS_LIMIT_MAX, "CLASS_LIMIT_7 after a write above the maximum");
+        end
+        for (int class_index = 0; class_index < CLASSES; class_index++) write_limit(class_index, limits[class_index]);
+        check_limits();
+        expect_read(ADDRESS_CONTROL, 0, "CONTROL after reset");
+
+        // Held packets of every class, with background traffic of class 0
+        foreach (lanes[lane]) begin
+            lanes[lane].set_hoard(1);
+            for (int queue = 0; queue < QUEUES; queue++) lanes[lane].class_of[queue] = 0;
+            lanes[lane].set_flows(0, 16);
+            lanes[lane].flows_random = 1;
+            lanes[lane].packet_min = 1;
+            lanes[lane].packet_max = 4;
+            lanes[lane].enq_percent = 50;
+            lanes[lane].deq_percent = 50;
+            lanes[lane].enq_on = 1;
+            lanes[lane].deq_on = 1;
+            lanes[lane].deq_visible_only = 1;
+            lanes[lane].hold_range(64, 64, 1);
+            for (int class_index = 1; class_index < CLASSES; class_index++) begin
+                repeat (3) push_packet(lane, 64 + class_index, lanes[lane].random.range(1, 3), class_index);
+            end
+
+            // The queue's class comes from the enqueue that made it occupied
+            push_packet(lane, 80, 2, 3);
+            push_packet(lane, 80, 1, 6);
+            push_packet(lane, 80, 3, 6);
+
+            // A started packet is never dropped
+            push_packet(lane, 90, 3, 1);
+        end
+        $display("cycle %0d: aging: held packets of every class, sweep disabled", cycle);
+        wait_ops();
+        wait_visible(90);
+        foreach (lanes[lane]) push_deq(lane, 90);
+        wait_ops();
+
+        // Nothing may drop while the sweep is disabled
+        wait_cycles(8 * TICK);
+        foreach (lanes[lane]) begin
+            if (lanes[lane].model.dropped_total != 0) qm_log::error(cycle, $sformatf("lane %0d: aging: drops with the sweep disabled", lane));
+        end
+
+        $display("cycle %0d: aging: sweep enabled", cycle);
+        write_ok(ADDRESS_CONTROL, 1);
+        expect_read(ADDRESS_CONTROL, 1, "CONTROL");
+        wait_queues_empty(65, 7, 1024 + 8 * TICK + 300, "aging");
+        wait_queues_empty(80, 1, 100, "aging");
+        foreach (lanes[lane]) begin
+            if (lanes[lane].model.queues[90].pending() != 2) qm_log::error(cycle, $sformatf("lane %0d: aging: the started packet lost cells", lane));
+        end
+
+        // A lowered limit takes effect
+        $display("cycle %0d: aging: lowering a limit under held packets", cycle);
+        write_limit(4, CLASS_LIMIT_MAX);
+        foreach (lanes[lane]) push_packet(lane, 100, 2, 4);
+        wait_ops();
+        wait_cycles(4 * TICK);
+        foreach (lanes[lane]) begin
+            if (lanes[lane].model.queues[100].pending() != 2) qm_log::error(cycle, $sformatf("lane %0d: aging: packet dropped under the maximum limit", lane));
+        end
+        write_limit(4, 2);
+        wait_queues_empty(100, 1, 1024 + 4 * TICK + 300, "aging lowered limit");
+
+        // Counters once the walks have settled
+        foreach (lanes[lane]) lanes[lane].enq_on = 0;
+        wait_cycles(DROP_SETTLE + 16);
+        $display("cycle %0d: aging: reading the drop counters", cycle);
+        check_drop_counts(0, 1);
+        for (int lane = 1; lane < LANES; lane++) begin
+            foreach (limits[class_index]) begin
+                int value;
+                if (class_index != lane && class_index != 3 && class_index != 4) continue;
+                read_ok(ADDRESS_DROP_COUNT + 4 * (CLASSES * lane + class_index), value);
+                top.check_drop_count(lane, class_index, ahb_start, ahb_end, value);
+            end
+        end
+
+        drain("aging", 1500);
+        wait_responses();
+        check_cells("aging");
+    endtask
+
+    // Core reset and fabric reset, each alone in mid-traffic
+    task automatic test_resets();
+        int value;
+        bit error;
+        watchdog_limit = 8000;
+
+        write_limit(2, 100);
+        write_limit(3, 777);
+        write_ok(ADDRESS_CONTROL, 1);
+        foreach (lanes[lane]) begin
+            lanes[lane].set_flows(0, 64);
+            lanes[lane].flows_random = 1;
+            lanes[lane].packet_min = 1;
+            lanes[lane].packet_max = 4;
+            lanes[lane].enq_on = 1;
+            lanes[lane].deq_on = 1;
+            lanes[lane].deq_percent = 90;
+            lanes[lane].deq_visible_only = 1;
+        end
+        $display("cycle %0d: resets: traffic on every lane", cycle);
+        wait_cycles(300);
+
+        // Core reset alone, with AHB accesses while it is asserted
+        $display("cycle %0d: resets: core reset in mid-traffic", cycle);
+        @(negedge core_clk);
+        #(core_period / 3.0);
+        core_rst_n = 0;
+        wait_cycles(4);
+        reg_read(ADDRESS_CLASS_LIMIT, value, error);
+        if (!error) qm_log::error(cycle, "CLASS_LIMIT_0 read in core reset got OKAY");
+        reg_write(ADDRESS_CLASS_LIMIT + 4, 5, error);
+        if (!error) qm_log::error(cycle, "CLASS_LIMIT_1 write in core reset got OKAY");
+        read_ok(ADDRESS_STATUS, value);
+        if (value[0]) qm_log::error(cycle, "STATUS.core_ready is set in core reset");
+        expect_read(ADDRESS_ID, ID_VALUE, "ID in core reset");
+        foreach (lanes[lane]) begin
+            lanes[lane].traffic_off();
+            lanes[lane].set_hoard(1);
+        end
+        @(negedge core_clk);
+        #(core_period / 5.0);
+        core_rst_n = 1;
+
+        // First credits are used at once
+        foreach (lanes[lane]) begin
+            push_deq(lane, 3);
+            push_enq(lane, 4, 1, 1, 4);
+        end
+        wait_ops();
+        wait_ready("core reset");
+        wait_visible(4);
+        foreach (lanes[lane]) push_deq(lane, 4);
+        wait_ops();
+        wait_responses();
+        foreach (lanes[lane]) begin
+            if (lanes[lane].delivered == 0) qm_log::error(cycle, $sformatf("lane %0d: resets: first enqueue after core reset not delivered", lane));
+        end
+        wait_core_ready();
+        check_limits();
+        expect_read(ADDRESS_CONTROL, 0, "CONTROL after core reset");
+        check_parity_status();
+        check_drop_counts(0, 1);
+        check_credits_full("after core reset");
+
+        // Traffic again, while ingress takes every free cell
+        write_limit(3, 777);
+        write_ok(ADDRESS_CONTROL, 1);
+        foreach (lanes[lane]) begin
+            lanes[lane].set_flows(0, 64);
+            lanes[lane].flows_random = 1;
+            lanes[lane].packet_min = 1;
+            lanes[lane].packet_max = 4;
+            lanes[lane].enq_on = 1;
+            lanes[lane].deq_on = 1;
+            lanes[lane].deq_percent = 90;
+            lanes[lane].deq_visible_only = 1;
+        end
+        wait_cycles(200);
+
+        // Fabric reset alone, then accesses in its first cycle
+        $display("cycle %0d: resets: fabric reset in mid-traffic", cycle);
+        @(posedge fabric_clk);
+        fabric_rst_n <= 0;
+        repeat (3) @(posedge fabric_clk);
+        fabric_rst_n <= 1;
+        ahb(0, ADDRESS_ID, 0, 2, 1, value, error);
+        if (error || value != ID_VALUE) qm_log::error(cycle, $sformatf("ID read in the first cycle after fabric reset: %08h, error %0d", value, error));
+        @(posedge fabric_clk);
+        fabric_rst_n <= 0;
+        repeat (2) @(posedge fabric_clk);
+        fabric_rst_n <= 1;
+        ahb(0, ADDRESS_CLASS_LIMIT + 12, 0, 2, 1, value, error);
+        if (error || value != 777) qm_log::error(cycle, $sformatf("CLASS_LIMIT_3 read in the first cycle after fabric reset: %0d, error %0d", value, error));
+        @(posedge fabric_clk);
+        fabric_rst_n <= 0;
+        repeat (2) @(posedge fabric_clk);
+        fabric_rst_n <= 1;
+        ahb(1, ADDRESS_CLASS_LIMIT + 8, 200, 2, 1, value, error);
+        if (error) qm_log::error(cycle, "CLASS_LIMIT_2 write in the first cycle after fabric reset got ERROR");
+        else apply_write(ADDRESS_CLASS_LIMIT + 8, 200, ahb_end);
+        check_limits();
+        expect_read(ADDRESS_CONTROL, 1, "CONTROL after fabric reset");
+
+        // Fabric reset during a class-limit write, at several points of the handshake
+        for (int offset = 0; offset < 5; offset++) begin
+            int old_value = top.settings.limit[4].current();
+            int new_value = 1000 + offset;
+            fork
+                begin
+                    bit unused;
+                    reg_write(ADDRESS_CLASS_LIMIT + 16, new_value, unused);
+                end
+                begin
+                    repeat (offset + 1) @(posedge fabric_clk);
+                    fabric_rst_n <= 0;
+                    repeat (2) @(posedge fabric_clk);
+                    fabric_rst_n <= 1;
+                end
+            join
+            wait_cycles(8);
+            read_ok(ADDRESS_CLASS_LIMIT + 16, value);
+            if (value != old_value && value != new_value) begin
+                qm_log::error(cycle, $sformatf("CLASS_LIMIT_4 reads %0d after a fabric reset during the write of %0d over %0d", value, new_value, old_value));
+            end
+            if (value != top.settings.limit[4].current()) top.write_limit(ahb_start, 4, value);
+        end
+        check_limits();
+
+        // Every cell back once traffic stops
+        drain("resets", 2000);
+        wait_responses();
+        check_cells("resets");
+        check_credits_full("resets");
+
+        // Core reset with a core-domain access in flight
+        $display("cycle %0d: resets: core reset during an AHB read", cycle);
+        fork
+            begin
+                reg_read(ADDRESS_DROP_COUNT, value, error);
+                if (!error) qm_log::error(cycle, "DROP_COUNT read in flight at core reset got OKAY");
+            end
+            begin
+                @(posedge fabric_clk);
+                @(posedge fabric_clk);
+                #(0.2);
+                core_rst_n = 0;
+            end
+        join
+        wait_cycles(6);
+        core_rst_n = 1;
+        wait_ready("core reset during an AHB read");
+        wait_core_ready();
+        check_limits();
+        foreach (lanes[lane]) begin
+            lanes[lane].set_flows(0, 16);
+            lanes[lane].enq_on = 1;
+            lanes[lane].deq_on = 1;
+        end
+        wait_cycles(150);
+        drain("resets", 1000);
+        wait_responses();
+    endtask
+
+    // Memory BIST entered and left with traffic running
+    task automatic test_bist();
+        int value;
+        int cycles;
+        int started;
+        int polls = 0;
+        watchdog_limit = 12000;
+
+        // A start outside BIST mode is ignored
+        write_ok(ADDRESS_BIST_CONTROL, 1);
+        wait_cycles(40);
+        expect_read(ADDRESS_BIST_STATUS, 0, "BIST_STATUS after a start in func mode");
+        expect_read(ADDRESS_BIST_CONTROL, 0, "BIST_CONTROL");
+
+        foreach (lanes[lane]) begin
+            lanes[lane].set_flows(0, 32);
+            lanes[lane].flows_random = 1;
+            lanes[lane].packet_min = 1;
+            lanes[lane].packet_max = 4;
+            lanes[lane].enq_on = 1;
+            lanes[lane].deq_on = 1;
+            lanes[lane].deq_percent = 90;
+        end
+        wait_cycles(200);
+
+        // Enter BIST through a core reset, with credits and pointers held
+        $display("cycle %0d: bist: entering BIST mode", cycle);
+        @(negedge core_clk);
+        #(core_period / 3.0);
+        core_rst_n = 0;
+        wait_cycles(4);
+        mbist_mode = 1;
+        wait_cycles(4);
+        core_rst_n = 1;
+        foreach (lanes[lane]) lanes[lane].traffic_off();
+        wait_core_ready();
+        read_ok(ADDRESS_STATUS, value);
+        if (value[1:0] != 2'b11) qm_log::error(cycle, $sformatf("STATUS reads %08h in BIST mode", value));
+
+        // Run the march, with a second start ignored while it is busy
+        write_ok(ADDRESS_BIST_CONTROL, 1);
+        started = ahb_end;
+        expect_read(ADDRESS_BIST_STATUS, 1, "BIST_STATUS while the march runs");
+        write_ok(ADDRESS_BIST_CONTROL, 1);
+        value = 0;
+        while (!value[1] && polls < 1000) begin
+            wait_cycles(64);
+            read_ok(ADDRESS_BIST_STATUS, value);
+            polls++;
+        end
+        cycles = cycle - started;
+        $display("cycle %0d: bist: done within %0d cycles of the start", cycle, cycles);
+        expect_read(ADDRESS_BIST_STATUS, 2, "BIST_STATUS after the march");
+        expect_read(ADDRESS_BIST_FAIL_LOW, 0, "BIST_FAIL_LOW");
+        expect_read(ADDRESS_BIST_FAIL_HIGH, 0, "BIST_FAIL_HIGH");
+        read_ok(ADDRESS_BIST_CYCLES, value);
+        if (value < 5120 || value > BIST_CYCLES_MAX || value > cycles) begin
+            qm_log::error(cycle, $sformatf("BIST_CYCLES reads %0d, with the march seen done within %0d cycles", value, cycles));
+        end
+        if (bist_noise != 0) qm_log::error(cycle, $sformatf("bist: %0d cycles with a credit, free pointer or response in BIST mode", bist_noise));
+        $display("FIGURE bist_cycles %0d", value);
+
+        // Leave BIST through a core reset
+        $display("cycle %0d: bist: leaving BIST mode", cycle);
+        @(negedge core_clk);
+        #(core_period / 3.0);
+        core_rst_n = 0;
+        wait_cycles(4);
+        mbist_mode = 0;
+        wait_cycles(4);
+        core_rst_n = 1;
+        wait_ready("BIST exit");
+        wait_core_ready();
+        expect_read(ADDRESS_BIST_STATUS, 0, "BIST_STATUS after BIST exit");
+        expect_read(ADDRESS_BIST_FAIL_LOW, 0, "BIST_FAIL_LOW after BIST exit");
+        expect_read(ADDRESS_BIST_CYCLES, 0, "BIST_CYCLES after BIST exit");
+
+        // Every queue is empty after the clear
+        for (int queue = 0; queue < QUEUES; queue++) begin
+            foreach (lanes[lane]) push_deq(lane, queue);
+        end
+        wait_ops();
+        wait_responses();
+
+        foreach (lanes[lane]) begin
+            lanes[lane].set_flows(0, 32);
+            lanes[lane].enq_on = 1;
+            lanes[lane].deq_on = 1;
+        end
+        wait_cycles(150);
+        drain("bist", 1000);
+        wait_responses();
+        check_credits_full("bist");
+    endtask
+
+    // Parity errors in the path of dequeues and of a drop walk
+    task automatic test_parity();
+        int walk_cells[LANES][$];
+        int value;
+        watchdog_limit = 8000;
+
+        write_limit(1, CLASS_LIMIT_MAX);
+        write_ok(ADDRESS_CONTROL, 1);
+        foreach (lanes[lane]) begin
+            lanes[lane].set_hoard(1);
+            for (int queue = 0; queue < QUEUES; queue++) lanes[lane].class_of[queue] = 0;
+            lanes[lane].set_flows(0, 32);
+            lanes[lane].flows_random = 1;
+            lanes[lane].packet_min = 1;
+            lanes[lane].packet_max = 4;
+            lanes[lane].enq_percent = 60;
+            lanes[lane].deq_percent = 60;
+            lanes[lane].enq_on = 1;
+            lanes[lane].deq_on = 1;
+            lanes[lane].deq_visible_only = 1;
+            lanes[lane].hold_range(40, 2, 1);
+            if (lane < 4) push_packet(lane, 40, 3, 0);
+            else for (int index = 0; index < 5; index++) push_enq(lane, 41, index == 0, 0, 1);
+        end
+        wait_ops();
+        wait_cycles(60);
+
+        // Inject with every enqueue stopped, so the next enqueue is the one chosen
+        $display("cycle %0d: parity: injecting into every slice", cycle);
+        foreach (lanes[lane]) lanes[lane].enq_on = 0;
+        wait_cycles(12);
+        write_ok(ADDRESS_PARITY_INJECT, 'hFF);
+        expect_read(ADDRESS_PARITY_INJECT, 0, "PARITY_INJECT");
+        wait_cycles(32);
+        foreach (lanes[lane]) begin
+            if (lane < 4) push_enq(lane, 40, 1, 1, 0);
+            else push_enq(lane, 41, 0, 0, 1);
+        end
+        wait_ops();
+        for (int lane = 4; lane < LANES; lane++) begin
+            for (int index = 0; index < 4; index++) walk_cells[lane].push_back(lanes[lane].model.queues[41].packets[0].cells[index]);
+            for (int index = 0; index < 4; index++) push_enq(lane, 41, 0, index == 3, 1);
+        end
+        wait_ops();
+        foreach (lanes[lane]) lanes[lane].enq_on = 1;
+
+        // Dequeue lanes 0 to 3 into the bad word, and let a walk reach it on lanes 4 to 7
+        $display("cycle %0d: parity: dequeues on lanes 0 to 3, a drop walk on lanes 4 to 7", cycle);
+        for (int step = 0; step < 6; step++) begin
+            for (int lane = 0; lane < 4; lane++) push_deq(lane, 40);
+            wait_ops();
+            wait_cycles(4);
+        end
+        wait_responses();
+        write_limit(1, 0);
+        wait_queues_empty(41, 1, 1024 + 3 * TICK + 200, "parity walk");
+        for (int lane = 4; lane < LANES; lane++) push_deq(lane, 41);
+        wait_ops();
+        wait_responses();
+        foreach (lanes[lane]) begin
+            int queue = (lane < 4) ? 40 : 41;
+            if (!lanes[lane].model.queues[queue].broken) qm_log::error(cycle, $sformatf("lane %0d: parity: queue %0d never answered error", lane, queue));
+            foreach (walk_cells[lane][index]) begin
+                if (lanes[lane].model.state[walk_cells[lane][index]] != CELL_HELD) begin
+                    qm_log::error(cycle, $sformatf("lane %0d: parity: cell %0d ahead of the bad word was not freed by the walk", lane, walk_cells[lane][index]));
+                end
+            end
+        end
+
+        // Enqueues to a broken queue are freed
+        foreach (lanes[lane]) push_packet(lane, (lane < 4) ? 40 : 41, 2, 0);
+        wait_ops();
+
+        // Status and its clear
+        wait_cycles(PARITY_SETTLE);
+        check_parity_status();
+        expect_read(ADDRESS_PARITY_STATUS, 'hFF, "PARITY_STATUS after the errors");
+        write_ok(ADDRESS_PARITY_STATUS, 'h0F);
+        expect_read(ADDRESS_PARITY_STATUS, 'hF0, "PARITY_STATUS after clearing bits 0 to 3");
+        write_ok(ADDRESS_PARITY_STATUS, 'h00);
+        expect_read(ADDRESS_PARITY_STATUS, 'hF0, "PARITY_STATUS after writing 0");
+        write_ok(ADDRESS_PARITY_STATUS, 'hF0);
+        expect_read(ADDRESS_PARITY_STATUS, 0, "PARITY_STATUS after clearing every bit");
+
+        drain("parity", 1500);
+        wait_responses();
+        check_cells("parity");
+        for (int lane = 0; lane < LANES; lane++) begin
+            read_ok(ADDRESS_DROP_COUNT + 4 * (CLASSES * lane + ((lane < 4) ? 0 : 1)), value);
+            top.check_drop_count(lane, (lane < 4) ? 0 : 1, ahb_start, ahb_end, value);
+        end
+
+        // The next core reset frees the broken queues
+        $display("cycle %0d: parity: core reset returns the broken queues' cells", cycle);
+        restart("parity reset");
+        wait_core_ready();
+        expect_read(ADDRESS_PARITY_STATUS, 0, "PARITY_STATUS after core reset");
+        foreach (lanes[lane]) begin
+            lanes[lane].set_hoard(1);
+            push_packet(lane, (lane < 4) ? 40 : 41, 2, 0);
+        end
+        wait_ops();
+        wait_visible(40);
+        wait_visible(41);
+        drain("parity after reset", 1000);
+        wait_responses();
+        check_cells("parity after reset");
+    endtask
+
+    // Long packets, every cell in use, and discard to EOP
+    task automatic test_longpacket();
+        int total;
+        watchdog_limit = 9000;
+
+        write_limit(3, 2);
+        write_limit(4, CLASS_LIMIT_MAX);
+        write_limit(5, 1);
+        write_ok(ADDRESS_CONTROL, 1);
+
+        // Lanes 0 to 3 take a 1,024-cell packet under a short limit, lanes 4 to 7 fill every cell
+        $display("cycle %0d: longpacket: a 1024-cell packet on lanes 0 to 3, every cell queued on lanes 4 to 7", cycle);
+        foreach (lanes[lane]) begin
+            lanes[lane].set_hoard(1);
+            if (lane < 4) begin
+                lanes[lane].class_of[7] = 3;
+                lanes[lane].set_flows(7, 1);
+                lanes[lane].hold[7] = 1;
+                lanes[lane].packet_min = CELLS;
+                lanes[lane].packet_max = CELLS;
+            end else begin
+                for (int queue = 16; queue < 80; queue++) lanes[lane].class_of[queue] = 4;
+                lanes[lane].set_flows(16, 64);
+                lanes[lane].hold_range(16, 64, 1);
+                lanes[lane].packet_min = 4;
+                lanes[lane].packet_max = 4;
+            end
+            lanes[lane].enq_budget = CELLS;
+            lanes[lane].enq_on = 1;
+        end
+        wait_sent(1500, "longpacket");
+        foreach (lanes[lane]) lanes[lane].enq_on = 0;
+        for (int lane = 4; lane < LANES; lane++) begin
+            total = lanes[lane].model.pending_total();
+            if (total != CELLS) qm_log::error(cycle, $sformatf("lane %0d: longpacket: %0d cells queued, expected every cell", lane, total));
+        end
+
+        // Every head of lanes 4 to 7 expires at once, which keeps every walk busy
+        $display("cycle %0d: longpacket: every head of lanes 4 to 7 expired", cycle);
+        write_limit(4, 0);
+        wait_emptied(4, 4, 16, 64, 3000, "longpacket every walk busy");
+
+        // Discard to EOP after a walk empties an open packet
+        $display("cycle %0d: longpacket: open packet dropped on lanes 4 to 7, the rest discarded", cycle);
+        for (int lane = 4; lane < LANES; lane++) begin
+            lanes[lane].hold[100] = 1;
+            for (int index = 0; index < 10; index++) push_enq(lane, 100, index == 0, 0, 5);
+        end
+        wait_ops();
+        wait_emptied(4, 4, 100, 1, 1024 + 3 * TICK + 300, "longpacket open packet");
+        for (int lane = 4; lane < LANES; lane++) begin
+            for (int index = 0; index < 10; index++) push_enq(lane, 100, 0, index == 9, 5);
+            push_enq(lane, 100, 1, 1, 5);
+        end
+        wait_ops();
+        wait_visible(100);
+        for (int lane = 4; lane < LANES; lane++) push_deq(lane, 100);
+        wait_ops();
+        wait_responses();
+        for (int lane = 4; lane < LANES; lane++) begin
+            if (lanes[lane].model.queues[100].pending() != 0) qm_log::error(cycle, $sformatf("lane %0d: longpacket: packet after the discard not delivered", lane));
+        end
+
+        // The long packet is dropped whole, and its queue works again
+        wait_emptied(0, 4, 7, 1, 5000, "longpacket");
+        for (int lane = 0; lane < 4; lane++) begin
+            if (lanes[lane].model.dropped_total != 1) qm_log::error(cycle, $sformatf("lane %0d: longpacket: %0d packets dropped, expected 1", lane, lanes[lane].model.dropped_total));
+            lanes[lane].hold[7] = 0;
+            push_packet(lane, 7, 2, 3);
+        end
+        wait_ops();
+        wait_visible(7);
+        for (int lane = 0; lane < 4; lane++) push_deq(lane, 7);
+        wait_ops();
+        wait_cycles(2);
+        for (int lane = 0; lane < 4; lane++) push_deq(lane, 7);
+        wait_ops();
+        wait_responses();
+
+        drain("longpacket", 1000);
+        wait_responses();
+        check_cells("longpacket");
+        wait_cycles(DROP_SETTLE);
+        for (int lane = 0; lane < LANES; lane++) begin
+            for (int class_index = 3; class_index <= 5; class_index++) begin
+                int value;
+                if ((lane < 4) != (class_index == 3)) continue;
+                read_ok(ADDRESS_DROP_COUNT + 4 * (CLASSES * lane + class_index), value);
+                top.check_drop_count(lane, class_index, ahb_start, ahb_end, value);
+            end
+        end
+    endtask
+
+    // Directed races on one queue
+    task automatic test_ordering();
+        watchdog_limit = 6000;
+        foreach (lanes[lane]) begin
+            lanes[lane].set_hoard(1);
+            lanes[lane].newest_first = 1;
+        end
+        wait_cycles(100);
+
+        // Back-to-back enqueues of one queue
+        $display("cycle %0d: ordering: back-to-back enqueues", cycle);
+        foreach (lanes[lane]) begin
+            push_packet(lane, 10, 4, 2);
+            push_packet(lane, 10, 1, 2);
+            push_packet(lane, 10, 3, 2);
+        end
+        wait_ops();
+        wait_visible(10);
+        dequeue_each(10, 8, 3);
+
+        // Enqueue and dequeue of one queue in one cycle
+        $display("cycle %0d: ordering: enqueue and dequeue in one cycle", cycle);
+        foreach (lanes[lane]) push_packet(lane, 11, 1, 1);
+        wait_ops();
+        wait_visible(11);
+        foreach (lanes[lane]) push_enqdeq(lane, 11, 1, 1, 1);
+        wait_ops();
+        wait_cycles(3);
+        wait_visible(11);
+        dequeue_each(11, 1, 3);
+
+        // Last-cell dequeue while an enqueue appends, at three offsets
+        $display("cycle %0d: ordering: last cell dequeued during an append", cycle);
+        for (int offset = 0; offset < 3; offset++) begin
+            foreach (lanes[lane]) push_packet(lane, 12, 1, 1);
+            wait_ops();
+            wait_visible(12);
+            foreach (lanes[lane]) push_deq(lane, 12);
+            wait_ops();
+            wait_cycles(offset);
+            foreach (lanes[lane]) push_packet(lane, 12, 1, 1);
+            wait_ops();
+            wait_cycles(3);
+            dequeue_each(12, 1, 3);
+            wait_responses();
+            wait_visible(12);
+            dequeue_each(12, 1, 3);
+            wait_responses();
+        end
+
+        // First enqueue of a queue, then dequeues before its credit returns
+        $display("cycle %0d: ordering: dequeue racing the first enqueue", cycle);
+        foreach (lanes[lane]) begin
+            push_enq(lane, 17, 1, 1, 0);
+            push_deq(lane, 17);
+        end
+        wait_ops();
+        wait_cycles(3);
+        wait_visible(17);
+        dequeue_each(17, 1, 3);
+        wait_responses();
+        dequeue_each(17, 1, 3);
+
+        // A delivered cell reused in another queue, then an enqueue to the first queue
+        $display("cycle %0d: ordering: cell reuse in another queue", cycle);
+        foreach (lanes[lane]) push_packet(lane, 13, 1, 0);
+        wait_ops();
+        wait_visible(13);
+        dequeue_each(13, 1, 3);
+        wait_responses();
+        wait_cycles(REUSE_DISTANCE + 12);
+        foreach (lanes[lane]) begin
+            push_packet(lane, 14, 1, 0);
+            push_packet(lane, 13, 1, 0);
+        end
+        wait_ops();
+        wait_visible(13);
+        dequeue_each(13, 1, 3);
+        wait_visible(14);
+        dequeue_each(14, 1, 3);
+        wait_responses();
+
+        // A three-cell packet after traffic has left old words in the banks
+        $display("cycle %0d: ordering: three-cell packet after traffic", cycle);
+        foreach (lanes[lane]) begin
+            lanes[lane].set_flows(20, 24);
+            lanes[lane].flows_random = 1;
+            lanes[lane].packet_min = 1;
+            lanes[lane].packet_max = 5;
+            lanes[lane].enq_on = 1;
+            lanes[lane].deq_on = 1;
+        end
+        wait_cycles(300);
+        foreach (lanes[lane]) begin
+            lanes[lane].enq_on = 0;
+            lanes[lane].deq_on = 0;
+        end
+        wait_responses();
+        foreach (lanes[lane]) push_packet(lane, 15, 3, 3);
+        wait_ops();
+        wait_visible(15);
+        dequeue_each(15, 3, 3);
+
+        // Retry codes for requests closer than three cycles
+        $display("cycle %0d: ordering: retry codes", cycle);
+        foreach (lanes[lane]) push_packet(lane, 16, 5, 1);
+        wait_ops();
+        wait_visible(16);
+        foreach (lanes[lane]) begin
+            push_deq(lane, 16);
+            push_deq(lane, 16);
+        end
+        wait_ops();
+        wait_cycles(4);
+        foreach (lanes[lane]) push_deq(lane, 16);
+        wait_ops();
+        wait_cycles(1);
+        foreach (lanes[lane]) push_deq(lane, 16);
+        wait_ops();
+        wait_cycles(5);
+        dequeue_each(16, 1, 3);
+        foreach (lanes[lane]) push_deq(lane, 18);
+        wait_ops();
+        wait_responses();
+        foreach (lanes[lane]) begin
+            if (lanes[lane].retries != 2) qm_log::error(cycle, $sformatf("lane %0d: ordering: %0d retry codes, expected 2", lane, lanes[lane].retries));
+        end
+
+        drain("ordering", 2000);
+        wait_responses();
+        check_cells("ordering");
+    endtask
+
+    // Replay of the case files
+    task automatic test_cases();
+        int list;
+        string line;
+        int count = 0;
+        string words[$];
+        list = $fopen({case_folder, "/index"}, "r");
+        if (list == 0) begin
+            qm_log::error(cycle, $sformatf("cases: %s/index cannot be read", case_folder));
+            return;
+        end
+        while ($fgets(line, list) > 0) begin
+            split_words(line, words);
+            if (words.size() == 0) continue;
+            run_case(words[0]);
+            count++;
+        end
+        $fclose(list);
+        if (count == 0) qm_log::error(cycle, "cases: the index lists no case");
+        $display("cycle %0d: cases: %0d files replayed", cycle, count);
+    endtask
+
+    // Words of a line, none for a blank or comment line
+    function automatic void split_words(string line, ref string words[$]);
+        int start = -1;
+        words.delete();
+        for (int index = 0; index <= line.len(); index++) begin
+            bit space = index == line.len() || line.getc(index) inside {8'h20, 8'h09, 8'h0A, 8'h0D};
+            if (!space && start < 0) start = index;
+            if (space && start >= 0) begin
+                words.push_back(line.substr(start, index - 1));
+                start = -1;
+            end
+        end
+        if (words.size() > 0 && words[0].getc(0) == "#") words.delete();
+    endfunction
+
+    function automatic int parse_number(string text);
+        int value = 0;
+        if (text.len() > 2 && text.substr(0, 1) == "0x") begin
+            void'($sscanf(text.substr(2, text.len() - 1), "%h", value));
+        end else begin
+            void'($sscanf(text, "%d", value));
+        end
+        return value;
+    endfunction
+
+    task automatic run_case(string name);
+        string path = {case_folder, "/", name, ".case"};
+        int file;
+        int number = 0;
+        string line;
+        int errors_before = qm_log::errors;
+
+        file = $fopen(path, "r");
+        if (file == 0) begin
+            qm_log::error(cycle, $sformatf("cases: %s cannot be read", path));
+            return;
+        end
+        $display("cycle %0d: cases: %s", cycle, path);
+        watchdog_limit = cycle + 8000;
+        restart({"case ", name});
+        foreach (lanes[lane]) begin
+            lanes[lane].traffic_off();
+            lanes[lane].set_hoard(1);
+            lanes[lane].newest_first = 1;
+            lanes[lane].deq_on = 1;
+            lanes[lane].hold_range(0, QUEUES, 1);
+        end
+
+        while ($fgets(line, file) > 0) begin
+            string words[$];
+            bit understood;
+            number++;
+            split_words(line, words);
+            if (words.size() == 0) continue;
+            run_operation(name, number, words, understood);
+            if (!understood) begin
+                qm_log::error(cycle, $sformatf("%s line %0d cannot be read: %s", path, number, line));
+                break;
+            end
+        end
+        $fclose(file);
+
+        drain({"case ", name}, 3000);
+        wait_responses();
+        check_cells({"case ", name});
+        if (qm_log::errors != errors_before) $display("cycle %0d: cases: %s failed", cycle, path);
+    endtask
+
+    function automatic bit lane_queue(string lane_text, string queue_text, output int lane, output int queue);
+        lane = parse_number(lane_text);
+        queue = parse_number(queue_text);
+        return lane >= 0 && lane < LANES && queue >= 0 && queue < QUEUES;
+    endfunction
+
+    task automatic run_operation(string name, int number, string words[$], output bit understood);
+        int lane;
+        int queue;
+        int value;
+        int count = words.size();
+        string operation = words[0];
+        understood = 1;
+        if (operation == "wait" && count == 2) begin
+            wait_cycles(parse_number(words[1]));
+        end else if ((operation == "enq" || operation == "enqdeq") && count == 6) begin
+            if (!lane_queue(words[1], words[2], lane, queue)) understood = 0;
+            else begin
+                if (operation == "enq") push_enq(lane, queue, parse_number(words[3]) != 0, parse_number(words[4]) != 0, parse_number(words[5]) & 7);
+                else push_enqdeq(lane, queue, parse_number(words[3]) != 0, parse_number(words[4]) != 0, parse_number(words[5]) & 7);
+                wait_ops();
+            end
+        end else if (operation == "deq" && count == 3) begin
+            if (!lane_queue(words[1], words[2], lane, queue)) understood = 0;
+            else begin
+                push_deq(lane, queue);
+                wait_ops();
+            end
+        end else if (operation == "limit" && count == 3) begin
+            write_limit(parse_number(words[1]) & 7, parse_number(words[2]));
+        end else if (operation == "sweep" && count == 2) begin
+            write_ok(ADDRESS_CONTROL, parse_number(words[1]) & 1);
+        end else if (operation == "inject" && count == 2) begin
+            write_ok(ADDRESS_PARITY_INJECT, parse_number(words[1]) & 'hFF);
+        end else if (operation == "hold" && count == 4) begin
+            if (!lane_queue(words[1], words[2], lane, queue)) understood = 0;
+            else lanes[lane].hold[queue] = parse_number(words[3]) != 0;
+        end else if (operation == "core_reset" && count == 1) begin
+            restart("case core reset");
+            foreach (lanes[lane]) lanes[lane].set_hoard(1);
+        end else if (operation == "fabric_reset" && count == 1) begin
+            fabric_reset_pulse(3);
+        end else if (operation == "drain" && count == 1) begin
+            bit held[LANES][QUEUES];
+            foreach (lanes[lane]) for (int index = 0; index < QUEUES; index++) held[lane][index] = lanes[lane].hold[index];
+            drain({"case ", name}, 3000);
+            wait_responses();
+            check_cells({"case ", name});
+            foreach (lanes[lane]) begin
+                lanes[lane].deq_on = 1;
+                for (int index = 0; index < QUEUES; index++) lanes[lane].hold[index] = held[lane][index];
+            end
+        end else if (operation == "expect" && count == 4) begin
+            if (!lane_queue(words[1], words[2], lane, queue)) understood = 0;
+            else if (words[3] == "cell") expect_code(lane, queue, CODE_CELL);
+            else if (words[3] == "empty") expect_code(lane, queue, CODE_EMPTY);
+            else if (words[3] == "error") expect_code(lane, queue, CODE_ERROR);
+            else if (words[3] == "retry") expect_code(lane, queue, CODE_RETRY);
+            else understood = 0;
+        end else if (operation == "drops" && count == 4) begin
+            int slice = parse_number(words[1]);
+            int class_index = parse_number(words[2]);
+            if (slice < 0 || slice >= LANES || class_index < 0 || class_index >= CLASSES) understood = 0;
+            else begin
+                wait_cycles(DROP_SETTLE);
+                read_ok(ADDRESS_DROP_COUNT + 4 * (CLASSES * slice + class_index), value);
+                top.check_drop_count(slice, class_index, ahb_start, ahb_end, value);
+                if (value != parse_number(words[3])) begin
+                    qm_log::error(cycle, $sformatf("case %s line %0d: DROP_COUNT of slice %0d class %0d reads %0d, the case expects %s",
+                                                   name, number, slice, class_index, value, words[3]));
+                end
+            end
+        end else if (operation == "parity" && count == 2) begin
+            wait_cycles(PARITY_SETTLE);
+            read_ok(ADDRESS_PARITY_STATUS, value);
+            top.check_parity_status(ahb_start, value);
+            if (value != parse_number(words[1])) begin
+                qm_log::error(cycle, $sformatf("case %s line %0d: PARITY_STATUS reads %02h, the case expects %s", name, number, value, words[1]));
+            end
+        end else begin
+            understood = 0;
+        end
+    endtask
+
+    // The code applies to the next deq line of that queue
+    function void expect_code(int lane, int queue, code_e code);
+        lanes[lane].armed[queue] = 1;
+        lanes[lane].armed_code[queue] = code;
+    endfunction
+
+    // Mixed random traffic with drops, resets and AHB accesses
+    bit random_pause = 0;
+
+    task automatic test_random();
+        int epochs = 4;
+        bit running = 1;
+        watchdog_limit = 9000;
+
+        write_ok(ADDRESS_CONTROL, 1);
+        fork
+            begin
+                for (int epoch = 0; epoch < epochs; epoch++) begin
+                    $display("cycle %0d: random: epoch %0d", cycle, epoch);
+                    random_epoch(epoch);
+                end
+                running = 0;
+            end
+            begin
+                while (running) random_access();
+            end
+        join
+        drain("random", 3000);
+        wait_responses();
+        check_cells("random");
+        wait_cycles(DROP_SETTLE);
+        foreach (lanes[lane]) begin
+            repeat (2) begin
+                int class_index = random.range(0, CLASSES - 1);
+                int value;
+                read_ok(ADDRESS_DROP_COUNT + 4 * (CLASSES * lane + class_index), value);
+                top.check_drop_count(lane, class_index, ahb_start, ahb_end, value);
+            end
+        end
+    endtask
+
+    task automatic random_epoch(int epoch);
+        foreach (lanes[lane]) begin
+            qm_lane agent = lanes[lane];
+            int first = agent.random.range(0, 96);
+            agent.traffic_off();
+            agent.set_hoard(1);
+            agent.newest_first = agent.random.chance(50);
+            agent.set_flows(first, agent.random.range(1, 31));
+            agent.flows_random = agent.random.chance(70);
+            agent.packet_min = 1;
+            agent.packet_max = agent.random.range(1, 8);
+            agent.enq_percent = agent.random.range(40, 100);
+            agent.deq_percent = agent.random.range((agent.enq_percent > 60) ? agent.enq_percent - 10 : 50, 100);
+            agent.deq_visible_only = agent.random.chance(50);
+            agent.enq_on = 1;
+            agent.deq_on = 1;
+            for (int queue = 0; queue < QUEUES; queue++) begin
+                agent.class_of[queue] = (queue * 5 + epoch) % CLASSES;
+                agent.hold[queue] = agent.random.chance(15);
+            end
+        end
+        for (int class_index = 4; class_index < CLASSES; class_index++) begin
+            write_limit(class_index, random.range(0, 6));
+        end
+        if (epoch == 1) begin
+            wait_cycles(random.range(100, 300));
+            $display("cycle %0d: random: core reset", cycle);
+            random_pause = 1;
+            while (ahb_busy) wait_cycles(1);
+            core_reset_pulse(random.range(2, 12));
+            wait_ready("random core reset");
+            wait_core_ready();
+            write_ok(ADDRESS_CONTROL, 1);
+            for (int class_index = 4; class_index < CLASSES; class_index++) write_limit(class_index, random.range(0, 6));
+            foreach (lanes[lane]) begin
+                lanes[lane].enq_on = 1;
+                lanes[lane].deq_on = 1;
+            end
+            random_pause = 0;
+        end
+        if (epoch == 3) begin
+            wait_cycles(random.range(50, 200));
+            $display("cycle %0d: random: fabric reset", cycle);
+            random_pause = 1;
+            while (ahb_busy) wait_cycles(1);
+            fabric_reset_pulse(random.range(1, 4));
+            random_pause = 0;
+        end
+        wait_cycles(random.range(300, 500));
+        foreach (lanes[lane]) lanes[lane].hold_range(0, QUEUES, 0);
+        wait_cycles(100);
+    endtask
+
+    task automatic random_access();
+        int choice = random.range(0, 9);
+        int value;
+        bit error;
+        wait_cycles(random.range(5, 60));
+        if (random_pause || !core_rst_n || !fabric_rst_n) return;
+        case (choice)
+            0: expect_read(ADDRESS_ID, ID_VALUE, "ID");
+            1: begin
+                read_ok(ADDRESS_STATUS, value);
+                if (value[31:1] != 0) qm_log::error(cycle, $sformatf("STATUS reads %08h", value));
+            end
+            2: begin
+                int class_index = random.range(0, CLASSES - 1);
+                reg_read(ADDRESS_CLASS_LIMIT + 4 * class_index, value, error);
+                if (!error) top.check_limit(ahb_start, class_index, value);
+            end
+            3: begin
+                int slice = random.range(0, LANES - 1);
+                int class_index = random.range(0, CLASSES - 1);
+                reg_read(ADDRESS_DROP_COUNT + 4 * (CLASSES * slice + class_index), value, error);
+                if (!error) top.check_drop_count(slice, class_index, ahb_start, ahb_end, value);
+            end
+            4: begin
+                int addresses[6] = '{'h008, 'h00C, 'h01C, 'h054, 'h200, 'hFFC};
+                expect_error(random.chance(50), addresses[random.range(0, 5)], 2, "access to an unlisted address");
+            end
+            5: expect_error(random.chance(50), ADDRESS_CLASS_LIMIT + 4 * random.range(0, 7), random.range(0, 1), "transfer of another size");
+            6: expect_error(0, ADDRESS_CLASS_LIMIT + 1 + random.range(0, 2), 2, "unaligned access");
+            7: begin
+                write_ok(ADDRESS_ID, 0);
+                expect_read(ADDRESS_ID, ID_VALUE, "ID after a write");
+                write_ok(ADDRESS_BIST_FAIL_LOW, -1);
+                expect_read(ADDRESS_BIST_FAIL_LOW, 0, "BIST_FAIL_LOW after a write");
+            end
+            8: begin
+                reg_read(ADDRESS_PARITY_STATUS, value, error);
+                if (!error) top.check_parity_status(ahb_start, value);
+            end
+            default: begin
+                reg_read(ADDRESS_CONTROL, value, error);
+                if (!error && value != top.control) qm_log::error(cycle, $sformatf("CONTROL reads %08h, expected %0d", value, top.control));
+            end
+        endcase
+    endtask
