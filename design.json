@@ -22,7 +22,9 @@
     "rtl/top/qm_timestamp.sv",
     "rtl/top/qm_ahb_slave.sv",
     "rtl/top/qm_registers.sv",
+    "rtl/top/qm_drop_counter_bank.sv",
     "rtl/top/qm_drop_counters.sv",
+    "rtl/top/qm_column_stage.sv",
     "rtl/top/qm_lane_station.sv",
     "rtl/top/qm_bist_sequencer.sv",
     "rtl/top/qm_top.sv"
@@ -60,7 +62,7 @@
   "model": "model/qm_model_pkg.sv",
   "macros": ["fakeram7_256x32", "fakeregfile_128x64", "qm_slice"],
   "platform": "asap7",
-  "flow": {"config": "flow/qm_top/config.tcl", "sdc": ["constraints/qm_top/func.sdc"]},
+  "flow": {"config": "flow/qm_top/setup.tcl", "sdc": ["constraints/qm_top/func.sdc"]},
   "goal": null,
   "lineage": {"kind": "own", "documents": []}
 }

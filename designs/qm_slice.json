@@ -77,7 +77,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/qm_slice/config.tcl",
+    "config": "flow/qm_slice/setup.tcl",
     "sdc": [
       "constraints/qm_slice/func.sdc"
     ]

@@ -219,8 +219,11 @@ ptr_empty ptr_error Meaning
 ========= ========= ====================================================
 
 Unless a cell is delivered, ``ptr_cell``, ``ptr_sop`` and ``ptr_eop`` are 0.
-``ptr_empty`` alone always means zero occupancy, so the scheduler can stop
-requesting that queue until it enqueues to it again. After a retry the
+``ptr_empty`` alone means that the queue held none of the enqueues whose
+``enq_credit`` was seen at the west pins before the request was launched.
+A scheduler that stops requesting a queue on an empty answer must request
+it again if an enqueue to that queue was sent without its credit seen
+before that launch, or was sent after it. After a retry the
 scheduler must request the queue again. A drop walk holds its lock until
 it has freed the packet, at least one cycle per cell.
 

@@ -124,10 +124,12 @@ package qm_model_pkg;
         endfunction
     endclass
 
-    // Settings shared by the slices
+    // Settings shared by the slices, and the phase of the shared timestamp
     class qm_settings;
         qm_setting limit[CLASSES];
         qm_setting sweep;
+        bit [TICK-1:0] phase_possible;
+        bit phase_reported;
 
         function new();
             for (int index = 0; index < CLASSES; index++) begin
@@ -142,6 +144,39 @@ package qm_model_pkg;
                 limit[index].reset(cycle, CLASS_LIMIT_MAX);
             end
             sweep.reset(cycle, 0);
+            phase_possible = '1;
+            phase_reported = 0;
+        endfunction
+
+        // Smallest limit a class may have had between two cycles
+        function int limit_low(int class_index, int from, int last_cycle);
+            qm_setting setting = limit[class_index];
+            int lowest = CLASS_LIMIT_MAX;
+            for (int index = 0; index < setting.values.size(); index++) begin
+                if (setting.epoch_from(index) <= last_cycle && setting.epoch_until(index) >= from && setting.values[index] < lowest) begin
+                    lowest = setting.values[index];
+                end
+            end
+            return lowest;
+        endfunction
+
+        // A packet enqueued in first_time and dropped by last_cycle saw more ticks
+        // than its limit in between. The ticks come every 64 cycles at one phase,
+        // so each drop rules out the phases that give too few, and no phase left
+        // means a packet was dropped before its age passed its limit.
+        function bit ticks_seen(int first_time, int last_cycle, int class_main, int class_other);
+            int needed = limit_low(class_main, first_time, last_cycle);
+            if (class_other >= 0 && limit_low(class_other, first_time, last_cycle) < needed) needed = limit_low(class_other, first_time, last_cycle);
+            needed++;
+            for (int phase = 0; phase < TICK; phase++) begin
+                int ticks = (last_cycle - phase + TICK) / TICK - (first_time - phase + TICK) / TICK;
+                if (ticks < needed) phase_possible[phase] = 0;
+            end
+            if (phase_possible == 0 && !phase_reported) begin
+                phase_reported = 1;
+                return 0;
+            end
+            return 1;
         endfunction
 
         static function int saturate(int ticks);
@@ -307,6 +342,8 @@ package qm_model_pkg;
         int last_launch;
         bit pristine;
         int issued_in_bank[4];
+        int last_issued_bank;
+        int last_issued_cycle;
         int dropped_total;
 
         function new(int slice, qm_settings settings);
@@ -345,22 +382,31 @@ package qm_model_pkg;
             parity_seen_time = NEVER;
             pristine = 1;
             foreach (issued_in_bank[bank]) issued_in_bank[bank] = 0;
+            last_issued_bank = -1;
+            last_issued_cycle = LONG_AGO;
         endfunction
 
-        // Until a cell comes back, the allocator's order is known: the bank with
-        // the most free cells, and the lowest free index in it.
+        // Until a cell comes back the free counts are known, so the bank of each
+        // pointer can be checked. The slice chooses by counts one cycle old, so
+        // the pointer sent in the cycle before may not be counted yet.
         function void check_allocation(int cycle, int pointer);
             int bank = pointer / 256;
-            int fewest = issued_in_bank[0];
-            foreach (issued_in_bank[index]) if (issued_in_bank[index] < fewest) fewest = issued_in_bank[index];
-            issued_in_bank[bank]++;
-
-            // Report the first departure only, since every later pointer follows from it
-            if (pointer % 256 != issued_in_bank[bank] - 1 || issued_in_bank[bank] - 1 != fewest) begin
-                error(cycle, $sformatf("free_ sent cell %0d after %0d, %0d, %0d and %0d cells of banks 0 to 3, not the lowest index of a bank with the most free cells",
-                                       pointer, issued_in_bank[0] - (bank == 0), issued_in_bank[1] - (bank == 1), issued_in_bank[2] - (bank == 2), issued_in_bank[3] - (bank == 3)));
+            bit fresh = 1;
+            bit stale = 1;
+            foreach (issued_in_bank[index]) begin
+                int issued_then = issued_in_bank[index] - ((index == last_issued_bank && cycle == last_issued_cycle + 1) ? 1 : 0);
+                int chosen_then = issued_in_bank[bank] - ((bank == last_issued_bank && cycle == last_issued_cycle + 1) ? 1 : 0);
+                if (issued_in_bank[index] < issued_in_bank[bank]) fresh = 0;
+                if (issued_then < chosen_then) stale = 0;
+            end
+            if (!fresh && !stale) begin
+                error(cycle, $sformatf("free_ sent cell %0d of bank %0d after %0d, %0d, %0d and %0d cells of banks 0 to 3, not from a bank with the most free cells",
+                                       pointer, bank, issued_in_bank[0], issued_in_bank[1], issued_in_bank[2], issued_in_bank[3]));
                 pristine = 0;
             end
+            issued_in_bank[bank]++;
+            last_issued_bank = bank;
+            last_issued_cycle = cycle;
         endfunction
 
         function void error(int cycle, string text);
@@ -413,6 +459,10 @@ package qm_model_pkg;
         function void confirm_drop(qm_queue entry, qm_packet packet, int cycle);
             int index;
             pristine = 0;
+            if (!settings.ticks_seen(packet.first_time, cycle, packet.class_main, packet.class_other)) begin
+                error(cycle, $sformatf("packet %0d of queue %0d, enqueued in cycle %0d and gone by cycle %0d, leaves no timestamp phase under which every drop so far passed its limit",
+                                       packet.id, packet.queue, packet.first_time, cycle));
+            end
             packet.dropped = 1;
             packet.drop_time = cycle;
             packet.last_activity = cycle;
@@ -664,6 +714,11 @@ package qm_model_pkg;
                 end
             end
             return 0;
+        endfunction
+
+        function void lost_request();
+            request_t request = requests.pop_front();
+            queues[request.queue].inflight--;
         endfunction
 
         // Launch cycle of the oldest request still waiting, or NEVER

@@ -75,14 +75,17 @@ dict for {net centres} $bumps {
         }
     }
     puts "bump_sources: $net has [llength $centres] bumps and [llength $points] feed points"
-    lappend lines "sources.$net = \[[join $points {, }]\]"
+    set rows {}
+    for {set at 0} {$at < [llength $points]} {incr at 4} {
+        lappend rows "    [join [lrange $points $at [expr {$at + 3}]] {, }],"
+    }
+    lappend lines "sources.$net = \[\n[join $rows \n]\n\]"
 }
-if {$empty} {
-    puts "bump_sources: $empty bumps have no strap of their rail under them"
-    exit 1
-}
-
 # Print the entries for the [power] table
 foreach line $lines {
     puts $line
+}
+if {$empty} {
+    puts "bump_sources: $empty bumps have no strap of their rail under them, so they feed nothing"
+    exit 1
 }

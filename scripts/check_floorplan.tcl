@@ -311,6 +311,38 @@ proc output_net {inst} {
     return NULL
 }
 
+# Follow a clock pin back through buffers and clock gates to its port
+proc clock_port {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver NULL
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver $candidate
+            }
+        }
+        if {$driver eq "NULL"} {
+            break
+        }
+        set inst [$driver getInst]
+        set input NULL
+        foreach pin {CLK A} {
+            if {[$inst findITerm $pin] ne "NULL"} {
+                set input [$inst findITerm $pin]
+                break
+            }
+        }
+        if {$input eq "NULL"} {
+            break
+        }
+        set net [$input getNet]
+    }
+    return none
+}
+
 # Trace each scan chain from its input port to its output port
 set in_pattern [lindex [setting scan_in_ports] 0]
 set out_pattern [lindex [setting scan_out_ports] 0]
@@ -321,6 +353,7 @@ foreach inst $cells {
     }
 }
 set lengths {}
+set end_clocks {}
 set broken {}
 set on_chains 0
 set lockups 0
@@ -335,6 +368,7 @@ foreach name [lsort -dictionary $inputs] {
     set net [$bterm getNet]
     set length 0
     set ended ""
+    set last NULL
     for {set step 0} {$step <= $scan_flops + 16} {incr step} {
         set loads [lsearch -all -inline -regexp [chain_loads $net $out_pattern] {^(flop|latch|port) }]
         if {[llength $loads] != 1} {
@@ -348,14 +382,17 @@ foreach name [lsort -dictionary $inputs] {
         }
         if {$kind eq "flop"} {
             incr length
+            set last $object
         } else {
             incr lockups
         }
         set net [output_net $object]
     }
     if {[string match $out_pattern $ended]} {
-        puts "      chain $name to $ended: $length flops"
+        set clock [expr {$last eq "NULL" ? "none" : [clock_port [$last findITerm CLK]]}]
+        puts "      chain $name to $ended: $length flops, ending on a $clock flop"
         lappend lengths $length
+        lappend end_clocks $clock
         incr on_chains $length
     } else {
         lappend broken "$name ($ended)"
@@ -367,6 +404,11 @@ item "scan chains" [expr {[llength $lengths] == $wanted && ![llength $broken]}] 
     "[llength $lengths] complete (target $wanted)[expr {[llength $broken] ? ", broken: [join $broken {, }]" : ""}]"
 item "scan flops on chains" [expr {$scan_flops > 0 && $on_chains == $scan_flops}] \
     "$on_chains of $scan_flops scan flops, $lockups lockup latches"
+# The scan outputs are timed against the main clock in every mode
+set main_clock [setting clock_port]
+set stray [lsearch -all -inline -not -exact $end_clocks $main_clock]
+item "chain ends" [expr {[llength $end_clocks] && ![llength $stray]}] \
+    "[expr {[llength $end_clocks] - [llength $stray]}] of [llength $end_clocks] chains end on a $main_clock flop"
 if {[llength $lengths]} {
     set longest [tcl::mathfunc::max {*}$lengths]
     set shortest [tcl::mathfunc::min {*}$lengths]

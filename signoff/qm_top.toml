@@ -134,6 +134,77 @@ stage = "layout"
 reason = "the flow swaps in scan flops and stitches the top's chains and the slices' chain ports after global placement"
 
 # Power
+# The sources are the bumps of the integration notes, a point on each M9 strap
+# of the rail under each 16 um pad. scripts/bump_sources.tcl writes them from
+# the top's database; run it again whenever the outline or the M9 straps move.
 [power]
 mode = "func"
 workload = "test=workload"
+sources.VDD = [
+    ["M9", 29.880, 34.000], ["M9", 29.880, 74.000], ["M9", 29.880, 114.000], ["M9", 29.880, 154.000],
+    ["M9", 29.880, 194.000], ["M9", 29.880, 234.000], ["M9", 29.880, 274.000], ["M9", 29.880, 314.000],
+    ["M9", 73.080, 34.000], ["M9", 73.080, 74.000], ["M9", 73.080, 114.000], ["M9", 73.080, 154.000],
+    ["M9", 73.080, 194.000], ["M9", 73.080, 234.000], ["M9", 73.080, 274.000], ["M9", 73.080, 314.000],
+    ["M9", 116.280, 34.000], ["M9", 116.280, 74.000], ["M9", 116.280, 114.000], ["M9", 116.280, 154.000],
+    ["M9", 116.280, 194.000], ["M9", 116.280, 234.000], ["M9", 116.280, 274.000], ["M9", 116.280, 314.000],
+    ["M9", 181.080, 34.000], ["M9", 181.080, 74.000], ["M9", 181.080, 114.000], ["M9", 181.080, 154.000],
+    ["M9", 181.080, 194.000], ["M9", 181.080, 234.000], ["M9", 181.080, 274.000], ["M9", 181.080, 314.000],
+    ["M9", 224.280, 34.000], ["M9", 224.280, 74.000], ["M9", 224.280, 114.000], ["M9", 224.280, 154.000],
+    ["M9", 224.280, 194.000], ["M9", 224.280, 234.000], ["M9", 224.280, 274.000], ["M9", 224.280, 314.000],
+    ["M9", 267.480, 34.000], ["M9", 267.480, 74.000], ["M9", 267.480, 114.000], ["M9", 267.480, 154.000],
+    ["M9", 267.480, 194.000], ["M9", 267.480, 234.000], ["M9", 267.480, 274.000], ["M9", 267.480, 314.000],
+    ["M9", 310.680, 34.000], ["M9", 310.680, 74.000], ["M9", 310.680, 114.000], ["M9", 310.680, 154.000],
+    ["M9", 310.680, 194.000], ["M9", 310.680, 234.000], ["M9", 310.680, 274.000], ["M9", 310.680, 314.000],
+    ["M9", 353.880, 34.000], ["M9", 353.880, 74.000], ["M9", 353.880, 114.000], ["M9", 353.880, 154.000],
+    ["M9", 353.880, 194.000], ["M9", 353.880, 234.000], ["M9", 353.880, 274.000], ["M9", 353.880, 314.000],
+    ["M9", 461.880, 34.000], ["M9", 461.880, 74.000], ["M9", 461.880, 114.000], ["M9", 461.880, 154.000],
+    ["M9", 461.880, 194.000], ["M9", 461.880, 234.000], ["M9", 461.880, 274.000], ["M9", 461.880, 314.000],
+    ["M9", 505.080, 34.000], ["M9", 505.080, 74.000], ["M9", 505.080, 114.000], ["M9", 505.080, 154.000],
+    ["M9", 505.080, 194.000], ["M9", 505.080, 234.000], ["M9", 505.080, 274.000], ["M9", 505.080, 314.000],
+    ["M9", 548.280, 34.000], ["M9", 548.280, 74.000], ["M9", 548.280, 114.000], ["M9", 548.280, 154.000],
+    ["M9", 548.280, 194.000], ["M9", 548.280, 234.000], ["M9", 548.280, 274.000], ["M9", 548.280, 314.000],
+    ["M9", 591.480, 34.000], ["M9", 591.480, 74.000], ["M9", 591.480, 114.000], ["M9", 591.480, 154.000],
+    ["M9", 591.480, 194.000], ["M9", 591.480, 234.000], ["M9", 591.480, 274.000], ["M9", 591.480, 314.000],
+    ["M9", 634.680, 34.000], ["M9", 634.680, 74.000], ["M9", 634.680, 114.000], ["M9", 634.680, 154.000],
+    ["M9", 634.680, 194.000], ["M9", 634.680, 234.000], ["M9", 634.680, 274.000], ["M9", 634.680, 314.000],
+    ["M9", 699.480, 34.000], ["M9", 699.480, 74.000], ["M9", 699.480, 114.000], ["M9", 699.480, 154.000],
+    ["M9", 699.480, 194.000], ["M9", 699.480, 234.000], ["M9", 699.480, 274.000], ["M9", 699.480, 314.000],
+    ["M9", 742.680, 34.000], ["M9", 742.680, 74.000], ["M9", 742.680, 114.000], ["M9", 742.680, 154.000],
+    ["M9", 742.680, 194.000], ["M9", 742.680, 234.000], ["M9", 742.680, 274.000], ["M9", 742.680, 314.000],
+    ["M9", 785.880, 34.000], ["M9", 785.880, 74.000], ["M9", 785.880, 114.000], ["M9", 785.880, 154.000],
+    ["M9", 785.880, 194.000], ["M9", 785.880, 234.000], ["M9", 785.880, 274.000], ["M9", 785.880, 314.000],
+]
+sources.VSS = [
+    ["M9", 48.280, 14.000], ["M9", 48.280, 54.000], ["M9", 48.280, 94.000], ["M9", 48.280, 134.000],
+    ["M9", 48.280, 174.000], ["M9", 48.280, 214.000], ["M9", 48.280, 254.000], ["M9", 48.280, 294.000],
+    ["M9", 91.480, 14.000], ["M9", 91.480, 54.000], ["M9", 91.480, 94.000], ["M9", 91.480, 134.000],
+    ["M9", 91.480, 174.000], ["M9", 91.480, 214.000], ["M9", 91.480, 254.000], ["M9", 91.480, 294.000],
+    ["M9", 134.680, 14.000], ["M9", 134.680, 54.000], ["M9", 134.680, 94.000], ["M9", 134.680, 134.000],
+    ["M9", 134.680, 174.000], ["M9", 134.680, 214.000], ["M9", 134.680, 254.000], ["M9", 134.680, 294.000],
+    ["M9", 199.480, 14.000], ["M9", 199.480, 54.000], ["M9", 199.480, 94.000], ["M9", 199.480, 134.000],
+    ["M9", 199.480, 174.000], ["M9", 199.480, 214.000], ["M9", 199.480, 254.000], ["M9", 199.480, 294.000],
+    ["M9", 242.680, 14.000], ["M9", 242.680, 54.000], ["M9", 242.680, 94.000], ["M9", 242.680, 134.000],
+    ["M9", 242.680, 174.000], ["M9", 242.680, 214.000], ["M9", 242.680, 254.000], ["M9", 242.680, 294.000],
+    ["M9", 285.880, 14.000], ["M9", 285.880, 54.000], ["M9", 285.880, 94.000], ["M9", 285.880, 134.000],
+    ["M9", 285.880, 174.000], ["M9", 285.880, 214.000], ["M9", 285.880, 254.000], ["M9", 285.880, 294.000],
+    ["M9", 329.080, 14.000], ["M9", 329.080, 54.000], ["M9", 329.080, 94.000], ["M9", 329.080, 134.000],
+    ["M9", 329.080, 174.000], ["M9", 329.080, 214.000], ["M9", 329.080, 254.000], ["M9", 329.080, 294.000],
+    ["M9", 372.280, 14.000], ["M9", 372.280, 54.000], ["M9", 372.280, 94.000], ["M9", 372.280, 134.000],
+    ["M9", 372.280, 174.000], ["M9", 372.280, 214.000], ["M9", 372.280, 254.000], ["M9", 372.280, 294.000],
+    ["M9", 415.480, 14.000], ["M9", 415.480, 54.000], ["M9", 415.480, 94.000], ["M9", 415.480, 134.000],
+    ["M9", 415.480, 174.000], ["M9", 415.480, 214.000], ["M9", 415.480, 254.000], ["M9", 415.480, 294.000],
+    ["M9", 480.280, 14.000], ["M9", 480.280, 54.000], ["M9", 480.280, 94.000], ["M9", 480.280, 134.000],
+    ["M9", 480.280, 174.000], ["M9", 480.280, 214.000], ["M9", 480.280, 254.000], ["M9", 480.280, 294.000],
+    ["M9", 523.480, 14.000], ["M9", 523.480, 54.000], ["M9", 523.480, 94.000], ["M9", 523.480, 134.000],
+    ["M9", 523.480, 174.000], ["M9", 523.480, 214.000], ["M9", 523.480, 254.000], ["M9", 523.480, 294.000],
+    ["M9", 566.680, 14.000], ["M9", 566.680, 54.000], ["M9", 566.680, 94.000], ["M9", 566.680, 134.000],
+    ["M9", 566.680, 174.000], ["M9", 566.680, 214.000], ["M9", 566.680, 254.000], ["M9", 566.680, 294.000],
+    ["M9", 609.880, 14.000], ["M9", 609.880, 54.000], ["M9", 609.880, 94.000], ["M9", 609.880, 134.000],
+    ["M9", 609.880, 174.000], ["M9", 609.880, 214.000], ["M9", 609.880, 254.000], ["M9", 609.880, 294.000],
+    ["M9", 653.080, 14.000], ["M9", 653.080, 54.000], ["M9", 653.080, 94.000], ["M9", 653.080, 134.000],
+    ["M9", 653.080, 174.000], ["M9", 653.080, 214.000], ["M9", 653.080, 254.000], ["M9", 653.080, 294.000],
+    ["M9", 696.280, 14.000], ["M9", 696.280, 54.000], ["M9", 696.280, 94.000], ["M9", 696.280, 134.000],
+    ["M9", 696.280, 174.000], ["M9", 696.280, 214.000], ["M9", 696.280, 254.000], ["M9", 696.280, 294.000],
+    ["M9", 761.080, 14.000], ["M9", 761.080, 54.000], ["M9", 761.080, 94.000], ["M9", 761.080, 134.000],
+    ["M9", 761.080, 174.000], ["M9", 761.080, 214.000], ["M9", 761.080, 254.000], ["M9", 761.080, 294.000],
+]

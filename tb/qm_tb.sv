@@ -133,6 +133,7 @@ module qm_tb;
     int seed = 1;
     int cycle = 0;
     bit core_in_reset = 0;
+    bit core_pulse_seen = 0;
     bit first_reset_done = 0;
     int bist_noise = 0;
     bit ahb_busy = 0;
@@ -166,9 +167,10 @@ module qm_tb;
             $display("cycle %0d: stopping after %0d errors", cycle, qm_log::errors);
             finish_bench();
         end
-        if (!core_rst_n) begin
+        if (!core_rst_n || core_pulse_seen) begin
             if (!core_in_reset) top.core_reset(cycle);
             core_in_reset = 1;
+            core_pulse_seen = 0;
             foreach (lanes[lane]) lanes[lane].link_reset();
             enq_valid <= '0;
             deq_valid <= '0;
@@ -186,6 +188,9 @@ module qm_tb;
             end
         end
     end
+
+    // Catch a reset pulse that falls between two edges
+    always @(negedge core_rst_n) core_pulse_seen = 1;
 
     task automatic sample_and_drive();
         logic [7:0] next_enq_valid;
@@ -261,11 +266,16 @@ module qm_tb;
     task automatic finish_bench();
         int total_enq = 0;
         int total_deq = 0;
+        int total_other[3] = '{0, 0, 0};
         foreach (lanes[lane]) begin
             total_enq += lanes[lane].enq_sent;
             total_deq += lanes[lane].delivered;
+            total_other[0] += lanes[lane].empties;
+            total_other[1] += lanes[lane].error_codes;
+            total_other[2] += lanes[lane].retries;
         end
-        $display("SUMMARY %s: %0d cycles, %0d enqueues, %0d cells delivered, %0d errors", test_name, cycle, total_enq, total_deq, qm_log::errors);
+        $display("SUMMARY %s: %0d cycles, %0d enqueues, %0d cells delivered, %0d empty, %0d error and %0d retry responses, %0d errors",
+                 test_name, cycle, total_enq, total_deq, total_other[0], total_other[1], total_other[2], qm_log::errors);
         if (qm_log::errors == 0) $display("BENCH PASS");
         else $display("BENCH FAIL: %0d errors in %s", qm_log::errors, test_name);
         $finish;
@@ -336,11 +346,12 @@ module qm_tb;
         core_rst_n = 1;
     endtask
 
+    // Drive HRESETn with the same skew as the bus
     task automatic fabric_reset_pulse(int length);
         @(posedge fabric_clk);
-        fabric_rst_n <= 0;
+        fabric_rst_n <= #0.05 0;
         repeat (length) @(posedge fabric_clk);
-        fabric_rst_n <= 1;
+        fabric_rst_n <= #0.05 1;
     endtask
 
     task automatic restart(string what);
@@ -399,6 +410,34 @@ module qm_tb;
         if (verbose) begin
             $display("cycle %0d: AHB %s %03h size %0d data %08h: %s%s", cycle, write ? "write" : "read", address, size,
                      write ? data : read_data, error ? "ERROR" : "OKAY", ahb_aborted ? ", cut by fabric reset" : "");
+        end
+        hwdata <= #0.05 '0;
+        ahb_quiet_after = fabric_edges + 1;
+        ahb_busy = 0;
+    endtask
+
+    // Drive an IDLE or BUSY transfer with hsel high, which must get a zero-wait OKAY and change nothing
+    task automatic ahb_idle(int address, bit busy);
+        while (ahb_busy) @(posedge fabric_clk);
+        ahb_busy = 1;
+        @(posedge fabric_clk);
+        hsel <= #0.05 1;
+        haddr <= #0.05 address[11:0];
+        htrans <= #0.05 busy ? 2'b01 : 2'b00;
+        hwrite <= #0.05 1;
+        hsize <= #0.05 3'd2;
+        @(posedge fabric_clk);
+        hsel <= #0.05 0;
+        haddr <= #0.05 '0;
+        htrans <= #0.05 2'b00;
+        hwrite <= #0.05 0;
+        hsize <= #0.05 '0;
+        hwdata <= #0.05 32'h0000_0123;
+        repeat (3) begin
+            @(posedge fabric_clk);
+            if (!hreadyout || hresp) begin
+                qm_log::error(cycle, $sformatf("%s transfer to %03h got hreadyout %0d hresp %0d", busy ? "BUSY" : "IDLE", address, hreadyout, hresp));
+            end
         end
         hwdata <= #0.05 '0;
         ahb_quiet_after = fabric_edges + 1;
@@ -652,7 +691,7 @@ module qm_tb;
 
         // Release the power-up resets
         repeat (4) @(posedge fabric_clk);
-        fabric_rst_n <= 1;
+        fabric_rst_n <= #0.05 1;
         repeat (6) @(negedge core_clk);
         #(core_period / 8.0);
         core_rst_n = 1;

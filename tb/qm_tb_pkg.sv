@@ -137,7 +137,6 @@ package qm_tb_pkg;
         int window_enq;
         int window_delivered;
         int window_stalls;
-        int first_credit_cycle;
         int last_free_cycle;
 
         function new(int lane, qm_slice_model model, int seed);
@@ -226,7 +225,6 @@ package qm_tb_pkg;
             for (int pointer = 0; pointer < CELLS; pointer++) begin
                 probe_queue_of[pointer] = -1;
             end
-            first_credit_cycle = NEVER;
             last_free_cycle = LONG_AGO;
             out_enq_valid = 0;
             out_deq_valid = 0;
@@ -272,7 +270,6 @@ package qm_tb_pkg;
                               bit ptr_valid, int ptr_cell, bit ptr_sop, bit ptr_eop, int ptr_queue,
                               bit ptr_empty, bit ptr_error);
             if (enq_credit) begin
-                if (first_credit_cycle == NEVER) first_credit_cycle = cycle;
                 if (model.enqueue_credit(cycle)) enq_grants++;
                 enq_credits++;
                 if (enq_credits > ENQ_CREDITS) begin
@@ -327,7 +324,7 @@ package qm_tb_pkg;
                 endcase
             end else if (model.oldest_launch() != NEVER && model.oldest_launch() + DEQ_LATENCY + 8 < cycle) begin
                 error(cycle, $sformatf("no response to the request launched in cycle %0d", model.oldest_launch()));
-                void'(model.requests.pop_front());
+                model.lost_request();
             end
         endfunction
 

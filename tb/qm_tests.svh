@@ -313,6 +313,7 @@
     task automatic test_aging();
         int limits[CLASSES] = '{CLASS_LIMIT_MAX, 0, 1, 2, 3, 4, 5, 6};
         int saturating[3] = '{40000, 'hFFFF, CLASS_LIMIT_MAX + 1};
+        int dropped_before[LANES];
         watchdog_limit = 8000;
 
         // Read, write and saturate the limits
@@ -325,6 +326,19 @@
         for (int class_index = 0; class_index < CLASSES; class_index++) write_limit(class_index, limits[class_index]);
         check_limits();
         expect_read(ADDRESS_CONTROL, 0, "CONTROL after reset");
+
+        // Give every queue a class of its own from its first enqueue, and let every one drop
+        $display("cycle %0d: aging: one packet of class 1 to 7 in every queue", cycle);
+        foreach (lanes[lane]) begin
+            lanes[lane].set_hoard(1);
+            lanes[lane].hold_range(0, QUEUES, 1);
+            for (int queue = 0; queue < QUEUES; queue++) push_packet(lane, queue, 1, 1 + queue % 7);
+        end
+        wait_ops();
+        write_ok(ADDRESS_CONTROL, 1);
+        wait_queues_empty(0, QUEUES, 1024 + 8 * TICK + 300, "aging every queue");
+        write_ok(ADDRESS_CONTROL, 0);
+        wait_cycles(LIMIT_SETTLE);
 
         // Held packets of every class, with background traffic of class 0
         foreach (lanes[lane]) begin
@@ -339,6 +353,7 @@
             lanes[lane].enq_on = 1;
             lanes[lane].deq_on = 1;
             lanes[lane].deq_visible_only = 1;
+            lanes[lane].hold_range(0, 64, 0);
             lanes[lane].hold_range(64, 64, 1);
             for (int class_index = 1; class_index < CLASSES; class_index++) begin
                 repeat (3) push_packet(lane, 64 + class_index, lanes[lane].random.range(1, 3), class_index);
@@ -359,9 +374,10 @@
         wait_ops();
 
         // Nothing may drop while the sweep is disabled
+        foreach (lanes[lane]) dropped_before[lane] = lanes[lane].model.dropped_total;
         wait_cycles(8 * TICK);
         foreach (lanes[lane]) begin
-            if (lanes[lane].model.dropped_total != 0) qm_log::error(cycle, $sformatf("lane %0d: aging: drops with the sweep disabled", lane));
+            if (lanes[lane].model.dropped_total != dropped_before[lane]) qm_log::error(cycle, $sformatf("lane %0d: aging: drops with the sweep disabled", lane));
         end
 
         $display("cycle %0d: aging: sweep enabled", cycle);
@@ -486,21 +502,21 @@
         // Fabric reset alone, then accesses in its first cycle
         $display("cycle %0d: resets: fabric reset in mid-traffic", cycle);
         @(posedge fabric_clk);
-        fabric_rst_n <= 0;
+        fabric_rst_n <= #0.05 0;
         repeat (3) @(posedge fabric_clk);
-        fabric_rst_n <= 1;
+        fabric_rst_n <= #0.05 1;
         ahb(0, ADDRESS_ID, 0, 2, 1, value, error);
         if (error || value != ID_VALUE) qm_log::error(cycle, $sformatf("ID read in the first cycle after fabric reset: %08h, error %0d", value, error));
         @(posedge fabric_clk);
-        fabric_rst_n <= 0;
+        fabric_rst_n <= #0.05 0;
         repeat (2) @(posedge fabric_clk);
-        fabric_rst_n <= 1;
+        fabric_rst_n <= #0.05 1;
         ahb(0, ADDRESS_CLASS_LIMIT + 12, 0, 2, 1, value, error);
         if (error || value != 777) qm_log::error(cycle, $sformatf("CLASS_LIMIT_3 read in the first cycle after fabric reset: %0d, error %0d", value, error));
         @(posedge fabric_clk);
-        fabric_rst_n <= 0;
+        fabric_rst_n <= #0.05 0;
         repeat (2) @(posedge fabric_clk);
-        fabric_rst_n <= 1;
+        fabric_rst_n <= #0.05 1;
         ahb(1, ADDRESS_CLASS_LIMIT + 8, 200, 2, 1, value, error);
         if (error) qm_log::error(cycle, "CLASS_LIMIT_2 write in the first cycle after fabric reset got ERROR");
         else apply_write(ADDRESS_CLASS_LIMIT + 8, 200, ahb_end);
@@ -518,9 +534,9 @@
                 end
                 begin
                     repeat (offset + 1) @(posedge fabric_clk);
-                    fabric_rst_n <= 0;
+                    fabric_rst_n <= #0.05 0;
                     repeat (2) @(posedge fabric_clk);
-                    fabric_rst_n <= 1;
+                    fabric_rst_n <= #0.05 1;
                 end
             join
             wait_cycles(8);
@@ -531,6 +547,12 @@
             if (value != top.settings.limit[4].current()) top.write_limit(ahb_start, 4, value);
         end
         check_limits();
+
+        // IDLE and BUSY transfers with hsel high change nothing
+        ahb_idle(ADDRESS_CLASS_LIMIT + 20, 0);
+        ahb_idle(ADDRESS_CONTROL, 1);
+        check_limits();
+        expect_read(ADDRESS_CONTROL, 1, "CONTROL after IDLE and BUSY transfers");
 
         // Every cell back once traffic stops
         drain("resets", 2000);
@@ -563,6 +585,19 @@
             lanes[lane].deq_on = 1;
         end
         wait_cycles(150);
+
+        // A pulse shorter than a cycle resets the core as fully as a long one
+        $display("cycle %0d: resets: core reset pulse shorter than a cycle", cycle);
+        write_limit(6, 66);
+        @(negedge core_clk);
+        #(core_period / 8.0);
+        core_rst_n = 0;
+        #(core_period / 4.0);
+        core_rst_n = 1;
+        wait_ready("short core reset pulse");
+        wait_core_ready();
+        check_limits();
+        wait_cycles(100);
         drain("resets", 1000);
         wait_responses();
     endtask
@@ -1266,7 +1301,7 @@
     endtask
 
     task automatic random_access();
-        int choice = random.range(0, 9);
+        int choice = random.range(0, 10);
         int value;
         bit error;
         wait_cycles(random.range(5, 60));
@@ -1303,6 +1338,12 @@
             8: begin
                 reg_read(ADDRESS_PARITY_STATUS, value, error);
                 if (!error) top.check_parity_status(ahb_start, value);
+            end
+            9: begin
+                int class_index = random.range(0, CLASSES - 1);
+                ahb_idle(ADDRESS_CLASS_LIMIT + 4 * class_index, random.chance(50));
+                reg_read(ADDRESS_CLASS_LIMIT + 4 * class_index, value, error);
+                if (!error) top.check_limit(ahb_start, class_index, value);
             end
             default: begin
                 reg_read(ADDRESS_CONTROL, value, error);

@@ -17,7 +17,8 @@ source [file join [file dirname [info script]] interfaces.sdc]
 
 # South edge, scan chains
 # The last flop of each chain drives its scan output in every mode, so the
-# chain ports keep a budget outside shift too.
+# chain ports keep a budget outside shift too. The outputs are timed against
+# core_clk, so every chain must end on a core_clk flop.
 set scan_inputs [get_ports {scan_in* slice_scan_in*}]
 set_input_delay {*}$core_outside -max 400 $scan_inputs
 set_input_delay {*}$core_outside -min 0 $scan_inputs

@@ -185,11 +185,6 @@ type
     cell: cell_t;
   end;
 
-  pool_t: record
-    entry: array [0..FREE_DEPTH-1] of cell_t;
-    count: 0..FREE_DEPTH;
-  end;
-
   slice_t: record
     -- memories
     link: array [cell_t] of link_word_t;
@@ -213,7 +208,6 @@ type
     tail_read: tail_read_t;
     commit: commit_t;
     bypass: array [0..1] of tail_bypass_t;
-    enq_credit_pulse: boolean;
 
     -- age sweep
     scan_pointer: queue_t;
@@ -231,25 +225,34 @@ type
 
     -- free list
     bitmap: bitmap_t;
-    snapshot: bitmap_t;
     allocated: array [0..1] of cell_slot_t;
     free_out: cell_slot_t;
     delay: cell_slot_t;
     free_credits: 0..FREE_DEPTH;
-    free_credit_pulse: boolean;
 
     -- ingress
-    pool: pool_t;
+    pool: bitmap_t;
     packet_open: array [queue_t] of boolean;
     enq_credits: 0..ENQ_CREDITS;
   end;
 
 var
   slice: slice_t;
-  traffic_stopped: boolean;
   idle_cycles: 0..PROGRESS_LIMIT;
 
 -- Helpers
+
+function pool_size(): 0..CELL_COUNT;
+var count: 0..CELL_COUNT;
+begin
+  count := 0;
+  for c: cell_t do
+    if slice.pool[c] then
+      count := count + 1;
+    end;
+  end;
+  return count;
+end;
 
 function bank_of(c: cell_t): bank_t;
 begin
@@ -418,11 +421,7 @@ begin
     count := count + 1;
   end;
   if slice.free_out.valid & slice.free_out.cell = c then count := count + 1; end;
-  for i := 0 to FREE_DEPTH - 1 do
-    if i < slice.pool.count then
-      if slice.pool.entry[i] = c then count := count + 1; end;
-    end;
-  end;
+  if slice.pool[c] then count := count + 1; end;
   if slice.enq_input.valid & slice.enq_input.item.cell = c then count := count + 1; end;
   for i := 0 to ENQ_CREDITS - 1 do
     if i < slice.fifo.count then
@@ -486,7 +485,6 @@ begin
   slice.commit.valid := false;
   slice.bypass[0].valid := false;
   slice.bypass[1].valid := false;
-  slice.enq_credit_pulse := false;
 
   slice.scan_pointer := 0;
   slice.candidate.valid := false;
@@ -502,26 +500,25 @@ begin
 
   for c: cell_t do
     slice.bitmap[c] := true;
-    slice.snapshot[c] := true;
   end;
   clear_slot(slice.allocated[0]);
   clear_slot(slice.allocated[1]);
   clear_slot(slice.free_out);
   clear_slot(slice.delay);
   slice.free_credits := FREE_DEPTH;
-  slice.free_credit_pulse := false;
 
-  slice.pool.count := 0;
+  for c: cell_t do
+    slice.pool[c] := false;
+  end;
   slice.enq_credits := ENQ_CREDITS;
 
-  traffic_stopped := false;
   idle_cycles := 0;
 end;
 
 function bank_can_allocate(b: bank_t): boolean;
 begin
   return exists cell: cell_t do
-    bank_of(cell) = b & slice.snapshot[cell]
+    bank_of(cell) = b & slice.bitmap[cell]
     & !(slice.allocated[0].valid & slice.allocated[0].cell = cell)
     & !(slice.allocated[1].valid & slice.allocated[1].cell = cell)
   end;
@@ -530,19 +527,20 @@ end;
 -- One core clock edge. The rule parameters are the inputs of the cycle:
 -- the enqueue (0 none, else queue and EOP), the dequeue (0 none, else
 -- queue + 1), the bank that the allocator picks, standing in for the LFSR,
--- and the result of the age compare. The scheduler keeps the three-cycle
+-- and the result of the age compare. Ages are not modelled, so any SOP
+-- head may be expired. The result is drawn on edge S + 1 rather than S + 2,
+-- and also for an untrusted word so that a walk start on it is caught. The scheduler keeps the three-cycle
 -- spacing of one queue, and the bank choice is left open only while both
 -- banks can give a cell.
 
 function inputs_allowed(enq_choice: 0..2*QUEUE_COUNT; deq_choice: 0..QUEUE_COUNT;
                         bank_choice: bank_t; expired: boolean): boolean;
+var word: head_word_t;
 begin
   if enq_choice > 0 then
-    if traffic_stopped | slice.pool.count = 0 then return false; end;
-    if slice.enq_credits = 0 & !slice.enq_credit_pulse then return false; end;
+    if slice.enq_credits = 0 | pool_size() = 0 then return false; end;
   end;
   if deq_choice > 0 then
-    if traffic_stopped then return false; end;
     if slice.request.valid & slice.request.queue = deq_choice - 1 then return false; end;
     if slice.head_read.valid & slice.head_read.queue = deq_choice - 1 then return false; end;
   end;
@@ -550,7 +548,13 @@ begin
     if slice.free_credits = 0 then return false; end;
     if !(bank_can_allocate(0) & bank_can_allocate(1)) then return false; end;
   end;
-  if expired & !slice.visit_overlay.valid then return false; end;
+  if expired then
+    if !slice.visit_read.valid then return false; end;
+    word := overlay(slice.visit_read.queue, slice.head_table[slice.visit_read.queue]);
+    if !isundefined(word.head_sop) then
+      if !word.head_sop then return false; end;
+    end;
+  end;
   return true;
 end;
 
@@ -681,7 +685,6 @@ begin
 
   undefine next.commit;
   next.commit.valid := false;
-  next.enq_credit_pulse := enq_commit;
   if enq_commit then
     progress := true;
     next.commit.valid := true;
@@ -1013,7 +1016,6 @@ begin
   next.visit_compare := slice.visit_overlay;
   if slice.visit_overlay.valid then
     q := slice.visit_overlay.queue;
-    next.visit_compare.expired := expired;
     next.visit_compare.posted := slice.visit_overlay.posted | post_to(q);
     if slice.request.valid & slice.request.queue = q then
       next.visit_compare.cancel_walk := true;
@@ -1026,10 +1028,16 @@ begin
     q := slice.visit_read.queue;
     next.visit_overlay.valid := true;
     next.visit_overlay.queue := q;
-    next.visit_overlay.word := overlay(q, slice.visit_read.word);
+    next.visit_overlay.word := overlay(q, slice.head_table[q]);
     next.visit_overlay.drain := slice.store[q].head_valid | slice.store[q].next_valid;
     next.visit_overlay.cancel_walk := slice.request.valid & slice.request.queue = q;
     next.visit_overlay.posted := post_to(q);
+    next.visit_overlay.expired := expired;
+
+    -- a visit that neither drains nor drops has no effect
+    if !next.visit_overlay.drain & !expired then
+      clear_visit(next.visit_overlay);
+    end;
   end;
 
   -- read slot and scan, edge S
@@ -1046,7 +1054,6 @@ begin
            | (slice.head_write.valid & slice.head_write.queue = q)) then
         next.visit_read.valid := true;
         next.visit_read.queue := q;
-        next.visit_read.word := slice.head_table[q];
       end;
     end;
   end;
@@ -1096,7 +1103,6 @@ begin
   end;
 
   -- allocate, passing over the cells of the two previous allocations
-  next.snapshot := slice.bitmap;
   next.allocated[1] := slice.allocated[0];
   clear_slot(next.allocated[0]);
   clear_slot(next.free_out);
@@ -1110,7 +1116,7 @@ begin
       b := 0;
     end;
     for cell: cell_t do
-      if !found & bank_of(cell) = b & slice.snapshot[cell]
+      if !found & bank_of(cell) = b & slice.bitmap[cell]
          & !(slice.allocated[0].valid & slice.allocated[0].cell = cell)
          & !(slice.allocated[1].valid & slice.allocated[1].cell = cell) then
         found := true;
@@ -1124,19 +1130,15 @@ begin
       progress := true;
     end;
   end;
-  if slice.free_credit_pulse then
-    next.free_credits := next.free_credits + 1;
-  end;
 
   ---- Ingress and the enqueue input stages
 
   -- take the free pointer of the last edge
   if slice.free_out.valid then
-    if next.pool.count = FREE_DEPTH then
+    if pool_size() = FREE_DEPTH then
       error "free pointer beyond the depth";
     end;
-    next.pool.entry[next.pool.count] := slice.free_out.cell;
-    next.pool.count := next.pool.count + 1;
+    next.pool[slice.free_out.cell] := true;
   end;
 
   -- move the FIFO head or the input register up to the tail-table read
@@ -1175,28 +1177,30 @@ begin
     end;
   end;
 
-  -- send this cycle's enqueue
+  -- send this cycle's enqueue with the lowest pointer that ingress holds
   undefine next.enq_input;
   next.enq_input.valid := false;
-  next.free_credit_pulse := false;
-  next.enq_credits := slice.enq_credits + (slice.enq_credit_pulse ? 1 : 0);
+  if enq_commit then
+    next.enq_credits := next.enq_credits + 1;
+  end;
   if enq_choice > 0 then
     q := (enq_choice - 1) / 2;
+    found := false;
+    for cell: cell_t do
+      if !found & slice.pool[cell] then
+        found := true;
+        c := cell;
+      end;
+    end;
+    next.pool[c] := false;
     next.enq_input.valid := true;
     next.enq_input.item.queue := q;
-    next.enq_input.item.cell := next.pool.entry[0];
+    next.enq_input.item.cell := c;
     next.enq_input.item.sop := !slice.packet_open[q];
     next.enq_input.item.eop := (enq_choice - 1) % 2 = 1;
     next.packet_open[q] := !next.enq_input.item.eop;
     next.enq_credits := next.enq_credits - 1;
-    next.free_credit_pulse := true;
-    for i := 0 to FREE_DEPTH - 1 do
-      if i + 1 < next.pool.count then
-        next.pool.entry[i] := next.pool.entry[i + 1];
-      end;
-    end;
-    undefine next.pool.entry[next.pool.count - 1];
-    next.pool.count := next.pool.count - 1;
+    next.free_credits := next.free_credits + 1;
   end;
 
   -- dequeue request register, edge 1
@@ -1257,27 +1261,18 @@ begin
     end;
   end;
 
-  ---- Progress once traffic has stopped
-
-  if traffic_stopped then
-    if progress | at_rest() then
-      idle_cycles := 0;
-    elsif idle_cycles + 1 = PROGRESS_LIMIT then
-      error "slice makes no progress after traffic stopped";
-    else
-      idle_cycles := idle_cycles + 1;
-    end;
-  end;
-
   slice := next;
-end;
-end;
 
-rule "traffic stops"
-  !traffic_stopped
-==>
-begin
-  traffic_stopped := true;
+  ---- Progress while the inputs are idle
+
+  if enq_choice > 0 | deq_choice > 0 | progress | at_rest() then
+    idle_cycles := 0;
+  elsif idle_cycles + 1 = PROGRESS_LIMIT then
+    error "slice makes no progress while its inputs are idle";
+  else
+    idle_cycles := idle_cycles + 1;
+  end;
+end;
 end;
 
 -- Ownership and state
