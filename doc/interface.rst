@@ -332,11 +332,14 @@ fabric_rst_n    Resets the AHB slave and the fabric side of the register crossin
 
 Around a core reset the senders behave as follows. Ingress and the scheduler
 discard the credits and free pointers they hold when they see ``core_rst_n``
-asserted, and ignore the credit and free wires until it is released. Ingress
-grants its free-pointer depth only after it receives the lane's first
+asserted. The reset reaches the stations up to 4 cycles after the pin, so
+traffic from before the reset can still appear on the lane wires in that
+time, even after a pulse shorter than a cycle has ended. Ingress and the
+scheduler therefore ignore the credit and free wires, and egress ignores
+``ptr_valid``, from the assertion of ``core_rst_n`` until 8 cycles after
+its release. Ingress grants its free-pointer depth only after it receives the lane's first
 ``enq_credit`` pulse after the reset, so no grant is lost while the slice is
-still in reset. Egress ignores ``ptr_valid`` during the reset. No port
-accepts a transfer while the logic behind it is in reset.
+still in reset. No port accepts a transfer while the logic behind it is in reset.
 
 The first cycle after a reset ends is a normal cycle: an enqueue or dequeue
 sent with the first credit, and an AHB transfer in the first cycle after

@@ -12,25 +12,27 @@ Thunersee-QM interface, and this chapter describes how the top produces it.
 Units
 -----
 
-================= ========== ======================================================
-Unit              Clock      Contents
-================= ========== ======================================================
-qm_lane_station   core_clk   one per lane, the west and east boundary registers
-qm_ahb_slave      fabric_clk AHB-Lite protocol, address decode, ID and STATUS
-qm_registers      both       the register crossing and the core-domain registers
-qm_timestamp      core_clk   divide-by-64 prescaler and the 16-bit timestamp
-qm_drop_counters  core_clk   64 counters of 32 bits, one incrementer per slice
-qm_bist_sequencer core_clk   March C- over all 48 macros, results and cycle count
-qm_core_reset     core_clk   reset synchronizer, stretch and the slice reset pipeline
-================= ========== ======================================================
+==================== ========== =======================================================================
+Unit                 Clock      Contents
+==================== ========== =======================================================================
+qm_lane_station      core_clk   one per lane, the west and east boundary registers
+qm_ahb_slave         fabric_clk AHB-Lite protocol, address decode, ID and STATUS
+qm_registers         both       the register crossing and the core-domain registers
+qm_timestamp         core_clk   divide-by-64 prescaler and the 16-bit timestamp
+qm_drop_counters     core_clk   eight counter banks and the second stage of the read
+qm_drop_counter_bank core_clk   one per slice, eight 32-bit counters and the first read stage
+qm_column_stage      core_clk   one per slice column, the registers between the top and its two slices
+qm_bist_sequencer    core_clk   March C- over all 48 macros, results and cycle count
+qm_core_reset        core_clk   reset synchronizer, stretch and the first reset pipeline stage
+==================== ========== =======================================================================
 
-Synthesized alone with Yosys and mapped to the ASAP7 RVT cells at the slow
-corner, the top holds about 14,000 cells of its own, of which 3,251 are
-flip-flops. The drop counters account for about 10,900 cells (2,080 flops),
-since every counter bit needs its own reset and enable gating. The
-registers and the crossing take about 1,350 cells, the BIST sequencer about
-600 and the eight stations about 840. These figures come from a generic
-mapping and will move with the flow's settings.
+Synthesized with the flow's own script (LVT and RVT cells at the slow
+corner, the slice as a black box), the top holds 15,201 cells of its own,
+of which 3,809 are flip-flops. The drop counter banks account for about
+12,700 cells (2,336 flops), since every counter bit needs its own reset and
+enable gating. These figures move with the flow's settings, and placement
+adds buffers (the first placement held 21,913 cells against 14,340 from
+synthesis).
 
 Lanes and stations
 ------------------
@@ -57,8 +59,10 @@ Edge Register
 5    east station drives the east pins
 ==== =================================================
 
-The stations reset with the slices, on the slice reset described below.
-While it is asserted, the valid, credit and ``ptr_`` outputs are 0. The
+The stations reset with the slices. The west registers take the reset
+copy of column 0 and the east registers that of column 3, since those
+copies are placed nearest the two edges. While the reset is asserted, the
+valid, credit and ``ptr_`` outputs are 0. The
 data registers toward the slice have no reset, because the slice ignores
 them without a valid.
 
@@ -77,7 +81,7 @@ carries it across the crossing and answers OKAY or ERROR.
 Transfer                                    Data phase
 =========================================== ==============================================
 ID or STATUS                                no wait states, OKAY
-core-domain register, core out of reset     7 wait states (8 if a synchronizer resolves late), OKAY
+core-domain register, core out of reset     8 wait states (9 if a synchronizer resolves late), OKAY
 core-domain register, ``core_ready`` low    3 wait states, then the two-cycle ERROR
 bad size, alignment or address              the two-cycle ERROR
 =========================================== ==============================================
@@ -92,9 +96,11 @@ Clock crossings
 The register crossing is a four-phase handshake with held data. The fabric
 side loads the transfer into ``held_write``, ``held_address`` and
 ``held_data`` and raises ``handshake_request``. The core side synchronizes
-the request, copies the held registers into its own in the next cycle,
-executes the access in the cycle after, and in the same edge loads the read
-data into ``read_hold`` and raises ``handshake_acknowledge``. The fabric
+the request and copies the held registers into its own. It then waits two
+cycles (states ``SELECT`` and ``COLLECT``) for the drop counter read, executes
+the access on the third edge, and on that edge loads the read data into
+``read_hold`` and raises ``handshake_acknowledge``. Writes wait as well, so
+every core-domain register takes the same time. The fabric
 side synchronizes the acknowledge, takes ``read_hold`` into
 ``response_data``, answers the slave and drops the request. The core side
 then drops the acknowledge, and the fabric side starts no new request until
@@ -140,9 +146,11 @@ Reset sequencing
 
 ``core_rst_n`` asserts asynchronously into ``qm_reset_sync`` and is
 released through its two flip-flops. A counter then holds the top's core
-reset for 16 more cycles, and two pipeline registers carry it to the
-``core_rst_n`` pins of all eight slices. ``core_ready`` is a copy of the
-last pipeline stage and feeds STATUS.core_ready. The table counts core
+reset for 16 more cycles. Two pipeline registers carry it to the slices:
+``column_reset_n`` in ``qm_core_reset``, then one copy in each column stage,
+which drives the ``core_rst_n`` pins of that column's two slices, its two
+drop counter banks and (in columns 0 and 3) the stations. ``core_ready`` is
+registered from ``column_reset_n`` and feeds STATUS.core_ready. The table counts core
 clock edges from the rising edge of the pin.
 
 ================================================== ===========================
@@ -150,7 +158,7 @@ Event                                              Edge
 ================================================== ===========================
 synchronizer output released                       2
 top core logic released (``core_reset_n``)         18
-slice ``core_rst_n`` pins and ``core_ready`` high  20
+slice pins, banks, stations and ``core_ready``     20
 STATUS.core_ready read as 1                        2 to 3 fabric cycles later
 ================================================== ===========================
 
@@ -178,8 +186,8 @@ Configuration bus
 -----------------
 
 ``qm_registers`` drives ``cfg_valid[7:0]``, ``cfg_address`` and
-``cfg_data`` from its own registers, and one register drives all eight
-slices. A write to CONTROL or to a class limit sets all eight valid bits
+``cfg_data`` from its own registers into the four column stages, which
+register them again above each column. A write to CONTROL or to a class limit sets all eight valid bits
 for one cycle. A write to PARITY_INJECT sets the valid bits of the slices
 in its mask, with ``cfg_address`` 9 and ``cfg_data`` 1, and a mask of 0
 sends nothing.
@@ -192,40 +200,83 @@ CONTROL                8           ``{15'd0, sweep_enable}``
 PARITY_INJECT          9           1, to the slices in the mask
 ====================== =========== =============================
 
-The write reaches the slice pins on the core edge that ends the access, the
-same edge that raises the acknowledge. The AHB transfer completes at least
-four fabric cycles later, so every slice holds the new value at its pins
-before the master sees the write done.
+The write reaches the slice pins one core edge after the edge that raises
+the acknowledge. The AHB transfer completes at least four fabric cycles
+after that edge, so every slice holds the new value at its pins before the
+master sees the write done.
 
 Timestamp
 ---------
 
 The prescaler counts core cycles from 0 to 63, and the timestamp advances
 on the edge on which the prescaler reads 63. Both are 0 after a core reset,
-so the first tick comes 64 cycles after ``core_reset_n`` is released. One
-register drives ``timestamp`` to all eight slices.
+so the first tick comes 64 cycles after ``core_reset_n`` is released. The
+column stages register ``timestamp`` once more, so the slices see each tick
+one cycle after the counter.
 
 Drop counters
 -------------
 
-Each slice reports at most one drop per cycle on ``drop_valid`` and
-``drop_class``. The top registers the report and, on the next edge, adds 1
-to the counter of that slice and class through the slice's one
-incrementer. A drop reported on edge ``t`` at the slice pins is counted on
-edge ``t + 2``. The counters wrap at 2^32 and clear on a core reset.
+Each slice has its own bank (``u_drop_counters.gen_bank[s].u_bank``) of
+eight 32-bit counters, one per class, each with its own incrementer. An
+incrementer per counter came out smaller at ASAP7 than one shared
+incrementer whose read and write are split over two cycles (1,582 against
+1,604 cells per bank), and it needs no bypass for back-to-back drops of one
+class. The bank first registers the slice's ``drop_valid`` and
+``drop_class`` and then counts, so a drop reported on edge ``t`` at the
+slice pins is counted on edge ``t + 2``, and a drop in every cycle is
+counted in every cycle. The counters wrap at 2^32 and clear with the slices
+of their column.
 
-A DROP_COUNT read selects the counter in the cycle in which the core side
-executes the access and copies it into ``read_hold``, which then crosses as
-held data. The value returned is thus the counter in that one core cycle,
-and it does not move while the fabric side takes it. ``error_parity`` is
-registered in the same way before it sets PARITY_STATUS.
+A DROP_COUNT read passes three registers, and the core side of the
+crossing waits for them before it takes ``read_hold``.
+
+==== ======================================================================
+Edge Register
+==== ======================================================================
+0    ``operation_address`` captures the held transfer
+1    the bank of slice ``s`` takes the counter of class ``c`` (the snapshot)
+2    ``u_drop_counters.read_count`` takes the bank of slice ``s``
+3    ``read_hold`` takes the value and the acknowledge rises
+==== ======================================================================
+
+Every stage moves all 32 bits on one edge, so the value returned is the
+counter as it stood in the one cycle before edge 1. Since a drop counts one
+cycle after it is reported, no read can tell the extra register from a
+later report.
+
+Column stages
+-------------
+
+Each slice column ``c`` holds slices ``c`` (south row) and ``c + 4`` (north
+row). A column stage (``gen_column[c].u_stage``) registers every signal
+between the top's sources and those two slices once, so that no signal
+crosses the die in one cycle.
+
+================================ ========= ===============================
+Signals                          Direction Stage registers
+================================ ========= ===============================
+``core_rst_n`` of both slices    out       1 (after ``column_reset_n``)
+``timestamp``, ``cfg_*``         out       1
+``bist_*`` bus                   out       1
+``error_parity``                 in        1, then ``parity_event``
+``bist_fail``, ``bist_done``     in        1, then the sequencer's own
+``drop_valid``, ``drop_class``   in        the bank's event register
+================================ ========= ===============================
+
+The four stages copy the same sources, so the registers carry the
+``keep`` attribute, without which synthesis merges them into one. They have
+no reset, because the slices stay in reset until every stage has copied
+the reset values of its source. The flow places the stage's north
+registers and the two banks of a column in the north strip above it, and
+its BIST registers in the south strip below it.
 
 Memory BIST
 -----------
 
 The sequencer starts when BIST_CONTROL.start is written while
 ``mbist_mode`` is 1 and no run is busy. It drives one operation per cycle
-on the bist bus, and one register drives each bus signal to all eight
+on the bist bus, which the column stages register once more for their
 slices. Every slice applies the operation to its six macros at once.
 
 ============ ===================================================================
@@ -256,7 +307,7 @@ Element Direction Operations
 
 A background takes 256 x 10 = 2,560 operations, so the run sends 5,120.
 Each slice answers with ``bist_fail[5:0]`` and ``bist_done``, which the top
-registers once. The sequencer takes a slice's six flags in the first cycle
+registers twice, in the column stage and in the sequencer. The sequencer takes a slice's six flags in the first cycle
 in which it sees that slice's ``bist_done`` high after ``bist_end``. The
 flags must therefore be final when ``bist_done`` rises, and ``bist_done``
 may be a level or a pulse. When all eight slices have answered, BIST_STATUS
@@ -267,10 +318,10 @@ BIST_CYCLES counts core cycles from the edge that accepts the start to the
 edge that sets done. With ``d`` the cycles from ``bist_end`` at the slice
 pins to ``bist_done`` at the slice pins,
 
-    BIST_CYCLES = 5,125 + d.
+    BIST_CYCLES = 5,127 + d.
 
-For example, ``d`` = 5 gives 5,130 cycles. The
-interface bound of 6,000 cycles holds for any ``d`` up to 875. A core reset
+The testbench reads 5,130 cycles, so ``d`` is 3 for the current slice. The
+interface bound of 6,000 cycles holds for any ``d`` up to 873. A core reset
 clears the results, so you read them before the reset that ends BIST.
 
 Memory wrappers

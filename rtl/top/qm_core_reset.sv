@@ -5,13 +5,12 @@ module qm_core_reset (
     input  logic core_rst_n,
     input  logic test_mode,
     output logic core_reset_n,
-    output logic slice_reset_n,
+    output logic column_reset_n,
     output logic core_ready
 );
 
     logic       synchronized_n;
     logic [3:0] stretch;
-    logic       pipeline_n;
 
     qm_reset_sync u_sync (
         .clk       (core_clk),
@@ -35,11 +34,10 @@ module qm_core_reset (
         core_reset_n <= synchronized_n && stretch == 4'd15;
     end
 
-    // Pipeline the reset to the slices
+    // Pipeline the reset toward the column stages
     always_ff @(posedge core_clk) begin
-        pipeline_n <= core_reset_n;
-        slice_reset_n <= pipeline_n;
-        core_ready <= pipeline_n;
+        column_reset_n <= core_reset_n;
+        core_ready <= column_reset_n;
     end
 
 endmodule

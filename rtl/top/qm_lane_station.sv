@@ -2,7 +2,8 @@
 
 module qm_lane_station (
     input  logic       core_clk,
-    input  logic       reset_n,
+    input  logic       west_reset_n,
+    input  logic       east_reset_n,
 
     input  logic       lane_enq_valid,
     input  logic [6:0] lane_enq_queue,
@@ -49,7 +50,7 @@ module qm_lane_station (
 
     // West transfers into the slice
     always_ff @(posedge core_clk) begin
-        if (!reset_n) begin
+        if (!west_reset_n) begin
             slice_enq_valid <= 1'b0;
             slice_deq_valid <= 1'b0;
             slice_free_credit <= 1'b0;
@@ -71,7 +72,7 @@ module qm_lane_station (
 
     // West returns to ingress and the scheduler
     always_ff @(posedge core_clk) begin
-        if (!reset_n) begin
+        if (!west_reset_n) begin
             lane_enq_credit <= 1'b0;
             lane_deq_credit <= 1'b0;
             lane_free_valid <= 1'b0;
@@ -86,7 +87,7 @@ module qm_lane_station (
 
     // East responses toward buffer read
     always_ff @(posedge core_clk) begin
-        if (!reset_n) begin
+        if (!east_reset_n) begin
             lane_ptr_valid <= 1'b0;
             lane_ptr_cell <= 10'd0;
             lane_ptr_sop <= 1'b0;

@@ -44,8 +44,10 @@ module qm_registers (
         RELEASE
     } fabric_state_t;
 
-    typedef enum logic [1:0] {
+    typedef enum logic [2:0] {
         WAIT_REQUEST,
+        SELECT,
+        COLLECT,
         EXECUTE,
         HOLD_ACK
     } core_state_t;
@@ -191,8 +193,19 @@ module qm_registers (
             case (core_state)
                 WAIT_REQUEST: begin
                     if (request_seen) begin
-                        core_state <= EXECUTE;
+                        core_state <= SELECT;
                     end
+                end
+
+                // Wait for the two registered stages of the drop counter read.
+                // Writes wait as well, which keeps one access time for every
+                // core-domain register.
+                SELECT: begin
+                    core_state <= COLLECT;
+                end
+
+                COLLECT: begin
+                    core_state <= EXECUTE;
                 end
 
                 EXECUTE: begin

@@ -52,7 +52,7 @@ module qm_top (
 );
 
     logic        core_reset_n;
-    logic        slice_reset_n;
+    logic        column_reset_n;
     logic        core_ready;
 
     logic        request;
@@ -90,6 +90,22 @@ module qm_top (
     logic [47:0] bist_fail;
     logic [7:0]  bist_done;
 
+    logic [3:0]        column_slice_reset_n;
+    logic [7:0]        slice_reset_n;
+    logic [3:0][15:0]  column_timestamp;
+    logic [7:0]        slice_cfg_valid;
+    logic [3:0][3:0]   column_cfg_address;
+    logic [3:0][15:0]  column_cfg_data;
+    logic [7:0]        slice_error_parity;
+    logic [3:0]        column_bist_valid;
+    logic [3:0]        column_bist_write;
+    logic [3:0][7:0]   column_bist_address;
+    logic [3:0][1:0]   column_bist_pattern;
+    logic [3:0]        column_bist_clear;
+    logic [3:0]        column_bist_end;
+    logic [47:0]       slice_bist_fail;
+    logic [7:0]        slice_bist_done;
+
     logic [7:0]  slice_enq_valid;
     logic [55:0] slice_enq_queue;
     logic [79:0] slice_enq_cell;
@@ -124,10 +140,48 @@ module qm_top (
         .core_clk      (core_clk),
         .core_rst_n    (core_rst_n),
         .test_mode     (test_mode),
-        .core_reset_n  (core_reset_n),
-        .slice_reset_n (slice_reset_n),
-        .core_ready    (core_ready)
+        .core_reset_n   (core_reset_n),
+        .column_reset_n (column_reset_n),
+        .core_ready     (core_ready)
     );
+
+    // Register the broadcasts and returns above and below each column
+    // Column c holds slices c and c + 4, the south and north rows.
+    for (genvar column = 0; column < 4; column++) begin : gen_column
+        qm_column_stage u_stage (
+            .core_clk           (core_clk),
+            .reset_n            (column_reset_n),
+            .slice_reset_n      (column_slice_reset_n[column]),
+            .timestamp          (timestamp),
+            .cfg_valid          ({cfg_valid[column + 4], cfg_valid[column]}),
+            .cfg_address        (cfg_address),
+            .cfg_data           (cfg_data),
+            .slice_timestamp    (column_timestamp[column]),
+            .slice_cfg_valid    ({slice_cfg_valid[column + 4], slice_cfg_valid[column]}),
+            .slice_cfg_address  (column_cfg_address[column]),
+            .slice_cfg_data     (column_cfg_data[column]),
+            .slice_error_parity ({slice_error_parity[column + 4], slice_error_parity[column]}),
+            .error_parity       ({error_parity[column + 4], error_parity[column]}),
+            .bist_valid         (bist_valid),
+            .bist_write         (bist_write),
+            .bist_address       (bist_address),
+            .bist_pattern       (bist_pattern),
+            .bist_clear         (bist_clear),
+            .bist_end           (bist_end),
+            .slice_bist_valid   (column_bist_valid[column]),
+            .slice_bist_write   (column_bist_write[column]),
+            .slice_bist_address (column_bist_address[column]),
+            .slice_bist_pattern (column_bist_pattern[column]),
+            .slice_bist_clear   (column_bist_clear[column]),
+            .slice_bist_end     (column_bist_end[column]),
+            .slice_bist_fail    ({slice_bist_fail[6*(column + 4) +: 6], slice_bist_fail[6*column +: 6]}),
+            .slice_bist_done    ({slice_bist_done[column + 4], slice_bist_done[column]}),
+            .bist_fail          ({bist_fail[6*(column + 4) +: 6], bist_fail[6*column +: 6]}),
+            .bist_done          ({bist_done[column + 4], bist_done[column]})
+        );
+    end
+
+    assign slice_reset_n = {column_slice_reset_n, column_slice_reset_n};
 
     // Decode and cross register accesses
     qm_ahb_slave u_ahb_slave (
@@ -191,9 +245,10 @@ module qm_top (
         .timestamp    (timestamp)
     );
 
+    // Reset each bank with the slices of its column
     qm_drop_counters u_drop_counters (
         .core_clk     (core_clk),
-        .core_reset_n (core_reset_n),
+        .reset_n      (slice_reset_n),
         .drop_valid   (drop_valid),
         .drop_class   (drop_class),
         .read_index   (drop_index),
@@ -222,10 +277,13 @@ module qm_top (
     );
 
     // Register each lane at the edges
+    // The west registers take their reset from the west column and the east
+    // registers from the east column, so that no reset crosses the die.
     for (genvar lane = 0; lane < 8; lane++) begin : gen_lane
         qm_lane_station u_station (
             .core_clk          (core_clk),
-            .reset_n           (slice_reset_n),
+            .west_reset_n      (column_slice_reset_n[0]),
+            .east_reset_n      (column_slice_reset_n[3]),
             .lane_enq_valid    (enq_valid[lane]),
             .lane_enq_queue    (enq_queue[7*lane +: 7]),
             .lane_enq_cell     (enq_cell[10*lane +: 10]),
@@ -272,7 +330,7 @@ module qm_top (
     // Instantiate the slices
     qm_slice u_slice_0 (
         .core_clk     (core_clk),
-        .core_rst_n   (slice_reset_n),
+        .core_rst_n   (slice_reset_n[0]),
 
         .enq_valid    (slice_enq_valid[0]),
         .enq_queue    (slice_enq_queue[6:0]),
@@ -295,32 +353,32 @@ module qm_top (
         .ptr_empty    (slice_ptr_empty[0]),
         .ptr_error    (slice_ptr_error[0]),
 
-        .timestamp    (timestamp),
-        .cfg_valid    (cfg_valid[0]),
-        .cfg_address  (cfg_address),
-        .cfg_data     (cfg_data),
+        .timestamp    (column_timestamp[0]),
+        .cfg_valid    (slice_cfg_valid[0]),
+        .cfg_address  (column_cfg_address[0]),
+        .cfg_data     (column_cfg_data[0]),
         .drop_valid   (drop_valid[0]),
         .drop_class   (drop_class[2:0]),
-        .error_parity (error_parity[0]),
+        .error_parity (slice_error_parity[0]),
 
         .scan_in      (slice_scan_in[7:0]),
         .scan_out     (slice_chain_out[7:0]),
         .scan_enable  (scan_enable),
         .test_mode    (test_mode),
         .mbist_mode   (mbist_mode),
-        .bist_valid   (bist_valid),
-        .bist_write   (bist_write),
-        .bist_address (bist_address),
-        .bist_pattern (bist_pattern),
-        .bist_clear   (bist_clear),
-        .bist_end     (bist_end),
-        .bist_fail    (bist_fail[5:0]),
-        .bist_done    (bist_done[0])
+        .bist_valid   (column_bist_valid[0]),
+        .bist_write   (column_bist_write[0]),
+        .bist_address (column_bist_address[0]),
+        .bist_pattern (column_bist_pattern[0]),
+        .bist_clear   (column_bist_clear[0]),
+        .bist_end     (column_bist_end[0]),
+        .bist_fail    (slice_bist_fail[5:0]),
+        .bist_done    (slice_bist_done[0])
     );
 
     qm_slice u_slice_1 (
         .core_clk     (core_clk),
-        .core_rst_n   (slice_reset_n),
+        .core_rst_n   (slice_reset_n[1]),
 
         .enq_valid    (slice_enq_valid[1]),
         .enq_queue    (slice_enq_queue[13:7]),
@@ -343,32 +401,32 @@ module qm_top (
         .ptr_empty    (slice_ptr_empty[1]),
         .ptr_error    (slice_ptr_error[1]),
 
-        .timestamp    (timestamp),
-        .cfg_valid    (cfg_valid[1]),
-        .cfg_address  (cfg_address),
-        .cfg_data     (cfg_data),
+        .timestamp    (column_timestamp[1]),
+        .cfg_valid    (slice_cfg_valid[1]),
+        .cfg_address  (column_cfg_address[1]),
+        .cfg_data     (column_cfg_data[1]),
         .drop_valid   (drop_valid[1]),
         .drop_class   (drop_class[5:3]),
-        .error_parity (error_parity[1]),
+        .error_parity (slice_error_parity[1]),
 
         .scan_in      (slice_scan_in[15:8]),
         .scan_out     (slice_chain_out[15:8]),
         .scan_enable  (scan_enable),
         .test_mode    (test_mode),
         .mbist_mode   (mbist_mode),
-        .bist_valid   (bist_valid),
-        .bist_write   (bist_write),
-        .bist_address (bist_address),
-        .bist_pattern (bist_pattern),
-        .bist_clear   (bist_clear),
-        .bist_end     (bist_end),
-        .bist_fail    (bist_fail[11:6]),
-        .bist_done    (bist_done[1])
+        .bist_valid   (column_bist_valid[1]),
+        .bist_write   (column_bist_write[1]),
+        .bist_address (column_bist_address[1]),
+        .bist_pattern (column_bist_pattern[1]),
+        .bist_clear   (column_bist_clear[1]),
+        .bist_end     (column_bist_end[1]),
+        .bist_fail    (slice_bist_fail[11:6]),
+        .bist_done    (slice_bist_done[1])
     );
 
     qm_slice u_slice_2 (
         .core_clk     (core_clk),
-        .core_rst_n   (slice_reset_n),
+        .core_rst_n   (slice_reset_n[2]),
 
         .enq_valid    (slice_enq_valid[2]),
         .enq_queue    (slice_enq_queue[20:14]),
@@ -391,32 +449,32 @@ module qm_top (
         .ptr_empty    (slice_ptr_empty[2]),
         .ptr_error    (slice_ptr_error[2]),
 
-        .timestamp    (timestamp),
-        .cfg_valid    (cfg_valid[2]),
-        .cfg_address  (cfg_address),
-        .cfg_data     (cfg_data),
+        .timestamp    (column_timestamp[2]),
+        .cfg_valid    (slice_cfg_valid[2]),
+        .cfg_address  (column_cfg_address[2]),
+        .cfg_data     (column_cfg_data[2]),
         .drop_valid   (drop_valid[2]),
         .drop_class   (drop_class[8:6]),
-        .error_parity (error_parity[2]),
+        .error_parity (slice_error_parity[2]),
 
         .scan_in      (slice_scan_in[23:16]),
         .scan_out     (slice_chain_out[23:16]),
         .scan_enable  (scan_enable),
         .test_mode    (test_mode),
         .mbist_mode   (mbist_mode),
-        .bist_valid   (bist_valid),
-        .bist_write   (bist_write),
-        .bist_address (bist_address),
-        .bist_pattern (bist_pattern),
-        .bist_clear   (bist_clear),
-        .bist_end     (bist_end),
-        .bist_fail    (bist_fail[17:12]),
-        .bist_done    (bist_done[2])
+        .bist_valid   (column_bist_valid[2]),
+        .bist_write   (column_bist_write[2]),
+        .bist_address (column_bist_address[2]),
+        .bist_pattern (column_bist_pattern[2]),
+        .bist_clear   (column_bist_clear[2]),
+        .bist_end     (column_bist_end[2]),
+        .bist_fail    (slice_bist_fail[17:12]),
+        .bist_done    (slice_bist_done[2])
     );
 
     qm_slice u_slice_3 (
         .core_clk     (core_clk),
-        .core_rst_n   (slice_reset_n),
+        .core_rst_n   (slice_reset_n[3]),
 
         .enq_valid    (slice_enq_valid[3]),
         .enq_queue    (slice_enq_queue[27:21]),
@@ -439,32 +497,32 @@ module qm_top (
         .ptr_empty    (slice_ptr_empty[3]),
         .ptr_error    (slice_ptr_error[3]),
 
-        .timestamp    (timestamp),
-        .cfg_valid    (cfg_valid[3]),
-        .cfg_address  (cfg_address),
-        .cfg_data     (cfg_data),
+        .timestamp    (column_timestamp[3]),
+        .cfg_valid    (slice_cfg_valid[3]),
+        .cfg_address  (column_cfg_address[3]),
+        .cfg_data     (column_cfg_data[3]),
         .drop_valid   (drop_valid[3]),
         .drop_class   (drop_class[11:9]),
-        .error_parity (error_parity[3]),
+        .error_parity (slice_error_parity[3]),
 
         .scan_in      (slice_scan_in[31:24]),
         .scan_out     (slice_chain_out[31:24]),
         .scan_enable  (scan_enable),
         .test_mode    (test_mode),
         .mbist_mode   (mbist_mode),
-        .bist_valid   (bist_valid),
-        .bist_write   (bist_write),
-        .bist_address (bist_address),
-        .bist_pattern (bist_pattern),
-        .bist_clear   (bist_clear),
-        .bist_end     (bist_end),
-        .bist_fail    (bist_fail[23:18]),
-        .bist_done    (bist_done[3])
+        .bist_valid   (column_bist_valid[3]),
+        .bist_write   (column_bist_write[3]),
+        .bist_address (column_bist_address[3]),
+        .bist_pattern (column_bist_pattern[3]),
+        .bist_clear   (column_bist_clear[3]),
+        .bist_end     (column_bist_end[3]),
+        .bist_fail    (slice_bist_fail[23:18]),
+        .bist_done    (slice_bist_done[3])
     );
 
     qm_slice u_slice_4 (
         .core_clk     (core_clk),
-        .core_rst_n   (slice_reset_n),
+        .core_rst_n   (slice_reset_n[4]),
 
         .enq_valid    (slice_enq_valid[4]),
         .enq_queue    (slice_enq_queue[34:28]),
@@ -487,32 +545,32 @@ module qm_top (
         .ptr_empty    (slice_ptr_empty[4]),
         .ptr_error    (slice_ptr_error[4]),
 
-        .timestamp    (timestamp),
-        .cfg_valid    (cfg_valid[4]),
-        .cfg_address  (cfg_address),
-        .cfg_data     (cfg_data),
+        .timestamp    (column_timestamp[0]),
+        .cfg_valid    (slice_cfg_valid[4]),
+        .cfg_address  (column_cfg_address[0]),
+        .cfg_data     (column_cfg_data[0]),
         .drop_valid   (drop_valid[4]),
         .drop_class   (drop_class[14:12]),
-        .error_parity (error_parity[4]),
+        .error_parity (slice_error_parity[4]),
 
         .scan_in      (slice_scan_in[39:32]),
         .scan_out     (slice_chain_out[39:32]),
         .scan_enable  (scan_enable),
         .test_mode    (test_mode),
         .mbist_mode   (mbist_mode),
-        .bist_valid   (bist_valid),
-        .bist_write   (bist_write),
-        .bist_address (bist_address),
-        .bist_pattern (bist_pattern),
-        .bist_clear   (bist_clear),
-        .bist_end     (bist_end),
-        .bist_fail    (bist_fail[29:24]),
-        .bist_done    (bist_done[4])
+        .bist_valid   (column_bist_valid[0]),
+        .bist_write   (column_bist_write[0]),
+        .bist_address (column_bist_address[0]),
+        .bist_pattern (column_bist_pattern[0]),
+        .bist_clear   (column_bist_clear[0]),
+        .bist_end     (column_bist_end[0]),
+        .bist_fail    (slice_bist_fail[29:24]),
+        .bist_done    (slice_bist_done[4])
     );
 
     qm_slice u_slice_5 (
         .core_clk     (core_clk),
-        .core_rst_n   (slice_reset_n),
+        .core_rst_n   (slice_reset_n[5]),
 
         .enq_valid    (slice_enq_valid[5]),
         .enq_queue    (slice_enq_queue[41:35]),
@@ -535,32 +593,32 @@ module qm_top (
         .ptr_empty    (slice_ptr_empty[5]),
         .ptr_error    (slice_ptr_error[5]),
 
-        .timestamp    (timestamp),
-        .cfg_valid    (cfg_valid[5]),
-        .cfg_address  (cfg_address),
-        .cfg_data     (cfg_data),
+        .timestamp    (column_timestamp[1]),
+        .cfg_valid    (slice_cfg_valid[5]),
+        .cfg_address  (column_cfg_address[1]),
+        .cfg_data     (column_cfg_data[1]),
         .drop_valid   (drop_valid[5]),
         .drop_class   (drop_class[17:15]),
-        .error_parity (error_parity[5]),
+        .error_parity (slice_error_parity[5]),
 
         .scan_in      (slice_scan_in[47:40]),
         .scan_out     (slice_chain_out[47:40]),
         .scan_enable  (scan_enable),
         .test_mode    (test_mode),
         .mbist_mode   (mbist_mode),
-        .bist_valid   (bist_valid),
-        .bist_write   (bist_write),
-        .bist_address (bist_address),
-        .bist_pattern (bist_pattern),
-        .bist_clear   (bist_clear),
-        .bist_end     (bist_end),
-        .bist_fail    (bist_fail[35:30]),
-        .bist_done    (bist_done[5])
+        .bist_valid   (column_bist_valid[1]),
+        .bist_write   (column_bist_write[1]),
+        .bist_address (column_bist_address[1]),
+        .bist_pattern (column_bist_pattern[1]),
+        .bist_clear   (column_bist_clear[1]),
+        .bist_end     (column_bist_end[1]),
+        .bist_fail    (slice_bist_fail[35:30]),
+        .bist_done    (slice_bist_done[5])
     );
 
     qm_slice u_slice_6 (
         .core_clk     (core_clk),
-        .core_rst_n   (slice_reset_n),
+        .core_rst_n   (slice_reset_n[6]),
 
         .enq_valid    (slice_enq_valid[6]),
         .enq_queue    (slice_enq_queue[48:42]),
@@ -583,32 +641,32 @@ module qm_top (
         .ptr_empty    (slice_ptr_empty[6]),
         .ptr_error    (slice_ptr_error[6]),
 
-        .timestamp    (timestamp),
-        .cfg_valid    (cfg_valid[6]),
-        .cfg_address  (cfg_address),
-        .cfg_data     (cfg_data),
+        .timestamp    (column_timestamp[2]),
+        .cfg_valid    (slice_cfg_valid[6]),
+        .cfg_address  (column_cfg_address[2]),
+        .cfg_data     (column_cfg_data[2]),
         .drop_valid   (drop_valid[6]),
         .drop_class   (drop_class[20:18]),
-        .error_parity (error_parity[6]),
+        .error_parity (slice_error_parity[6]),
 
         .scan_in      (slice_scan_in[55:48]),
         .scan_out     (slice_chain_out[55:48]),
         .scan_enable  (scan_enable),
         .test_mode    (test_mode),
         .mbist_mode   (mbist_mode),
-        .bist_valid   (bist_valid),
-        .bist_write   (bist_write),
-        .bist_address (bist_address),
-        .bist_pattern (bist_pattern),
-        .bist_clear   (bist_clear),
-        .bist_end     (bist_end),
-        .bist_fail    (bist_fail[41:36]),
-        .bist_done    (bist_done[6])
+        .bist_valid   (column_bist_valid[2]),
+        .bist_write   (column_bist_write[2]),
+        .bist_address (column_bist_address[2]),
+        .bist_pattern (column_bist_pattern[2]),
+        .bist_clear   (column_bist_clear[2]),
+        .bist_end     (column_bist_end[2]),
+        .bist_fail    (slice_bist_fail[41:36]),
+        .bist_done    (slice_bist_done[6])
     );
 
     qm_slice u_slice_7 (
         .core_clk     (core_clk),
-        .core_rst_n   (slice_reset_n),
+        .core_rst_n   (slice_reset_n[7]),
 
         .enq_valid    (slice_enq_valid[7]),
         .enq_queue    (slice_enq_queue[55:49]),
@@ -631,26 +689,26 @@ module qm_top (
         .ptr_empty    (slice_ptr_empty[7]),
         .ptr_error    (slice_ptr_error[7]),
 
-        .timestamp    (timestamp),
-        .cfg_valid    (cfg_valid[7]),
-        .cfg_address  (cfg_address),
-        .cfg_data     (cfg_data),
+        .timestamp    (column_timestamp[3]),
+        .cfg_valid    (slice_cfg_valid[7]),
+        .cfg_address  (column_cfg_address[3]),
+        .cfg_data     (column_cfg_data[3]),
         .drop_valid   (drop_valid[7]),
         .drop_class   (drop_class[23:21]),
-        .error_parity (error_parity[7]),
+        .error_parity (slice_error_parity[7]),
 
         .scan_in      (slice_scan_in[63:56]),
         .scan_out     (slice_chain_out[63:56]),
         .scan_enable  (scan_enable),
         .test_mode    (test_mode),
         .mbist_mode   (mbist_mode),
-        .bist_valid   (bist_valid),
-        .bist_write   (bist_write),
-        .bist_address (bist_address),
-        .bist_pattern (bist_pattern),
-        .bist_clear   (bist_clear),
-        .bist_end     (bist_end),
-        .bist_fail    (bist_fail[47:42]),
-        .bist_done    (bist_done[7])
+        .bist_valid   (column_bist_valid[3]),
+        .bist_write   (column_bist_write[3]),
+        .bist_address (column_bist_address[3]),
+        .bist_pattern (column_bist_pattern[3]),
+        .bist_clear   (column_bist_clear[3]),
+        .bist_end     (column_bist_end[3]),
+        .bist_fail    (slice_bist_fail[47:42]),
+        .bist_done    (slice_bist_done[7])
     );
 endmodule
