@@ -172,9 +172,12 @@ An entry is cleared in three ways. A post in the same edge always wins over
 a clear.
 
 * A dequeue that delivers a cell clears, on its edge 4, the valid bits that
-  it used in its overlay. A bit is left set if a post to the queue was made
-  on edge 3 or 4 of that dequeue. The head table then holds the word that
-  the dequeue wrote, or the queue is empty.
+  it used in its overlay, one field group at a time. It clears head_valid
+  unless a post to the queue wrote the head fields on its edge 3, and
+  next_valid unless a post to the queue was made on its edge 3 (every post
+  writes next_valid, a first-cell post as 0). A second-cell post on edge 3
+  therefore keeps next_valid but not head_valid. The head table then holds
+  the word that the dequeue wrote, or the queue is empty.
 * A sweep visit drains the entry. It writes the overlaid word back to the
   head table and clears both valid bits two edges later, unless a post to
   the queue was made in between (see Age sweep).
@@ -285,16 +288,18 @@ bypass (queue, cell, SOP, EOP, timestamp), and the commit stage takes the
 tail from the newest entry of its queue, else from the table. Two entries
 cover a read on the edge of the previous commit and on the edge before it.
 
-The commit stalls when a write buffer could not take its writes. The check
-uses only registered state, so it counts the old tail's bank as unknown. A
-commit is allowed when, for every bank ``b``, the buffer entries in use,
-plus the writes of the previous commit that are still to arrive, plus one,
-plus one more when ``b`` is the bank of the new cell, is at most the buffer
-depth of 12. The commit also stalls for one cycle while a walk decides on
-the same queue, and while a walk decides on a new head of any queue, so
-that the walk's post has the post port alone (see Drop walks). While the
-commit stalls, the descriptor behind it has its tail-table word read again
-on every edge, so its word is fresh when it moves up.
+A commit that links its cell stalls when a write buffer could not take its
+writes. A commit that refuses its cell writes no link word, so it never
+waits for buffer room. The check uses only registered state, so it counts
+the old tail's bank as unknown. A linking commit is allowed when, for every
+bank ``b``, the buffer entries in use, plus the writes of the previous
+commit that are still to arrive, plus one, plus one more when ``b`` is the
+bank of the new cell, is at most the buffer depth of 12. The commit also
+stalls for one cycle while a walk decides on the same queue, and while a
+walk decides on a new head of any queue, so that the walk's post has the
+post port alone (see Drop walks). While the commit stalls, the descriptor
+behind it has its tail-table word read again on every edge, so its word is
+fresh when it moves up.
 
 Link arbiter
 ------------
@@ -303,8 +308,18 @@ Link arbiter
 order:
 
 1. the dequeue read of the next head,
-2. the oldest write of the bank's write buffer,
-3. a drop-walk read, only while the bank's write buffer is empty.
+2. a drop-walk read, while the bank's write buffer holds fewer than 7
+   entries and none of them has the walk's address,
+3. the oldest write of the bank's write buffer.
+
+A walk read whose address is in the buffer waits until that entry has been
+written to the bank, and it does not block the drain meanwhile. With 7
+entries or more the oldest write goes first. The threshold keeps a walk from
+causing a credit stall. A walk grant holds back one drain, so a buffer of
+at most 6 entries holds at most 8 after the next edge, and the next commit
+then counts 8 entries, 2 writes still to arrive and 2 of its own, which is
+within the depth of 12. The room check never counts on a drain, so the
+buffers cannot overflow whatever the walks take.
 
 Each bank has a write buffer of 12 entries (address 8 bits, word 32 bits),
 kept in arrival order. A write to an address that is already waiting in any
@@ -313,13 +328,17 @@ is never replaced, because whether it is written to the bank in the same
 cycle depends on the dequeue read, which is known too late. An address is
 therefore held at most twice, in the oldest entry and in one newer entry.
 The two writes of one enqueue always have different addresses and can both
-enter one buffer on one edge.
+enter one buffer on one edge. The own word then enters ahead of the old
+tail's word, so the bank never holds the new successor before the new
+cell's own word.
 
 The dequeue read is bypassed. On the read edge the buffer of the bank is
 searched for the address, and a hit supplies the word instead of the macro
 in the next cycle, from the newer entry when the address is held twice. A
-walk read needs no bypass, since it is granted only while the bank's buffer
-is empty.
+walk read has no bypass, because it waits on a hit instead. A rewrite that
+enters the buffer on the edge of a walk read of the same cell is not seen by
+that read. The read returns the cell's own word with a null successor, and
+the walk reads the cell again (see Drop walks).
 
 Races on one queue
 ------------------
@@ -350,9 +369,8 @@ walk and enqueue commit on one queue   The enqueue stalls for that cycle, and th
 in one cycle                           commits. The walk therefore never waits for the
                                        enqueue, even when ingress appends to the walked
                                        queue in every cycle.
-walk start while a dequeue of the      The start is cancelled if a dequeue of the queue read the
-queue is in flight                     head table on any edge from two before the sweep's read
-                                       to the edge of the lock.
+walk start while a dequeue of the      The sweep drops the visit or cancels the start, as given
+queue is in flight                     under Age sweep.
 dequeue while a walk holds the queue   retry code, nothing changes
 append after a walk freed an open      The walk sets discard on its commit, and the append is
 packet's tail                          freed as part of the dropped packet.
@@ -366,17 +384,24 @@ queue 127. A queue is eligible when it is occupied, unlocked and not broken.
 A scan pointer examines one group of eight queues per cycle and registers
 the first eligible queue at or above the pointer as the candidate, or moves
 the pointer to the next group when there is none, so the queues that are
-skipped cost no read. The candidate is read in the next cycle in which no
-dequeue request takes the head-table read slot, and the pointer then
-continues from the queue after it. After a visit, at least 16 cycles pass
-before the same queue can be read again. The sweep runs only while
-``CONTROL.sweep_enable`` is 1 and the table clear has ended.
+skipped cost no read. The candidate waits for the next cycle in which no
+dequeue request takes the head-table read slot. In that cycle it is checked
+again against the queue state of the same cycle, and it is read only if its
+queue is still eligible and no dequeue request of the queue read the head
+table on edge S - 2 or S - 1. Otherwise it is dropped without a read,
+because its queue may have been emptied, locked or broken while it waited,
+and the word read on edge S would be older than that dequeue's write. In
+both cases the scan continues in the same cycle from the queue after it.
+After a visit, at least 16 cycles pass before the same queue can be read
+again. The sweep runs only while ``CONTROL.sweep_enable`` is 1 and the
+table clear has ended.
 
 ====== ================================== =============================================
 Edge   Register or macro input            Work in the cycle before the edge
 ====== ================================== =============================================
 S - 1  candidate                          scan one group of eight
-S      head-table read address            read slot left idle by the dequeue
+S      head-table read address            read slot left idle by the dequeue, check
+                                          the candidate again
 S + 1  overlaid head word, class          overlay the store entry
 S + 2  expired flag, drain write          age = timestamp - head_timestamp modulo
                                           65,536, compare with the class limit
@@ -389,10 +414,9 @@ class. An expired head whose SOP is set starts a walk if a context is free.
 An expired head without SOP is left alone, and one that finds no free
 context is passed over until the next round.
 
-The visit is cancelled, with no drain and no walk, when a dequeue of the
-queue reads the head table on edge S - 2 or S - 1, because the word read on
-edge S is then older than that dequeue's write. A dequeue that reads on
-edge S + 1, S + 2 or S + 3 cancels the walk start only.
+A dequeue request of the queue that reads the head table on edge S + 1,
+S + 2 or S + 3 cancels the walk start but not the drain. Here, as on edges
+S - 2 and S - 1, every valid request counts, whatever its response code.
 
 A visit drains the store entry whenever the entry holds a valid field. The
 overlaid word is written on edge S + 2. That write slot is always free,
@@ -414,18 +438,20 @@ round-robin order.
 ====== ================================== =============================================
 Edge   Register or macro input            Work in the cycle before the edge
 ====== ================================== =============================================
-K      walk request (context, cell)       the walk that commits, else a waiting context
-K + 1  link read address                  granted if no dequeue read and an empty
-                                          write buffer on the cell's bank
+K      walk request (context, cell)       the request not yet granted, else the walk
+                                          that commits, else a waiting context
+K + 1  link read address                  granted by the link arbiter
 K + 2  link word register                 macro output
 K + 3  commit                             parity, successor and queue state, decide
 K + 4  free, store post or clear,         
        ``drop_valid``
 ====== ================================== =============================================
 
-A request that is not granted is dropped, and its context waits to be
-chosen again. Edge K + 3 of one read is edge K of the next read of the same
-walk.
+A request that is not granted stays in the request register and asks again
+on every edge. While it waits no other context is chosen, and a walk that
+commits and goes on returns to the waiting contexts instead of taking the
+register. Otherwise edge K + 3 of one read is edge K of the next read of the
+same walk.
 
 In the ``cells`` phase the commit frees the current cell and decrements the
 occupancy, unless it must read the cell again:
@@ -493,11 +519,15 @@ Allocation takes three stages:
    cell, which is registered on ``free_valid`` and ``free_cell`` while the
    free-pointer credit count is above zero.
 
-The bitmap bit of an allocated cell is cleared one edge after the
-allocation, so the group of each of the last two allocations in a bank is
-passed over in stage 3. The free count drops on the allocation edge. The
-free-pointer credit count is 5 bits, resets to zero and counts the
-``free_credit`` pulses less the pointers sent.
+The bitmap bit of an allocated cell is cleared one edge after the allocation
+and reaches the group registers one edge later. Stage 3 therefore passes
+over the groups of the allocations made on the two previous edges that lie
+in the chosen bank. An older allocation masks nothing, so a bank whose free
+cells lie only in those groups gives a cell again after two cycles. If the
+chosen bank has no group left to give, nothing is allocated in that cycle.
+The free count drops on the allocation edge. The free-pointer credit count
+is 5 bits, resets to zero and counts the ``free_credit`` pulses less the
+pointers sent.
 
 Table clear
 -----------
@@ -562,12 +592,12 @@ link write buffers          4 banks of 12 entries of 41 bits, pointers     2,053
 free list                   bitmaps, group registers, delay line, counts   1,566
 enqueue                     FIFO, pipeline, tail bypass, credits           379
 drop walks                  about 24 bits per context, request pipeline    348
-other                       dequeue, sweep, configuration, BIST, inputs    356
-total (DROP_WALKS = 8)                                                     12,038
+other                       dequeue, sweep, configuration, BIST, inputs    354
+total (DROP_WALKS = 8)                                                     12,036
 =========================== ============================================== =======
 
-Each walk context adds about 24 flops, so DROP_WALKS = 4 gives 11,945 and
-DROP_WALKS = 16 gives 12,223. The store, the occupancy and class of each
+Each walk context adds about 24 flops, so DROP_WALKS = 4 gives 11,943 and
+DROP_WALKS = 16 gives 12,221. The store, the occupancy and class of each
 queue and the write-buffer slots are written one entry at a time behind 560
 clock gates.
 

@@ -25,9 +25,9 @@ module qm_age_sweep (
 
     input  logic             deq_request_valid,
     input  logic [6:0]       deq_request_queue,
-    input  logic             deq_lookup_deliver,
+    input  logic             deq_lookup_valid,
     input  logic [6:0]       deq_lookup_queue,
-    input  logic             deq_link_deliver,
+    input  logic             deq_link_valid,
     input  logic [6:0]       deq_link_queue,
     input  logic             post_valid,
     input  logic [6:0]       post_queue,
@@ -49,6 +49,8 @@ module qm_age_sweep (
     logic        candidate_valid;
     logic [6:0]  candidate_queue;
     logic        issue;
+    logic        candidate_current;
+    logic        visit;
     logic [6:0]  scan_pointer;
     logic [7:0]  window;
     logic        found;
@@ -56,12 +58,10 @@ module qm_age_sweep (
 
     logic        read_stage_valid;
     logic [6:0]  read_stage_queue;
-    logic        read_stage_stale;
     logic        read_stage_cancel;
 
     logic        compare_valid;
     logic [6:0]  compare_queue;
-    logic        compare_stale;
     logic        compare_cancel;
     logic        compare_keep;
     logic        compare_entry;
@@ -82,9 +82,17 @@ module qm_age_sweep (
     logic [2:0]  start_stage_class;
     logic        start_stage_clear;
 
-    // Read the candidate in a slot that the dequeue leaves idle
+    // Take a read slot that the dequeue leaves idle
     assign issue = enable & candidate_valid & ~slot_busy;
-    assign read_valid = issue;
+
+    // Drop the candidate without a read unless its queue is still eligible and no dequeue read
+    // it on the two previous edges. The candidate may have waited for the slot, and such a
+    // dequeue's head-table write is still to come.
+    assign candidate_current = eligible[candidate_queue]
+                             & ~(deq_lookup_valid && deq_lookup_queue == candidate_queue)
+                             & ~(deq_link_valid && deq_link_queue == candidate_queue);
+    assign visit = issue & candidate_current;
+    assign read_valid = visit;
     assign read_queue = candidate_queue;
 
     // Scan one group of eight queues from the pointer the next cycle will hold
@@ -119,17 +127,14 @@ module qm_age_sweep (
         end
     end
 
-    // Note dequeues whose head-table write the read on edge S cannot see
+    // Follow the read through edge S
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             read_stage_valid <= 1'b0;
             read_stage_queue <= 7'd0;
-            read_stage_stale <= 1'b0;
         end else begin
-            read_stage_valid <= issue;
+            read_stage_valid <= visit;
             read_stage_queue <= candidate_queue;
-            read_stage_stale <= (deq_lookup_deliver && deq_lookup_queue == candidate_queue)
-                             || (deq_link_deliver && deq_link_queue == candidate_queue);
         end
     end
 
@@ -141,7 +146,6 @@ module qm_age_sweep (
         if (!rst_n) begin
             compare_valid <= 1'b0;
             compare_queue <= 7'd0;
-            compare_stale <= 1'b0;
             compare_cancel <= 1'b0;
             compare_keep <= 1'b0;
             compare_entry <= 1'b0;
@@ -154,7 +158,6 @@ module qm_age_sweep (
         end else begin
             compare_valid <= read_stage_valid;
             compare_queue <= read_stage_queue;
-            compare_stale <= read_stage_stale;
             compare_cancel <= read_stage_cancel;
             compare_keep <= post_valid && post_queue == read_stage_queue;
             compare_entry <= entry_head_valid | entry_next_valid;
@@ -174,7 +177,7 @@ module qm_age_sweep (
     assign compare_post = post_valid && post_queue == compare_queue;
 
     // Drain the store entry into the free write slot of edge S + 2
-    assign drain_valid = compare_valid & compare_entry & ~compare_stale;
+    assign drain_valid = compare_valid & compare_entry;
     assign drain_queue = compare_queue;
     assign drain_word = {26'd0, compare_next, compare_timestamp, compare_eop, compare_sop, compare_cell};
 
@@ -187,8 +190,7 @@ module qm_age_sweep (
             start_stage_class <= 3'd0;
             start_stage_clear <= 1'b0;
         end else begin
-            start_stage_candidate <= compare_valid & expired & compare_sop & ~compare_stale
-                                   & ~compare_cancel & ~compare_dequeue;
+            start_stage_candidate <= compare_valid & expired & compare_sop & ~compare_cancel & ~compare_dequeue;
             start_stage_queue <= compare_queue;
             start_stage_cell <= compare_cell;
             start_stage_class <= compare_class;

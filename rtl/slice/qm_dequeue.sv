@@ -55,19 +55,19 @@ module qm_dequeue (
     output logic        request_valid,
     output logic [6:0]  request_queue,
     output logic        request_deliver,
-    output logic        lookup_deliver,
+    output logic        lookup_valid,
     output logic [6:0]  lookup_queue,
-    output logic        link_deliver,
+    output logic        link_valid,
     output logic [6:0]  link_queue,
     output logic        parity_error
 );
 
     logic        retry;
-    logic        lookup_valid;
+    logic        lookup_deliver;
     logic        lookup_empty;
     logic        lookup_error;
     logic        lookup_last;
-    logic        link_valid;
+    logic        link_deliver;
     logic        link_read_q;
     logic [9:0]  link_cell;
     logic        link_used_head;

@@ -91,6 +91,7 @@ module qm_drop_walk #(
     logic                        post_now;
     logic                        advance;
     logic                        chain;
+    logic                        request_hold;
 
     // Take the lowest free context for a new walk
     always_comb begin
@@ -123,7 +124,9 @@ module qm_drop_walk #(
         end
     end
 
-    // Register the request on edge K, letting a walk that goes on keep the slot
+    // Register the request on edge K, holding one that is not granted
+    assign request_hold = request_valid & ~read_grant;
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             turn <= 4'd0;
@@ -133,6 +136,8 @@ module qm_drop_walk #(
             request_queue <= 7'd0;
             request_cell <= 10'd0;
             request_class <= 3'd0;
+        end else if (request_hold) begin
+            request_valid <= 1'b1;
         end else if (chain) begin
             request_valid <= 1'b1;
             request_index <= word_index;
@@ -209,7 +214,9 @@ module qm_drop_walk #(
     assign post_now = advance & ~parity_bad & word_head_phase;
     assign finish = advance & (parity_bad | word_head_phase | state_one);
     assign drop_now = advance & ((parity_bad & word_head_phase) | post_now | empty_now);
-    assign chain = word_valid & ~finish;
+
+    // Send a walk that goes on back to the waiting contexts while a request is held
+    assign chain = word_valid & ~finish & ~request_hold;
 
     // Commit to the queue state on edge K + 3
     assign state_decrement = free_now;
@@ -242,10 +249,9 @@ module qm_drop_walk #(
                         walk_head_phase[index] <= word[11];
                     end
                 end
-                if (choose && !chain && chosen == 4'(index)) begin
+                if (choose && !chain && !request_hold && chosen == 4'(index)) begin
                     walk_busy[index] <= 1'b1;
-                end else if ((request_valid && !read_grant && request_index == 4'(index))
-                          || (word_valid && !chain && word_index == 4'(index))) begin
+                end else if (word_valid && !chain && word_index == 4'(index)) begin
                     walk_busy[index] <= 1'b0;
                 end
             end

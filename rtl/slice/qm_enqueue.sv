@@ -189,7 +189,9 @@ module qm_enqueue (
     // Stay off the queue a walk is deciding on, and off the post port while a walk posts
     assign walk_block = walk_decide_valid
                       & (walk_decide_head_phase | (walk_decide_queue == lookup.queue_number));
-    assign commit = lookup_valid & room & ~walk_block;
+
+    // Stall for buffer room only when the cell is linked
+    assign commit = lookup_valid & (room | refuse) & ~walk_block;
 
     // Take the tail from the newest linked commit of the queue, else from the table
     always_comb begin

@@ -26,7 +26,12 @@ module qm_link_arbiter (
     input  logic [3:0][31:0] bank_read_data
 );
 
+    localparam int WALK_THRESHOLD = 7;
+
     logic [3:0]        deq_bank;
+    logic [3:0]        walk_request_bank;
+    logic [3:0]        walk_hit;
+    logic [3:0]        walk_ahead;
     logic [3:0]        walk_bank;
     logic [3:0]        drain_valid;
     logic [3:0][7:0]   drain_address;
@@ -45,16 +50,20 @@ module qm_link_arbiter (
         end
     end
 
-    // Grant a walk read only to an idle bank with an empty buffer
-    assign walk_read_grant = walk_read_valid
-                           & ~deq_bank[walk_read_cell[9:8]]
-                           & (buffer_count[walk_read_cell[9:8]] == 4'd0);
-
+    // Let a walk read go ahead of the oldest write while the buffer holds fewer than 7 entries
+    // and none with the walk's address. A grant holds back one drain, so the buffer holds at
+    // most 8 entries on the next edge and the enqueue's room check still passes.
     always_comb begin
         for (int bank = 0; bank < 4; bank++) begin
-            walk_bank[bank] = walk_read_grant & (walk_read_cell[9:8] == 2'(bank));
+            walk_request_bank[bank] = walk_read_valid & (walk_read_cell[9:8] == 2'(bank));
+            walk_ahead[bank] = walk_request_bank[bank]
+                             & ~walk_hit[bank]
+                             & (buffer_count[bank] < 4'(WALK_THRESHOLD));
+            walk_bank[bank] = walk_ahead[bank] & ~deq_bank[bank];
         end
     end
+
+    assign walk_read_grant = |walk_bank;
 
     // Buffer the enqueue writes of each bank
     for (genvar bank = 0; bank < 4; bank++) begin : g_bank
@@ -70,17 +79,19 @@ module qm_link_arbiter (
             .insert_valid   (insert_valid),
             .insert_address ({write_cell[1][7:0], write_cell[0][7:0]}),
             .insert_data    (write_data),
-            .drain_block    (deq_bank[bank]),
+            .drain_block    (deq_bank[bank] | walk_ahead[bank]),
             .drain_valid    (drain_valid[bank]),
             .drain_address  (drain_address[bank]),
             .drain_data     (drain_data[bank]),
             .lookup_address (deq_read_cell[7:0]),
             .lookup_hit     (lookup_hit[bank]),
             .lookup_data    (lookup_data[bank]),
+            .walk_address   (walk_read_cell[7:0]),
+            .walk_hit       (walk_hit[bank]),
             .count          (buffer_count[bank])
         );
 
-        // Drive the bank: dequeue read, then buffer drain, then walk read
+        // Drive the bank: dequeue read, then the walk read or the buffer drain
         assign bank_enable[bank] = deq_bank[bank] | drain_valid[bank] | walk_bank[bank];
         assign bank_write[bank] = drain_valid[bank];
         assign bank_write_data[bank] = drain_data[bank];
@@ -88,10 +99,10 @@ module qm_link_arbiter (
         always_comb begin
             if (deq_bank[bank]) begin
                 bank_address[bank] = deq_read_cell[7:0];
-            end else if (drain_valid[bank]) begin
-                bank_address[bank] = drain_address[bank];
-            end else begin
+            end else if (walk_bank[bank]) begin
                 bank_address[bank] = walk_read_cell[7:0];
+            end else begin
+                bank_address[bank] = drain_address[bank];
             end
         end
     end

@@ -129,9 +129,9 @@ module qm_slice #(
     logic             deq_request_valid;
     logic [6:0]       deq_request_queue;
     logic             deq_request_deliver;
-    logic             deq_lookup_deliver;
+    logic             deq_lookup_valid;
     logic [6:0]       deq_lookup_queue;
-    logic             deq_link_deliver;
+    logic             deq_link_valid;
     logic [6:0]       deq_link_queue;
     logic             deq_parity_error;
 
@@ -378,9 +378,9 @@ module qm_slice #(
         .request_valid     (deq_request_valid),
         .request_queue     (deq_request_queue),
         .request_deliver   (deq_request_deliver),
-        .lookup_deliver    (deq_lookup_deliver),
+        .lookup_valid      (deq_lookup_valid),
         .lookup_queue      (deq_lookup_queue),
-        .link_deliver      (deq_link_deliver),
+        .link_valid        (deq_link_valid),
         .link_queue        (deq_link_queue),
         .parity_error      (deq_parity_error)
     );
@@ -514,9 +514,9 @@ module qm_slice #(
         .class_limit        (class_limit),
         .deq_request_valid  (deq_request_valid),
         .deq_request_queue  (deq_request_queue),
-        .deq_lookup_deliver (deq_lookup_deliver),
+        .deq_lookup_valid   (deq_lookup_valid),
         .deq_lookup_queue   (deq_lookup_queue),
-        .deq_link_deliver   (deq_link_deliver),
+        .deq_link_valid     (deq_link_valid),
         .deq_link_queue     (deq_link_queue),
         .post_valid         (post_valid),
         .post_queue         (post_queue),

@@ -18,6 +18,9 @@ module qm_write_buffer (
     output logic             lookup_hit,
     output logic [31:0]      lookup_data,
 
+    input  logic [7:0]       walk_address,
+    output logic             walk_hit,
+
     output logic [3:0]       count
 );
 
@@ -35,11 +38,12 @@ module qm_write_buffer (
     logic [1:0][DEPTH-1:0]   slot_write;
     logic [DEPTH-1:0]        slot_drain;
     logic [DEPTH-1:0]        lookup_match;
+    logic [DEPTH-1:0]        walk_match;
     logic [DEPTH-1:0]        newer_match;
     logic [31:0]             newer_data;
     logic [3:0]              count_next;
 
-    // Drain the oldest entry unless the dequeue holds the bank
+    // Drain the oldest entry unless a read holds the bank
     assign drain_valid = (count != 4'd0) & ~drain_block;
     assign drain_address = slot_address[read_pointer];
     assign drain_data = slot_data[read_pointer];
@@ -144,5 +148,14 @@ module qm_write_buffer (
 
     assign lookup_hit = |lookup_match;
     assign lookup_data = (|newer_match) ? newer_data : slot_data[read_pointer];
+
+    // Look up the walk's read address in every entry
+    always_comb begin
+        for (int slot = 0; slot < DEPTH; slot++) begin
+            walk_match[slot] = slot_valid[slot] & (slot_address[slot] == walk_address);
+        end
+    end
+
+    assign walk_hit = |walk_match;
 
 endmodule
