@@ -9,6 +9,7 @@ module qm_tb;
 
     localparam int WATCHDOG_CYCLES = 20000;
     localparam int READY_TIMEOUT = 600;
+    localparam int RESET_QUIET = 8;
 
     localparam int ADDRESS_ID = 'h000;
     localparam int ADDRESS_STATUS = 'h004;
@@ -134,6 +135,7 @@ module qm_tb;
     int cycle = 0;
     bit core_in_reset = 0;
     bit core_pulse_seen = 0;
+    int quiet_left = 0;
     bit first_reset_done = 0;
     int bist_noise = 0;
     bit ahb_busy = 0;
@@ -167,14 +169,20 @@ module qm_tb;
             $display("cycle %0d: stopping after %0d errors", cycle, qm_log::errors);
             finish_bench();
         end
+
+        // Reset the links while core_rst_n is low, and ignore the lane wires for 8 cycles after it rises,
+        // since traffic from before the reset can still arrive in that time
         if (!core_rst_n || core_pulse_seen) begin
             if (!core_in_reset) top.core_reset(cycle);
             core_in_reset = 1;
             core_pulse_seen = 0;
+            quiet_left = RESET_QUIET;
             foreach (lanes[lane]) lanes[lane].link_reset();
             enq_valid <= '0;
             deq_valid <= '0;
             free_credit <= '0;
+        end else if (quiet_left > 0) begin
+            quiet_left--;
         end else begin
             if (core_in_reset) first_reset_done = 1;
             core_in_reset = 0;

@@ -295,6 +295,7 @@ package qm_tb_pkg;
                 if (free_received >= free_sent_before) begin
                     error(cycle, $sformatf("free_ sent cell %0d without a credit (%0d received, %0d granted)",
                                            free_cell, free_received + 1, free_sent_before));
+                    model.pristine = 0;
                 end
                 free_received++;
                 last_free_cycle = cycle;

@@ -1,6 +1,6 @@
 // Thunersee-QM bench runs
 
-    // Wait until the queues given hold no cell and their dropped cells are back, or report what is left
+    // Wait for queues to empty
     task automatic wait_emptied(int first_lane, int lane_count, int first, int count, int timeout, string what);
         int waited = 0;
         forever begin
@@ -46,7 +46,7 @@
         end
     endtask
 
-    // Dequeue one queue on every lane, spaced by the scheduler's rule
+    // Dequeue one queue on every lane
     task automatic dequeue_each(int queue, int times, int spacing);
         repeat (times) begin
             foreach (lanes[lane]) push_deq(lane, queue);
@@ -92,7 +92,7 @@
         end
     endtask
 
-    // Sustained full rate on every lane
+    // Run full rate on every lane
     task automatic test_workload();
         watchdog_limit = 6000;
         write_ok(ADDRESS_CONTROL, 1);
@@ -126,9 +126,11 @@
         $display("FIGURE dequeue_latency_max %0d", latency_max());
     endtask
 
-    // Short packets over all 128 queues, one class held by the scheduler
+    // Run short packets with one class held and dropped
     task automatic test_shallow();
         watchdog_limit = 6000;
+        write_limit(5, 1);
+        write_ok(ADDRESS_CONTROL, 1);
         foreach (lanes[lane]) begin
             lanes[lane].set_flows(0, QUEUES);
             lanes[lane].flows_random = 1;
@@ -139,14 +141,15 @@
             lanes[lane].deq_visible_only = 1;
             for (int queue = 0; queue < QUEUES; queue++) lanes[lane].hold[queue] = lanes[lane].class_of[queue] == 5;
         end
-        $display("cycle %0d: shallow: 1 to 3 cell packets on 128 queues, class 5 held", cycle);
+        $display("cycle %0d: shallow: 1 to 3 cell packets on 128 queues, class 5 held and dropped", cycle);
         wait_cycles(200);
         start_window();
         wait_cycles(800);
         stop_window();
         report_rates("shallow");
+        foreach (lanes[lane]) $display("cycle %0d: shallow lane %0d: %0d packets dropped", cycle, lane, lanes[lane].model.dropped_total);
 
-        // Ingress sends every cycle, and the held eighth of the traffic does not leave
+        // Check the rates
         if (lowest_enq_rate() < 990) qm_log::error(cycle, $sformatf("shallow: lowest enqueue rate %0d per 1000 cycles", lowest_enq_rate()));
         if (lowest_deq_rate() < 840) qm_log::error(cycle, $sformatf("shallow: lowest delivery rate %0d per 1000 cycles", lowest_deq_rate()));
 
@@ -156,7 +159,7 @@
         check_credits_full("shallow");
     endtask
 
-    // Bank spread: twelve interleaved flows, then three live queues beside 990 held cells
+    // Spread the banks, then hold 990 cells
     task automatic test_banks();
         watchdog_limit = 8000;
         foreach (lanes[lane]) begin
@@ -193,7 +196,7 @@
         end
         wait_sent(1200, "banks");
 
-        // Three live queues at full rate
+        // Run three live queues
         foreach (lanes[lane]) begin
             lanes[lane].set_flows(0, 3);
             lanes[lane].packet_min = 1;
@@ -216,7 +219,7 @@
         check_credits_full("banks");
     endtask
 
-    // Sweep interval at 80% dequeue load, and expired heads under dequeues every third cycle
+    // Measure the sweep interval
     task automatic test_sweep();
         int interval = 0;
         int oldest = 0;
@@ -286,7 +289,7 @@
         if (lowest_deq_rate() < 780) qm_log::error(cycle, $sformatf("sweep: lowest delivery rate %0d per 1000 cycles, below the 80%% load", lowest_deq_rate()));
         drain("sweep live queues", 2000);
 
-        // Expired heads under dequeues of the same queue every third cycle
+        // Race expired heads with dequeues
         $display("cycle %0d: sweep: two expiring queues dequeued every third cycle", cycle);
         foreach (lanes[lane]) begin
             lanes[lane].traffic_off();
@@ -309,7 +312,7 @@
         $display("FIGURE sweep_interval_max %0d", interval);
     endtask
 
-    // Class limits, drops and the drop counters
+    // Check limits, drops and counters
     task automatic test_aging();
         int limits[CLASSES] = '{CLASS_LIMIT_MAX, 0, 1, 2, 3, 4, 5, 6};
         int saturating[3] = '{40000, 'hFFFF, CLASS_LIMIT_MAX + 1};
@@ -327,7 +330,7 @@
         check_limits();
         expect_read(ADDRESS_CONTROL, 0, "CONTROL after reset");
 
-        // Give every queue a class of its own from its first enqueue, and let every one drop
+        // Drop one packet from every queue
         $display("cycle %0d: aging: one packet of class 1 to 7 in every queue", cycle);
         foreach (lanes[lane]) begin
             lanes[lane].set_hoard(1);
@@ -340,7 +343,7 @@
         write_ok(ADDRESS_CONTROL, 0);
         wait_cycles(LIMIT_SETTLE);
 
-        // Held packets of every class, with background traffic of class 0
+        // Hold packets of every class
         foreach (lanes[lane]) begin
             lanes[lane].set_hoard(1);
             for (int queue = 0; queue < QUEUES; queue++) lanes[lane].class_of[queue] = 0;
@@ -359,12 +362,12 @@
                 repeat (3) push_packet(lane, 64 + class_index, lanes[lane].random.range(1, 3), class_index);
             end
 
-            // The queue's class comes from the enqueue that made it occupied
+            // Keep the class of the first enqueue
             push_packet(lane, 80, 2, 3);
             push_packet(lane, 80, 1, 6);
             push_packet(lane, 80, 3, 6);
 
-            // A started packet is never dropped
+            // Protect a started packet
             push_packet(lane, 90, 3, 1);
         end
         $display("cycle %0d: aging: held packets of every class, sweep disabled", cycle);
@@ -373,7 +376,7 @@
         foreach (lanes[lane]) push_deq(lane, 90);
         wait_ops();
 
-        // Nothing may drop while the sweep is disabled
+        // Check for drops while disabled
         foreach (lanes[lane]) dropped_before[lane] = lanes[lane].model.dropped_total;
         wait_cycles(8 * TICK);
         foreach (lanes[lane]) begin
@@ -389,7 +392,7 @@
             if (lanes[lane].model.queues[90].pending() != 2) qm_log::error(cycle, $sformatf("lane %0d: aging: the started packet lost cells", lane));
         end
 
-        // A lowered limit takes effect
+        // Lower a limit under held packets
         $display("cycle %0d: aging: lowering a limit under held packets", cycle);
         write_limit(4, CLASS_LIMIT_MAX);
         foreach (lanes[lane]) push_packet(lane, 100, 2, 4);
@@ -401,7 +404,7 @@
         write_limit(4, 2);
         wait_queues_empty(100, 1, 1024 + 4 * TICK + 300, "aging lowered limit");
 
-        // Counters once the walks have settled
+        // Read the counters
         foreach (lanes[lane]) lanes[lane].enq_on = 0;
         wait_cycles(DROP_SETTLE + 16);
         $display("cycle %0d: aging: reading the drop counters", cycle);
@@ -420,7 +423,7 @@
         check_cells("aging");
     endtask
 
-    // Core reset and fabric reset, each alone in mid-traffic
+    // Reset each domain alone
     task automatic test_resets();
         int value;
         bit error;
@@ -442,7 +445,7 @@
         $display("cycle %0d: resets: traffic on every lane", cycle);
         wait_cycles(300);
 
-        // Core reset alone, with AHB accesses while it is asserted
+        // Reset the core in mid-traffic
         $display("cycle %0d: resets: core reset in mid-traffic", cycle);
         @(negedge core_clk);
         #(core_period / 3.0);
@@ -463,7 +466,7 @@
         #(core_period / 5.0);
         core_rst_n = 1;
 
-        // First credits are used at once
+        // Use the first credits at once
         foreach (lanes[lane]) begin
             push_deq(lane, 3);
             push_enq(lane, 4, 1, 1, 4);
@@ -484,7 +487,7 @@
         check_drop_counts(0, 1);
         check_credits_full("after core reset");
 
-        // Traffic again, while ingress takes every free cell
+        // Restart the traffic
         write_limit(3, 777);
         write_ok(ADDRESS_CONTROL, 1);
         foreach (lanes[lane]) begin
@@ -499,7 +502,7 @@
         end
         wait_cycles(200);
 
-        // Fabric reset alone, then accesses in its first cycle
+        // Reset the fabric in mid-traffic
         $display("cycle %0d: resets: fabric reset in mid-traffic", cycle);
         @(posedge fabric_clk);
         fabric_rst_n <= #0.05 0;
@@ -523,7 +526,7 @@
         check_limits();
         expect_read(ADDRESS_CONTROL, 1, "CONTROL after fabric reset");
 
-        // Fabric reset during a class-limit write, at several points of the handshake
+        // Reset the fabric during writes
         for (int offset = 0; offset < 5; offset++) begin
             int old_value = top.settings.limit[4].current();
             int new_value = 1000 + offset;
@@ -548,19 +551,19 @@
         end
         check_limits();
 
-        // IDLE and BUSY transfers with hsel high change nothing
+        // Send IDLE and BUSY transfers
         ahb_idle(ADDRESS_CLASS_LIMIT + 20, 0);
         ahb_idle(ADDRESS_CONTROL, 1);
         check_limits();
         expect_read(ADDRESS_CONTROL, 1, "CONTROL after IDLE and BUSY transfers");
 
-        // Every cell back once traffic stops
+        // Check every cell
         drain("resets", 2000);
         wait_responses();
         check_cells("resets");
         check_credits_full("resets");
 
-        // Core reset with a core-domain access in flight
+        // Reset the core during a read
         $display("cycle %0d: resets: core reset during an AHB read", cycle);
         fork
             begin
@@ -586,7 +589,7 @@
         end
         wait_cycles(150);
 
-        // A pulse shorter than a cycle resets the core as fully as a long one
+        // Pulse the reset for under a cycle
         $display("cycle %0d: resets: core reset pulse shorter than a cycle", cycle);
         write_limit(6, 66);
         @(negedge core_clk);
@@ -594,6 +597,7 @@
         core_rst_n = 0;
         #(core_period / 4.0);
         core_rst_n = 1;
+        wait_cycles(1);
         wait_ready("short core reset pulse");
         wait_core_ready();
         check_limits();
@@ -602,7 +606,7 @@
         wait_responses();
     endtask
 
-    // Memory BIST entered and left with traffic running
+    // Run the memory BIST
     task automatic test_bist();
         int value;
         int cycles;
@@ -610,7 +614,7 @@
         int polls = 0;
         watchdog_limit = 12000;
 
-        // A start outside BIST mode is ignored
+        // Start outside BIST mode
         write_ok(ADDRESS_BIST_CONTROL, 1);
         wait_cycles(40);
         expect_read(ADDRESS_BIST_STATUS, 0, "BIST_STATUS after a start in func mode");
@@ -679,7 +683,7 @@
         expect_read(ADDRESS_BIST_FAIL_LOW, 0, "BIST_FAIL_LOW after BIST exit");
         expect_read(ADDRESS_BIST_CYCLES, 0, "BIST_CYCLES after BIST exit");
 
-        // Every queue is empty after the clear
+        // Dequeue every cleared queue
         for (int queue = 0; queue < QUEUES; queue++) begin
             foreach (lanes[lane]) push_deq(lane, queue);
         end
@@ -697,7 +701,7 @@
         check_credits_full("bist");
     endtask
 
-    // Parity errors in the path of dequeues and of a drop walk
+    // Inject parity errors
     task automatic test_parity();
         int walk_cells[LANES][$];
         int value;
@@ -766,11 +770,11 @@
             end
         end
 
-        // Enqueues to a broken queue are freed
+        // Enqueue to the broken queues
         foreach (lanes[lane]) push_packet(lane, (lane < 4) ? 40 : 41, 2, 0);
         wait_ops();
 
-        // Status and its clear
+        // Read and clear the status
         wait_cycles(PARITY_SETTLE);
         check_parity_status();
         expect_read(ADDRESS_PARITY_STATUS, 'hFF, "PARITY_STATUS after the errors");
@@ -789,7 +793,7 @@
             top.check_drop_count(lane, (lane < 4) ? 0 : 1, ahb_start, ahb_end, value);
         end
 
-        // The next core reset frees the broken queues
+        // Free the broken queues by reset
         $display("cycle %0d: parity: core reset returns the broken queues' cells", cycle);
         restart("parity reset");
         wait_core_ready();
@@ -806,7 +810,7 @@
         check_cells("parity after reset");
     endtask
 
-    // Long packets, every cell in use, and discard to EOP
+    // Drop long and open packets
     task automatic test_longpacket();
         int total;
         watchdog_limit = 9000;
@@ -816,7 +820,7 @@
         write_limit(5, 1);
         write_ok(ADDRESS_CONTROL, 1);
 
-        // Lanes 0 to 3 take a 1,024-cell packet under a short limit, lanes 4 to 7 fill every cell
+        // Send a 1,024-cell packet on lanes 0 to 3 and fill every cell on lanes 4 to 7
         $display("cycle %0d: longpacket: a 1024-cell packet on lanes 0 to 3, every cell queued on lanes 4 to 7", cycle);
         foreach (lanes[lane]) begin
             lanes[lane].set_hoard(1);
@@ -843,12 +847,12 @@
             if (total != CELLS) qm_log::error(cycle, $sformatf("lane %0d: longpacket: %0d cells queued, expected every cell", lane, total));
         end
 
-        // Every head of lanes 4 to 7 expires at once, which keeps every walk busy
+        // Expire every head of lanes 4 to 7
         $display("cycle %0d: longpacket: every head of lanes 4 to 7 expired", cycle);
         write_limit(4, 0);
         wait_emptied(4, 4, 16, 64, 3000, "longpacket every walk busy");
 
-        // Discard to EOP after a walk empties an open packet
+        // Drop an open packet
         $display("cycle %0d: longpacket: open packet dropped on lanes 4 to 7, the rest discarded", cycle);
         for (int lane = 4; lane < LANES; lane++) begin
             lanes[lane].hold[100] = 1;
@@ -869,7 +873,7 @@
             if (lanes[lane].model.queues[100].pending() != 0) qm_log::error(cycle, $sformatf("lane %0d: longpacket: packet after the discard not delivered", lane));
         end
 
-        // The long packet is dropped whole, and its queue works again
+        // Reuse the long packet's queue
         wait_emptied(0, 4, 7, 1, 5000, "longpacket");
         for (int lane = 0; lane < 4; lane++) begin
             if (lanes[lane].model.dropped_total != 1) qm_log::error(cycle, $sformatf("lane %0d: longpacket: %0d packets dropped, expected 1", lane, lanes[lane].model.dropped_total));
@@ -899,7 +903,7 @@
         end
     endtask
 
-    // Directed races on one queue
+    // Race requests on one queue
     task automatic test_ordering();
         watchdog_limit = 6000;
         foreach (lanes[lane]) begin
@@ -908,7 +912,7 @@
         end
         wait_cycles(100);
 
-        // Back-to-back enqueues of one queue
+        // Enqueue back to back
         $display("cycle %0d: ordering: back-to-back enqueues", cycle);
         foreach (lanes[lane]) begin
             push_packet(lane, 10, 4, 2);
@@ -919,7 +923,7 @@
         wait_visible(10);
         dequeue_each(10, 8, 3);
 
-        // Enqueue and dequeue of one queue in one cycle
+        // Enqueue and dequeue together
         $display("cycle %0d: ordering: enqueue and dequeue in one cycle", cycle);
         foreach (lanes[lane]) push_packet(lane, 11, 1, 1);
         wait_ops();
@@ -930,7 +934,7 @@
         wait_visible(11);
         dequeue_each(11, 1, 3);
 
-        // Last-cell dequeue while an enqueue appends, at three offsets
+        // Append during a last dequeue
         $display("cycle %0d: ordering: last cell dequeued during an append", cycle);
         for (int offset = 0; offset < 3; offset++) begin
             foreach (lanes[lane]) push_packet(lane, 12, 1, 1);
@@ -949,7 +953,7 @@
             wait_responses();
         end
 
-        // First enqueue of a queue, then dequeues before its credit returns
+        // Dequeue before the first credit
         $display("cycle %0d: ordering: dequeue racing the first enqueue", cycle);
         foreach (lanes[lane]) begin
             push_enq(lane, 17, 1, 1, 0);
@@ -962,7 +966,7 @@
         wait_responses();
         dequeue_each(17, 1, 3);
 
-        // A delivered cell reused in another queue, then an enqueue to the first queue
+        // Reuse a cell in another queue
         $display("cycle %0d: ordering: cell reuse in another queue", cycle);
         foreach (lanes[lane]) push_packet(lane, 13, 1, 0);
         wait_ops();
@@ -981,7 +985,7 @@
         dequeue_each(14, 1, 3);
         wait_responses();
 
-        // A three-cell packet after traffic has left old words in the banks
+        // Send three cells over old words
         $display("cycle %0d: ordering: three-cell packet after traffic", cycle);
         foreach (lanes[lane]) begin
             lanes[lane].set_flows(20, 24);
@@ -1002,7 +1006,7 @@
         wait_visible(15);
         dequeue_each(15, 3, 3);
 
-        // Retry codes for requests closer than three cycles
+        // Request inside three cycles
         $display("cycle %0d: ordering: retry codes", cycle);
         foreach (lanes[lane]) push_packet(lane, 16, 5, 1);
         wait_ops();
@@ -1032,7 +1036,7 @@
         check_cells("ordering");
     endtask
 
-    // Replay of the case files
+    // Replay the case files
     task automatic test_cases();
         int list;
         string line;
@@ -1212,7 +1216,7 @@
         lanes[lane].armed_code[queue] = code;
     endfunction
 
-    // Mixed random traffic with drops, resets and AHB accesses
+    // Run mixed random traffic
     bit random_pause = 0;
 
     task automatic test_random();

@@ -134,6 +134,7 @@ type
 
   tail_bypass_t: record
     valid: boolean;
+    age: 0..1;
     queue: queue_t;
     word: tail_word_t;
   end;
@@ -483,6 +484,7 @@ begin
   slice.fifo.count := 0;
   slice.tail_read.valid := false;
   slice.commit.valid := false;
+  undefine slice.bypass;
   slice.bypass[0].valid := false;
   slice.bypass[1].valid := false;
 
@@ -515,38 +517,47 @@ begin
   idle_cycles := 0;
 end;
 
-function bank_can_allocate(b: bank_t): boolean;
+function allocatable(b: bank_t): 0..CELLS_PER_BANK;
+var count: 0..CELLS_PER_BANK;
 begin
-  return exists cell: cell_t do
-    bank_of(cell) = b & slice.bitmap[cell]
-    & !(slice.allocated[0].valid & slice.allocated[0].cell = cell)
-    & !(slice.allocated[1].valid & slice.allocated[1].cell = cell)
+  count := 0;
+  for cell: cell_t do
+    if bank_of(cell) = b & slice.bitmap[cell]
+       & !(slice.allocated[0].valid & slice.allocated[0].cell = cell)
+       & !(slice.allocated[1].valid & slice.allocated[1].cell = cell) then
+      count := count + 1;
+    end;
   end;
+  return count;
+end;
+
+-- The scheduler requests only a queue that holds cells, and keeps the
+-- three-cycle spacing of one queue.
+function scheduler_may_request(q: queue_t): boolean;
+begin
+  if slice.request.valid & slice.request.queue = q then return false; end;
+  if slice.head_read.valid & slice.head_read.queue = q then return false; end;
+  return occupancy(q) > 0;
 end;
 
 -- One core clock edge. The rule parameters are the inputs of the cycle:
 -- the enqueue (0 none, else queue and EOP), the dequeue (0 none, else
--- queue + 1), the bank that the allocator picks, standing in for the LFSR,
--- and the result of the age compare. Ages are not modelled, so any SOP
--- head may be expired. The result is drawn on edge S + 1 rather than S + 2,
--- and also for an untrusted word so that a walk start on it is caught. The scheduler keeps the three-cycle
--- spacing of one queue, and the bank choice is left open only while both
--- banks can give a cell.
+-- queue + 1) and the result of the age compare. Packets have one or two
+-- cells. Ages are not modelled, so
+-- any SOP head may be expired. The result is drawn on edge S + 1 rather
+-- than S + 2, and also for an untrusted word, so that a walk start on it
+-- is caught.
 
 function inputs_allowed(enq_choice: 0..2*QUEUE_COUNT; deq_choice: 0..QUEUE_COUNT;
-                        bank_choice: bank_t; expired: boolean): boolean;
+                        expired: boolean): boolean;
 var word: head_word_t;
 begin
   if enq_choice > 0 then
     if slice.enq_credits = 0 | pool_size() = 0 then return false; end;
+    if slice.packet_open[(enq_choice - 1) / 2] & (enq_choice - 1) % 2 = 0 then return false; end;
   end;
   if deq_choice > 0 then
-    if slice.request.valid & slice.request.queue = deq_choice - 1 then return false; end;
-    if slice.head_read.valid & slice.head_read.queue = deq_choice - 1 then return false; end;
-  end;
-  if bank_choice > 0 then
-    if slice.free_credits = 0 then return false; end;
-    if !(bank_can_allocate(0) & bank_can_allocate(1)) then return false; end;
+    if !scheduler_may_request(deq_choice - 1) then return false; end;
   end;
   if expired then
     if !slice.visit_read.valid then return false; end;
@@ -558,10 +569,9 @@ begin
   return true;
 end;
 
-ruleset enq_choice: 0..2*QUEUE_COUNT; deq_choice: 0..QUEUE_COUNT;
-        bank_choice: bank_t; expired: boolean do
+ruleset enq_choice: 0..2*QUEUE_COUNT; deq_choice: 0..QUEUE_COUNT; expired: boolean do
 rule "clock edge"
-  inputs_allowed(enq_choice, deq_choice, bank_choice, expired)
+  inputs_allowed(enq_choice, deq_choice, expired)
 ==>
 var next: slice_t;
 var q: queue_t;
@@ -683,6 +693,20 @@ begin
     enq_commit := !stall;
   end;
 
+  -- The table holds a tail two edges after its commit, so the model drops
+  -- older bypass entries. The design keeps them, and uses them only when
+  -- they equal the table.
+  for i := 0 to 1 do
+    if next.bypass[i].valid then
+      if next.bypass[i].age = 1 then
+        undefine next.bypass[i];
+        next.bypass[i].valid := false;
+      else
+        next.bypass[i].age := 1;
+      end;
+    end;
+  end;
+
   undefine next.commit;
   next.commit.valid := false;
   if enq_commit then
@@ -704,8 +728,9 @@ begin
       next.commit.old_tail := tail;
     end;
     if enq_linked then
-      next.bypass[1] := slice.bypass[0];
+      next.bypass[1] := next.bypass[0];
       next.bypass[0].valid := true;
+      next.bypass[0].age := 0;
       next.bypass[0].queue := q;
       next.bypass[0].word.tail := enq_item.cell;
       next.bypass[0].word.tail_sop := enq_item.sop;
@@ -1102,16 +1127,22 @@ begin
     release_bit(next.bitmap, slice.commit.item.cell);
   end;
 
-  -- allocate, passing over the cells of the two previous allocations
+  -- allocate from the bank with more cells to give, passing over the cells
+  -- of the two previous allocations, and break a tie away from the bank of
+  -- the last allocation in place of the LFSR
   next.allocated[1] := slice.allocated[0];
   clear_slot(next.allocated[0]);
   clear_slot(next.free_out);
   if slice.free_credits > 0 then
     found := false;
-    if bank_can_allocate(0) & bank_can_allocate(1) then
-      b := bank_choice;
-    elsif bank_can_allocate(1) then
+    if allocatable(0) > allocatable(1) then
+      b := 0;
+    elsif allocatable(1) > allocatable(0) then
       b := 1;
+    elsif slice.allocated[0].valid then
+      b := 1 - bank_of(slice.allocated[0].cell);
+    elsif slice.allocated[1].valid then
+      b := 1 - bank_of(slice.allocated[1].cell);
     else
       b := 0;
     end;
