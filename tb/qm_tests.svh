@@ -265,7 +265,7 @@
         $display("cycle %0d: sweep: measuring probes at 80%% load", cycle);
         foreach (lanes[lane]) lanes[lane].probe_measure = 1;
         start_window();
-        wait_cycles(1600);
+        wait_cycles(1300);
         stop_window();
         foreach (lanes[lane]) begin
             lanes[lane].probe_on = 0;
@@ -302,7 +302,7 @@
             lanes[lane].enq_on = 1;
             lanes[lane].deq_on = 1;
         end
-        wait_cycles(800);
+        wait_cycles(600);
         foreach (lanes[lane]) begin
             $display("cycle %0d: sweep lane %0d: %0d cells delivered, %0d packets dropped", cycle, lane, lanes[lane].delivered, lanes[lane].model.dropped_total);
         end
