@@ -27,7 +27,7 @@ define openroad_stage
 endef
 
 .PHONY: FORCE synth-slice floorplan-slice place-slice cts-slice route-slice final-slice views-slice \
-	early-slice synth-top floorplan-top place-top cts-top route-top final-top views-top \
+	early-slice clocked-slice synth-top floorplan-top place-top cts-top route-top final-top views-top \
 	ci-place model signoff test picture
 FORCE:
 
@@ -40,6 +40,7 @@ route-slice: $(SLICE)/5_route.odb
 final-slice: $(SLICE)/final.gds
 views-slice: $(SLICE)/views/qm_slice.lef
 early-slice: $(SLICE)/early/qm_slice.lef
+clocked-slice: $(SLICE)/clocked/qm_slice.lef
 
 $(SLICE)/synth.stamp: FORCE
 	@$(STAMP) $@ --text "DROP_WALKS=$(DROP_WALKS)" $(SLICE_RTL) flow/synth.tcl flow/lib/platform.tcl flow/qm_slice/setup.tcl
@@ -77,16 +78,29 @@ $(SLICE)/views.stamp: $(SLICE)/final.gds FORCE
 $(SLICE)/views/qm_slice.lef: $(SLICE)/views.stamp
 	$(call openroad_stage,qm_slice,views)
 
-# Early abstract of the placed slice, so that the top can be placed before the slice is routed
+# Early views of the slice, so that the top can start before the slice is
+# routed: the placed slice's for the top's synthesis and CI, the clocked
+# slice's for the top's layout. The placed slice's clock pin still carries
+# every register, which no tree at the top can drive.
 $(SLICE)/early.stamp: $(SLICE)/3_place.odb FORCE
 	@$(STAMP) $@ $< flow/views.tcl $(SLICE_SETUP)
 $(SLICE)/early/qm_slice.lef: $(SLICE)/early.stamp
 	mkdir -p $(SLICE)/logs
 	LEVEL=qm_slice STAGE=views VIEW_SOURCE=early $(OPENROAD) flow/views.tcl 2>&1 | tee $(SLICE)/logs/early.log
 
-# Top stages, placed on the slice's early abstract unless SLICE_VIEWS=views
-SLICE_VIEWS ?= early
-SLICE_ABSTRACT := $(SLICE)/$(SLICE_VIEWS)/qm_slice.lef
+$(SLICE)/clocked.stamp: $(SLICE)/4_cts.odb FORCE
+	@$(STAMP) $@ $< flow/views.tcl $(SLICE_SETUP)
+$(SLICE)/clocked/qm_slice.lef: $(SLICE)/clocked.stamp
+	mkdir -p $(SLICE)/logs
+	LEVEL=qm_slice STAGE=views VIEW_SOURCE=clocked $(OPENROAD) flow/views.tcl 2>&1 | tee $(SLICE)/logs/clocked.log
+
+# Top stages, synthesized on the placed slice's ports and laid out on the
+# clocked slice's views unless SLICE_VIEWS=views. The top hashes the slice's
+# published views but does not remake them, so a change to the slice's flow
+# does not re-place the slice from a top target.
+SLICE_VIEWS ?= clocked
+SLICE_PORTS := $(SLICE)/early/qm_slice_ss.lib
+SLICE_ABSTRACT := $(addprefix $(SLICE)/$(SLICE_VIEWS)/qm_slice,.lef _ss.lib _tt.lib _ff.lib)
 export SLICE_VIEWS
 
 synth-top: $(TOP)/1_synth.v
@@ -97,14 +111,14 @@ route-top: $(TOP)/5_route.odb
 final-top: $(TOP)/final.gds
 views-top: $(TOP)/views/qm_top.lef
 
-$(TOP)/synth.stamp: $(SLICE_ABSTRACT) FORCE
-	@$(STAMP) $@ --text "SLICE_VIEWS=$(SLICE_VIEWS)" $(TOP_RTL) $(SLICE_ABSTRACT) flow/synth.tcl flow/lib/platform.tcl flow/qm_top/setup.tcl
+$(TOP)/synth.stamp: FORCE
+	@$(STAMP) $@ $(TOP_RTL) $(SLICE_PORTS) flow/synth.tcl flow/lib/platform.tcl flow/qm_top/setup.tcl
 $(TOP)/1_synth.v: $(TOP)/synth.stamp
 	mkdir -p $(TOP)/logs
-	LEVEL=qm_top STAGE=synth yosys -c flow/synth.tcl 2>&1 | tee $(TOP)/logs/synth.log
+	LEVEL=qm_top STAGE=synth SLICE_VIEWS=early yosys -c flow/synth.tcl 2>&1 | tee $(TOP)/logs/synth.log
 
 $(TOP)/floorplan.stamp: $(TOP)/1_synth.v FORCE
-	@$(STAMP) $@ $< $(SLICE_ABSTRACT) flow/floorplan.tcl flow/qm_top/floorplan.tcl $(TOP_SETUP)
+	@$(STAMP) $@ --text "SLICE_VIEWS=$(SLICE_VIEWS)" $< $(SLICE_ABSTRACT) flow/floorplan.tcl flow/qm_top/floorplan.tcl $(TOP_SETUP)
 $(TOP)/2_floorplan.odb: $(TOP)/floorplan.stamp
 	$(call openroad_stage,qm_top,floorplan)
 
@@ -123,8 +137,8 @@ $(TOP)/route.stamp: $(TOP)/4_cts.odb FORCE
 $(TOP)/5_route.odb: $(TOP)/route.stamp
 	$(call openroad_stage,qm_top,route)
 
-$(TOP)/final.stamp: $(TOP)/5_route.odb $(SLICE)/final.gds FORCE
-	@$(STAMP) $@ $< $(SLICE)/final.gds flow/final.tcl flow/lib/merge_gds.py $(TOP_SETUP)
+$(TOP)/final.stamp: $(TOP)/5_route.odb FORCE
+	@$(STAMP) $@ $< $(SLICE)/$(SLICE_VIEWS)/qm_slice.gds flow/final.tcl flow/lib/merge_gds.py $(TOP_SETUP)
 $(TOP)/final.gds: $(TOP)/final.stamp
 	$(call openroad_stage,qm_top,final)
 
@@ -133,8 +147,9 @@ $(TOP)/views.stamp: $(TOP)/final.gds FORCE
 $(TOP)/views/qm_top.lef: $(TOP)/views.stamp
 	$(call openroad_stage,qm_top,views)
 
-# Synthesis through global placement of the slice, failing on any flow check
-ci-place: place-slice
+# Synthesis through global placement of the slice, failing on any flow check,
+# and the early views that the top is placed on
+ci-place: place-slice early-slice
 
 model:
 	$(MAKE) -C model/murphi
@@ -145,7 +160,7 @@ test:
 # Rebuild every level from a clean tree, then sign each off
 signoff:
 	rm -rf $(SLICE) $(TOP)
-	$(MAKE) views-slice
+	$(MAKE) early-slice views-slice
 	$(MAKE) SLICE_VIEWS=views views-top
 	signoff run signoff/qm_slice.toml
 	signoff run signoff/qm_top.toml

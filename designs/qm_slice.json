@@ -40,7 +40,9 @@
       "rtl/top/qm_timestamp.sv",
       "rtl/top/qm_ahb_slave.sv",
       "rtl/top/qm_registers.sv",
+      "rtl/top/qm_drop_counter_bank.sv",
       "rtl/top/qm_drop_counters.sv",
+      "rtl/top/qm_column_stage.sv",
       "rtl/top/qm_lane_station.sv",
       "rtl/top/qm_bist_sequencer.sv",
       "rtl/top/qm_top.sv",

@@ -229,7 +229,8 @@ it has freed the packet, at least one cycle per cell.
 
 The scheduler may request a queue once in every three cycles. A request for
 the same queue in the next cycle or the one after gets the retry code and
-changes nothing.
+changes nothing, and since every request counts, a retried request starts
+the two-cycle window again.
 
 Cells of one queue are delivered in the order they were enqueued. A cell is
 delivered once, and a packet that is dropped is dropped whole.
@@ -311,6 +312,10 @@ that owns it is marked broken: dequeues of it get the error code, the sweep
 skips it, and enqueues to it are freed. The slice's bit in PARITY_STATUS is
 set. Its cells return to the free pool at the next core reset. No other
 queue changes.
+
+A drop walk that finds a parity error before it has freed the packet's EOP
+counts no drop. One that finds it in the word of the new head, after the
+whole packet is freed, counts the drop.
 
 Resets
 ------

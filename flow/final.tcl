@@ -7,7 +7,7 @@ read_constraints
 set_propagated_clock [all_clocks]
 
 # Fill the rows and connect the fill to the supplies
-filler_placement $fill_cells
+filler_placement [fill_cells $flow_vts]
 global_connect
 check_placement -verbose
 
@@ -15,7 +15,7 @@ check_placement -verbose
 # drops the router's patches
 save_stage $build_dir/final.odb
 write_def $build_dir/final.def
-write_verilog -remove_cells [list $tap_cell {*}$fill_cells] $build_dir/final.v
+write_verilog -remove_cells [list $tap_cell {*}[fill_cells $flow_vts]] $build_dir/final.v
 write_sdc $build_dir/final.sdc
 
 # Extract parasitics and time the routed design at each corner

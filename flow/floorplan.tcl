@@ -27,8 +27,9 @@ global_connect
 # Check the macros and supplies
 set faults [expr {[illegal_macros $macro_orientations] + [unconnected_supplies 0]}]
 report_stage 2_floorplan
-save_stage $build_dir/2_floorplan.odb
 if {$faults} {
     note "$faults macro or supply faults"
+    save_stage $build_dir/2_floorplan-failed.odb
     exit 1
 }
+save_stage $build_dir/2_floorplan.odb

@@ -4,6 +4,7 @@ source flow/lib/common.tcl
 set odb $::env(ODB)
 set picture $::env(PICTURE)
 set heat_map [expr {[info exists ::env(HEAT_MAP)] ? $::env(HEAT_MAP) : ""}]
+set width [expr {[info exists ::env(WIDTH)] ? $::env(WIDTH) : 640}]
 read_db $odb
 
 # Draw cells and macros without wires, so the picture stays small and shows
@@ -16,6 +17,6 @@ set commands {
 if {$heat_map ne ""} {
     append commands "gui::set_display_controls {Heat Maps/$heat_map} visible true\n"
 }
-append commands "save_image -width 640 $picture\n"
+append commands "save_image -width $width $picture\n"
 gui::show $commands false
 note "wrote $picture"

@@ -17,7 +17,7 @@ note "first global placement done"
 # Stitch the scan chains by location
 lassign [stitch_scan_chains $scan_chains $scan_in_ports $scan_out_ports $sync_first_stage $lockup_cell $scan_band] \
     longest shortest lockups
-set scan_faults [expr {$longest > (1.0 + $scan_balance) * $shortest}]
+set scan_faults [expr {$shortest < (1.0 - $scan_balance) * $longest}]
 
 # Buffer the ports, then place again with timing
 buffer_ports -inputs -outputs
@@ -44,15 +44,17 @@ global_connect
 estimate_parasitics -placement
 
 # Report and check the design for CI
-set utilization [report_stage 3_place]
+set figures [report_stage 3_place]
 set faults [dict create \
+    slvt [expr {[dict get $figures slvt] > $slvt_share_max}] \
     unconstrained [unconstrained_endpoints] \
     unmatched $unmatched_constraints \
     macros [illegal_macros $macro_orientations] \
     supplies [unconnected_supplies] \
     scan $scan_faults]
 note "checks: $faults"
-save_stage $build_dir/3_place.odb
 if {[tcl::mathop::+ {*}[dict values $faults]]} {
+    save_stage $build_dir/3_place-failed.odb
     exit 1
 }
+save_stage $build_dir/3_place.odb

@@ -42,7 +42,8 @@ if {$overflow != 0 || $wns < $wns_floor} {
 detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
 set violations [detailed_route_num_drvs]
 note "detailed route done with $violations violations"
-save_stage $build_dir/5_route.odb
 if {$violations > 0} {
+    save_stage $build_dir/5_route-failed.odb
     exit 1
 }
+save_stage $build_dir/5_route.odb

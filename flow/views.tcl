@@ -1,9 +1,12 @@
 # Hand-off views
 
 source flow/lib/common.tcl
-set early [expr {[info exists ::env(VIEW_SOURCE)] && $::env(VIEW_SOURCE) eq "early"}]
-set odb [expr {$early ? "$build_dir/3_place.odb" : "$build_dir/final.odb"}]
-set view_dir [expr {$early ? "$build_dir/early" : "$build_dir/views"}]
+# Take the placed, clocked or routed database
+set source [expr {[info exists ::env(VIEW_SOURCE)] ? $::env(VIEW_SOURCE) : "final"}]
+set odb [dict get [dict create early 3_place.odb clocked 4_cts.odb final final.odb] $source]
+set odb $build_dir/$odb
+set view_dir $build_dir/[expr {$source eq "final" ? "views" : $source}]
+set early [expr {$source ne "final"}]
 file mkdir $view_dir
 
 # Write one corner's Liberty in a session of its own, since a session with
@@ -15,15 +18,17 @@ if {[info exists ::env(VIEW_CORNER)]} {
 
     # Leave out the input drivers, which the model would count into every arc
     set views_without_drivers 1
-    if {!$early} {
+    if {$source ne "early"} {
         set clock_tree_built 1
     }
     read_constraints 0
     set_parasitics
-    if {$early} {
-        estimate_parasitics -placement
-    } else {
+    if {$source eq "final"} {
         read_spef $build_dir/final.spef
+    } else {
+        estimate_parasitics -placement
+    }
+    if {$source ne "early"} {
         set_propagated_clock [all_clocks]
     }
     set_clock_latency -source 0 [all_clocks]
@@ -36,7 +41,7 @@ if {[info exists ::env(VIEW_CORNER)]} {
 # Write the abstract, netlist and pin order
 read_db $odb
 write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
-write_verilog -remove_cells [list $tap_cell {*}$fill_cells] $view_dir/$design.v
+write_verilog -remove_cells [list $tap_cell {*}[fill_cells $flow_vts]] $view_dir/$design.v
 set channel [open $view_dir/${design}_pins.txt w]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -25,7 +25,7 @@ proc read_kit_lefs {} {
 
 # Read every Vt at each flow corner, the macros' typical view at each
 proc read_kit_libs {{corner_list {}}} {
-    # The kit's Liberty files carry timing groups on output pins by design
+    # Silence the warning on output-pin timing groups, which every kit file repeats
     suppress_message STA 1212
     if {$corner_list eq {}} {
         set corner_list $::flow_corners
@@ -68,10 +68,14 @@ proc read_constraints {{free_modes 1}} {
         incr ::unmatched_constraints [regexp -all {not found} $text]
     }
     # Leave the mode pins free in the flow, so that the shift and BIST paths
-    # get the same setup and hold repair as the functional ones.
+    # get the same setup and hold repair as the functional ones. The pins
+    # themselves change only between modes, so their own paths get eight
+    # core cycles, about one shift cycle, and keep their hold check. A max
+    # delay on the pin outranks the clock crossings' bounds at the top.
     foreach port [expr {$free_modes ? $::mode_ports : {}}] {
         if {[llength [get_ports -quiet $port]]} {
             unset_case_analysis [get_ports $port]
+            set_max_delay [expr {8 * $::clock_period_ps}] -from [get_ports $port]
         }
     }
     note "constraints read, $::unmatched_constraints unmatched names"
@@ -216,5 +220,5 @@ proc report_stage {name} {
     sta::redirect_file_end
     note [format "cells %d, flops %d, utilization %.1f%%, SLVT %.1f%%, WNS %.1f ps, TNS %.1f ps" \
         $cells $flops $utilization $slvt $wns $tns]
-    return $utilization
+    return [dict create utilization $utilization slvt [expr {$slvt / 100.0}]]
 }

@@ -66,10 +66,17 @@ set via_resistance {
 set tap_cell TAPCELL_ASAP7_75t_L
 set tie_high {TIEHIx1_ASAP7_75t_L H}
 set tie_low {TIELOx1_ASAP7_75t_L L}
-set fill_cells {
-    FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
-    DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L
-    DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L
+
+# List the fill cells of each Vt, since a row takes only fill of its own implant
+proc fill_cells {vts} {
+    set masters {}
+    foreach vt $vts {
+        set tag [dict get $::vt_tag $vt]
+        foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+            lappend masters ${name}_ASAP7_75t_$tag
+        }
+    }
+    return $masters
 }
 set lockup_cell DLLx1_ASAP7_75t_L
 set place_site asap7sc7p5t

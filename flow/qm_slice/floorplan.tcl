@@ -25,7 +25,7 @@ set routed_cell_area [expr {$cell_area * $cell_growth}]
 set core_area [expr {($routed_cell_area + $macro_area) / $utilization}]
 
 # Shape the core at the aspect ratio, on whole rows and sites
-set core_height [snap [expr {sqrt($core_area / $aspect)}] [expr {8 * $row_height}]]
+set core_height [snap [expr {sqrt($core_area / $aspect)}] $row_height]
 set core_width [snap [expr {$core_height * $aspect}] [expr {2 * $site_width}]]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]

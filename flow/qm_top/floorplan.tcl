@@ -56,6 +56,19 @@ foreach inst [find_macros] {
     note "placed u_slice_$slice at $x $y"
 }
 
+# Keep logic out of the channels between slices, which carry only routing
+# and the repeaters that repair adds
+set array_x1 [lindex $slice_x 0]
+set array_x2 [expr {[lindex $slice_x end] + $slice_width}]
+set array_y1 [lindex $slice_y 0]
+set array_y2 [expr {[lindex $slice_y end] + $slice_height}]
+foreach x [lrange $slice_x 1 end] {
+    create_blockage -region [list [expr {$x - $channel}] $array_y1 $x $array_y2] -soft
+}
+foreach y [lrange $slice_y 1 end] {
+    create_blockage -region [list $array_x1 [expr {$y - $channel}] $array_x2 $y] -soft
+}
+
 # Cut rows under the slices and insert taps
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell

@@ -3,7 +3,7 @@
 set design qm_top
 set build_dir build/qm_top
 set macro_masters {}
-set slice_views build/qm_slice/[expr {[info exists ::env(SLICE_VIEWS)] ? $::env(SLICE_VIEWS) : "early"}]
+set slice_views build/qm_slice/[expr {[info exists ::env(SLICE_VIEWS)] ? $::env(SLICE_VIEWS) : "clocked"}]
 set extra_blocks [list qm_slice [dict create \
     lef $slice_views/qm_slice.lef \
     gds $slice_views/qm_slice.gds \

@@ -9,6 +9,7 @@ const
   FREE_DEPTH: 2;
   BUFFER_DEPTH: 3;
   PROGRESS_LIMIT: 10;
+  WARMUP_CYCLES: 30;
 
 type
   queue_t: 0..QUEUE_COUNT-1;
@@ -450,6 +451,15 @@ begin
   return count;
 end;
 
+function state_consistent(): boolean;
+begin
+  return (forall c: cell_t do holders(c) = 1 end)
+    & (forall q: queue_t do
+         slice.flags[q].locked = (slice.walk.active & slice.walk.queue = q)
+         & (slice.flags[q].discard -> occupancy(q) = 0)
+       end);
+end;
+
 function at_rest(): boolean;
 begin
   return !slice.enq_input.valid & slice.fifo.count = 0 & !slice.tail_read.valid
@@ -458,63 +468,6 @@ begin
     & !slice.walk.active & !walk_in_flight() & !slice.walk_effect.valid
     & !slice.delay.valid
     & (forall b: bank_t do slice.buffer[b].count = 0 end);
-end;
-
-startstate "table clear ended"
-begin
-  undefine slice;
-
-  for b: bank_t do
-    slice.buffer[b].count := 0;
-  end;
-  for q: queue_t do
-    slice.flags[q].locked := false;
-    slice.flags[q].discard := false;
-    clear_store_head(slice.store[q]);
-    clear_store_next(slice.store[q]);
-    slice.reference[q].count := 0;
-    slice.packet_open[q] := false;
-  end;
-
-  slice.request.valid := false;
-  slice.head_read.valid := false;
-  slice.head_write.valid := false;
-
-  slice.enq_input.valid := false;
-  slice.fifo.count := 0;
-  slice.tail_read.valid := false;
-  slice.commit.valid := false;
-  undefine slice.bypass;
-  slice.bypass[0].valid := false;
-  slice.bypass[1].valid := false;
-
-  slice.scan_pointer := 0;
-  slice.candidate.valid := false;
-  clear_visit(slice.visit_read);
-  clear_visit(slice.visit_overlay);
-  clear_visit(slice.visit_compare);
-
-  slice.walk.active := false;
-  slice.walk_request := false;
-  slice.walk_read.valid := false;
-  slice.walk_word.valid := false;
-  slice.walk_effect.valid := false;
-
-  for c: cell_t do
-    slice.bitmap[c] := true;
-  end;
-  clear_slot(slice.allocated[0]);
-  clear_slot(slice.allocated[1]);
-  clear_slot(slice.free_out);
-  clear_slot(slice.delay);
-  slice.free_credits := FREE_DEPTH;
-
-  for c: cell_t do
-    slice.pool[c] := false;
-  end;
-  slice.enq_credits := ENQ_CREDITS;
-
-  idle_cycles := 0;
 end;
 
 function allocatable(b: bank_t): 0..CELLS_PER_BANK;
@@ -569,10 +522,7 @@ begin
   return true;
 end;
 
-ruleset enq_choice: 0..2*QUEUE_COUNT; deq_choice: 0..QUEUE_COUNT; expired: boolean do
-rule "clock edge"
-  inputs_allowed(enq_choice, deq_choice, expired)
-==>
+procedure clock(enq_choice: 0..2*QUEUE_COUNT; deq_choice: 0..QUEUE_COUNT; expired: boolean);
 var next: slice_t;
 var q: queue_t;
 var wq: queue_t;
@@ -1303,6 +1253,131 @@ begin
   else
     idle_cycles := idle_cycles + 1;
   end;
+end;
+
+procedure reset_slice();
+begin
+  undefine slice;
+
+  for b: bank_t do
+    slice.buffer[b].count := 0;
+  end;
+  for q: queue_t do
+    slice.flags[q].locked := false;
+    slice.flags[q].discard := false;
+    clear_store_head(slice.store[q]);
+    clear_store_next(slice.store[q]);
+    slice.reference[q].count := 0;
+    slice.packet_open[q] := false;
+  end;
+
+  slice.request.valid := false;
+  slice.head_read.valid := false;
+  slice.head_write.valid := false;
+
+  slice.enq_input.valid := false;
+  slice.fifo.count := 0;
+  slice.tail_read.valid := false;
+  slice.commit.valid := false;
+  undefine slice.bypass;
+  slice.bypass[0].valid := false;
+  slice.bypass[1].valid := false;
+
+  slice.scan_pointer := 0;
+  slice.candidate.valid := false;
+  clear_visit(slice.visit_read);
+  clear_visit(slice.visit_overlay);
+  clear_visit(slice.visit_compare);
+
+  slice.walk.active := false;
+  slice.walk_request := false;
+  slice.walk_read.valid := false;
+  slice.walk_word.valid := false;
+  slice.walk_effect.valid := false;
+
+  for c: cell_t do
+    slice.bitmap[c] := true;
+  end;
+  clear_slot(slice.allocated[0]);
+  clear_slot(slice.allocated[1]);
+  clear_slot(slice.free_out);
+  clear_slot(slice.delay);
+  slice.free_credits := FREE_DEPTH;
+
+  for c: cell_t do
+    slice.pool[c] := false;
+  end;
+  slice.enq_credits := ENQ_CREDITS;
+
+  idle_cycles := 0;
+end;
+
+-- Warm-up enqueues, in the encoding of the enqueue input
+function warmup_enqueue(warmup: 0..2; n: 0..4): 0..2*QUEUE_COUNT;
+begin
+  switch warmup
+  case 1:
+    switch n
+    case 0: return 1;
+    case 1: return 2;
+    case 2: return 4;
+    else return 0;
+    end;
+  case 2:
+    switch n
+    case 0: return 2;
+    case 1: return 1;
+    case 2: return 2;
+    case 3: return 3;
+    else return 0;
+    end;
+  else
+    return 0;
+  end;
+end;
+
+-- Start from the end of the table clear, or from a slice that holds
+-- packets and is at rest: warm-up 1 leaves a two-cell packet in queue 0 and
+-- a one-cell packet in queue 1, warm-up 2 leaves a one-cell and a two-cell
+-- packet in queue 0 and an open packet in queue 1.
+ruleset warmup: 0..2 do
+startstate "warm-up"
+var n: 0..4;
+var enq_choice: 0..2*QUEUE_COUNT;
+begin
+  reset_slice();
+  if warmup > 0 then
+    n := 0;
+    for cycle := 1 to WARMUP_CYCLES do
+      enq_choice := 0;
+      if n < 4 then
+        enq_choice := warmup_enqueue(warmup, n);
+        if enq_choice > 0 & !inputs_allowed(enq_choice, 0, false) then
+          enq_choice := 0;
+        end;
+      end;
+      if enq_choice > 0 then
+        n := n + 1;
+      end;
+      clock(enq_choice, 0, false);
+      if !state_consistent() then
+        error "warm-up left an inconsistent state";
+      end;
+    end;
+    if !at_rest() | warmup_enqueue(warmup, n) > 0 then
+      error "warm-up did not come to rest";
+    end;
+    idle_cycles := 0;
+  end;
+end;
+end;
+
+ruleset enq_choice: 0..2*QUEUE_COUNT; deq_choice: 0..QUEUE_COUNT; expired: boolean do
+rule "clock edge"
+  inputs_allowed(enq_choice, deq_choice, expired)
+==>
+begin
+  clock(enq_choice, deq_choice, expired);
 end;
 end;
 
