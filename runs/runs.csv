@@ -8,3 +8,4 @@ top_place_2,uncommitted,place,-950.7,-656821.3,0.6,,,3706.1
 top_place_3,uncommitted,place,-631.5,-122904.7,0.2,,,3887.1
 top_cts_1,uncommitted,cts,-6288.5,-2814543.2,-10559.5,,,4193.9
 top_place_4,uncommitted,place (stopped in repair),-601.6,-52085.7,,,,
+slice_route_1,uncommitted,route (detailed stopped in pass 2),-0.2,-0.3,0.0,0,2242,9883.6

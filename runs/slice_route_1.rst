@@ -32,15 +32,18 @@ WNS was above the flow's floor of -30 ps. It is slow at this size:
 
    [INFO DRT-0199]   Number of violations = 21825.
    [INFO DRT-0195] Start 1st optimization iteration.
-       Completing 70% with 11944 violations.
-       elapsed time = 00:33:49, memory = 26244.52 (MB).
+   [INFO DRT-0199]   Number of violations = 2689.
+   [INFO DRT-0195] Start 2nd optimization iteration.
+       Completing 40% with 2242 violations.
+       elapsed time = 00:17:04, memory = 25787.47 (MB).
 
-The first pass took 36 minutes and the first repair pass more than 35,
-with 26 GB of memory, while a second OpenROAD run shared the machine. The
-run was stopped before it converged, so there is no routed database, GDS or
-set of hand-off views of the real slice yet. The final and views stages
-were tried on a small stand-in design under the build folder, which
-streamed a GDS with every cell's layout and wrote all views.
+The first pass took 36 minutes and the first repair pass 57, with 26 GB of
+memory, while a second OpenROAD run shared the machine for most of the
+time. The run was stopped two hours into detailed routing, 40% through the
+second repair pass, so there is no routed database, GDS or set of hand-off
+views of the real slice yet. The final and views stages were tried on a
+small test design of 15,000 cells in the build folder, which routed with
+no violation, streamed a GDS with every cell's layout and wrote all views.
 
 M2 carries 57% of its capacity and M5 only 9%, so the next attempt moves
 demand up with a smaller adjustment on M5 and M6. The router's own report
@@ -58,7 +61,9 @@ hold WNS (FF, GRT)   0.0 ps
 overflow             0
 wire length (GRT)    592,389 um
 DRC after pass 0     21,825
-DRC in pass 1        11,944 at 70%
+DRC after pass 1     2,689
+DRC in pass 2        2,242 at 40%, stopped
+detailed route time  2 h, not finished
 ==================== ==================
 
 .. image:: slice_route_1.png
