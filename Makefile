@@ -5,7 +5,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 THREADS ?= 8
-DROP_WALKS ?= 8
+DROP_WALKS ?= 4
 export THREADS
 OPENROAD := openroad -threads $(THREADS) -no_init -exit
 STAMP := flow/lib/stamp.sh

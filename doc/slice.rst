@@ -145,8 +145,11 @@ next           10
 ============== ===== ==========================================================
 
 An entry is posted one edge after the commit that makes it. A post writes
-the fields it carries and leaves the others. In one cycle at most one post
-is made.
+the fields it carries and leaves the others. The store has two post ports,
+one for the enqueue and one for the walks, and both can post on the same
+edge. They never post to one queue on one edge, because the enqueue does
+not commit to a queue in the cycle in which a walk commits on it (see
+Enqueue), so every entry takes at most one post per edge.
 
 ==================================== ===================================================
 Post                                 Fields written
@@ -163,7 +166,7 @@ A read of the head table is overlaid with the entry of the same queue,
 field group by field group. The head fields come from the entry when
 head_valid is 1, and next comes from the entry when next_valid is 1. The
 entry is read on the head-table read address and registered on the read
-edge together with the post and clears of that edge, so the overlay holds
+edge together with the posts and clears of that edge, so the overlay holds
 every post made up to and including the read edge and is ready as early as
 the macro's own output. Only one overlay is built, and the dequeue and the
 sweep share it because they never read in the same cycle.
@@ -173,16 +176,23 @@ a clear.
 
 * A dequeue that delivers a cell clears, on its edge 4, the valid bits that
   it used in its overlay, one field group at a time. It clears head_valid
-  unless a post to the queue wrote the head fields on its edge 3, and
-  next_valid unless a post to the queue was made on its edge 3 (every post
-  writes next_valid, a first-cell post as 0). A second-cell post on edge 3
-  therefore keeps next_valid but not head_valid. The head table then holds
-  the word that the dequeue wrote, or the queue is empty.
+  unless an enqueue post to the queue wrote the head fields on its edge 3,
+  and next_valid unless an enqueue post to the queue was made on its edge 3
+  (every post writes next_valid, a first-cell post as 0). A second-cell post
+  on edge 3 therefore keeps next_valid but not head_valid. The head table
+  then holds the word that the dequeue wrote, or the queue is empty.
 * A sweep visit drains the entry. It writes the overlaid word back to the
-  head table and clears both valid bits two edges later, unless a post to
-  the queue was made in between (see Age sweep).
+  head table and clears both valid bits two edges later, unless the
+  enqueue posted to the queue in between (see Age sweep).
 * A walk that empties its queue clears both valid bits one edge after its
   commit.
+
+The dequeue clear and the sweep drain do not check the walk port. A walk
+posts one edge after the commit that unlocks its queue. If that post falls
+on edge 3 of a dequeue, or on edge S + 1 or S + 2 of a sweep visit, the
+queue was still locked in the cycle before edge 2 or edge S. The dequeue
+then delivers nothing and the visit makes no read, so neither clears the
+entry.
 
 The entry of an idle queue can stay valid indefinitely, because every read
 overlays it. Each entry has two clock gates, one for the head fields and one
@@ -295,9 +305,9 @@ the old tail's bank as unknown. A linking commit is allowed when, for every
 bank ``b``, the buffer entries in use, plus the writes of the previous
 commit that are still to arrive, plus one, plus one more when ``b`` is the
 bank of the new cell, is at most the buffer depth of 12. The commit also
-stalls for one cycle while a walk decides on the same queue, and while a
-walk decides on a new head of any queue, so that the walk's post has the
-post port alone (see Drop walks). While the commit stalls, the descriptor
+stalls for one cycle while a walk decides on the same queue (see Drop
+walks). A walk on another queue never stalls it, since the walk posts a new
+head on its own port of the store. While the commit stalls, the descriptor
 behind it has its tail-table word read again on every edge, so its word is
 fresh when it moves up.
 
@@ -443,8 +453,8 @@ K      walk request (context, cell)       the request not yet granted, else the 
 K + 1  link read address                  granted by the link arbiter
 K + 2  link word register                 macro output
 K + 3  commit                             parity, successor and queue state, decide
-K + 4  free, store post or clear,         
-       ``drop_valid``
+K + 4  free, post on the walk port of the
+       store or clear, ``drop_valid``
 ====== ================================== =============================================
 
 A request that is not granted stays in the request register and asks again

@@ -1,7 +1,7 @@
 // Drop walk contexts
 
 module qm_drop_walk #(
-    parameter int DROP_WALKS = 8
+    parameter int DROP_WALKS = 4
 ) (
     input  logic        clk,
     input  logic        rst_n,
@@ -26,7 +26,6 @@ module qm_drop_walk #(
 
     output logic        decide_valid,
     output logic [6:0]  decide_queue,
-    output logic        decide_head_phase,
 
     output logic        free_valid,
     output logic [9:0]  free_cell,
@@ -194,10 +193,9 @@ module qm_drop_walk #(
         end
     end
 
-    // Tell the enqueue which queue is decided, so that it does not commit there or post
+    // Tell the enqueue which queue is decided, so that it does not commit there
     assign decide_valid = word_valid;
     assign decide_queue = word_queue;
-    assign decide_head_phase = word_head_phase;
 
     // Decide from the word and the queue state
     assign state_queue = word_queue;

@@ -37,7 +37,6 @@ module qm_enqueue (
     input  logic [6:0]       deq_queue,
     input  logic             walk_decide_valid,
     input  logic [6:0]       walk_decide_queue,
-    input  logic             walk_decide_head_phase,
 
     input  logic [3:0][3:0]  buffer_count,
     output logic [1:0]       write_valid,
@@ -186,9 +185,8 @@ module qm_enqueue (
         end
     end
 
-    // Stay off the queue a walk is deciding on, and off the post port while a walk posts
-    assign walk_block = walk_decide_valid
-                      & (walk_decide_head_phase | (walk_decide_queue == lookup.queue_number));
+    // Stay off the queue a walk is deciding on
+    assign walk_block = walk_decide_valid & (walk_decide_queue == lookup.queue_number);
 
     // Stall for buffer room only when the cell is linked
     assign commit = lookup_valid & (room | refuse) & ~walk_block;

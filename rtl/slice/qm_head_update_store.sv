@@ -5,15 +5,23 @@ module qm_head_update_store (
     input  logic        rst_n,
     input  logic        test_enable,
 
-    input  logic        post_valid,
-    input  logic [6:0]  post_queue,
-    input  logic        post_head,
-    input  logic        post_next_valid,
-    input  logic [9:0]  post_head_cell,
-    input  logic        post_head_sop,
-    input  logic        post_head_eop,
-    input  logic [15:0] post_head_timestamp,
-    input  logic [9:0]  post_next,
+    input  logic        enq_post_valid,
+    input  logic [6:0]  enq_post_queue,
+    input  logic        enq_post_head,
+    input  logic        enq_post_next_valid,
+    input  logic [9:0]  enq_post_cell,
+    input  logic        enq_post_sop,
+    input  logic        enq_post_eop,
+    input  logic [15:0] enq_post_timestamp,
+
+    input  logic        walk_post_valid,
+    input  logic [6:0]  walk_post_queue,
+    input  logic [9:0]  walk_post_cell,
+    input  logic        walk_post_sop,
+    input  logic        walk_post_eop,
+    input  logic [15:0] walk_post_timestamp,
+    input  logic        walk_post_next_valid,
+    input  logic [9:0]  walk_post_next,
 
     input  logic        deq_clear_valid,
     input  logic [6:0]  deq_clear_queue,
@@ -39,14 +47,25 @@ module qm_head_update_store (
     logic [127:0]       next_valid;
     logic [127:0][27:0] head_fields;
     logic [127:0][9:0]  next_fields;
-    logic               read_post;
+    logic [27:0]        enq_head_fields;
+    logic [27:0]        walk_head_fields;
+    logic               read_enq_post;
+    logic               read_walk_post;
     logic               read_clear_all;
     logic               snapshot_head_valid;
     logic               snapshot_next_valid;
     logic [27:0]        snapshot_head;
     logic [9:0]         snapshot_next;
 
+    assign enq_head_fields = {enq_post_timestamp, enq_post_eop, enq_post_sop, enq_post_cell};
+    assign walk_head_fields = {walk_post_timestamp, walk_post_eop, walk_post_sop, walk_post_cell};
+
+    // The two ports never post to one queue on one edge, because the enqueue stalls while a
+    // walk commits on its queue. Each entry therefore takes at most one of them, and the
+    // data of the two ports is merged with an OR, which is smaller than a multiplexer.
     for (genvar queue = 0; queue < 128; queue++) begin : g_entry
+        logic enq_hit;
+        logic walk_hit;
         logic post_hit;
         logic clear_all;
         logic head_clock;
@@ -54,7 +73,9 @@ module qm_head_update_store (
         logic [27:0] head_entry;
         logic [9:0] next_entry;
 
-        assign post_hit = post_valid & (post_queue == 7'(queue));
+        assign enq_hit = enq_post_valid & (enq_post_queue == 7'(queue));
+        assign walk_hit = walk_post_valid & (walk_post_queue == 7'(queue));
+        assign post_hit = enq_hit | walk_hit;
         assign clear_all = (sweep_clear_valid & (sweep_clear_queue == 7'(queue)))
                          | (walk_clear_valid & (walk_clear_queue == 7'(queue)));
 
@@ -64,13 +85,13 @@ module qm_head_update_store (
                 head_valid[queue] <= 1'b0;
                 next_valid[queue] <= 1'b0;
             end else begin
-                if (post_hit && post_head) begin
+                if (walk_hit || (enq_hit && enq_post_head)) begin
                     head_valid[queue] <= 1'b1;
                 end else if (clear_all || (deq_clear_valid && deq_clear_head && deq_clear_queue == 7'(queue))) begin
                     head_valid[queue] <= 1'b0;
                 end
                 if (post_hit) begin
-                    next_valid[queue] <= post_next_valid;
+                    next_valid[queue] <= walk_hit ? walk_post_next_valid : enq_post_next_valid;
                 end else if (clear_all || (deq_clear_valid && deq_clear_next && deq_clear_queue == 7'(queue))) begin
                     next_valid[queue] <= 1'b0;
                 end
@@ -80,26 +101,26 @@ module qm_head_update_store (
         // Write each field group behind its own clock gate
         qm_clock_gate u_head_gate (
             .clk         (clk),
-            .enable      (post_hit & post_head),
+            .enable      (walk_hit | (enq_hit & enq_post_head)),
             .test_enable (test_enable),
             .gated_clock (head_clock)
         );
 
         always_ff @(posedge head_clock) begin
-            head_entry <= {post_head_timestamp, post_head_eop, post_head_sop, post_head_cell};
+            head_entry <= ({28{walk_hit}} & walk_head_fields) | ({28{enq_hit}} & enq_head_fields);
         end
 
         assign head_fields[queue] = head_entry;
 
         qm_clock_gate u_next_gate (
             .clk         (clk),
-            .enable      (post_hit & post_next_valid),
+            .enable      ((walk_hit & walk_post_next_valid) | (enq_hit & enq_post_next_valid)),
             .test_enable (test_enable),
             .gated_clock (next_clock)
         );
 
         always_ff @(posedge next_clock) begin
-            next_entry <= post_next;
+            next_entry <= ({10{walk_hit}} & walk_post_next) | ({10{enq_hit}} & enq_post_cell);
         end
 
         assign next_fields[queue] = next_entry;
@@ -107,7 +128,8 @@ module qm_head_update_store (
 
     // Take the entry of the queue being read as it will stand after the read edge, so that
     // the overlay comes from a register as early as the macro's own output.
-    assign read_post = post_valid & (post_queue == read_address);
+    assign read_enq_post = enq_post_valid & (enq_post_queue == read_address);
+    assign read_walk_post = walk_post_valid & (walk_post_queue == read_address);
     assign read_clear_all = (sweep_clear_valid & (sweep_clear_queue == read_address))
                           | (walk_clear_valid & (walk_clear_queue == read_address));
 
@@ -118,24 +140,33 @@ module qm_head_update_store (
             snapshot_head <= 28'd0;
             snapshot_next <= 10'd0;
         end else begin
-            if (read_post && post_head) begin
+            if (read_walk_post) begin
                 snapshot_head_valid <= 1'b1;
-                snapshot_head <= {post_head_timestamp, post_head_eop, post_head_sop, post_head_cell};
+                snapshot_head <= walk_head_fields;
+            end else if (read_enq_post && enq_post_head) begin
+                snapshot_head_valid <= 1'b1;
+                snapshot_head <= enq_head_fields;
             end else begin
                 snapshot_head_valid <= head_valid[read_address]
                                      & ~read_clear_all
                                      & ~(deq_clear_valid & deq_clear_head & (deq_clear_queue == read_address));
                 snapshot_head <= head_fields[read_address];
             end
-            if (read_post) begin
-                snapshot_next_valid <= post_next_valid;
+
+            if (read_walk_post) begin
+                snapshot_next_valid <= walk_post_next_valid;
+            end else if (read_enq_post) begin
+                snapshot_next_valid <= enq_post_next_valid;
             end else begin
                 snapshot_next_valid <= next_valid[read_address]
                                      & ~read_clear_all
                                      & ~(deq_clear_valid & deq_clear_next & (deq_clear_queue == read_address));
             end
-            if (read_post && post_next_valid) begin
-                snapshot_next <= post_next;
+
+            if (read_walk_post && walk_post_next_valid) begin
+                snapshot_next <= walk_post_next;
+            end else if (read_enq_post && enq_post_next_valid) begin
+                snapshot_next <= enq_post_cell;
             end else begin
                 snapshot_next <= next_fields[read_address];
             end

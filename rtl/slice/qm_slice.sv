@@ -1,7 +1,7 @@
 // Queue manager slice
 
 module qm_slice #(
-    parameter int DROP_WALKS = 8
+    parameter int DROP_WALKS = 4
 ) (
     input  logic        core_clk,
     input  logic        core_rst_n,
@@ -191,7 +191,6 @@ module qm_slice #(
     logic             walk_broken_set;
     logic             walk_decide_valid;
     logic [6:0]       walk_decide_queue;
-    logic             walk_decide_head_phase;
     logic             walk_free_valid;
     logic [9:0]       walk_free_cell;
     logic             walk_post_valid;
@@ -208,16 +207,6 @@ module qm_slice #(
     logic [2:0]       walk_drop_class;
     logic             walk_parity_error;
 
-    // Store post port
-    logic             post_valid;
-    logic [6:0]       post_queue;
-    logic             post_head;
-    logic             post_next_valid;
-    logic [9:0]       post_cell;
-    logic             post_sop;
-    logic             post_eop;
-    logic [15:0]      post_timestamp;
-    logic [9:0]       post_next;
 
     // Register the reset and the static mode
     always_ff @(posedge core_clk) begin
@@ -360,9 +349,9 @@ module qm_slice #(
         .link_read_valid   (deq_link_read_valid),
         .link_read_cell    (deq_link_read_cell),
         .link_read_data    (deq_link_read_data),
-        .post_valid        (post_valid),
-        .post_queue        (post_queue),
-        .post_head         (post_head),
+        .post_valid        (enq_post_valid),
+        .post_queue        (enq_post_queue),
+        .post_head         (enq_post_head),
         .clear_valid       (deq_clear_valid),
         .clear_queue       (deq_clear_queue),
         .clear_head        (deq_clear_head),
@@ -415,9 +404,8 @@ module qm_slice #(
         .state_discard_clear (enq_discard_clear),
         .deq_deliver         (deq_request_deliver),
         .deq_queue           (deq_request_queue),
-        .walk_decide_valid      (walk_decide_valid),
-        .walk_decide_queue      (walk_decide_queue),
-        .walk_decide_head_phase (walk_decide_head_phase),
+        .walk_decide_valid   (walk_decide_valid),
+        .walk_decide_queue   (walk_decide_queue),
         .buffer_count        (buffer_count),
         .write_valid         (write_valid),
         .write_cell          (write_cell),
@@ -436,61 +424,43 @@ module qm_slice #(
         .inject_used         (inject_used)
     );
 
-    // Share the post port, which the walk and the enqueue never use in one cycle
-    always_comb begin
-        if (walk_post_valid) begin
-            post_valid = 1'b1;
-            post_queue = walk_post_queue;
-            post_head = 1'b1;
-            post_next_valid = walk_post_next_valid;
-            post_cell = walk_post_cell;
-            post_sop = walk_post_sop;
-            post_eop = walk_post_eop;
-            post_timestamp = walk_post_timestamp;
-            post_next = walk_post_next;
-        end else begin
-            post_valid = enq_post_valid;
-            post_queue = enq_post_queue;
-            post_head = enq_post_head;
-            post_next_valid = enq_post_next_valid;
-            post_cell = enq_post_cell;
-            post_sop = enq_post_sop;
-            post_eop = enq_post_eop;
-            post_timestamp = enq_post_timestamp;
-            post_next = enq_post_cell;
-        end
-    end
-
     qm_head_update_store u_store (
-        .clk                 (core_clk),
-        .rst_n               (reset_n),
-        .test_enable         (scan_enable),
-        .post_valid          (post_valid),
-        .post_queue          (post_queue),
-        .post_head           (post_head),
-        .post_next_valid     (post_next_valid),
-        .post_head_cell      (post_cell),
-        .post_head_sop       (post_sop),
-        .post_head_eop       (post_eop),
-        .post_head_timestamp (post_timestamp),
-        .post_next           (post_next),
-        .deq_clear_valid     (deq_clear_valid),
-        .deq_clear_queue     (deq_clear_queue),
-        .deq_clear_head      (deq_clear_head),
-        .deq_clear_next      (deq_clear_next),
-        .sweep_clear_valid   (sweep_clear_valid),
-        .sweep_clear_queue   (sweep_clear_queue),
-        .walk_clear_valid    (walk_clear_valid),
-        .walk_clear_queue    (walk_clear_queue),
-        .read_address        (head_read_address),
-        .table_word          (head_read_word[37:0]),
-        .head_cell           (overlay_cell),
-        .head_sop            (overlay_sop),
-        .head_eop            (overlay_eop),
-        .head_timestamp      (overlay_timestamp),
-        .head_next           (overlay_next),
-        .entry_head_valid    (entry_head_valid),
-        .entry_next_valid    (entry_next_valid)
+        .clk                  (core_clk),
+        .rst_n                (reset_n),
+        .test_enable          (scan_enable),
+        .enq_post_valid       (enq_post_valid),
+        .enq_post_queue       (enq_post_queue),
+        .enq_post_head        (enq_post_head),
+        .enq_post_next_valid  (enq_post_next_valid),
+        .enq_post_cell        (enq_post_cell),
+        .enq_post_sop         (enq_post_sop),
+        .enq_post_eop         (enq_post_eop),
+        .enq_post_timestamp   (enq_post_timestamp),
+        .walk_post_valid      (walk_post_valid),
+        .walk_post_queue      (walk_post_queue),
+        .walk_post_cell       (walk_post_cell),
+        .walk_post_sop        (walk_post_sop),
+        .walk_post_eop        (walk_post_eop),
+        .walk_post_timestamp  (walk_post_timestamp),
+        .walk_post_next_valid (walk_post_next_valid),
+        .walk_post_next       (walk_post_next),
+        .deq_clear_valid      (deq_clear_valid),
+        .deq_clear_queue      (deq_clear_queue),
+        .deq_clear_head       (deq_clear_head),
+        .deq_clear_next       (deq_clear_next),
+        .sweep_clear_valid    (sweep_clear_valid),
+        .sweep_clear_queue    (sweep_clear_queue),
+        .walk_clear_valid     (walk_clear_valid),
+        .walk_clear_queue     (walk_clear_queue),
+        .read_address         (head_read_address),
+        .table_word           (head_read_word[37:0]),
+        .head_cell            (overlay_cell),
+        .head_sop             (overlay_sop),
+        .head_eop             (overlay_eop),
+        .head_timestamp       (overlay_timestamp),
+        .head_next            (overlay_next),
+        .entry_head_valid     (entry_head_valid),
+        .entry_next_valid     (entry_next_valid)
     );
 
     qm_age_sweep u_sweep (
@@ -518,8 +488,8 @@ module qm_slice #(
         .deq_lookup_queue   (deq_lookup_queue),
         .deq_link_valid     (deq_link_valid),
         .deq_link_queue     (deq_link_queue),
-        .post_valid         (post_valid),
-        .post_queue         (post_queue),
+        .post_valid         (enq_post_valid),
+        .post_queue         (enq_post_queue),
         .drain_valid        (drain_valid),
         .drain_queue        (drain_queue),
         .drain_word         (drain_word),
@@ -554,7 +524,6 @@ module qm_slice #(
         .state_broken_set    (walk_broken_set),
         .decide_valid        (walk_decide_valid),
         .decide_queue        (walk_decide_queue),
-        .decide_head_phase   (walk_decide_head_phase),
         .free_valid          (walk_free_valid),
         .free_cell           (walk_free_cell),
         .post_valid          (walk_post_valid),
