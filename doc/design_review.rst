@@ -4,11 +4,16 @@ Thunersee-QM design review
 The plan was reviewed against the requirements before design work began.
 Each finding was shown with a concrete failing case, and the plan was then
 fixed. The table keeps the result: the failing case, its severity, the fix
-or the reason for none, and the test or run that covers it. A test marked
-planned does not exist yet or has not passed yet.
+or the reason for none, and the test or run that covers it, with its state.
 
-Bench runs are named by their plusargs (``+test=NAME``). The message model
-and the pipeline model are the Murphi models that ``make model`` runs.
+Bench runs are named by their plusargs (``+test=NAME``). All twelve pass at
+commit 56f8c42 in the sign-off run ``so_top3`` (design and bench groups
+only), and "passes" below means that run. The message model and the
+pipeline model are the Murphi models that ``make model`` runs, and their
+three counterexamples are fixed as Thunersee-QM protocol models states.
+The pipeline model has not been run again since the walk arbitration and
+the second store port changed, so its rows are marked "not rerun". Flow
+runs are named as in ``runs/``. A check marked "not run" has no result.
 
 Ordinary operation
 ------------------
@@ -29,7 +34,7 @@ Ordinary operation
      - serious
      - The enqueue pipeline bypasses the tails of enqueues to the same
        queue still in flight.
-     - ``+test=ordering`` (planned), pipeline model (planned)
+     - ``+test=ordering`` passes, pipeline model (not rerun)
    * - O2
      - Occupancy was the difference of counts in two tables, each read only
        by its own pipeline. An enqueue linked after a tail that had been
@@ -37,7 +42,7 @@ Ordinary operation
      - serious
      - Occupancy, walk lock, broken and discard flags per queue in flops,
        read by every pipeline.
-     - ``+test=ordering`` (planned)
+     - ``+test=ordering`` passes
    * - O3
      - A cell's own link word was written only when its successor arrived.
        Dequeue of B in A, B, C read C's word from its previous life and sent
@@ -45,7 +50,7 @@ Ordinary operation
      - serious
      - Each enqueue writes the new cell's own word with a null successor and
        rewrites the old tail's word.
-     - ``+test=ordering`` (planned)
+     - ``+test=ordering`` passes
    * - O4
      - At one dequeue per cycle every head-table write slot is taken, so
        first-cell updates filled a small buffer in about 40 cycles and
@@ -54,7 +59,7 @@ Ordinary operation
      - Only dequeue writes the head table, a dequeue that empties its queue
        does not write, and other updates wait in a head update store with
        one entry per queue.
-     - ``+test=shallow`` (planned)
+     - ``+test=shallow`` passes
    * - O5
      - The sweep read a head in the idle slot between a dequeue's read and
        its write, freed A a second time and sent egress an SOP without its
@@ -63,7 +68,7 @@ Ordinary operation
      - The sweep's read overlays dequeue writes in flight and the head
        update store, and a walk start is cancelled while a dequeue of its
        queue is in flight.
-     - ``+test=sweep`` (planned), pipeline model (planned)
+     - ``+test=sweep`` passes, pipeline model (not rerun)
 
 Limits, errors and mode changes
 -------------------------------
@@ -83,7 +88,7 @@ Limits, errors and mode changes
      - serious
      - Queue state resets to empty, a 128-cycle table clear runs after each
        core reset, and credits are granted only after it.
-     - ``+test=resets`` (planned), four-state simulation (planned)
+     - ``+test=resets`` passes, four-state simulation not run
    * - L2
      - ``mbist_mode`` changed under traffic. Dequeues during the march
        returned background data as cell pointers, and the tables kept the
@@ -92,7 +97,7 @@ Limits, errors and mode changes
      - ``mbist_mode`` changes only during core reset and holds the
        functional logic in reset. BIST is left through a core reset, and a
        start is ignored unless ``mbist_mode`` is 1.
-     - ``+test=bist`` (planned)
+     - ``+test=bist`` passes
    * - L3
      - With a class limit shorter than the arrival of a 1,024-cell packet,
        a drop walk ran past the tail into another queue's cells.
@@ -100,7 +105,7 @@ Limits, errors and mode changes
      - The null successor marks the tail. The walk frees to it, empties the
        queue and sets discard-to-EOP, and enqueue frees the packet's later
        cells.
-     - ``+test=longpacket`` (planned), pipeline model (planned)
+     - ``+test=longpacket`` passes, pipeline model (not rerun)
    * - L4
      - A walk followed a corrupted successor into queue 40 and freed its
        cells, so two queues shared cells until reset.
@@ -108,7 +113,7 @@ Limits, errors and mode changes
      - A bad word's successor is never followed or freed. The queue is
        marked broken and answered with error responses until the next core
        reset.
-     - ``+test=parity`` (planned)
+     - ``+test=parity`` passes
    * - L5
      - ``fabric_rst_n`` was synchronized again, so an AHB write in the first
        cycle after HRESETn rose was lost, and a fabric reset during a
@@ -116,7 +121,7 @@ Limits, errors and mode changes
      - serious
      - ``fabric_rst_n`` is used as HRESETn on ``fabric_clk``, and the
        crossing's held-data registers have no reset.
-     - ``+test=resets`` (planned)
+     - ``+test=resets`` passes
 
 Budgets
 -------
@@ -138,14 +143,14 @@ Budgets
      - Queue state in flops (as O2). The sweep skips empty, locked and
        broken queues without a read, and passes over an expired head when
        no walk context is free.
-     - ``+test=sweep``, figure ``sweep_interval_max`` (planned)
+     - ``+test=sweep`` passes, ``sweep_interval_max`` 699 against 1,024
    * - B2
      - One- and two-cell packets each need a first-cell write and a dequeue
        write, so the head-table write port needed up to 1.6 writes per cycle
        at 80% load.
      - serious
      - As O4.
-     - ``+test=shallow``, ``+test=workload`` (planned)
+     - ``+test=shallow`` and ``+test=workload`` pass, 1,000 enqueues and 1,000 dequeues per 1,000 cycles
    * - B3
      - No place for the fields of a cell without a successor fitted the
        budgets. The tail table is not readable by dequeue, and the head word
@@ -153,7 +158,7 @@ Budgets
      - serious
      - As O3. Three of four link-bank slots are then in use at full rate,
        and beyond two or three walks the banks set the drop rate.
-     - ``+test=aging`` at DROP_WALKS 4 and 8 (planned)
+     - ``+test=aging`` passes at DROP_WALKS 4, drop rate at a second value not run
    * - B4
      - Round-robin bank allocation with twelve flows interleaved cell by
        cell gave flows 0, 4 and 8 only bank-0 cells, and bank 0 was asked
@@ -161,14 +166,14 @@ Budgets
      - serious
      - The allocator chooses among banks with free cells (refined in F2),
        and the write buffers and their credit stall are sized.
-     - ``+test=banks`` (planned)
+     - ``+test=banks`` passes
    * - B5
      - With one feed point per bump and bumps 50 um apart, the top's drop
        scaled to 2.1 to 2.6% at 1.2 to 1.5 W/mm2, above its 2.0% share.
      - serious
      - VDD and VSS bumps 40 um apart on each rail, each a 16 um pad on the
        M9 straps, with a row of bumps over each row of slice macros.
-     - qm_top sign-off ``ir`` with the bumps as sources (planned)
+     - qm_top sign-off ``ir`` with the bumps as sources, not run
 
 Minor findings
 --------------
@@ -188,34 +193,34 @@ Minor findings
      - minor
      - Class is a property of the queue, taken from the enqueue that makes
        it occupied.
-     - ``+test=aging`` (planned)
+     - ``+test=aging`` passes
    * - M2
      - A class limit could pass and wrap between two sweep visits, and the
        timestamp alias time was not stated.
      - minor
      - Limits saturate, and the alias time is stated (65,536 ticks, about
        4.9 ms). The saturation value was lowered in F1.
-     - ``+test=aging`` (planned)
+     - ``+test=aging`` passes
    * - M3
      - The least distance before a freed cell is reissued, and how soon a
        dequeue sees a queue's first enqueue, were not stated.
      - minor
      - The interface states both (REUSE_DISTANCE of 16 cycles, and the
        ``enq_credit`` rule for the first enqueue).
-     - ``+test=ordering`` (planned)
+     - ``+test=ordering`` passes
    * - M4
      - One queue can hold all 1,024 cells, which a 10-bit occupancy cannot
        count.
      - minor
      - Occupancy has 11 bits.
-     - ``+test=longpacket`` (planned)
+     - ``+test=longpacket`` passes
    * - M5
      - A synchronized core reset shorter than the reset pipeline did not
        reach every slice register.
      - minor
      - The synchronized reset is stretched to the pipeline depth plus two
        cycles.
-     - ``+test=resets``, four-state simulation (planned)
+     - ``+test=resets`` passes, four-state simulation not run
    * - M6
      - A registered macro output that took a spare latency cycle inside the
        head loop would stretch the loop to four cycles.
@@ -223,20 +228,20 @@ Minor findings
      - A spare cycle may be used only outside the head loop. There is no
        test of its own, because a stretched loop fails the requests every
        third cycle of ``+test=sweep``.
-     - ``+test=sweep``, slice sign-off timing (planned)
+     - ``+test=sweep`` passes, slice sign-off timing not run
    * - M7
      - The requirements count cells as placed, so a size set from synthesis
        alone misses its target.
      - minor
      - DROP_WALKS is set from the placed count.
-     - first qm_slice placement runs (planned)
+     - ``slice_place_1`` and the first synthesis at DROP_WALKS 4 set DROP_WALKS to 4
    * - M8
      - Slice port budgets derived for one position did not hold for the
        slice farthest from the stations.
      - minor
      - The budgets are derived from the station hop to the farthest placed
        slice.
-     - slice sign-off timing, flat timing of both levels (planned)
+     - slice sign-off timing and flat timing not run, and the budgets are not yet derived for the present outline
 
 Further cases
 -------------
@@ -258,8 +263,8 @@ interface carries their fixes.
        packets behind a blocked head wrapped to age zero and survived.
      - serious
      - Limits saturate at 32,767, so a packet expires at least 32,768 ticks
-       before its age can wrap (Thunersee-QM interface, Drops). Adopted.
-     - ``+test=aging`` (planned)
+       before its age can wrap (Thunersee-QM interface, Drops). Fixed.
+     - ``+test=aging`` passes
    * - F2
      - With about 992 cells held in blocked queues, LFSR allocation left the
        last free cells in one or two banks, and three live queues then
@@ -267,33 +272,113 @@ interface carries their fixes.
      - serious
      - Allocate from the bank with the most free cells, with ties broken at
        random. Rotation on ties was rejected because it brings back the
-       twelve-flow pattern of B4 (Thunersee-QM interface, Free pointers and reuse).
-       Adopted.
-     - ``+test=banks`` (planned)
+       twelve-flow pattern of B4 (Thunersee-QM interface, Free pointers and
+       reuse). Fixed.
+     - ``+test=banks`` passes
    * - F3
      - The ``free_`` credits after a core reset were undefined, so a lane
        could hang or overflow.
      - serious
      - The slice's free-pointer credit count resets to zero, and ingress
        grants only after the first ``enq_credit`` after the reset
-       (Thunersee-QM interface, Resets). Adopted.
-     - ``+test=resets``, message model (planned)
+       (Thunersee-QM interface, Resets). Fixed.
+     - ``+test=resets`` passes, message model
    * - F4
      - A queue locked by a drop walk answered "empty", so the scheduler
        stopped requesting it and its live packets were stranded.
      - serious
      - A retry code (``ptr_empty`` and ``ptr_error`` both high) answers a
        locked queue and a request that comes too soon (Thunersee-QM interface, Dequeue).
-       Adopted.
-     - ``+test=ordering``, ``+test=longpacket`` (planned)
+       Fixed.
+     - ``+test=ordering`` and ``+test=longpacket`` pass
    * - F5
      - After a reset of one clock domain alone, the class limits read over
        AHB-Lite could differ from the limits in the slices.
      - serious
      - The readable copy lives in the core domain with the slices' reset
        values. A fabric reset keeps the settings, and software writes them
-       again after a core reset (Thunersee-QM interface, Resets and Registers). Adopted.
-     - ``+test=resets`` (planned)
+       again after a core reset (Thunersee-QM interface, Resets and
+       Registers). Fixed.
+     - ``+test=resets`` passes
+
+Findings of the bench and the models
+------------------------------------
+
+These faults were found after the RTL was written, by the bench and by the
+Murphi models, and each fix is in the design or the interface.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - In ``+test=shallow`` with class 5 held by the scheduler and dropped,
+       each drop walk end took the head update store's only post port, and
+       the enqueue that wanted it stalled. The enqueue rate was 961 per
+       1,000 cycles at commit 7b35371.
+     - serious
+     - A second post port on the head update store for walk ends. The rate
+       is 999 to 1,000 after it, and the slice grew by about 7,600 cells at
+       synthesis (``slice_place_5``).
+     - ``+test=shallow`` passes
+   * - R2
+     - Under full traffic a bank's write buffer need never empty, so a walk
+       read that waited for an empty buffer could be held off without end.
+       The pipeline model's progress note showed the case.
+     - serious
+     - The link arbiter grants a walk read while the bank's buffer holds
+       fewer than 7 entries, none of them for the walk's address.
+     - ``+test=shallow`` and ``+test=banks`` pass, pipeline model (not
+       rerun)
+   * - R3
+     - The bench drove the AHB-Lite inputs on the fabric clock edge, so the
+       simulator's ordering within one time step decided what the slave
+       sampled.
+     - bench fault, none in the design
+     - The bench drives the bus 50 ps after the fabric edge.
+     - every bench run with AHB-Lite accesses passes
+   * - R4
+     - A core reset pulse shorter than a cycle ends at the pin before the
+       reset reaches the stations, so traffic from before the reset can
+       appear on the lane wires for up to 4 cycles after the pin.
+     - serious
+     - The reset rules of the Thunersee-QM interface (Resets): the senders
+       ignore the credit and ``free_`` wires, and egress ignores
+       ``ptr_valid``, from the assertion until 8 cycles after the release.
+     - ``+test=resets`` passes, with a short pulse
+   * - R5
+     - An empty answer to a request sent while an enqueue of the queue was
+       still in flight made a scheduler stop requesting the queue, and the
+       cell stayed in it (message model).
+     - serious
+     - An empty answer is proof only for enqueues whose ``enq_credit`` was
+       seen before the request was launched (Thunersee-QM protocol models,
+       Rules).
+     - bench case ``empty_before_credit``, not in the bench run of commit
+       56f8c42
+   * - R6
+     - The sweep read a queue that a dequeue had emptied while its candidate
+       waited, and with an expired age would have started a walk on a
+       delivered cell (pipeline model).
+     - serious
+     - The sweep checks its candidate again in the cycle of its read
+       (Thunersee-QM protocol models, Rules).
+     - bench case ``sweep_stale_candidate``, not in the bench run of commit
+       56f8c42, pipeline model (not rerun)
+   * - R7
+     - After a second-cell post on a dequeue's edge 3, the store kept
+       head_valid with the old head, and the next dequeue delivered that
+       cell a second time (pipeline model).
+     - serious
+     - A dequeue clears the store per field group (Thunersee-QM protocol
+       models, Rules).
+     - bench case ``second_cell_post_clear``, not in the bench run of
+       commit 56f8c42, pipeline model (not rerun)
 
 A later change to the architecture is reviewed in the same way, and its
 findings are added here.

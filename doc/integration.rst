@@ -3,11 +3,19 @@ Thunersee-QM integration notes
 
 Thunersee-QM is delivered as one hardened block, ``qm_top``, which contains
 eight copies of the hardened slice ``qm_slice``. You place it as a 5:2
-rectangle of about 536 x 214 um with its lanes on the west and east edges,
+rectangle of 810.4 x 324.3 um with its lanes on the west and east edges,
 AHB-Lite on the north edge and clock, reset and test on the south edge. The
 block routes signals up to M7 and carries power on M8 and M9. The
 specification of its ports and registers is the Thunersee-QM interface, and
 its floorplan and budgets are in the Thunersee-QM plan.
+
+Note that the block is not signed off and its RTL is not frozen. The
+outline above is the one that the flow derived from a slice of
+190.08 x 127.44 um. The current slice RTL places at 196.99 x 132.03 um
+(``slice_place_5``), so the outline will grow when the top is laid out
+again. There is no routed
+database of either level yet, so none of the hand-off views below exists,
+and the top misses timing by about 600 ps (``top_place_4``).
 
 Pins of the top
 ---------------
@@ -66,12 +74,13 @@ list is the one that the top's sign-off ``ir`` check takes as its sources.
 ====== =================================== ===================================
 Rail   Rows (y, um)                        Columns (x, um)
 ====== =================================== ===================================
-VDD    34, 74, 114, 154, 194               28 to 508, every 40
-VSS    14, 54, 94, 134, 174                48 to 528, every 40
+VDD    34 to 314, every 40                 28 to 788, every 40
+VSS    14 to 294, every 40                 48 to 768, every 40
 ====== =================================== ===================================
 
-The slice macro rows lie at about y = 23 to 65 um (south row) and y = 113
-to 155 um (north row), so each has a VDD and a VSS row over it. The grid
+Every pad lies wholly inside the die. The slice macro rows lie at about
+y = 40 to 82 um (south row) and y = 176 to 218 um (north row), and at a
+pitch of 40 um each has a VDD and a VSS row over it. The grid
 is a mesh on M8 and M9, joined to the slices by M7 straps, and each pad
 feeds it at the M9 straps under the pad.
 
@@ -99,7 +108,9 @@ memory BIST:
 5. Assert ``core_rst_n``, set ``mbist_mode`` to 0 and release the reset.
 6. Write the class limits and CONTROL again.
 
-The reset in step 5 clears the BIST results, so read them first. An AHB
+The reset in step 5 clears the BIST results, so read them first. A run
+took 5,130 core cycles in the bench at commit 56f8c42 (``so_top3``), against
+the specification's 20,000. An AHB
 access to a core-domain register while the core is in reset gets an ERROR
 response.
 
@@ -112,7 +123,11 @@ the credits and free pointers they hold, and ignore the credit and
 during the reset. After the release each slice clears its tables for 128
 cycles and then returns its 8 enqueue and 8 dequeue credits as one pulse
 per cycle. The first ``enq_credit`` reaches the top pins about 135 cycles
-after ``core_rst_n`` rises (estimate). Ingress grants its free-pointer
+after ``core_rst_n`` rises (estimate). Because the reset reaches the
+stations up to 4 cycles after the pin, traffic from before a short pulse
+can still appear, so ingress and the scheduler ignore the credit and
+``free_`` wires, and egress ignores ``ptr_valid``, until 8 cycles after
+the release. Ingress grants its free-pointer
 depth (1 to 31) only after it receives the lane's first ``enq_credit``
 after the reset, so no grant is lost while the slice is still in reset.
 The depth must cover ingress's own round trip if it is to receive a free
@@ -125,7 +140,8 @@ Hand-off views
 
 ``make handoff`` builds the views of both levels from a clean checkout,
 after the flow has reached GDS, and writes them under
-``build/handoff/qm_slice/`` and ``build/handoff/qm_top/``.
+``build/handoff/qm_slice/`` and ``build/handoff/qm_top/``. No level has
+reached GDS yet, so the views have not been built.
 
 ========= ===================================================================
 View      Contents
@@ -165,4 +181,6 @@ south  ``scan_in``, ``scan_out``, ``scan_enable``, ``test_mode``,
 ====== ========================================================================
 
 The slice budgets are the input and output delays of the Slice port
-budgets section of the plan. They hold for every position in the top.
+budgets section of the plan. They were derived for a station hop of about
+540 um, and the present outline makes the longest hop about 800 um, so
+they must be derived again before you can rely on them in every position.

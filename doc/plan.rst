@@ -9,13 +9,21 @@ packets whose head has aged past its class limit. The top holds the lane
 stations, the AHB-Lite registers, the timestamp, the drop counters and the
 memory BIST sequencer.
 
-========= ======================== ===================== ==========================================
-Level     Instances                Own cells (estimate)  Macros
-========= ======================== ===================== ==========================================
-qm_slice  ``u_slice_0`` to         24,000 each           4 fakeram7_256x32 (link banks),
-          ``u_slice_7``                                  2 fakeregfile_128x64 (head and tail tables)
-qm_top    1                        14,000                none of its own
-========= ======================== ===================== ==========================================
+========= ================ ================= ===================== ==========================================
+Level     Instances        Own cells, first  Own cells, current    Macros
+                           estimate          plan
+========= ================ ================= ===================== ==========================================
+qm_slice  ``u_slice_0`` to 24,000 each       about 60,000 to       4 fakeram7_256x32 (link banks),
+          ``u_slice_7``                      70,000 each           2 fakeregfile_128x64 (head and tail tables)
+qm_top    1                14,000            about 25,000          none of its own
+========= ================ ================= ===================== ==========================================
+
+The slice came out far above the first estimate, mainly because of the
+per-queue state and the head update store (see Drop walks). The planned
+size is now taken from the placed count. The locked limits of the
+specification plan 48,000 cells for the slice and 28,000 for the top, and
+the size check allows synthesized cells up to 1.5 times that (72,000 for
+the slice). The RTL is not frozen yet, so these counts can still move.
 
 The ports, registers and the outcome of the races that software or a
 neighbour can see are specified in the Thunersee-QM interface, which this
@@ -143,31 +151,33 @@ cells and macros over the core area:
     width     = sqrt(1.5 x core area)
     height    = width / 1.5
 
-The macro area is 4 x 8.36 x 42.0 + 2 x 8.36 x 33.6 = 1,966 um2. With the
-first estimate of 24,000 cells at 0.12 um2, the core is
-(2,880 + 1,966) / 0.52 = 9,320 um2, or 118 x 79 um, and the die with a
-margin of about 2 um on each side is about 122 x 82 um. These figures are
-replaced by the placed cell count and cell area of the first placement.
+The macro area is 4 x 8.36 x 42.0 + 2 x 8.36 x 33.6 = 1,966 um2. The flow
+applies the formula to the cell area of the scan netlist, grown by 10% for
+the buffers and hold cells that the routed netlist adds, and keeps a core
+margin of 1.08 um on each side. The first estimate of 24,000 cells at
+0.12 um2 gave a die of about 122 x 82 um. The present outline from the flow
+is 190.08 x 127.44 um, which is 3:2 within 1%. Its core of
+187.92 x 125.28 um (23,543 um2) holds 12,242 um2 of cells and macros at
+52%, of which 10,276 um2 are cells.
 
-The first estimate is likely to be low. The flops of the slice, estimated
-below, take about 3,100 um2 as scan flops (SDFHx1, 0.36 um2) before any
-logic. A slice of about 34,000 cells at 0.145 um2 would need a core of
-about 141 x 94 um, and the top would grow with it. The port budgets below
-were checked for that case as well.
+The placed slice fills less than the 52% because the flow removes the
+buffers that synthesis inserts and the growth allowance is used only
+after the clock tree:
 
-========================== ===================================== =========================
-Unit                       Flops                                 Estimate
-========================== ===================================== =========================
-free lists                 4 x 256                               1,024
-queue state                128 x 14                              1,792
-head update store          128 entries of about 30 bits          3,840
-link write buffers         4 banks of 4 entries of 40 bits       640
-enqueue skid FIFO          8 entries of 24 bits                  192
-drop walks                 8 contexts of about 32 bits           256
-class limits               8 x 15                                120
-other registers            pipelines, ports, sweep, BIST collars about 750
-total                                                            about 8,600
-========================== ===================================== =========================
+================== ============== ====================== ================
+Run                RTL            Placed cells           Utilization
+================== ============== ====================== ================
+slice_place_3      1c4b4a2        59,632                 47.9%
+slice_place_4      7ca40fd        59,696                 48.0%
+slice_cts_1        1c4b4a2        63,738 (clock tree)    50.7%
+slice_place_5      56f8c42        67,300                 48.5%
+================== ============== ====================== ================
+
+The RTL of commit 56f8c42 has 69,481 cells and 12,505 flops at the
+floorplan stage, and its second store port grew the die to
+196.99 x 132.03 um (``slice_place_5``). The top outline below was derived
+from the 190.08 x 127.44 um slice and has not been derived again for the
+larger one.
 
 The six macros stand in one row along the south edge. Their pins are all on
 their west edge, on M4, so they are placed in pairs whose pins face each
@@ -183,7 +193,7 @@ edge. M5 straps cross the macros and meet their M4 supply pins.
 
 The lane ports are on the west and east edges, the configuration,
 timestamp and drop ports on the north edge, and the test and BIST ports on
-the south edge, east of the macro row (about 36 um at 24,000 cells). The
+the south edge, east of the macro row. The
 ``core_clk`` pin is near the middle of the west edge, and the order of the
 pins is given in the Thunersee-QM integration notes. Slice signals route
 on M2 to M6.
@@ -207,19 +217,23 @@ west         west stations, west pins                                12 um
 east         east stations, east pins                                12 um
 ============ ======================================================= ===========
 
-The width is 12 + 4 x 122 + 3 x 8 + 12 = 536 um, and 5:2 makes the height
-536 / 2.5 = 214 um. Two rows and the middle channel take 2 x 82 + 8 = 172
-um, so 42 um remain for the north and south strips. The strips are sized by
-the lane wiring and the aspect rather than by cells: 14,000 cells at
-0.12 um2 fill less than a tenth of them.
+The core width is 12 + 4 x 190.08 + 3 x 8 + 12 = 808.3 um, and with the
+core margin of 1.08 um on each side the die is 810.4 um wide. 5:2 makes
+the die 324.3 um tall. Two rows and the middle channel take
+2 x 127.44 + 8 = 262.9 um, so about 59 um remain for the strips. The north
+strip keeps its 21 um and the south strip takes the rest (38.2 um in
+``top_place_1``). The first estimate of 536 x 214 um followed from the
+122 x 82 um slice and is replaced by this outline.
 
 The top routes on M1 to M7. M7 is vertical and M8 carries power, so no
 horizontal top signal can cross a slice. The north row's lanes run west to
 east in the north strip and turn down the vertical channel at the slice's
 west edge, and the south row's lanes do the same from the south strip. A
-west lane to ``u_slice_3`` or ``u_slice_7`` is the longest, with about 60 um
-from the west station to the strip, 400 um along it and up to 80 um down
-the channel. This is the station hop of about 540 um used below. The east
+west lane to ``u_slice_3`` or ``u_slice_7`` is the longest. At the first
+outline it was about 60 um from the west station to the strip, 400 um along
+it and up to 80 um down the channel, which is the station hop of about
+540 um used in Slice port budgets. At the present outline the same lane is
+about 60 um, 610 um and up to 130 um, or about 800 um. The east
 lanes of ``u_slice_0`` and ``u_slice_4`` run the same distance the other
 way. The north-edge signals of the south row cross the north row on M7,
 which the slices leave free.
@@ -237,8 +251,14 @@ constraints place on the slice pins. They are counted from the mean clock
 arrival at the slice registers. Each slice input is registered near its
 pin and each slice output comes from a register, so each budget covers
 one hop in the top between a slice pin and the top register at the other
-end. The hop was taken to the farthest placed slice (about 540 um of wire,
-see Floorplan), so the same numbers hold for every instance.
+end. The hop was taken to the farthest placed slice (about 540 um of wire
+at the first outline, see Floorplan), so the same numbers hold for every
+instance.
+
+Note that the present outline makes the longest hop about 800 um. The
+budgets below have not been derived again for it, and this is open. Until
+that derivation is done, the table is the one that the slice constraints
+use, and the top's placement runs do not yet show whether it holds.
 
 ======================== ============================================= ======== ========
 Group                    Ports                                         Max (ps) Min (ps)
@@ -322,10 +342,11 @@ pin. A pin buffer, up to 120 um of M4 or M5 and a register take about
 keeps most of its share as margin on purpose, because the top's wire is
 the less certain part of each hop.
 
-If the placed count grows the slice to 141 x 94 um, the hop becomes about
-630 um. The same arithmetic then gives 443 ps for an input, 473 ps for a
-broadcast input and 380 ps for an output, so the table still holds with
-less margin. A larger slice needs the budgets derived again.
+At a hop of about 630 um the same arithmetic gives 443 ps for an input,
+473 ps for a broadcast input and 380 ps for an output, so the table held
+with less margin at that length. The hop of about 800 um at the present
+outline is beyond the length that was checked, and a broadcast input or
+an output may no longer fit its budget there.
 
 In the shift mode a scan hop is at most one hop of this kind at 100 MHz, so
 3,000 ps on each side of a 10 ns cycle leaves both levels more than 6 ns.
@@ -358,7 +379,9 @@ egress scheduler allows. The three spare cycles can take a parity check or
 another station outside the head loop, but not inside it. The bench
 figure ``dequeue_latency_max`` counts from the edge that launches
 ``deq_valid`` at the west pins to the edge that captures ``ptr_valid`` at
-the east pins.
+the east pins. It measured 6 cycles at commit 56f8c42 (sign-off run
+``so_top3``, design and bench only). The cycle count is measured on RTL,
+and the hops that it rests on are not yet timed in the top.
 
 Head loop
 ---------
@@ -377,6 +400,11 @@ levels between registers they leave room for the bank decode, the fixed
 dequeue priority of the link arbiter and the BIST collar mux. The 40 ps
 margin is checked on the routed database by a project script, because the
 sign-off command does not measure it.
+
+No routed slice exists yet. After the clock tree (``slice_cts_1``, RTL
+1c4b4a2) the worst paths into the macros had +36.9 ps and those out of
+them +0.3 ps, so the 40 ps margin is not met. The macros' clock pins are
+to be moved to the branch of the tree that splits those two slacks evenly.
 
 Link banks
 ----------
@@ -408,6 +436,12 @@ least three walks. The figures above count slots over all banks. A walk
 waits when its next cell is in a busy bank, and the allocator's choice of
 the bank with the most free cells keeps the banks evenly used.
 
+Under full traffic a bank's write buffer can stay non-empty for as long as
+the traffic lasts, so a walk read that waited for an empty buffer could be
+held off without end. The arbiter therefore grants a walk read while the
+bank's buffer holds fewer than 7 entries, none of them for the walk's
+address, as the Thunersee-QM slice chapter states.
+
 Head table ports
 ----------------
 
@@ -428,6 +462,13 @@ store has one entry per queue and cannot fill up, and reads overlay it, so
 a late drain changes no result. At full rate every write slot can be taken
 by dequeues, and the store then empties only by absorption.
 
+The store has two post ports, one for enqueue and one for the ends of
+drop walks. With a single port a walk end took the port from the enqueue,
+and every such post stalled an enqueue. With class 5 held and dropped in
+``+test=shallow``, the enqueue rate was 961 per 1,000 cycles at commit
+7b35371. With the second port it is 999 to 1,000 (commit 56f8c42). The
+second port costs about 7,600 cells at synthesis (``slice_place_5``).
+
 Drop walks
 ----------
 
@@ -445,12 +486,37 @@ the first two global placements of qm_slice in the run table. If the slice has m
 than 24,000 placed cells at 4 walks, DROP_WALKS is 4 and the planned size
 and the outline are corrected from that count.
 
-============================== ==================================================
-Figure                         Value
-============================== ==================================================
-N_8, N_4, C_walk               not run yet
-DROP_WALKS                     8 (planned), to be set from the runs above
-============================== ==================================================
+Only DROP_WALKS = 8 was placed, so the first synthesis counts stand in for
+N_8 and N_4. The units of a hierarchical generic synthesis show where the
+size lies:
+
+============================== ============== =========================================
+Figure                         Value          Run
+============================== ============== =========================================
+N_8 (synthesis)                60,122         flow's first synthesis, RTL before 1c4b4a2
+N_4 (synthesis)                59,463         same RTL and flow
+C_walk                         about 150      both of the above, and the units below
+DROP_WALKS                     4              the rule above (the formula gives far below 4)
+============================== ============== =========================================
+
+================================= ======================== 
+Unit (commit 7ca40fd)             Generic cells
+================================= ======================== 
+head update store                 18,027
+queue state                       16,863
+write buffers                     4 x 4,199
+free list                         13,254
+drop walks (8 contexts)           1,174
+enqueue                           1,074
+age sweep                         1,025
+slice in all                      71,226
+================================= ======================== 
+
+The walks are under 2% of the slice, so the slice is far above 24,000 cells
+at every legal DROP_WALKS. DROP_WALKS is 4 from commit 56f8c42, and the
+planned size is about 60,000 to 70,000 placed cells, from the placed counts
+in Floorplan. The drop rate at two values of DROP_WALKS has not been
+measured.
 
 Power and IR drop
 -----------------
@@ -469,20 +535,23 @@ macros.
 Item                            Estimate     Basis
 =============================== ============ ===================================
 slice SRAMs                     12 mW        6 x 2.0 mW
-slice logic                     about 8 mW   clock on 8,600 flops, 10% activity
-slice                           about 20 mW
-top                             about 8 mW   3,100 flops and the lane wires
-whole design                    about 170 mW
-power density                   1.5 W/mm2    over 536 x 214 um
+slice logic                     about 12 mW  clock on 12,600 flops, 10% activity
+slice                           about 24 mW
+top                             about 10 mW  3,800 flops and the lane wires
+whole design                    about 200 mW
+power density                   0.76 W/mm2   over 810.4 x 324.3 um
 drop inside a slice             about 0.2%   rails and straps by hand
-drop at the top                 about 0.8%   scaled from a bump pitch of 50 um
+drop at the top                 about 0.4%   scaled from a bump pitch of 50 um
 =============================== ============ ===================================
 
-The top figure scales the sign-off command's note on ASAP7 (1.3% at 1.6 W/mm2 with
-bumps 50 um apart and feed points on the straps under a 16 um pad) by the
-square of the bump pitch and by the power density: 1.3 x (40/50)^2 x
-1.5/1.6 = 0.8%. Both levels are measured by the sign-off ``ir`` check, the
-top with the bumps given as its sources.
+The slice logic scales the first estimate (8 mW on 8,600 flops) by the
+measured flop count. The top figure scales the sign-off command's note on
+ASAP7 (1.3% at 1.6 W/mm2 with bumps 50 um apart and feed points on the
+straps under a 16 um pad) by the square of the bump pitch and by the power
+density: 1.3 x (40/50)^2 x 0.76/1.6 = 0.4%. Both levels are to be measured
+by the sign-off ``ir`` check, the top with the bumps given as its sources.
+Neither power nor IR drop has been run, so every figure in the table is an
+estimate.
 
 Scan
 ----
@@ -491,14 +560,17 @@ Each slice has 8 chains and the top has 4, each within 10% of the longest
 chain at its level. Chains are stitched to equal length within a few
 flops, so that an ECO that adds flops still keeps the 10% rule.
 
-========= =================== ========== ===========================
-Level     Flops (estimate)    Chains     Length (estimate)
-========= =================== ========== ===========================
-qm_slice  8,600               8          about 1,080
-qm_top    3,100               4          about 780
-========= =================== ========== ===========================
+========= ========== ========================== ============================
+Level     Chains     Length (flops)             Run
+========= ========== ========================== ============================
+qm_slice  8          1,504 to 1,505             slice_place_4 (RTL 7ca40fd)
+qm_slice  8          1,493 to 1,494             slice_place_5 (RTL 56f8c42)
+qm_top    4          812 to 813, one lockup     top_place_1
+                     latch
+========= ========== ========================== ============================
 
-At 100 MHz the longest chain loads in about 11 us. The slice has only
+Both levels are within 1 flop of their longest chain. At 100 MHz the
+longest chain loads in about 15 us. No scan shift simulation has been run. The slice has only
 ``core_clk`` flops, so its chains need no lockup latch. At the top the
 ``fabric_clk`` flops sit together at the end of one chain, and that chain
 crosses from ``core_clk`` once, through a lockup latch (DLLx1). No chain
@@ -516,7 +588,17 @@ level. Synthesis maps to LVT and RVT, with LVT first so that flops and
 clock buffers are LVT. SLVT is allowed only in timing repair after
 placement, and the flow stops the swap at the 32% share. The share is
 counted on the routed database by a project script,
-because the sign-off command does not count it. No run has measured it yet.
+because the sign-off command does not count it. No level is routed, so the
+shares below are from placement and global routing:
+
+========= ============ ==================================
+Level     SLVT share   Run
+========= ============ ==================================
+qm_slice  0.0%         slice_place_4
+qm_slice  0.7%         slice_route_1 (after global route)
+qm_slice  0.1%         slice_place_5
+qm_top    9.2%         top_place_3
+========= ============ ==================================
 
 Memory BIST
 -----------
@@ -532,14 +614,38 @@ ignore the upper 128 addresses.
 
 The collar muxes sit on the same macro pins as the bank and read-port
 arbitration, so the bist mode must meet the same 40 ps macro margin as the
-func mode. The bench run ``+test=bist`` prints ``FIGURE bist_cycles``, which
-has not been measured yet.
+func mode. The bench run ``+test=bist`` prints ``FIGURE bist_cycles``,
+which measured 5,130 cycles at commit 56f8c42 (``so_top3``). The bist mode
+has not been timed.
 
 What has been run
 -----------------
 
 The line delays in the Slice port budgets were computed with OpenSTA from
-the kit's Liberty and RC figures, as described there. Nothing else in this
-plan has been measured. The cell counts, flop counts, power, drop, chain
-lengths and cycle counts are estimates until the runs named in each
-section replace them.
+the kit's Liberty and RC figures. The flow runs below are recorded in
+``runs/``, and the bench figures come from a sign-off run of the design and
+bench groups only. Timing at the slow corner rests on the SRAMs'
+typical-only views with a 10% derate, and the top's runs rest on the
+slice's abstract, so their figures are estimates.
+
+==================== ============ =============================================
+Run                  RTL          Result
+==================== ============ =============================================
+slice_place_4        7ca40fd      59,696 placed cells, 48.0%, WNS +0.5 ps
+slice_place_5        56f8c42      67,300 placed cells, 48.5%, WNS -6.5 ps,
+                                  TNS -27.9 ps, ideal clocks
+slice_cts_1          1c4b4a2      63,738 cells, 50.7%, WNS +0.3 ps, hold 0.0 ps
+                                  at FF, macro paths +36.9 ps in and +0.3 ps out
+slice_route_1        1c4b4a2      global route without overflow, WNS -0.2 ps,
+                                  detailed routing stopped at 2,242 violations
+top_place_3          top RTL      25,258 cells, 76.1%, WNS -631.5 ps
+top_place_4          top RTL      WNS -601.6 ps, stopped in repair
+so_top3 (bench)      56f8c42      all twelve bench runs pass
+==================== ============ =============================================
+
+No level has a routed database, GDS or hand-off views. The top has no clock
+tree or routing, and it misses timing by about 600 ps. No full sign-off
+run, IR drop, power, flat timing, DRC, LVS, gate-level simulation,
+coverage or project check on a final database has been run. The pipeline
+model has not been run again since the walk arbitration and the second
+store port changed.

@@ -2,41 +2,51 @@
 
 Thunersee-QM is the packet-aging queue manager of one traffic-manager pipe in a data-center switch, built in ASAP7 for an 850 MHz core clock. Eight hardened slices each keep 128 queues of singly linked cells over 1,024 cells in four link banks, a head table and a tail table, take one enqueue and one dequeue per cycle, and drop packets whose head has aged past its class limit. The top holds the lane stations, an AHB-Lite register slave on a 400 MHz fabric clock, the timestamp, the drop counters and a memory BIST sequencer for all 48 SRAMs.
 
+<img src="runs/slice_place_4.png" alt="Placed qm_slice, slice_place_4" width="360">
+
+The picture is the placed slice of `slice_place_4` (RTL 7ca40fd), with the six macros in a row along the south edge.
+
 ## Targets and results
 
-No run has measured the design yet, so it is not signed off.
+The design is not signed off, and its RTL is not frozen yet. Bench figures come from the sign-off run `so_top3` (design and bench groups only) at commit 56f8c42. Flow runs are recorded in `runs/`. Timing figures rest on the SRAMs' typical-only views, and the top's on the slice's abstract, so they are estimates.
 
 | Target | Requirement | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock, func and bist modes | 850 MHz at SS (0.63 V, 100 C), 5% OCV | not run yet | none | none |
-| Fabric clock | 400 MHz, asynchronous | not run yet | none | none |
-| Scan shift clock | 100 MHz | not run yet | none | none |
-| Clock uncertainty | setup 35 ps, hold 8 ps, hold also at FF | not run yet | none | none |
-| Enqueue input delay | 470 ps | not run yet | none | none |
-| Dequeue request input delay | 590 ps | not run yet | none | none |
-| Free-pointer output delay | 470 ps | not run yet | none | none |
-| East pointer output delay | 530 ps | not run yet | none | none |
-| AHB-Lite input and output delay | 1.25 ns | not run yet | none | none |
-| Dequeue request to cell pointer, every slice | at most 9 core cycles | not run yet | none | none |
-| Enqueues and dequeues per slice | one of each per cycle | not run yet | none | none |
-| Age sweep at 80% dequeue load | every head at least once per 1,024 cycles | not run yet | none | none |
-| Setup slack on macro paths | at least 40 ps | not run yet | none | none |
-| Slice utilization | 52% | not run yet | none | none |
-| Static IR drop per rail, 2.0 mW per SRAM | 3% (slice 1.0%, top 2.0%) | not run yet | none | none |
-| SLVT share per level | at most 32% of cells | not run yet | none | none |
-| Memory BIST | all 48 macros in at most 20,000 core cycles, result per macro over AHB-Lite | not run yet | none | none |
-| Scan chains | 8 per slice and 4 at the top, each within 10% of its level's longest | not run yet | none | none |
-| Slice budgets | held in every placed position | not run yet | none | none |
-| Flat timing | both levels with extracted parasitics | not run yet | none | none |
-| Size | about 24,000 cells and 6 SRAMs per slice, 14,000 cells at the top, 206,000 cells in all | not run yet | none | none |
-| Drop walks per slice | 4 to 16, 8 planned | not run yet | none | none |
-| Outlines | top 5:2 with channels of at most 10 um, slice 3:2 and never mirrored east to west | not run yet | none | none |
-| Routing layers | slices M1 to M6, top up to M7, M8 and M9 power | not run yet | none | none |
-| Sign-off | both levels in all three modes | not run yet | none | none |
+| Core clock, func mode, slice | 850 MHz at SS (0.63 V, 100 C), 5% OCV | WNS +0.3 ps after clock tree and -0.2 ps after global route on the older RTL, not routed; current RTL -6.5 ps at placement with ideal clocks | slice_cts_1, slice_route_1, slice_place_5 | 1c4b4a2, 56f8c42 |
+| Core clock, func mode, top | 850 MHz at SS | not met, WNS -601.6 ps at placement | top_place_4 | uncommitted |
+| Core clock, bist mode | 850 MHz at SS | not run | none | none |
+| Fabric clock | 400 MHz, asynchronous | not reported separately, and the top misses timing | none | none |
+| Scan shift clock | 100 MHz | not run | none | none |
+| Clock uncertainty | setup 35 ps, hold 8 ps, hold also at FF | in the constraints, slice hold 0.0 ps at FF after clock tree | slice_cts_1 | 1c4b4a2 |
+| Port delays at the top pins | enq_ 470 ps, deq_ 590 ps, free_ 470 ps, ptr_ 530 ps, AHB-Lite 1.25 ns | not met (the top misses timing) | top_place_4 | uncommitted |
+| Dequeue request to cell pointer | at most 9 core cycles, every slice | 6 cycles on RTL | so_top3 | 56f8c42 |
+| Enqueues and dequeues per slice | one of each per cycle | 1,000 and 1,000 per 1,000 cycles | so_top3 | 56f8c42 |
+| Age sweep at 80% dequeue load | every head at least once per 1,024 cycles | longest interval 699 cycles | so_top3 | 56f8c42 |
+| Setup slack on macro paths | at least 40 ps | not met, +36.9 ps into and +0.3 ps out of the macros | slice_cts_1 | 1c4b4a2 |
+| Slice utilization | 52% | not met at placement (48.5%), 50.7% after clock tree on the older RTL | slice_place_5, slice_cts_1 | 56f8c42, 1c4b4a2 |
+| Static IR drop per rail, 2.0 mW per SRAM | 3% (slice 1.0%, top 2.0%) | not run | none | none |
+| SLVT share per level | at most 32% of cells | slice 0.0% to 0.7%, top 9.2% | slice_place_4, slice_place_5, slice_route_1, top_place_3 | 7ca40fd, 56f8c42, 1c4b4a2, uncommitted |
+| Memory BIST | all 48 macros in at most 20,000 core cycles, result per macro over AHB-Lite | 5,130 cycles, results per macro read in the bench | so_top3 | 56f8c42 |
+| Scan chains | 8 per slice and 4 at the top, each within 10% of its level's longest | slice 8 of 1,493 to 1,494 flops, top 4 of 812 to 813 with one lockup latch | slice_place_5, top_place_1 | 56f8c42, uncommitted |
+| Slice budgets | held in every placed position | not run, and to be derived again for the present outline | none | none |
+| Flat timing | both levels with extracted parasitics | not run | none | none |
+| Size | about 24,000 cells and 6 SRAMs per slice, 14,000 cells at the top, 206,000 in all | not met, 67,300 placed cells per slice and 25,258 at the top, about 564,000 in all | slice_place_5, top_place_3 | 56f8c42, uncommitted |
+| Drop walks per slice | 4 to 16, 8 planned | 4 | design parameter | 56f8c42 |
+| Outlines | top 5:2, channels at most 10 um, slice 3:2, never mirrored east to west | slice 196.99 x 132.03 um (3:2), top 810.4 x 324.3 um on the older 190.08 x 127.44 um slice, channels 8 um, slices in R0 | slice_place_5, top_place_1 | 56f8c42, uncommitted |
+| Routing layers | slices M1 to M6, top up to M7, M8 and M9 power | slice global route on M2 to M6 without overflow, top not routed | slice_route_1 | 1c4b4a2 |
+| Sign-off | both levels in all three modes | not run | none | none |
 
 ## Status
 
-The plan and the interface specification are written, and every finding of the design review has a fix in them. The slice port budgets are derived from the kit's figures and are estimates until flat timing confirms them. Everything in the table above is open.
+The bench passes all twelve runs on the current RTL, and the slice reaches positive slack through its clock tree. The following is open:
+
+- No full sign-off run has been made, so neither level is signed off.
+- There is no routed database, GDS or hand-off view of either level. Detailed routing of the slice (`slice_route_1`) was stopped in its third pass at 2,242 violations.
+- The top misses timing by about 600 ps at placement and has no clock tree or routing.
+- The 40 ps macro margin is not met.
+- The slice is far above the planned size, about 60,000 to 70,000 cells against 24,000. The current RTL (commit 56f8c42) places at WNS -6.5 ps with ideal clocks (`slice_place_5`) and has no clock tree or routing.
+- The slice port budgets were derived for a hop of about 540 um and must be derived again for the present outline (about 800 um).
+- IR drop, power, flat timing, DRC, LVS, gate-level simulation, coverage and the project's checks on final databases have not been run, and the pipeline model has not been run again since the walk arbitration and the second store port changed.
 
 ## Documents
 
