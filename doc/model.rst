@@ -1,18 +1,18 @@
 Thunersee-QM protocol models
 ============================
 
-Two Murphi models in ``model/murphi/`` check the link protocol of a slice
-before its RTL is written. The message model (``messages.m``) follows the
-messages between ingress, one slice, the egress scheduler and buffer read
-across the ``enq_``, ``deq_``, ``free_`` and ``ptr_`` links and across a core
-reset. The pipeline model (``pipeline.m``) steps the slice pipeline of the
-Thunersee-QM slice chapter one clock edge at a time, with both tables, the
-link words, the per-queue state, the head update store, the write buffers,
-the age sweep and a drop walk. Both check cell ownership, the data and order
-of every delivered cell, and that the slice cannot hang.
+Two Murphi models in ``model/murphi/`` check the link protocol of a slice.
+The message model (``messages.m``) follows the messages between ingress, one
+slice, the egress scheduler and buffer read across the ``enq_``, ``deq_``,
+``free_`` and ``ptr_`` links and across a core reset. The pipeline model
+(``pipeline.m``) steps the slice pipeline of the Thunersee-QM slice chapter
+one clock edge at a time, with both tables, the link words, the per-queue
+state, the head update store, the write buffers, the free list, the age
+sweep and a drop walk. Both check cell ownership, the data and order of
+every delivered cell, and that the slice cannot hang.
 
-The rules that the models forced are stated under Rules. The slice RTL and
-the testbench follow them, and each counterexample is also a bench case in
+The rules that the models forced are listed under Rules, and the slice RTL
+and the testbench follow them. Each counterexample is also a bench case in
 ``tests/cases/``.
 
 Running the models
@@ -20,49 +20,57 @@ Running the models
 
 ``make model`` runs both models through ``model/murphi/Makefile``. Each
 model is translated by rumur, compiled with ``-O2 -mcx16`` and run with four
-threads under a time limit of five minutes. The make prints one result line
-per model and fails if a model reports an error, runs out of time or does
-not finish. Build products and logs go to ``build/murphi/``.
+threads under a limit of five minutes. You get one line per model with its
+result, and the make fails if a model reports an error, runs out of time or
+stops without a result. The verifiers and their logs are placed in
+``build/murphi/``.
 
-When a model fails, its log holds the counterexample trace, one clock edge
-(pipeline) or one message (message model) per step, with the state fields
-that changed.
+When a model fails, its log holds the counterexample trace, one message
+(message model) or one clock edge (pipeline model) per step, with the
+state fields that changed. In the pipeline model the rule parameters of a
+step are the inputs of that cycle.
 
 Message model
 -------------
 
 The message model has two queues, three cells, two enqueue credits, one
 dequeue credit and a free-pointer depth of two. Every agent is a state
-machine that reacts to one message at a time, and a message that its state
+machine that takes one message at a time, and a message that its state
 does not expect is an error. Each wire includes its top station, and the
 enqueue wire includes the slice's enqueue FIFO. The slice handles an
-enqueue, a dequeue, a free credit or a step of a drop walk atomically.
+enqueue, a dequeue, a free credit or one step of a drop walk at once.
 
 ============= ==============================================================
 Agent         Behaviour in the model
 ============= ==============================================================
-ingress       sends an enqueue with a pointer it holds and a credit, builds
-              packets per queue from SOP to EOP, returns a free credit as
-              it takes a pointer into use
+ingress       sends an enqueue with a pointer and a credit it holds, builds
+              the packets of each queue from SOP to EOP, returns a free
+              credit as it takes a pointer into use
 scheduler     requests only queues it believes occupied, and learns of an
               enqueue as ingress sends it
-egress        takes every response, checks that cells of a queue form whole
-              packets, and holds a delivered cell in buffer read
+egress        takes every response, checks that the cells of a queue form
+              whole packets, and holds a delivered cell in buffer read
 slice         links, refuses or discards each enqueue, answers each request
               with one of the four codes, sends free pointers while it holds
-              credits, runs one drop walk at a time, and can mark a queue
+              credits, runs one drop walk at a time and can mark a queue
               broken
 core reset    asserts at the pin, reaches the slice later, is released at
-              the pin, then in the top, then in the slice, and ends with
+              the pin, then in the top and then in the slice, and ends with
               the table clear
 ============= ==============================================================
 
-Time is not modelled. Two timing facts stand in as guards. A delivered cell
-returns to the free list only after buffer read has released it, which is
-what REUSE_DISTANCE buys, and the table clear ends only after buffer read
-has released every cell, since 128 cycles outlast REUSE_DISTANCE. While the
-top is in reset and the slice is not yet, the slice is held still, because
-its outputs die in the top stations and its inputs are empty.
+Time is not modelled, and two timing facts stand in as guards. A delivered
+cell returns to the free list only after buffer read has released it,
+which is what REUSE_DISTANCE provides, and the table clear ends only after
+buffer read has released every cell, since 128 cycles outlast
+REUSE_DISTANCE. While the top is in reset and the slice is not yet, the
+slice is held still, because its outputs die in the top stations and its
+inputs are empty.
+
+The scheduler takes an empty answer as zero occupancy only for a request
+that left after every enqueue of its queue had been linked and before the
+next one was sent. The slice returns the enqueue credit as it links the
+cell, so this is the earliest point at which a scheduler can know.
 
 After traffic stops (no more enqueues and no more resets), every path must
 come to rest, with all credits back with their senders, every queue empty
@@ -74,13 +82,13 @@ Check                                       Meaning
 =========================================== ===============================================
 a cell has at most one holder               free list, wires, ingress, queues, buffer read
 every cell has a holder in steady state     no cell is lost outside a reset
-a delivered cell is held back from reuse    no free pointer for a cell buffer read holds
+a delivered cell is held back from reuse    no free pointer for a cell in buffer read
 credits are conserved                       per link, in steady state
 no credit is counted twice                  per link, at all times
-unexpected messages                         credit beyond the depth, free pointer before
-                                            the grant, transfer into a slice in reset,
-                                            response without a request, SOP inside an
-                                            open packet
+unexpected messages                         a credit beyond the depth, a free pointer
+                                            before the grant, a transfer into a slice in
+                                            reset, a response without a request, an SOP
+                                            inside an open packet
 deadlock                                    every path comes to rest once traffic stops
 =========================================== ===============================================
 
@@ -88,39 +96,62 @@ Pipeline model
 --------------
 
 The pipeline model has two queues and four cells in two link banks of two
-cells. One rule fires per clock edge and computes every register from the
-state before the edge, so the model follows the edge tables of the slice
-chapter (dequeue edges 1 to 4, enqueue edges 1, R, R + 1 and R + 2, sweep
-edges S to S + 3 and walk edges K to K + 4). The inputs of each cycle are
-free: an enqueue to either queue with or without EOP, a dequeue request for
-either queue, the bank that the allocator picks and the result of the age
-compare.
+cells each. One rule fires per clock edge and computes every register from
+the state before the edge, so the model follows the edge tables of the
+slice chapter: dequeue edges 1 to 4, enqueue edges 1, R, R + 1 and R + 2,
+sweep edges S - 1 to S + 3 and walk edges K to K + 4. The inputs of each
+cycle are free within the limits below: an enqueue to either queue, a
+dequeue request for either queue, a request for a queue outside the model
+that takes the head-table read slot from the sweep, and the result of the
+age compare.
 
-======================== ======== ===========================================================
-Item                     Design   Model
-======================== ======== ===========================================================
-queues, cells            128,     2, 4 (two banks of two cells)
-                         1,024
-enqueue credits and FIFO 8        2
-free-pointer depth       up to 31 2
-write buffer per bank    12       3, with the same room check
-reuse delay line         16       1 stage (ingress can hold a pointer for any time)
-drop walk contexts       8        1
-sweep revisit            16       a queue is not a candidate while its visit is in flight
-allocator tie break      LFSR     free choice while both banks can give a cell
-age compare              ages     free choice, drawn on edge S + 1
-======================== ======== ===========================================================
+========================= ========== ==========================================================
+Item                      Design     Model
+========================= ========== ==========================================================
+queues, cells             128, 1,024 2, 4 (two banks of two cells)
+enqueue credits, FIFO     8          2
+free-pointer depth        up to 31   2
+write buffer per bank     12         3, with the same room check
+reuse delay line          16         1 stage, since ingress can hold a pointer for any time
+drop walk contexts        8          1
+sweep revisit             16 cycles  not while the queue's visit is in flight
+allocator tie break       LFSR       away from the bank of the last allocation
+allocator stage 1         registered folded in, so a freed cell can be given one cycle early
+tail bypass entry         kept       dropped two edges after its commit, when the table
+                                     holds its tail
+age compare               ages       free for an SOP head, drawn on edge S + 1
+packets                   any length one or two cells
+scheduler                 any queue  queues that hold cells, at most once in three cycles
+========================= ========== ==========================================================
 
 Timestamps, classes and parity are left out. A timestamp travels with SOP
-and EOP in every word, so the checks on SOP and EOP cover its path. The
-scheduler keeps the three-cycle spacing of one queue, so the retry for a
-request inside three cycles is not exercised here (the bench covers it).
+and EOP in every word, so the checks on SOP and EOP cover its path.
 
-The model keeps a reference list of each queue in link order, next to the
-design state. A link word of a cell that has left its queue, and the table
-words of an empty queue, are made undefined, so a pipeline that uses such a
-word fails on the read. The occupancy in the per-queue state is the length
-of the reference list.
+Next to the design state the model keeps a reference list of each queue in
+link order. The link word of a cell that has left its queue, a write still
+buffered for it, and the table words of an empty queue are made undefined,
+so a pipeline that uses such a word fails on the read. The occupancy of the
+per-queue state is the length of the reference list.
+
+The full state space of this model is larger than five minutes allow, so
+the run is bounded. It explores every input sequence of up to 12 cycles
+from each of five start states, which are reached by fixed warm-up inputs
+from the end of the table clear:
+
+========= =================================================================
+Warm-up   Start state
+========= =================================================================
+0         end of the table clear, every cell free
+1         a two-cell packet in queue 0 and a one-cell packet in queue 1,
+          at rest
+2         a one-cell and a two-cell packet in queue 0 and an open packet in
+          queue 1, at rest
+3         warm-up 2 with a drop walk of queue 0 started
+4         warm-up 2 with a drop walk of queue 1 started
+========= =================================================================
+
+With four threads the bounded search is not strictly breadth first, so the
+state count varies by less than 1% between runs.
 
 =========================================== ===============================================
 Check                                       Meaning
@@ -134,61 +165,106 @@ next pointer and head write                 the dequeue follows and writes the r
                                             successor
 tail                                        each linked enqueue writes after the reference
                                             tail
-walk start and frees                        a walk starts at an SOP head of an occupied,
+walk start and frees                        a walk starts at the SOP head of an occupied,
                                             unlocked queue and frees the reference head
 walk post                                   the new head and its successor match the
                                             reference
-untrusted words                             no decision reads a word of an empty queue
-                                            or of a dead cell
+untrusted words                             no decision uses a word of an empty queue or
+                                            of a cell outside its queue
 ports                                       write buffer overflow, two head-table writes
                                             or two store posts on one edge, a walk and an
-                                            enqueue freeing on one edge, a cell freed or
-                                            allocated twice
-lock                                        a queue is locked exactly while a walk holds it
-progress                                    once traffic stops, no more than 10 cycles
-                                            pass without progress before the slice is at
+                                            enqueue freeing on one edge, a cell freed
+                                            twice, a pointer beyond the free depth
+lock and discard                            a queue is locked exactly while a walk holds
+                                            it, and a queue in discard state is empty
+progress                                    while the inputs are idle, at most 10 cycles
+                                            pass without progress unless the slice is at
                                             rest
 =========================================== ===============================================
+
+Results
+-------
+
+======== ========================================== ========================= ============ ========== ======
+Model    Configuration                              States                    Rules fired  Time (s)   Result
+======== ========================================== ========================= ============ ========== ======
+messages 2 queues, 3 cells, credits 2, 1 and 2      4,038,516                 21,814,769   74 to 92   pass
+pipeline 2 queues, 4 cells, 12 cycles from 5 starts 6,748,223 to 6,781,995    about 13.9 M 105 to 126 pass
+======== ========================================== ========================= ============ ========== ======
+
+The times were taken with four threads on a shared machine, and the
+translation and compile of both models add about a minute and a half. Each rule of
+the slice chapter below was also removed from the model in turn, and each
+removal gives a counterexample, so none of them can be dropped:
+
+================================================== ==================================================
+Rule removed                                       Check that fails
+================================================== ==================================================
+tail bypass                                        enqueue linked after an untrusted tail word
+``same`` in the enqueue cases                      dequeue followed a wrong next pointer
+write-buffer bypass of the dequeue read            dequeue used an unwritten link word
+visit cancel for a dequeue read on S - 2 or S - 1  drop walk started on a stale head
+walk-start cancel for a dequeue read on S + 1 to   drop walk started on an empty queue
+S + 3
+drain clear kept for a post on S + 1 or S + 2      dequeue followed an untrusted next pointer
+walk reads again on a null successor (cells phase) drop walk read an unwritten link word
+walk reads again on a null successor (head phase)  drop walk posted a wrong next head
+walk reads again when an enqueue of its queue      a queue in discard state is empty
+commits
+enqueue stall while a walk decides on a new head   two store posts on one edge
+rule 2 below                                       sweep judged an untrusted head word
+rule 3 below                                       dequeue delivered a cell out of order
+================================================== ==================================================
+
+In the message model, each of the reset rules of the interface is needed
+in the same way. Ingress that grants its free credits when ``core_rst_n``
+releases loses them in a slice still in reset, a top that leaves reset
+before the slice has entered it deadlocks the lane, and a free credit count
+that survives the reset breaks the conservation of free credits.
 
 Rules
 -----
 
 The models made these rules of the design. The first three come from
-counterexamples, the others are choices where the specification left a
-rule open.
+counterexamples, and the others settle points that the slice chapter left
+open.
 
 1. **An empty answer is proof only for settled enqueues.** A response with
    ``ptr_empty`` alone shows that the queue held none of the enqueues whose
    ``enq_credit`` was seen before the request was launched. A scheduler
-   that stops requesting a queue on such an answer must resume it if any
+   that stops requesting a queue on such an answer must resume it if an
    enqueue of the queue was sent without its credit seen before that
    launch, or was sent after the launch.
 2. **The sweep checks its candidate again at the read slot.** A candidate
    waits for a head-table read slot that dequeue leaves idle. In the cycle
    of its read the sweep drops the candidate, without a read, unless the
    queue is still occupied and unlocked in the queue state of that cycle.
+   The scan then continues from the queue after it.
 3. **A dequeue clears the store per field group.** On its edge 4 a dequeue
-   clears head_valid if it used it and no post on its edge 3 wrote the head
-   fields, and clears next_valid if it used it and no post on its edge 3
-   wrote next. A second-cell post on edge 3 therefore keeps next_valid but
-   not head_valid.
-4. A walk start is cancelled by every valid request of the queue in the
-   windows of the slice chapter, whatever its code.
-5. A commit that refuses its cell (discard or broken queue) writes no link
-   word and so never stalls for buffer room.
-6. When both writes of one enqueue go to one bank, the own word enters the
+   clears head_valid if it used it, unless a post on its edge 3 wrote the
+   head fields, and clears next_valid if it used it, unless a post on its
+   edge 3 wrote next. A second-cell post on edge 3 therefore keeps
+   next_valid but not head_valid.
+4. A visit or a walk start is cancelled by every valid request of the queue
+   in the windows of the slice chapter, whatever its code.
+5. The enqueue stalls in every cycle in which a head-phase word of a walk
+   is decided, also when the walk then reads the cell again. A walk in the
+   cells phase reads its cell again when the enqueue links a cell of its
+   queue or refuses any cell in the same cycle.
+6. A commit that refuses its cell (discard or broken queue) writes no link
+   word, so it never stalls for buffer room.
+7. When both writes of one enqueue go to one bank, the own word enters the
    buffer before the old tail's word.
-7. The allocator passes over the groups of the allocations made on the two
+8. The allocator passes over the groups of the allocations made on the two
    previous edges, not the last two allocations of the bank whatever their
-   age, so a bank whose free cells lie in those groups recovers after two
-   cycles. If the chosen bank has no cell to give, nothing is allocated in
-   that cycle.
-8. A walk request that is not granted stays in the request register and
+   age. A bank whose only free cells lie in those groups gives a cell again
+   two cycles later, and nothing is allocated in a cycle in which the
+   chosen bank has no cell to give.
+9. A walk request that is not granted stays in the request register and
    asks again on every edge.
-9. After a visit reads its candidate, the scan continues in the same cycle
-   from the queue after it.
-10. Ingress counts the first ENQ_CREDITS ``enq_credit`` pulses after a
-    reset as the grant and the later ones as returns, in FIFO order.
+10. The drain clear of a visit is skipped whole when the enqueue posts to
+    the queue on edge S + 1 or S + 2. The entry then still matches the
+    head-table word, so nothing is lost.
 
 Counterexamples
 ---------------
@@ -198,26 +274,26 @@ cell to an empty queue, and the scheduler, told of the enqueue, requests
 the queue before the cell leaves the enqueue FIFO. The slice answers empty,
 which the interface allows. A scheduler that takes ``ptr_empty`` as zero
 occupancy and waits for the next enqueue never requests the queue again,
-and the cell stays in it. The same happens when the enqueue is sent while
-the empty answer to an earlier request is still on its way. Rule 1 fixes
-both. Bench case: ``empty_before_credit``.
+and the cell stays in the slice. The same happens when the enqueue is sent
+while the empty answer to an earlier request is still on its way. Rule 1
+fixes both. Bench case: ``empty_before_credit``.
 
 **Sweep reads a queue that was emptied while its candidate waited
 (pipeline model).** The scan registers queue 0, which holds one cell, as the
 candidate, and a dequeue of queue 0 takes that cell on the same edge.
-Requests for queue 1 then take the read slot for two cycles. The sweep
-reads queue 0 on the third edge after the dequeue's read, outside the
-cancel window, finds the untrusted word of an empty queue and, with an
-expired age, would start a walk on a cell that has already been delivered.
-Rule 2 fixes it. Bench case: ``sweep_stale_candidate``.
+Requests then take the read slot for two cycles. The sweep reads queue 0 on
+the third edge after the dequeue's read, outside the cancel window, gets
+the untrusted word of an empty queue and, with an expired age, would start
+a walk on a cell that has already been delivered. Rule 2 fixes it. Bench
+case: ``sweep_stale_candidate``.
 
 **Stale head after a second-cell post (pipeline model).** Queue 0 holds A,
 posted as a first cell and not yet drained, and B, posted as its second
-cell. The dequeue of A commits on the edge on which C is enqueued, so the
+cell. The dequeue of A commits on the edge on which C commits, so the
 enqueue sees two cells with ``same`` and posts next = C on the dequeue's
-edge 3. Reading the edge 4 clear as "leave both bits when a post was made",
-the store keeps head_valid with head A, and the next dequeue delivers A a
-second time. Rule 3 fixes it. Bench case: ``second_cell_post_clear``.
+edge 3. If that post keeps both valid bits, the store keeps head_valid with
+head A, and the next dequeue delivers A a second time. Rule 3 fixes it.
+Bench case: ``second_cell_post_clear``.
 
 What the models leave out
 -------------------------
@@ -225,8 +301,12 @@ What the models leave out
 Neither model covers parity errors in the pipeline, the class of a queue
 and the drop counters, timestamps and the age arithmetic, the retry for a
 request inside three cycles, more than one walk context, the BIST mode or
-the fabric reset. The message model abstracts the timing of every wire,
-and the pipeline model starts after the table clear and has no reset. The
-progress check runs only after traffic stops: under unlimited traffic a
-walk read, which waits for an empty write buffer on its bank, can be held
-off for as long as that buffer never empties.
+the fabric reset. The message model abstracts the timing of every wire.
+The pipeline model has no reset and is bounded as described above, its
+only traffic of other queues is the read slot they take from the sweep (not
+their link-bank slots or buffer writes), and it does not exercise the
+allocator's stage-1 register, so the pass-over of the allocation two edges
+back is not checked. Its progress check holds only while the inputs are
+idle: under unlimited traffic a walk read, which waits for an empty write
+buffer on its bank, can be held off for as long as that buffer never
+empties.

@@ -34,8 +34,8 @@ type
     count: enq_count_t;
   end;
 
-  -- confirmed: every enqueue of the queue was linked before the request
-  -- left, and none has been sent since
+  -- A request is confirmed when every enqueue of its queue was linked
+  -- before it left and none has been sent since.
   request_t: record
     queue: queue_t;
     confirmed: boolean;

@@ -9,7 +9,8 @@ const
   FREE_DEPTH: 2;
   BUFFER_DEPTH: 3;
   PROGRESS_LIMIT: 10;
-  WARMUP_CYCLES: 30;
+  WARMUP_CYCLES: 40;
+  WARMUPS: 5;
 
 type
   queue_t: 0..QUEUE_COUNT-1;
@@ -493,13 +494,13 @@ begin
   return occupancy(q) > 0;
 end;
 
--- One core clock edge. The rule parameters are the inputs of the cycle:
--- the enqueue (0 none, else queue and EOP), the dequeue (0 none, else
--- queue + 1) and the result of the age compare. Packets have one or two
--- cells. Ages are not modelled, so
--- any SOP head may be expired. The result is drawn on edge S + 1 rather
--- than S + 2, and also for an untrusted word, so that a walk start on it
--- is caught.
+-- The inputs of a cycle are the enqueue (0 none, else queue and EOP), the
+-- dequeue (0 none, else queue + 1), a request for one of the queues that
+-- the model leaves out, which takes the head-table read slot from the
+-- sweep, and the result of the age compare. Packets have one or two cells.
+-- Ages are not modelled, so any SOP head may be expired. The result is
+-- drawn on edge S + 1 rather than S + 2, and also for an untrusted word, so
+-- that a walk start on it is caught.
 
 function inputs_allowed(enq_choice: 0..2*QUEUE_COUNT; deq_choice: 0..QUEUE_COUNT;
                         expired: boolean): boolean;
@@ -522,7 +523,8 @@ begin
   return true;
 end;
 
-procedure clock(enq_choice: 0..2*QUEUE_COUNT; deq_choice: 0..QUEUE_COUNT; expired: boolean);
+procedure clock(enq_choice: 0..2*QUEUE_COUNT; deq_choice: 0..QUEUE_COUNT;
+                slot_taken: boolean; expired: boolean);
 var next: slice_t;
 var q: queue_t;
 var wq: queue_t;
@@ -538,7 +540,6 @@ var own: link_word_t;
 var deq_delivers: boolean;
 var deq_read: boolean;
 var deq_read_bank: bank_t;
-var deq_read_cell: cell_t;
 var walk_head_pending: boolean;
 var enq_commit: boolean;
 var enq_linked: boolean;
@@ -546,7 +547,6 @@ var enq_post: post_t;
 var enq_rewrite: boolean;
 var stall: boolean;
 var room: boolean;
-var walk_frees: boolean;
 var walk_commits: boolean;
 var sweep_reads: boolean;
 var scan_from: 0..QUEUE_COUNT;
@@ -554,7 +554,7 @@ var found: boolean;
 var post_count: 0..2;
 var head_writes: 0..2;
 var progress: boolean;
-var popped: array [0..2] of cell_slot_t;
+var popped: array [0..1] of cell_slot_t;
 begin
   next := slice;
   progress := false;
@@ -562,9 +562,8 @@ begin
   deq_read := false;
   enq_commit := false;
   enq_linked := false;
-  walk_frees := false;
   walk_commits := false;
-  for i := 0 to 2 do
+  for i := 0 to 1 do
     clear_slot(popped[i]);
   end;
 
@@ -710,7 +709,6 @@ begin
         next.walk_request := true;
       else
         walk_commits := true;
-        walk_frees := true;
         if slice.reference[wq].entry[0].cell != c then
           error "drop walk freed a cell that is not the head";
         end;
@@ -810,7 +808,6 @@ begin
           error "dequeue followed a wrong next pointer";
         end;
         deq_read := true;
-        deq_read_cell := word.next;
         deq_read_bank := bank_of(word.next);
         next.head_write.next := word.next;
         if buffer_holds(deq_read_bank, word.next) then
@@ -1017,7 +1014,7 @@ begin
 
   -- read slot and scan, edge S
   clear_visit(next.visit_read);
-  sweep_reads := slice.candidate.valid & !slice.request.valid;
+  sweep_reads := slice.candidate.valid & !slice.request.valid & !slot_taken;
   scan_from := slice.scan_pointer;
   if sweep_reads then
     q := slice.candidate.queue;
@@ -1200,7 +1197,7 @@ begin
   end;
 
   -- forget the link word of a cell that left its queue
-  for i := 0 to 2 do
+  for i := 0 to 1 do
     if popped[i].valid then
       undefine next.link[popped[i].cell];
       for bank: bank_t do
@@ -1313,7 +1310,7 @@ begin
 end;
 
 -- Warm-up enqueues, in the encoding of the enqueue input
-function warmup_enqueue(warmup: 0..2; n: 0..4): 0..2*QUEUE_COUNT;
+function warmup_enqueue(warmup: 0..WARMUPS-1; n: 0..4): 0..2*QUEUE_COUNT;
 begin
   switch warmup
   case 1:
@@ -1323,7 +1320,7 @@ begin
     case 2: return 4;
     else return 0;
     end;
-  case 2:
+  case 2, 3, 4:
     switch n
     case 0: return 2;
     case 1: return 1;
@@ -1336,48 +1333,73 @@ begin
   end;
 end;
 
+-- Queue whose first visit after the enqueues finds an expired head
+function warmup_drop(warmup: 0..WARMUPS-1): 0..QUEUE_COUNT;
+begin
+  switch warmup
+  case 3: return 1;
+  case 4: return 2;
+  else return 0;
+  end;
+end;
+
 -- Start from the end of the table clear, or from a slice that holds
--- packets and is at rest: warm-up 1 leaves a two-cell packet in queue 0 and
--- a one-cell packet in queue 1, warm-up 2 leaves a one-cell and a two-cell
--- packet in queue 0 and an open packet in queue 1.
-ruleset warmup: 0..2 do
+-- packets: warm-up 1 leaves a two-cell packet in queue 0 and a one-cell
+-- packet in queue 1 at rest, and warm-up 2 a one-cell and a two-cell packet
+-- in queue 0 and an open packet in queue 1. Warm-ups 3 and 4 go on from
+-- warm-up 2 until a drop walk of queue 0 or queue 1 has started.
+ruleset warmup: 0..WARMUPS-1 do
 startstate "warm-up"
 var n: 0..4;
 var enq_choice: 0..2*QUEUE_COUNT;
+var expired: boolean;
+var done: boolean;
 begin
   reset_slice();
   if warmup > 0 then
     n := 0;
+    done := false;
     for cycle := 1 to WARMUP_CYCLES do
-      enq_choice := 0;
-      if n < 4 then
+      if !done then
         enq_choice := warmup_enqueue(warmup, n);
         if enq_choice > 0 & !inputs_allowed(enq_choice, 0, false) then
           enq_choice := 0;
         end;
-      end;
-      if enq_choice > 0 then
-        n := n + 1;
-      end;
-      clock(enq_choice, 0, false);
-      if !state_consistent() then
-        error "warm-up left an inconsistent state";
+        if enq_choice > 0 then
+          n := n + 1;
+        end;
+        expired := false;
+        if warmup_drop(warmup) > 0 & warmup_enqueue(warmup, n) = 0 & slice.visit_read.valid then
+          expired := slice.visit_read.queue = warmup_drop(warmup) - 1
+            & inputs_allowed(0, 0, true);
+        end;
+        clock(enq_choice, 0, false, expired);
+        if !state_consistent() then
+          error "warm-up left an inconsistent state";
+        end;
+        if warmup_drop(warmup) > 0 then
+          done := slice.walk.active;
+        else
+          done := warmup_enqueue(warmup, n) = 0 & at_rest();
+        end;
       end;
     end;
-    if !at_rest() | warmup_enqueue(warmup, n) > 0 then
-      error "warm-up did not come to rest";
+    if !done then
+      error "warm-up did not reach its state";
     end;
     idle_cycles := 0;
   end;
 end;
 end;
 
-ruleset enq_choice: 0..2*QUEUE_COUNT; deq_choice: 0..QUEUE_COUNT; expired: boolean do
+ruleset enq_choice: 0..2*QUEUE_COUNT; deq_choice: 0..QUEUE_COUNT;
+        slot_taken: boolean; expired: boolean do
 rule "clock edge"
   inputs_allowed(enq_choice, deq_choice, expired)
+  & (!slot_taken | slice.candidate.valid & !slice.request.valid)
 ==>
 begin
-  clock(enq_choice, deq_choice, expired);
+  clock(enq_choice, deq_choice, slot_taken, expired);
 end;
 end;
 
