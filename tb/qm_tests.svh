@@ -404,6 +404,51 @@
         write_limit(4, 2);
         wait_queues_empty(100, 1, 1024 + 4 * TICK + 300, "aging lowered limit");
 
+        // Age a head packet ahead of a young one
+        $display("cycle %0d: aging: expired head dropped ahead of a young packet", cycle);
+        write_ok(ADDRESS_CONTROL, 0);
+        write_limit(7, 10);
+        wait_cycles(LIMIT_SETTLE);
+        foreach (lanes[lane]) push_packet(lane, 83, 1, 7);
+        wait_ops();
+        wait_cycles(12 * TICK);
+        foreach (lanes[lane]) push_packet(lane, 83, (lane < 4) ? 3 : 1, 7);
+        wait_ops();
+        wait_visible(83);
+        write_ok(ADDRESS_CONTROL, 1);
+
+        // Wait for the walk to free the old head
+        begin
+            int waited = 0;
+            forever begin
+                bit settled = 1;
+                foreach (lanes[lane]) begin
+                    qm_queue entry = lanes[lane].model.queues[83];
+                    if (entry.packets.size() != 1 || entry.drop_unsettled(cycle)) settled = 0;
+                end
+                if (settled) break;
+                waited++;
+                if (waited > 1024 + 2 * TICK) begin
+                    qm_log::error(cycle, "aging: the expired head of queue 83 was not dropped");
+                    break;
+                end
+                wait_cycles(1);
+            end
+        end
+
+        // Deliver the new head and its successors
+        $display("cycle %0d: aging: dequeuing queue 83 behind the dropped head", cycle);
+        for (int lane = 4; lane < LANES; lane++) push_packet(lane, 83, 2, 7);
+        wait_ops();
+        wait_visible(83);
+        dequeue_each(83, 3, 3);
+        wait_responses();
+        foreach (lanes[lane]) begin
+            if (lanes[lane].model.queues[83].pending() != 0) begin
+                qm_log::error(cycle, $sformatf("lane %0d: aging: queue 83 kept %0d cells behind the dropped head", lane, lanes[lane].model.queues[83].pending()));
+            end
+        end
+
         // Read the counters
         foreach (lanes[lane]) lanes[lane].enq_on = 0;
         wait_cycles(DROP_SETTLE + 16);
@@ -766,6 +811,23 @@
             foreach (walk_cells[lane][index]) begin
                 if (lanes[lane].model.state[walk_cells[lane][index]] != CELL_HELD) begin
                     qm_log::error(cycle, $sformatf("lane %0d: parity: cell %0d ahead of the bad word was not freed by the walk", lane, walk_cells[lane][index]));
+                end
+            end
+        end
+
+        // Deliver from every other queue
+        $display("cycle %0d: parity: one cell through each of queues 42 to 127", cycle);
+        foreach (lanes[lane]) begin
+            for (int queue = 42; queue < QUEUES; queue++) push_packet(lane, queue, 1, 0);
+        end
+        wait_ops();
+        wait_visible(QUEUES - 1);
+        for (int queue = 42; queue < QUEUES; queue++) dequeue_each(queue, 1, 1);
+        wait_responses();
+        foreach (lanes[lane]) begin
+            for (int queue = 42; queue < QUEUES; queue++) begin
+                if (lanes[lane].model.queues[queue].pending() != 0) begin
+                    qm_log::error(cycle, $sformatf("lane %0d: parity: queue %0d did not deliver after the error in queue %0d", lane, queue, (lane < 4) ? 40 : 41));
                 end
             end
         end
