@@ -34,8 +34,12 @@ foreach module $keep_modules {
     setattr -mod -set keep_hierarchy 1 $module*
 }
 
-# Map to generic gates
-synth -top $design -flatten -noabc
+# Map to generic gates, with the level's carry structure for adders
+set synth_args [list -top $design -flatten -noabc]
+if {$carry_map ne "ripple"} {
+    lappend synth_args -extra-map +/choices/$carry_map.v
+}
+synth {*}$synth_args
 chformal -remove
 opt -purge
 yosys rename -wire -suffix _reg t:*DFF*
@@ -49,7 +53,7 @@ set flop_vt [lindex $synth_vts 0]
 dfflibmap -liberty [lindex [vt_libs $flop_vt SS] end] {*}$dont_use_args
 opt
 
-# Map logic for delay at the clock period
+# Map logic for delay
 set constraint_file $build_dir/abc.constr
 set channel [open $constraint_file w]
 puts $channel "set_driving_cell BUFx2_ASAP7_75t_[dict get $vt_tag $flop_vt]"
@@ -61,8 +65,12 @@ foreach vt $synth_vts {
         lappend liberty_args -liberty $file
     }
 }
+set abc_args [list -D $abc_delay_ps -constr $constraint_file]
+if {$abc_script ne ""} {
+    lappend abc_args -script $abc_script
+}
 setundef -zero
-abc -D $clock_period_ps -constr $constraint_file {*}$liberty_args {*}$dont_use_args
+abc {*}$abc_args {*}$liberty_args {*}$dont_use_args
 splitnets
 opt_clean -purge
 

@@ -9,3 +9,5 @@ top_place_3,uncommitted,place,-631.5,-122904.7,0.2,,,3887.1
 top_cts_1,uncommitted,cts,-6288.5,-2814543.2,-10559.5,,,4193.9
 top_place_4,uncommitted,place (stopped in repair),-601.6,-52085.7,,,,
 slice_route_1,uncommitted,route (detailed stopped in pass 2),-0.2,-0.3,0.0,0,2242,9883.6
+top_place_5,uncommitted,place,-492.1,-97966.4,-7.9,,,3743.5
+top_place_5b,uncommitted,place,-324.2,-47623.3,-34.3,,,3914.6

@@ -78,6 +78,11 @@ proc read_constraints {{free_modes 1}} {
             set_max_delay [expr {8 * $::clock_period_ps}] -from [get_ports $port]
         }
     }
+    # Set no latency on the slice clock pins. While the clock is ideal, the
+    # STA takes the slice's clock tree path (min and max, from its Liberty)
+    # off each slice arc, so the slice's registers already switch at the
+    # ideal edge, as when the top's tree reaches the slice pin early by the
+    # insertion delay. A negative latency on the pins would count it twice.
     note "constraints read, $::unmatched_constraints unmatched names"
 }
 

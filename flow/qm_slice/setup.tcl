@@ -14,6 +14,13 @@ if {[info exists ::env(DROP_WALKS)]} {
 set keep_modules {}
 set synth_vts {LVT RVT}
 set clock_period_ps 1176
+
+# Keep the ripple carry, since a parallel-prefix map adds 531 cells and the
+# slice meets timing without it
+set carry_map ripple
+set abc_delay_ps $clock_period_ps
+set abc_script {}
+
 set dont_use {
     *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DHL* DLL*
     DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*

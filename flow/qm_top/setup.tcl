@@ -17,6 +17,18 @@ set rtl_parameters {}
 set keep_modules {qm_sync_2ff qm_reset_sync}
 set synth_vts {LVT RVT}
 set clock_period_ps 1176
+
+# Map adders and incrementers on a Kogge-Stone carry. Yosys's ripple carry
+# leaves each 32-bit drop counter increment seven OR5 stages deep, which
+# is too slow for one core cycle at SS.
+set carry_map kogge-stone
+
+# Balance the logic (if -g) before abc maps it, and aim well under the
+# period. Abc sees no wires, and with its default script and the period as
+# target it folds the prefix carry back into a chain of OR5 gates.
+set abc_delay_ps 400
+set abc_script {+strash;&get,-n;&fraig,-x;&put;scorr;dc2;dretime;strash;if,-g;strash;&get,-n;&dch,-f;&nf,{D};&put;buffer;upsize,{D};dnsize,{D};stime,-p}
+
 set dont_use {
     *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DHL* DLL*
     DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*
