@@ -1,13 +1,15 @@
 run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 slice_place_1,uncommitted,place,-55.8,-2913.3,-1.7,,,9244.4
 slice_place_2,uncommitted,place,-47.7,-5054.6,-1.5,,,9217.8
-slice_place_3,uncommitted,place,-3.2,-11.7,-1.5,,,9217.7
-slice_cts_1,uncommitted,cts,0.3,0.0,0.0,,,9866.6
+slice_place_3,1c4b4a2,place,-3.2,-11.7,-1.5,,,9217.7
+slice_place_4,7ca40fd,place,0.5,0.0,-1.6,,,9234.3
+slice_cts_1,1c4b4a2,cts,0.3,0.0,0.0,,,9866.6
 top_place_1,uncommitted,place,-374.0,-314858.6,1.4,,,3378.6
 top_place_2,uncommitted,place,-950.7,-656821.3,0.6,,,3706.1
 top_place_3,uncommitted,place,-631.5,-122904.7,0.2,,,3887.1
 top_cts_1,uncommitted,cts,-6288.5,-2814543.2,-10559.5,,,4193.9
 top_place_4,uncommitted,place (stopped in repair),-601.6,-52085.7,,,,
-slice_route_1,uncommitted,route (detailed stopped in pass 2),-0.2,-0.3,0.0,0,2242,9883.6
-top_place_5,uncommitted,place,-492.1,-97966.4,-7.9,,,3743.5
-top_place_5b,uncommitted,place,-324.2,-47623.3,-34.3,,,3914.6
+slice_route_1,1c4b4a2,route (detailed stopped in pass 2),-0.2,-0.3,0.0,0,2242,9883.6
+top_place_5,4383f5b,place,-492.1,-97966.4,-7.9,,,3743.5
+top_place_5b,4383f5b,place,-324.2,-47623.3,-34.3,,,3914.6
+slice_place_5,56f8c42,place,-6.5,-27.9,0.1,,,10217.8
