@@ -13,12 +13,12 @@ The design is not signed off, and its RTL is not frozen yet. Bench figures come 
 | Target | Requirement | Measured | Run | Commit |
 |---|---|---|---|---|
 | Core clock, func mode, slice | 850 MHz at SS (0.63 V, 100 C), 5% OCV | WNS +0.3 ps after clock tree and -0.2 ps after global route on the older RTL, not routed; current RTL -6.5 ps at placement with ideal clocks | slice_cts_1, slice_route_1, slice_place_5 | 1c4b4a2, 56f8c42 |
-| Core clock, func mode, top | 850 MHz at SS | not met, WNS -601.6 ps at placement | top_place_4 | uncommitted |
+| Core clock, func mode, top | 850 MHz at SS | not met, WNS -324.2 ps at placement | top_place_5b | 4383f5b |
 | Core clock, bist mode | 850 MHz at SS | not run | none | none |
 | Fabric clock | 400 MHz, asynchronous | not reported separately, and the top misses timing | none | none |
 | Scan shift clock | 100 MHz | not run | none | none |
 | Clock uncertainty | setup 35 ps, hold 8 ps, hold also at FF | in the constraints, slice hold 0.0 ps at FF after clock tree | slice_cts_1 | 1c4b4a2 |
-| Port delays at the top pins | enq_ 470 ps, deq_ 590 ps, free_ 470 ps, ptr_ 530 ps, AHB-Lite 1.25 ns | not met (the top misses timing) | top_place_4 | uncommitted |
+| Port delays at the top pins | enq_ 470 ps, deq_ 590 ps, free_ 470 ps, ptr_ 530 ps, AHB-Lite 1.25 ns | not met (the top misses timing; one ptr_ output misses by 344.9 ps) | top_place_5 | 4383f5b |
 | Dequeue request to cell pointer | at most 9 core cycles, every slice | 6 cycles on RTL | so_top3 | 56f8c42 |
 | Enqueues and dequeues per slice | one of each per cycle | 1,000 and 1,000 per 1,000 cycles | so_top3 | 56f8c42 |
 | Age sweep at 80% dequeue load | every head at least once per 1,024 cycles | longest interval 699 cycles | so_top3 | 56f8c42 |
@@ -42,7 +42,7 @@ The bench passes all twelve runs on the current RTL, and the slice reaches posit
 
 - No full sign-off run has been made, so neither level is signed off.
 - There is no routed database, GDS or hand-off view of either level. Detailed routing of the slice (`slice_route_1`) was stopped in its third pass at 2,242 violations.
-- The top misses timing by about 600 ps at placement and has no clock tree or routing.
+- The top misses timing by 324.2 ps at placement (`top_place_5b`) and has no clock tree or routing. The drop counter banks spread along the north strip and a long `ptr_` output wire to the east edge remain.
 - The 40 ps macro margin is not met.
 - The slice is far above the planned size, about 60,000 to 70,000 cells against 24,000. The current RTL (commit 56f8c42) places at WNS -6.5 ps with ideal clocks (`slice_place_5`) and has no clock tree or routing.
 - The slice port budgets were derived for a hop of about 540 um and must be derived again for the present outline (about 800 um).
