@@ -44,6 +44,7 @@ The bench passes all twelve runs on the current RTL, and the slice reaches posit
 - There is no routed database, GDS or hand-off view of either level. Detailed routing of the slice (`slice_route_1`) was stopped in its third pass at 2,242 violations.
 - The top misses timing by 324.2 ps at placement (`top_place_5b`) and has no clock tree or routing. The drop counter banks spread along the north strip and a long `ptr_` output wire to the east edge remain.
 - The 40 ps macro margin is not met.
+- The bench catches 23 of 30 drawn mutants at the slice level and 25 of 30 at the top, against a bar of 26; both stand in `signoff/pending` with their survivors (CI dry run of commit 573e8ee).
 - The slice is far above the planned size, about 60,000 to 70,000 cells against 24,000. The current RTL (commit 56f8c42) places at WNS -6.5 ps with ideal clocks (`slice_place_5`) and has no clock tree or routing.
 - The slice port budgets were derived for a hop of about 540 um and must be derived again for the present outline (about 800 um).
 - IR drop, power, flat timing, DRC, LVS, gate-level simulation, coverage and the project's checks on final databases have not been run, and the pipeline model has not been run again since the walk arbitration and the second store port changed.
