@@ -9,7 +9,7 @@ head-table read enable and a 12-entry address compare into each bank's
 address mux. This run checks that the slice still places at the
 specification's period with those paths in. It was run at commit 7ca40fd
 with the committed flow scripts, 4 threads, into a scratch build folder
-(``BUILD_DIR=build/lead/slice2``), while the main slice database was held
+(``BUILD_DIR=build/scratch/slice2``), while the main slice database was held
 by the routing run.
 
 .. code-block:: text

@@ -5,7 +5,7 @@ Commit 56f8c42 gave the head update store a second post port for the ends
 of drop walks, so that a walk no longer stalls every enqueue, and set
 DROP_WALKS to 4. This run places that RTL with the committed flow scripts
 and the synthesis script as it stood then (adders mapped for speed), at 4
-threads into a scratch build folder (``BUILD_DIR=build/lead/slice3``).
+threads into a scratch build folder (``BUILD_DIR=build/scratch/slice3``).
 
 .. code-block:: text
 
