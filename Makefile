@@ -26,8 +26,8 @@ define openroad_stage
 	LEVEL=$(1) STAGE=$(2) $(OPENROAD) flow/$(2).tcl 2>&1 | tee build/$(1)/logs/$(2).log
 endef
 
-.PHONY: FORCE synth-slice floorplan-slice place-slice cts-slice route-slice final-slice views-slice \
-	early-slice clocked-slice synth-top floorplan-top place-top cts-top route-top final-top views-top \
+.PHONY: FORCE synth-slice floorplan-slice place-slice cts-slice global-route-slice route-slice final-slice views-slice \
+	early-slice clocked-slice synth-top floorplan-top place-top cts-top global-route-top route-top final-top views-top \
 	ci-place model signoff test picture
 FORCE:
 
@@ -36,6 +36,7 @@ synth-slice: $(SLICE)/1_synth.v
 floorplan-slice: $(SLICE)/2_floorplan.odb
 place-slice: $(SLICE)/3_place.odb
 cts-slice: $(SLICE)/4_cts.odb
+global-route-slice: $(SLICE)/5_global_route.odb
 route-slice: $(SLICE)/5_route.odb
 final-slice: $(SLICE)/final.gds
 views-slice: $(SLICE)/views/qm_slice.lef
@@ -63,8 +64,13 @@ $(SLICE)/cts.stamp: $(SLICE)/3_place.odb FORCE
 $(SLICE)/4_cts.odb: $(SLICE)/cts.stamp
 	$(call openroad_stage,qm_slice,cts)
 
-$(SLICE)/route.stamp: $(SLICE)/4_cts.odb FORCE
-	@$(STAMP) $@ $< flow/route.tcl flow/qm_slice/eco.tcl $(SLICE_SETUP)
+$(SLICE)/global_route.stamp: $(SLICE)/4_cts.odb FORCE
+	@$(STAMP) $@ $< flow/global_route.tcl flow/qm_slice/eco.tcl $(SLICE_SETUP)
+$(SLICE)/5_global_route.odb: $(SLICE)/global_route.stamp
+	$(call openroad_stage,qm_slice,global_route)
+
+$(SLICE)/route.stamp: $(SLICE)/5_global_route.odb FORCE
+	@$(STAMP) $@ $< flow/route.tcl $(SLICE_SETUP)
 $(SLICE)/5_route.odb: $(SLICE)/route.stamp
 	$(call openroad_stage,qm_slice,route)
 
@@ -107,6 +113,7 @@ synth-top: $(TOP)/1_synth.v
 floorplan-top: $(TOP)/2_floorplan.odb
 place-top: $(TOP)/3_place.odb
 cts-top: $(TOP)/4_cts.odb
+global-route-top: $(TOP)/5_global_route.odb
 route-top: $(TOP)/5_route.odb
 final-top: $(TOP)/final.gds
 views-top: $(TOP)/views/qm_top.lef
@@ -132,8 +139,13 @@ $(TOP)/cts.stamp: $(TOP)/3_place.odb FORCE
 $(TOP)/4_cts.odb: $(TOP)/cts.stamp
 	$(call openroad_stage,qm_top,cts)
 
-$(TOP)/route.stamp: $(TOP)/4_cts.odb FORCE
-	@$(STAMP) $@ $< flow/route.tcl flow/qm_top/eco.tcl $(TOP_SETUP)
+$(TOP)/global_route.stamp: $(TOP)/4_cts.odb FORCE
+	@$(STAMP) $@ $< flow/global_route.tcl flow/qm_top/eco.tcl $(TOP_SETUP)
+$(TOP)/5_global_route.odb: $(TOP)/global_route.stamp
+	$(call openroad_stage,qm_top,global_route)
+
+$(TOP)/route.stamp: $(TOP)/5_global_route.odb FORCE
+	@$(STAMP) $@ $< flow/route.tcl $(TOP_SETUP)
 $(TOP)/5_route.odb: $(TOP)/route.stamp
 	$(call openroad_stage,qm_top,route)
 

@@ -13,3 +13,6 @@ slice_route_1,1c4b4a2,route (detailed stopped in pass 2),-0.2,-0.3,0.0,0,2242,98
 top_place_5,4383f5b,place,-492.1,-97966.4,-7.9,,,3743.5
 top_place_5b,4383f5b,place,-324.2,-47623.3,-34.3,,,3914.6
 slice_place_5,56f8c42,place,-6.5,-27.9,0.1,,,10217.8
+slice_cts_2,56f8c42,cts,0.1,0.0,-0.2,,,10868.3
+slice_route_2,56f8c42,global route (detailed not started),-0.1,-0.1,0.0,0,,10893.8
+slice_cts_3,uncommitted,cts,0.0,0.0,0.0,,,10861.9

@@ -100,7 +100,11 @@ set macro_clock_pins {clk rclk wclk}
 # Routing
 set signal_layers M2-M6
 set clock_layers M4-M6
-set layer_adjustment {M2 0.50 M3 0.35 M4 0.25 M5 0.20 M6 0.20}
+
+# Reserve more of M2 and M3, where the first global route put 60% and 46%
+# of the demand while M5 and M6 carried 12% and 19%, so that the detailed
+# router spends less time at the crowded pins.
+set layer_adjustment {M2 0.65 M3 0.45 M4 0.25 M5 0.15 M6 0.15}
 
 # Take a scratch build folder or source list from the environment
 if {[info exists ::env(BUILD_DIR)]} {

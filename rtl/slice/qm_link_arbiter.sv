@@ -39,8 +39,8 @@ module qm_link_arbiter (
     logic [3:0]        lookup_hit;
     logic [3:0][31:0]  lookup_data;
     logic [1:0]        deq_bank_q;
-    logic              deq_hit_q;
-    logic [31:0]       deq_bypass_q;
+    logic [3:0]        deq_hit_q;
+    logic [3:0][31:0]  deq_bypass_q;
     logic [1:0]        walk_bank_q;
 
     // Decode the banks of the two reads
@@ -107,23 +107,25 @@ module qm_link_arbiter (
         end
     end
 
-    // Capture the bypass for the dequeue read
+    // Capture the bypass of every bank for the dequeue read. The bank is
+    // selected after the register, because the lookup follows the head-table
+    // read and has no time left for the select before the edge.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             deq_bank_q <= 2'd0;
-            deq_hit_q <= 1'b0;
+            deq_hit_q <= '0;
             deq_bypass_q <= '0;
             walk_bank_q <= 2'd0;
         end else begin
             deq_bank_q <= deq_read_cell[9:8];
-            deq_hit_q <= deq_read_valid & lookup_hit[deq_read_cell[9:8]];
-            deq_bypass_q <= lookup_data[deq_read_cell[9:8]];
+            deq_hit_q <= deq_bank & lookup_hit;
+            deq_bypass_q <= lookup_data;
             walk_bank_q <= walk_read_cell[9:8];
         end
     end
 
     // Return the words in the cycle after each read
-    assign deq_read_data = deq_hit_q ? deq_bypass_q : bank_read_data[deq_bank_q];
+    assign deq_read_data = deq_hit_q[deq_bank_q] ? deq_bypass_q[deq_bank_q] : bank_read_data[deq_bank_q];
     assign walk_read_data = bank_read_data[walk_bank_q];
 
 endmodule
