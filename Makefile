@@ -28,7 +28,7 @@ endef
 
 .PHONY: FORCE synth-slice floorplan-slice place-slice cts-slice global-route-slice route-slice final-slice views-slice \
 	early-slice clocked-slice synth-top floorplan-top place-top cts-top global-route-top route-top final-top views-top \
-	ci-place model signoff test picture
+	ci-place model signoff handoff test picture
 FORCE:
 
 # Slice stages
@@ -168,6 +168,12 @@ model:
 
 test:
 	bash .ci/run
+
+# Hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF and SDC,
+# the top laid out on the routed slice's views
+handoff:
+	$(MAKE) early-slice views-slice
+	$(MAKE) SLICE_VIEWS=views views-top
 
 # Rebuild every level from a clean tree, then sign each off
 signoff:

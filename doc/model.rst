@@ -112,8 +112,11 @@ queues, cells             128, 1,024 2, 4 (two banks of two cells)
 enqueue credits, FIFO     8          2
 free-pointer depth        up to 31   2
 write buffer per bank     12         3, with the same room check
+walk read grant           below 7    below 2 buffer entries, none for the walk's address
 reuse delay line          16         1 stage, since ingress can hold a pointer for any time
-drop walk contexts        8          1
+drop walk contexts        4          1
+sweep candidate           rescanned  held until its read slot, then checked again
+                          each cycle
 sweep revisit             16 cycles  not while the queue's visit is in flight
 allocator tie break       LFSR       away from the bank of the last allocation
 allocator stage 1         registered folded in, so a freed cell can be given one cycle early
@@ -126,6 +129,17 @@ scheduler                 any queue  queues that hold cells, at most once in thr
 
 Timestamps, classes and parity are left out. A timestamp travels with SOP
 and EOP in every word, so the checks on SOP and EOP cover its path.
+
+The walk threshold is scaled with the buffer. A buffer holds at most two
+entries per address, so with two cells per bank it never holds more than
+four, and a threshold of 7 would never hold a walk back. With 2 of 3 a walk
+read can be granted past a waiting write and can also be held back by the
+count, and the model reaches both.
+
+The buffers follow the merge rule of the design. A write to an address that
+waits in a newer entry replaces that entry's word, and a write to the
+address of the oldest entry takes an entry of its own, so one address can be
+held twice.
 
 Next to the design state the model keeps a reference list of each queue in
 link order. The link word of a cell that has left its queue, a write still
@@ -150,8 +164,8 @@ Warm-up   Start state
 4         warm-up 2 with a drop walk of queue 1 started
 ========= =================================================================
 
-With four threads the bounded search is not strictly breadth first, so the
-state count varies by less than 1% between runs.
+With more than one thread the bounded search is not strictly breadth
+first, so the state count varies by less than 1% between runs.
 
 =========================================== ===============================================
 Check                                       Meaning
@@ -172,9 +186,9 @@ walk post                                   the new head and its successor match
 untrusted words                             no decision uses a word of an empty queue or
                                             of a cell outside its queue
 ports                                       write buffer overflow, two head-table writes
-                                            or two store posts on one edge, a walk and an
-                                            enqueue freeing on one edge, a cell freed
-                                            twice, a pointer beyond the free depth
+                                            on one edge, two store posts to one queue on
+                                            one edge, a cell freed twice, a pointer beyond
+                                            the free depth
 lock and discard                            a queue is locked exactly while a walk holds
                                             it, and a queue in discard state is empty
 progress                                    while the inputs are idle, at most 10 cycles
@@ -185,17 +199,32 @@ progress                                    while the inputs are idle, at most 1
 Results
 -------
 
-======== ========================================== ========================= ============ ========== ======
-Model    Configuration                              States                    Rules fired  Time (s)   Result
-======== ========================================== ========================= ============ ========== ======
-messages 2 queues, 3 cells, credits 2, 1 and 2      4,038,516                 21,814,769   74 to 92   pass
-pipeline 2 queues, 4 cells, 12 cycles from 5 starts 6,748,223 to 6,781,995    about 13.9 M 105 to 126 pass
-======== ========================================== ========================= ============ ========== ======
+Both models pass. The pipeline model was updated for the link arbiter and
+the head update store of the current slice chapter: a walk read goes ahead
+of the buffered writes below the threshold, the store has a post port for
+the walks, and the enqueue stalls only for a walk that decides on its own
+queue. The run found no counterexample, so it adds no bench case.
 
-The times were taken with four threads on a shared machine, and the
-translation and compile of both models add about a minute and a half. Each rule of
-the slice chapter below was also removed from the model in turn, and each
-removal gives a counterexample, so none of them can be dropped:
+======== ========================================== ============ ============ ======== ======
+Model    Configuration                              States       Rules fired  Time (s) Result
+======== ========================================== ============ ============ ======== ======
+messages 2 queues, 3 cells, credits 2, 1 and 2      4,038,516    21,814,769   169      pass
+pipeline 2 queues, 4 cells, 12 cycles from 5 starts 7,548,769    16,171,872   276      pass
+======== ========================================== ============ ============ ======== ======
+
+These figures come from one run of the model Makefile with ``THREADS=2``
+on a shared machine with a load of about 15, and the translation and
+compile of both models took another 98 seconds. An earlier run of the same
+models with two threads took 161 and 238 seconds. The pipeline model is
+therefore close to the limit of five minutes on two threads, so run it
+with the four threads that the Makefile sets. The earlier pipeline model,
+with the enqueue stall on every head-phase decision and walk reads only
+from an empty buffer, passed with 6,748,223 to 6,781,995 states in 105 to
+126 seconds on four threads.
+
+Each rule of the slice chapter below was also removed from the model in
+turn, with one thread. Each removal gives a counterexample, so none of them
+can be dropped:
 
 ================================================== ==================================================
 Rule removed                                       Check that fails
@@ -209,12 +238,44 @@ S + 3
 drain clear kept for a post on S + 1 or S + 2      dequeue followed an untrusted next pointer
 walk reads again on a null successor (cells phase) drop walk read an unwritten link word
 walk reads again on a null successor (head phase)  drop walk posted a wrong next head
-walk reads again when an enqueue of its queue      a queue in discard state is empty
-commits
-enqueue stall while a walk decides on a new head   two store posts on one edge
+enqueue stall while a walk decides on its queue    dequeue delivered a cell out of order
 rule 2 below                                       sweep judged an untrusted head word
 rule 3 below                                       dequeue delivered a cell out of order
 ================================================== ==================================================
+
+The variants below pass. The first two show a gap of the model, which is
+explained under What the models leave out. The others show that at this
+size no check depends on the exact threshold or on the merge rule.
+
+======================================================== ========== ==================
+Variant                                                  States     Result
+======================================================== ========== ==================
+walk read without the wait on a buffered write of its    7,590,012  pass
+address
+the same with threshold 4, so the count never holds a    7,613,102  pass
+walk read back
+walk read only from an empty buffer (threshold 1, the    7,498,099  pass
+earlier rule)
+threshold 3                                              7,563,038  pass
+threshold 4                                              7,563,038  pass
+a write to the address of the oldest entry replaces it   7,563,582  pass
+======================================================== ========== ==================
+
+To show that the new cases are reached, each event below was made an error
+in turn. Every one of them is found, after the number of states given:
+
+=========================================================== ==========
+Event                                                       States
+=========================================================== ==========
+a walk read is granted past a buffered write                21,529
+a walk read waits for its address to leave the buffer       6,999
+a walk read waits because the buffer holds 2 entries        676,850
+one address is held twice in a buffer                       161,161
+the enqueue stalls for a walk on its queue                  24,809
+the enqueue commits while a walk decides on another queue   24,715
+a walk frees and the enqueue refuses a cell on one edge     3,065,162
+both store ports post on one edge                           7,099,184
+=========================================================== ==========
 
 In the message model, each of the reset rules of the interface is needed
 in the same way. Ingress that grants its free credits when ``core_rst_n``
@@ -247,10 +308,11 @@ open.
    next_valid but not head_valid.
 4. A visit or a walk start is cancelled by every valid request of the queue
    in the windows of the slice chapter, whatever its code.
-5. The enqueue stalls in every cycle in which a head-phase word of a walk
-   is decided, also when the walk then reads the cell again. A walk in the
-   cells phase reads its cell again when the enqueue links a cell of its
-   queue or refuses any cell in the same cycle.
+5. The enqueue stalls in every cycle in which a walk decides on the queue
+   of the commit, in either phase and also when the walk then reads its
+   cell again. A commit to another queue goes ahead, because the walk posts
+   on its own store port and frees on its own free-list port. The walk
+   never waits for the enqueue.
 6. A commit that refuses its cell (discard or broken queue) writes no link
    word, so it never stalls for buffer room.
 7. When both writes of one enqueue go to one bank, the own word enters the
@@ -306,7 +368,24 @@ The pipeline model has no reset and is bounded as described above, its
 only traffic of other queues is the read slot they take from the sweep (not
 their link-bank slots or buffer writes), and it does not exercise the
 allocator's stage-1 register, so the pass-over of the allocation two edges
-back is not checked. Its progress check holds only while the inputs are
-idle: under unlimited traffic a walk read, which waits for an empty write
-buffer on its bank, can be held off for as long as that buffer never
-empties.
+back is not checked.
+
+The wait of a walk read on a buffered write of its own address is modelled
+but not covered. A buffered rewrite leaves the cell's own word in the bank,
+which the walk reads again as a null successor, so only a buffered own word
+can mislead a walk. With two cells per bank such a word leaves its buffer
+before a walk asks for its cell, and removing the wait gives no
+counterexample at threshold 2 or 4. This case is left to the bench.
+The margin of the design's threshold (7 of 12 entries, which keeps a walk
+from causing a credit stall) is not checked either, because the model's
+buffers never hold 7 entries. The buffers cannot overflow at any threshold,
+since the room check counts on no drain.
+
+The sweep candidate is held while it waits for a read slot, whereas the
+design scans the candidate's group again in every cycle and can change or
+drop the candidate. Both check the candidate again in the cycle of its
+read, and that check is what the model covers.
+
+The progress check holds only while the inputs are idle, so the model does
+not show that a waiting walk read is granted within a bounded time under
+traffic.

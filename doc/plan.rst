@@ -410,9 +410,10 @@ Link banks
 ----------
 
 Each link bank takes one access per cycle, so the four banks offer four
-slots per cycle. The arbiter serves the dequeue read first, then the
-enqueue writes through a write buffer per bank (which reads bypass), and
-then the drop-walk reads.
+slots per cycle. The arbiter serves the dequeue read first. The enqueue
+writes pass through a write buffer per bank, which reads bypass, and a
+drop-walk read goes ahead of the buffer's oldest write under the rule
+below.
 
 A walk needs the successor from one read before it can issue the next, so
 one walk reads about one cell in three cycles (estimate). The drop rate is

@@ -307,9 +307,9 @@ commit that are still to arrive, plus one, plus one more when ``b`` is the
 bank of the new cell, is at most the buffer depth of 12. The commit also
 stalls for one cycle while a walk decides on the same queue (see Drop
 walks). A walk on another queue never stalls it, since the walk posts a new
-head on its own port of the store. While the commit stalls, the descriptor
-behind it has its tail-table word read again on every edge, so its word is
-fresh when it moves up.
+head on its own port of the store. While the commit stalls, the stalled
+descriptor has its tail-table word read again on every edge, so its word is
+fresh when it commits.
 
 Link arbiter
 ------------
@@ -344,8 +344,11 @@ cell's own word.
 
 The dequeue read is bypassed. On the read edge the buffer of the bank is
 searched for the address, and a hit supplies the word instead of the macro
-in the next cycle, from the newer entry when the address is held twice. A
-walk read has no bypass, because it waits on a hit instead. A rewrite that
+in the next cycle, from the newer entry when the address is held twice.
+The search result of every bank is registered, and the bank is selected
+after the register together with the macro's read data, because the search
+follows the head-table read and leaves no time for the select before the
+edge. A walk read has no bypass, because it waits on a hit instead. A rewrite that
 enters the buffer on the edge of a walk read of the same cell is not seen by
 that read. The read returns the cell's own word with a null successor, and
 the walk reads the cell again (see Drop walks).
@@ -395,7 +398,10 @@ A scan pointer examines one group of eight queues per cycle and registers
 the first eligible queue at or above the pointer as the candidate, or moves
 the pointer to the next group when there is none, so the queues that are
 skipped cost no read. The candidate waits for the next cycle in which no
-dequeue request takes the head-table read slot. In that cycle it is checked
+dequeue request takes the head-table read slot. While it waits, its group is
+scanned again from the pointer every cycle, so the candidate follows the
+queue state and can change to another eligible queue of the group or be
+lost. In the cycle of the read it is checked
 again against the queue state of the same cycle, and it is read only if its
 queue is still eligible and no dequeue request of the queue read the head
 table on edge S - 2 or S - 1. Otherwise it is dropped without a read,
@@ -437,7 +443,7 @@ the enqueue posted to the queue on edge S + 1 or S + 2.
 Drop walks
 ----------
 
-``qm_drop_walk`` holds DROP_WALKS contexts (default 8, legal 4 to 16), each
+``qm_drop_walk`` holds DROP_WALKS contexts (4 in this design, legal 4 to 16), each
 with its queue, current cell, class and phase. The phase is ``cells`` while
 the walk frees the packet and ``head`` while it reads the new head. One link
 read is requested per cycle. A walk that goes on after its commit requests
@@ -607,7 +613,9 @@ total (DROP_WALKS = 8)                                                     12,03
 =========================== ============================================== =======
 
 Each walk context adds about 24 flops, so DROP_WALKS = 4 gives 11,943 and
-DROP_WALKS = 16 gives 12,221. The store, the occupancy and class of each
+DROP_WALKS = 16 gives 12,221. The slice as built (DROP_WALKS = 4, with the
+link arbiter's bypass registers of every bank) has 12,604 flops after
+synthesis (run ``slice_cts_3``). The store, the occupancy and class of each
 queue and the write-buffer slots are written one entry at a time behind 560
 clock gates.
 

@@ -82,6 +82,8 @@ reason = "the flow swaps in scan flops and stitches the chains to scan_in and sc
 [power]
 mode = "func"
 workload = "test=workload"
+macro_mw.fakeram7_256x32 = 2.0
+macro_mw.fakeregfile_128x64 = 2.0
 
 # Own floorplan check, seen to fail on a pin moved to the wrong edge
 [[fault]]

@@ -8,6 +8,11 @@ const
   ENQ_CREDITS: 2;
   FREE_DEPTH: 2;
   BUFFER_DEPTH: 3;
+  -- The design grants a walk read below 7 of 12 buffer entries. With two
+  -- cells per bank a buffer holds at most four entries, so the model scales
+  -- the threshold to 2 of 3, which keeps both a waiting and a granted walk
+  -- read in reach.
+  WALK_THRESHOLD: 2;
   PROGRESS_LIMIT: 10;
   WARMUP_CYCLES: 40;
   WARMUPS: 5;
@@ -382,14 +387,16 @@ begin
   list.count := list.count - 1;
 end;
 
--- Put a write into a bank's buffer. An address already waiting is
--- overwritten in place, since the drained entry has left by then.
-procedure buffer_write(var buffer: write_buffer_t; c: cell_t; word: link_word_t);
+-- Put a write into a bank's buffer. A newer entry of the same address takes
+-- the word in place, but the oldest entry of the edge is never replaced and
+-- the write then takes an entry of its own.
+procedure buffer_write(var buffer: write_buffer_t; keep_oldest: boolean;
+                       c: cell_t; word: link_word_t);
 var found: boolean;
 begin
   found := false;
   for i := 0 to BUFFER_DEPTH - 1 do
-    if i < buffer.count then
+    if i < buffer.count & !(keep_oldest & i = 0) then
       if buffer.entry[i].cell = c then
         buffer.entry[i].word := word;
         found := true;
@@ -540,7 +547,9 @@ var own: link_word_t;
 var deq_delivers: boolean;
 var deq_read: boolean;
 var deq_read_bank: bank_t;
-var walk_head_pending: boolean;
+var walk_block: boolean;
+var walk_bank: array [bank_t] of boolean;
+var drained: array [bank_t] of boolean;
 var enq_commit: boolean;
 var enq_linked: boolean;
 var enq_post: post_t;
@@ -551,7 +560,6 @@ var walk_commits: boolean;
 var sweep_reads: boolean;
 var scan_from: 0..QUEUE_COUNT;
 var found: boolean;
-var post_count: 0..2;
 var head_writes: 0..2;
 var progress: boolean;
 var popped: array [0..1] of cell_slot_t;
@@ -599,7 +607,6 @@ begin
 
   ---- Enqueue, edge R + 1: commit
 
-  walk_head_pending := slice.walk_word.valid & slice.walk.phase = HeadPhase;
   if slice.tail_read.valid then
     enq_item := slice.tail_read.item;
     q := enq_item.queue;
@@ -638,7 +645,9 @@ begin
         end;
       end;
     end;
-    stall := walk_head_pending | !room;
+    -- stay off the queue that a walk decides on in this cycle
+    walk_block := slice.walk_word.valid & slice.walk.queue = q;
+    stall := walk_block | !room;
     enq_commit := !stall;
   end;
 
@@ -703,9 +712,7 @@ begin
     end;
 
     if slice.walk.phase = CellsPhase then
-      if enq_commit & (enq_linked & enq_item.queue = wq | !enq_linked) then
-        next.walk_request := true;
-      elsif link.successor = c & occupancy(wq) > 1 then
+      if link.successor = c & occupancy(wq) > 1 then
         next.walk_request := true;
       else
         walk_commits := true;
@@ -821,12 +828,18 @@ begin
 
   ---- Drop walk, edges K and K + 1: request and grant
 
+  -- grant a walk read below the threshold when no entry holds its address
   undefine next.walk_read;
   next.walk_read.valid := false;
+  for bank: bank_t do
+    walk_bank[bank] := false;
+  end;
   if slice.walk_request then
     c := slice.walk.cell;
     b := bank_of(c);
-    if !(deq_read & deq_read_bank = b) & slice.buffer[b].count = 0 then
+    if !(deq_read & deq_read_bank = b) & slice.buffer[b].count < WALK_THRESHOLD
+       & !buffer_holds(b, c) then
+      walk_bank[b] := true;
       next.walk_read.valid := true;
       next.walk_read.cell := c;
       next.walk_read.word := slice.link[c];
@@ -837,10 +850,12 @@ begin
     next.walk_request := true;
   end;
 
-  ---- Link banks: dequeue read, then the oldest buffered write
+  ---- Link banks: dequeue read, walk read, then the oldest buffered write
 
   for bank: bank_t do
-    if !(deq_read & deq_read_bank = bank) & slice.buffer[bank].count > 0 then
+    drained[bank] := false;
+    if !(deq_read & deq_read_bank = bank) & !walk_bank[bank] & slice.buffer[bank].count > 0 then
+      drained[bank] := true;
       progress := true;
       next.link[slice.buffer[bank].entry[0].cell] := slice.buffer[bank].entry[0].word;
       for i := 0 to BUFFER_DEPTH - 1 do
@@ -860,12 +875,14 @@ begin
     own.successor := item.cell;
     own.sop := item.sop;
     own.eop := item.eop;
-    buffer_write(next.buffer[bank_of(item.cell)], item.cell, own);
+    b := bank_of(item.cell);
+    buffer_write(next.buffer[b], !drained[b], item.cell, own);
     if slice.commit.rewrite then
       link.successor := item.cell;
       link.sop := slice.commit.old_tail.tail_sop;
       link.eop := slice.commit.old_tail.tail_eop;
-      buffer_write(next.buffer[bank_of(slice.commit.old_tail.tail)], slice.commit.old_tail.tail, link);
+      b := bank_of(slice.commit.old_tail.tail);
+      buffer_write(next.buffer[b], !drained[b], slice.commit.old_tail.tail, link);
     end;
     next.tail_table[item.queue].tail := item.cell;
     next.tail_table[item.queue].tail_sop := item.sop;
@@ -898,7 +915,7 @@ begin
     error "two head-table writes on one edge";
   end;
 
-  ---- Head update store: clears, then the one post of the edge
+  ---- Head update store: clears, then the posts of the edge
 
   -- keep only the field groups that a post of edge 3 wrote
   if slice.head_write.valid & slice.head_write.delivered then
@@ -919,9 +936,13 @@ begin
     clear_store_next(next.store[slice.walk_effect.queue]);
   end;
 
-  post_count := 0;
+  -- post on the enqueue port and the walk port
+  if slice.commit.valid & slice.commit.post != NoPost
+     & slice.walk_effect.valid & slice.walk_effect.post
+     & slice.commit.item.queue = slice.walk_effect.queue then
+    error "two store posts to one queue on one edge";
+  end;
   if slice.commit.valid & slice.commit.post != NoPost then
-    post_count := post_count + 1;
     item := slice.commit.item;
     if slice.commit.post = FirstCell then
       next.store[item.queue].head_valid := true;
@@ -935,7 +956,6 @@ begin
     end;
   end;
   if slice.walk_effect.valid & slice.walk_effect.post then
-    post_count := post_count + 1;
     q := slice.walk_effect.queue;
     next.store[q].head_valid := true;
     next.store[q].head := slice.walk_effect.word.head;
@@ -947,9 +967,6 @@ begin
     else
       clear_store_next(next.store[q]);
     end;
-  end;
-  if post_count > 1 then
-    error "two store posts on one edge";
   end;
 
   ---- Age sweep: read slot, overlay, compare, walk start
@@ -1062,10 +1079,6 @@ begin
   if slice.delay.valid then
     progress := true;
     release_bit(next.bitmap, slice.delay.cell);
-  end;
-  if slice.walk_effect.valid & slice.walk_effect.frees
-     & slice.commit.valid & !slice.commit.linked then
-    error "walk and enqueue free on one edge";
   end;
   if slice.walk_effect.valid & slice.walk_effect.frees then
     release_bit(next.bitmap, slice.walk_effect.cell);
