@@ -248,7 +248,7 @@ var
   slice: slice_t;
   idle_cycles: 0..PROGRESS_LIMIT;
 
--- Helpers
+-- Shared procedures
 
 function pool_size(): 0..CELL_COUNT;
 var count: 0..CELL_COUNT;
