@@ -267,9 +267,9 @@ Signals                          Direction Stage registers
 The four stages copy the same sources, so the registers carry the
 ``keep`` attribute, without which synthesis merges them into one. They have
 no reset, because the slices stay in reset until every stage has copied
-the reset values of its source. The flow places the stage's north
-registers and the two banks of a column in the north strip above it, and
-its BIST registers in the south strip below it.
+the reset values of its source. The stage registers have no fence of their
+own (see Floorplan). The returned ``bist_fail`` and ``bist_done`` registers
+are placed in the sequencer's fence.
 
 Memory BIST
 -----------
@@ -366,9 +366,99 @@ run you supply a small model of the cell. ``qm_sync_2ff`` is two flops with
 a synchronous reset to RESET_VALUE. ``qm_reset_sync`` is the only module
 with an asynchronous reset.
 
+Floorplan
+---------
+
+The top is a rectangle of 5:2 aspect around the slices, which stand in
+four columns and two rows, all in R0. ``u_slice_0`` to ``u_slice_3`` form
+the south row from west to east and ``u_slice_4`` to ``u_slice_7`` the
+north row, so column ``c`` holds slices ``c`` and ``c + 4``. The channels
+between slices are 8 um wide and carry only routing and repeaters. A strip
+on each side holds the top's logic, and the flow derives the outline from
+the slice's abstract:
+
+=========================== ======================================= ==========
+Size                        Derivation                              um
+=========================== ======================================= ==========
+slice                       abstract of RTL commit 56f8c42          196.99 x 132.03
+array width                 4 x 196.99 + 3 x 8                      811.97
+array height                2 x 132.03 + 8                          272.06
+core width                  12 + 811.97 + 12, on the site grid      835.92
+die width                   835.92 + 2 x 1.08                       838.08
+core height                 838.08 / 2.5 - 2 x 1.08, on the rows    333.18
+die height                  333.18 + 2 x 1.08                       335.34
+north and south strips      333.18 - 272.06                         61.12
+=========================== ======================================= ==========
+
+The north strip takes 30 um and the south strip the remaining 31 um. The
+strips are sized by the aspect ratio and not by the logic, because the
+top's own cells are small beside them. At the floorplan stage the top
+holds 2,525 um2 of cells with its scan flops, and at 60% all of it would
+fit in a strip 5 um tall along the north edge. The north strip is the larger share of the logic because it
+holds the drop counters and the registers, and both strips carry the lane
+wires of their row, which cannot cross a slice on M2 to M6.
+
+No placement of this outline has finished yet, so the placed fill of
+each strip is not known.
+
+Fences
+~~~~~~
+
+Each group of registers below is kept in an exclusive region together with
+the logic cone in front of it. A gate in the cones of two groups stays
+free. The floorplan sizes each fence from the cell area of its group at a
+density of 35%, and keeps it 3 um inside its strip, so repair buffers that
+are placed outside the fence stay near it.
+
+============= ========================================== ===============================
+Fence         Contents                                   Place
+============= ========================================== ===============================
+``west``      west station registers of all lanes        middle third of the west strip,
+                                                         full height
+``east``      east station registers (``ptr_*``)         middle third of the east strip,
+                                                         full height
+``bank_s``    drop counter bank of ``u_slice_s`` with    north strip, east end of the
+              its read register                          slice's column, near the slice's
+                                                         ``drop_*`` pins
+``registers`` AHB-Lite slave, ``qm_registers``,          north strip, west end of
+              timestamp, second drop counter read stage  column 2, near the die centre
+``bist``      BIST sequencer, returned BIST flags        south strip, die centre
+============= ========================================== ===============================
+
+The column stages, the reset pipeline and the clock crossing synchronizers
+outside ``qm_registers`` have no fence. Global placement diverges in its
+incremental pass (GPL-0304) on fences of a few dozen cells, and each of
+these registers has a whole cycle on either side. The channels get no
+soft blockage either, because global placement counts it into the fixed
+area of every fence and diverges as well.
+
+Note that synthesis names a register after the net it drives, so the
+registers on the top's own nets (``ptr_cell``, ``column_timestamp``,
+``u_drop_counters.bank_count`` and the like) carry those names. The
+floorplan assigns them to fences by these names, and a change in the RTL
+that renames a net must be checked in the floorplan log, which counts the
+registers left outside the fences.
+
+Power grid
+~~~~~~~~~~
+
+The M9 straps stand in VSS and VDD pairs 40 um apart, with a VSS strap
+centre at x = 8 + 40k um and a VDD strap centre 20 um east of it. Every
+16 um bump pad of the integration notes' pattern then lies on a strap of
+its own rail. M8 keeps a pitch of 21.6 um and M7 joins the slices' M6
+pins at 10.8 um.
+
 Scan
 ----
 
-``scan_out`` and ``slice_scan_out`` are driven 0 in the RTL, and the slices'
-``scan_out`` pins are left for the flow, which stitches the four top chains
-and the 64 slice chains to these ports. ``scan_in`` is not read in the RTL.
+The slices' chains are joined to the top ports in the RTL. Chain ``k`` of
+``u_slice_s`` runs from ``slice_scan_in[8*s + k]`` to
+``slice_scan_out[8*s + k]`` with no top register on the way, so the tester
+shifts the slice chains through the top unchanged. ``scan_out`` is driven 0
+in the RTL and ``scan_in`` is not read. The flow stitches the top's own
+flops into four chains between these ports after the first global
+placement. It walks them in bands 30 um tall, because the fences gather the
+flops into a few clusters across the whole die width, and in bands of a few
+rows each band would cross the die and hang a wire of up to 800 um on the
+output of a flop. The scan input of a flop shares its output with the
+function, as the kit's scan flop has only QN.

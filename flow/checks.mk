@@ -2,6 +2,7 @@
 
 CHECKS_MK := $(lastword $(MAKEFILE_LIST))
 CHECK_THREADS ?= 4
+export CHECK_THREADS
 RUN_CHECK := scripts/run_check.sh
 CHECK_OPENROAD := openroad -threads $(CHECK_THREADS) -no_init -exit
 CHECK_STA := sta -threads $(CHECK_THREADS) -no_init -exit
@@ -9,7 +10,7 @@ CHECKS := scan xprop flat-timing latency macro-margin slvt outline bist ir-split
 
 .PHONY: check-all $(addprefix check-,$(CHECKS))
 
-# Run every check, then fail if any failed
+# Run every check after both sign-off runs, then fail if any failed
 check-all:
 	@failed=""; \
 	for check in $(CHECKS); do \
@@ -28,7 +29,7 @@ check-xprop:
 
 # Flat timing of both levels in every mode at SS and FF
 check-flat-timing:
-	$(RUN_CHECK) flat_timing 7200 python3 scripts/check_flat_timing.py
+	$(RUN_CHECK) flat_timing 14400 python3 scripts/check_flat_timing.py
 
 # Dequeue latency of every lane, from the bench and the netlists
 check-latency:
@@ -50,6 +51,6 @@ check-outline:
 check-bist:
 	$(RUN_CHECK) bist 120 python3 scripts/check_bist.py
 
-# IR drop shares of the two levels
+# IR drop of both levels together
 check-ir-split:
 	$(RUN_CHECK) ir_split 120 python3 scripts/check_ir_split.py

@@ -6,6 +6,22 @@ set clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 
+# Remove the tie cells that drive nothing. The scan stitcher moves each
+# scan_out port off the tie-low net that the RTL gave it, and a tie left on
+# that net would be written as a second driver of the port.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+    if {![string match TIE* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set net [[lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getNet]
+    if {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+        note "removing [$inst getName], which drives only [$net getName]"
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+    }
+}
+
 # Fill the rows and connect the fill to the supplies
 filler_placement [fill_cells $flow_vts]
 global_connect

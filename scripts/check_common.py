@@ -64,6 +64,23 @@ def setting(name, default):
     return value if value else default
 
 
+def threads():
+    return setting("CHECK_THREADS", "2")
+
+
+def output_folder(name):
+    """The check's own folder under CHECK_DIR, which trials point elsewhere."""
+    folder = pathlib.Path(setting("CHECK_DIR", "build/own")) / name
+    folder.mkdir(parents=True, exist_ok=True)
+    return folder
+
+
+def database(check, level):
+    """The final database of a level, or the one that SLICE_DB or TOP_DB names."""
+    key = {"qm_slice": "SLICE_DB", "qm_top": "TOP_DB"}[level]
+    return check.need(setting(key, f"build/{level}/final.odb"), f"{level} database")
+
+
 def levels(check):
     chosen = setting("LEVELS", "qm_slice qm_top").split()
     for level in chosen:

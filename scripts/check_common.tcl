@@ -77,21 +77,40 @@ proc read_corner_libs {corner} {
 }
 
 # Load one level for timing: the signed-off netlist and parasitics, or a
-# flow database with parasitics estimated from placement
+# flow database with parasitics extracted from its wires or estimated from
+# its placement
 proc load_level {level corner} {
     set database [setting DATABASE ""]
     if {$database ne ""} {
         if {[info commands read_db] eq ""} {
             fail "DATABASE needs openroad, not sta"
         }
-        read_level_db $database
+        set block [read_level_db $database]
         read_corner_libs $corner
-        source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-        estimate_parasitics -placement
-        progress "read $database, parasitics estimated from placement"
-        # A database from before the clock tree has no tree to propagate
-        set ::ideal_clocks [regexp {(^|/)[23]_\w+\.odb$} $database]
-        return estimated
+        set routed 0
+        foreach net [$block getNets] {
+            if {[$net getWire] ne "NULL"} {
+                set routed 1
+                break
+            }
+        }
+        if {$routed} {
+            define_process_corner -ext_model_index 0 X
+            extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+            set parasitics extracted
+        } else {
+            estimate_placed_parasitics
+            set parasitics estimated
+        }
+        progress "read $database, parasitics $parasitics"
+
+        # A clock port that still drives the registers itself has no tree
+        set clock [$block findBTerm core_clk]
+        if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+            fail "$database has no core_clk port"
+        }
+        set ::ideal_clocks [expr {[llength [[$clock getNet] getITerms]] > 64}]
+        return $parasitics
     }
     set netlist [setting NETLIST build/signoff/$level/layout/final.v]
     set spef [setting SPEF build/signoff/$level/parasitics/$corner.spef]
@@ -105,11 +124,27 @@ proc load_level {level corner} {
     return extracted
 }
 
+# Estimate wire parasitics from placement with the flow's layer figures
+proc estimate_placed_parasitics {} {
+    foreach {layer rc} $::layer_rc {
+        set_layer_rc -layer $layer -resistance [lindex $rc 0] -capacitance [lindex $rc 1]
+    }
+    foreach {via resistance} $::via_resistance {
+        set_layer_rc -via $via -resistance $resistance
+    }
+    set_wire_rc -signal -layers {M3 M4}
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+}
+
 # Read a SPEF and fail if any of its names is missing from the netlist
+# Each net is reduced to the driver's pi model and Elmore delays as it is
+# read. The delay calculator reduces it the same way, and the flat design
+# with eight slice copies does not fit in memory unreduced.
 proc read_spef_checked {spef path} {
     set arguments [expr {$path eq "" ? {} : [list -path $path]}]
     sta::redirect_string_begin
-    set failed [catch {read_spef {*}$arguments $spef} message]
+    set failed [catch {read_spef -reduce {*}$arguments $spef} message]
     set text [sta::redirect_string_end]
     if {$failed} {
         fail "cannot read $spef: $message"

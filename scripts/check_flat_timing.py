@@ -7,13 +7,12 @@ import pathlib
 import re
 import tomllib
 
-from check_common import Check, Failure, setting
+from check_common import Check, Failure, output_folder, setting, threads
 
 check = Check("flat_timing")
-folder = pathlib.Path("build/own/flat")
-folder.mkdir(parents=True, exist_ok=True)
+folder = output_folder("flat")
 modes = setting("MODES", "func shift bist").split()
-corners = ["SS", "FF"]
+corners = setting("CORNERS", "SS FF").split()
 macro_margin_ps = 40.0
 
 # Find the signed-off netlists and parasitics of both levels
@@ -23,15 +22,16 @@ slice_netlist = check.need(setting("SLICE_NETLIST", signoff / "qm_slice/layout/f
 parasitics = setting("PARASITICS", "extracted")
 spef = {}
 for corner in corners:
-    for level in ("qm_top", "qm_slice"):
+    for level, key in (("qm_top", "TOP_SPEF"), ("qm_slice", "SLICE_SPEF")):
         if parasitics == "none":
             spef[level, corner] = "none"
-        else:
-            spef[level, corner] = check.need(signoff / level / "parasitics" / f"{corner}.spef", f"{level} {corner} parasitics")
+            continue
+        path = setting(key, str(signoff / level / "parasitics" / "{corner}.spef")).replace("{corner}", corner)
+        spef[level, corner] = check.need(path, f"{level} {corner} parasitics")
 
 # Take each slice budget from the slice's configuration: for each port, the
 # first entry that matches and gives the key binds, as in sign-off.
-configs = [tomllib.loads(pathlib.Path(path).read_text()) for path in ("signoff/qm_slice.toml", "signoff/qm_slice.limits.toml")]
+configs = [tomllib.loads(check.need(path, "slice configuration").read_text()) for path in ("signoff/qm_slice.toml", "signoff/qm_slice.limits.toml")]
 lines = []
 for mode in modes:
     for config in configs:
@@ -56,7 +56,7 @@ budgets = folder / "budgets.txt"
 budgets.write_text("\n".join(lines) + "\n")
 check.progress(f"{len(lines)} budget entries from the slice configuration in {budgets}")
 
-# Run one timing session for each mode and corner, two at a time
+# Run one timing session for each mode and corner, SESSIONS at a time
 sdc_dir = setting("SDC_DIR", "constraints/qm_top")
 worker = Check("flat_timing", raising=True)
 
@@ -77,14 +77,21 @@ def attempt(mode, corner):
            "TOP_SPEF": str(spef["qm_top", corner]), "SLICE_SPEF": str(spef["qm_slice", corner]),
            "SDC": f"{sdc_dir}/{mode}.sdc"}
     check.progress(f"timing {mode} at {corner}")
-    worker.run(["sta", "-threads", "2", "-no_init", "-exit", "scripts/flat_timing.tcl"],
+    worker.run(["sta", "-threads", threads(), "-no_init", "-exit", "scripts/flat_timing.tcl"],
               folder / f"{name}.log", int(setting("SESSION_SECONDS", "3600")), f"the {mode} {corner} session", env)
     if not result.is_file():
         worker.failed(f"the {mode} {corner} session wrote no result; see {folder / name}.log")
     return result.read_text()
 
 
-with concurrent.futures.ThreadPoolExecutor(max_workers=2) as pool:
+def number(text, mode, corner, line):
+    try:
+        return float(text)
+    except ValueError:
+        check.failed(f"cannot read the {mode} {corner} result line {line!r}")
+
+
+with concurrent.futures.ThreadPoolExecutor(max_workers=int(setting("SESSIONS", "2"))) as pool:
     outcomes = list(pool.map(lambda pair: session(*pair), [(mode, corner) for mode in modes for corner in corners]))
 
 # Read every result line
@@ -97,9 +104,9 @@ budget_worst = {}
 macro_worst = None
 for mode, corner, text, _ in outcomes:
     for line in text.splitlines():
-        fields = line.split()
+        fields = line.split() or [""]
         if fields[0] == "WORST" and len(fields) == 4:
-            slack = float(fields[2])
+            slack = number(fields[2], mode, corner, line)
             check.progress(f"{mode} {corner} {fields[1]}: worst slack {slack:.1f} ps at {fields[3]}")
             worst[mode, corner, fields[1]] = slack
             if slack < 0:
@@ -107,35 +114,41 @@ for mode, corner, text, _ in outcomes:
         elif fields[0] == "MEAN" and len(fields) == 3:
             check.progress(f"{mode} {corner} {fields[1]}: mean register clock arrival {fields[2]} ps")
         elif fields[0] == "BUDGET" and len(fields) == 5:
-            margin = float(fields[3])
+            margin = number(fields[3], mode, corner, line)
             key = (mode, corner, fields[2])
             if key not in budget_worst or margin < budget_worst[key][0]:
                 budget_worst[key] = (margin, f"{fields[1]}/{fields[4]}")
             if margin < 0:
                 misses.append(f"{fields[1]}/{fields[4]} misses its {mode} {corner} {fields[2]} budget by {-margin:.1f} ps")
         elif fields[0] == "JUDGED" and len(fields) == 3:
-            if int(fields[2]) == 0:
+            if number(fields[2], mode, corner, line) == 0:
                 check.failed(f"no budgeted pin of {fields[1]} was timed in {mode} {corner}")
         elif fields[0] == "MACRO" and len(fields) == 4:
-            for slack in map(float, fields[2:]):
+            for slack in (number(field, mode, corner, line) for field in fields[2:]):
                 if macro_worst is None or slack < macro_worst[0]:
                     macro_worst = (slack, fields[1])
                 if slack < macro_margin_ps:
                     misses.append(f"macro {fields[1]} has {slack:.1f} ps, under {macro_margin_ps} ps")
         else:
             check.failed(f"cannot read the {mode} {corner} result line {line!r}")
+for mode, corner, _, _ in outcomes:
+    if (mode, corner, "hold") not in worst:
+        check.failed(f"the {mode} {corner} result gives no worst slack; see {folder}/{mode}_{corner}.txt")
 for (mode, corner, kind), (margin, pin) in sorted(budget_worst.items()):
     check.progress(f"{mode} {corner} slice {kind} budgets: least margin {margin:.1f} ps at {pin}")
-if macro_worst is None:
-    check.failed("no macro path was timed in func at SS")
-check.progress(f"macro paths in every slice copy: worst {macro_worst[0]:.1f} ps at {macro_worst[1]}")
+if "func" in modes and "SS" in corners:
+    if macro_worst is None:
+        check.failed("no macro path was timed in func at SS")
+    check.progress(f"macro paths in every slice copy: worst {macro_worst[0]:.1f} ps at {macro_worst[1]}")
 
 # Judge
-setup = min(value for (mode, corner, kind), value in worst.items() if kind == "setup")
+setup = min((value for (mode, corner, kind), value in worst.items() if kind == "setup"), default=None)
 hold = min(value for (mode, corner, kind), value in worst.items() if kind == "hold")
-figure = f"setup {setup:.1f} ps, hold {hold:.1f} ps, least budget margin {min(m for m, _ in budget_worst.values()):.1f} ps"
+budget = min((margin for margin, _ in budget_worst.values()), default=None)
+figure = (f"{', '.join(modes)} at {' and '.join(corners)}: setup {'not timed' if setup is None else f'{setup:.1f} ps'}, "
+          f"hold {hold:.1f} ps, least budget margin {'none' if budget is None else f'{budget:.1f} ps'}")
 if misses:
-    check.failed(f"{len(misses)} misses, first: {misses[0]}")
+    check.failed(f"{len(misses)} misses, first: {misses[0]} ({figure})")
 if parasitics == "none" or setting("IDEAL_CLOCKS", "0") != "0":
     check.failed(f"ran without extracted parasitics or with ideal clocks, so it is only a trial ({figure})")
 check.passed(figure)

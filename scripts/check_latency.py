@@ -6,28 +6,33 @@ import json
 import pathlib
 import re
 
-from check_common import Check, bench_verdict, figure_lines, setting
+from check_common import Check, bench_verdict, figure_lines, output_folder, setting
 
 check = Check("latency")
 bound = 9
 lanes = 8
-folder = pathlib.Path("build/own/latency")
+folder = output_folder("latency")
 flow_home = setting("FLOW_HOME", "/opt/orfs/flow")
 lib_dir = f"{flow_home}/platforms/asap7/lib/NLDM"
 
-# Read the bench figure
-log = check.need(setting("WORKLOAD_LOG", "build/signoff/qm_top/bench/run.test=workload.log"), "bench log of +test=workload")
-text = log.read_text(errors="replace")
-verdict = bench_verdict(text)
-if verdict != "BENCH PASS":
-    check.failed(f"the workload run did not pass ({verdict or 'no verdict'})")
-values, bad = figure_lines(text, "dequeue_latency_max")
-if bad:
-    check.failed(f"cannot read the line {bad!r}")
-if len(values) != 1:
-    check.failed(f"the workload run printed FIGURE dequeue_latency_max {len(values)} times, not once")
-measured = values[0]
-check.progress(f"the bench measured at most {measured} cycles from deq_valid to ptr_valid ({log})")
+# Read the bench figure, unless WORKLOAD_LOG=none asks for the netlists alone
+workload = setting("WORKLOAD_LOG", "build/signoff/qm_top/bench/run.test=workload.log")
+measured = None
+if workload == "none":
+    check.progress("no bench log read, so only the netlists are judged")
+else:
+    log = check.need(workload, "bench log of +test=workload")
+    text = log.read_text(errors="replace")
+    verdict = bench_verdict(text)
+    if verdict != "BENCH PASS":
+        check.failed(f"the workload run did not pass ({verdict or 'no verdict'})")
+    values, bad = figure_lines(text, "dequeue_latency_max")
+    if bad:
+        check.failed(f"cannot read the line {bad!r}")
+    if len(values) != 1:
+        check.failed(f"the workload run printed FIGURE dequeue_latency_max {len(values)} times, not once")
+    measured = values[0]
+    check.progress(f"the bench measured at most {measured} cycles from deq_valid to ptr_valid ({log})")
 
 # Read both netlists with the cells and macros as black boxes
 slice_netlist = check.need(setting("SLICE_NETLIST", "build/signoff/qm_slice/layout/final.v"), "slice netlist")
@@ -39,7 +44,6 @@ for library in libraries:
 script = [f"read_liberty -lib -ignore_redef {library}" for library in libraries]
 script += [f"read_verilog -sv {slice_netlist}", f"read_verilog -sv {top_netlist}",
            "hierarchy -check -top qm_top", f"write_json {folder}/netlist.json"]
-folder.mkdir(parents=True, exist_ok=True)
 (folder / "read.ys").write_text("\n".join(script) + "\n")
 check.progress(f"reading {slice_netlist} and {top_netlist}")
 check.run(["yosys", "-q", "-s", str(folder / "read.ys")], folder / "yosys.log", 1200, "yosys")
@@ -156,7 +160,9 @@ worst = max(latencies.values())
 if worst > bound:
     check.failed(f"lane {max(latencies, key=latencies.get)} takes {worst} cycles, over {bound}")
 if len(set(latencies.values())) != 1:
-    check.failed(f"the lanes differ: {', '.join(f'{lane} {cycles}' for lane, cycles in latencies.items())}")
+    check.failed(f"lanes differ: {', '.join(f'{lane} {cycles}' for lane, cycles in latencies.items())}")
+if measured is None:
+    check.passed(f"{worst} cycles on every lane (at most {bound}), bench not read")
 if measured > bound:
     check.failed(f"the bench measured {measured} cycles, over {bound}")
 if measured != worst:

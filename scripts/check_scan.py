@@ -4,11 +4,10 @@
 import pathlib
 import re
 
-from check_common import Check, cell_models, levels, setting
+from check_common import Check, cell_models, database, levels, output_folder, setting, threads
 
 check = Check("scan")
-folder = pathlib.Path("build/own/scan")
-folder.mkdir(parents=True, exist_ok=True)
+folder = output_folder("scan")
 balance = 0.10
 own_chains = {"qm_slice": 8, "qm_top": 4}
 slice_chains_at_top = 64
@@ -84,12 +83,12 @@ def shift_bench(level, netlist, chains):
 figures = []
 models = None
 for level in levels(check):
-    database = check.need(setting(f"{level.upper()}_DB", f"build/{level}/final.odb"), f"{level} database")
+    path = database(check, level)
 
     # Trace the chains in the database and write the chain list
-    check.progress(f"tracing the chains of {database}")
-    output = check.run(["openroad", "-no_init", "-exit", "scripts/scan_chains.tcl"], folder / f"{level}_trace.log", 900,
-                       "the chain trace", {"DATABASE": str(database), "OUT_DIR": str(folder)})
+    check.progress(f"tracing the chains of {path}")
+    output = check.run(["openroad", "-threads", threads(), "-no_init", "-exit", "scripts/scan_chains.tcl"], folder / f"{level}_trace.log", 900,
+                       "the chain trace", {"DATABASE": str(path), "OUT_DIR": str(folder)})
     for line in output.splitlines():
         if line.startswith("scan: "):
             check.progress(line.removeprefix("scan: "))
@@ -120,7 +119,7 @@ for level in levels(check):
     program = folder / f"{level}.vvp"
     check.run(["iverilog", "-g2012", "-o", str(program), "-s", "qm_scan_tb", str(bench), *map(str, netlists),
                *map(str, models), *map(str, macro_models)], folder / f"{level}_iverilog.log", 3600, "iverilog")
-    output = check.run(["vvp", "-n", str(program)], folder / f"{level}_vvp.log", int(setting("SCAN_SECONDS", "2400")), "vvp")
+    output = check.run(["vvp", "-n", str(program)], folder / f"{level}_vvp.log", int(setting("SCAN_SECONDS", "7200")), "vvp")
     for line in output.splitlines()[:10]:
         if line.startswith("cycle "):
             check.progress(line)

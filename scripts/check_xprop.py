@@ -4,12 +4,11 @@
 import json
 import pathlib
 
-from check_common import Check, cell_models, kit_clock_gate, setting
+from check_common import Check, cell_models, kit_clock_gate, output_folder, setting
 
 check = Check("xprop")
 source = setting("XPROP_SOURCE", "rtl")
-folder = pathlib.Path("build/own/xprop") / source
-folder.mkdir(parents=True, exist_ok=True)
+folder = output_folder(f"xprop/{source}")
 macro_models = [check.need(f"rtl/memory/{name}.sv", "macro model") for name in ("fakeram7_256x32", "fakeregfile_128x64")]
 bench = check.need("scripts/xprop_tb.sv", "bench")
 

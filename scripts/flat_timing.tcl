@@ -14,7 +14,7 @@ foreach netlist [list $::env(SLICE_NETLIST) $::env(TOP_NETLIST)] {
     read_verilog $netlist
 }
 link_design qm_top
-set slices [lsort -dictionary [lmap cell [get_cells u_slice_*] {get_full_name $cell}]]
+set slices [lsort -dictionary [lmap cell [get_cells -filter "ref_name == qm_slice" *] {get_full_name $cell}]]
 if {[llength $slices] != 8} {
     fail "the top holds [llength $slices] slice instances, not 8"
 }

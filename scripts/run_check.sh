@@ -4,14 +4,14 @@
 name=$1
 seconds=$2
 shift 2
-log_dir=build/own/logs
+log_dir=${CHECK_DIR:-build/own}/logs
 log=$log_dir/$name.log
 mkdir -p $log_dir
 
 # Run the check under its time limit
 timeout --kill-after=30 "$seconds" "$@" 2>&1 | tee "$log"
 status=${PIPESTATUS[0]}
-last=$(grep -v '^[[:space:]]*$' "$log" | tail -n 1)
+last=$(grep -a -v '^[[:space:]]*$' "$log" | tail -n 1)
 
 # Judge the exit code and the last line
 # A check passes only on exit code 0 with "PASS name" as its last line, so a

@@ -30,7 +30,7 @@ proc plain {name} {
 # Returns a list of {kind object inversions} for every scan pin reached.
 proc next_elements {net depth} {
     set found {}
-    if {$depth > 8 || $net eq "NULL"} {
+    if {$depth > 64 || $net eq "NULL"} {
         return $found
     }
     foreach bterm [$net getBTerms] {

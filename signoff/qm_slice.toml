@@ -1,4 +1,4 @@
-include = "signoff/qm_slice.limits.toml"
+include = ["signoff/qm_slice.limits.toml", "signoff/qm_slice.faults.toml"]
 design = "designs/qm_slice.json"
 
 # Modes
@@ -92,3 +92,9 @@ build = "DATABASE=build/qm_slice/3_place.odb openroad -no_init -exit scripts/mis
 command = "DATABASE=build/qm_slice/3_place.odb SETTINGS=flow/qm_slice/setup.tcl openroad -no_init -exit scripts/check_floorplan.tcl"
 says = "ptr_valid (west, not east)"
 needs = ["build/qm_slice/3_place.odb"]
+
+# Coverage exclusions
+[[coverage.exclude]]
+module = "qm_slice_config"
+text = ["data_q[15] ? 15'h7FFF"]
+reason = "the bench drives the slice inside qm_top, whose register file saturates every class limit before the write reaches a slice, so cfg_data[15] is always 0 there"

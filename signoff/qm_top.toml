@@ -1,4 +1,4 @@
-include = "signoff/qm_top.limits.toml"
+include = ["signoff/qm_top.limits.toml", "signoff/qm_top.faults.toml"]
 design = "design.json"
 patience = 4
 
@@ -129,9 +129,9 @@ reason = "the chain that passes from the core_clk flops to the fabric_clk flops 
 # Scan
 [[inserted]]
 hold = { scan_enable = 0 }
-ports = ["scan_out*", "slice_scan_out*"]
+ports = ["scan_out*"]
 stage = "layout"
-reason = "the flow swaps in scan flops and stitches the top's chains and the slices' chain ports after global placement"
+reason = "the flow swaps in scan flops and stitches the top's chains after global placement"
 
 # Power
 # The sources are the bumps of the integration notes, a point on each M9 strap
@@ -208,3 +208,9 @@ sources.VSS = [
     ["M9", 761.080, 14.000], ["M9", 761.080, 54.000], ["M9", 761.080, 94.000], ["M9", 761.080, 134.000],
     ["M9", 761.080, 174.000], ["M9", 761.080, 214.000], ["M9", 761.080, 254.000], ["M9", 761.080, 294.000],
 ]
+
+# Coverage exclusions
+[[coverage.exclude]]
+module = "qm_slice_config"
+text = ["data_q[15] ? 15'h7FFF"]
+reason = "qm_registers saturates every class limit before the write reaches the slices, so cfg_data[15] is always 0 at a slice"

@@ -608,13 +608,15 @@ module qm_tb;
         foreach (lanes[lane]) lanes[lane].model.check_accounting(cycle);
     endtask
 
-    function void push_enq(int lane, int queue, bit sop, bit eop, int class_index);
+    function void push_enq(int lane, int queue, bit sop, bit eop, int class_index, int pick_mask = 0, int pick_value = 0);
         op_t op;
         op.kind = OP_ENQ;
         op.queue = queue;
         op.sop = sop;
         op.eop = eop;
         op.class_index = class_index;
+        op.pick_mask = pick_mask;
+        op.pick_value = pick_value;
         lanes[lane].ops.push_back(op);
     endfunction
 
@@ -625,6 +627,8 @@ module qm_tb;
         op.sop = 0;
         op.eop = 0;
         op.class_index = 0;
+        op.pick_mask = 0;
+        op.pick_value = 0;
         lanes[lane].ops.push_back(op);
     endfunction
 
@@ -635,6 +639,8 @@ module qm_tb;
         op.sop = sop;
         op.eop = eop;
         op.class_index = class_index;
+        op.pick_mask = 0;
+        op.pick_value = 0;
         lanes[lane].ops.push_back(op);
     endfunction
 

@@ -37,12 +37,15 @@ package qm_tb_pkg;
         OP_ENQDEQ
     } op_kind_e;
 
+    // An enqueue takes a pointer whose bits under pick_mask equal pick_value (mask 0 takes any)
     typedef struct {
         op_kind_e kind;
         int queue;
         bit sop;
         bit eop;
         int class_index;
+        int pick_mask;
+        int pick_value;
     } op_t;
 
     // Ingress, scheduler and egress of one lane
@@ -64,6 +67,8 @@ package qm_tb_pkg;
         int free_received;
         bit hoard;
         bit newest_first;
+        int pick_mask;
+        int pick_value;
 
         // Scheduler credits
         int deq_credits;
@@ -177,6 +182,8 @@ package qm_tb_pkg;
             packet_max = 1;
             flow_finish = 0;
             enq_budget = -1;
+            pick_mask = 0;
+            pick_value = 0;
             deq_visible_only = 0;
             deq_pointer = 0;
             for (int queue = 0; queue < QUEUES; queue++) begin
@@ -349,8 +356,8 @@ package qm_tb_pkg;
                 op_t op = ops[0];
                 case (op.kind)
                     OP_ENQ: begin
-                        if (enq_credits > 0 && free_pool.size() > 0) begin
-                            send_enqueue(cycle, op.queue, op.sop, op.eop, op.class_index);
+                        if (enq_credits > 0 && pick_pointer(op.pick_mask, op.pick_value) >= 0) begin
+                            send_enqueue(cycle, op.queue, op.sop, op.eop, op.class_index, op.pick_mask, op.pick_value);
                             void'(ops.pop_front());
                             ops_done++;
                         end
@@ -363,8 +370,8 @@ package qm_tb_pkg;
                         end
                     end
                     OP_ENQDEQ: begin
-                        if (enq_credits > 0 && free_pool.size() > 0 && deq_credits > 0) begin
-                            send_enqueue(cycle, op.queue, op.sop, op.eop, op.class_index);
+                        if (enq_credits > 0 && pick_pointer(op.pick_mask, op.pick_value) >= 0 && deq_credits > 0) begin
+                            send_enqueue(cycle, op.queue, op.sop, op.eop, op.class_index, op.pick_mask, op.pick_value);
                             send_dequeue(cycle, op.queue);
                             void'(ops.pop_front());
                             ops_done++;
@@ -430,8 +437,21 @@ package qm_tb_pkg;
             return oldest;
         endfunction
 
-        function void send_enqueue(int cycle, int queue, bit sop, bit eop, int class_index);
-            int pointer = newest_first ? free_pool.pop_back() : free_pool.pop_front();
+        // Index in the pool of the pointer to send next, or -1
+        function int pick_pointer(int mask, int value);
+            if (mask == 0) return (free_pool.size() == 0) ? -1 : (newest_first ? free_pool.size() - 1 : 0);
+            if (newest_first) begin
+                for (int index = free_pool.size() - 1; index >= 0; index--) if ((free_pool[index] & mask) == value) return index;
+            end else begin
+                foreach (free_pool[index]) if ((free_pool[index] & mask) == value) return index;
+            end
+            return -1;
+        endfunction
+
+        function void send_enqueue(int cycle, int queue, bit sop, bit eop, int class_index, int mask = 0, int value = 0);
+            int index = pick_pointer(mask, value);
+            int pointer = free_pool[index];
+            free_pool.delete(index);
             out_enq_valid = 1;
             out_enq_queue = queue;
             out_enq_cell = pointer;
@@ -467,7 +487,7 @@ package qm_tb_pkg;
             if (!enq_on || flows.size() == 0 || enq_budget == 0) return probe_on ? send_probe(cycle) : 0;
             enq_accumulator += enq_percent;
             if (enq_accumulator < 100) return probe_on ? send_probe(cycle) : 0;
-            if (enq_credits == 0 || free_pool.size() == 0) begin
+            if (enq_credits == 0 || pick_pointer(pick_mask, pick_value) < 0) begin
                 if (measuring) window_stalls++;
                 enq_accumulator = 100;
                 return 0;
@@ -496,9 +516,9 @@ package qm_tb_pkg;
             if (flow_left[queue] == 0) begin
                 size = random.range(packet_min, packet_max);
                 flow_left[queue] = size;
-                send_enqueue(cycle, queue, 1, size == 1, class_of[queue]);
+                send_enqueue(cycle, queue, 1, size == 1, class_of[queue], pick_mask, pick_value);
             end else begin
-                send_enqueue(cycle, queue, 0, flow_left[queue] == 1, class_of[queue]);
+                send_enqueue(cycle, queue, 0, flow_left[queue] == 1, class_of[queue], pick_mask, pick_value);
             end
             flow_left[queue]--;
             if (enq_budget > 0) enq_budget--;

@@ -217,6 +217,62 @@
         drain("banks", 2500);
         wait_responses();
         check_credits_full("banks");
+        banks_chase();
+    endtask
+
+    // Chase bursts of appends to an expired queue with its drop walk. The queue's cells and those of
+    // the live queues come from bank 0, so dequeues hold the bank and its write buffer fills up to the
+    // enqueue's room check, while the walk asks for words that may still wait in the buffer.
+    task automatic banks_chase();
+        int queue = 120;
+        int left[LANES];
+        int burst[LANES];
+        $display("cycle %0d: banks: walks chasing appends in bank 0", cycle);
+        watchdog_limit = cycle + 8000;
+        write_limit(1, 0);
+        write_ok(ADDRESS_CONTROL, 1);
+        foreach (lanes[lane]) begin
+            lanes[lane].traffic_off();
+            lanes[lane].set_hoard(1);
+            for (int index = 0; index < 32; index++) lanes[lane].class_of[index] = 0;
+            lanes[lane].class_of[queue] = 1;
+            lanes[lane].hold[queue] = 1;
+            lanes[lane].set_flows(0, 32);
+            lanes[lane].flows_random = 1;
+            lanes[lane].packet_min = 1;
+            lanes[lane].packet_max = 4;
+            lanes[lane].enq_percent = 80;
+            lanes[lane].deq_percent = 90;
+            lanes[lane].pick_mask = 'h308;
+            lanes[lane].pick_value = 0;
+            lanes[lane].enq_on = 1;
+            lanes[lane].deq_on = 1;
+            lanes[lane].deq_visible_only = 1;
+            left[lane] = 0;
+            burst[lane] = 0;
+        end
+        // Append in bursts, and end the packet once the walk has freed every cell sent so far
+        repeat (2000) begin
+            foreach (lanes[lane]) begin
+                if (lanes[lane].ops.size() == 0) begin
+                    if (burst[lane] == 0 && random.chance(10)) burst[lane] = random.range(2, 12);
+                    if (burst[lane] > 0) begin
+                        qm_packet open = lanes[lane].model.queues[queue].open_packet;
+                        bit sop = left[lane] == 0;
+                        if (sop) left[lane] = random.range(200, 400);
+                        left[lane]--;
+                        burst[lane]--;
+                        if (!sop && open != null && open.dropped && open.outstanding == 0) left[lane] = 0;
+                        push_enq(lane, queue, sop, left[lane] == 0, 1, 'h308, 'h008);
+                    end
+                end
+            end
+            wait_cycles(1);
+        end
+        wait_ops();
+        drain("banks chase", 3000);
+        wait_responses();
+        check_cells("banks chase");
     endtask
 
     // Measure the sweep interval
@@ -649,6 +705,71 @@
         wait_cycles(100);
         drain("resets", 1000);
         wait_responses();
+
+        // Release a core reset in test mode, where the pin bypasses the synchronizer
+        $display("cycle %0d: resets: core reset released in test mode", cycle);
+        write_limit(6, 66);
+        @(negedge core_clk);
+        core_rst_n = 0;
+        wait_cycles(2);
+        test_mode = 1;
+        wait_cycles(6);
+        core_rst_n = 1;
+        wait_ready("core reset in test mode");
+        wait_core_ready();
+        check_limits();
+
+        // Leave test mode through another core reset
+        @(negedge core_clk);
+        core_rst_n = 0;
+        wait_cycles(2);
+        test_mode = 0;
+        wait_cycles(6);
+        core_rst_n = 1;
+        wait_ready("core reset leaving test mode");
+        wait_core_ready();
+        foreach (lanes[lane]) begin
+            lanes[lane].set_flows(0, 16);
+            lanes[lane].enq_on = 1;
+            lanes[lane].deq_on = 1;
+        end
+        wait_cycles(150);
+        drain("resets after test mode", 1000);
+        wait_responses();
+    endtask
+
+    // Drop mbist_mode for eight cycles in mid-march, against the mode rules, because nothing else at
+    // the pins makes a macro fail. The collars lose those cycles' operations and each slice's table
+    // clear writes zeros from word 0. In the solid down r0 w1 element (near word 205) the link banks
+    // lose writes of 1 and the table zeros are what r0 expects. In the checkerboard up r0 w1 element
+    // (near word 187) every macro fails. Offsets count from the end of the start write.
+    localparam int BIST_GLITCH_SOLID = 1380;
+    localparam int BIST_GLITCH_CHECKERBOARD = 3190;
+    localparam int BIST_GLITCH_CYCLES = 8;
+
+    function automatic logic [47:0] bist_link_banks();
+        logic [47:0] mask = '0;
+        for (int slice = 0; slice < LANES; slice++) mask[6 * slice +: 4] = 4'hF;
+        return mask;
+    endfunction
+
+    task automatic bist_glitch_run(int offset, logic [47:0] expected, string what);
+        int value;
+        int polls = 0;
+        write_ok(ADDRESS_BIST_CONTROL, 1);
+        wait_cycles(offset - (cycle - ahb_end));
+        mbist_mode = 0;
+        wait_cycles(BIST_GLITCH_CYCLES);
+        mbist_mode = 1;
+        value = 0;
+        while (!value[1] && polls < 1000) begin
+            wait_cycles(64);
+            read_ok(ADDRESS_BIST_STATUS, value);
+            polls++;
+        end
+        expect_read(ADDRESS_BIST_STATUS, 6, {"BIST_STATUS after a ", what});
+        expect_read(ADDRESS_BIST_FAIL_LOW, expected[31:0], {"BIST_FAIL_LOW after a ", what});
+        expect_read(ADDRESS_BIST_FAIL_HIGH, {16'd0, expected[47:32]}, {"BIST_FAIL_HIGH after a ", what});
     endtask
 
     // Run the memory BIST
@@ -657,7 +778,7 @@
         int cycles;
         int started;
         int polls = 0;
-        watchdog_limit = 12000;
+        watchdog_limit = 24000;
 
         // Start outside BIST mode
         write_ok(ADDRESS_BIST_CONTROL, 1);
@@ -690,7 +811,12 @@
         read_ok(ADDRESS_STATUS, value);
         if (value[1:0] != 2'b11) qm_log::error(cycle, $sformatf("STATUS reads %08h in BIST mode", value));
 
+        // Break every macro of every slice, then check that the next run clears the flags
+        $display("cycle %0d: bist: march with mbist_mode dropped in the checkerboard background", cycle);
+        bist_glitch_run(BIST_GLITCH_CHECKERBOARD, {48{1'b1}}, "march broken in the checkerboard background");
+
         // Run the march, with a second start ignored while it is busy
+        $display("cycle %0d: bist: clean march", cycle);
         write_ok(ADDRESS_BIST_CONTROL, 1);
         started = ahb_end;
         expect_read(ADDRESS_BIST_STATUS, 1, "BIST_STATUS while the march runs");
@@ -712,6 +838,10 @@
         end
         if (bist_noise != 0) qm_log::error(cycle, $sformatf("bist: %0d cycles with a credit, free pointer or response in BIST mode", bist_noise));
         $display("FIGURE bist_cycles %0d", value);
+
+        // Break the link banks alone, in the solid background
+        $display("cycle %0d: bist: march with mbist_mode dropped in the solid background", cycle);
+        bist_glitch_run(BIST_GLITCH_SOLID, bist_link_banks(), "march broken in the solid background");
 
         // Leave BIST through a core reset
         $display("cycle %0d: bist: leaving BIST mode", cycle);

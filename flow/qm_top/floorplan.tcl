@@ -56,17 +56,170 @@ foreach inst [find_macros] {
     note "placed u_slice_$slice at $x $y"
 }
 
-# Keep logic out of the channels between slices, which carry only routing
-# and the repeaters that repair adds
+# The fences below keep the logic out of the channels between slices, which
+# carry only routing and the repeaters that repair adds. The channels get no
+# soft blockage, because global placement counts one into the fixed area of
+# every fence and then diverges (GPL-0304).
 set array_x1 [lindex $slice_x 0]
 set array_x2 [expr {[lindex $slice_x end] + $slice_width}]
 set array_y1 [lindex $slice_y 0]
 set array_y2 [expr {[lindex $slice_y end] + $slice_height}]
-foreach x [lrange $slice_x 1 end] {
-    create_blockage -region [list [expr {$x - $channel}] $array_y1 $x $array_y2] -soft
+
+# Name the fence of a register. Synthesis names a register after the net
+# it drives, so registers on the top's own nets carry those names, and
+# their bit tells the slice or column.
+proc fence_of {name} {
+    if {[regexp {^u_drop_counters\.gen_bank\[(\d)\]\.} $name -> slice]} {
+        return bank_$slice
+    }
+    if {[regexp {^u_drop_counters\.bank_count\[(\d+)\]} $name -> bit]} {
+        return bank_[expr {$bit / 32}]
+    }
+    if {[regexp {^(ptr_|gen_lane\[\d\]\.u_station\.lane_ptr)} $name]} {
+        return east
+    }
+    if {[regexp {^(free_cell|gen_lane\[\d\]\.u_station\.)} $name]} {
+        return west
+    }
+    if {[regexp {^(u_bist_sequencer\.|bist_)} $name]} {
+        return bist
+    }
+    if {[regexp {^(u_registers\.|u_ahb_slave\.|u_timestamp\.|gen_column\[0\]\.u_stage\.timestamp|h[a-z]+|request|response|cfg_|drop_|core_ready_seen|mbist_seen)} $name]} {
+        return registers
+    }
+    return ""
 }
-foreach y [lrange $slice_y 1 end] {
-    create_blockage -region [list $array_x1 [expr {$y - $channel}] $array_x2 $y] -soft
+
+# Collect the registers of each fence and the logic cone in front of them.
+# A gate in the cones of two fences stays free.
+proc fence_members {} {
+    set members [dict create]
+    set free 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isSequential]} {
+            continue
+        }
+        set fence [fence_of [string map {\\ {}} [$inst getName]]]
+        if {$fence eq ""} {
+            incr free
+        } else {
+            dict lappend members $fence $inst
+        }
+    }
+    note "$free registers stay outside the fences"
+    set owner [dict create]
+    dict for {fence flops} $members {
+        set seen [dict create]
+        set queue $flops
+        while {[llength $queue]} {
+            set inst [lindex $queue end]
+            set queue [lrange $queue 0 end-1]
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || ![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {CLK SE SI}} {
+                    continue
+                }
+                foreach driver [$net getITerms] {
+                    if {![$driver isOutputSignal]} {
+                        continue
+                    }
+                    set gate [$driver getInst]
+                    set master [$gate getMaster]
+                    if {[$master isBlock] || [$master isSequential] || [dict exists $seen $gate]} {
+                        continue
+                    }
+                    dict set seen $gate 1
+                    lappend queue $gate
+                    if {[dict exists $owner $gate] && [dict get $owner $gate] ne $fence} {
+                        dict set owner $gate shared
+                    } else {
+                        dict set owner $gate $fence
+                    }
+                }
+            }
+        }
+    }
+    dict for {gate fence} $owner {
+        if {$fence ne "shared"} {
+            dict lappend members $fence $gate
+        }
+    }
+    return $members
+}
+set fence_cells [fence_members]
+
+# Size each fence from its cell area at the fence density. The strip fences
+# run the height of the west and east strips, the others the height of the
+# north or south strip, each kept the inset away from the strip's edges.
+set core_x1 $core_margin
+set core_y1 $core_margin
+set core_x2 [expr {$core_margin + $core_width}]
+set core_y2 [expr {$core_margin + $core_height}]
+set north_y1 [expr {$array_y2 + $macro_halo + $fence_inset}]
+set north_y2 [expr {$core_y2 - $fence_inset}]
+set south_y1 [expr {$core_y1 + $fence_inset}]
+set south_y2 [expr {$array_y1 - $macro_halo - $fence_inset}]
+set fence_area [dict create]
+dict for {fence cells} $fence_cells {
+    set area 0.0
+    foreach inst $cells {
+        set master [$inst getMaster]
+        set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    }
+    dict set fence_area $fence $area
+}
+proc fence_width {fence height} {
+    set width [expr {[dict get $::fence_area $fence] / ($::fence_density * $height)}]
+    return [snap [expr {max($width, $::fence_width_min)}] 0.216]
+}
+
+# Place the fences: stations in the middle of the west and east strips,
+# both banks of a column at the east end of the north strip above it, near
+# the slices' drop pins, and the registers and the sequencer in the middle.
+# The column stages get no fence. Global placement diverges (GPL-0304) in
+# its incremental pass on fences of a few dozen cells, and each stage
+# register has a whole cycle on either side.
+set north_height [expr {$north_y2 - $north_y1}]
+set south_height [expr {$south_y2 - $south_y1}]
+set fence_boxes [dict create \
+    west [list [expr {$core_x1 + $strip_west / 3}] $south_y1 [expr {$core_x1 + 2 * $strip_west / 3}] $north_y2] \
+    east [list [expr {$core_x2 - 2 * $strip_east / 3}] $south_y1 [expr {$core_x2 - $strip_east / 3}] $north_y2]]
+for {set column 0} {$column < $slice_columns} {incr column} {
+    set right [expr {[lindex $slice_x $column] + $slice_width}]
+    foreach slice [list [expr {$column + $slice_columns}] $column] {
+        set left [expr {$right - [fence_width bank_$slice $north_height]}]
+        dict set fence_boxes bank_$slice [list $left $north_y1 $right $north_y2]
+        set right [expr {$left - 1.0}]
+    }
+}
+set left [expr {[lindex $slice_x 2] + 1.0}]
+dict set fence_boxes registers [list $left $north_y1 [expr {$left + [fence_width registers $north_height]}] $north_y2]
+set centre [expr {$core_x1 + $core_width / 2}]
+set half [expr {[fence_width bist $south_height] / 2}]
+dict set fence_boxes bist [list [expr {$centre - $half}] $south_y1 [expr {$centre + $half}] $south_y2]
+
+# Create each fence as an exclusive region with its group
+set placed {}
+dict for {fence box} $fence_boxes {
+    lassign $box x1 y1 x2 y2
+    foreach {other ox1 oy1 ox2 oy2} $placed {
+        if {$x1 < $ox2 && $x2 > $ox1 && $y1 < $oy2 && $y2 > $oy1} {
+            error "fence $fence overlaps fence $other"
+        }
+    }
+    lappend placed $fence $x1 $y1 $x2 $y2
+    set region [odb::dbRegion_create $block $fence]
+    $region setRegionType EXCLUSIVE
+    odb::dbBox_create $region [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+        [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+    set group [odb::dbGroup_create $region $fence]
+    foreach inst [dict get $fence_cells $fence] {
+        $group addInst $inst
+    }
+    set area [dict get $fence_area $fence]
+    note [format "fence %s: %d cells, %.1f um2 in %.1f x %.1f um at %.1f %.1f, %.0f%%" $fence \
+        [llength [dict get $fence_cells $fence]] $area [expr {$x2 - $x1}] [expr {$y2 - $y1}] $x1 $y1 \
+        [expr {100.0 * $area / (($x2 - $x1) * ($y2 - $y1))}]]
 }
 
 # Cut rows under the slices and insert taps

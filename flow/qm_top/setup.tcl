@@ -4,6 +4,11 @@ set design qm_top
 set build_dir build/qm_top
 set macro_masters {}
 set slice_views build/qm_slice/[expr {[info exists ::env(SLICE_VIEWS)] ? $::env(SLICE_VIEWS) : "clocked"}]
+
+# Take the slice's views from another folder, such as a published copy
+if {[info exists ::env(SLICE_VIEWS_DIR)] && $::env(SLICE_VIEWS_DIR) ne ""} {
+    set slice_views $::env(SLICE_VIEWS_DIR)
+}
 set extra_blocks [list qm_slice [dict create \
     lef $slice_views/qm_slice.lef \
     gds $slice_views/qm_slice.gds \
@@ -48,12 +53,18 @@ set slice_rows 2
 set channel 8.0
 set strip_west 12.0
 set strip_east 12.0
-set strip_north 21.0
+set strip_north 30.0
 set strip_south_min 12.0
 set core_margin 1.08
 set macro_halo 1.0
 set macro_orientations {R0}
 set tap_distance 25
+
+# Fences: each group of registers and the logic in front of it, sized for
+# this density and kept this far inside its strip
+set fence_density 0.35
+set fence_inset 3.0
+set fence_width_min 8.0
 
 # Pins by edge, in order along the edge (south to north, west to east)
 set pin_layer_horizontal M4
@@ -69,7 +80,7 @@ set rail_width 0.018
 set rail_pitch 0.54
 set strap_m7 {width 0.544 spacing 0.32 pitch 10.8 offset 2.0}
 set strap_m8 {width 1.6 spacing 1.6 pitch 21.6 offset 4.0}
-set strap_m9 {width 1.6 spacing 1.6 pitch 21.6 offset 4.0}
+set strap_m9 {width 1.6 spacing 18.4 pitch 40.0 offset 6.92}
 set supply_pin_layer M9
 
 # Scan
@@ -78,7 +89,11 @@ set scan_balance 0.10
 set scan_enable_port scan_enable
 set scan_in_ports {scan_in*}
 set scan_out_ports {scan_out*}
-set scan_band 2.16
+# Walk the scan flops in bands about as tall as a strip. The fences put the
+# flops in a few clusters spread over the whole die width, and in bands of
+# a few rows every band would cross the die, which strings hundreds of
+# 800 um nets onto the flops' outputs.
+set scan_band 30.0
 set sync_first_stage {*/meta_reg}
 
 # Placement

@@ -127,13 +127,7 @@ module qm_top (
     logic [7:0]  slice_ptr_empty;
     logic [7:0]  slice_ptr_error;
 
-    // The flow stitches the slice chains to the top ports.
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic [63:0] slice_chain_out;
-    /* verilator lint_on UNUSEDSIGNAL */
-
     assign scan_out = 4'd0;
-    assign slice_scan_out = 64'd0;
 
     // Sequence the core reset
     qm_core_reset u_core_reset (
@@ -362,7 +356,7 @@ module qm_top (
         .error_parity (slice_error_parity[0]),
 
         .scan_in      (slice_scan_in[7:0]),
-        .scan_out     (slice_chain_out[7:0]),
+        .scan_out     (slice_scan_out[7:0]),
         .scan_enable  (scan_enable),
         .test_mode    (test_mode),
         .mbist_mode   (mbist_mode),
@@ -410,7 +404,7 @@ module qm_top (
         .error_parity (slice_error_parity[1]),
 
         .scan_in      (slice_scan_in[15:8]),
-        .scan_out     (slice_chain_out[15:8]),
+        .scan_out     (slice_scan_out[15:8]),
         .scan_enable  (scan_enable),
         .test_mode    (test_mode),
         .mbist_mode   (mbist_mode),
@@ -458,7 +452,7 @@ module qm_top (
         .error_parity (slice_error_parity[2]),
 
         .scan_in      (slice_scan_in[23:16]),
-        .scan_out     (slice_chain_out[23:16]),
+        .scan_out     (slice_scan_out[23:16]),
         .scan_enable  (scan_enable),
         .test_mode    (test_mode),
         .mbist_mode   (mbist_mode),
@@ -506,7 +500,7 @@ module qm_top (
         .error_parity (slice_error_parity[3]),
 
         .scan_in      (slice_scan_in[31:24]),
-        .scan_out     (slice_chain_out[31:24]),
+        .scan_out     (slice_scan_out[31:24]),
         .scan_enable  (scan_enable),
         .test_mode    (test_mode),
         .mbist_mode   (mbist_mode),
@@ -554,7 +548,7 @@ module qm_top (
         .error_parity (slice_error_parity[4]),
 
         .scan_in      (slice_scan_in[39:32]),
-        .scan_out     (slice_chain_out[39:32]),
+        .scan_out     (slice_scan_out[39:32]),
         .scan_enable  (scan_enable),
         .test_mode    (test_mode),
         .mbist_mode   (mbist_mode),
@@ -602,7 +596,7 @@ module qm_top (
         .error_parity (slice_error_parity[5]),
 
         .scan_in      (slice_scan_in[47:40]),
-        .scan_out     (slice_chain_out[47:40]),
+        .scan_out     (slice_scan_out[47:40]),
         .scan_enable  (scan_enable),
         .test_mode    (test_mode),
         .mbist_mode   (mbist_mode),
@@ -650,7 +644,7 @@ module qm_top (
         .error_parity (slice_error_parity[6]),
 
         .scan_in      (slice_scan_in[55:48]),
-        .scan_out     (slice_chain_out[55:48]),
+        .scan_out     (slice_scan_out[55:48]),
         .scan_enable  (scan_enable),
         .test_mode    (test_mode),
         .mbist_mode   (mbist_mode),
@@ -698,7 +692,7 @@ module qm_top (
         .error_parity (slice_error_parity[7]),
 
         .scan_in      (slice_scan_in[63:56]),
-        .scan_out     (slice_chain_out[63:56]),
+        .scan_out     (slice_scan_out[63:56]),
         .scan_enable  (scan_enable),
         .test_mode    (test_mode),
         .mbist_mode   (mbist_mode),

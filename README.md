@@ -38,16 +38,14 @@ The design is not signed off, and its RTL is not frozen yet. Bench figures come 
 
 ## Status
 
-The bench passes all twelve runs on the current RTL, and the slice reaches positive slack through its clock tree. The following is open:
+The bench passes all twelve runs, coverage is 100% of lines and branches at both levels, and the slice is routed to GDS with its hand-off views (`slice_route_3`: 0 router violations, setup +7.4 ps and hold -7.6 ps at FF on the flow's extraction, die 197.424 x 132.300 um at 50.9%). The RTL of the slice is frozen at this commit; the top's RTL may still change for timing. The following is open:
 
-- No full sign-off run has been made, so neither level is signed off.
-- There is no routed database, GDS or hand-off view of either level. Detailed routing of the slice (`slice_route_1`) was stopped in its third pass at 2,242 violations.
-- The top misses timing by 324.2 ps at placement (`top_place_5b`) and has no clock tree or routing. The drop counter banks spread along the north strip and a long `ptr_` output wire to the east edge remain.
-- The 40 ps macro margin is not met.
-- The bench catches 23 of 30 drawn mutants at the slice level and 25 of 30 at the top, against a bar of 26; both stand in `signoff/pending` with their survivors (CI dry run of commit 573e8ee).
-- The slice is far above the planned size, about 60,000 to 70,000 cells against 24,000. The current RTL (commit 56f8c42) places at WNS -6.5 ps with ideal clocks (`slice_place_5`) and has no clock tree or routing.
-- The slice port budgets were derived for a hop of about 540 um and must be derived again for the present outline (about 800 um).
-- IR drop, power, flat timing, DRC, LVS, gate-level simulation, coverage and the project's checks on final databases have not been run, and the pipeline model has not been run again since the walk arbitration and the second store port changed.
+- No full sign-off run has been made on the routed slice, and neither level is signed off. Hold at FF misses by 7.6 ps on the routed slice.
+- The top has no placement on its new floorplan (838.08 x 335.34 um, with placement regions for the stations and counter banks): the last attempt stopped with GPL-0305 in a counter bank's region. Its last placed timing is -324.2 ps (`top_place_5b`).
+- The slice's mutants catch 25 of 30 against a bar of 26 (`signoff/pending`); the top's catch 26 of 30.
+- The scan stitcher leaves the RTL's tie-low cell on each scan_out net; the final stage removes it. The stitcher should also start the top's clock-changing chain with the fabric_clk flops.
+- The slice port budgets were derived for a hop of about 540 um and are not derived again for the present outline.
+- IR drop, power, flat timing, DRC, LVS and the project's checks have not been run on final databases.
 
 ## Documents
 
