@@ -26,8 +26,8 @@ define openroad_stage
 	LEVEL=$(1) STAGE=$(2) $(OPENROAD) flow/$(2).tcl 2>&1 | tee build/$(1)/logs/$(2).log
 endef
 
-.PHONY: FORCE synth-slice floorplan-slice place-slice cts-slice global-route-slice route-slice final-slice views-slice \
-	early-slice clocked-slice synth-top floorplan-top place-top cts-top global-route-top route-top final-top views-top \
+.PHONY: FORCE synth-slice floorplan-slice place-slice cts-slice global-route-slice route-slice eco-slice final-slice views-slice \
+	early-slice clocked-slice synth-top floorplan-top place-top cts-top global-route-top route-top eco-top final-top views-top \
 	ci-place model signoff handoff test picture
 FORCE:
 
@@ -38,6 +38,7 @@ place-slice: $(SLICE)/3_place.odb
 cts-slice: $(SLICE)/4_cts.odb
 global-route-slice: $(SLICE)/5_global_route.odb
 route-slice: $(SLICE)/5_route.odb
+eco-slice: $(SLICE)/6_eco.odb
 final-slice: $(SLICE)/final.gds
 views-slice: $(SLICE)/views/qm_slice.lef
 early-slice: $(SLICE)/early/qm_slice.lef
@@ -74,7 +75,13 @@ $(SLICE)/route.stamp: $(SLICE)/5_global_route.odb FORCE
 $(SLICE)/5_route.odb: $(SLICE)/route.stamp
 	$(call openroad_stage,qm_slice,route)
 
-$(SLICE)/final.stamp: $(SLICE)/5_route.odb FORCE
+$(SLICE)/eco.stamp: $(SLICE)/5_route.odb FORCE
+	@$(STAMP) $@ $< flow/extract.tcl flow/eco.tcl $(SLICE_SETUP)
+$(SLICE)/6_eco.odb: $(SLICE)/eco.stamp
+	$(call openroad_stage,qm_slice,extract)
+	$(call openroad_stage,qm_slice,eco)
+
+$(SLICE)/final.stamp: $(SLICE)/6_eco.odb FORCE
 	@$(STAMP) $@ $< flow/final.tcl flow/lib/merge_gds.py $(SLICE_SETUP)
 $(SLICE)/final.gds: $(SLICE)/final.stamp
 	$(call openroad_stage,qm_slice,final)
@@ -115,6 +122,7 @@ place-top: $(TOP)/3_place.odb
 cts-top: $(TOP)/4_cts.odb
 global-route-top: $(TOP)/5_global_route.odb
 route-top: $(TOP)/5_route.odb
+eco-top: $(TOP)/6_eco.odb
 final-top: $(TOP)/final.gds
 views-top: $(TOP)/views/qm_top.lef
 
@@ -149,7 +157,13 @@ $(TOP)/route.stamp: $(TOP)/5_global_route.odb FORCE
 $(TOP)/5_route.odb: $(TOP)/route.stamp
 	$(call openroad_stage,qm_top,route)
 
-$(TOP)/final.stamp: $(TOP)/5_route.odb FORCE
+$(TOP)/eco.stamp: $(TOP)/5_route.odb FORCE
+	@$(STAMP) $@ $< flow/extract.tcl flow/eco.tcl $(TOP_SETUP)
+$(TOP)/6_eco.odb: $(TOP)/eco.stamp
+	$(call openroad_stage,qm_top,extract)
+	$(call openroad_stage,qm_top,eco)
+
+$(TOP)/final.stamp: $(TOP)/6_eco.odb FORCE
 	@$(STAMP) $@ $< $(SLICE)/$(SLICE_VIEWS)/qm_slice.gds flow/final.tcl flow/lib/merge_gds.py $(TOP_SETUP)
 $(TOP)/final.gds: $(TOP)/final.stamp
 	$(call openroad_stage,qm_top,final)
@@ -180,8 +194,11 @@ signoff:
 	rm -rf $(SLICE) $(TOP)
 	$(MAKE) early-slice views-slice
 	$(MAKE) SLICE_VIEWS=views views-top
-	signoff run signoff/qm_slice.toml
-	signoff run signoff/qm_top.toml
+	@failed=""; \
+	signoff run signoff/qm_slice.toml || failed="$$failed qm_slice"; \
+	signoff run signoff/qm_top.toml || failed="$$failed qm_top"; \
+	$(MAKE) -f flow/checks.mk check-all || failed="$$failed checks"; \
+	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi
 
 # Draw one database for a run record: make picture ODB=... PICTURE=runs/NAME.png
 picture:

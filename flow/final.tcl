@@ -1,7 +1,7 @@
 # Final stage
 
 source flow/lib/common.tcl
-load_stage $build_dir/5_route.odb
+load_stage $build_dir/6_eco.odb
 set clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]

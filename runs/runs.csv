@@ -16,4 +16,4 @@ slice_place_5,56f8c42,place,-6.5,-27.9,0.1,,,10217.8
 slice_cts_2,56f8c42,cts,0.1,0.0,-0.2,,,10868.3
 slice_route_2,56f8c42,global route (detailed not started),-0.1,-0.1,0.0,0,,10893.8
 slice_cts_3,4541bc6,cts,0.0,0.0,0.0,,,10861.9
-slice_route_3,uncommitted,final (routed, GDS and views),7.4,0.0,-7.6,0,0,10876.3
+slice_route_3,13ddc48,final (routed, GDS and views),7.4,0.0,-7.6,0,0,10876.3

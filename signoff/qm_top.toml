@@ -214,3 +214,8 @@ sources.VSS = [
 module = "qm_slice_config"
 text = ["data_q[15] ? 15'h7FFF"]
 reason = "qm_registers saturates every class limit before the write reaches the slices, so cfg_data[15] is always 0 at a slice"
+
+# Memory BIST of every macro, as the bench reads it
+[[goal]]
+figure = "bench_bist_cycles"
+max = 20000

@@ -775,6 +775,9 @@
     // Run the memory BIST
     task automatic test_bist();
         int value;
+        int fail_low;
+        int fail_high;
+        logic [47:0] fail_map;
         int cycles;
         int started;
         int polls = 0;
@@ -832,6 +835,14 @@
         expect_read(ADDRESS_BIST_STATUS, 2, "BIST_STATUS after the march");
         expect_read(ADDRESS_BIST_FAIL_LOW, 0, "BIST_FAIL_LOW");
         expect_read(ADDRESS_BIST_FAIL_HIGH, 0, "BIST_FAIL_HIGH");
+
+        // Print each macro's result as read over AHB-Lite
+        read_ok(ADDRESS_BIST_FAIL_LOW, fail_low);
+        read_ok(ADDRESS_BIST_FAIL_HIGH, fail_high);
+        fail_map = {fail_high[15:0], fail_low};
+        for (int macro = 0; macro < 48; macro++) begin
+            $display("BIST macro %0d %s", macro, fail_map[macro] ? "fail" : "pass");
+        end
         read_ok(ADDRESS_BIST_CYCLES, value);
         if (value < 5120 || value > BIST_CYCLES_MAX || value > cycles) begin
             qm_log::error(cycle, $sformatf("BIST_CYCLES reads %0d, with the march seen done within %0d cycles", value, cycles));

@@ -168,9 +168,22 @@ proc stitch_scan_chains {count in_pattern out_pattern first_stage_pattern lockup
             incr index
         }
 
-        # Drive the chain's output port from its own buffer
+        # The RTL ties each scan_out port low; once the port moves to the
+        # chain, remove the tie cell and its net if they drive nothing else.
         set port [$block findBTerm [lindex $out_ports $chain]]
+        set old_net [$port getNet]
         $port disconnect
+        if {$old_net ne "NULL" && [llength [$old_net getBTerms]] == 0} {
+            set iterms [$old_net getITerms]
+            if {[llength $iterms] == 1} {
+                set tie [[lindex $iterms 0] getInst]
+                if {[string match TIE* [[$tie getMaster] getName]]} {
+                    odb::dbInst_destroy $tie
+                    odb::dbNet_destroy $old_net
+                }
+            }
+        }
+        # Drive the chain's output port from its own buffer
         set out_net [odb::dbNet_create $block scan_out_chain_$chain]
         $port connect $out_net
         set buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_$chain]

@@ -86,7 +86,9 @@ set sync_first_stage {*/meta_reg}
 set dont_use_place {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* ICG* DHL* DLL*}
 set place_density 0.62
 set setup_margin 0.0
-set hold_margin 0.010
+# Margins are in ps, the Liberty time unit: the routed slice missed hold
+# at FF by 7.6 ps when repaired to zero after the clock tree
+set hold_margin 10.0
 
 # Clock tree
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
