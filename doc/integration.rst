@@ -24,8 +24,8 @@ Pins of the top
 Edge  Ports                                               Budget at the pins
 ===== =================================================== ==============================
 west  ``enq_*``, ``deq_*``, ``free_*``, grouped by lane,  ``enq_`` and ``free_`` 470 ps,
-      lanes 0 to 3 in the north half and lanes 4 to 7     ``deq_`` 590 ps
-      in the south half
+      lanes 0 to 3 in the south half and lanes 4 to 7     ``deq_`` 590 ps
+      in the north half
 east  ``ptr_*``, grouped by lane in the same way          530 ps
 north ``fabric_clk``, ``fabric_rst_n``, ``h*`` (AHB-Lite) 1.25 ns on ``fabric_clk``
 south ``core_clk``, ``core_rst_n``, ``scan_enable``,      ``core_rst_n`` asynchronous,

@@ -81,7 +81,7 @@ carries it across the crossing and answers OKAY or ERROR.
 Transfer                                    Data phase
 =========================================== ==============================================
 ID or STATUS                                no wait states, OKAY
-core-domain register, core out of reset     8 wait states (9 if a synchronizer resolves late), OKAY
+core-domain register, core out of reset     8 or 9 wait states (10 if a synchronizer resolves late), OKAY
 core-domain register, ``core_ready`` low    3 wait states, then the two-cycle ERROR
 bad size, alignment or address              the two-cycle ERROR
 =========================================== ==============================================
@@ -96,9 +96,10 @@ Clock crossings
 The register crossing is a four-phase handshake with held data. The fabric
 side loads the transfer into ``held_write``, ``held_address`` and
 ``held_data`` and raises ``handshake_request``. The core side synchronizes
-the request and copies the held registers into its own. It then waits two
-cycles (states ``SELECT`` and ``COLLECT``) for the drop counter read, executes
-the access on the third edge, and on that edge loads the read data into
+the request and copies the held registers into its own. It then waits three
+cycles (states ``SELECT``, ``SNAPSHOT`` and ``COLLECT``) for the drop counter
+read, whose class is registered beside each bank before the bank takes the
+counter, executes the access on the fourth edge, and on that edge loads the read data into
 ``read_hold`` and raises ``handshake_acknowledge``. Writes wait as well, so
 every core-domain register takes the same time. The fabric
 side synchronizes the acknowledge, takes ``read_hold`` into
@@ -398,8 +399,8 @@ fit in a strip 5 um tall along the north edge. The north strip is the larger sha
 holds the drop counters and the registers, and both strips carry the lane
 wires of their row, which cannot cross a slice on M2 to M6.
 
-No placement of this outline has finished yet, so the placed fill of
-each strip is not known.
+The placed fill of each strip has not been measured. The whole top is at
+76.0% in ``top_place_9``, counting the slices.
 
 Fences
 ~~~~~~
@@ -407,8 +408,11 @@ Fences
 Each group of registers below is kept in an exclusive region together with
 the logic cone in front of it. A gate in the cones of two groups stays
 free. The floorplan sizes each fence from the cell area of its group at a
-density of 35%, and keeps it 3 um inside its strip, so repair buffers that
-are placed outside the fence stay near it.
+density of 30%, and keeps it 3 um inside its strip, so repair buffers that
+are placed outside the fence stay near it. Global placement pads every cell
+by two sites, so a fence sized at 35% was 46% full against its target of
+50%, and the repair inside timing-driven placement had no room to grow a
+cell (``top_place_6``).
 
 ============= ========================================== ===============================
 Fence         Contents                                   Place
@@ -437,7 +441,10 @@ registers on the top's own nets (``ptr_cell``, ``column_timestamp``,
 ``u_drop_counters.bank_count`` and the like) carry those names. The
 floorplan assigns them to fences by these names, and a change in the RTL
 that renames a net must be checked in the floorplan log, which counts the
-registers left outside the fences.
+registers left outside the fences. Synthesis also flattens
+``bank_count`` with element 0 in the top word, so the floorplan maps bit
+ranges to banks in that order, and it stops if any net runs from one bank's
+fence into another's.
 
 Power grid
 ~~~~~~~~~~

@@ -72,8 +72,10 @@ proc fence_of {name} {
     if {[regexp {^u_drop_counters\.gen_bank\[(\d)\]\.} $name -> slice]} {
         return bank_$slice
     }
+    # Synthesis flattens the unpacked array bank_count with its element 0
+    # in the most significant word, so bits 224 to 255 belong to bank 0.
     if {[regexp {^u_drop_counters\.bank_count\[(\d+)\]} $name -> bit]} {
-        return bank_[expr {$bit / 32}]
+        return bank_[expr {7 - $bit / 32}]
     }
     if {[regexp {^(ptr_|gen_lane\[\d\]\.u_station\.lane_ptr)} $name]} {
         return east
@@ -147,6 +149,39 @@ proc fence_members {} {
     return $members
 }
 set fence_cells [fence_members]
+
+# Check that no bank drives a cell of another bank. A register assigned to
+# the wrong bank pulls its whole logic cone across the north strip.
+set bank_of [dict create]
+dict for {fence cells} $fence_cells {
+    if {[string match bank_* $fence]} {
+        foreach inst $cells {
+            dict set bank_of $inst $fence
+        }
+    }
+}
+set crossing 0
+foreach net [$block getNets] {
+    set driver_bank ""
+    set load_banks {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![dict exists $bank_of $inst]} {
+            continue
+        }
+        if {[$iterm isOutputSignal]} {
+            set driver_bank [dict get $bank_of $inst]
+        } else {
+            lappend load_banks [dict get $bank_of $inst]
+        }
+    }
+    if {$driver_bank ne "" && [llength [lsearch -all -inline -not -exact $load_banks $driver_bank]]} {
+        incr crossing
+    }
+}
+if {$crossing} {
+    error "$crossing nets run from one counter bank into another"
+}
 
 # Size each fence from its cell area at the fence density. The strip fences
 # run the height of the west and east strips, the others the height of the
@@ -251,9 +286,19 @@ proc lane_ports {patterns lanes} {
 # Place the lane pins west and east, lanes 0 to 3 beside the south row
 place_edge_pins [lane_ports $pins_west 8] west $core_margin [expr {$die_height - $core_margin}]
 place_edge_pins [lane_ports $pins_east 8] east $core_margin [expr {$die_height - $core_margin}]
-place_edge_pins [ports_matching $pins_north] north $core_margin [expr {$die_width - $core_margin}]
 
-# Place each slice column's chain pins below it, the clock under the centre channel
+# Place the AHB-Lite pins together above the registers fence, which holds
+# every flop that they reach
+set north_ports [ports_matching $pins_north]
+lassign [dict get $fence_boxes registers] registers_x1 - registers_x2 -
+set centre [expr {($registers_x1 + $registers_x2) / 2}]
+set half [expr {[llength $north_ports] * $pin_group_pitch / 2}]
+place_edge_pins $north_ports north [expr {$centre - $half}] [expr {$centre + $half}]
+
+# Place each slice column's chain pins below it, the clock under the centre
+# channel, and the top's own scan and mode pins just west of the clock. The
+# top's chains begin and end in the north strip and the mode pins reach every
+# slice, so their pins stand at the foot of the channel to the north strip.
 set centre [expr {[lindex $slice_x 2] - $channel / 2}]
 set south {}
 for {set column 0} {$column < $slice_columns} {incr column} {
@@ -273,7 +318,9 @@ foreach port [ports_matching $pins_south] {
     }
 }
 set half [expr {[llength $south] / 2}]
-place_edge_pins [concat $others [lrange $south 0 $half-1]] south $core_margin [expr {$centre - 1.0}]
+set others_x [expr {$centre - 1.0 - [llength $others] * $pin_group_pitch}]
+place_edge_pins [lrange $south 0 $half-1] south $core_margin $others_x
+place_edge_pins $others south $others_x [expr {$centre - 1.0}]
 place_edge_pins [list $clock_port] south [expr {$centre - 0.024}] [expr {$centre + 0.024}]
 place_edge_pins [lrange $south $half end] south [expr {$centre + 1.0}] [expr {$die_width - $core_margin}]
 

@@ -61,14 +61,19 @@ set macro_orientations {R0}
 set tap_distance 25
 
 # Fences: each group of registers and the logic in front of it, sized for
-# this density and kept this far inside its strip
-set fence_density 0.35
+# this density and kept this far inside its strip. Global placement pads
+# every cell by two sites, which brings a fence of 35% to 46% against its
+# target of 50%, and the repair inside timing-driven placement then has no
+# room to grow a cell. At 30% the padded fill is about 40%.
+set fence_density 0.30
 set fence_inset 3.0
 set fence_width_min 8.0
 
-# Pins by edge, in order along the edge (south to north, west to east)
+# Pins by edge, in order along the edge (south to north, west to east), and
+# the pitch of the pins that stand together beside the logic they serve
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
+set pin_group_pitch 1.0
 set pins_west {enq_* deq_* free_*}
 set pins_east {ptr_*}
 set pins_north {fabric_clk fabric_rst_n h*}
@@ -100,7 +105,7 @@ set sync_first_stage {*/meta_reg}
 set dont_use_place {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* ICG* DHL* DLL*}
 set place_density 0.50
 set setup_margin 0.0
-set hold_margin 0.010
+set hold_margin 10.0
 
 # Clock tree
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}

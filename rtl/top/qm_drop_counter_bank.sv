@@ -14,6 +14,7 @@ module qm_drop_counter_bank (
     logic        event_valid;
     logic [2:0]  event_class;
     logic [31:0] count [8];
+    logic [2:0]  read_select;
 
     // Register the drop event beside the slice
     always_ff @(posedge core_clk) begin
@@ -39,9 +40,17 @@ module qm_drop_counter_bank (
         end
     end
 
+    // Register the class of a read beside the bank
+    // Every bank takes the same class, and synthesis would merge the eight
+    // copies into one register that drives the whole north strip. The keep
+    // attribute holds one copy per bank.
+    (* keep *) always_ff @(posedge core_clk) begin
+        read_select <= read_class;
+    end
+
     // Take one counter for a read
     always_ff @(posedge core_clk) begin
-        read_count <= count[read_class];
+        read_count <= count[read_select];
     end
 
 endmodule

@@ -47,6 +47,7 @@ module qm_registers (
     typedef enum logic [2:0] {
         WAIT_REQUEST,
         SELECT,
+        SNAPSHOT,
         COLLECT,
         EXECUTE,
         HOLD_ACK
@@ -197,10 +198,14 @@ module qm_registers (
                     end
                 end
 
-                // Wait for the two registered stages of the drop counter read.
+                // Wait for the three registered stages of the drop counter read.
                 // Writes wait as well, which keeps one access time for every
                 // core-domain register.
                 SELECT: begin
+                    core_state <= SNAPSHOT;
+                end
+
+                SNAPSHOT: begin
                     core_state <= COLLECT;
                 end
 
