@@ -17,3 +17,12 @@ slice_cts_2,56f8c42,cts,0.1,0.0,-0.2,,,10868.3
 slice_route_2,56f8c42,global route (detailed not started),-0.1,-0.1,0.0,0,,10893.8
 slice_cts_3,4541bc6,cts,0.0,0.0,0.0,,,10861.9
 slice_route_3,13ddc48,final (routed, GDS and views),7.4,0.0,-7.6,0,0,10876.3
+top_place_6,uncommitted,place (stopped in the timing-driven repair),,,,,,
+top_place_7,uncommitted,place,0.7,0.0,-12.7,,,3044.6
+top_cts_2,uncommitted,cts,-119.0,-176.9,-19.4,,,3628.0
+top_cts_3,uncommitted,cts,-32.2,-55.5,7.3,,,3545.4
+top_place_8,uncommitted,place,18.6,0.0,-26.5,,,2918.2
+top_cts_4,uncommitted,cts,-32.7,-32.7,5.0,,,3380.1
+top_place_9,b97a09a,place,129.1,0.0,-26.6,,,2983.6
+top_cts_5,b97a09a,cts,35.8,0.0,9.5,,,3470.7
+top_route_1,b97a09a,global route (repair stopped with GRT-0228),-272.3,-5379.6,,0,,

@@ -88,6 +88,18 @@ package qm_tb_pkg;
         bit flow_finish;
         int enq_budget;
 
+        // Bursts of appends to a few chased queues, sent beside own traffic
+        int chase_first;
+        int chase_count;
+        int chase_class;
+        int chase_mask;
+        int chase_value;
+        int chase_percent;
+        int chase_burst_max;
+        int chase_burst;
+        int chase_queue;
+        int chase_left[QUEUES];
+
         // Own dequeue traffic
         bit deq_on;
         int deq_percent;
@@ -184,6 +196,8 @@ package qm_tb_pkg;
             enq_budget = -1;
             pick_mask = 0;
             pick_value = 0;
+            chase_count = 0;
+            chase_burst = 0;
             deq_visible_only = 0;
             deq_pointer = 0;
             for (int queue = 0; queue < QUEUES; queue++) begin
@@ -216,6 +230,7 @@ package qm_tb_pkg;
             free_credits_sent = 0;
             free_sent_before = 0;
             free_received = 0;
+            chase_burst = 0;
             deq_credits = 0;
             deq_grants = 0;
             ops.delete();
@@ -223,6 +238,7 @@ package qm_tb_pkg;
             expect_code.delete();
             for (int queue = 0; queue < QUEUES; queue++) begin
                 flow_left[queue] = 0;
+                chase_left[queue] = 0;
                 last_request[queue] = LONG_AGO;
                 armed[queue] = 0;
                 probe_cell_of[queue] = -1;
@@ -382,7 +398,8 @@ package qm_tb_pkg;
                 return;
             end
 
-            if (enq_on || probe_on) enq_done = own_enqueue(cycle);
+            if (chase_count > 0) enq_done = chase_enqueue(cycle);
+            if (!enq_done && (enq_on || probe_on)) enq_done = own_enqueue(cycle);
             if (deq_on) deq_done = own_dequeue(cycle);
             if (measuring) begin
                 window_cycles++;
@@ -522,6 +539,27 @@ package qm_tb_pkg;
             end
             flow_left[queue]--;
             if (enq_budget > 0) enq_budget--;
+            return 1;
+        endfunction
+
+        // Append the next cell of a chased packet, and end the packet once its walk has freed every
+        // cell sent so far, so that the next one starts a new walk
+        function bit chase_enqueue(int cycle);
+            qm_packet open;
+            bit sop;
+            if (chase_burst == 0) begin
+                if (!random.chance(chase_percent)) return 0;
+                chase_burst = random.range(1, chase_burst_max);
+                chase_queue = chase_first + random.range(0, chase_count - 1);
+            end
+            if (enq_credits == 0 || pick_pointer(chase_mask, chase_value) < 0) return 0;
+            open = model.queues[chase_queue].open_packet;
+            sop = chase_left[chase_queue] == 0;
+            if (sop) chase_left[chase_queue] = random.range(100, 300);
+            else if (open != null && open.dropped && open.outstanding == 0) chase_left[chase_queue] = 1;
+            chase_left[chase_queue]--;
+            chase_burst--;
+            send_enqueue(cycle, chase_queue, sop, chase_left[chase_queue] == 0, chase_class, chase_mask, chase_value);
             return 1;
         endfunction
 

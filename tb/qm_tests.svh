@@ -220,56 +220,56 @@
         banks_chase();
     endtask
 
-    // Chase bursts of appends to an expired queue with its drop walk. The queue's cells and those of
-    // the live queues come from bank 0, so dequeues hold the bank and its write buffer fills up to the
-    // enqueue's room check, while the walk asks for words that may still wait in the buffer.
+    // Chase bursts of appends to four expired queues with their drop walks. Every cell comes from bank 0,
+    // so the walks and the dequeues of a backlog hold the bank while the enqueue writes wait in its write
+    // buffer, and a walk often asks for the word of a cell appended a few cycles before.
+    localparam int CHASE_FIRST = 120;
+    localparam int CHASE_QUEUES = 4;
+    localparam int CHASE_FILL = 250;
+    localparam int CHASE_CYCLES = 2500;
+
     task automatic banks_chase();
-        int queue = 120;
-        int left[LANES];
-        int burst[LANES];
         $display("cycle %0d: banks: walks chasing appends in bank 0", cycle);
         watchdog_limit = cycle + 8000;
         write_limit(1, 0);
         write_ok(ADDRESS_CONTROL, 1);
+
+        // Build a backlog of bank 0 cells
         foreach (lanes[lane]) begin
             lanes[lane].traffic_off();
             lanes[lane].set_hoard(1);
+            lanes[lane].newest_first = 1;
             for (int index = 0; index < 32; index++) lanes[lane].class_of[index] = 0;
-            lanes[lane].class_of[queue] = 1;
-            lanes[lane].hold[queue] = 1;
+            lanes[lane].hold_range(CHASE_FIRST, CHASE_QUEUES, 1);
             lanes[lane].set_flows(0, 32);
             lanes[lane].flows_random = 1;
-            lanes[lane].packet_min = 1;
-            lanes[lane].packet_max = 4;
-            lanes[lane].enq_percent = 80;
-            lanes[lane].deq_percent = 90;
-            lanes[lane].pick_mask = 'h308;
+            lanes[lane].packet_min = 4;
+            lanes[lane].packet_max = 8;
+            lanes[lane].pick_mask = 'h300;
             lanes[lane].pick_value = 0;
             lanes[lane].enq_on = 1;
+        end
+        wait_cycles(CHASE_FILL);
+
+        // Append in bursts of one to three cells while the backlog is dequeued
+        foreach (lanes[lane]) begin
+            lanes[lane].enq_on = 0;
+            lanes[lane].deq_percent = 50;
             lanes[lane].deq_on = 1;
             lanes[lane].deq_visible_only = 1;
-            left[lane] = 0;
-            burst[lane] = 0;
+            lanes[lane].chase_first = CHASE_FIRST;
+            lanes[lane].chase_count = CHASE_QUEUES;
+            lanes[lane].chase_class = 1;
+            lanes[lane].chase_mask = 'h300;
+            lanes[lane].chase_value = 0;
+            lanes[lane].chase_percent = 30;
+            lanes[lane].chase_burst_max = 3;
         end
-        // Append in bursts, and end the packet once the walk has freed every cell sent so far
-        repeat (2000) begin
-            foreach (lanes[lane]) begin
-                if (lanes[lane].ops.size() == 0) begin
-                    if (burst[lane] == 0 && random.chance(10)) burst[lane] = random.range(2, 12);
-                    if (burst[lane] > 0) begin
-                        qm_packet open = lanes[lane].model.queues[queue].open_packet;
-                        bit sop = left[lane] == 0;
-                        if (sop) left[lane] = random.range(200, 400);
-                        left[lane]--;
-                        burst[lane]--;
-                        if (!sop && open != null && open.dropped && open.outstanding == 0) left[lane] = 0;
-                        push_enq(lane, queue, sop, left[lane] == 0, 1, 'h308, 'h008);
-                    end
-                end
-            end
-            wait_cycles(1);
+        wait_cycles(CHASE_CYCLES);
+        foreach (lanes[lane]) begin
+            $display("cycle %0d: banks chase lane %0d: %0d packets dropped", cycle, lane, lanes[lane].model.dropped_total);
+            lanes[lane].chase_count = 0;
         end
-        wait_ops();
         drain("banks chase", 3000);
         wait_responses();
         check_cells("banks chase");
