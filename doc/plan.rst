@@ -203,8 +203,8 @@ Top
 
 The top is a rectangle of 5:2 aspect. The slices stand in four columns and
 two rows, all in R0: ``u_slice_0`` to ``u_slice_3`` in
-the north row from west to east, and ``u_slice_4`` to ``u_slice_7`` in the
-south row. The channels between slices are 8 um wide and hold only routing
+the south row from west to east, and ``u_slice_4`` to ``u_slice_7`` in the
+north row. The channels between slices are 8 um wide and hold only routing
 and repeaters. A strip on each side holds the top's logic:
 
 ============ ======================================================= ===========
@@ -255,10 +255,10 @@ end. The hop was taken to the farthest placed slice (about 540 um of wire
 at the first outline, see Floorplan), so the same numbers hold for every
 instance.
 
-Note that the present outline makes the longest hop about 800 um. The
-budgets below have not been derived again for it, and this is open. Until
-that derivation is done, the table is the one that the slice constraints
-use, and the top's placement runs do not yet show whether it holds.
+The present outline makes the longest lane hop about 800 um, and the
+budgets for it are derived at the end of this section. The table gives the
+figures that the slice constraints use now, which were derived for the
+540 um hop of the first outline.
 
 ======================== ============================================= ======== ========
 Group                    Ports                                         Max (ps) Min (ps)
@@ -342,11 +342,37 @@ pin. A pin buffer, up to 120 um of M4 or M5 and a register take about
 keeps most of its share as margin on purpose, because the top's wire is
 the less certain part of each hop.
 
-At a hop of about 630 um the same arithmetic gives 443 ps for an input,
-473 ps for a broadcast input and 380 ps for an output, so the table held
-with less margin at that length. The hop of about 800 um at the present
-outline is beyond the length that was checked, and a broadcast input or
-an output may no longer fit its budget there.
+At the present outline a lane hop is up to about 800 um, which is six
+BUFx12f segments of about 133 um, or about 377 ps of line at SS. The same
+arithmetic gives (91 + 377) x 1.05 + 40 = 531 ps for an input, so 640 ps
+with the 20% margin, and (377 + 31) x 1.05 + 40 = 468 ps for an output, so
+560 ps. The broadcast inputs keep 520 ps, because the column stages of the
+top register them above each slice column, which leaves a hop of about
+130 um. The slice then keeps 1,176 - 35 - 640 = 501 ps on the input side
+and 581 ps on the output side, still several times the 110 ps and 170 ps
+it needs.
+
+============== =============== ===============
+Group          Constraints now Derived for the
+                               800 um hop
+============== =============== ===============
+west inputs    480 ps          640 ps
+west outputs   400 ps          560 ps
+east outputs   400 ps          560 ps
+broadcast      520 ps          520 ps
+============== =============== ===============
+
+The slice constraints and the sign-off configuration of the slice still
+carry the first figures, because changing them rebuilds the slice from its
+floorplan. They move to the derived figures at the next rebuild of the
+slice. The top's placement does not yet hold the derived budgets at the
+far slices. Its repair stops once a whole path from a station register to a
+slice register has positive slack, so it leaves slow repeaters on a hop
+whose slice side is short. In ``top_place_8`` the west input
+``u_slice_7/free_credit`` arrived at 693 ps and the hop from
+``u_slice_3/enq_credit`` to its station register took 602 ps, on
+placement parasitics with ideal clocks. The flat timing check of the
+budgets in every position stays open until the top is constrained to them.
 
 In the shift mode a scan hop is at most one hop of this kind at 100 MHz, so
 3,000 ps on each side of a 10 ns cycle leaves both levels more than 6 ns.
@@ -401,10 +427,11 @@ dequeue priority of the link arbiter and the BIST collar mux. The 40 ps
 margin is checked on the routed database by a project script, because the
 sign-off command does not measure it.
 
-No routed slice exists yet. After the clock tree (``slice_cts_1``, RTL
-1c4b4a2) the worst paths into the macros had +36.9 ps and those out of
-them +0.3 ps, so the 40 ps margin is not met. The macros' clock pins are
-to be moved to the branch of the tree that splits those two slacks evenly.
+The flow repairs setup with the macros' delays and checks derated so that
+their paths keep 40 ps at the clock tree stage (``slice_cts_3``: +47.9 ps
+in and +40.5 ps out, estimates). On the routed slice of ``slice_route_4``
+the head table's output path to ``u_link_arbiter.deq_bypass_q`` keeps
+27.7 ps on extracted parasitics, so the 40 ps margin is not met there.
 
 Link banks
 ----------
@@ -630,23 +657,24 @@ typical-only views with a 10% derate, and the top's runs rest on the
 slice's abstract, so their figures are estimates.
 
 ==================== ============ =============================================
-Run                  RTL          Result
+Run                  Commit       Result
 ==================== ============ =============================================
-slice_place_4        7ca40fd      59,696 placed cells, 48.0%, WNS +0.5 ps
 slice_place_5        56f8c42      67,300 placed cells, 48.5%, WNS -6.5 ps,
-                                  TNS -27.9 ps, ideal clocks
-slice_cts_1          1c4b4a2      63,738 cells, 50.7%, WNS +0.3 ps, hold 0.0 ps
-                                  at FF, macro paths +36.9 ps in and +0.3 ps out
-slice_route_1        1c4b4a2      global route without overflow, WNS -0.2 ps,
-                                  detailed routing stopped at 2,242 violations
-top_place_3          top RTL      25,258 cells, 76.1%, WNS -631.5 ps
-top_place_4          top RTL      WNS -601.6 ps, stopped in repair
-so_top3 (bench)      56f8c42      all twelve bench runs pass
+                                  ideal clocks
+slice_cts_3          4541bc6      WNS 0.0 ps, hold 0.0 ps at FF, macro paths
+                                  +47.9 ps in and +40.5 ps out (estimate)
+slice_route_3        13ddc48      routed, WNS +7.4 ps, hold -7.6 ps at FF
+slice_route_4        90156d1      76,879 cells, 52.5%, routed with 0
+                                  violations, WNS +11.5 ps, hold +6.4 ps at
+                                  FF, macro margin 27.7 ps
+so_slice_1           90156d1      full sign-off of the routed slice: 27 checks
+                                  pass, one slew miss, faults and record open
+top_place_9          b97a09a      20,025 cells, 76.0%, WNS +129.1 ps
+top_cts_5            b97a09a      25,448 cells, WNS +35.8 ps, hold +9.5 ps at FF
+top_route_1          b97a09a      global route stopped with GRT-0228,
+                                  -272.3 ps before repair
 ==================== ============ =============================================
 
-No level has a routed database, GDS or hand-off views. The top has no clock
-tree or routing, and it misses timing by about 600 ps. No full sign-off
-run, IR drop, power, flat timing, DRC, LVS, gate-level simulation,
-coverage or project check on a final database has been run. The pipeline
-model has not been run again since the walk arbitration and the second
-store port changed.
+The top has no routed database, GDS or hand-off views, so flat timing, the
+IR split and the top's sign-off have not been run. The scan shift
+simulation has not been run on the routed slice.

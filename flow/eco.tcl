@@ -97,12 +97,60 @@ proc repair_by_swap {delay margin floor} {
     return $swaps
 }
 
-# Repair hold, then setup
+# List the pins over their slew limit
+proc slew_violators {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text \n] {
+        if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
+# Give the driver of each pin over its slew limit the next faster variant
+proc repair_slew_by_swap {floor} {
+    set swaps 0
+    foreach name [slew_violators] {
+        set pin [get_pins $name]
+        if {[get_property $pin direction] ne "output"} {
+            set pin [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+        }
+        set inst [[sta::sta_to_db_pin $pin] getInst]
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master -> stem vt]} {
+            continue
+        }
+        set index [expr {[lsearch $::vt_order $vt] - 1}]
+        if {$index < 0 || ($index == 0 && $::slvt_cells >= $::slvt_limit)} {
+            continue
+        }
+        set new_vt [lindex $::vt_order $index]
+        set slew_before [get_property $pin slew_max]
+        replace_cell [$inst getName] $stem$new_vt
+        if {[pin_slack [get_full_name $pin] min] < $floor || [get_property $pin slew_max] >= $slew_before} {
+            replace_cell [$inst getName] $master
+            continue
+        }
+        incr ::slvt_cells [expr {$new_vt eq "SL"}]
+        incr swaps
+    }
+    return $swaps
+}
+
+# Repair hold, then setup, then slew
 set slvt_cells [dict get [vt_counts] SL]
 set slvt_limit [expr {int($slvt_share_max * [tcl::mathop::+ {*}[dict values [vt_counts]]])}]
 set hold_swaps [repair_by_swap min $eco_hold_margin $eco_setup_floor]
 set setup_swaps [repair_by_swap max $eco_setup_margin $eco_hold_floor]
-note [format "after %d hold and %d setup swaps: setup WNS %.1f ps, hold WNS %.1f ps" \
-    $hold_swaps $setup_swaps [worst_slack -max] [worst_slack -min]]
-report_stage 6_eco
+set slew_swaps [repair_slew_by_swap $eco_hold_floor]
+note "$hold_swaps hold, $setup_swaps setup and $slew_swaps slew swaps, [llength [slew_violators]] pins still over their slew limit"
+
+# Report the repaired database in the final stage, from a new extraction.
+# OpenSTA's worst slack after replace_cell on SPEF parasitics read -1,627.7
+# ps on the routed slice while report_checks and the final stage found no
+# path below +6 ps, so this session reports no figure of its own.
 save_stage $build_dir/6_eco.odb
