@@ -10,6 +10,7 @@ module qm_tb;
     localparam int WATCHDOG_CYCLES = 20000;
     localparam int READY_TIMEOUT = 600;
     localparam int RESET_QUIET = 8;
+    localparam int RESET_REACH = 4;
 
     localparam int ADDRESS_ID = 'h000;
     localparam int ADDRESS_STATUS = 'h004;
@@ -136,6 +137,7 @@ module qm_tb;
     bit core_in_reset = 0;
     bit core_pulse_seen = 0;
     int quiet_left = 0;
+    int reset_edges = 0;
     bit first_reset_done = 0;
     int bist_noise = 0;
     bit ahb_busy = 0;
@@ -173,7 +175,10 @@ module qm_tb;
         // Reset the links while core_rst_n is low, and ignore the lane wires for 8 cycles after it rises,
         // since traffic from before the reset can still arrive in that time
         if (!core_rst_n || core_pulse_seen) begin
-            if (!core_in_reset) top.core_reset(cycle);
+            if (!core_in_reset) begin
+                top.core_reset(cycle);
+                reset_edges = 0;
+            end
             core_in_reset = 1;
             core_pulse_seen = 0;
             quiet_left = RESET_QUIET;
@@ -181,8 +186,12 @@ module qm_tb;
             enq_valid <= '0;
             deq_valid <= '0;
             free_credit <= '0;
+            reset_edges++;
+            check_reset_reach();
         end else if (quiet_left > 0) begin
             quiet_left--;
+            reset_edges++;
+            check_reset_reach();
         end else begin
             if (core_in_reset) first_reset_done = 1;
             core_in_reset = 0;
@@ -196,6 +205,14 @@ module qm_tb;
             end
         end
     end
+
+    // Check that the lanes fall quiet once the reset has reached the stations
+    function void check_reset_reach();
+        if (reset_edges > RESET_REACH && |{enq_credit, deq_credit, free_valid, ptr_valid}) begin
+            qm_log::error(cycle, $sformatf("lane wires active %0d edges after core_rst_n fell: enq_credit %02h deq_credit %02h free_valid %02h ptr_valid %02h",
+                                           reset_edges, enq_credit, deq_credit, free_valid, ptr_valid));
+        end
+    endfunction
 
     // Catch a reset pulse that falls between two edges
     always @(negedge core_rst_n) core_pulse_seen = 1;

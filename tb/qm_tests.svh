@@ -508,16 +508,8 @@
         // Read the counters
         foreach (lanes[lane]) lanes[lane].enq_on = 0;
         wait_cycles(DROP_SETTLE + 16);
-        $display("cycle %0d: aging: reading the drop counters", cycle);
-        check_drop_counts(0, 1);
-        for (int lane = 1; lane < LANES; lane++) begin
-            foreach (limits[class_index]) begin
-                int value;
-                if (class_index != lane && class_index != 3 && class_index != 4) continue;
-                read_ok(ADDRESS_DROP_COUNT + 4 * (CLASSES * lane + class_index), value);
-                top.check_drop_count(lane, class_index, ahb_start, ahb_end, value);
-            end
-        end
+        $display("cycle %0d: aging: reading every drop counter of every slice", cycle);
+        check_drop_counts(0, LANES);
 
         drain("aging", 1500);
         wait_responses();
