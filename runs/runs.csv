@@ -27,3 +27,4 @@ top_place_9,b97a09a,place,129.1,0.0,-26.6,,,2983.6
 top_cts_5,b97a09a,cts,35.8,0.0,9.5,,,3470.7
 top_route_1,b97a09a,global route (repair stopped with GRT-0228),-272.3,-5379.6,,0,,
 slice_route_4,90156d1,final (routed, repaired, GDS, views and sign-off run so_slice_1),11.5,0.0,6.4,0,0,11280.8
+slice_route_4b,e4055cc,final (slew swap in the routed repair; sign-off run so_slice_2),11.5,0.0,6.4,0,0,11280.8

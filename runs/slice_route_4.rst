@@ -87,5 +87,34 @@ stage's new extraction found +11.5 ps. That session therefore reports no
 figure after its swaps. The picture is the placement density of the final
 database.
 
+Slew repair and second sign-off run
+-----------------------------------
+
+The repair stage with the slew swap was then run on the same routed
+database, and the final stage and the views after it:
+
+.. code-block:: text
+
+   qm_slice eco: 7 hold, 0 setup and 1 slew swaps, 0 pins still over their slew limit
+   qm_slice final: cells 76879, flops 12604, utilization 52.5%, SLVT 0.5%, WNS 11.5 ps, TNS 0.0 ps
+
+The second full run (``so_slice_2``, ``--record`` at 12 cores, commit
+15e89ab) found no pin over its slew limit. Its verdict was FAIL only because
+the pending rows of the slew and record misses were still listed, and the
+command fails a row that nothing fails under. Those rows are removed, so
+the faults check, which stands in the pending list, is the one open item
+of the command on the slice. It wrote the slice's figures to
+``runs/signoff.csv``. The macro check on its netlist and SS parasitics
+still finds 27.7 ps out of the head table. The scan shift check on the
+routed slice alone passed, with 8 chains of 1,505 to 1,506 flops shifted
+through 1,570 cycles.
+
+.. code-block:: text
+
+   SIGNOFF FAIL qm_slice (not signed off): 27 passed; failed: electrical, record; open: faults
+           fail pending/slew/func/SS: nothing fails under the pending row qm_slice:electrical:slew/func/SS: remove the row
+           fail pending/run: nothing fails under the pending row qm_slice:record:run: remove the row
+   PASS scan qm_slice 8 chains of 1505 to 1506 flops, every chain shifts; chain lists in build/own/scan
+
 .. image:: slice_route_4.png
    :width: 480

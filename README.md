@@ -32,18 +32,18 @@ The design is not signed off. Bench figures come from sign-off runs of the desig
 | Drop walks per slice | 4 to 16, 8 planned | 4 | design parameter | 56f8c42 |
 | Outlines | top 5:2, channels at most 10 um, slice 3:2, never mirrored east to west | slice 197.424 x 132.300 um (3:2), top 838.08 x 335.34 um (5:2), channels 8 um, slices in R0 | slice_route_4, so_slice_1, top_place_9 | 90156d1, b97a09a |
 | Routing layers | slices M1 to M6, top up to M7, M8 and M9 power | slice routed on M2 to M6 with 0 router violations; top not routed | slice_route_4, so_slice_1 | 90156d1 |
-| Sign-off | both levels in all three modes | not signed off; slice 27 checks pass and electrical (one pin 4.7 ps over its slew limit), faults and record miss; top not run | so_slice_1 | 90156d1 |
+| Sign-off | both levels in all three modes | not signed off; slice 27 checks pass, the faults check is open (the outline check fails on the clean design) and two failed only on pending rows that the slew repair had made stale; top not run | so_slice_2 | 15e89ab |
 
 ## Status
 
 The bench passes all twelve runs, coverage is 100% of lines and branches at both levels, and the slice's mutants catch 26 of 30. The slice is routed to GDS with its hand-off views and has had a full sign-off run in every mode (`so_slice_1`): 27 checks pass, among them slack, DRC, LVS, IR drop, power, gate-level simulation and equivalence. The RTL of the slice is frozen; the top's RTL may still change for timing. The slice outline for the limits is 197.424 x 132.300 um (26,119 um2) at 52.5% utilization. The following is open (`signoff/pending` lists each miss with its figure):
 
-- The slice misses one slew limit by 4.7 ps. The routed repair stage now fixes it, and the slice is to be built and signed off again with `--record`.
+- The routed repair stage removed the slice's one slew miss (4.7 ps in `so_slice_1`), and `so_slice_2` recorded the slice's figures in `runs/signoff.csv`. Its verdict still read FAIL because the slew and record rows of the pending list were then stale; they are removed. The faults check stays open, because the outline check it plants a fault in already fails.
 - The head table keeps 27.7 ps of setup slack on one output path against the 40 ps target, and slice utilization is 52.52% against the check's upper bound of 52.5%.
 - The top is placed (+129.1 ps) and has a clock tree (+35.8 ps, hold +9.5 ps at FF) on the clocked slice views, but its global routing stopped with GRT-0228 after the lane wires to the far columns lost about 440 ps. The top is not routed, so it has no GDS, flat timing, IR split or sign-off run, and its clock tree must be built again on the routed slice's views.
 - The slice budgets were derived again for the 800 um hop (input 640 ps, output 560 ps), but the slice constraints still carry 480 ps and 400 ps, and the top does not yet hold the derived figures at the far slices.
 - The top's mutants catch 25 of 30 against a bar of 26, after the counter banks' read class was registered.
-- The scan shift simulation has not been run on the routed slice.
+- The scan shift simulation passes on the routed slice; the top has none.
 
 ## Documents
 
