@@ -76,7 +76,7 @@ $(SLICE)/5_route.odb: $(SLICE)/route.stamp
 	$(call openroad_stage,qm_slice,route)
 
 $(SLICE)/eco.stamp: $(SLICE)/5_route.odb FORCE
-	@$(STAMP) $@ $< flow/extract.tcl flow/eco.tcl $(SLICE_SETUP)
+	@$(STAMP) $@ $< flow/extract.tcl flow/eco.tcl flow/qm_slice/eco_routed.tcl $(SLICE_SETUP)
 $(SLICE)/6_eco.odb: $(SLICE)/eco.stamp
 	$(call openroad_stage,qm_slice,extract)
 	$(call openroad_stage,qm_slice,eco)
@@ -114,6 +114,9 @@ $(SLICE)/clocked/qm_slice.lef: $(SLICE)/clocked.stamp
 SLICE_VIEWS ?= clocked
 SLICE_PORTS := $(SLICE)/early/qm_slice_ss.lib
 SLICE_ABSTRACT := $(addprefix $(SLICE)/$(SLICE_VIEWS)/qm_slice,.lef _ss.lib _tt.lib _ff.lib)
+
+# Every top stage reads the slice's abstract and timing views
+TOP_SETUP += $(SLICE_ABSTRACT)
 export SLICE_VIEWS
 
 synth-top: $(TOP)/1_synth.v
@@ -148,9 +151,9 @@ $(TOP)/4_cts.odb: $(TOP)/cts.stamp
 	$(call openroad_stage,qm_top,cts)
 
 $(TOP)/global_route.stamp: $(TOP)/4_cts.odb FORCE
-	@$(STAMP) $@ $< flow/global_route.tcl flow/qm_top/eco.tcl $(TOP_SETUP)
+	@$(STAMP) $@ $< flow/qm_top/global_route.tcl flow/qm_top/eco.tcl $(TOP_SETUP)
 $(TOP)/5_global_route.odb: $(TOP)/global_route.stamp
-	$(call openroad_stage,qm_top,global_route)
+	LEVEL=qm_top STAGE=global_route $(OPENROAD) flow/qm_top/global_route.tcl 2>&1 | tee $(TOP)/logs/global_route.log
 
 $(TOP)/route.stamp: $(TOP)/5_global_route.odb FORCE
 	@$(STAMP) $@ $< flow/route.tcl $(TOP_SETUP)

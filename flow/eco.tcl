@@ -1,6 +1,10 @@
 # Routed repair stage
 
 source flow/lib/common.tcl
+# A level's own additions to the routed repair
+if {[file exists flow/$::env(LEVEL)/eco_routed.tcl]} {
+    source flow/$::env(LEVEL)/eco_routed.tcl
+}
 load_stage $build_dir/5_route.odb
 set clock_tree_built 1
 read_constraints
@@ -146,6 +150,15 @@ set slvt_cells [dict get [vt_counts] SL]
 set slvt_limit [expr {int($slvt_share_max * [tcl::mathop::+ {*}[dict values [vt_counts]]])}]
 set hold_swaps [repair_by_swap min $eco_hold_margin $eco_setup_floor]
 set setup_swaps [repair_by_swap max $eco_setup_margin $eco_hold_floor]
+
+# Paths into and out of the macros keep the specification's setup margin.
+# A level that has macros names them with the derates that stand for that
+# margin (eco_macro_derates), and the setup swaps run again under them.
+if {[llength [info procs eco_macro_derates]]} {
+    eco_macro_derates 1
+    incr setup_swaps [repair_by_swap max $eco_setup_margin $eco_hold_floor]
+    eco_macro_derates 0
+}
 set slew_swaps [repair_slew_by_swap $eco_hold_floor]
 note "$hold_swaps hold, $setup_swaps setup and $slew_swaps slew swaps, [llength [slew_violators]] pins still over their slew limit"
 

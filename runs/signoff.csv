@@ -11,7 +11,7 @@ qm_slice,excepted_endpoints,0
 qm_slice,exceptions,9
 qm_slice,hold_slack_ns,0.005628
 qm_slice,period_ns,1.176
-qm_slice,power_mw,45.7404
+qm_slice,power_mw,45.7405
 qm_slice,setup_slack_ns,0.011475
 qm_slice,synth_cells,69618
 qm_slice,timed_endpoints,75090

@@ -1,0 +1,49 @@
+# qm_top global routing stage
+
+source flow/lib/common.tcl
+source flow/lib/checks.tcl
+source flow/qm_top/eco.tcl
+load_stage $build_dir/4_cts.odb
+set_dont_use $dont_use_place
+set_propagated_clock [all_clocks]
+set clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+
+# Route resistance-aware. The lane nets between the stations and the slices
+# of the far columns run 400 to 600 um along the strips, and on the router's
+# default layers (M2 and M3 in the strips) they lost up to 440 ps against
+# placement.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $layer_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+pin_access
+proc route_globally {report} {
+    utl::teeStringBegin
+    global_route -resistance_aware -congestion_iterations 50 -congestion_report_file $report -allow_congestion -verbose
+    set text [utl::teeStringEnd]
+    estimate_parasitics -global_routing
+    return $text
+}
+route_globally $report_dir/congestion.rpt
+note [format "global route done: setup WNS %.1f ps" [worst_slack -max -corner [lindex $flow_corners 0]]]
+
+# Repair on the first route's parasitics, then route every net again. The
+# router's incremental update stopped this stage with GRT-0228 (an edge
+# usage of 65,535) on the nets that the repair had changed.
+repair_round $hold_margin
+set text [route_globally $report_dir/congestion_repair.rpt]
+global_connect
+report_stage 5_global_route
+
+# Go on to detailed routing only without overflow and with setup nearly met
+set overflow [global_route_overflow $text]
+set wns_floor -30.0
+set wns [worst_slack -max -corner [lindex $flow_corners 0]]
+if {$overflow != 0 || $wns < $wns_floor} {
+    note "stopping before detailed routing: overflow $overflow, WNS [format %.1f $wns] ps (floor $wns_floor)"
+    save_stage $build_dir/5_global_route-failed.odb
+    exit 1
+}
+save_stage $build_dir/5_global_route.odb
