@@ -161,10 +161,11 @@ $(TOP)/5_route.odb: $(TOP)/route.stamp
 	$(call openroad_stage,qm_top,route)
 
 $(TOP)/eco.stamp: $(TOP)/5_route.odb FORCE
-	@$(STAMP) $@ $< flow/extract.tcl flow/eco.tcl $(TOP_SETUP)
+	@$(STAMP) $@ $< flow/extract.tcl flow/eco.tcl flow/qm_top/eco_route.tcl $(TOP_SETUP)
 $(TOP)/6_eco.odb: $(TOP)/eco.stamp
 	$(call openroad_stage,qm_top,extract)
 	$(call openroad_stage,qm_top,eco)
+	LEVEL=qm_top STAGE=eco_route $(OPENROAD) flow/qm_top/eco_route.tcl 2>&1 | tee $(TOP)/logs/eco_route.log
 
 $(TOP)/final.stamp: $(TOP)/6_eco.odb FORCE
 	@$(STAMP) $@ $< $(SLICE)/$(SLICE_VIEWS)/qm_slice.gds flow/final.tcl flow/lib/merge_gds.py $(TOP_SETUP)

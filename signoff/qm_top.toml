@@ -109,6 +109,14 @@ scheme = "qualified"
 from = ["u_registers.read_hold*_reg"]
 reason = "the core side loads the read data on the edge that raises the acknowledge and holds it until the next request"
 
+# Scan output of the chain that ends in the fabric_clk flops
+[[crossing]]
+scheme = "other"
+from = ["hrdata[3]_reg"]
+to = ["scan_out"]
+modes = ["func", "bist"]
+reason = "chain 3 ends on the fabric_clk flop hrdata[3]_reg, and scan_out[3] is read only by the tester in shift mode, where one shift clock drives both domains; in func and bist nothing reads the port"
+
 # Core status
 [[crossing]]
 scheme = "synchroniser"
