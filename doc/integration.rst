@@ -74,8 +74,8 @@ list is the one that the top's sign-off ``ir`` check takes as its sources.
 ====== =================================== ===================================
 Rail   Rows (y, um)                        Columns (x, um)
 ====== =================================== ===================================
-VDD    34 to 314, every 40                 28 to 788, every 40
-VSS    14 to 294, every 40                 48 to 768, every 40
+VDD    34 to 314, every 40                 28 to 828, every 40
+VSS    14 to 294, every 40                 48 to 808, every 40
 ====== =================================== ===================================
 
 Every pad lies wholly inside the die. The slice macro rows lie at about

@@ -591,14 +591,13 @@ flops, so that an ECO that adds flops still keeps the 10% rule.
 ========= ========== ========================== ============================
 Level     Chains     Length (flops)             Run
 ========= ========== ========================== ============================
-qm_slice  8          1,504 to 1,505             slice_place_4 (RTL 7ca40fd)
-qm_slice  8          1,493 to 1,494             slice_place_5 (RTL 56f8c42)
-qm_top    4          812 to 813, one lockup     top_place_1
-                     latch
+qm_slice  8          1,505 to 1,506             slice_route_4 (RTL 4541bc6)
+qm_top    4          958 each, one lockup latch top_route_2
 ========= ========== ========================== ============================
 
 Both levels are within 1 flop of their longest chain. At 100 MHz the
-longest chain loads in about 15 us. No scan shift simulation has been run. The slice has only
+longest chain loads in about 15 us. The project's scan check shifts a
+pattern through every chain of the routed netlists. The slice has only
 ``core_clk`` flops, so its chains need no lockup latch. At the top the
 ``fabric_clk`` flops sit together at the end of one chain, and that chain
 crosses from ``core_clk`` once, through a lockup latch (DLLx1). No chain
@@ -616,16 +615,14 @@ level. Synthesis maps to LVT and RVT, with LVT first so that flops and
 clock buffers are LVT. SLVT is allowed only in timing repair after
 placement, and the flow stops the swap at the 32% share. The share is
 counted on the routed database by a project script,
-because the sign-off command does not count it. No level is routed, so the
-shares below are from placement and global routing:
+because the sign-off command does not count it. The shares on the routed
+databases:
 
 ========= ============ ==================================
 Level     SLVT share   Run
 ========= ============ ==================================
-qm_slice  0.0%         slice_place_4
-qm_slice  0.7%         slice_route_1 (after global route)
-qm_slice  0.1%         slice_place_5
-qm_top    9.2%         top_place_3
+qm_slice  0.5%         slice_route_4c
+qm_top    0.5%         top_route_2
 ========= ============ ==================================
 
 Memory BIST
@@ -673,8 +670,21 @@ top_place_9          b97a09a      20,025 cells, 76.0%, WNS +129.1 ps
 top_cts_5            b97a09a      25,448 cells, WNS +35.8 ps, hold +9.5 ps at FF
 top_route_1          b97a09a      global route stopped with GRT-0228,
                                   -272.3 ps before repair
+slice_route_4c       250f20f      routed repair with the macro margin, macro
+                                  paths 40.3 ps or more
+so_slice_3           250f20f      full sign-off of the routed slice: 28 checks
+                                  pass, faults open
+top_route_2          1fd70ad      routed on the routed slice views, 26,994
+                                  cells, setup -6.2 ps, hold -29.3 ps at SS
+so_top_2             1fd70ad      full sign-off of the routed top, with the
+                                  misses listed in the pending list
 ==================== ============ =============================================
 
-The top has no routed database, GDS or hand-off views, so flat timing, the
-IR split and the top's sign-off have not been run. The scan shift
-simulation has not been run on the routed slice.
+Flat timing across both levels, with extracted parasitics of every slice
+copy, was run on the netlists of ``so_slice_3`` and ``so_top_2``. It finds
+the top's lane inputs into ``u_slice_3`` 69.1 ps short of setup at SS, and
+hold at FF 81.6 ps short on the BIST result outputs of the slices, which
+the sign-off run with the slice's Liberty views reads as 8.4 ps. The slice
+budgets of the slice's constraints (480 ps in, 400 ps out) are not held
+where the slices stand. The scan shift simulation passes on both routed
+levels, 68 chains at the top with the slices' own.

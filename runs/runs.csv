@@ -28,4 +28,5 @@ top_cts_5,b97a09a,cts,35.8,0.0,9.5,,,3470.7
 top_route_1,b97a09a,global route (repair stopped with GRT-0228),-272.3,-5379.6,,0,,
 slice_route_4,90156d1,final (routed, repaired, GDS, views and sign-off run so_slice_1),11.5,0.0,6.4,0,0,11280.8
 slice_route_4b,e4055cc,final (slew swap in the routed repair; sign-off run so_slice_2),11.5,0.0,6.4,0,0,11280.8
-slice_route_4c,COMMIT,final (routed repair with the macro margin; sign-off run so_slice_3),11.5,0.0,6.4,0,0,11280.8
+slice_route_4c,250f20f,final (routed repair with the macro margin; sign-off run so_slice_3),11.5,0.0,6.4,0,0,11280.8
+top_route_2,1fd70ad,final (routed, buffer repair after routing, GDS and views; sign-off runs so_top_2 and so_top_ir),-6.2,-15.0,-29.3,0,0,3764.7

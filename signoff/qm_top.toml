@@ -149,72 +149,90 @@ reason = "the flow swaps in scan flops and stitches the top's chains after globa
 mode = "func"
 workload = "test=workload"
 sources.VDD = [
-    ["M9", 29.880, 34.000], ["M9", 29.880, 74.000], ["M9", 29.880, 114.000], ["M9", 29.880, 154.000],
-    ["M9", 29.880, 194.000], ["M9", 29.880, 234.000], ["M9", 29.880, 274.000], ["M9", 29.880, 314.000],
-    ["M9", 73.080, 34.000], ["M9", 73.080, 74.000], ["M9", 73.080, 114.000], ["M9", 73.080, 154.000],
-    ["M9", 73.080, 194.000], ["M9", 73.080, 234.000], ["M9", 73.080, 274.000], ["M9", 73.080, 314.000],
-    ["M9", 116.280, 34.000], ["M9", 116.280, 74.000], ["M9", 116.280, 114.000], ["M9", 116.280, 154.000],
-    ["M9", 116.280, 194.000], ["M9", 116.280, 234.000], ["M9", 116.280, 274.000], ["M9", 116.280, 314.000],
-    ["M9", 181.080, 34.000], ["M9", 181.080, 74.000], ["M9", 181.080, 114.000], ["M9", 181.080, 154.000],
-    ["M9", 181.080, 194.000], ["M9", 181.080, 234.000], ["M9", 181.080, 274.000], ["M9", 181.080, 314.000],
-    ["M9", 224.280, 34.000], ["M9", 224.280, 74.000], ["M9", 224.280, 114.000], ["M9", 224.280, 154.000],
-    ["M9", 224.280, 194.000], ["M9", 224.280, 234.000], ["M9", 224.280, 274.000], ["M9", 224.280, 314.000],
-    ["M9", 267.480, 34.000], ["M9", 267.480, 74.000], ["M9", 267.480, 114.000], ["M9", 267.480, 154.000],
-    ["M9", 267.480, 194.000], ["M9", 267.480, 234.000], ["M9", 267.480, 274.000], ["M9", 267.480, 314.000],
-    ["M9", 310.680, 34.000], ["M9", 310.680, 74.000], ["M9", 310.680, 114.000], ["M9", 310.680, 154.000],
-    ["M9", 310.680, 194.000], ["M9", 310.680, 234.000], ["M9", 310.680, 274.000], ["M9", 310.680, 314.000],
-    ["M9", 353.880, 34.000], ["M9", 353.880, 74.000], ["M9", 353.880, 114.000], ["M9", 353.880, 154.000],
-    ["M9", 353.880, 194.000], ["M9", 353.880, 234.000], ["M9", 353.880, 274.000], ["M9", 353.880, 314.000],
-    ["M9", 461.880, 34.000], ["M9", 461.880, 74.000], ["M9", 461.880, 114.000], ["M9", 461.880, 154.000],
-    ["M9", 461.880, 194.000], ["M9", 461.880, 234.000], ["M9", 461.880, 274.000], ["M9", 461.880, 314.000],
-    ["M9", 505.080, 34.000], ["M9", 505.080, 74.000], ["M9", 505.080, 114.000], ["M9", 505.080, 154.000],
-    ["M9", 505.080, 194.000], ["M9", 505.080, 234.000], ["M9", 505.080, 274.000], ["M9", 505.080, 314.000],
-    ["M9", 548.280, 34.000], ["M9", 548.280, 74.000], ["M9", 548.280, 114.000], ["M9", 548.280, 154.000],
-    ["M9", 548.280, 194.000], ["M9", 548.280, 234.000], ["M9", 548.280, 274.000], ["M9", 548.280, 314.000],
-    ["M9", 591.480, 34.000], ["M9", 591.480, 74.000], ["M9", 591.480, 114.000], ["M9", 591.480, 154.000],
-    ["M9", 591.480, 194.000], ["M9", 591.480, 234.000], ["M9", 591.480, 274.000], ["M9", 591.480, 314.000],
-    ["M9", 634.680, 34.000], ["M9", 634.680, 74.000], ["M9", 634.680, 114.000], ["M9", 634.680, 154.000],
-    ["M9", 634.680, 194.000], ["M9", 634.680, 234.000], ["M9", 634.680, 274.000], ["M9", 634.680, 314.000],
-    ["M9", 699.480, 34.000], ["M9", 699.480, 74.000], ["M9", 699.480, 114.000], ["M9", 699.480, 154.000],
-    ["M9", 699.480, 194.000], ["M9", 699.480, 234.000], ["M9", 699.480, 274.000], ["M9", 699.480, 314.000],
-    ["M9", 742.680, 34.000], ["M9", 742.680, 74.000], ["M9", 742.680, 114.000], ["M9", 742.680, 154.000],
-    ["M9", 742.680, 194.000], ["M9", 742.680, 234.000], ["M9", 742.680, 274.000], ["M9", 742.680, 314.000],
-    ["M9", 785.880, 34.000], ["M9", 785.880, 74.000], ["M9", 785.880, 114.000], ["M9", 785.880, 154.000],
-    ["M9", 785.880, 194.000], ["M9", 785.880, 234.000], ["M9", 785.880, 274.000], ["M9", 785.880, 314.000],
+    ["M9", 28.000, 34.000], ["M9", 28.000, 74.000], ["M9", 28.000, 114.000], ["M9", 28.000, 154.000],
+    ["M9", 28.000, 194.000], ["M9", 28.000, 234.000], ["M9", 28.000, 274.000], ["M9", 28.000, 314.000],
+    ["M9", 68.000, 34.000], ["M9", 68.000, 74.000], ["M9", 68.000, 114.000], ["M9", 68.000, 154.000],
+    ["M9", 68.000, 194.000], ["M9", 68.000, 234.000], ["M9", 68.000, 274.000], ["M9", 68.000, 314.000],
+    ["M9", 108.000, 34.000], ["M9", 108.000, 74.000], ["M9", 108.000, 114.000], ["M9", 108.000, 154.000],
+    ["M9", 108.000, 194.000], ["M9", 108.000, 234.000], ["M9", 108.000, 274.000], ["M9", 108.000, 314.000],
+    ["M9", 148.000, 34.000], ["M9", 148.000, 74.000], ["M9", 148.000, 114.000], ["M9", 148.000, 154.000],
+    ["M9", 148.000, 194.000], ["M9", 148.000, 234.000], ["M9", 148.000, 274.000], ["M9", 148.000, 314.000],
+    ["M9", 188.000, 34.000], ["M9", 188.000, 74.000], ["M9", 188.000, 114.000], ["M9", 188.000, 154.000],
+    ["M9", 188.000, 194.000], ["M9", 188.000, 234.000], ["M9", 188.000, 274.000], ["M9", 188.000, 314.000],
+    ["M9", 228.000, 34.000], ["M9", 228.000, 74.000], ["M9", 228.000, 114.000], ["M9", 228.000, 154.000],
+    ["M9", 228.000, 194.000], ["M9", 228.000, 234.000], ["M9", 228.000, 274.000], ["M9", 228.000, 314.000],
+    ["M9", 268.000, 34.000], ["M9", 268.000, 74.000], ["M9", 268.000, 114.000], ["M9", 268.000, 154.000],
+    ["M9", 268.000, 194.000], ["M9", 268.000, 234.000], ["M9", 268.000, 274.000], ["M9", 268.000, 314.000],
+    ["M9", 308.000, 34.000], ["M9", 308.000, 74.000], ["M9", 308.000, 114.000], ["M9", 308.000, 154.000],
+    ["M9", 308.000, 194.000], ["M9", 308.000, 234.000], ["M9", 308.000, 274.000], ["M9", 308.000, 314.000],
+    ["M9", 348.000, 34.000], ["M9", 348.000, 74.000], ["M9", 348.000, 114.000], ["M9", 348.000, 154.000],
+    ["M9", 348.000, 194.000], ["M9", 348.000, 234.000], ["M9", 348.000, 274.000], ["M9", 348.000, 314.000],
+    ["M9", 388.000, 34.000], ["M9", 388.000, 74.000], ["M9", 388.000, 114.000], ["M9", 388.000, 154.000],
+    ["M9", 388.000, 194.000], ["M9", 388.000, 234.000], ["M9", 388.000, 274.000], ["M9", 388.000, 314.000],
+    ["M9", 428.000, 34.000], ["M9", 428.000, 74.000], ["M9", 428.000, 114.000], ["M9", 428.000, 154.000],
+    ["M9", 428.000, 194.000], ["M9", 428.000, 234.000], ["M9", 428.000, 274.000], ["M9", 428.000, 314.000],
+    ["M9", 468.000, 34.000], ["M9", 468.000, 74.000], ["M9", 468.000, 114.000], ["M9", 468.000, 154.000],
+    ["M9", 468.000, 194.000], ["M9", 468.000, 234.000], ["M9", 468.000, 274.000], ["M9", 468.000, 314.000],
+    ["M9", 508.000, 34.000], ["M9", 508.000, 74.000], ["M9", 508.000, 114.000], ["M9", 508.000, 154.000],
+    ["M9", 508.000, 194.000], ["M9", 508.000, 234.000], ["M9", 508.000, 274.000], ["M9", 508.000, 314.000],
+    ["M9", 548.000, 34.000], ["M9", 548.000, 74.000], ["M9", 548.000, 114.000], ["M9", 548.000, 154.000],
+    ["M9", 548.000, 194.000], ["M9", 548.000, 234.000], ["M9", 548.000, 274.000], ["M9", 548.000, 314.000],
+    ["M9", 588.000, 34.000], ["M9", 588.000, 74.000], ["M9", 588.000, 114.000], ["M9", 588.000, 154.000],
+    ["M9", 588.000, 194.000], ["M9", 588.000, 234.000], ["M9", 588.000, 274.000], ["M9", 588.000, 314.000],
+    ["M9", 628.000, 34.000], ["M9", 628.000, 74.000], ["M9", 628.000, 114.000], ["M9", 628.000, 154.000],
+    ["M9", 628.000, 194.000], ["M9", 628.000, 234.000], ["M9", 628.000, 274.000], ["M9", 628.000, 314.000],
+    ["M9", 668.000, 34.000], ["M9", 668.000, 74.000], ["M9", 668.000, 114.000], ["M9", 668.000, 154.000],
+    ["M9", 668.000, 194.000], ["M9", 668.000, 234.000], ["M9", 668.000, 274.000], ["M9", 668.000, 314.000],
+    ["M9", 708.000, 34.000], ["M9", 708.000, 74.000], ["M9", 708.000, 114.000], ["M9", 708.000, 154.000],
+    ["M9", 708.000, 194.000], ["M9", 708.000, 234.000], ["M9", 708.000, 274.000], ["M9", 708.000, 314.000],
+    ["M9", 748.000, 34.000], ["M9", 748.000, 74.000], ["M9", 748.000, 114.000], ["M9", 748.000, 154.000],
+    ["M9", 748.000, 194.000], ["M9", 748.000, 234.000], ["M9", 748.000, 274.000], ["M9", 748.000, 314.000],
+    ["M9", 788.000, 34.000], ["M9", 788.000, 74.000], ["M9", 788.000, 114.000], ["M9", 788.000, 154.000],
+    ["M9", 788.000, 194.000], ["M9", 788.000, 234.000], ["M9", 788.000, 274.000], ["M9", 788.000, 314.000],
+    ["M9", 828.000, 34.000], ["M9", 828.000, 74.000], ["M9", 828.000, 114.000], ["M9", 828.000, 154.000],
+    ["M9", 828.000, 194.000], ["M9", 828.000, 234.000], ["M9", 828.000, 274.000], ["M9", 828.000, 314.000],
 ]
 sources.VSS = [
-    ["M9", 48.280, 14.000], ["M9", 48.280, 54.000], ["M9", 48.280, 94.000], ["M9", 48.280, 134.000],
-    ["M9", 48.280, 174.000], ["M9", 48.280, 214.000], ["M9", 48.280, 254.000], ["M9", 48.280, 294.000],
-    ["M9", 91.480, 14.000], ["M9", 91.480, 54.000], ["M9", 91.480, 94.000], ["M9", 91.480, 134.000],
-    ["M9", 91.480, 174.000], ["M9", 91.480, 214.000], ["M9", 91.480, 254.000], ["M9", 91.480, 294.000],
-    ["M9", 134.680, 14.000], ["M9", 134.680, 54.000], ["M9", 134.680, 94.000], ["M9", 134.680, 134.000],
-    ["M9", 134.680, 174.000], ["M9", 134.680, 214.000], ["M9", 134.680, 254.000], ["M9", 134.680, 294.000],
-    ["M9", 199.480, 14.000], ["M9", 199.480, 54.000], ["M9", 199.480, 94.000], ["M9", 199.480, 134.000],
-    ["M9", 199.480, 174.000], ["M9", 199.480, 214.000], ["M9", 199.480, 254.000], ["M9", 199.480, 294.000],
-    ["M9", 242.680, 14.000], ["M9", 242.680, 54.000], ["M9", 242.680, 94.000], ["M9", 242.680, 134.000],
-    ["M9", 242.680, 174.000], ["M9", 242.680, 214.000], ["M9", 242.680, 254.000], ["M9", 242.680, 294.000],
-    ["M9", 285.880, 14.000], ["M9", 285.880, 54.000], ["M9", 285.880, 94.000], ["M9", 285.880, 134.000],
-    ["M9", 285.880, 174.000], ["M9", 285.880, 214.000], ["M9", 285.880, 254.000], ["M9", 285.880, 294.000],
-    ["M9", 329.080, 14.000], ["M9", 329.080, 54.000], ["M9", 329.080, 94.000], ["M9", 329.080, 134.000],
-    ["M9", 329.080, 174.000], ["M9", 329.080, 214.000], ["M9", 329.080, 254.000], ["M9", 329.080, 294.000],
-    ["M9", 372.280, 14.000], ["M9", 372.280, 54.000], ["M9", 372.280, 94.000], ["M9", 372.280, 134.000],
-    ["M9", 372.280, 174.000], ["M9", 372.280, 214.000], ["M9", 372.280, 254.000], ["M9", 372.280, 294.000],
-    ["M9", 415.480, 14.000], ["M9", 415.480, 54.000], ["M9", 415.480, 94.000], ["M9", 415.480, 134.000],
-    ["M9", 415.480, 174.000], ["M9", 415.480, 214.000], ["M9", 415.480, 254.000], ["M9", 415.480, 294.000],
-    ["M9", 480.280, 14.000], ["M9", 480.280, 54.000], ["M9", 480.280, 94.000], ["M9", 480.280, 134.000],
-    ["M9", 480.280, 174.000], ["M9", 480.280, 214.000], ["M9", 480.280, 254.000], ["M9", 480.280, 294.000],
-    ["M9", 523.480, 14.000], ["M9", 523.480, 54.000], ["M9", 523.480, 94.000], ["M9", 523.480, 134.000],
-    ["M9", 523.480, 174.000], ["M9", 523.480, 214.000], ["M9", 523.480, 254.000], ["M9", 523.480, 294.000],
-    ["M9", 566.680, 14.000], ["M9", 566.680, 54.000], ["M9", 566.680, 94.000], ["M9", 566.680, 134.000],
-    ["M9", 566.680, 174.000], ["M9", 566.680, 214.000], ["M9", 566.680, 254.000], ["M9", 566.680, 294.000],
-    ["M9", 609.880, 14.000], ["M9", 609.880, 54.000], ["M9", 609.880, 94.000], ["M9", 609.880, 134.000],
-    ["M9", 609.880, 174.000], ["M9", 609.880, 214.000], ["M9", 609.880, 254.000], ["M9", 609.880, 294.000],
-    ["M9", 653.080, 14.000], ["M9", 653.080, 54.000], ["M9", 653.080, 94.000], ["M9", 653.080, 134.000],
-    ["M9", 653.080, 174.000], ["M9", 653.080, 214.000], ["M9", 653.080, 254.000], ["M9", 653.080, 294.000],
-    ["M9", 696.280, 14.000], ["M9", 696.280, 54.000], ["M9", 696.280, 94.000], ["M9", 696.280, 134.000],
-    ["M9", 696.280, 174.000], ["M9", 696.280, 214.000], ["M9", 696.280, 254.000], ["M9", 696.280, 294.000],
-    ["M9", 761.080, 14.000], ["M9", 761.080, 54.000], ["M9", 761.080, 94.000], ["M9", 761.080, 134.000],
-    ["M9", 761.080, 174.000], ["M9", 761.080, 214.000], ["M9", 761.080, 254.000], ["M9", 761.080, 294.000],
+    ["M9", 48.000, 14.000], ["M9", 48.000, 54.000], ["M9", 48.000, 94.000], ["M9", 48.000, 134.000],
+    ["M9", 48.000, 174.000], ["M9", 48.000, 214.000], ["M9", 48.000, 254.000], ["M9", 48.000, 294.000],
+    ["M9", 88.000, 14.000], ["M9", 88.000, 54.000], ["M9", 88.000, 94.000], ["M9", 88.000, 134.000],
+    ["M9", 88.000, 174.000], ["M9", 88.000, 214.000], ["M9", 88.000, 254.000], ["M9", 88.000, 294.000],
+    ["M9", 128.000, 14.000], ["M9", 128.000, 54.000], ["M9", 128.000, 94.000], ["M9", 128.000, 134.000],
+    ["M9", 128.000, 174.000], ["M9", 128.000, 214.000], ["M9", 128.000, 254.000], ["M9", 128.000, 294.000],
+    ["M9", 168.000, 14.000], ["M9", 168.000, 54.000], ["M9", 168.000, 94.000], ["M9", 168.000, 134.000],
+    ["M9", 168.000, 174.000], ["M9", 168.000, 214.000], ["M9", 168.000, 254.000], ["M9", 168.000, 294.000],
+    ["M9", 208.000, 14.000], ["M9", 208.000, 54.000], ["M9", 208.000, 94.000], ["M9", 208.000, 134.000],
+    ["M9", 208.000, 174.000], ["M9", 208.000, 214.000], ["M9", 208.000, 254.000], ["M9", 208.000, 294.000],
+    ["M9", 248.000, 14.000], ["M9", 248.000, 54.000], ["M9", 248.000, 94.000], ["M9", 248.000, 134.000],
+    ["M9", 248.000, 174.000], ["M9", 248.000, 214.000], ["M9", 248.000, 254.000], ["M9", 248.000, 294.000],
+    ["M9", 288.000, 14.000], ["M9", 288.000, 54.000], ["M9", 288.000, 94.000], ["M9", 288.000, 134.000],
+    ["M9", 288.000, 174.000], ["M9", 288.000, 214.000], ["M9", 288.000, 254.000], ["M9", 288.000, 294.000],
+    ["M9", 328.000, 14.000], ["M9", 328.000, 54.000], ["M9", 328.000, 94.000], ["M9", 328.000, 134.000],
+    ["M9", 328.000, 174.000], ["M9", 328.000, 214.000], ["M9", 328.000, 254.000], ["M9", 328.000, 294.000],
+    ["M9", 368.000, 14.000], ["M9", 368.000, 54.000], ["M9", 368.000, 94.000], ["M9", 368.000, 134.000],
+    ["M9", 368.000, 174.000], ["M9", 368.000, 214.000], ["M9", 368.000, 254.000], ["M9", 368.000, 294.000],
+    ["M9", 408.000, 14.000], ["M9", 408.000, 54.000], ["M9", 408.000, 94.000], ["M9", 408.000, 134.000],
+    ["M9", 408.000, 174.000], ["M9", 408.000, 214.000], ["M9", 408.000, 254.000], ["M9", 408.000, 294.000],
+    ["M9", 448.000, 14.000], ["M9", 448.000, 54.000], ["M9", 448.000, 94.000], ["M9", 448.000, 134.000],
+    ["M9", 448.000, 174.000], ["M9", 448.000, 214.000], ["M9", 448.000, 254.000], ["M9", 448.000, 294.000],
+    ["M9", 488.000, 14.000], ["M9", 488.000, 54.000], ["M9", 488.000, 94.000], ["M9", 488.000, 134.000],
+    ["M9", 488.000, 174.000], ["M9", 488.000, 214.000], ["M9", 488.000, 254.000], ["M9", 488.000, 294.000],
+    ["M9", 528.000, 14.000], ["M9", 528.000, 54.000], ["M9", 528.000, 94.000], ["M9", 528.000, 134.000],
+    ["M9", 528.000, 174.000], ["M9", 528.000, 214.000], ["M9", 528.000, 254.000], ["M9", 528.000, 294.000],
+    ["M9", 568.000, 14.000], ["M9", 568.000, 54.000], ["M9", 568.000, 94.000], ["M9", 568.000, 134.000],
+    ["M9", 568.000, 174.000], ["M9", 568.000, 214.000], ["M9", 568.000, 254.000], ["M9", 568.000, 294.000],
+    ["M9", 608.000, 14.000], ["M9", 608.000, 54.000], ["M9", 608.000, 94.000], ["M9", 608.000, 134.000],
+    ["M9", 608.000, 174.000], ["M9", 608.000, 214.000], ["M9", 608.000, 254.000], ["M9", 608.000, 294.000],
+    ["M9", 648.000, 14.000], ["M9", 648.000, 54.000], ["M9", 648.000, 94.000], ["M9", 648.000, 134.000],
+    ["M9", 648.000, 174.000], ["M9", 648.000, 214.000], ["M9", 648.000, 254.000], ["M9", 648.000, 294.000],
+    ["M9", 688.000, 14.000], ["M9", 688.000, 54.000], ["M9", 688.000, 94.000], ["M9", 688.000, 134.000],
+    ["M9", 688.000, 174.000], ["M9", 688.000, 214.000], ["M9", 688.000, 254.000], ["M9", 688.000, 294.000],
+    ["M9", 728.000, 14.000], ["M9", 728.000, 54.000], ["M9", 728.000, 94.000], ["M9", 728.000, 134.000],
+    ["M9", 728.000, 174.000], ["M9", 728.000, 214.000], ["M9", 728.000, 254.000], ["M9", 728.000, 294.000],
+    ["M9", 768.000, 14.000], ["M9", 768.000, 54.000], ["M9", 768.000, 94.000], ["M9", 768.000, 134.000],
+    ["M9", 768.000, 174.000], ["M9", 768.000, 214.000], ["M9", 768.000, 254.000], ["M9", 768.000, 294.000],
+    ["M9", 808.000, 14.000], ["M9", 808.000, 54.000], ["M9", 808.000, 94.000], ["M9", 808.000, 134.000],
+    ["M9", 808.000, 174.000], ["M9", 808.000, 214.000], ["M9", 808.000, 254.000], ["M9", 808.000, 294.000],
 ]
 
 # Coverage exclusions
