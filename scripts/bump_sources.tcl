@@ -81,9 +81,20 @@ dict for {net centres} $bumps {
     }
     lappend lines "sources.$net = \[\n[join $rows \n]\n\]"
 }
-# Print the entries for the [power] table
-foreach line $lines {
-    puts $line
+# Write the entries for the [power] table to the file that SOURCES names,
+# else print them. The openroad console cut long printed output short, so
+# the file is the way to take the entries.
+if {[info exists ::env(SOURCES)]} {
+    set channel [open $::env(SOURCES) w]
+    foreach line $lines {
+        puts $channel $line
+    }
+    close $channel
+    puts "bump_sources: wrote [llength $lines] tables to $::env(SOURCES)"
+} else {
+    foreach line $lines {
+        puts $line
+    }
 }
 if {$empty} {
     puts "bump_sources: $empty bumps have no strap of their rail under them, so they feed nothing"

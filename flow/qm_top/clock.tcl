@@ -7,6 +7,16 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets -dont_use_dummy_load
 set_propagated_clock [all_clocks]
 
+# Split the tree's long wires further than the tree builder's own repair.
+# A tree net that crosses a slice row runs on M7 over the slice and detours
+# through the channels, and routed nets of 200 to 340 um had up to 453 ps of
+# slew at the repeaters they drive (so_top_2).
+# The repeaters go along the wire, also over the slices, so legalize them
+# before the tree is measured.
+repair_clock_nets -max_wire_length 150
+detailed_placement
+estimate_parasitics -placement
+
 # Balance the slice clock pins against the registers
 # Each slice pin must lead the top's registers by the slice's own insertion
 # delay. The tree builder balances the slice tree before it repairs the long
@@ -78,13 +88,18 @@ proc insert_delay {pin} {
     $buffer setPlacementStatus PLACED
 }
 
-# Delay a clock pin one buffer at a time until it reaches a goal
+# Delay a clock pin until it reaches a goal: several buffers at a time while
+# the goal is far, at most one buffer for each 30 ps still missing (a buffer
+# adds about 25 ps at SS), then one at a time
 proc delay_to {pin goal arrival_of} {
     set count 0
-    while {[{*}$arrival_of] < $goal - 10.0 && $count < 40} {
-        insert_delay $pin
+    while {[set missing [expr {$goal - [{*}$arrival_of]}]] > 10.0 && $count < 40} {
+        set step [expr {max(1, min(40 - $count, int($missing / 30.0)))}]
+        for {set added 0} {$added < $step} {incr added} {
+            insert_delay $pin
+            incr count
+        }
         estimate_parasitics -placement
-        incr count
     }
     return $count
 }
@@ -126,3 +141,111 @@ foreach pin $slice_pins {
     set count [delay_to $pin $target [list clock_arrival $pin]]
     note [format "%s: %d delay buffers, arrival %.1f ps" [get_full_name $pin] $count [clock_arrival $pin]]
 }
+
+# Balance fabric_clk against the core registers
+# In shift mode the tester drives both clocks in phase, and the paths between
+# the two domains keep their hold checks. The core_clk tree reaches the top's
+# registers at the median found above, about 880 ps at SS, while fabric_clk's
+# own tree is about 80 ps deep, which missed hold between the domains by up
+# to 781 ps in shift (so_top_2). Delay is added at the root of the fabric
+# tree until its register median meets the core register median. In the
+# functional and BIST modes the crossings are bounded without clock latency
+# and the fabric ports count from the fabric registers' own mean arrival, so
+# the added delay changes no functional path.
+proc fabric_median {} {
+    set arrivals [lsort -real [lmap pin [all_registers -clock [get_clocks fabric_clk] -clock_pins] {clock_arrival $pin}]]
+    return [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+}
+set fabric_register [sta::sta_to_db_pin [lindex [all_registers -clock [get_clocks fabric_clk] -clock_pins] 0]]
+set fabric_port_net [lindex [clock_nets_above $fabric_register] end]
+set fabric_roots [lmap iterm [$fabric_port_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+if {[llength $fabric_roots] != 1} {
+    error "fabric_clk feeds [llength $fabric_roots] cells at its port, not one tree root"
+}
+set fabric_root [lindex $fabric_roots 0]
+set fabric_root_pin [get_pins [[$fabric_root getInst] getName]/[[$fabric_root getMTerm] getName]]
+set core_median [register_median]
+set count [delay_to $fabric_root_pin $core_median fabric_median]
+note [format "fabric_clk: %d delay buffers at the root, register median %.1f ps against the core's %.1f ps" \
+    $count [fabric_median] $core_median]
+
+# Delay core_rst_n into the reset synchronizer
+# In shift mode test_mode takes the synchronizer out of the reset path and
+# the tester drives core_rst_n with the shift clock, so the synchronizer's
+# own reset pins keep a removal check against core_clk, counted from the
+# mean register arrival. The south strip's leaf that clocks the synchronizer
+# lies behind two repeaters and missed removal by 235 ps at SS (so_top_2).
+# A chain of buffers in front of the two reset pins holds the pin until the
+# latest synchronizer clock arrival plus 60 ps (the removal time, the hold
+# uncertainty and a margin); the functional recovery path is bounded at one
+# period and had 1,157 ps to spare.
+set sync_clock_pins [get_pins {u_core_reset.u_sync.*_reg/CLK}]
+set sync_reset_pins [get_pins {u_core_reset.u_sync.*_reg/RESETN}]
+if {[llength $sync_clock_pins] != 2 || [llength $sync_reset_pins] != 2} {
+    error "the core reset synchronizer has [llength $sync_clock_pins] clock and [llength $sync_reset_pins] reset pins, not two"
+}
+# Work at SS, where the property gives the late arrival: the check counts
+# the launch from the mean register arrival less the 5% early derate and the
+# capture at the synchronizer with the 5% late derate, and the data path
+# with the early derate
+proc reset_arrival {} {
+    return [tcl::mathfunc::max {*}[lmap pin $::sync_reset_pins {get_property $pin arrival_max_rise}]]
+}
+set latest_sync 0.0
+foreach pin $sync_clock_pins {
+    set latest_sync [expr {max($latest_sync, [clock_arrival $pin])}]
+}
+set register_arrivals {}
+foreach pin [all_registers -clock [get_clocks $clock_port] -clock_pins] {
+    if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+        lappend register_arrivals [clock_arrival $pin]
+    }
+}
+set mean_late [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
+# The functional constraints give the pin no input delay: set one for the
+# measurement and take it away after
+set_input_delay 0 -clock [get_clocks $clock_port] [get_ports core_rst_n]
+set port_loads {}
+foreach iterm [[[[ord::get_db_block] findBTerm core_rst_n] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+        lappend port_loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+}
+set port_arrival [tcl::mathfunc::min {*}[lmap pin $port_loads {get_property $pin arrival_max_rise}]]
+set early_late [expr {0.95 / 1.05}]
+set reset_goal [expr {$latest_sync - $mean_late * $early_late + 60.0}]
+proc reset_path {} {
+    return [expr {([reset_arrival] - $::port_arrival) * $::early_late}]
+}
+set reset_count 0
+set reset_buffer BUFx2_ASAP7_75t_L
+proc insert_reset_delay {} {
+    set block [ord::get_db_block]
+    set first [sta::sta_to_db_pin [lindex $::sync_reset_pins 0]]
+    set net [$first getNet]
+    lassign [$first getAvgXY] found x y
+    set name reset_delay_$::reset_count
+    incr ::reset_count
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::reset_buffer] $name]
+    set delayed [odb::dbNet_create $block ${name}_net]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $delayed
+    foreach pin $::sync_reset_pins {
+        set iterm [sta::sta_to_db_pin $pin]
+        $iterm disconnect
+        $iterm connect $delayed
+    }
+    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+    $buffer setPlacementStatus PLACED
+}
+# A buffer adds about 15 ps at SS: add one for each 20 ps still missing
+while {[set missing [expr {$reset_goal - [reset_path]}]] > 0.0 && $reset_count < 40} {
+    set step [expr {max(1, min(40 - $reset_count, int($missing / 20.0)))}]
+    for {set added 0} {$added < $step} {incr added} {
+        insert_reset_delay
+    }
+    estimate_parasitics -placement
+}
+note [format "core_rst_n: %d buffers, %.1f ps from the port to the synchronizer against %.1f ps wanted" \
+    $reset_count [reset_path] $reset_goal]
+unset_input_delay -clock [get_clocks $clock_port] [get_ports core_rst_n]

@@ -10,6 +10,21 @@ set clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 
+# Time the crossings' hold as in shift mode. There the tester drives
+# core_clk and fabric_clk in phase, and core_rst_n with the shift clock,
+# counted from the mean register arrival, so the paths between the clocks
+# and from core_rst_n keep their hold checks, while the functional
+# constraints drop them. With the two clocks in phase at time zero, the
+# functional periods give the same zero-cycle hold check between the
+# domains. Both trees are about 970 ps deep at SS, and the 5% derates on
+# both left the crossings up to 73 ps short of hold in shift on the
+# clock tree stage's parasitics. The bounds of the crossings stay as they
+# are, so the hold buffers that this adds cannot break a functional path.
+unset_path_exceptions -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+unset_path_exceptions -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
+unset_path_exceptions -hold -from [get_ports core_rst_n]
+set_input_delay -min 0 {*}$core_outside [get_ports core_rst_n]
+
 # Time on the routed parasitics. The Vt swaps of the eco stage moved no
 # wire, so the extraction of the routed database still holds.
 foreach corner $flow_corners {
@@ -28,9 +43,18 @@ foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental
-repair_design
+# Repair slew and capacitance 20% inside their limits on the routed
+# parasitics: the nets that this step changes are routed again, and the
+# long lane and column nets that cross a slice row run on M7 over the slice
+# and detour through the channels, so 45 pins of the routed top came out
+# over the 320 ps slew limit after the second detailed route (so_top_2).
+# The same margins at the clock tree stage, on placement estimates, buffered
+# the long lane nets into a 210 ps setup miss.
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.0 -repair_tns 100
-repair_timing -hold -hold_margin 6.0 -max_buffer_percent 10
+# Hold keeps the flow's 10 ps margin here too: the detailed route that
+# follows moved hold by up to 30 ps at SS after a 6 ps margin (so_top_2)
+repair_timing -hold -hold_margin 10.0 -max_buffer_percent 10
 
 # Legalize only the new and resized cells, so that the others keep their
 # wires

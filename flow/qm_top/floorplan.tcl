@@ -333,9 +333,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
-foreach {layer strap} [list M7 $strap_m7 M8 $strap_m8 M9 $strap_m9] {
-    add_pdn_stripe -grid core -layer $layer -width [dict get $strap width] -spacing [dict get $strap spacing] \
-        -pitch [dict get $strap pitch] -offset [dict get $strap offset] -extend_to_boundary
+foreach {layer straps} [list M7 $strap_m7 M8 $strap_m8 M9 $strap_m9] {
+    foreach strap $straps {
+        add_pdn_stripe -grid core -layer $layer -width [dict get $strap width] -spacing [dict get $strap spacing] \
+            -pitch [dict get $strap pitch] -offset [dict get $strap offset] -extend_to_boundary
+    }
 }
 add_pdn_connect -grid core -layers {M1 M2}
 

@@ -37,9 +37,11 @@ set text [route_globally $report_dir/congestion_repair.rpt]
 global_connect
 report_stage 5_global_route
 
-# Go on to detailed routing only without overflow and with setup nearly met
+# Go on to detailed routing only without overflow and with setup nearly met.
+# The floor allows what the routed repair stage has recovered: from -89.1 ps
+# after detailed routing to -6.2 ps in top_route_2.
 set overflow [global_route_overflow $text]
-set wns_floor -30.0
+set wns_floor -55.0
 set wns [worst_slack -max -corner [lindex $flow_corners 0]]
 if {$overflow != 0 || $wns < $wns_floor} {
     note "stopping before detailed routing: overflow $overflow, WNS [format %.1f $wns] ps (floor $wns_floor)"

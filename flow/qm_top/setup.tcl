@@ -80,12 +80,23 @@ set pins_north {fabric_clk fabric_rst_n h*}
 set pins_south {scan_in* scan_out* slice_scan_in* slice_scan_out* scan_enable test_mode mbist_mode core_rst_n core_clk}
 set clock_port core_clk
 
-# Power grid: M7 straps join the slices' M6 pins, M8 and M9 carry the mesh
+# Power grid: M7 straps join the slices' M6 pins, M8 and M9 carry the mesh.
+# Each layer lists its stripe sets, each a VDD strap and a VSS strap one
+# spacing apart, repeated at the pitch. M8 and M9 carry no signal, and the
+# deck allows them 2 um at most, so the mesh takes more straps rather than
+# wider ones: four straps of each rail under each column of 16 um bumps on
+# M9 (centres 22, 26, 30 and 34 um for VDD, 20 um further for VSS, every
+# 40 um), and a pair every 10.8 um on M8. The routed top of top_route_2, with
+# one M9 strap of each rail a bump column and an M8 pair every 21.6 um,
+# dropped 3.4% against the top's 2% share.
 set rail_width 0.018
 set rail_pitch 0.54
-set strap_m7 {width 0.544 spacing 0.32 pitch 10.8 offset 2.0}
-set strap_m8 {width 1.6 spacing 1.6 pitch 21.6 offset 4.0}
-set strap_m9 {width 1.6 spacing 18.4 pitch 40.0 offset 6.92}
+set strap_m7 {{width 0.544 spacing 0.32 pitch 10.8 offset 2.0}}
+set strap_m8 {{width 1.6 spacing 1.6 pitch 10.8 offset 4.0}}
+set strap_m9 {}
+foreach offset {0.92 4.92 8.92 12.92} {
+    lappend strap_m9 [list width 1.6 spacing 18.4 pitch 40.0 offset $offset]
+}
 set supply_pin_layer M9
 
 # Scan
