@@ -43,14 +43,11 @@ foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental
-# Repair slew and capacitance 20% inside their limits on the routed
-# parasitics: the nets that this step changes are routed again, and the
-# long lane and column nets that cross a slice row run on M7 over the slice
-# and detour through the channels, so 45 pins of the routed top came out
-# over the 320 ps slew limit after the second detailed route (so_top_2).
-# The same margins at the clock tree stage, on placement estimates, buffered
-# the long lane nets into a 210 ps setup miss.
-repair_design -slew_margin 20 -cap_margin 20
+# Repair slew and capacitance to their limits. Margins of 20% here
+# (top_route_4) put BUFx2 repeaters on the long lane nets, and the routed
+# top missed setup by 105.4 ps on the lanes into u_slice_3; at the clock
+# tree stage, on placement estimates, the same margins gave a 210 ps miss.
+repair_design
 repair_timing -setup -setup_margin 0.0 -repair_tns 100
 # Hold keeps the flow's 10 ps margin here too: the detailed route that
 # follows moved hold by up to 30 ps at SS after a 6 ps margin (so_top_2)
