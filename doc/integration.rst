@@ -81,8 +81,10 @@ VSS    14 to 294, every 40                 48 to 808, every 40
 Every pad lies wholly inside the die. The slice macro rows lie at about
 y = 40 to 82 um (south row) and y = 176 to 218 um (north row), and at a
 pitch of 40 um each has a VDD and a VSS row over it. The grid
-is a mesh on M8 and M9, joined to the slices by M7 straps, and each pad
-feeds it at the M9 straps under the pad.
+is a mesh on M8 and M9, joined to the slices by M7 straps. Under each
+column of pads lie four M9 straps of the pad's rail, 1.6 um wide on a 4 um
+pitch, and each pad feeds the mesh at those four straps. M8 carries a VDD
+and a VSS strap every 10.8 um.
 
 Reset and mode sequencing
 -------------------------

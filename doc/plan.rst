@@ -554,10 +554,15 @@ the two levels add. The share is 1.0% inside a slice and 2.0% at the top,
 with 2.0 mW for each SRAM.
 
 A slice uses M1 and M2 rails and M5 and M6 straps, with its supply pins on
-M6. The top joins the slices with M7 straps and carries a mesh on M8 and
-M9, fed by VDD and VSS bumps 40 um apart on each rail. Each bump is a 16 um
-pad on the M9 straps, and a row of bumps lies over each row of slice
-macros.
+M6. The top joins the slices with M7 straps (0.544 um, a VDD and VSS pair
+every 10.8 um) and carries a mesh on M8 and M9, fed by VDD and VSS bumps
+40 um apart on each rail. Each bump is a 16 um pad on the M9 straps, and a
+row of bumps lies over each row of slice macros. M8 and M9 carry no signal,
+and the kit allows them 2 um at most, so the mesh takes more straps rather
+than wider ones: four M9 straps of 1.6 um on a 4 um pitch under each column
+of pads, and an M8 pair of 1.6 um every 10.8 um. The first routed top
+(``top_route_2``) had one M9 strap of each rail under each column and an M8
+pair every 21.6 um.
 
 =============================== ============ ===================================
 Item                            Estimate     Basis
@@ -576,10 +581,25 @@ The slice logic scales the first estimate (8 mW on 8,600 flops) by the
 measured flop count. The top figure scales the sign-off command's note on
 ASAP7 (1.3% at 1.6 W/mm2 with bumps 50 um apart and feed points on the
 straps under a 16 um pad) by the square of the bump pitch and by the power
-density: 1.3 x (40/50)^2 x 0.76/1.6 = 0.4%. Both levels are to be measured
+density: 1.3 x (40/50)^2 x 0.76/1.6 = 0.4%. Both levels are measured
 by the sign-off ``ir`` check, the top with the bumps given as its sources.
-Neither power nor IR drop has been run, so every figure in the table is an
-estimate.
+The figures in the table are the estimates made before layout. The
+measured figures, from the sign-off runs with the bench's workload:
+
+=============================== ============ ===================================
+Item                            Measured     Run
+=============================== ============ ===================================
+slice                           45.74 mW     so_slice_3
+whole design                    378.2 mW     so_top_5
+drop inside a slice             0.69% VDD,   so_slice_3
+                                0.73% VSS
+drop at the top                 1.68% VDD,   so_top_5 (3.40% and 3.46% in
+                                1.84% VSS    so_top_ir, with one M9 strap a
+                                             rail under each column of pads
+                                             and M8 pairs 21.6 um apart)
+both levels together            2.37% VDD,   IR split check
+                                2.57% VSS
+=============================== ============ ===================================
 
 Scan
 ----
@@ -592,7 +612,7 @@ flops, so that an ECO that adds flops still keeps the 10% rule.
 Level     Chains     Length (flops)             Run
 ========= ========== ========================== ============================
 qm_slice  8          1,505 to 1,506             slice_route_4 (RTL 4541bc6)
-qm_top    4          958 each, one lockup latch top_route_2
+qm_top    4          958 each, one lockup latch top_route_5
 ========= ========== ========================== ============================
 
 Both levels are within 1 flop of their longest chain. At 100 MHz the
@@ -622,7 +642,7 @@ databases:
 Level     SLVT share   Run
 ========= ============ ==================================
 qm_slice  0.5%         slice_route_4c
-qm_top    0.5%         top_route_2
+qm_top    0.6%         top_route_5
 ========= ============ ==================================
 
 Memory BIST
@@ -678,13 +698,32 @@ top_route_2          1fd70ad      routed on the routed slice views, 26,994
                                   cells, setup -6.2 ps, hold -29.3 ps at SS
 so_top_2             1fd70ad      full sign-off of the routed top, with the
                                   misses listed in the pending list
+slice_route_5        19cf7d1      area recovery of the routed slice (438 hold
+                                  buffers out); its detailed route did not
+                                  converge and stopped with DRT-1231, not
+                                  adopted
+top_route_3          19cf7d1      register tree padded at its nodes: port
+                                  registers within 43 ps, but global route
+                                  stopped at -69.3 ps on the far lanes
+top_route_4          19cf7d1      fabric_clk balanced for shift, denser M8 and
+                                  M9: shift hold met between the domains, IR
+                                  drop 1.68% and 1.84% at the top
+                                  (``so_top_4t``); slew margins in the routed
+                                  repair cost the far lanes 105.4 ps
+top_route_5          dc90e77      routed repair without the margins: 27,261
+                                  cells, setup -72.5 ps in the flow
+so_top_5             dc90e77      sign-off of the routed top, every check but
+                                  drc; ``so_top_5_drc`` runs drc
 ==================== ============ =============================================
 
 Flat timing across both levels, with extracted parasitics of every slice
-copy, was run on the netlists of ``so_slice_3`` and ``so_top_2``. It finds
-the top's lane inputs into ``u_slice_3`` 69.1 ps short of setup at SS, and
-hold at FF 81.6 ps short on the BIST result outputs of the slices, which
-the sign-off run with the slice's Liberty views reads as 8.4 ps. The slice
-budgets of the slice's constraints (480 ps in, 400 ps out) are not held
-where the slices stand. The scan shift simulation passes on both routed
-levels, 68 chains at the top with the slices' own.
+copy, was run on the netlists of ``so_slice_3`` and ``so_top_5`` (func and
+shift at SS and FF). It finds the top's lane inputs into ``u_slice_3``
+143.2 ps short of setup at SS, and hold 177.3 ps short at SS on the slice
+outputs into the drop counters and 98.1 ps short at FF on the BIST result
+outputs, which the sign-off run with the slice's Liberty views reads as
+21.9 ps and met. The slice's timing views hold one clock-to-output arc for
+each output, the longest path, so the views read hold on the slice outputs
+too kindly. The slice budgets of the slice's constraints (480 ps in, 400 ps
+out) are not held where the slices stand. The scan shift simulation passes
+on both routed levels, 68 chains at the top with the slices' own.

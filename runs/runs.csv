@@ -30,3 +30,7 @@ slice_route_4,90156d1,final (routed, repaired, GDS, views and sign-off run so_sl
 slice_route_4b,e4055cc,final (slew swap in the routed repair; sign-off run so_slice_2),11.5,0.0,6.4,0,0,11280.8
 slice_route_4c,250f20f,final (routed repair with the macro margin; sign-off run so_slice_3),11.5,0.0,6.4,0,0,11280.8
 top_route_2,1fd70ad,final (routed, buffer repair after routing, GDS and views; sign-off runs so_top_2 and so_top_ir),-6.2,-15.0,-29.3,0,0,3764.7
+slice_route_5,19cf7d1,area recovery of the routed slice (not adopted: detailed route stopped with DRT-1231),,,,,,
+top_route_3,19cf7d1,global route (stopped at the -30 ps floor with a padded register tree),-69.3,-261.1,,0,,
+top_route_4,19cf7d1,final (routed repair with 20% slew margins; timing and IR sign-off run so_top_4t),-105.4,-549.3,-27.0,0,0,
+top_route_5,dc90e77,final (routed repair at the slew limits; sign-off runs so_top_5 and so_top_5_drc),-72.5,-289.0,-21.9,0,0,3785.2
