@@ -717,8 +717,8 @@ so_top_5             dc90e77      sign-off of the routed top, every check but
 ==================== ============ =============================================
 
 Flat timing across both levels, with extracted parasitics of every slice
-copy, was run on the netlists of ``so_slice_3`` and ``so_top_5`` (func and
-shift at SS and FF). It finds the top's lane inputs into ``u_slice_3``
+copy, was run on the netlists of ``so_slice_3`` and ``so_top_5`` (func, shift
+and bist at SS and FF, 80 misses). It finds the top's lane inputs into ``u_slice_3``
 143.2 ps short of setup at SS, and hold 177.3 ps short at SS on the slice
 outputs into the drop counters and 98.1 ps short at FF on the BIST result
 outputs, which the sign-off run with the slice's Liberty views reads as

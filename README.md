@@ -27,7 +27,7 @@ The design is not signed off. Bench figures come from the sign-off runs named in
 | Memory BIST | all 48 macros in at most 20,000 core cycles, result per macro over AHB-Lite | 5,130 cycles, all 48 macros pass as read over AHB-Lite | so_top_5, bist check | dc90e77 |
 | Scan chains | 8 per slice and 4 at the top, each within 10% of its level's longest | slice 8 of 1,505 to 1,506 flops, shifted in simulation; top 4 of 958 with one lockup latch; the scan check shifted every chain of both levels through the routed netlists (68 chains at the top, the slices' included) | slice_route_4, top_route_5, scan check | 90156d1, dc90e77 |
 | Slice budgets | derived from the farthest placed position, held in every position | not met: the slice's constraints carry 480 ps in and 400 ps out, and flat timing finds inputs up to 534 ps later than that at u_slice_3 and hold margins down to -178 ps; the plan's figures for the 800 um hop (640 ps and 560 ps) are not in the constraints | flat timing | 1fd70ad |
-| Flat timing | both levels with extracted parasitics, every mode and corner | run on the netlists of so_slice_3 and so_top_5: func and shift at SS and FF done at this commit (setup -143.2 ps, hold -177.3 ps at SS and -98.1 ps at FF, slice budget margins down to -461 ps); an earlier attempt in this session was stopped by the kernel for memory; fails | flat timing | dc90e77 |
+| Flat timing | both levels with extracted parasitics, every mode and corner | run on the netlists of so_slice_3 and so_top_5 in func, shift and bist at SS and FF: fails with 80 misses, setup -143.2 ps, hold -177.3 ps at SS and -98.1 ps at FF, slice budget margins down to -593.2 ps (setup, u_slice_3/enq_cell[3]) and -195.8 ps (hold, u_slice_3/ptr_valid), macro paths 51.2 ps or more in every copy; an earlier attempt in this session was stopped by the kernel for memory | flat timing | dc90e77 |
 | Size | about 24,000 cells and 6 SRAMs per slice, 14,000 cells at the top, 206,000 in all | not met, 76,879 cells per slice and 27,261 at the top after routing, about 642,000 in all | slice_route_4c, top_route_5 | 250f20f, dc90e77 |
 | Drop walks per slice | 4 to 16, 8 planned | 4 | design parameter | 56f8c42 |
 | Outlines | top 5:2, channels at most 10 um, slice 3:2, never mirrored east to west | slice 197.424 x 132.300 um (26,119 um2), top 839.81 x 335.88 um (282,075 um2), channels 8 um, slices in R0 | slice_route_4c, top_route_5 | 250f20f, dc90e77 |
