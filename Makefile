@@ -146,13 +146,14 @@ $(TOP)/3_place.odb: $(TOP)/place.stamp
 	$(call openroad_stage,qm_top,place)
 
 $(TOP)/cts.stamp: $(TOP)/3_place.odb FORCE
-	@$(STAMP) $@ $< flow/cts.tcl flow/qm_top/clock.tcl flow/qm_top/eco.tcl $(TOP_SETUP)
+	@$(STAMP) $@ $< flow/cts.tcl flow/qm_top/clock.tcl flow/qm_top/balance.tcl flow/qm_top/eco.tcl $(TOP_SETUP)
 $(TOP)/4_cts.odb: $(TOP)/cts.stamp
 	$(call openroad_stage,qm_top,cts)
 
 $(TOP)/global_route.stamp: $(TOP)/4_cts.odb FORCE
-	@$(STAMP) $@ $< flow/qm_top/global_route.tcl flow/qm_top/eco.tcl $(TOP_SETUP)
+	@$(STAMP) $@ $< flow/qm_top/clock_trim.tcl flow/qm_top/global_route.tcl flow/qm_top/balance.tcl flow/qm_top/eco.tcl $(TOP_SETUP)
 $(TOP)/5_global_route.odb: $(TOP)/global_route.stamp
+	LEVEL=qm_top STAGE=clock_trim $(OPENROAD) flow/qm_top/clock_trim.tcl 2>&1 | tee $(TOP)/logs/clock_trim.log
 	LEVEL=qm_top STAGE=global_route $(OPENROAD) flow/qm_top/global_route.tcl 2>&1 | tee $(TOP)/logs/global_route.log
 
 $(TOP)/route.stamp: $(TOP)/5_global_route.odb FORCE

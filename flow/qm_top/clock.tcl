@@ -17,99 +17,177 @@ repair_clock_nets -max_wire_length 150
 detailed_placement
 estimate_parasitics -placement
 
+# Clock balancing procedures
+source flow/qm_top/balance.tcl
+
+# Balance the register tree at its nodes
+# The builder's H-tree splits the die at slice positions, so its buffers
+# land in the nearest channel and the wires to the edge columns need
+# repeaters: at SS the registers of the routed top spread from 735 to 986 ps,
+# and the registers on the lane ports, in the west and east edge columns,
+# stood up to 111 ps from the mean arrival against 58.8 ps (so_top_2). Every
+# node of the register tree is padded, from the root down, until the latest
+# register below it arrives near a common goal: the 98th percentile of the
+# port registers' arrivals. A subtree that arrives later keeps its timing.
+# The port registers are those that a core_clk port reaches through logic
+# alone; the clock, reset, mode and scan ports are left out, and so are the
+# fabric_clk ports of the north edge, whose registers the fabric tree serves.
+set port_excluded [concat $mode_ports $pins_north [list core_clk core_rst_n] $scan_in_ports $scan_out_ports {slice_scan_in* slice_scan_out*}]
+proc port_registers {} {
+    set block [ord::get_db_block]
+    set registers [dict create]
+    set front {}
+    foreach bterm [$block getBTerms] {
+        set skip 0
+        foreach pattern $::port_excluded {
+            if {[string match $pattern [$bterm getName]]} {
+                set skip 1
+            }
+        }
+        set net [$bterm getNet]
+        if {$skip || $net eq "NULL"} {
+            continue
+        }
+        lappend front [list $net [expr {[$bterm getIoType] eq "INPUT" ? "forward" : "backward"}]]
+    }
+    set seen [dict create]
+    while {[llength $front]} {
+        set next {}
+        foreach entry $front {
+            lassign $entry net direction
+            if {[dict exists $seen $direction,[$net getName]] || [$net getSigType] in {POWER GROUND CLOCK}} {
+                continue
+            }
+            dict set seen $direction,[$net getName] 1
+            foreach iterm [$net getITerms] {
+                if {($direction eq "forward" && ![$iterm isInputSignal]) || ($direction eq "backward" && ![$iterm isOutputSignal])} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                if {[[$inst getMaster] isBlock]} {
+                    continue
+                }
+                set clock [$inst findITerm CLK]
+                if {$clock ne "NULL" && [$inst findITerm GCLK] eq "NULL"} {
+                    dict set registers [$inst getName] $clock
+                    continue
+                }
+                foreach other [$inst getITerms] {
+                    set other_net [$other getNet]
+                    if {$other_net eq "NULL"} {
+                        continue
+                    }
+                    if {($direction eq "forward" && [$other isOutputSignal]) || ($direction eq "backward" && [$other isInputSignal])} {
+                        lappend next [list $other_net $direction]
+                    }
+                }
+            }
+        }
+        set front $next
+    }
+    return [dict values $registers]
+}
+proc iterm_pin {iterm} {
+    return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+# The clock input and output of a tree node: a buffer, an inverter or a gate
+proc node_pins {inst} {
+    set input ""
+    set output ""
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set output $iterm
+        } elseif {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+            set input $iterm
+        }
+    }
+    return [list $input $output]
+}
+# Record the latest register arrival below each node's input pin
+proc latest_below {net} {
+    set latest 0.0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} {
+            continue
+        }
+        if {[$inst findITerm CLK] eq $iterm && [$inst findITerm GCLK] eq "NULL"} {
+            set arrival [get_property [iterm_pin $iterm] arrival_max_rise]
+        } else {
+            lassign [node_pins $inst] input output
+            if {$output eq "NULL" || $output eq "" || [$output getNet] eq "NULL"} {
+                continue
+            }
+            set arrival [latest_below [$output getNet]]
+        }
+        dict set ::latest_at [$inst getName] $arrival
+        set latest [expr {max($latest, $arrival)}]
+    }
+    return $latest
+}
+# Pad each node below a net whose subtree arrives early, then go down
+set node_buffer_delay 25.0
+set node_pads 0
+proc pad_below {net goal} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock] || ([$inst findITerm CLK] eq $iterm && [$inst findITerm GCLK] eq "NULL") || ![dict exists $::latest_at [$inst getName]]} {
+            continue
+        }
+        set latest [dict get $::latest_at [$inst getName]]
+        set count [expr {int(($goal - $latest) / $::node_buffer_delay + 0.5)}]
+        for {set added 0} {$added < $count} {incr added} {
+            insert_delay [iterm_pin $iterm]
+            incr ::node_pads
+        }
+        lassign [node_pins $inst] input output
+        pad_below [$output getNet] [expr {$goal - max(0, $count) * $::node_buffer_delay}]
+    }
+}
+estimate_parasitics -placement
+set port_arrivals [lsort -real [lmap iterm [port_registers] {get_property [iterm_pin $iterm] arrival_max_rise}]]
+set node_goal [lindex $port_arrivals [expr {int(0.98 * ([llength $port_arrivals] - 1))}]]
+set register_root_net ""
+foreach pin [all_registers -clock [get_clocks $clock_port] -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {![[[$iterm getInst] getMaster] isBlock]} {
+        set slice_nets [clock_nets_above [sta::sta_to_db_pin [get_pins [[lindex [find_macros] 0] getName]/[lindex $macro_clock_pins 0]]]]
+        foreach net [clock_nets_above $iterm] {
+            if {$net in $slice_nets} {
+                break
+            }
+            set register_root_net $net
+        }
+        break
+    }
+}
+set latest_at [dict create]
+latest_below $register_root_net
+note [format "register tree: %d port registers, arrivals %.1f to %.1f ps, goal %.1f ps, register median %.1f ps" \
+    [llength $port_arrivals] [lindex $port_arrivals 0] [lindex $port_arrivals end] $node_goal [register_median]]
+pad_below $register_root_net $node_goal
+estimate_parasitics -placement
+set port_arrivals [lsort -real [lmap iterm [port_registers] {get_property [iterm_pin $iterm] arrival_max_rise}]]
+note [format "register tree: %d pad buffers, port registers now %.1f to %.1f ps, register median %.1f ps" \
+    $node_pads [lindex $port_arrivals 0] [lindex $port_arrivals end] [register_median]]
+
 # Balance the slice clock pins against the registers
 # Each slice pin must lead the top's registers by the slice's own insertion
-# delay. The tree builder balances the slice tree before it repairs the long
-# wires to the outer columns, which then arrive up to 350 ps after the inner
-# ones, so delay is added in front of each early slice pin and at the root of
-# the register tree, measured at SS, until every slice pin leads the median
-# register by the mean of the slice's two clock tree paths.
-set channel [open [dict get [lindex $extra_blocks 1] SS]]
-set view [read $channel]
-close $channel
-foreach bound {min max} {
-    set pattern ${bound}_clock_tree_path
-    append pattern {;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)}
-    if {![regexp $pattern $view -> tree_path($bound)]} {
-        error "no $bound clock tree path in the slice's SS view"
-    }
-}
-set insertion [expr {($tree_path(min) + $tree_path(max)) / 2}]
-
-proc clock_arrival {pin} {
-    return [get_property $pin arrival_max_rise]
-}
-
-proc register_median {} {
-    set arrivals {}
-    foreach pin [all_registers -clock [get_clocks $::clock_port] -clock_pins] {
-        if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
-            lappend arrivals [clock_arrival $pin]
-        }
-    }
-    set arrivals [lsort -real $arrivals]
-    return [lindex $arrivals [expr {[llength $arrivals] / 2}]]
-}
-
-# List the nets from a clock pin up the tree to the port
-proc clock_nets_above {iterm} {
-    set nets {}
-    set net [$iterm getNet]
-    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
-        lappend nets $net
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} {
-            break
-        }
-        set net [[[$driver getInst] findITerm A] getNet]
-    }
-    lappend nets $net
-    return $nets
-}
-
-# Insert one delay buffer in front of a clock pin, at the pin
-set clock_delay_buffer BUFx4_ASAP7_75t_L
-set clock_delay_count 0
-proc insert_delay {pin} {
-    set block [ord::get_db_block]
-    set iterm [sta::sta_to_db_pin $pin]
-    set net [$iterm getNet]
-    lassign [$iterm getAvgXY] found x y
-    set name clock_delay_$::clock_delay_count
-    incr ::clock_delay_count
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::clock_delay_buffer] $name]
-    set delayed [odb::dbNet_create $block ${name}_net]
-    $delayed setSigType CLOCK
-    $iterm disconnect
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $delayed
-    $iterm connect $delayed
-    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
-    $buffer setPlacementStatus PLACED
-}
-
-# Delay a clock pin until it reaches a goal: several buffers at a time while
-# the goal is far, at most one buffer for each 30 ps still missing (a buffer
-# adds about 25 ps at SS), then one at a time
-proc delay_to {pin goal arrival_of} {
-    set count 0
-    while {[set missing [expr {$goal - [{*}$arrival_of]}]] > 10.0 && $count < 40} {
-        set step [expr {max(1, min(40 - $count, int($missing / 30.0)))}]
-        for {set added 0} {$added < $step} {incr added} {
-            insert_delay $pin
-            incr count
-        }
-        estimate_parasitics -placement
-    }
-    return $count
-}
-
-# Find the target of the slice pins
+# delay, the mean of the two clock tree paths of its SS view. The tree
+# builder balances the slice tree before it repairs the long wires to the
+# outer columns, so delay is added in front of each early slice pin and at
+# the root of the register tree, measured at SS, until every slice pin leads
+# the median register by that insertion. The global route stage trims the
+# slice pins again on its own parasitics (flow/qm_top/global_route.tcl).
 estimate_parasitics -placement
-set slice_pins {}
-foreach inst [find_macros] {
-    lappend slice_pins [get_pins [$inst getName]/[lindex $macro_clock_pins 0]]
-}
+set insertion [slice_insertion]
+set slice_pins [slice_clock_pins]
 set registers [register_median]
 set target [expr {$registers - $insertion}]
 foreach pin $slice_pins {

@@ -3,7 +3,7 @@
 source flow/lib/common.tcl
 source flow/lib/checks.tcl
 source flow/qm_top/eco.tcl
-load_stage $build_dir/4_cts.odb
+load_stage $build_dir/4_cts_trim.odb
 set_dont_use $dont_use_place
 set_propagated_clock [all_clocks]
 set clock_tree_built 1
@@ -35,6 +35,15 @@ note [format "global route done: setup WNS %.1f ps" [worst_slack -max -corner [l
 repair_round $hold_margin
 set text [route_globally $report_dir/congestion_repair.rpt]
 global_connect
+# Report the slice clock pins, which flow/qm_top/clock_trim.tcl trimmed on
+# a first global route, on the final global route
+source flow/qm_top/balance.tcl
+set goal [expr {[register_median] - [slice_insertion]}]
+foreach pin [slice_clock_pins] {
+    note [format "%s: %.1f ps, goal %.1f ps (register median less the slice insertion)" \
+        [get_full_name $pin] [clock_arrival $pin] $goal]
+}
+
 report_stage 5_global_route
 
 # Go on to detailed routing only without overflow and with setup nearly met.

@@ -121,7 +121,12 @@ set hold_margin 10.0
 # Clock tree
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
-set clock_wire_layer M5
+# Estimate clock wires as M7, where the router takes the long tree nets.
+# On the routed database of top_route_5 at SS, the register median read
+# 961.1 ps with M5 estimates, 889.8 ps with M7 and 888.4 ps routed, and the
+# slice clock pins read 29 to 141 ps late with M5 and from 64 ps early to
+# 44 ps late with M7.
+set clock_wire_layer M7
 set signal_wire_layers {M3 M4}
 set clock_cluster_size 12
 set clock_cluster_diameter 20

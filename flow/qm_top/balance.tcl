@@ -1,0 +1,132 @@
+# qm_top clock balancing procedures
+#
+# Shared by the clock tree stage, which balances on placement estimates, and
+# the global route stage, which trims the slice clock pins again on the
+# global route's parasitics.
+
+# The command that brings the parasitics up to date after an edit
+set clock_estimate {estimate_parasitics -placement}
+
+proc clock_arrival {pin} {
+    return [get_property $pin arrival_max_rise]
+}
+
+proc register_median {} {
+    set arrivals {}
+    foreach pin [all_registers -clock [get_clocks $::clock_port] -clock_pins] {
+        if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+            lappend arrivals [clock_arrival $pin]
+        }
+    }
+    set arrivals [lsort -real $arrivals]
+    return [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+}
+
+# List the nets from a clock pin up the tree to the port
+proc clock_nets_above {iterm} {
+    set nets {}
+    set net [$iterm getNet]
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+        lappend nets $net
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            break
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    lappend nets $net
+    return $nets
+}
+
+# Insert one delay buffer in front of a clock pin, at the pin. Names run on
+# from the highest one in use, so that a later stage adds new names.
+set clock_delay_buffer BUFx4_ASAP7_75t_L
+set clock_delay_count 0
+proc insert_delay {pin} {
+    set block [ord::get_db_block]
+    while {[$block findInst clock_delay_$::clock_delay_count] ne "NULL"} {
+        incr ::clock_delay_count
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    lassign [$iterm getAvgXY] found x y
+    set name clock_delay_$::clock_delay_count
+    incr ::clock_delay_count
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::clock_delay_buffer] $name]
+    set delayed [odb::dbNet_create $block ${name}_net]
+    $delayed setSigType CLOCK
+    $iterm disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $delayed
+    $iterm connect $delayed
+    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+    $buffer setPlacementStatus PLACED
+}
+
+# Delay a clock pin until it reaches a goal: several buffers at a time while
+# the goal is far, at most one buffer for each 30 ps still missing (a buffer
+# adds about 25 ps at SS), then one at a time
+proc delay_to {pin goal arrival_of} {
+    set count 0
+    while {[set missing [expr {$goal - [{*}$arrival_of]}]] > 10.0 && $count < 40} {
+        set step [expr {max(1, min(40 - $count, int($missing / 30.0)))}]
+        for {set added 0} {$added < $step} {incr added} {
+            insert_delay $pin
+            incr count
+        }
+        {*}$::clock_estimate
+    }
+    return $count
+}
+
+# The slice's own insertion delay: the mean of the two clock tree paths of
+# its SS view
+proc slice_insertion {} {
+    set channel [open [dict get [lindex $::extra_blocks 1] SS]]
+    set view [read $channel]
+    close $channel
+    foreach bound {min max} {
+        set pattern ${bound}_clock_tree_path
+        append pattern {;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)}
+        if {![regexp $pattern $view -> tree_path($bound)]} {
+            error "no $bound clock tree path in the slice's SS view"
+        }
+    }
+    return [expr {($tree_path(min) + $tree_path(max)) / 2}]
+}
+
+proc slice_clock_pins {} {
+    set pins {}
+    foreach inst [find_macros] {
+        lappend pins [get_pins [$inst getName]/[lindex $::macro_clock_pins 0]]
+    }
+    return $pins
+}
+
+# Trim each slice clock pin towards the goal: delay an early pin. On global
+# route parasitics at SS a delay buffer in the chain adds about 28 ps (seven
+# gave 195 ps in front of u_slice_0 in top_route_6), so the count comes from
+# one measurement, and a pin within half of that is left as it is.
+# Measuring again after each edit would read nets whose parasitics the edit
+# has dropped. A late pin is only reported: taking the delay buffers out in
+# front of it by odb stopped the next repair with EST-0104 (an inconsistent
+# parasitics state) in top_route_6, and the late pins there were at most
+# 17 ps late.
+set clock_delay_step 28.0
+proc trim_slice_pins {goal} {
+    set edits {}
+    foreach pin [slice_clock_pins] {
+        set arrival [clock_arrival $pin]
+        lappend edits $pin $arrival [expr {int(round(($goal - $arrival) / $::clock_delay_step))}]
+    }
+    set added 0
+    foreach {pin arrival count} $edits {
+        for {set done 0} {$done < $count} {incr done} {
+            insert_delay $pin
+            incr added
+        }
+        note [format "%s: %.1f ps against %.1f ps, %d delay buffers added" \
+            [get_full_name $pin] $arrival $goal [expr {max(0, $count)}]]
+    }
+    return $added
+}
