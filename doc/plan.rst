@@ -714,16 +714,29 @@ top_route_5          dc90e77      routed repair without the margins: 27,261
                                   cells, setup -72.5 ps in the flow
 so_top_5             dc90e77      sign-off of the routed top, every check but
                                   drc; ``so_top_5_drc`` runs drc
+top_route_6          fac3020      slice clock pins trimmed on global route
+                                  parasitics, clock wires estimated as M7,
+                                  register tree padded: 26,085 cells, setup
+                                  -17.4 ps in the flow
+so_top_6             fac3020      sign-off of the routed top, every check but
+                                  drc: hold met in every mode and corner,
+                                  setup -17.4 ps on one lane endpoint;
+                                  ``so_top_6_drc`` runs drc
 ==================== ============ =============================================
 
 Flat timing across both levels, with extracted parasitics of every slice
-copy, was run on the netlists of ``so_slice_3`` and ``so_top_5`` (func, shift
-and bist at SS and FF, 80 misses). It finds the top's lane inputs into ``u_slice_3``
-143.2 ps short of setup at SS, and hold 177.3 ps short at SS on the slice
-outputs into the drop counters and 98.1 ps short at FF on the BIST result
-outputs, which the sign-off run with the slice's Liberty views reads as
-21.9 ps and met. The slice's timing views hold one clock-to-output arc for
-each output, the longest path, so the views read hold on the slice outputs
-too kindly. The slice budgets of the slice's constraints (480 ps in, 400 ps
-out) are not held where the slices stand. The scan shift simulation passes
-on both routed levels, 68 chains at the top with the slices' own.
+copy, was run on the netlists of ``so_slice_3`` and ``so_top_6`` (func,
+shift and bist at SS and FF, 80 misses). On ``so_top_5`` it had shown
+``u_slice_3``'s registers clocked about 300 ps before the top's, since the
+clock tree stage balanced the slice pins on placement estimates; the flow
+now trims them on global route parasitics, and the slices' mean register
+arrivals at SS spread over 92 ps instead of 266 ps. It finds the top's
+lane inputs into ``u_slice_3`` 72.0 ps short of setup at SS, and hold
+106.7 ps short at SS on the slice outputs into the drop counters and
+44.4 ps short at FF on the BIST result outputs, which the sign-off run
+with the slice's Liberty views reads as met. The slice's timing views hold
+one clock-to-output arc for each output, the longest path, so the views
+read hold on the slice outputs too kindly. The slice budgets of the
+slice's constraints (480 ps in, 400 ps out) are not held where the slices
+stand. The scan shift simulation passes on both routed levels, 68 chains
+at the top with the slices' own.

@@ -34,3 +34,4 @@ slice_route_5,19cf7d1,area recovery of the routed slice (not adopted: detailed r
 top_route_3,19cf7d1,global route (stopped at the -30 ps floor with a padded register tree),-69.3,-261.1,,0,,
 top_route_4,19cf7d1,final (routed repair with 20% slew margins; timing and IR sign-off run so_top_4t),-105.4,-549.3,-27.0,0,0,
 top_route_5,dc90e77,final (routed repair at the slew limits; sign-off runs so_top_5 and so_top_5_drc),-72.5,-289.0,-21.9,0,0,3785.2
+top_route_6,fac3020,final (slice clock pins trimmed on global route parasitics; sign-off runs so_top_6 and so_top_6_drc),-17.4,-17.4,7.2,0,0,3701.9
