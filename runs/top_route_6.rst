@@ -158,5 +158,9 @@ slice views time by their longest path. The first run of ``ir_split``
 started before the sign-off run had written its report and failed on the
 missing file; it passed when run again once the report was there.
 
-``so_top_6_drc`` had written all 572 of its sampled windows but given no
-verdict when this record was committed.
+``so_top_6_drc`` ran drc alone:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 4490 s
+           note: the deck ran on 572 of the die's 2856 windows; --seed draws others

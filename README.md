@@ -32,7 +32,7 @@ The design is not signed off. Bench figures come from the sign-off runs named in
 | Drop walks per slice | 4 to 16, 8 planned | 4 | design parameter | 56f8c42 |
 | Outlines | top 5:2, channels at most 10 um, slice 3:2, never mirrored east to west | slice 197.424 x 132.300 um (26,119 um2), top 839.81 x 335.88 um (282,075 um2), channels 8 um, slices in R0 | slice_route_4c, top_route_6 | 250f20f, fac3020 |
 | Routing layers | slices M1 to M6, top up to M7, M8 and M9 power | slice on M2 to M6 and top on M2 to M7, both with 0 router violations and a passing routing check | so_slice_3, so_top_6 | 250f20f, fac3020 |
-| Sign-off | both levels in all three modes | not signed off; slice OPEN with 28 checks passing and only faults open; top FAIL with 24 checks passing in `so_top_6` (among them LVS, routing, IR drop, power, equivalence, gate-level simulation, the bench, coverage and mutants), clocks, electrical, levels and faults open, slack failing on the three hold rows of the pending list that nothing failed under any more (now removed) beside its open setup miss, and record failing since `runs/signoff.csv` held the figures of `so_top_5` (now written with those of `so_top_6`); drc had given no verdict in `so_top_6_drc` when this was committed (its 572 sampled windows were written), and passed in `so_top_5_drc` on the top before this rebuild | so_slice_3, so_top_6, so_top_6_drc | 250f20f, fac3020 |
+| Sign-off | both levels in all three modes | not signed off; slice OPEN with 28 checks passing and only faults open; top FAIL with 24 checks passing in `so_top_6` (among them LVS, routing, IR drop, power, equivalence, gate-level simulation, the bench, coverage and mutants), clocks, electrical, levels and faults open, slack failing on the three hold rows of the pending list that nothing failed under any more (now removed) beside its open setup miss, and record failing since `runs/signoff.csv` held the figures of `so_top_5` (now written with those of `so_top_6`); drc passed in `so_top_6_drc` on 572 of the die's 2,856 windows that the deck samples | so_slice_3, so_top_6, so_top_6_drc | 250f20f, fac3020 |
 
 ## Status
 
