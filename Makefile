@@ -162,11 +162,13 @@ $(TOP)/5_route.odb: $(TOP)/route.stamp
 	$(call openroad_stage,qm_top,route)
 
 $(TOP)/eco.stamp: $(TOP)/5_route.odb FORCE
-	@$(STAMP) $@ $< flow/extract.tcl flow/eco.tcl flow/qm_top/eco_route.tcl $(TOP_SETUP)
+	@$(STAMP) $@ $< flow/extract.tcl flow/eco.tcl flow/qm_top/eco_route.tcl flow/qm_top/balance.tcl $(TOP_SETUP)
 $(TOP)/6_eco.odb: $(TOP)/eco.stamp
 	$(call openroad_stage,qm_top,extract)
 	$(call openroad_stage,qm_top,eco)
 	LEVEL=qm_top STAGE=eco_route $(OPENROAD) flow/qm_top/eco_route.tcl 2>&1 | tee $(TOP)/logs/eco_route.log
+	LEVEL=qm_top STAGE=extract EXTRACT_STAGE=6_eco $(OPENROAD) flow/extract.tcl 2>&1 | tee $(TOP)/logs/extract_2.log
+	LEVEL=qm_top STAGE=eco_route ECO_PASS=2 $(OPENROAD) flow/qm_top/eco_route.tcl 2>&1 | tee $(TOP)/logs/eco_route_2.log
 
 $(TOP)/final.stamp: $(TOP)/6_eco.odb FORCE
 	@$(STAMP) $@ $< $(SLICE)/$(SLICE_VIEWS)/qm_slice.gds flow/final.tcl flow/lib/merge_gds.py $(TOP_SETUP)

@@ -5,6 +5,7 @@ import concurrent.futures
 import fnmatch
 import pathlib
 import re
+import sys
 import tomllib
 
 from check_common import Check, Failure, output_folder, setting, threads
@@ -60,6 +61,19 @@ check.progress(f"{len(lines)} budget entries from the slice configuration in {bu
 sdc_dir = setting("SDC_DIR", "constraints/qm_top")
 worker = Check("flat_timing", raising=True)
 
+# Stitch each corner's slice-side wires into the top's boundary nets, which
+# OpenSTA would otherwise time on pin capacitances alone
+stitched = {}
+for corner in corners:
+    if spef["qm_top", corner] == "none":
+        stitched[corner] = "none"
+        continue
+    stitched[corner] = folder / f"stitched_{corner}.spef"
+    check.run([sys.executable, "scripts/stitch_spef.py", str(spef["qm_top", corner]), str(spef["qm_slice", corner]),
+                "qm_slice", str(stitched[corner])], folder / f"stitch_{corner}.log", 600,
+               f"stitching the {corner} parasitics", {})
+    check.progress((folder / f"stitch_{corner}.log").read_text().strip().splitlines()[-1])
+
 
 def session(mode, corner):
     try:
@@ -74,7 +88,7 @@ def attempt(mode, corner):
     result.unlink(missing_ok=True)
     env = {"MODE": mode, "CORNER": corner, "RESULT": str(result), "BUDGETS": str(budgets),
            "TOP_NETLIST": str(top_netlist), "SLICE_NETLIST": str(slice_netlist),
-           "TOP_SPEF": str(spef["qm_top", corner]), "SLICE_SPEF": str(spef["qm_slice", corner]),
+           "TOP_SPEF": str(stitched[corner]), "SLICE_SPEF": str(spef["qm_slice", corner]),
            "SDC": f"{sdc_dir}/{mode}.sdc"}
     check.progress(f"timing {mode} at {corner}")
     worker.run(["sta", "-threads", threads(), "-no_init", "-exit", "scripts/flat_timing.tcl"],

@@ -18,11 +18,15 @@ set slices [lsort -dictionary [lmap cell [get_cells -filter "ref_name == qm_slic
 if {[llength $slices] != 8} {
     fail "the top holds [llength $slices] slice instances, not 8"
 }
+# The top's parasitics come stitched (stitch_spef.py): each net that
+# crosses a slice pin carries the slice-side wire too, since OpenSTA times a
+# boundary net on its top net's network alone. They are read after the
+# slices', so that they replace the slice-side networks of those nets.
 if {$::env(TOP_SPEF) ne "none"} {
-    read_spef_checked $::env(TOP_SPEF) {}
     foreach slice $slices {
         read_spef_checked $::env(SLICE_SPEF) $slice
     }
+    read_spef_checked $::env(TOP_SPEF) {}
 }
 read_mode_sdc $::env(SDC)
 progress "$mode $corner: linked qm_top with [llength $slices] slices"

@@ -2,8 +2,16 @@
 
 source flow/lib/common.tcl
 
-# Take the database of the Vt swaps (flow/eco.tcl), which this last step of
-# the routed repair stage writes over
+# Take the database of the Vt swaps (flow/eco.tcl), which this step of the
+# routed repair stage writes over. The stage runs this script twice: the
+# first pass times on the extraction of the routed database, the second
+# (ECO_PASS=2) on a new extraction of the first pass's result, since the
+# hold buffers and the detailed route of the first pass left setup and slew
+# misses that only that extraction shows (top_route_6: setup -17.4 ps on
+# one lane, 35 pins over the slew limit in the final report).
+set eco_pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : 1}]
+set eco_spef [dict get {1 5_route.spef 2 6_eco.spef} $eco_pass]
+set eco_name [dict get {1 eco_route 2 eco_route_2} $eco_pass]
 load_stage $build_dir/6_eco.odb
 set_dont_use $dont_use_place
 set clock_tree_built 1
@@ -26,11 +34,13 @@ unset_path_exceptions -hold -from [get_ports core_rst_n]
 set_input_delay -min 0 {*}$core_outside [get_ports core_rst_n]
 
 # Time on the routed parasitics. The Vt swaps of the eco stage moved no
-# wire, so the extraction of the routed database still holds.
+# wire, so in the first pass the extraction of the routed database still
+# holds.
 foreach corner $flow_corners {
-    read_spef -corner $corner $build_dir/5_route.spef
+    read_spef -corner $corner $build_dir/$eco_spef
 }
-report_stage 6_eco
+report_stage [dict get {1 6_eco 2 6_eco_2} $eco_pass]
+note [format "pass $eco_pass before repair: setup WNS %.1f ps, hold WNS %.1f ps" [worst_slack -max] [worst_slack -min]]
 
 # Repair what the swaps left, with the router following each change
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -43,15 +53,36 @@ foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental
+# A register clock pin at the end of a long clock wire (so_top_6:
+# column_bist_address[31]_reg/CLK at 90.5 ps at TT, against the 60 ps clock
+# slew limit, beside the register-tree padding buffers on one net) gets a
+# buffer of its own at the pin. The second pass does this on the routed
+# extraction, where the first pass's tree shows its real slews.
+if {$eco_pass == 2} {
+    source flow/qm_top/balance.tcl
+    set clock_pin_slew_limit 60.0
+    set buffered {}
+    foreach pin [all_registers -clock_pins] {
+        set master [[[sta::sta_to_db_pin $pin] getInst] getMaster]
+        if {![$master isBlock] && [get_property $pin slew_max] > $clock_pin_slew_limit} {
+            lappend buffered [get_full_name $pin] [format %.1f [get_property $pin slew_max]]
+            insert_delay $pin
+        }
+    }
+    note "buffered [expr {[llength $buffered] / 2}] register clock pins over $clock_pin_slew_limit ps: $buffered"
+}
 # Repair slew and capacitance to their limits. Margins of 20% here
 # (top_route_4) put BUFx2 repeaters on the long lane nets, and the routed
 # top missed setup by 105.4 ps on the lanes into u_slice_3; at the clock
 # tree stage, on placement estimates, the same margins gave a 210 ps miss.
+# The second pass repairs setup to a 5 ps margin, since the detailed
+# route after it moves slack by a few ps.
 repair_design
-repair_timing -setup -setup_margin 0.0 -repair_tns 100
+repair_timing -setup -setup_margin [dict get {1 0.0 2 5.0} $eco_pass] -repair_tns 100
 # Hold keeps the flow's 10 ps margin here too: the detailed route that
 # follows moved hold by up to 30 ps at SS after a 6 ps margin (so_top_2)
 repair_timing -hold -hold_margin 10.0 -max_buffer_percent 10
+note [format "pass $eco_pass after repair: setup WNS %.1f ps, hold WNS %.1f ps" [worst_slack -max] [worst_slack -min]]
 
 # Legalize only the new and resized cells, so that the others keep their
 # wires
@@ -69,16 +100,16 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
+global_route -end_incremental -congestion_report_file $report_dir/congestion_$eco_name.rpt
 global_connect
 note "repair done, routing again"
 
 # Route in detail
-detailed_route -output_drc $report_dir/eco_route_drc.rpt -drc_report_iter_step 1 -verbose 1
+detailed_route -output_drc $report_dir/${eco_name}_drc.rpt -drc_report_iter_step 1 -verbose 1
 set violations [detailed_route_num_drvs]
 note "detailed route done with $violations violations"
 if {$violations > 0} {
-    save_stage $build_dir/6_eco_route-failed.odb
+    save_stage $build_dir/6_${eco_name}-failed.odb
     exit 1
 }
 save_stage $build_dir/6_eco.odb
