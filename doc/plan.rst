@@ -722,21 +722,33 @@ so_top_6             fac3020      sign-off of the routed top, every check but
                                   drc: hold met in every mode and corner,
                                   setup -17.4 ps on one lane endpoint;
                                   ``so_top_6_drc`` runs drc
+top_route_7          fde6102      second routed repair pass on the first
+                                  pass's extraction: 26,126 cells, setup
+                                  -1.1 ps, 22 slew misses
+so_top_7             fde6102      sign-off of the routed top, every check but
+                                  drc: hold met in every mode and corner,
+                                  setup -1.1 ps on one lane endpoint;
+                                  ``so_top_7_drc`` runs drc
 ==================== ============ =============================================
 
 Flat timing across both levels, with extracted parasitics of every slice
-copy, was run on the netlists of ``so_slice_3`` and ``so_top_6`` (func,
-shift and bist at SS and FF, 80 misses). On ``so_top_5`` it had shown
-``u_slice_3``'s registers clocked about 300 ps before the top's, since the
-clock tree stage balanced the slice pins on placement estimates; the flow
-now trims them on global route parasitics, and the slices' mean register
-arrivals at SS spread over 92 ps instead of 266 ps. It finds the top's
-lane inputs into ``u_slice_3`` 72.0 ps short of setup at SS, and hold
-106.7 ps short at SS on the slice outputs into the drop counters and
-44.4 ps short at FF on the BIST result outputs, which the sign-off run
-with the slice's Liberty views reads as met. The slice's timing views hold
-one clock-to-output arc for each output, the longest path, so the views
-read hold on the slice outputs too kindly. The slice budgets of the
-slice's constraints (480 ps in, 400 ps out) are not held where the slices
-stand. The scan shift simulation passes on both routed levels, 68 chains
-at the top with the slices' own.
+copy, was run on the netlists of ``so_slice_3`` and ``so_top_7`` (func,
+shift and bist at SS and FF, 71 misses). OpenSTA times a net that crosses
+a slice pin on the parasitic network of its top net, and the top's
+extraction holds neither the driver nor the loads inside the slice, so the
+check now stitches each slice port's network into the top's net at the pin
+before it times (1,200 pins). Without that, every boundary net had been
+timed on pin capacitances alone, which gave the -106.7 ps of hold at SS
+into the drop counters of ``so_top_6``; the same path reads +22.1 ps
+stitched. On ``so_top_5`` the check had shown ``u_slice_3``'s registers
+clocked about 300 ps before the top's, since the clock tree stage balanced
+the slice pins on placement estimates; the flow now trims them on global
+route parasitics, and the slices' mean register arrivals at SS spread over
+96 ps (866 to 962 ps). The worst setup is now -168.8 ps at SS on the slice
+scan inputs into ``u_slice_7``, where the top's BUFx3 input buffer drives
+68.7 fF through the top and on inside the slice to its first hold buffer
+(1.2 ns of slew), a wire that neither level's sign-off sees whole. Hold is
+-7.3 ps at SS and -4.3 ps at FF. The slice budgets of the slice's
+constraints (480 ps in, 400 ps out) are not held where the slices stand.
+The scan shift simulation passes on both routed levels, 68 chains at the
+top with the slices' own.
