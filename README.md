@@ -32,7 +32,7 @@ The design is not signed off. Bench figures come from the sign-off runs named in
 | Drop walks per slice | 4 to 16, 8 planned | 4 | design parameter | 56f8c42 |
 | Outlines | top 5:2, channels at most 10 um, slice 3:2, never mirrored east to west | slice 197.424 x 132.300 um (26,119 um2), top 839.81 x 335.88 um (282,075 um2), channels 8 um, slices in R0 | slice_route_4c, top_route_7 | 250f20f, fde6102 |
 | Routing layers | slices M1 to M6, top up to M7, M8 and M9 power | slice on M2 to M6 and top on M2 to M7, both with 0 router violations and a passing routing check | so_slice_3, so_top_7 | 250f20f, fde6102 |
-| Sign-off | both levels in all three modes | not signed off; slice OPEN with 28 checks passing and only faults open; top FAIL with 25 checks passing in `so_top_7` (among them LVS, routing, IR drop, power, equivalence, gate-level simulation, the bench, coverage, mutants and record), slack, electrical, levels and faults open, and clocks failing on the pending row of the clock slew that nothing failed under any more (now removed) beside its open port skew; drc: DRC_PENDING | so_slice_3, so_top_7, so_top_7_drc | 250f20f, fde6102 |
+| Sign-off | both levels in all three modes | not signed off; slice OPEN with 28 checks passing and only faults open; top FAIL with 25 checks passing in `so_top_7` (among them LVS, routing, IR drop, power, equivalence, gate-level simulation, the bench, coverage, mutants and record), slack, electrical, levels and faults open, and clocks failing on the pending row of the clock slew that nothing failed under any more (now removed) beside its open port skew; drc of `so_top_7_drc` had not ended when this table was written (330 of the 572 sampled windows done); `so_top_6_drc` passed on the layout before the second routed repair pass | so_slice_3, so_top_7, so_top_6_drc |  250f20f, fde6102 |
 
 ## Status
 
