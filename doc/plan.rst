@@ -251,25 +251,26 @@ constraints place on the slice pins. They are counted from the mean clock
 arrival at the slice registers. Each slice input is registered near its
 pin and each slice output comes from a register, so each budget covers
 one hop in the top between a slice pin and the top register at the other
-end. The hop was taken to the farthest placed slice (about 540 um of wire
-at the first outline, see Floorplan), so the same numbers hold for every
-instance.
+end. The hop is taken to the farthest placed slice, so the same numbers
+hold for every instance.
 
-The present outline makes the longest lane hop about 800 um, and the
-budgets for it are derived at the end of this section. The table gives the
-figures that the slice constraints use now, which were derived for the
-540 um hop of the first outline.
+The table gives the figures in the slice constraints. The lane budgets
+come from the longest lane hop of the present outline, about 800 um,
+derived at the end of this section. The broadcast inputs and the north and
+south outputs keep the figures derived first, for the 540 um hop of the
+first outline (see Floorplan), because the top registers them above each
+slice column.
 
 ======================== ============================================= ======== ========
 Group                    Ports                                         Max (ps) Min (ps)
 ======================== ============================================= ======== ========
-west inputs              ``enq_valid``, ``enq_queue``, ``enq_cell``,   480      0
+west inputs              ``enq_valid``, ``enq_queue``, ``enq_cell``,   640      0
                          ``enq_sop``, ``enq_eop``, ``enq_class``,
                          ``deq_valid``, ``deq_queue``, ``free_credit``
-west outputs             ``enq_credit``, ``deq_credit``,               400      -30
+west outputs             ``enq_credit``, ``deq_credit``,               560      -30
                          ``free_valid``, ``free_cell``
 west reset               ``core_rst_n``                                520      0
-east outputs             ``ptr_valid``, ``ptr_cell``, ``ptr_sop``,     400      -30
+east outputs             ``ptr_valid``, ``ptr_cell``, ``ptr_sop``,     560      -30
                          ``ptr_eop``, ``ptr_queue``, ``ptr_empty``,
                          ``ptr_error``
 north inputs             ``timestamp``, ``cfg_valid``,                 520      0
@@ -353,20 +354,20 @@ and 581 ps on the output side, still several times the 110 ps and 170 ps
 it needs.
 
 ============== =============== ===============
-Group          Constraints now Derived for the
-                               800 um hop
+Group          540 um hop      800 um hop, in
+                               the constraints
 ============== =============== ===============
 west inputs    480 ps          640 ps
 west outputs   400 ps          560 ps
 east outputs   400 ps          560 ps
 broadcast      520 ps          520 ps
+north, south   400 ps          400 ps
+outputs
 ============== =============== ===============
 
-The slice constraints and the sign-off configuration of the slice still
-carry the first figures, because changing them rebuilds the slice from its
-floorplan. They move to the derived figures at the next rebuild of the
-slice. The top's placement does not yet hold the derived budgets at the
-far slices. Its repair stops once a whole path from a station register to a
+The slice constraints and the slice's sign-off configuration carry the
+800 um figures. The top's placement does not yet hold them at the far
+slices. Its repair stops once a whole path from a station register to a
 slice register has positive slack, so it leaves slow repeaters on a hop
 whose slice side is short. In ``top_place_8`` the west input
 ``u_slice_7/free_credit`` arrived at 693 ps and the hop from
@@ -390,12 +391,12 @@ Edge   Register                                     Budget of the hop into it
 0      scheduler launches ``deq_valid``             
 1      top west station captures ``deq_*``          590 ps input delay at the
                                                     top pin
-2      slice input register                         480 ps at the slice pin
+2      slice input register                         640 ps at the slice pin
 3      head-table read address captured             1,176 - 35 - 55 - 40
                                                     = 1,046 ps after the register
 4      slice output register (``ptr_*``)            1,176 - 35 - 240 - 30 - 40
                                                     = 831 ps after the macro
-5      top east station                             400 ps at the slice pin
+5      top east station                             560 ps at the slice pin
 6      receiver captures ``ptr_valid``              530 ps output delay at the
                                                     top pin
 ====== ============================================ ==========================

@@ -32,10 +32,14 @@ model = ["rtl/memory/fakeregfile_128x64.sv"]
 # Slice port budgets, from the plan
 [[timing.port]]
 name = ["enq_valid", "enq_queue*", "enq_cell*", "enq_sop", "enq_eop", "enq_class*", "deq_valid", "deq_queue*", "free_credit"]
-input_ns = [0.0, 0.48]
+input_ns = [0.0, 0.64]
 
 [[timing.port]]
-name = ["enq_credit", "deq_credit", "free_*", "ptr_*", "drop_*", "error_parity", "bist_fail*", "bist_done"]
+name = ["enq_credit", "deq_credit", "free_*", "ptr_*"]
+output_ns = [-0.03, 0.56]
+
+[[timing.port]]
+name = ["drop_*", "error_parity", "bist_fail*", "bist_done"]
 output_ns = [-0.03, 0.40]
 
 [[timing.port]]

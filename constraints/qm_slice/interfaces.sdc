@@ -9,6 +9,11 @@ if {![info exists ::views_without_drivers] || !$::views_without_drivers} {
 set_load 5 [all_outputs]
 
 # Count budgets from the mean core_clk arrival
+# The lane budgets are the Thunersee-QM plan's figures for the 800 um hop
+# (section Slice port budgets): 640 ps on the west inputs and 560 ps on the
+# west and east outputs. The broadcast inputs and the north and south
+# outputs keep 520 ps and 400 ps, since the top registers them above each
+# slice column.
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 
@@ -16,10 +21,10 @@ set core_outside [at_mean_arrival core_clk]
 # The min output delay of -30 ps is the hold that the top's register needs
 # after the edge, so every output must stay steady that long.
 set west_inputs [get_ports {enq_valid enq_queue* enq_cell* enq_sop enq_eop enq_class* deq_valid deq_queue* free_credit}]
-set_input_delay {*}$core_outside -max 480 $west_inputs
+set_input_delay {*}$core_outside -max 640 $west_inputs
 set_input_delay {*}$core_outside -min 0 $west_inputs
 set west_outputs [get_ports {enq_credit deq_credit free_valid free_cell*}]
-set_output_delay {*}$core_outside -max 400 $west_outputs
+set_output_delay {*}$core_outside -max 560 $west_outputs
 set_output_delay {*}$core_outside -min -30 $west_outputs
 
 # West edge, reset pipeline
@@ -28,7 +33,7 @@ set_input_delay {*}$core_outside -min 0 [get_ports core_rst_n]
 
 # East edge, buffer read
 set east_outputs [get_ports ptr_*]
-set_output_delay {*}$core_outside -max 400 $east_outputs
+set_output_delay {*}$core_outside -max 560 $east_outputs
 set_output_delay {*}$core_outside -min -30 $east_outputs
 
 # North edge, timestamp, configuration and events
