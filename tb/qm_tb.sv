@@ -11,6 +11,7 @@ module qm_tb;
     localparam int READY_TIMEOUT = 600;
     localparam int RESET_QUIET = 8;
     localparam int RESET_REACH = 4;
+    localparam int TABLE_CLEAR_CYCLES = 128;
 
     localparam int ADDRESS_ID = 'h000;
     localparam int ADDRESS_STATUS = 'h004;
@@ -138,6 +139,7 @@ module qm_tb;
     bit core_pulse_seen = 0;
     int quiet_left = 0;
     int reset_edges = 0;
+    int core_release_cycle = 0;
     bit first_reset_done = 0;
     int bist_noise = 0;
     bit ahb_busy = 0;
@@ -217,6 +219,21 @@ module qm_tb;
     // Catch a reset pulse that falls between two edges
     always @(negedge core_rst_n) core_pulse_seen = 1;
 
+    always @(posedge core_rst_n) core_release_cycle = cycle;
+
+    // Check that no lane grants a credit before its table clear can have ended. A slice clears
+    // both tables after every core reset, one word per cycle, and grants nothing until then.
+    function automatic void check_first_credit(int lane);
+        int delay = cycle - core_release_cycle;
+        if (lanes[lane].enq_grants > 0 || lanes[lane].deq_grants > 0) return;
+        if (!enq_credit[lane] && !deq_credit[lane]) return;
+        if (delay < TABLE_CLEAR_CYCLES) begin
+            qm_log::error(cycle, $sformatf("lane %0d: first credit %0d cycles after core_rst_n rose, before a %0d-cycle table clear can end",
+                                           lane, delay, TABLE_CLEAR_CYCLES));
+        end
+        if (lane == 0) $display("cycle %0d: first credit of lane 0 %0d cycles after core_rst_n rose", cycle, delay);
+    endfunction
+
     task automatic sample_and_drive();
         logic [7:0] next_enq_valid;
         logic [55:0] next_enq_queue;
@@ -236,6 +253,7 @@ module qm_tb;
 
         // Sample every lane before any decision
         foreach (lanes[lane]) begin
+            check_first_credit(lane);
             lanes[lane].observe(cycle, enq_credit[lane], deq_credit[lane], free_valid[lane], int'(free_cell[lane*10 +: 10]),
                                 ptr_valid[lane], int'(ptr_cell[lane*10 +: 10]), ptr_sop[lane], ptr_eop[lane],
                                 int'(ptr_queue[lane*7 +: 7]), ptr_empty[lane], ptr_error[lane]);
@@ -603,6 +621,7 @@ module qm_tb;
                 qm_packet packet = lanes[lane].model.queues[queue].open_packet;
                 if (packet != null && !(lanes[lane].enq_on && lanes[lane].flow_left[queue] > 0)) begin
                     push_enq(lane, queue, 0, 1, packet.class_main);
+                    lanes[lane].flow_left[queue] = 0;
                 end
             end
         end

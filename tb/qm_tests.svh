@@ -218,6 +218,7 @@
         wait_responses();
         check_credits_full("banks");
         banks_chase();
+        banks_walks();
     endtask
 
     // Chase bursts of appends to four expired queues with their drop walks. Every cell comes from bank 0,
@@ -273,6 +274,85 @@
         drain("banks chase", 3000);
         wait_responses();
         check_cells("banks chase");
+    endtask
+
+    // Stream single-cell packets into one link bank at full rate while four drop walks read the same
+    // bank. A packet to an empty queue writes one link word, and one write per cycle is what the bank
+    // can take. The walks must leave the bank to the write buffer once it holds 7 entries, so the
+    // stream never waits for a credit. Each round gives every lane another bank.
+    localparam int WALKED_FIRST = 100;
+    localparam int WALKED_QUEUES = 4;
+    localparam int WALKED_CELLS = 24;
+    localparam int WALK_START = 16;
+    localparam int STREAM_CELLS = 48;
+
+    task automatic banks_walks();
+        $display("cycle %0d: banks: single-cell streams beside four walks in the same bank", cycle);
+        watchdog_limit = cycle + 4000;
+        write_limit(4, CLASS_LIMIT_MAX);
+        for (int round = 0; round < 4; round++) begin
+            $display("cycle %0d: banks walks: round %0d, lane s streams into bank (s + %0d) mod 4", cycle, round, round);
+            write_limit(3, CLASS_LIMIT_MAX);
+
+            // Queue four packets in the lane's bank
+            foreach (lanes[lane]) begin
+                int bank = (lane + round) % 4;
+                lanes[lane].traffic_off();
+                lanes[lane].set_hoard(1);
+                lanes[lane].hold_range(0, QUEUES, 1);
+                for (int queue = WALKED_FIRST; queue < WALKED_FIRST + WALKED_QUEUES; queue++) begin
+                    for (int index = 0; index < WALKED_CELLS; index++) begin
+                        push_enq(lane, queue, index == 0, index == WALKED_CELLS - 1, 3, 'h300, bank << 8);
+                    end
+                end
+            end
+            wait_ops();
+            wait_cycles(TICK);
+
+            // Keep a pointer of the bank in hand for every packet of the stream
+            foreach (lanes[lane]) begin
+                int bank = (lane + round) % 4;
+                int held = 0;
+                foreach (lanes[lane].free_pool[index]) if (lanes[lane].free_pool[index] >> 8 == bank) held++;
+                if (held < STREAM_CELLS) begin
+                    qm_log::error(cycle, $sformatf("lane %0d: banks walks: ingress holds %0d pointers of bank %0d for %0d packets", lane, held, bank, STREAM_CELLS));
+                end
+            end
+
+            // Expire the packets and start the stream once their walks run
+            write_limit(3, 0);
+            wait_cycles(WALK_START);
+            foreach (lanes[lane]) begin
+                for (int queue = 0; queue < STREAM_CELLS; queue++) lanes[lane].class_of[queue] = 4;
+                lanes[lane].set_flows(0, STREAM_CELLS);
+                lanes[lane].packet_min = 1;
+                lanes[lane].packet_max = 1;
+                lanes[lane].pick_mask = 'h300;
+                lanes[lane].pick_value = ((lane + round) % 4) << 8;
+                lanes[lane].enq_budget = STREAM_CELLS;
+                lanes[lane].enq_on = 1;
+            end
+            start_window();
+            wait_sent(400, "banks walks");
+            stop_window();
+            begin
+                int stalls = 0;
+                foreach (lanes[lane]) stalls += lanes[lane].window_stalls;
+                $display("cycle %0d: banks walks: round %0d streamed %0d packets per lane with %0d credit stalls in all", cycle, round, STREAM_CELLS, stalls);
+            end
+            foreach (lanes[lane]) begin
+                if (lanes[lane].window_stalls != 0) begin
+                    qm_log::error(cycle, $sformatf("lane %0d: banks walks: the stream into bank %0d waited %0d cycles for a credit beside the walks",
+                                                   lane, (lane + round) % 4, lanes[lane].window_stalls));
+                end
+            end
+
+            // Let the walks finish and empty the stream's queues
+            wait_emptied(0, LANES, WALKED_FIRST, WALKED_QUEUES, 1024 + 2 * TICK, "banks walks");
+            drain("banks walks", 1000);
+            wait_responses();
+        end
+        check_cells("banks walks");
     endtask
 
     // Measure the sweep interval
@@ -698,6 +778,15 @@
         drain("resets", 1000);
         wait_responses();
 
+        // Reset again halfway through the table clear, which must then start over
+        $display("cycle %0d: resets: core reset during the table clear", cycle);
+        core_reset_pulse(4);
+        wait_cycles(TABLE_CLEAR_CYCLES / 2);
+        core_reset_pulse(4);
+        wait_ready("core reset during the table clear");
+        wait_core_ready();
+        check_limits();
+
         // Release a core reset in test mode, where the pin bypasses the synchronizer
         $display("cycle %0d: resets: core reset released in test mode", cycle);
         write_limit(6, 66);
@@ -730,14 +819,19 @@
         wait_responses();
     endtask
 
-    // Drop mbist_mode for eight cycles in mid-march, against the mode rules, because nothing else at
-    // the pins makes a macro fail. The collars lose those cycles' operations and each slice's table
-    // clear writes zeros from word 0. In the solid down r0 w1 element (near word 205) the link banks
-    // lose writes of 1 and the table zeros are what r0 expects. In the checkerboard up r0 w1 element
-    // (near word 187) every macro fails. Offsets count from the end of the start write.
+    // Drop mbist_mode in mid-march, against the mode rules, because nothing else at the pins makes a
+    // macro fail. The collars lose those cycles' operations and each slice's table clear writes zeros
+    // into the tables. In the solid down r0 w1 element (near word 205) the link banks lose writes of 1
+    // and the table zeros are what r0 expects. Offsets count from the end of the start write.
     localparam int BIST_GLITCH_SOLID = 1380;
-    localparam int BIST_GLITCH_CHECKERBOARD = 3190;
     localparam int BIST_GLITCH_CYCLES = 8;
+
+    // Drop it for two cycles where the checkerboard r1 w0 element starts, near word 253. Each link bank
+    // keeps one inverted word there, which only the last few reads of the final up r0 element see,
+    // just before bist_end. A slice that reports done before those compares land loses its link bank
+    // flags. The table zeros of the same two cycles fail r1 well before the end.
+    localparam int BIST_GLITCH_LAST_READS = 4352;
+    localparam int BIST_GLITCH_LAST_READS_CYCLES = 2;
 
     function automatic logic [47:0] bist_link_banks();
         logic [47:0] mask = '0;
@@ -745,13 +839,13 @@
         return mask;
     endfunction
 
-    task automatic bist_glitch_run(int offset, logic [47:0] expected, string what);
+    task automatic bist_glitch_run(int offset, int length, logic [47:0] expected, string what);
         int value;
         int polls = 0;
         write_ok(ADDRESS_BIST_CONTROL, 1);
         wait_cycles(offset - (cycle - ahb_end));
         mbist_mode = 0;
-        wait_cycles(BIST_GLITCH_CYCLES);
+        wait_cycles(length);
         mbist_mode = 1;
         value = 0;
         while (!value[1] && polls < 1000) begin
@@ -806,9 +900,10 @@
         read_ok(ADDRESS_STATUS, value);
         if (value[1:0] != 2'b11) qm_log::error(cycle, $sformatf("STATUS reads %08h in BIST mode", value));
 
-        // Break every macro of every slice, then check that the next run clears the flags
-        $display("cycle %0d: bist: march with mbist_mode dropped in the checkerboard background", cycle);
-        bist_glitch_run(BIST_GLITCH_CHECKERBOARD, {48{1'b1}}, "march broken in the checkerboard background");
+        // Break every macro of every slice, the link banks only in the last reads, then check that the
+        // next run clears the flags
+        $display("cycle %0d: bist: march with mbist_mode dropped for the last reads of the link banks", cycle);
+        bist_glitch_run(BIST_GLITCH_LAST_READS, BIST_GLITCH_LAST_READS_CYCLES, {48{1'b1}}, "march broken in the last reads");
 
         // Run the march, with a second start ignored while it is busy
         $display("cycle %0d: bist: clean march", cycle);
@@ -844,7 +939,7 @@
 
         // Break the link banks alone, in the solid background
         $display("cycle %0d: bist: march with mbist_mode dropped in the solid background", cycle);
-        bist_glitch_run(BIST_GLITCH_SOLID, bist_link_banks(), "march broken in the solid background");
+        bist_glitch_run(BIST_GLITCH_SOLID, BIST_GLITCH_CYCLES, bist_link_banks(), "march broken in the solid background");
 
         // Leave BIST through a core reset
         $display("cycle %0d: bist: leaving BIST mode", cycle);
