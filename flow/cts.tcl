@@ -7,6 +7,10 @@ load_stage $build_dir/3_place.odb
 set_dont_use $dont_use_place
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# Put the port buffers at their pins again, since the placement stage's
+# improve_placement pulls them back towards their loads
+note "[port_buffers_to_pins] port buffers put at their pins"
+
 # Build the tree
 source flow/$::env(LEVEL)/clock.tcl
 estimate_parasitics -placement

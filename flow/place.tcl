@@ -22,8 +22,13 @@ set scan_faults [expr {$shortest < (1.0 - $scan_balance) * $longest}]
 # Buffer the ports, then place again with timing
 buffer_ports -inputs -outputs
 global_placement -timing_driven -incremental -density $place_density -pad_left 1 -pad_right 1
-estimate_parasitics -placement
 note "timing-driven global placement done"
+
+# Put each port buffer back at its pin, which the timing-driven placement
+# pulls towards its loads
+set moved [port_buffers_to_pins]
+estimate_parasitics -placement
+note "$moved port buffers put at their pins"
 
 # Repair slew, capacitance and fanout, then setup
 repair_design

@@ -99,6 +99,36 @@ proc save_stage {odb} {
     note "wrote $odb"
 }
 
+# Put each port buffer at its pin
+# Placement pulls port buffers towards their loads (up to 59 um inside the
+# slice at scan_in[3]). The wire left between the pin and the buffer is
+# driven from the other level, and neither level's timing sees it whole:
+# flat timing of so_top_7 found a 1.2 ns slew on such a scan input of
+# u_slice_7. The cells are left unlegalized for the next detailed_placement.
+proc port_buffers_to_pins {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set moved 0
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 1} {
+            continue
+        }
+        set inst [[lindex [$net getITerms] 0] getInst]
+        if {![regexp {^(input|output)[0-9]+$} [$inst getName]]} {
+            continue
+        }
+        set box [$bterm getBBox]
+        set master [$inst getMaster]
+        set x [expr {([$box xMin] + [$box xMax]) / 2 - [$master getWidth] / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2 - [$master getHeight] / 2}]
+        $inst setLocation [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}] \
+            [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+        incr moved
+    }
+    return $moved
+}
+
 proc find_macros {} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {

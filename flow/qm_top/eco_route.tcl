@@ -71,6 +71,99 @@ if {$eco_pass == 2} {
     }
     note "buffered [expr {[llength $buffered] / 2}] register clock pins over $clock_pin_slew_limit ps: $buffered"
 }
+# Upsize the drivers of pins over their slew limit on the extraction
+# repair_design times each net on its own wire estimate, and in top_route_7
+# it left 22 pins over the limit at SS that the extraction shows (up to
+# 421.7 ps at wire9765/A on a register-tree clock branch, 363.3 ps after an
+# INVx2 on a lane wire). The second pass reads the violators off the
+# extraction and gives each driver the next stronger cell of its kind.
+proc slew_violators {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    set pins [dict create]
+    foreach line [split $text "\n"] {
+        if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+([-0-9.]+)\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name slew]} {
+            if {![dict exists $pins $name]} {
+                dict set pins $name $slew
+            }
+        }
+    }
+    return $pins
+}
+proc drive_strength {name} {
+    if {![regexp {^[A-Z0-9]+x([p0-9]+)f?_} $name -> size]} {
+        return -1
+    }
+    set size [string map {p .} $size]
+    return [expr {[string index $size 0] eq "." ? double("0$size") : double($size)}]
+}
+proc stronger_master {master} {
+    set name [$master getName]
+    if {![regexp {^([A-Z0-9]+)x[p0-9]+f?_(ASAP7_75t_[A-Z]+)$} $name -> kind suffix]} {
+        return ""
+    }
+    set strength [drive_strength $name]
+    set best ""
+    set best_strength 1e9
+    foreach library [[ord::get_db] getLibs] {
+        foreach candidate [$library getMasters] {
+            set candidate_name [$candidate getName]
+            if {![regexp "^${kind}x\[p0-9\]+f?_${suffix}\$" $candidate_name]} {
+                continue
+            }
+            set barred 0
+            foreach pattern $::dont_use_place {
+                set barred [expr {$barred || [string match $pattern $candidate_name]}]
+            }
+            set candidate_strength [drive_strength $candidate_name]
+            if {!$barred && $candidate_strength > $strength && $candidate_strength < $best_strength && [llength [get_lib_cells -quiet */$candidate_name]]} {
+                set best $candidate
+                set best_strength $candidate_strength
+            }
+        }
+    }
+    return $best
+}
+proc upsize_slew_drivers {} {
+    set violators [slew_violators]
+    set resized {}
+    set left {}
+    foreach {name slew} $violators {
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            lappend left $name
+            continue
+        }
+        if {[get_property $pin direction] eq "output"} {
+            set driver $pin
+        } else {
+            set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        }
+        if {[llength $driver] != 1} {
+            lappend left "$name ([llength $driver] drivers)"
+            continue
+        }
+        set inst [[sta::sta_to_db_pin $driver] getInst]
+        if {[lsearch -exact $resized [$inst getName]] >= 0} {
+            continue
+        }
+        set master [stronger_master [$inst getMaster]]
+        if {$master eq ""} {
+            lappend left "$name ([[$inst getMaster] getName])"
+            continue
+        }
+        lappend resized [$inst getName]
+        note [format "%s at %.1f ps: %s from %s to %s" $name $slew [$inst getName] [[$inst getMaster] getName] [$master getName]]
+        $inst swapMaster $master
+    }
+    note "[expr {[llength $violators] / 2}] pins over their slew limit, [llength $resized] drivers upsized, left: $left"
+}
+if {$eco_pass == 2} {
+    upsize_slew_drivers
+    note "[expr {[llength [slew_violators]] / 2}] pins over their slew limit after the upsizing"
+}
+
 # Repair slew and capacitance to their limits. Margins of 20% here
 # (top_route_4) put BUFx2 repeaters on the long lane nets, and the routed
 # top missed setup by 105.4 ps on the lanes into u_slice_3; at the clock
