@@ -26,7 +26,7 @@ The design is not signed off. Bench figures come from the sign-off runs named in
 | SLVT share per level | at most 32% of cells | slice 0.5%, top 0.5% | slice_route_4c, top_route_7 | 250f20f, fde6102 |
 | Memory BIST | all 48 macros in at most 20,000 core cycles, result per macro over AHB-Lite | 5,130 cycles, all 48 macros pass as read over AHB-Lite | so_top_7, bist check | fde6102 |
 | Scan chains | 8 per slice and 4 at the top, each within 10% of its level's longest | slice 8 of 1,505 to 1,506 flops, shifted in simulation; top 4 of 958 with one lockup latch; the scan check shifted every chain of both levels through the routed netlists (68 chains at the top, the slices' included) | slice_route_4, top_route_7, scan check | 90156d1, fde6102 |
-| Slice budgets | derived from the farthest placed position, held in every position | not met: the slice's constraints carry 480 ps in and 400 ps out, and flat timing finds margins down to -548.9 ps (setup, u_slice_4/ptr_queue[5]) and -59.1 ps (hold, u_slice_2/error_parity in shift); the plan's figures for the 800 um hop (640 ps and 560 ps) are not in the constraints | flat timing | fde6102 |
+| Slice budgets | derived from the farthest placed position, held in every position | not met: flat timing on the slice of `so_slice_3`, built with 480 ps in and 400 ps out, finds margins down to -548.9 ps (setup, u_slice_4/ptr_queue[5]) and -59.1 ps (hold, u_slice_2/error_parity in shift). The constraints carry the plan's figures for the 800 um hop (640 ps in, 560 ps out on the lanes) since d691e8d; the slice built with them (`slice_route_6`) is not signed off yet | flat timing | fde6102, d691e8d |
 | Flat timing | both levels with extracted parasitics, every mode and corner | run on the netlists of so_slice_3 and so_top_7 in func, shift and bist at SS and FF, with the slice-side wires stitched into the 1,200 boundary nets: fails with 71 misses, setup -168.8 ps at SS (slice scan inputs into u_slice_7), hold -7.3 ps at SS and -4.3 ps at FF, slice budget margins as above, macro paths 51.2 ps or more in every copy; the mean clock arrival at the slices' registers spreads over 96 ps at SS (866 to 962 ps). Before the stitching (fac3020) the check timed every boundary net on pin capacitances alone | flat timing | fde6102 |
 | Size | about 24,000 cells and 6 SRAMs per slice, 14,000 cells at the top, 206,000 in all | not met, 76,879 cells per slice and 26,126 at the top after routing, about 641,000 in all | slice_route_4c, top_route_7 | 250f20f, fde6102 |
 | Drop walks per slice | 4 to 16, 8 planned | 4 | design parameter | 56f8c42 |
@@ -43,9 +43,10 @@ The bench passes all twelve runs at both levels, coverage and mutants pass at bo
 - Port skew: the registers on the lane ports stand up to 98.5 ps from the mean clock arrival at SS against 58.8 ps. The register tree padding met it on placement estimates, but the west column's stations came out about 100 ps early once routed; the padding needs the same global-route measurement as the slice pins.
 - 22 pins of the top are over the 320 ps slew limit at SS (up to 421.7 ps), 3 at TT and 2 at FF (35 up to 527 ps in `so_top_6`): the worst two are repeaters on a register-tree clock branch, which `repair_design` does not touch, and the rest are nets that `repair_design` reads as within the limit on its own wire estimate. The clock pin slew miss of `so_top_6` is mended.
 - Slice utilization is 52.52% against the check's window of 51.5% to 52.5%. Any detailed route of the routed slice in a new session, with or without changes, shows about 1,000 spacing violations on M1 and M2 in its first pass (`slice_route_5`), so the recovery has to route the slice again from its guides.
-- The mutants check passes at the top with four survivors that the run names (a bist_done value in qm_slice, a constant bit of the BIST sequencer's count, a bit of the table clear address, and the walk threshold compare in qm_link_arbiter); none has a better test yet. The first sets a slice's done flag when the march starts instead of clearing it; the sequencer then takes that slice's fail flags at its first collect cycle, and the bench's broken marches fail early in the run, so only a fault that shows in the march's last reads would catch it.
+- The mutants check passes at the top with two survivors (a constant bit of the BIST sequencer's count reset, and bit 3 of the table clear address), which change no output that the specification defines: the count is loaded before it is read, and the inverted bit only changes the order in which the 128 words are cleared. Two further survivors of `so_top_7` (a slice's bist_done set at the BIST clear, and the walk threshold compare) are caught since ec4f17e by a BIST run whose fault shows only in the march's last reads and by single-cell streams into a link bank beside four drop walks (the mutants check of the top run alone on the bench of ec4f17e: 28 of 30 caught). The glitch that makes the last-read fault lands in a window of about eight cycles of the run, so a change to the BIST run's timing can lose it.
 - `runs/signoff.csv` holds the figures of `so_top_7` for the top.
-- No release run from an empty build folder has been made since `top_route_6`; the top was rebuilt from synthesis in `top_route_6` and its second routed repair pass was run on that build in `top_route_7`, the slice last in `slice_route_4c`.
+- The twelve bench runs take 61 s of CPU together (`signoff run --only bench`, ec4f17e), against the 40 s they must stay under; they were about 62 s before the new checks. The BIST run (13.6 s, three marches) and the banks run (8.2 s) are the longest.
+- A release run from an empty build folder is under way on this machine, whose build folder was lost. The slice has been rebuilt with the new lane budgets and with its port buffers at the pins (`slice_route_6`, in detailed routing when this was written); the top has not been rebuilt on it yet, so the top's figures above are those of `top_route_7` on the slice of `slice_route_4c`. The top's second routed repair pass now also upsizes the drivers of the slew misses that the extraction shows; that step has not yet run on a routed top.
 
 ## RTL freeze
 
