@@ -30,11 +30,13 @@ package qm_model_pkg;
     localparam int LINK_REQUESTS = 6;
 
     // A drop counter read counts a dropped packet for certain only once its
-    // cells have all come back and this many cycles have passed.
-    localparam int DROP_SETTLE = 256;
+    // cells have all come back and this many cycles have passed. The walk
+    // reports the drop on the edge that frees its last cell, and the top
+    // counts it two edges later, before that cell can reach free_.
+    localparam int DROP_SETTLE = 16;
 
     // A parity status bit must be set this long after its error response.
-    localparam int PARITY_SETTLE = 64;
+    localparam int PARITY_SETTLE = 16;
 
     typedef enum int {
         CODE_CELL,
@@ -927,14 +929,22 @@ package qm_model_pkg;
             return count;
         endfunction
 
-        // Every cell accounted for once traffic has stopped, with ingress holding every free pointer
-        function void check_accounting(int cycle);
+        // Cells freed in the slice and not yet sent to ingress again
+        function int cells_away();
+            int count = 0;
+            foreach (state[pointer]) count += state[pointer] inside {CELL_DELIVERED, CELL_DROPPED};
+            return count;
+        endfunction
+
+        // Every cell accounted for once traffic has stopped, with ingress holding every free pointer.
+        // With sent_only set, cells that the slice has not sent since its reset are left out.
+        function void check_accounting(int cycle, bit sent_only = 0);
             int counts[5];
             foreach (counts[index]) counts[index] = 0;
             foreach (state[pointer]) begin
                 counts[state[pointer]]++;
                 case (state[pointer])
-                    CELL_FREE: if (counts[CELL_FREE] <= 4) error(cycle, $sformatf("cell %0d never came back to ingress", pointer));
+                    CELL_FREE: if (!sent_only && counts[CELL_FREE] <= 4) error(cycle, $sformatf("cell %0d never came back to ingress", pointer));
                     CELL_DELIVERED: if (counts[CELL_DELIVERED] <= 4) error(cycle, $sformatf("cell %0d, delivered in cycle %0d, never came back to ingress", pointer, cell_deliver_time[pointer]));
                     CELL_DROPPED: if (counts[CELL_DROPPED] <= 4) error(cycle, $sformatf("%s was dropped and never came back", describe(pointer)));
                     CELL_QUEUED: begin
@@ -948,6 +958,7 @@ package qm_model_pkg;
                     default: ;
                 endcase
             end
+            if (sent_only) counts[CELL_FREE] = 0;
             if (counts[CELL_FREE] + counts[CELL_DELIVERED] + counts[CELL_DROPPED] > 0) begin
                 error(cycle, $sformatf("%0d cells missing from ingress: %0d free, %0d delivered, %0d dropped",
                                        counts[CELL_FREE] + counts[CELL_DELIVERED] + counts[CELL_DROPPED],

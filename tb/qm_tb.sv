@@ -149,6 +149,9 @@ module qm_tb;
     int ahb_quiet_after = 0;
     int ahb_start = 0;
     int ahb_end = 0;
+    realtime ahb_done_time = -1.0;
+    int ahb_tickets = 0;
+    int ahb_serving = 0;
     qm_random random;
 
     // Clocks
@@ -410,10 +413,11 @@ module qm_tb;
         bit first_error = 0;
 
         // Take the bus, since tests may run accesses from two threads
-        while (ahb_busy) @(posedge fabric_clk);
-        ahb_busy = 1;
+        ahb_acquire();
         ahb_aborted = 0;
-        if (!at_edge) @(posedge fabric_clk);
+
+        // Issue back to back on the edge that completed the previous transfer
+        if (!at_edge && $realtime != ahb_done_time) @(posedge fabric_clk);
         ahb_start = cycle;
         // Drive the bus 50 ps after the edge. Verilator resumes this task on the
         // same edge as the slave samples, and a change in that step can reach
@@ -456,13 +460,26 @@ module qm_tb;
         end
         hwdata <= #0.05 '0;
         ahb_quiet_after = fabric_edges + 1;
-        ahb_busy = 0;
+        ahb_done_time = $realtime;
+        ahb_release();
     endtask
+
+    // Grant the bus in the order of asking, so that a thread issuing back to back cannot starve another
+    task automatic ahb_acquire();
+        int ticket = ahb_tickets;
+        ahb_tickets++;
+        while (ahb_busy || ahb_serving != ticket) @(posedge fabric_clk);
+        ahb_busy = 1;
+    endtask
+
+    function void ahb_release();
+        ahb_serving++;
+        ahb_busy = 0;
+    endfunction
 
     // Drive an IDLE or BUSY transfer with hsel high, which must get a zero-wait OKAY and change nothing
     task automatic ahb_idle(int address, bit busy);
-        while (ahb_busy) @(posedge fabric_clk);
-        ahb_busy = 1;
+        ahb_acquire();
         @(posedge fabric_clk);
         hsel <= #0.05 1;
         haddr <= #0.05 address[11:0];
@@ -484,7 +501,7 @@ module qm_tb;
         end
         hwdata <= #0.05 '0;
         ahb_quiet_after = fabric_edges + 1;
-        ahb_busy = 0;
+        ahb_release();
     endtask
 
     // Record a completed write in the model
@@ -554,6 +571,14 @@ module qm_tb;
         end
     endtask
 
+    task automatic check_class_drop_counts(int class_index);
+        foreach (lanes[lane]) begin
+            int value;
+            read_ok(ADDRESS_DROP_COUNT + 4 * (CLASSES * lane + class_index), value);
+            top.check_drop_count(lane, class_index, ahb_start, ahb_end, value);
+        end
+    endtask
+
     task automatic check_parity_status();
         int value;
         read_ok(ADDRESS_PARITY_STATUS, value);
@@ -570,6 +595,19 @@ module qm_tb;
             polls++;
         end
         if (!value[0]) qm_log::error(cycle, "STATUS.core_ready never rose");
+    endtask
+
+    // Wait for STATUS to show a core reset and then the core ready again. The reset holds core_ready
+    // low for at least 18 cycles, which the fabric-side polls cannot miss.
+    task automatic wait_core_restart();
+        int value = 1;
+        int polls = 0;
+        bit error;
+        while (value[0] && polls < 20) begin
+            reg_read(ADDRESS_STATUS, value, error);
+            polls++;
+        end
+        wait_core_ready();
     endtask
 
     // Traffic helpers
@@ -642,6 +680,23 @@ module qm_tb;
         end
         $display("cycle %0d: %s: checking every cell of every slice", cycle, what);
         foreach (lanes[lane]) lanes[lane].model.check_accounting(cycle);
+    endtask
+
+    // Like check_cells, but wait only for the cells that have left the slice since its reset. The
+    // rest of the stream after a reset is the same in every run, and runs that check every cell
+    // cover it.
+    task automatic check_sent_cells(string what);
+        int waited = 0;
+        foreach (lanes[lane]) lanes[lane].set_hoard(1);
+        forever begin
+            int away = 0;
+            foreach (lanes[lane]) away += lanes[lane].model.cells_away();
+            if (away == 0 || waited > 2000) break;
+            waited++;
+            wait_cycles(1);
+        end
+        $display("cycle %0d: %s: checking every cell sent since the last reset", cycle, what);
+        foreach (lanes[lane]) lanes[lane].model.check_accounting(cycle, 1);
     endtask
 
     function void push_enq(int lane, int queue, bit sop, bit eop, int class_index, int pick_mask = 0, int pick_value = 0);

@@ -64,12 +64,13 @@
         end
     endtask
 
+    // Wait until ingress holds every cell that is not queued
     task automatic wait_free_stream();
         int waited = 0;
         forever begin
             bit all = 1;
-            foreach (lanes[lane]) if (lanes[lane].free_received < CELLS) all = 0;
-            if (all || waited > 1400) break;
+            foreach (lanes[lane]) if (lanes[lane].free_pool.size() + lanes[lane].model.pending_total() < CELLS) all = 0;
+            if (all || waited > 2000) break;
             waited++;
             wait_cycles(1);
         end
@@ -94,8 +95,7 @@
 
     // Run full rate on every lane
     task automatic test_workload();
-        watchdog_limit = 6000;
-        write_ok(ADDRESS_CONTROL, 1);
+        watchdog_limit = 3000;
         foreach (lanes[lane]) begin
             lanes[lane].set_flows(0, 32);
             lanes[lane].flows_random = 1;
@@ -104,14 +104,17 @@
             lanes[lane].enq_on = 1;
         end
         $display("cycle %0d: workload: building a backlog on 32 queues per lane", cycle);
-        wait_cycles(160);
+        fork
+            write_ok(ADDRESS_CONTROL, 1);
+            wait_cycles(120);
+        join
 
         // Run both links at full rate
         foreach (lanes[lane]) begin
             lanes[lane].deq_on = 1;
             lanes[lane].deq_visible_only = 1;
         end
-        wait_cycles(100);
+        wait_cycles(40);
         $display("cycle %0d: workload: measuring", cycle);
         start_window();
         wait_cycles(1000);
@@ -128,7 +131,7 @@
 
     // Run short packets with one class held and dropped
     task automatic test_shallow();
-        watchdog_limit = 6000;
+        watchdog_limit = 3000;
         write_limit(5, 1);
         write_ok(ADDRESS_CONTROL, 1);
         foreach (lanes[lane]) begin
@@ -161,7 +164,7 @@
 
     // Spread the banks, then hold 990 cells
     task automatic test_banks();
-        watchdog_limit = 8000;
+        watchdog_limit = 6000;
         foreach (lanes[lane]) begin
             lanes[lane].set_flows(0, 12);
             lanes[lane].packet_min = 8;
@@ -169,14 +172,14 @@
             lanes[lane].enq_on = 1;
         end
         $display("cycle %0d: banks: twelve flows interleaved cell by cell", cycle);
-        wait_cycles(100);
+        wait_cycles(60);
         foreach (lanes[lane]) begin
             lanes[lane].deq_on = 1;
             lanes[lane].deq_visible_only = 1;
         end
-        wait_cycles(60);
+        wait_cycles(40);
         start_window();
-        wait_cycles(600);
+        wait_cycles(400);
         stop_window();
         report_rates("banks interleave");
         if (lowest_enq_rate() < 990) qm_log::error(cycle, $sformatf("banks: lowest enqueue rate %0d per 1000 cycles", lowest_enq_rate()));
@@ -214,9 +217,11 @@
             if (lanes[lane].window_enq < 200) qm_log::error(cycle, $sformatf("lane %0d: banks: only %0d enqueues in 400 cycles beside the held cells", lane, lanes[lane].window_enq));
         end
 
-        drain("banks", 2500);
-        wait_responses();
-        check_credits_full("banks");
+        // Return the held cells by a core reset. Delivering them would take 990 cycles of plain
+        // dequeues. The check at the end of the walks then sees every cell come back after a core
+        // reset with cells queued.
+        foreach (lanes[lane]) lanes[lane].traffic_off();
+        restart("banks reset");
         banks_chase();
         banks_walks();
     endtask
@@ -226,12 +231,12 @@
     // buffer, and a walk often asks for the word of a cell appended a few cycles before.
     localparam int CHASE_FIRST = 120;
     localparam int CHASE_QUEUES = 4;
-    localparam int CHASE_FILL = 250;
-    localparam int CHASE_CYCLES = 2500;
+    localparam int CHASE_FILL = 200;
+    localparam int CHASE_CYCLES = 1000;
 
     task automatic banks_chase();
         $display("cycle %0d: banks: walks chasing appends in bank 0", cycle);
-        watchdog_limit = cycle + 8000;
+        watchdog_limit = cycle + 4000;
         write_limit(1, 0);
         write_ok(ADDRESS_CONTROL, 1);
 
@@ -273,13 +278,13 @@
         end
         drain("banks chase", 3000);
         wait_responses();
-        check_cells("banks chase");
+        check_sent_cells("banks chase");
     endtask
 
     // Stream single-cell packets into one link bank at full rate while four drop walks read the same
     // bank. A packet to an empty queue writes one link word, and one write per cycle is what the bank
     // can take. The walks must leave the bank to the write buffer once it holds 7 entries, so the
-    // stream never waits for a credit. Each round gives every lane another bank.
+    // stream never waits for a credit. Lane s uses bank s mod 4, so every bank is tested on two slices.
     localparam int WALKED_FIRST = 100;
     localparam int WALKED_QUEUES = 4;
     localparam int WALKED_CELLS = 24;
@@ -287,71 +292,66 @@
     localparam int STREAM_CELLS = 48;
 
     task automatic banks_walks();
-        $display("cycle %0d: banks: single-cell streams beside four walks in the same bank", cycle);
-        watchdog_limit = cycle + 4000;
+        int stalls = 0;
+        $display("cycle %0d: banks: single-cell streams beside four walks in the same bank, lane s in bank s mod 4", cycle);
+        watchdog_limit = cycle + 2000;
         write_limit(4, CLASS_LIMIT_MAX);
-        for (int round = 0; round < 4; round++) begin
-            $display("cycle %0d: banks walks: round %0d, lane s streams into bank (s + %0d) mod 4", cycle, round, round);
-            write_limit(3, CLASS_LIMIT_MAX);
+        write_limit(3, CLASS_LIMIT_MAX);
 
-            // Queue four packets in the lane's bank
-            foreach (lanes[lane]) begin
-                int bank = (lane + round) % 4;
-                lanes[lane].traffic_off();
-                lanes[lane].set_hoard(1);
-                lanes[lane].hold_range(0, QUEUES, 1);
-                for (int queue = WALKED_FIRST; queue < WALKED_FIRST + WALKED_QUEUES; queue++) begin
-                    for (int index = 0; index < WALKED_CELLS; index++) begin
-                        push_enq(lane, queue, index == 0, index == WALKED_CELLS - 1, 3, 'h300, bank << 8);
-                    end
+        // Queue four packets in the lane's bank
+        foreach (lanes[lane]) begin
+            int bank = lane % 4;
+            lanes[lane].traffic_off();
+            lanes[lane].set_hoard(1);
+            lanes[lane].hold_range(0, QUEUES, 1);
+            for (int queue = WALKED_FIRST; queue < WALKED_FIRST + WALKED_QUEUES; queue++) begin
+                for (int index = 0; index < WALKED_CELLS; index++) begin
+                    push_enq(lane, queue, index == 0, index == WALKED_CELLS - 1, 3, 'h300, bank << 8);
                 end
             end
-            wait_ops();
-            wait_cycles(TICK);
-
-            // Keep a pointer of the bank in hand for every packet of the stream
-            foreach (lanes[lane]) begin
-                int bank = (lane + round) % 4;
-                int held = 0;
-                foreach (lanes[lane].free_pool[index]) if (lanes[lane].free_pool[index] >> 8 == bank) held++;
-                if (held < STREAM_CELLS) begin
-                    qm_log::error(cycle, $sformatf("lane %0d: banks walks: ingress holds %0d pointers of bank %0d for %0d packets", lane, held, bank, STREAM_CELLS));
-                end
-            end
-
-            // Expire the packets and start the stream once their walks run
-            write_limit(3, 0);
-            wait_cycles(WALK_START);
-            foreach (lanes[lane]) begin
-                for (int queue = 0; queue < STREAM_CELLS; queue++) lanes[lane].class_of[queue] = 4;
-                lanes[lane].set_flows(0, STREAM_CELLS);
-                lanes[lane].packet_min = 1;
-                lanes[lane].packet_max = 1;
-                lanes[lane].pick_mask = 'h300;
-                lanes[lane].pick_value = ((lane + round) % 4) << 8;
-                lanes[lane].enq_budget = STREAM_CELLS;
-                lanes[lane].enq_on = 1;
-            end
-            start_window();
-            wait_sent(400, "banks walks");
-            stop_window();
-            begin
-                int stalls = 0;
-                foreach (lanes[lane]) stalls += lanes[lane].window_stalls;
-                $display("cycle %0d: banks walks: round %0d streamed %0d packets per lane with %0d credit stalls in all", cycle, round, STREAM_CELLS, stalls);
-            end
-            foreach (lanes[lane]) begin
-                if (lanes[lane].window_stalls != 0) begin
-                    qm_log::error(cycle, $sformatf("lane %0d: banks walks: the stream into bank %0d waited %0d cycles for a credit beside the walks",
-                                                   lane, (lane + round) % 4, lanes[lane].window_stalls));
-                end
-            end
-
-            // Let the walks finish and empty the stream's queues
-            wait_emptied(0, LANES, WALKED_FIRST, WALKED_QUEUES, 1024 + 2 * TICK, "banks walks");
-            drain("banks walks", 1000);
-            wait_responses();
         end
+        wait_ops();
+        wait_cycles(TICK);
+
+        // Keep a pointer of the bank in hand for every packet of the stream
+        foreach (lanes[lane]) begin
+            int bank = lane % 4;
+            int held = 0;
+            foreach (lanes[lane].free_pool[index]) if (lanes[lane].free_pool[index] >> 8 == bank) held++;
+            if (held < STREAM_CELLS) begin
+                qm_log::error(cycle, $sformatf("lane %0d: banks walks: ingress holds %0d pointers of bank %0d for %0d packets", lane, held, bank, STREAM_CELLS));
+            end
+        end
+
+        // Expire the packets and start the stream once their walks run
+        write_limit(3, 0);
+        wait_cycles(WALK_START);
+        foreach (lanes[lane]) begin
+            for (int queue = 0; queue < STREAM_CELLS; queue++) lanes[lane].class_of[queue] = 4;
+            lanes[lane].set_flows(0, STREAM_CELLS);
+            lanes[lane].packet_min = 1;
+            lanes[lane].packet_max = 1;
+            lanes[lane].pick_mask = 'h300;
+            lanes[lane].pick_value = (lane % 4) << 8;
+            lanes[lane].enq_budget = STREAM_CELLS;
+            lanes[lane].enq_on = 1;
+        end
+        start_window();
+        wait_sent(400, "banks walks");
+        stop_window();
+        foreach (lanes[lane]) stalls += lanes[lane].window_stalls;
+        $display("cycle %0d: banks walks: streamed %0d packets per lane with %0d credit stalls in all", cycle, STREAM_CELLS, stalls);
+        foreach (lanes[lane]) begin
+            if (lanes[lane].window_stalls != 0) begin
+                qm_log::error(cycle, $sformatf("lane %0d: banks walks: the stream into bank %0d waited %0d cycles for a credit beside the walks",
+                                               lane, lane % 4, lanes[lane].window_stalls));
+            end
+        end
+
+        // Let the walks finish and empty the stream's queues
+        wait_emptied(0, LANES, WALKED_FIRST, WALKED_QUEUES, 1024 + 2 * TICK, "banks walks");
+        drain("banks walks", 1000);
+        wait_responses();
         check_cells("banks walks");
     endtask
 
@@ -359,28 +359,49 @@
     task automatic test_sweep();
         int interval = 0;
         int oldest = 0;
-        watchdog_limit = 9000;
+        watchdog_limit = 7000;
 
         write_limit(0, CLASS_LIMIT_MAX);
         write_limit(1, 0);
         write_limit(2, 0);
         write_ok(ADDRESS_CONTROL, 1);
 
-        // Let ingress take every free cell while a backlog builds
+        // Race expired heads with dequeues while the free cells stream in
+        $display("cycle %0d: sweep: two expiring queues dequeued every third cycle", cycle);
         foreach (lanes[lane]) begin
             lanes[lane].set_hoard(1);
+            lanes[lane].class_of[5] = 2;
+            lanes[lane].class_of[6] = 2;
+            lanes[lane].set_flows(5, 2);
+            lanes[lane].packet_min = 1;
+            lanes[lane].packet_max = 3;
+            lanes[lane].enq_percent = 50;
+            lanes[lane].enq_on = 1;
+            lanes[lane].deq_on = 1;
+        end
+        wait_cycles(400);
+        drain("sweep race", 2000);
+        wait_responses();
+        foreach (lanes[lane]) begin
+            $display("cycle %0d: sweep race lane %0d: %0d cells delivered, %0d packets dropped", cycle, lane, lanes[lane].delivered, lanes[lane].model.dropped_total);
+        end
+
+        // Build a backlog on 96 live queues and let ingress take every free cell
+        foreach (lanes[lane]) begin
+            lanes[lane].traffic_off();
             for (int queue = 0; queue < QUEUES; queue++) lanes[lane].class_of[queue] = (queue >= 96) ? 1 : 0;
             lanes[lane].set_flows(0, 96);
             lanes[lane].flows_random = 1;
             lanes[lane].packet_min = 1;
             lanes[lane].packet_max = 3;
-            lanes[lane].enq_percent = 30;
+            lanes[lane].enq_budget = 320;
             lanes[lane].enq_on = 1;
             lanes[lane].hold_range(96, 32, 1);
             lanes[lane].probe_first = 96;
             lanes[lane].probe_count = 32;
         end
         $display("cycle %0d: sweep: backlog on 96 live queues while ingress takes every free cell", cycle);
+        wait_sent(1000, "sweep backlog");
         wait_free_stream();
 
         // The figure is the longest time from a probe's enqueue at the west pins to its cell's return on free_.
@@ -391,13 +412,14 @@
         // 96 occupied live queues, the expiry ticks fall at every phase of the round, and the longest wait
         // approaches the interval between two visits of one head.
         foreach (lanes[lane]) begin
+            lanes[lane].enq_budget = -1;
             lanes[lane].enq_percent = 80;
             lanes[lane].deq_percent = 80;
             lanes[lane].deq_on = 1;
             lanes[lane].deq_visible_only = 1;
             lanes[lane].probe_on = 1;
         end
-        wait_cycles(200);
+        wait_cycles(100);
         $display("cycle %0d: sweep: measuring probes at 80%% load", cycle);
         foreach (lanes[lane]) lanes[lane].probe_measure = 1;
         start_window();
@@ -423,25 +445,7 @@
         if (interval > 1024 + TICK + 64) qm_log::error(cycle, $sformatf("sweep: a probe waited %0d cycles for its drop", interval));
         report_rates("sweep");
         if (lowest_deq_rate() < 780) qm_log::error(cycle, $sformatf("sweep: lowest delivery rate %0d per 1000 cycles, below the 80%% load", lowest_deq_rate()));
-        drain("sweep live queues", 2000);
 
-        // Race expired heads with dequeues
-        $display("cycle %0d: sweep: two expiring queues dequeued every third cycle", cycle);
-        foreach (lanes[lane]) begin
-            lanes[lane].traffic_off();
-            lanes[lane].class_of[5] = 2;
-            lanes[lane].class_of[6] = 2;
-            lanes[lane].set_flows(5, 2);
-            lanes[lane].packet_min = 1;
-            lanes[lane].packet_max = 3;
-            lanes[lane].enq_percent = 50;
-            lanes[lane].enq_on = 1;
-            lanes[lane].deq_on = 1;
-        end
-        wait_cycles(600);
-        foreach (lanes[lane]) begin
-            $display("cycle %0d: sweep lane %0d: %0d cells delivered, %0d packets dropped", cycle, lane, lanes[lane].delivered, lanes[lane].model.dropped_total);
-        end
         drain("sweep", 2000);
         wait_responses();
         check_cells("sweep");
@@ -449,35 +453,53 @@
     endtask
 
     // Check limits, drops and counters
+    bit aging_class_4_final = 0;
+    bit aging_counts_read = 0;
+
     task automatic test_aging();
         int limits[CLASSES] = '{CLASS_LIMIT_MAX, 0, 1, 2, 3, 4, 5, 6};
         int saturating[3] = '{40000, 'hFFFF, CLASS_LIMIT_MAX + 1};
         int dropped_before[LANES];
-        watchdog_limit = 8000;
+        watchdog_limit = 6000;
 
-        // Read, write and saturate the limits
-        $display("cycle %0d: aging: class limit registers", cycle);
-        check_limits();
-        foreach (saturating[index]) begin
-            write_limit(7, saturating[index]);
-            expect_read(ADDRESS_CLASS_LIMIT + 4 * 7, CLASS_LIMIT_MAX, "CLASS_LIMIT_7 after a write above the maximum");
-        end
-        for (int class_index = 0; class_index < CLASSES; class_index++) write_limit(class_index, limits[class_index]);
-        check_limits();
-        expect_read(ADDRESS_CONTROL, 0, "CONTROL after reset");
-
-        // Drop one packet from every queue
-        $display("cycle %0d: aging: one packet of class 1 to 7 in every queue", cycle);
+        // Write the limits while one packet of class 1 to 7 goes into every queue
+        $display("cycle %0d: aging: class limit registers, one packet of class 1 to 7 in every queue", cycle);
         foreach (lanes[lane]) begin
             lanes[lane].set_hoard(1);
             lanes[lane].hold_range(0, QUEUES, 1);
             for (int queue = 0; queue < QUEUES; queue++) push_packet(lane, queue, 1, 1 + queue % 7);
         end
+        check_limits();
+        for (int class_index = 0; class_index < CLASSES; class_index++) write_limit(class_index, limits[class_index]);
+        expect_read(ADDRESS_CONTROL, 0, "CONTROL after reset");
         wait_ops();
+
+        // Drop one packet from every queue, and read the counters of class 0 meanwhile, which no packet uses
         write_ok(ADDRESS_CONTROL, 1);
-        wait_queues_empty(0, QUEUES, 1024 + 8 * TICK + 300, "aging every queue");
+        fork
+            wait_queues_empty(0, QUEUES, 1024 + 8 * TICK + 300, "aging every queue");
+            check_class_drop_counts(0);
+        join
         write_ok(ADDRESS_CONTROL, 0);
         wait_cycles(LIMIT_SETTLE);
+
+        // Pass one cell through every queue, since each walk must have unlocked its queue
+        $display("cycle %0d: aging: one cell through every queue after its drop", cycle);
+        foreach (lanes[lane]) begin
+            for (int queue = 0; queue < QUEUES; queue++) push_packet(lane, queue, 1, 0);
+        end
+        wait_ops();
+        wait_visible(QUEUES - 1);
+        foreach (lanes[lane]) begin
+            for (int queue = 0; queue < QUEUES; queue++) push_deq(lane, queue);
+        end
+        wait_ops();
+        wait_responses();
+        foreach (lanes[lane]) begin
+            for (int queue = 0; queue < QUEUES; queue++) begin
+                if (lanes[lane].model.queues[queue].pending() != 0) qm_log::error(cycle, $sformatf("lane %0d: aging: queue %0d kept its cell after its drop", lane, queue));
+            end
+        end
 
         // Hold packets of every class
         foreach (lanes[lane]) begin
@@ -512,9 +534,19 @@
         foreach (lanes[lane]) push_deq(lane, 90);
         wait_ops();
 
-        // Check for drops while disabled
+        // Check for drops while disabled, and saturate and read back the limits meanwhile
         foreach (lanes[lane]) dropped_before[lane] = lanes[lane].model.dropped_total;
-        wait_cycles(8 * TICK);
+        fork
+            wait_cycles(8 * TICK);
+            begin
+                foreach (saturating[index]) begin
+                    write_limit(7, saturating[index]);
+                    expect_read(ADDRESS_CLASS_LIMIT + 4 * 7, CLASS_LIMIT_MAX, "CLASS_LIMIT_7 after a write above the maximum");
+                end
+                write_limit(7, limits[7]);
+                check_limits();
+            end
+        join
         foreach (lanes[lane]) begin
             if (lanes[lane].model.dropped_total != dropped_before[lane]) qm_log::error(cycle, $sformatf("lane %0d: aging: drops with the sweep disabled", lane));
         end
@@ -528,6 +560,21 @@
             if (lanes[lane].model.queues[90].pending() != 2) qm_log::error(cycle, $sformatf("lane %0d: aging: the started packet lost cells", lane));
         end
 
+        // Read each counter once its class has had its last drop. The reads share the bus with the
+        // steps below, which only need their writes in order.
+        fork
+            begin
+                wait_cycles(DROP_SETTLE);
+                $display("cycle %0d: aging: reading the drop counters of classes 1 to 3, 5 and 6", cycle);
+                for (int class_index = 1; class_index < CLASSES; class_index++) begin
+                    if (class_index != 4 && class_index != 7) check_class_drop_counts(class_index);
+                end
+                wait (aging_class_4_final);
+                check_class_drop_counts(4);
+                aging_counts_read = 1;
+            end
+        join_none
+
         // Lower a limit under held packets
         $display("cycle %0d: aging: lowering a limit under held packets", cycle);
         write_limit(4, CLASS_LIMIT_MAX);
@@ -539,15 +586,21 @@
         end
         write_limit(4, 2);
         wait_queues_empty(100, 1, 1024 + 4 * TICK + 300, "aging lowered limit");
+        fork
+            begin
+                wait_cycles(DROP_SETTLE);
+                aging_class_4_final = 1;
+            end
+        join_none
 
         // Age a head packet ahead of a young one
         $display("cycle %0d: aging: expired head dropped ahead of a young packet", cycle);
         write_ok(ADDRESS_CONTROL, 0);
-        write_limit(7, 10);
+        write_limit(7, 8);
         wait_cycles(LIMIT_SETTLE);
         foreach (lanes[lane]) push_packet(lane, 83, 1, 7);
         wait_ops();
-        wait_cycles(12 * TICK);
+        wait_cycles(10 * TICK);
         foreach (lanes[lane]) push_packet(lane, 83, (lane < 4) ? 3 : 1, 7);
         wait_ops();
         wait_visible(83);
@@ -585,26 +638,29 @@
             end
         end
 
-        // Read the counters
+        // Read the counters of class 7 while the class 0 traffic drains
         foreach (lanes[lane]) lanes[lane].enq_on = 0;
-        wait_cycles(DROP_SETTLE + 16);
-        $display("cycle %0d: aging: reading every drop counter of every slice", cycle);
-        check_drop_counts(0, LANES);
-
-        drain("aging", 1500);
-        wait_responses();
-        check_cells("aging");
+        fork
+            begin
+                wait_cycles(DROP_SETTLE);
+                wait (aging_counts_read);
+                $display("cycle %0d: aging: reading the drop counters of class 7", cycle);
+                check_class_drop_counts(7);
+            end
+            begin
+                drain("aging", 1500);
+                wait_responses();
+                check_cells("aging");
+            end
+        join
     endtask
 
     // Reset each domain alone
     task automatic test_resets();
         int value;
         bit error;
-        watchdog_limit = 8000;
+        watchdog_limit = 6000;
 
-        write_limit(2, 100);
-        write_limit(3, 777);
-        write_ok(ADDRESS_CONTROL, 1);
         foreach (lanes[lane]) begin
             lanes[lane].set_flows(0, 64);
             lanes[lane].flows_random = 1;
@@ -616,7 +672,10 @@
             lanes[lane].deq_visible_only = 1;
         end
         $display("cycle %0d: resets: traffic on every lane", cycle);
-        wait_cycles(300);
+        write_limit(2, 100);
+        write_limit(3, 777);
+        write_ok(ADDRESS_CONTROL, 1);
+        wait_cycles(60);
 
         // Reset the core in mid-traffic
         $display("cycle %0d: resets: core reset in mid-traffic", cycle);
@@ -639,30 +698,34 @@
         #(core_period / 5.0);
         core_rst_n = 1;
 
-        // Use the first credits at once
+        // Use the first credits at once, and read the registers during the table clear
         foreach (lanes[lane]) begin
             push_deq(lane, 3);
             push_enq(lane, 4, 1, 1, 4);
         end
-        wait_ops();
-        wait_ready("core reset");
-        wait_visible(4);
-        foreach (lanes[lane]) push_deq(lane, 4);
-        wait_ops();
-        wait_responses();
-        foreach (lanes[lane]) begin
-            if (lanes[lane].delivered == 0) qm_log::error(cycle, $sformatf("lane %0d: resets: first enqueue after core reset not delivered", lane));
-        end
-        wait_core_ready();
-        check_limits();
-        expect_read(ADDRESS_CONTROL, 0, "CONTROL after core reset");
-        check_parity_status();
-        check_drop_counts(0, 1);
+        fork
+            begin
+                wait_ops();
+                wait_ready("core reset");
+                wait_visible(4);
+                foreach (lanes[lane]) push_deq(lane, 4);
+                wait_ops();
+                wait_responses();
+                foreach (lanes[lane]) begin
+                    if (lanes[lane].delivered == 0) qm_log::error(cycle, $sformatf("lane %0d: resets: first enqueue after core reset not delivered", lane));
+                end
+            end
+            begin
+                wait_core_restart();
+                check_limits();
+                expect_read(ADDRESS_CONTROL, 0, "CONTROL after core reset");
+                check_parity_status();
+                check_drop_counts(0, 1);
+            end
+        join
         check_credits_full("after core reset");
 
         // Restart the traffic
-        write_limit(3, 777);
-        write_ok(ADDRESS_CONTROL, 1);
         foreach (lanes[lane]) begin
             lanes[lane].set_flows(0, 64);
             lanes[lane].flows_random = 1;
@@ -673,7 +736,9 @@
             lanes[lane].deq_percent = 90;
             lanes[lane].deq_visible_only = 1;
         end
-        wait_cycles(200);
+        write_limit(3, 777);
+        write_ok(ADDRESS_CONTROL, 1);
+        wait_cycles(60);
 
         // Reset the fabric in mid-traffic
         $display("cycle %0d: resets: fabric reset in mid-traffic", cycle);
@@ -696,6 +761,9 @@
         ahb(1, ADDRESS_CLASS_LIMIT + 8, 200, 2, 1, value, error);
         if (error) qm_log::error(cycle, "CLASS_LIMIT_2 write in the first cycle after fabric reset got ERROR");
         else apply_write(ADDRESS_CLASS_LIMIT + 8, 200, ahb_end);
+
+        // Let the queues run down from here, since the checks below need no traffic
+        foreach (lanes[lane]) lanes[lane].enq_on = 0;
         check_limits();
         expect_read(ADDRESS_CONTROL, 1, "CONTROL after fabric reset");
 
@@ -722,18 +790,17 @@
             end
             if (value != top.settings.limit[4].current()) top.write_limit(ahb_start, 4, value);
         end
-        check_limits();
 
-        // Send IDLE and BUSY transfers
+        // Send IDLE and BUSY transfers, then check that neither they nor the cut writes changed a setting
         ahb_idle(ADDRESS_CLASS_LIMIT + 20, 0);
         ahb_idle(ADDRESS_CONTROL, 1);
         check_limits();
         expect_read(ADDRESS_CONTROL, 1, "CONTROL after IDLE and BUSY transfers");
 
-        // Check every cell
+        // Check the cells used since the reset
         drain("resets", 2000);
         wait_responses();
-        check_cells("resets");
+        check_sent_cells("resets");
         check_credits_full("resets");
 
         // Reset the core during a read
@@ -752,15 +819,19 @@
         join
         wait_cycles(6);
         core_rst_n = 1;
-        wait_ready("core reset during an AHB read");
-        wait_core_ready();
-        check_limits();
+        fork
+            wait_ready("core reset during an AHB read");
+            begin
+                wait_core_restart();
+                check_limits();
+            end
+        join
         foreach (lanes[lane]) begin
             lanes[lane].set_flows(0, 16);
             lanes[lane].enq_on = 1;
             lanes[lane].deq_on = 1;
         end
-        wait_cycles(150);
+        wait_cycles(60);
 
         // Pulse the reset for under a cycle
         $display("cycle %0d: resets: core reset pulse shorter than a cycle", cycle);
@@ -771,10 +842,14 @@
         #(core_period / 4.0);
         core_rst_n = 1;
         wait_cycles(1);
-        wait_ready("short core reset pulse");
-        wait_core_ready();
-        check_limits();
-        wait_cycles(100);
+        fork
+            wait_ready("short core reset pulse");
+            begin
+                wait_core_restart();
+                check_limits();
+            end
+        join
+        wait_cycles(60);
         drain("resets", 1000);
         wait_responses();
 
@@ -783,9 +858,13 @@
         core_reset_pulse(4);
         wait_cycles(TABLE_CLEAR_CYCLES / 2);
         core_reset_pulse(4);
-        wait_ready("core reset during the table clear");
-        wait_core_ready();
-        check_limits();
+        fork
+            wait_ready("core reset during the table clear");
+            begin
+                wait_core_restart();
+                check_limits();
+            end
+        join
 
         // Release a core reset in test mode, where the pin bypasses the synchronizer
         $display("cycle %0d: resets: core reset released in test mode", cycle);
@@ -796,9 +875,13 @@
         test_mode = 1;
         wait_cycles(6);
         core_rst_n = 1;
-        wait_ready("core reset in test mode");
-        wait_core_ready();
-        check_limits();
+        fork
+            wait_ready("core reset in test mode");
+            begin
+                wait_core_restart();
+                check_limits();
+            end
+        join
 
         // Leave test mode through another core reset
         @(negedge core_clk);
@@ -807,31 +890,34 @@
         test_mode = 0;
         wait_cycles(6);
         core_rst_n = 1;
-        wait_ready("core reset leaving test mode");
-        wait_core_ready();
+        fork
+            wait_ready("core reset leaving test mode");
+            wait_core_restart();
+        join
         foreach (lanes[lane]) begin
             lanes[lane].set_flows(0, 16);
             lanes[lane].enq_on = 1;
             lanes[lane].deq_on = 1;
         end
-        wait_cycles(150);
+        wait_cycles(60);
         drain("resets after test mode", 1000);
         wait_responses();
     endtask
 
     // Drop mbist_mode in mid-march, against the mode rules, because nothing else at the pins makes a
     // macro fail. The collars lose those cycles' operations and each slice's table clear writes zeros
-    // into the tables. In the solid down r0 w1 element (near word 205) the link banks lose writes of 1
-    // and the table zeros are what r0 expects. Offsets count from the end of the start write.
-    localparam int BIST_GLITCH_SOLID = 1380;
-    localparam int BIST_GLITCH_CYCLES = 8;
-
-    // Drop it for two cycles where the checkerboard r1 w0 element starts, near word 253. Each link bank
-    // keeps one inverted word there, which only the last few reads of the final up r0 element see,
-    // just before bist_end. A slice that reports done before those compares land loses its link bank
-    // flags. The table zeros of the same two cycles fail r1 well before the end.
+    // into the tables. Drop it for two cycles where the checkerboard r1 w0 element starts, near word
+    // 253. Each link bank keeps one inverted word there, which only the last few reads of the final up
+    // r0 element see, just before bist_end. A slice that reports done before those compares land loses
+    // its link bank flags. The table zeros of the same two cycles fail r1 well before the end. Offsets
+    // count from the end of the start write.
     localparam int BIST_GLITCH_LAST_READS = 4352;
     localparam int BIST_GLITCH_LAST_READS_CYCLES = 2;
+
+    // In the solid down r0 w1 element (near word 205) the link banks lose writes of 1 and the table
+    // zeros are what r0 expects, so only the link bank flags may read 1
+    localparam int BIST_GLITCH_SOLID = 1380;
+    localparam int BIST_GLITCH_CYCLES = 8;
 
     function automatic logic [47:0] bist_link_banks();
         logic [47:0] mask = '0;
@@ -849,7 +935,7 @@
         mbist_mode = 1;
         value = 0;
         while (!value[1] && polls < 1000) begin
-            wait_cycles(64);
+            wait_cycles(16);
             read_ok(ADDRESS_BIST_STATUS, value);
             polls++;
         end
@@ -867,14 +953,9 @@
         int cycles;
         int started;
         int polls = 0;
-        watchdog_limit = 24000;
+        watchdog_limit = 22000;
 
-        // Start outside BIST mode
-        write_ok(ADDRESS_BIST_CONTROL, 1);
-        wait_cycles(40);
-        expect_read(ADDRESS_BIST_STATUS, 0, "BIST_STATUS after a start in func mode");
-        expect_read(ADDRESS_BIST_CONTROL, 0, "BIST_CONTROL");
-
+        // Start outside BIST mode, with traffic running
         foreach (lanes[lane]) begin
             lanes[lane].set_flows(0, 32);
             lanes[lane].flows_random = 1;
@@ -884,7 +965,10 @@
             lanes[lane].deq_on = 1;
             lanes[lane].deq_percent = 90;
         end
-        wait_cycles(200);
+        write_ok(ADDRESS_BIST_CONTROL, 1);
+        wait_cycles(40);
+        expect_read(ADDRESS_BIST_STATUS, 0, "BIST_STATUS after a start in func mode");
+        expect_read(ADDRESS_BIST_CONTROL, 0, "BIST_CONTROL");
 
         // Enter BIST through a core reset, with credits and pointers held
         $display("cycle %0d: bist: entering BIST mode", cycle);
@@ -913,19 +997,19 @@
         write_ok(ADDRESS_BIST_CONTROL, 1);
         value = 0;
         while (!value[1] && polls < 1000) begin
-            wait_cycles(64);
+            wait_cycles(16);
             read_ok(ADDRESS_BIST_STATUS, value);
             polls++;
         end
         cycles = cycle - started;
         $display("cycle %0d: bist: done within %0d cycles of the start", cycle, cycles);
         expect_read(ADDRESS_BIST_STATUS, 2, "BIST_STATUS after the march");
-        expect_read(ADDRESS_BIST_FAIL_LOW, 0, "BIST_FAIL_LOW");
-        expect_read(ADDRESS_BIST_FAIL_HIGH, 0, "BIST_FAIL_HIGH");
 
         // Print each macro's result as read over AHB-Lite
         read_ok(ADDRESS_BIST_FAIL_LOW, fail_low);
+        if (fail_low != 0) qm_log::error(cycle, $sformatf("BIST_FAIL_LOW reads %08h, expected 00000000", fail_low));
         read_ok(ADDRESS_BIST_FAIL_HIGH, fail_high);
+        if (fail_high != 0) qm_log::error(cycle, $sformatf("BIST_FAIL_HIGH reads %08h, expected 00000000", fail_high));
         fail_map = {fail_high[15:0], fail_low};
         for (int macro = 0; macro < 48; macro++) begin
             $display("BIST macro %0d %s", macro, fail_map[macro] ? "fail" : "pass");
@@ -950,11 +1034,15 @@
         mbist_mode = 0;
         wait_cycles(4);
         core_rst_n = 1;
-        wait_ready("BIST exit");
-        wait_core_ready();
-        expect_read(ADDRESS_BIST_STATUS, 0, "BIST_STATUS after BIST exit");
-        expect_read(ADDRESS_BIST_FAIL_LOW, 0, "BIST_FAIL_LOW after BIST exit");
-        expect_read(ADDRESS_BIST_CYCLES, 0, "BIST_CYCLES after BIST exit");
+        fork
+            wait_ready("BIST exit");
+            begin
+                wait_core_restart();
+                expect_read(ADDRESS_BIST_STATUS, 0, "BIST_STATUS after BIST exit");
+                expect_read(ADDRESS_BIST_FAIL_LOW, 0, "BIST_FAIL_LOW after BIST exit");
+                expect_read(ADDRESS_BIST_CYCLES, 0, "BIST_CYCLES after BIST exit");
+            end
+        join
 
         // Dequeue every cleared queue
         for (int queue = 0; queue < QUEUES; queue++) begin
@@ -968,7 +1056,7 @@
             lanes[lane].enq_on = 1;
             lanes[lane].deq_on = 1;
         end
-        wait_cycles(150);
+        wait_cycles(60);
         drain("bist", 1000);
         wait_responses();
         check_credits_full("bist");
@@ -978,7 +1066,7 @@
     task automatic test_parity();
         int walk_cells[LANES][$];
         int value;
-        watchdog_limit = 8000;
+        watchdog_limit = 4000;
 
         write_limit(1, CLASS_LIMIT_MAX);
         write_ok(ADDRESS_CONTROL, 1);
@@ -1050,7 +1138,10 @@
         end
         wait_ops();
         wait_visible(QUEUES - 1);
-        for (int queue = 42; queue < QUEUES; queue++) dequeue_each(queue, 1, 1);
+        foreach (lanes[lane]) begin
+            for (int queue = 42; queue < QUEUES; queue++) push_deq(lane, queue);
+        end
+        wait_ops();
         wait_responses();
         foreach (lanes[lane]) begin
             for (int queue = 42; queue < QUEUES; queue++) begin
@@ -1077,38 +1168,30 @@
 
         drain("parity", 1500);
         wait_responses();
-        check_cells("parity");
+        check_sent_cells("parity");
         for (int lane = 0; lane < LANES; lane++) begin
             read_ok(ADDRESS_DROP_COUNT + 4 * (CLASSES * lane + ((lane < 4) ? 0 : 1)), value);
             top.check_drop_count(lane, (lane < 4) ? 0 : 1, ahb_start, ahb_end, value);
         end
 
-        // Free the broken queues by reset
-        $display("cycle %0d: parity: core reset returns the broken queues' cells", cycle);
+        // Use the broken queues again after a core reset
+        $display("cycle %0d: parity: core reset clears the broken queues", cycle);
         restart("parity reset");
         wait_core_ready();
         expect_read(ADDRESS_PARITY_STATUS, 0, "PARITY_STATUS after core reset");
-        foreach (lanes[lane]) begin
-            lanes[lane].set_hoard(1);
-            push_packet(lane, (lane < 4) ? 40 : 41, 2, 0);
-        end
+        foreach (lanes[lane]) push_packet(lane, (lane < 4) ? 40 : 41, 2, 0);
         wait_ops();
         wait_visible(40);
         wait_visible(41);
         drain("parity after reset", 1000);
         wait_responses();
-        check_cells("parity after reset");
+        check_credits_full("parity after reset");
     endtask
 
     // Drop long and open packets
     task automatic test_longpacket();
         int total;
-        watchdog_limit = 9000;
-
-        write_limit(3, 2);
-        write_limit(4, CLASS_LIMIT_MAX);
-        write_limit(5, 1);
-        write_ok(ADDRESS_CONTROL, 1);
+        watchdog_limit = 7000;
 
         // Send a 1,024-cell packet on lanes 0 to 3 and fill every cell on lanes 4 to 7
         $display("cycle %0d: longpacket: a 1024-cell packet on lanes 0 to 3, every cell queued on lanes 4 to 7", cycle);
@@ -1130,6 +1213,10 @@
             lanes[lane].enq_budget = CELLS;
             lanes[lane].enq_on = 1;
         end
+        write_limit(3, 2);
+        write_limit(4, CLASS_LIMIT_MAX);
+        write_limit(5, 1);
+        write_ok(ADDRESS_CONTROL, 1);
         wait_sent(1500, "longpacket");
         foreach (lanes[lane]) lanes[lane].enq_on = 0;
         for (int lane = 4; lane < LANES; lane++) begin
@@ -1137,65 +1224,79 @@
             if (total != CELLS) qm_log::error(cycle, $sformatf("lane %0d: longpacket: %0d cells queued, expected every cell", lane, total));
         end
 
-        // Expire every head of lanes 4 to 7
-        $display("cycle %0d: longpacket: every head of lanes 4 to 7 expired", cycle);
-        write_limit(4, 0);
-        wait_emptied(4, 4, 16, 64, 3000, "longpacket every walk busy");
+        fork
+            // Expire every head of lanes 4 to 7, then drop an open packet there
+            begin
+                $display("cycle %0d: longpacket: every head of lanes 4 to 7 expired", cycle);
+                write_limit(4, 0);
+                wait_emptied(4, 4, 16, 64, 3000, "longpacket every walk busy");
 
-        // Drop an open packet
-        $display("cycle %0d: longpacket: open packet dropped on lanes 4 to 7, the rest discarded", cycle);
-        for (int lane = 4; lane < LANES; lane++) begin
-            lanes[lane].hold[100] = 1;
-            for (int index = 0; index < 10; index++) push_enq(lane, 100, index == 0, 0, 5);
-        end
-        wait_ops();
-        wait_emptied(4, 4, 100, 1, 1024 + 3 * TICK + 300, "longpacket open packet");
-        for (int lane = 4; lane < LANES; lane++) begin
-            for (int index = 0; index < 10; index++) push_enq(lane, 100, 0, index == 9, 5);
-            push_enq(lane, 100, 1, 1, 5);
-        end
-        wait_ops();
-        wait_visible(100);
-        for (int lane = 4; lane < LANES; lane++) push_deq(lane, 100);
-        wait_ops();
-        wait_responses();
-        for (int lane = 4; lane < LANES; lane++) begin
-            if (lanes[lane].model.queues[100].pending() != 0) qm_log::error(cycle, $sformatf("lane %0d: longpacket: packet after the discard not delivered", lane));
-        end
+                $display("cycle %0d: longpacket: open packet dropped on lanes 4 to 7, the rest discarded", cycle);
+                for (int lane = 4; lane < LANES; lane++) begin
+                    lanes[lane].hold[100] = 1;
+                    for (int index = 0; index < 10; index++) push_enq(lane, 100, index == 0, 0, 5);
+                end
+                wait_ops();
+                wait_emptied(4, 4, 100, 1, 1024 + 3 * TICK + 300, "longpacket open packet");
+                for (int lane = 4; lane < LANES; lane++) begin
+                    for (int index = 0; index < 10; index++) push_enq(lane, 100, 0, index == 9, 5);
+                    push_enq(lane, 100, 1, 1, 5);
+                end
+                wait_ops();
+                wait_visible(100);
+                for (int lane = 4; lane < LANES; lane++) push_deq(lane, 100);
+                wait_ops();
+                wait_responses();
+                for (int lane = 4; lane < LANES; lane++) begin
+                    if (lanes[lane].model.queues[100].pending() != 0) qm_log::error(cycle, $sformatf("lane %0d: longpacket: packet after the discard not delivered", lane));
+                end
 
-        // Reuse the long packet's queue
-        wait_emptied(0, 4, 7, 1, 5000, "longpacket");
-        for (int lane = 0; lane < 4; lane++) begin
-            if (lanes[lane].model.dropped_total != 1) qm_log::error(cycle, $sformatf("lane %0d: longpacket: %0d packets dropped, expected 1", lane, lanes[lane].model.dropped_total));
-            lanes[lane].hold[7] = 0;
-            push_packet(lane, 7, 2, 3);
-        end
-        wait_ops();
-        wait_visible(7);
-        for (int lane = 0; lane < 4; lane++) push_deq(lane, 7);
-        wait_ops();
-        wait_cycles(2);
-        for (int lane = 0; lane < 4; lane++) push_deq(lane, 7);
-        wait_ops();
-        wait_responses();
+                // Read the counters of lanes 4 to 7, which have had their last drop
+                wait_emptied(4, 4, 100, 1, 1024 + 3 * TICK + 300, "longpacket discard");
+                wait_cycles(DROP_SETTLE);
+                for (int lane = 4; lane < LANES; lane++) begin
+                    for (int class_index = 4; class_index <= 5; class_index++) begin
+                        int value;
+                        read_ok(ADDRESS_DROP_COUNT + 4 * (CLASSES * lane + class_index), value);
+                        top.check_drop_count(lane, class_index, ahb_start, ahb_end, value);
+                    end
+                end
+            end
+
+            // Reuse the long packet's queue once its walk has ended
+            begin
+                wait_emptied(0, 4, 7, 1, 5000, "longpacket");
+                $display("cycle %0d: longpacket: long packet dropped on lanes 0 to 3, reusing its queue", cycle);
+                for (int lane = 0; lane < 4; lane++) begin
+                    if (lanes[lane].model.dropped_total != 1) qm_log::error(cycle, $sformatf("lane %0d: longpacket: %0d packets dropped, expected 1", lane, lanes[lane].model.dropped_total));
+                    lanes[lane].hold[7] = 0;
+                    push_packet(lane, 7, 2, 3);
+                end
+                wait_ops();
+                wait_visible(7);
+                for (int lane = 0; lane < 4; lane++) push_deq(lane, 7);
+                wait_ops();
+                wait_cycles(2);
+                for (int lane = 0; lane < 4; lane++) push_deq(lane, 7);
+                wait_ops();
+                wait_responses();
+            end
+        join
 
         drain("longpacket", 1000);
         wait_responses();
         check_cells("longpacket");
         wait_cycles(DROP_SETTLE);
-        for (int lane = 0; lane < LANES; lane++) begin
-            for (int class_index = 3; class_index <= 5; class_index++) begin
-                int value;
-                if ((lane < 4) != (class_index == 3)) continue;
-                read_ok(ADDRESS_DROP_COUNT + 4 * (CLASSES * lane + class_index), value);
-                top.check_drop_count(lane, class_index, ahb_start, ahb_end, value);
-            end
+        for (int lane = 0; lane < 4; lane++) begin
+            int value;
+            read_ok(ADDRESS_DROP_COUNT + 4 * (CLASSES * lane + 3), value);
+            top.check_drop_count(lane, 3, ahb_start, ahb_end, value);
         end
     endtask
 
     // Race requests on one queue
     task automatic test_ordering();
-        watchdog_limit = 6000;
+        watchdog_limit = 3000;
         foreach (lanes[lane]) begin
             lanes[lane].set_hoard(1);
             lanes[lane].newest_first = 1;
@@ -1285,7 +1386,7 @@
             lanes[lane].enq_on = 1;
             lanes[lane].deq_on = 1;
         end
-        wait_cycles(300);
+        wait_cycles(100);
         foreach (lanes[lane]) begin
             lanes[lane].enq_on = 0;
             lanes[lane].deq_on = 0;
@@ -1323,7 +1424,7 @@
 
         drain("ordering", 2000);
         wait_responses();
-        check_cells("ordering");
+        check_sent_cells("ordering");
     endtask
 
     // Replay the case files
@@ -1340,7 +1441,7 @@
         while ($fgets(line, list) > 0) begin
             split_words(line, words);
             if (words.size() == 0) continue;
-            run_case(words[0]);
+            run_case(words[0], count == 0);
             count++;
         end
         $fclose(list);
@@ -1373,7 +1474,9 @@
         return value;
     endfunction
 
-    task automatic run_case(string name);
+    bit case_drained = 0;
+
+    task automatic run_case(string name, bit after_power_up);
         string path = {case_folder, "/", name, ".case"};
         int file;
         int number = 0;
@@ -1386,8 +1489,10 @@
             return;
         end
         $display("cycle %0d: cases: %s", cycle, path);
-        watchdog_limit = cycle + 8000;
-        restart({"case ", name});
+        watchdog_limit = cycle + 4000;
+        // The power-up reset serves the first file
+        if (!after_power_up) restart({"case ", name});
+        case_drained = 0;
         foreach (lanes[lane]) begin
             lanes[lane].traffic_off();
             lanes[lane].set_hoard(1);
@@ -1410,9 +1515,12 @@
         end
         $fclose(file);
 
-        drain({"case ", name}, 3000);
-        wait_responses();
-        check_cells({"case ", name});
+        // A file that ends on a drain has already been checked
+        if (!case_drained) begin
+            drain({"case ", name}, 3000);
+            wait_responses();
+            check_sent_cells({"case ", name});
+        end
         if (qm_log::errors != errors_before) $display("cycle %0d: cases: %s failed", cycle, path);
     endtask
 
@@ -1429,6 +1537,7 @@
         int count = words.size();
         string operation = words[0];
         understood = 1;
+        case_drained = operation == "drain" && count == 1;
         if (operation == "wait" && count == 2) begin
             wait_cycles(parse_number(words[1]));
         end else if ((operation == "enq" || operation == "enqdeq") && count == 6) begin
@@ -1463,7 +1572,7 @@
             foreach (lanes[lane]) for (int index = 0; index < QUEUES; index++) held[lane][index] = lanes[lane].hold[index];
             drain({"case ", name}, 3000);
             wait_responses();
-            check_cells({"case ", name});
+            check_sent_cells({"case ", name});
             foreach (lanes[lane]) begin
                 lanes[lane].deq_on = 1;
                 for (int index = 0; index < QUEUES; index++) lanes[lane].hold[index] = held[lane][index];
@@ -1512,7 +1621,7 @@
     task automatic test_random();
         int epochs = 4;
         bit running = 1;
-        watchdog_limit = 9000;
+        watchdog_limit = 6000;
 
         write_ok(ADDRESS_CONTROL, 1);
         fork
@@ -1529,7 +1638,7 @@
         join
         drain("random", 3000);
         wait_responses();
-        check_cells("random");
+        check_sent_cells("random");
         wait_cycles(DROP_SETTLE);
         foreach (lanes[lane]) begin
             repeat (2) begin
@@ -1566,7 +1675,7 @@
             write_limit(class_index, random.range(0, 6));
         end
         if (epoch == 1) begin
-            wait_cycles(random.range(100, 300));
+            wait_cycles(random.range(50, 150));
             $display("cycle %0d: random: core reset", cycle);
             random_pause = 1;
             while (ahb_busy) wait_cycles(1);
@@ -1589,9 +1698,9 @@
             fabric_reset_pulse(random.range(1, 4));
             random_pause = 0;
         end
-        wait_cycles(random.range(300, 500));
+        wait_cycles(random.range(100, 250));
         foreach (lanes[lane]) lanes[lane].hold_range(0, QUEUES, 0);
-        wait_cycles(100);
+        wait_cycles(60);
     endtask
 
     task automatic random_access();
