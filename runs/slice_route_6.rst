@@ -72,9 +72,41 @@ SLVT share                       0.5%             0.6%
 router violations                0                0
 ================================ ================ ================
 
-The slice is still above the 52.5% window of the outline check, by about
-8 um2 of cell area more than before. The sign-off run of this slice is
-``so_slice_4``.
+The slice is still above the 52.5% window of the outline check, with
+about 8 um2 more cell area than before.
+
+Sign-off ``so_slice_4``
+-----------------------
+
+Every check in the func, shift and bist modes at the slow and fast corners,
+at 6 jobs, in 52 minutes:
+
+.. code-block:: text
+
+   PASS  slack        54 of 54 items passed
+           setup/func/SS: 0.004193 ns, deq_request_valid_reg/QN to u_store.snapshot_head[2]_reg/D
+           hold/func/SS: 0.019888 ns, scan_in[5] to sweep_read_queue[4]_reg/SI
+   PASS  drc          3 of 3 items passed (56 of the die's 280 windows)
+   PASS  mutants      2 of 2 items passed
+   OPEN  faults       4 of 5 items passed
+           error square_slice: the command fails without the fault: make: *** [flow/checks.mk:48: check-outline] Error 1
+   SIGNOFF OPEN qm_slice (not signed off): 29 passed; open: faults; not applicable: frozen, antenna, rebuilt, levels
+
+The worst hold is 6.2 ps and power 45.8 mW. The run started while the
+bench was being shortened in the working tree (committed as 6386fd5), so
+its bench, coverage, gate-level and mutants checks ran on a bench between
+ec4f17e and 6386fd5. The committed bench was run at the top only
+(``bench_time2``); CI runs it at both levels. The sweep interval of 658
+cycles comes from that bench's random draws (667 before).
+
+================================ ============= =============
+Figure                           so_slice_3    so_slice_4
+================================ ============= =============
+setup WNS (SS, sign-off)         +11.5 ps      +4.2 ps
+hold WNS (sign-off)              +5.6 ps       +6.2 ps
+power                            45.7 mW       45.8 mW
+checks passed                    28            29
+================================ ============= =============
 
 .. image:: slice_route_6.png
    :width: 480
