@@ -92,7 +92,13 @@ at 6 jobs, in 52 minutes:
            error square_slice: the command fails without the fault: make: *** [flow/checks.mk:48: check-outline] Error 1
    SIGNOFF OPEN qm_slice (not signed off): 29 passed; open: faults; not applicable: frozen, antenna, rebuilt, levels
 
-The worst hold is 6.2 ps and power 45.8 mW. The run started while the
+The worst hold is 6.2 ps and power 45.8 mW. The project's macro margin
+check on the netlist and SS parasitics of ``so_slice_4``:
+
+.. code-block:: text
+
+   PASS macro_margin 40.2 ps out of u_head_table.u_macro to u_link_arbiter.deq_bypass_q[86]_reg/D (at least 40.0 ps, extracted parasitics)
+ The run started while the
 bench was being shortened in the working tree (committed as 6386fd5), so
 its bench, coverage, gate-level and mutants checks ran on a bench between
 ec4f17e and 6386fd5. The committed bench was run at the top only
@@ -105,6 +111,7 @@ Figure                           so_slice_3    so_slice_4
 setup WNS (SS, sign-off)         +11.5 ps      +4.2 ps
 hold WNS (sign-off)              +5.6 ps       +6.2 ps
 power                            45.7 mW       45.8 mW
+macro margin (project check)     40.3 ps       40.2 ps
 checks passed                    28            29
 ================================ ============= =============
 

@@ -20,7 +20,7 @@ The design is not signed off. Bench figures come from the sign-off runs named in
 | Dequeue request to cell pointer | at most 9 core cycles, every slice | 6 cycles on every lane, from the netlists and the bench | so_top_7, latency check | fde6102 |
 | Enqueues and dequeues per slice | one of each per cycle | 1,000 and 1,000 per 1,000 cycles | so_slice_4 | 38203f5 |
 | Age sweep at 80% dequeue load | every head at least once per 1,024 cycles | longest interval 658 cycles | so_slice_4 | 38203f5 |
-| Setup slack on macro paths | at least 40 ps | 40.3 ps out of the head table on the slice alone, 51.2 ps or more in every slice copy in flat timing | so_slice_3, flat timing | 250f20f, fde6102 |
+| Setup slack on macro paths | at least 40 ps | 40.2 ps out of the head table on the rebuilt slice alone (40.3 ps on the slice of `so_slice_3`), 51.2 ps or more in every copy of that earlier slice in flat timing | so_slice_4, macro margin check, flat timing | 38203f5, fde6102 |
 | Slice utilization | 52% | 52.6% in `slice_route_6` (52.52% in `slice_route_4c`), over the project check's window of 51.5% to 52.5%; an area recovery of 438 hold buffers (about 52.39%) did not route (slice_route_5) | slice_route_6, slice_route_5 | 38203f5, 19cf7d1 |
 | Static IR drop per rail, 2.0 mW per SRAM | 3% (slice 1.0%, top 2.0%) | met: slice 0.69% on VDD and 0.73% on VSS; top 1.65% on VDD and 1.77% on VSS against its 2.0% (3.40% and 3.46% in so_top_ir, before the top's M8 and M9 mesh was thickened); 2.35% and 2.50% against 3% together | so_slice_4, so_top_7, IR split check (run on so_slice_3, whose slice figures were the same) | 38203f5, fde6102 |
 | SLVT share per level | at most 32% of cells | slice 0.6%, top 0.5% | slice_route_6, top_route_7 | 250f20f, fde6102 |
