@@ -5,7 +5,7 @@ The second half of the release run: the top rebuilt from synthesis at
 8 threads in an empty build folder, on the routed views of
 ``slice_route_6`` (``SLICE_VIEWS=views``), with its port buffers put at
 the top's pins after placement and before the clock tree (762 buffers).
-The run reached detailed routing when the session ended, so it has no
+The run was in detailed routing when this record was written, so it has no
 routed database, extraction or sign-off.
 
 .. code-block:: text

@@ -46,7 +46,7 @@ The bench passes all twelve runs at both levels, coverage and mutants pass at bo
 - The mutants check passes at the top with two survivors (a constant bit of the BIST sequencer's count reset, and bit 3 of the table clear address), which change no output that the specification defines: the count is loaded before it is read, and the inverted bit only changes the order in which the 128 words are cleared. Two further survivors of `so_top_7` (a slice's bist_done set at the BIST clear, and the walk threshold compare) are caught since ec4f17e by a BIST run whose fault shows only in the march's last reads and by single-cell streams into a link bank beside four drop walks (the mutants check of the top run alone on the bench of ec4f17e: 28 of 30 caught). The glitch that makes the last-read fault lands in a window of about eight cycles of the run, so a change to the BIST run's timing can lose it.
 - `runs/signoff.csv` holds the figures of `so_slice_4` for the slice and of `so_top_7` for the top.
 - The twelve bench runs take 39.9 s of CPU together (`signoff run --only bench` on 6386fd5, on a loaded machine), just under the 40 s they must stay under (60.7 s on ec4f17e). A slower CI machine may take longer. The BIST run (12.0 s, three marches) is the longest.
-- A release run from an empty build folder is under way on this machine, whose build folder was lost. The slice has been rebuilt with the new lane budgets and with its port buffers at the pins (`slice_route_6`, signed off as far as it goes in `so_slice_4`); the top's rebuild on it (`top_route_8`) passed global routing with setup WNS -27.6 ps and hold +0.2 ps at FF after the stage's repair (-30.0 ps in `top_route_6`), and its detailed route was stopped by the end of the session, so the top's figures above are those of `top_route_7` on the slice of `slice_route_4c`. The top's second routed repair pass now also upsizes the drivers of the slew misses that the extraction shows; that step has not yet run on a routed top.
+- A release run from an empty build folder is under way on this machine, whose build folder was lost. The slice has been rebuilt with the new lane budgets and with its port buffers at the pins (`slice_route_6`, signed off as far as it goes in `so_slice_4`); the top's rebuild on it (`top_route_8`) passed global routing with setup WNS -27.6 ps and hold +0.2 ps at FF after the stage's repair (-30.0 ps in `top_route_6`), and its detailed route was still running when this was written, so the top's figures above are those of `top_route_7` on the slice of `slice_route_4c`. The top's second routed repair pass now also upsizes the drivers of the slew misses that the extraction shows; that step has not yet run on a routed top.
 
 ## RTL freeze
 
