@@ -43,7 +43,7 @@ The bench passes all twelve runs at both levels, coverage and mutants pass at bo
 - Port skew: the registers on the lane ports stand up to 98.5 ps from the mean clock arrival at SS against 58.8 ps. The register tree padding met it on placement estimates, but the west column's stations came out about 100 ps early once routed; the padding needs the same global-route measurement as the slice pins.
 - 22 pins of the top are over the 320 ps slew limit at SS (up to 421.7 ps), 3 at TT and 2 at FF (35 up to 527 ps in `so_top_6`): the worst two are repeaters on a register-tree clock branch, which `repair_design` does not touch, and the rest are nets that `repair_design` reads as within the limit on its own wire estimate. The clock pin slew miss of `so_top_6` is mended.
 - Slice utilization is 52.6% in `slice_route_6` (52.52% in `slice_route_4c`) against the check's window of 51.5% to 52.5%. Any detailed route of the routed slice in a new session, with or without changes, shows about 1,000 spacing violations on M1 and M2 in its first pass (`slice_route_5`), so the recovery has to route the slice again from its guides.
-- The mutants check passes at the top with two survivors (a constant bit of the BIST sequencer's count reset, and bit 3 of the table clear address), which change no output that the specification defines: the count is loaded before it is read, and the inverted bit only changes the order in which the 128 words are cleared. Two further survivors of `so_top_7` (a slice's bist_done set at the BIST clear, and the walk threshold compare) are caught since ec4f17e by a BIST run whose fault shows only in the march's last reads and by single-cell streams into a link bank beside four drop walks (the mutants check of the top run alone on the bench of ec4f17e: 28 of 30 caught). The glitch that makes the last-read fault lands in a window of about eight cycles of the run, so a change to the BIST run's timing can lose it.
+- The mutants check passes at the top with two survivors (a constant bit of the BIST sequencer's count reset, and bit 3 of the table clear address), which change no output that the specification defines: the count is loaded before it is read, and the inverted bit only changes the order in which the 128 words are cleared. Two further survivors of `so_top_7` (a slice's bist_done set at the BIST clear, and the walk threshold compare) are caught since ec4f17e by a BIST run whose fault shows only in the march's last reads and by single-cell streams into a link bank beside four drop walks (the mutants check of the top run alone on the bench of ec4f17e, 28 of 30 caught, and again on the shortened bench of 6386fd5 with the same two survivors). The glitch that makes the last-read fault lands in a window of about eight cycles of the run, so a change to the BIST run's timing can lose it.
 - `runs/signoff.csv` holds the figures of `so_slice_4` for the slice and of `so_top_7` for the top.
 - The twelve bench runs take 39.9 s of CPU together (`signoff run --only bench` on 6386fd5, on a loaded machine), just under the 40 s they must stay under (60.7 s on ec4f17e). A slower CI machine may take longer. The BIST run (12.0 s, three marches) is the longest.
 - A release run from an empty build folder is under way on this machine, whose build folder was lost. The slice has been rebuilt with the new lane budgets and with its port buffers at the pins (`slice_route_6`, signed off as far as it goes in `so_slice_4`); the top's rebuild on it (`top_route_8`) passed global routing with setup WNS -27.6 ps and hold +0.2 ps at FF after the stage's repair (-30.0 ps in `top_route_6`), and its detailed route was still running when this was written, so the top's figures above are those of `top_route_7` on the slice of `slice_route_4c`. The top's second routed repair pass now also upsizes the drivers of the slew misses that the extraction shows; that step has not yet run on a routed top.
