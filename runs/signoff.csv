@@ -20,17 +20,17 @@ qm_top,bench_bist_cycles,5130
 qm_top,bench_dequeue_latency_max,6
 qm_top,bench_dequeue_per_kcycle,1000
 qm_top,bench_enqueue_per_kcycle,1000
-qm_top,bench_sweep_interval_max,667
-qm_top,cell_area_um2,3704.953
-qm_top,core_area_um2,279540
-qm_top,die_area_um2,282075
+qm_top,bench_sweep_interval_max,658
+qm_top,cell_area_um2,3677.5
+qm_top,core_area_um2,279539.9
+qm_top,die_area_um2,282074.7
 qm_top,excepted_endpoints,352
 qm_top,exceptions,15
-qm_top,hold_slack_ns,0.009278
+qm_top,hold_slack_ns,0.003108
 qm_top,max_delays_ns,1.176
 qm_top,period_ns,1.176
-qm_top,power_mw,378.362
-qm_top,setup_slack_ns,-0.001062
+qm_top,power_mw,379.2
+qm_top,setup_slack_ns,-0.027418
 qm_top,synth_cells,17278
 qm_top,timed_endpoints,26333
-qm_top,wire_length_um,578734
+qm_top,wire_length_um,577121.0
