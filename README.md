@@ -36,7 +36,7 @@ The design is not signed off. Bench figures come from the sign-off runs named in
 
 ## Status
 
-The bench passes all twelve runs at both levels, coverage and mutants pass at both levels. Both levels are routed to GDS with hand-off views. The slice passes every check of its full sign-off run but faults, which stays open because the outline check it plants a fault in already fails. The top passes its function, layout and logic checks, its IR drop, and since `top_route_6` hold in every mode at every corner in sign-off. The RTL is frozen (see below). The following is open, and `signoff/pending` lists each miss with its figure:
+The bench passes all twelve runs at both levels, coverage and mutants pass at both levels. Both levels are routed to GDS with hand-off views. The slice passes every check of its full sign-off run but faults, which stays open because the outline check it plants a fault in already fails. The top passes its function, layout and logic checks and, since `top_route_6`, hold in every mode at every corner in sign-off; its VSS drop fails in `so_top_8`. The RTL is frozen (see below). The following is open, and `signoff/pending` lists each miss with its figure:
 
 - Top setup in func and bist modes: the free-cell return from u_slice_3 to a station register in the west column, 526.5 ps inside the slice and about 800 ps of repeaters across the top, misses by 27.4 ps in sign-off (`so_top_8`); the second routed repair pass had read it at +7.3 ps before its detailed route.
 - Flat timing fails with 74 misses on `so_slice_4` and `so_top_8`: setup -127.8 ps at SS on a scan input path inside u_slice_7, hold -9.1 ps at SS and -2.1 ps at FF, and the slice budgets do not hold where the slices stand (down to -515.1 ps of setup margin on u_slice_7/scan_in[3] in shift and -398.6 ps on u_slice_4/ptr_queue[1] in func). The far_slice_wires fault stays open since the clean design already fails the check.
