@@ -36,7 +36,10 @@ set mode_ports {test_mode scan_enable mbist_mode}
 # Floorplan
 set utilization 0.52
 set aspect 1.5
-set cell_growth 1.10
+# Growth of the cell area from the scan netlist to the routed slice, taps
+# included: slice_route_6 grew 10,209 um2 to 11,390 um2 (1.116) and was
+# routed at 52.56% on a core sized with 1.10
+set cell_growth 1.116
 set core_margin 1.08
 set macro_halo 1.0
 set macro_orientations {R0 MY}
