@@ -169,6 +169,9 @@ $(TOP)/6_eco.odb: $(TOP)/eco.stamp
 	LEVEL=qm_top STAGE=eco_route $(OPENROAD) flow/qm_top/eco_route.tcl 2>&1 | tee $(TOP)/logs/eco_route.log
 	LEVEL=qm_top STAGE=extract EXTRACT_STAGE=6_eco $(OPENROAD) flow/extract.tcl 2>&1 | tee $(TOP)/logs/extract_2.log
 	LEVEL=qm_top STAGE=eco_route ECO_PASS=2 $(OPENROAD) flow/qm_top/eco_route.tcl 2>&1 | tee $(TOP)/logs/eco_route_2.log
+	# A last pass of Vt swaps on a new extraction, which moves no wire
+	LEVEL=qm_top STAGE=extract EXTRACT_STAGE=6_eco $(OPENROAD) flow/extract.tcl 2>&1 | tee $(TOP)/logs/extract_3.log
+	LEVEL=qm_top STAGE=eco ECO_SOURCE=6_eco $(OPENROAD) flow/eco.tcl 2>&1 | tee $(TOP)/logs/eco_swap.log
 
 $(TOP)/final.stamp: $(TOP)/6_eco.odb FORCE
 	@$(STAMP) $@ $< $(SLICE)/$(SLICE_VIEWS)/qm_slice.gds flow/final.tcl flow/lib/merge_gds.py $(TOP_SETUP)

@@ -5,16 +5,19 @@ source flow/lib/common.tcl
 if {[file exists flow/$::env(LEVEL)/eco_routed.tcl]} {
     source flow/$::env(LEVEL)/eco_routed.tcl
 }
-load_stage $build_dir/5_route.odb
+# The routed database by default; the top's last swap pass takes the result
+# of its routed buffer repair and a new extraction of it (ECO_SOURCE=6_eco)
+set eco_source [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "5_route"}]
+load_stage $build_dir/$eco_source.odb
 set clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 
 # Time on the parasitics of the extraction stage
 foreach corner $flow_corners {
-    read_spef -corner $corner $build_dir/5_route.spef
+    read_spef -corner $corner $build_dir/$eco_source.spef
 }
-report_stage 5_route
+report_stage $eco_source
 note [format "before repair: setup WNS %.1f ps, hold WNS %.1f ps" [worst_slack -max] [worst_slack -min]]
 
 # The LVT, RVT and SLVT variants of a cell have the same layout, so a swap

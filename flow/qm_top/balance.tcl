@@ -22,6 +22,69 @@ proc register_median {} {
     return [lindex $arrivals [expr {[llength $arrivals] / 2}]]
 }
 
+# The registers on the lane ports, which the clock tree stage pads and the
+# clock trim stage trims: those that a core_clk port reaches through logic
+# alone, without the clock, reset, mode and scan ports, and without the
+# fabric_clk ports of the north edge, whose registers the fabric tree serves
+set port_excluded [concat $mode_ports $pins_north [list core_clk core_rst_n] $scan_in_ports $scan_out_ports {slice_scan_in* slice_scan_out*}]
+proc port_registers {} {
+    set block [ord::get_db_block]
+    set registers [dict create]
+    set front {}
+    foreach bterm [$block getBTerms] {
+        set skip 0
+        foreach pattern $::port_excluded {
+            if {[string match $pattern [$bterm getName]]} {
+                set skip 1
+            }
+        }
+        set net [$bterm getNet]
+        if {$skip || $net eq "NULL"} {
+            continue
+        }
+        lappend front [list $net [expr {[$bterm getIoType] eq "INPUT" ? "forward" : "backward"}]]
+    }
+    set seen [dict create]
+    while {[llength $front]} {
+        set next {}
+        foreach entry $front {
+            lassign $entry net direction
+            if {[dict exists $seen $direction,[$net getName]] || [$net getSigType] in {POWER GROUND CLOCK}} {
+                continue
+            }
+            dict set seen $direction,[$net getName] 1
+            foreach iterm [$net getITerms] {
+                if {($direction eq "forward" && ![$iterm isInputSignal]) || ($direction eq "backward" && ![$iterm isOutputSignal])} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                if {[[$inst getMaster] isBlock]} {
+                    continue
+                }
+                set clock [$inst findITerm CLK]
+                if {$clock ne "NULL" && [$inst findITerm GCLK] eq "NULL"} {
+                    dict set registers [$inst getName] $clock
+                    continue
+                }
+                foreach other [$inst getITerms] {
+                    set other_net [$other getNet]
+                    if {$other_net eq "NULL"} {
+                        continue
+                    }
+                    if {($direction eq "forward" && [$other isOutputSignal]) || ($direction eq "backward" && [$other isInputSignal])} {
+                        lappend next [list $other_net $direction]
+                    }
+                }
+            }
+        }
+        set front $next
+    }
+    return [dict values $registers]
+}
+proc iterm_pin {iterm} {
+    return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+# The clock input and output of a tree node: a buffer, an inverter or a gate
 # List the nets from a clock pin up the tree to the port
 proc clock_nets_above {iterm} {
     set nets {}

@@ -339,6 +339,55 @@ foreach {layer straps} [list M7 $strap_m7 M8 $strap_m8 M9 $strap_m9] {
             -pitch [dict get $strap pitch] -offset [dict get $strap offset] -extend_to_boundary
     }
 }
+
+# Feed the rows beside each slice's west edge, and the east strip's rows
+# beside the last column, from an M7 pair of their own. The delay buffers in
+# front of the slice clock pins stand at the east end of those rows, which
+# the regular pairs every 10.8 um reach only through M1 and M2 rail: in
+# so_top_8 the west strip's rows ran 7.4 um from the pair at x = 2.8 um to
+# clock_delay_247, the top's worst VSS drop (17.6 mV, 2.51%). Each pair
+# stands half a micron outside the slice's halo, moved away from the slice
+# in steps of two sites if it would come within a micron of a regular strap.
+set side_pairs {}
+set pair_width [expr {2 * [dict get [lindex $strap_m7 0] width] + [dict get [lindex $strap_m7 0] spacing]}]
+set regular {}
+foreach strap $strap_m7 {
+    set strap_width [dict get $strap width]
+    set x [expr {$core_margin + [dict get $strap offset] - $strap_width / 2}]
+    while {$x < $die_width} {
+        lappend regular [list $x [expr {$x + 2 * $strap_width + [dict get $strap spacing]}]]
+        set x [expr {$x + [dict get $strap pitch]}]
+    }
+}
+proc clear_of_regular {x1 x2 regular} {
+    foreach interval $regular {
+        if {$x1 < [lindex $interval 1] + 1.0 && $x2 > [lindex $interval 0] - 1.0} {
+            return 0
+        }
+    }
+    return 1
+}
+set pair_starts {}
+foreach x $slice_x {
+    lappend pair_starts [list [expr {$x - $macro_halo - 0.5 - $pair_width}] -1]
+}
+lappend pair_starts [list [expr {[lindex $slice_x end] + $slice_width + $macro_halo + 0.5}] 1]
+foreach entry $pair_starts {
+    lassign $entry x direction
+    set steps 0
+    while {![clear_of_regular $x [expr {$x + $pair_width}] $regular]} {
+        set x [expr {$x + $direction * 2 * $site_width}]
+        if {[incr steps] > 20} {
+            error "no room for the M7 pair beside the slice edge near x = $x um"
+        }
+    }
+    set strap [lindex $strap_m7 0]
+    add_pdn_stripe -grid core -layer M7 -width [dict get $strap width] -spacing [dict get $strap spacing] \
+        -pitch [expr {2 * $pair_width}] -offset [expr {$x + [dict get $strap width] / 2 - $core_margin}] \
+        -number_of_straps 1 -extend_to_boundary
+    lappend side_pairs [format %.3f $x]
+}
+note "M7 pairs beside the slice edges at x = $side_pairs um"
 add_pdn_connect -grid core -layers {M1 M2}
 
 # Space the V6 and V8 cuts wider than pdngen's default arrays, which break
