@@ -37,9 +37,13 @@ set mode_ports {test_mode scan_enable mbist_mode}
 set utilization 0.52
 set aspect 1.5
 # Growth of the cell area from the scan netlist to the routed slice, taps
-# included: slice_route_6 grew 10,209 um2 to 11,390 um2 (1.116) and was
-# routed at 52.56% on a core sized with 1.10
-set cell_growth 1.116
+# included. slice_route_6, on a core sized with 1.10, grew 10,209 um2 to
+# 11,390 um2 (1.116) and was routed at 52.56%; a core sized with 1.116 then
+# came out of the clock tree stage at 51.35% (11,244 um2 of cells). The
+# growth follows the placement by about 1%, so the core is sized for the
+# mean of the two, which puts either outcome inside the outline check's
+# window of 51.5% to 52.5%.
+set cell_growth 1.109
 set core_margin 1.08
 set macro_halo 1.0
 set macro_orientations {R0 MY}

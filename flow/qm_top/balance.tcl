@@ -193,3 +193,66 @@ proc trim_slice_pins {goal} {
     }
     return $added
 }
+
+# Port register arrivals: the least, mean and largest, in ps
+proc port_arrival_summary {} {
+    set arrivals [lsort -real [lmap iterm [port_registers] {clock_arrival [iterm_pin $iterm]}]]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    return [list [lindex $arrivals 0] $mean [lindex $arrivals end] [llength $arrivals]]
+}
+
+# Trim the leaves of the port registers towards a common goal. Sign-off holds
+# every register on a port path within 5% of the period of the mean arrival
+# (58.8 ps), and in so_top_8 the west column stations came out up to 84.8 ps
+# early once routed, although the clock tree stage had padded the tree on
+# placement estimates. On the flow's routed extraction of top_route_8 the
+# port registers' leaves (12 registers each, nearly all port registers)
+# spread from 888 ps in the west column to 1018 ps in the north-east
+# corner. Each leaf whose latest register arrives more than the tolerance
+# before the goal gets delay buffers in front of its leaf buffer, one for
+# each step missing (a buffer in front of a leaf buffer's input adds about
+# 20 ps at SS), at most six. The count comes from one measurement, as for
+# the slice pins.
+set port_leaf_step 20.0
+set port_leaf_tolerance 10.0
+proc trim_port_leaves {goal} {
+    set leaves [dict create]
+    foreach iterm [port_registers] {
+        set net [$iterm getNet]
+        dict set leaves [$net getName] $net
+    }
+    set added 0
+    set trimmed 0
+    foreach {name net} $leaves {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} {
+            continue
+        }
+        set latest -1e9
+        foreach sink [$net getITerms] {
+            if {[$sink isInputSignal] && ![[[$sink getInst] getMaster] isBlock]} {
+                set latest [expr {max($latest, [clock_arrival [iterm_pin $sink]])}]
+            }
+        }
+        set missing [expr {$goal - $latest}]
+        if {$missing <= $::port_leaf_tolerance} {
+            continue
+        }
+        set count [expr {min(6, int(round($missing / $::port_leaf_step)))}]
+        if {$count < 1} {
+            continue
+        }
+        set input [[$driver getInst] findITerm A]
+        if {$input eq "NULL"} {
+            continue
+        }
+        set pin [iterm_pin $input]
+        for {set done 0} {$done < $count} {incr done} {
+            insert_delay $pin
+            incr added
+        }
+        incr trimmed
+    }
+    note "port register leaves: $trimmed of [dict size $leaves] trimmed towards [format %.1f $goal] ps with $added delay buffers"
+    return $added
+}

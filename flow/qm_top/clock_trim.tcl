@@ -26,12 +26,22 @@ pin_access
 global_route -resistance_aware -congestion_iterations 50 -allow_congestion
 estimate_parasitics -global_routing
 
-# The goal is the register median less the slice's insertion delay, as at
-# the clock tree stage
 source flow/qm_top/balance.tcl
+
+# The goal of the slice pins is the register median less the slice's
+# insertion delay, as at the clock tree stage, measured before any edit
 set goal [expr {[register_median] - [slice_insertion]}]
 note [format "slice clock goal %.1f ps (register median %.1f ps)" $goal [register_median]]
-set added [trim_slice_pins $goal]
+
+# Trim the port registers' leaves towards the 98th percentile of their
+# arrivals, the goal of the clock tree stage's padding. Their leaves lie on
+# the register tree, apart from the slice pins' branches.
+set port_arrivals [lsort -real [lmap iterm [port_registers] {clock_arrival [iterm_pin $iterm]}]]
+set port_goal [lindex $port_arrivals [expr {int(0.98 * ([llength $port_arrivals] - 1))}]]
+lassign [port_arrival_summary] least mean largest count
+note [format "port registers: %d from %.1f to %.1f ps, mean %.1f ps, goal %.1f ps" $count $least $largest $mean $port_goal]
+set added [trim_port_leaves $port_goal]
+incr added [trim_slice_pins $goal]
 detailed_placement
 check_placement -verbose
 note "$added delay buffers added"

@@ -44,6 +44,10 @@ foreach pin [slice_clock_pins] {
         [get_full_name $pin] [clock_arrival $pin] $goal]
 }
 
+lassign [port_arrival_summary] least mean largest count
+note [format "port registers: %d from %.1f to %.1f ps, mean %.1f ps, so %.1f ps early and %.1f ps late at most" \
+    $count $least $largest $mean [expr {$mean - $least}] [expr {$largest - $mean}]]
+
 report_stage 5_global_route
 
 # Go on to detailed routing only without overflow and with setup nearly met.
