@@ -9,6 +9,10 @@ set view_dir $build_dir/[expr {$source eq "final" ? "views" : $source}]
 set early [expr {$source ne "final"}]
 file mkdir $view_dir
 
+# The kit's default_max_transition, the same in its Liberty at every corner,
+# in ps as the views' time unit
+set view_max_transition_ps 320
+
 # Write one corner's Liberty in a session of its own, since a session with
 # several corners gives every view the slow clock-to-output
 if {[info exists ::env(VIEW_CORNER)]} {
@@ -32,8 +36,26 @@ if {[info exists ::env(VIEW_CORNER)]} {
         set_propagated_clock [all_clocks]
     }
     set_clock_latency -source 0 [all_clocks]
-    write_timing_model -library_name ${design}_[string tolower $corner] -cell_name $design \
-        $view_dir/${design}_[string tolower $corner].lib
+    set view $view_dir/${design}_[string tolower $corner].lib
+    write_timing_model -library_name ${design}_[string tolower $corner] -cell_name $design $view
+    # Give each of the view's pins the kit's slew limit, which
+    # write_timing_model leaves out. Without it the other level neither
+    # repairs nor checks the slew at the block's pins, and OpenSTA does not
+    # apply a library's default_max_transition to them: on top_route_8's
+    # database, with the limit on every pin, 257 slice pins were over it at
+    # SS, up to 1,620 ps at u_slice_7/test_mode and 1,123 ps at
+    # u_slice_7/scan_in[3], none of them reported before. The block's
+    # constant setup and hold arcs do not follow the slew either.
+    set channel [open $view]
+    set text [read $channel]
+    close $channel
+    set limited [regsub -all {(\n(\s*)direction : (input|output);)} $text "\\1\n\\2max_transition : $view_max_transition_ps;" text]
+    if {$limited == 0} {
+        error "no pin direction in $view"
+    }
+    set channel [open $view w]
+    puts -nonewline $channel $text
+    close $channel
     note "wrote the $corner timing view"
     exit 0
 }
