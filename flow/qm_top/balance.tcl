@@ -211,9 +211,11 @@ proc port_arrival_summary {} {
 # corner. Each leaf whose latest register arrives more than the tolerance
 # before the goal gets delay buffers in front of its leaf buffer, one for
 # each step missing (a buffer in front of a leaf buffer's input adds about
-# 20 ps at SS), at most six. The count comes from one measurement, as for
-# the slice pins.
-set port_leaf_step 20.0
+# 23 to 26 ps at SS in the flat timing of so_top_8, so a step of 25 ps),
+# at most six, and no more than the setup slack of the paths
+# that the leaf's registers launch allows. The counts come from one
+# measurement of every leaf, as for the slice pins.
+set port_leaf_step 25.0
 set port_leaf_tolerance 10.0
 proc trim_port_leaves {goal} {
     set leaves [dict create]
@@ -221,38 +223,54 @@ proc trim_port_leaves {goal} {
         set net [$iterm getNet]
         dict set leaves [$net getName] $net
     }
-    set added 0
-    set trimmed 0
+    # Measure every leaf before the first edit, since an edit drops the
+    # parasitics of the net that it splits, which feeds other leaves too
+    set edits {}
     foreach {name net} $leaves {
         set driver [$net getFirstOutput]
         if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} {
-            continue
-        }
-        set latest -1e9
-        foreach sink [$net getITerms] {
-            if {[$sink isInputSignal] && ![[[$sink getInst] getMaster] isBlock]} {
-                set latest [expr {max($latest, [clock_arrival [iterm_pin $sink]])}]
-            }
-        }
-        set missing [expr {$goal - $latest}]
-        if {$missing <= $::port_leaf_tolerance} {
-            continue
-        }
-        set count [expr {min(6, int(round($missing / $::port_leaf_step)))}]
-        if {$count < 1} {
             continue
         }
         set input [[$driver getInst] findITerm A]
         if {$input eq "NULL"} {
             continue
         }
-        set pin [iterm_pin $input]
+        # The lift may not take a path that the leaf launches below 10 ps
+        # of setup slack. Hold is left to the hold repair that follows: most
+        # of these registers' hold paths come from scan neighbours on the
+        # same leaf, which the lift moves alike.
+        set latest -1e9
+        set room 1e9
+        foreach sink [$net getITerms] {
+            set inst [$sink getInst]
+            if {![$sink isInputSignal] || [[$inst getMaster] isBlock]} {
+                continue
+            }
+            set latest [expr {max($latest, [clock_arrival [iterm_pin $sink]])}]
+            foreach other [$inst getITerms] {
+                if {![$other isOutputSignal] || [$other getNet] eq "NULL"} {
+                    continue
+                }
+                set slack [get_property [iterm_pin $other] slack_max]
+                if {[string is double -strict $slack] && abs($slack) < 1e6} {
+                    set room [expr {min($room, $slack - 10.0)}]
+                }
+            }
+        }
+        set missing [expr {min($goal - $latest, $room)}]
+        if {$goal - $latest <= $::port_leaf_tolerance || $missing < $::port_leaf_step} {
+            continue
+        }
+        set count [expr {min(6, int($missing / $::port_leaf_step))}]
+        lappend edits [iterm_pin $input] $count
+    }
+    set added 0
+    foreach {pin count} $edits {
         for {set done 0} {$done < $count} {incr done} {
             insert_delay $pin
             incr added
         }
-        incr trimmed
     }
-    note "port register leaves: $trimmed of [dict size $leaves] trimmed towards [format %.1f $goal] ps with $added delay buffers"
+    note "port register leaves: [expr {[llength $edits] / 2}] of [dict size $leaves] trimmed towards [format %.1f $goal] ps with $added delay buffers"
     return $added
 }

@@ -60,6 +60,16 @@ global_route -start_incremental
 # extraction, where the first pass's tree shows its real slews.
 if {$eco_pass == 2} {
     source flow/qm_top/balance.tcl
+    # Trim the lane port registers' leaves on the routed extraction, first,
+    # where the west column's leaves come out early: on the flow's routed
+    # extraction of top_route_8 the leaves spread from 888 to 1018 ps,
+    # against 912 to 942 ps on global route parasitics in a later trial
+    lassign [port_arrival_summary] least mean largest count
+    set port_arrivals [lsort -real [lmap iterm [port_registers] {clock_arrival [iterm_pin $iterm]}]]
+    set port_goal [lindex $port_arrivals [expr {int(0.98 * ([llength $port_arrivals] - 1))}]]
+    note [format "port registers: %d from %.1f to %.1f ps, mean %.1f ps, goal %.1f ps" $count $least $largest $mean $port_goal]
+    trim_port_leaves $port_goal
+
     set clock_pin_slew_limit 60.0
     set buffered {}
     foreach pin [all_registers -clock_pins] {
