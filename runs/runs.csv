@@ -38,3 +38,4 @@ top_route_6,fac3020,final (slice clock pins trimmed on global route parasitics; 
 top_route_7,fde6102,final (second routed repair pass on the first pass's extraction; sign-off runs so_top_7 and so_top_7_drc),-1.1,-1.1,9.3,0,0,3705.0
 slice_route_6,38203f5,final (rebuilt with the 800 um lane budgets and port buffers at the pins; sign-off run so_slice_4),4.2,0.0,6.6,0,0,11289.1
 top_route_8,1a13a8f,final (rebuilt on slice_route_6; second routed pass upsizes slew drivers; sign-off runs so_top_8 and so_top_8_drc),-27.4,-27.4,3.1,0,0,3677.5
+top_route_8b,5a6a935,final (Vt swap pass on top_route_8's routed database; sign-off run so_top_8b),7.3,0.0,6.3,0,0,3677.5

@@ -26,11 +26,11 @@ qm_top,core_area_um2,279539.9
 qm_top,die_area_um2,282074.7
 qm_top,excepted_endpoints,352
 qm_top,exceptions,15
-qm_top,hold_slack_ns,0.003108
+qm_top,hold_slack_ns,0.006277
 qm_top,max_delays_ns,1.176
 qm_top,period_ns,1.176
-qm_top,power_mw,379.2
-qm_top,setup_slack_ns,-0.027418
+qm_top,power_mw,379.3
+qm_top,setup_slack_ns,0.007309
 qm_top,synth_cells,17278
 qm_top,timed_endpoints,26333
 qm_top,wire_length_um,577121.0
