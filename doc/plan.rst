@@ -152,13 +152,26 @@ cells and macros over the core area:
     height    = width / 1.5
 
 The macro area is 4 x 8.36 x 42.0 + 2 x 8.36 x 33.6 = 1,966 um2. The flow
-applies the formula to the cell area of the scan netlist, grown by 10% for
-the buffers and hold cells that the routed netlist adds, and keeps a core
-margin of 1.08 um on each side. The first estimate of 24,000 cells at
-0.12 um2 gave a die of about 122 x 82 um. The present outline from the flow
-is 190.08 x 127.44 um, which is 3:2 within 1%. Its core of
-187.92 x 125.28 um (23,543 um2) holds 12,242 um2 of cells and macros at
-52%, of which 10,276 um2 are cells.
+applies the formula to the cell area of the scan netlist, grown for the
+buffers, clock tree and hold cells that the routed netlist adds, and keeps
+a core margin of 1.08 um on each side. The first estimate of 24,000 cells
+at 0.12 um2 gave a die of about 122 x 82 um. The growth follows the
+placement by about 1% either way, mostly in the hold buffers of the clock
+tree stage (6,877 and 7,667 in two builds, for about 6,100 endpoints each),
+and row snapping allows only a few cores near 52%:
+
+============ ================= ================ =====================================
+Growth       Core              Core area        Utilization
+============ ================= ================ =====================================
+1.10         195.26 x 130.14   25,412 um2       52.56% routed (``slice_route_6``)
+1.116        196.45 x 130.95   25,725 um2       51.35% after the clock tree stage
+1.109        195.59 x 130.41   25,507 um2       52.8% after the clock tree stage
+1.112        196.02 x 130.68   25,616 um2       the present core
+============ ================= ================ =====================================
+
+The outline check's window is 51.5% to 52.5%, so the flow takes the one
+core between the last two, 196.02 x 130.68 um, and a die of
+198.18 x 132.84 um (26,326 um2), 3:2 within 1%.
 
 The placed slice fills less than the 52% because the flow removes the
 buffers that synthesis inserts and the growth allowance is used only
@@ -175,9 +188,9 @@ slice_place_5      56f8c42        67,300                 48.5%
 
 The RTL of commit 56f8c42 has 69,481 cells and 12,505 flops at the
 floorplan stage, and its second store port grew the die to
-196.99 x 132.03 um (``slice_place_5``). The top outline below was derived
-from the 190.08 x 127.44 um slice and has not been derived again for the
-larger one.
+196.99 x 132.03 um (``slice_place_5``). The top outline below was first
+derived from a 190.08 x 127.44 um slice; the flow derives it from the
+slice's abstract at every top floorplan, by the same formulas.
 
 The six macros stand in one row along the south edge. Their pins are all on
 their west edge, on M4, so they are placed in pairs whose pins face each
