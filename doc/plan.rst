@@ -166,12 +166,18 @@ Growth       Core              Core area        Utilization
 1.10         195.26 x 130.14   25,412 um2       52.56% routed (``slice_route_6``)
 1.116        196.45 x 130.95   25,725 um2       51.35% after the clock tree stage
 1.109        195.59 x 130.41   25,507 um2       52.8% after the clock tree stage
-1.112        196.02 x 130.68   25,616 um2       the present core
+1.112        196.02 x 130.68   25,616 um2       52.50% after the clock tree stage,
+                                                52.6% after global routing
 ============ ================= ================ =====================================
 
-The outline check's window is 51.5% to 52.5%, so the flow takes the one
-core between the last two, 196.02 x 130.68 um, and a die of
-198.18 x 132.84 um (26,326 um2), 3:2 within 1%.
+None of the cores lands inside the outline check's window of 51.5% to
+52.5% for certain, since the spread between builds is as wide as the window
+(``slice_route_8``). The flow keeps the growth of 1.10 and the outline of
+``slice_route_6``: a core of 195.26 x 130.14 um and a die of
+197.42 x 132.30 um (26,119 um2), 3:2 within 1%. The hold buffers on the
+scan inputs (7,056 in ``slice_route_6``, 6,108 of them driving an SI pin)
+carry both the growth and its spread; fewer, slower hold cells would
+narrow it.
 
 The placed slice fills less than the 52% because the flow removes the
 buffers that synthesis inserts and the growth allowance is used only

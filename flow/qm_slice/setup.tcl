@@ -36,15 +36,7 @@ set mode_ports {test_mode scan_enable mbist_mode}
 # Floorplan
 set utilization 0.52
 set aspect 1.5
-# Growth of the cell area from the scan netlist to the routed slice, taps
-# included. It follows the placement by about 1% either way, mostly in the
-# hold buffers of the clock tree stage (6,877 in slice_route_6 and 7,667 in
-# a later rebuild, for about 6,100 endpoints each). The cores that row
-# snapping allows near 52% came out so: 25,412 um2 (growth 1.10) routed at
-# 52.56% in slice_route_6, 25,725 um2 (1.116) left the clock tree stage at
-# 51.35%, and 25,507 um2 (1.109) at 52.8%. A growth of 1.112 gives the one
-# core between them, 196.02 x 130.68 um (25,616 um2).
-set cell_growth 1.112
+set cell_growth 1.10
 set core_margin 1.08
 set macro_halo 1.0
 set macro_orientations {R0 MY}
