@@ -39,3 +39,5 @@ top_route_7,fde6102,final (second routed repair pass on the first pass's extract
 slice_route_6,38203f5,final (rebuilt with the 800 um lane budgets and port buffers at the pins; sign-off run so_slice_4),4.2,0.0,6.6,0,0,11289.1
 top_route_8,1a13a8f,final (rebuilt on slice_route_6; second routed pass upsizes slew drivers; sign-off runs so_top_8 and so_top_8_drc),-27.4,-27.4,3.1,0,0,3677.5
 top_route_8b,5a6a935,final (Vt swap pass on top_route_8's routed database; sign-off run so_top_8b),7.3,0.0,6.3,0,0,3677.5
+slice_route_8,1b71598,global route (three cores for 52% utilization: 51.35% and 52.8% after the clock tree and 52.6% after global routing; not adopted),0.0,0.0,,0,,
+top_gr_9,94f0c08,global route (trial on slice_route_6 views with pin slew limits; M7 pairs at the slice edges; port leaf trim),-3.4,-5.5,4.4,0,,
