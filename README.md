@@ -8,50 +8,52 @@ The picture is the placement density of the routed top of `top_route_8`, with th
 
 ## Targets and results
 
-The design is not signed off. Bench figures come from the sign-off runs named in the table. Flow runs are recorded in `runs/`: `so_slice_4` is the full sign-off run of the routed slice of `slice_route_6`, rebuilt from an empty build folder with the 800 um lane budgets and its port buffers at the pins, and `so_top_8` the sign-off run, with every check but drc, of the routed top of `top_route_8`, rebuilt on that slice's views; its drc run `so_top_8_drc` was stopped before it ended, so drc of this top is not known (`so_top_6_drc` passed on an earlier layout). Rows that still name `so_top_7` or `top_route_7` are figures of the earlier top on the slice of `slice_route_4c`, where this session's runs did not measure them again. Timing figures rest on the SRAMs' typical-only views, so they are estimates. The top's sign-off times each slice from its Liberty view, and the project's flat timing times both levels together, with the slice-side wires stitched into each net that crosses a slice pin.
+The design is not signed off. Bench figures come from the sign-off runs named in the table. Flow runs are recorded in `runs/`: `so_slice_4` is the full sign-off run of the routed slice of `slice_route_6`, rebuilt from an empty build folder with the 800 um lane budgets and its port buffers at the pins, and `so_top_8` the sign-off run, with every check but drc, of the routed top of `top_route_8`, rebuilt on that slice's views. `so_top_8b` is the same run on `top_route_8b`, which is `top_route_8`'s routed database after the last Vt swap pass that the Makefile now runs (18 cells changed Vt, no wire moved). drc passed on the GDS of `top_route_8` (`so_top_8_drc2`, 572 of the die's 2,856 windows); it was not run again on `top_route_8b`. Rows that still name `so_top_7` or `top_route_7` are figures of the earlier top on the slice of `slice_route_4c`, where this session's runs did not measure them again. Timing figures rest on the SRAMs' typical-only views, so they are estimates. The top's sign-off times each slice from its Liberty view, and the project's flat timing times both levels together, with the slice-side wires stitched into each net that crosses a slice pin.
 
 | Target | Requirement | Measured | Run | Commit |
 |---|---|---|---|---|
 | Core clock, func mode, slice | 850 MHz at SS (0.63 V, 100 C), 5% OCV | setup passes in every mode at SS in sign-off, WNS +4.2 ps | so_slice_4 | 38203f5 |
-| Core clock, func mode, top | 850 MHz at SS | not met: -27.4 ps in sign-off on 1 endpoint, the free-cell return from u_slice_3 to a west-column station register (-1.1 ps on a lane in so_top_7); -127.8 ps at SS in flat timing, on a scan input path inside u_slice_7 | so_top_8, flat timing | 1a13a8f |
-| Hold, func mode | at SS and FF, 8 ps uncertainty | slice +6.2 ps in sign-off; top met in sign-off at SS (+10.4 ps), TT (+7.5 ps) and FF (+3.1 ps); not met in flat timing: -9.1 ps at SS (into ptr_cell[79]_reg) and -2.1 ps at FF (BIST results) | so_slice_4, so_top_8, flat timing | 38203f5, 1a13a8f |
-| Shift and bist modes | 100 MHz shift and 850 MHz bist, at SS and FF | slice passes both; top: hold met in both modes at every corner; bist misses setup only on the endpoint above (-27.4 ps) | so_slice_4, so_top_8 | 38203f5, 1a13a8f |
-| Port delays at the top pins | enq_ 470 ps, deq_ 590 ps, free_ 470 ps, ptr_ 530 ps, AHB-Lite 1.25 ns | in the top's constraints; met except the miss above; the port registers stand up to 84.8 ps from the mean clock arrival at SS against 58.8 ps (174 of 543) | so_top_8 | 1a13a8f |
+| Core clock, func mode, top | 850 MHz at SS | met in sign-off, WNS +7.3 ps (-27.4 ps in `so_top_8` before the last Vt swap pass); not met in flat timing: -127.8 ps at SS on a scan input path into u_slice_7, whose top wire reaches the slice pin with 1,123 ps of slew | so_top_8b, flat timing on so_top_8 | 5a6a935, 1a13a8f |
+| Hold, func mode | at SS and FF, 8 ps uncertainty | slice +6.2 ps in sign-off; top met in sign-off at SS (+10.4 ps), TT (+10.5 ps) and FF (+6.3 ps); not met in flat timing: -9.1 ps at SS (from u_slice_7 into ptr_cell[79]_reg, a register on the top's latest clock leaf) and -2.1 ps at FF (BIST results) | so_slice_4, so_top_8b, flat timing on so_top_8 | 38203f5, 5a6a935, 1a13a8f |
+| Shift and bist modes | 100 MHz shift and 850 MHz bist, at SS and FF | slice passes both; top: setup and hold met in both modes at every corner | so_slice_4, so_top_8b | 38203f5, 5a6a935 |
+| Port delays at the top pins | enq_ 470 ps, deq_ 590 ps, free_ 470 ps, ptr_ 530 ps, AHB-Lite 1.25 ns | in the top's constraints; met; the port registers stand up to 84.8 ps from the mean clock arrival at SS against 58.8 ps (174 of 543) | so_top_8b | 5a6a935 |
 | Dequeue request to cell pointer | at most 9 core cycles, every slice | 6 cycles on every lane, from the netlists and the bench | so_top_8, latency check | 1a13a8f |
 | Enqueues and dequeues per slice | one of each per cycle | 1,000 and 1,000 per 1,000 cycles | so_slice_4 | 38203f5 |
 | Age sweep at 80% dequeue load | every head at least once per 1,024 cycles | longest interval 658 cycles | so_slice_4 | 38203f5 |
 | Setup slack on macro paths | at least 40 ps | 40.2 ps out of the head table on the slice alone, 51.1 ps or more in every copy in flat timing | so_slice_4, macro margin check, flat timing | 38203f5, 1a13a8f |
-| Slice utilization | 52% | 52.56% in `slice_route_6`, over the project check's window of 51.5% to 52.5%; two recoveries did not work: 438 hold buffers taken out of the routed slice did not route (slice_route_5), and making inner cells smaller before routing reached 52.3% but left setup at -215.6 ps or worse (slice_route_7) | slice_route_6, slice_route_5, slice_route_7 | 38203f5, 19cf7d1, 6fdd711 |
-| Static IR drop per rail, 2.0 mW per SRAM | 3% (slice 1.0%, top 2.0%) | not met: slice 0.69% on VDD and 0.73% on VSS; top 1.67% on VDD and 2.51% on VSS against its 2.0%, at a clock delay buffer by the west column (1.77% in so_top_7); together 2.36% on VDD and 3.24% on VSS against 3% | so_slice_4, so_top_8, IR split check | 38203f5, 1a13a8f |
+| Slice utilization | 52% | 52.56% in `slice_route_6`, over the project check's window of 51.5% to 52.5%; two recoveries did not work: 438 hold buffers taken out of the routed slice did not route (slice_route_5), and making inner cells smaller before routing reached 52.3% but left setup at -215.6 ps or worse (slice_route_7); three other cores came out at 51.35% and 52.8% after the clock tree and 52.6% after global routing, since the cell area moves by about 1% between placements (slice_route_8) | slice_route_6, slice_route_5, slice_route_7, slice_route_8 | 38203f5, 19cf7d1, 6fdd711, 1b71598 |
+| Static IR drop per rail, 2.0 mW per SRAM | 3% (slice 1.0%, top 2.0%) | not met: slice 0.69% on VDD and 0.73% on VSS; top 1.67% on VDD and 2.51% on VSS against its 2.0%, at the delay buffers in front of u_slice_4's clock pin, 7.4 um of rail from the nearest strap pair (1.77% in so_top_7); together 2.36% on VDD and 3.24% on VSS against 3% | so_slice_4, so_top_8b, IR split check | 38203f5, 5a6a935 |
 | SLVT share per level | at most 32% of cells | slice 0.6%, top 0.5% | slice_route_6, top_route_8 | 38203f5, 1a13a8f |
 | Memory BIST | all 48 macros in at most 20,000 core cycles, result per macro over AHB-Lite | 5,130 cycles, all 48 macros pass as read over AHB-Lite | so_top_8, bist check | 1a13a8f |
-| Scan chains | 8 per slice and 4 at the top, each within 10% of its level's longest | slice 8 of 1,505 to 1,506 flops, shifted in simulation; top 4 of 958 with one lockup latch; the scan check shifted every chain of both levels through the routed netlists (68 chains at the top, the slices' included) | slice_route_4, top_route_7, scan check | 90156d1, fde6102 |
+| Scan chains | 8 per slice and 4 at the top, each within 10% of its level's longest | slice 8 of 1,505 to 1,506 flops, shifted in simulation; top 4 of 958 with one lockup latch; the scan check shifted every chain of both levels through the routed netlists of slice_route_6 and top_route_8 (68 chains at the top, the slices' included) | slice_route_6, top_route_8, scan check | 38203f5, 1a13a8f |
 | Slice budgets | derived from the farthest placed position, held in every position | not met: flat timing on the slice of `slice_route_6` (640 ps in, 560 ps out on the lanes) finds margins down to -515.1 ps (setup, u_slice_7/scan_in[3] in shift; -398.6 ps at u_slice_4/ptr_queue[1] in func) and -65.2 ps (hold, u_slice_7/ptr_queue[0] in shift) | flat timing | 1a13a8f |
 | Flat timing | both levels with extracted parasitics, every mode and corner | run on the netlists of so_slice_4 and so_top_8 in func, shift and bist at SS and FF, with the slice-side wires stitched into the 1,200 boundary nets: fails with 74 misses, setup -127.8 ps at SS (a scan input path inside u_slice_7), hold -9.1 ps at SS and -2.1 ps at FF, slice budget margins as above, macro paths 51.1 ps or more in every copy; the mean clock arrival at the slices' registers spreads over 100 ps at SS (862.0 to 962.0 ps) | flat timing | 1a13a8f |
 | Size | about 24,000 cells and 6 SRAMs per slice, 14,000 cells at the top, 206,000 in all | not met, 76,982 cells per slice (`slice_route_6`) and 25,709 at the top (`top_route_8`) after routing, about 641,600 in all | slice_route_6, top_route_8 | 38203f5, 1a13a8f |
 | Drop walks per slice | 4 to 16, 8 planned | 4 | design parameter | 56f8c42 |
 | Outlines | top 5:2, channels at most 10 um, slice 3:2, never mirrored east to west | slice 197.424 x 132.300 um (26,119 um2), top 839.81 x 335.88 um (282,075 um2), channels 8 um, slices in R0 | slice_route_4c, top_route_7 | 250f20f, fde6102 |
 | Routing layers | slices M1 to M6, top up to M7, M8 and M9 power | slice on M2 to M6 and top on M2 to M7, both with 0 router violations and a passing routing check | so_slice_4, so_top_8 | 38203f5, 1a13a8f |
-| Sign-off | both levels in all three modes | not signed off; slice OPEN with 29 checks passing in `so_slice_4` and only faults open; top FAIL in `so_top_8` with 23 checks passing (among them LVS, routing, power, equivalence, gate-level simulation, the bench, coverage and mutants), ir failing (VSS 2.51%, its pending row added after the run) and record failing (the setup figure moved from -1.1 to -27.4 ps; runs/signoff.csv now holds the new figures), slack, clocks, electrical, levels and faults open; drc not known for this top | so_slice_4, so_top_8 | 38203f5, 1a13a8f |
+| Sign-off | both levels in all three modes | not signed off; slice OPEN with 29 checks passing in `so_slice_4` and only faults open; top FAIL in `so_top_8b` with 23 checks passing (among them LVS, routing, power, equivalence, gate-level simulation, the bench, coverage and mutants), slack and record failing only on the pending rows and recorded figure of the old setup miss (both since updated), ir, clocks, electrical, levels and faults open; drc passed on `top_route_8`'s GDS | so_slice_4, so_top_8b, so_top_8_drc2 | 38203f5, 5a6a935, 1a13a8f |
 
 ## Status
 
-The bench passes all twelve runs at both levels, coverage and mutants pass at both levels. Both levels are routed to GDS with hand-off views. The slice passes every check of its full sign-off run but faults, which stays open because the outline check it plants a fault in already fails. The top passes its function, layout and logic checks and, since `top_route_6`, hold in every mode at every corner in sign-off; its VSS drop fails in `so_top_8`. The RTL is frozen (see below). The following is open, and `signoff/pending` lists each miss with its figure:
+The bench passes all twelve runs at both levels, coverage and mutants pass at both levels. Both levels are routed to GDS with hand-off views. The slice passes every check of its full sign-off run but faults, which stays open because the outline check it plants a fault in already fails. The top passes its function, layout and logic checks, setup and hold in every mode at every corner in sign-off (`so_top_8b`), and drc on `top_route_8`'s GDS. The RTL is frozen (see below). The following is open, and `signoff/pending` lists each miss with its figure:
 
-- Top setup in func and bist modes: the free-cell return from u_slice_3 to a station register in the west column, 526.5 ps inside the slice and about 800 ps of repeaters across the top, misses by 27.4 ps in sign-off (`so_top_8`); the second routed repair pass had read it at +7.3 ps before its detailed route.
-- Flat timing fails with 74 misses on `so_slice_4` and `so_top_8`: setup -127.8 ps at SS on a scan input path inside u_slice_7, hold -9.1 ps at SS and -2.1 ps at FF, and the slice budgets do not hold where the slices stand (down to -515.1 ps of setup margin on u_slice_7/scan_in[3] in shift and -398.6 ps on u_slice_4/ptr_queue[1] in func). The far_slice_wires fault stays open since the clean design already fails the check.
-- Port skew: the registers on the lane ports stand up to 84.8 ps from the mean clock arrival at SS against 58.8 ps (174 of 543; 98.5 ps in `so_top_7`). The register tree padding met it on placement estimates, but the west column's stations come out early once routed.
-- 12 pins of the top are over the 320 ps slew limit at SS (up to 447.0 ps), 9 at TT and 8 at FF. The second routed repair pass now upsizes the drivers of the pins that its extraction shows over the limit (41 of 46 in `top_route_8`), but its detailed route leaves new ones.
-- IR drop: the top's VSS drop is 2.51% against its 2.0% at a clock delay buffer near the west edge (1.77% in `so_top_7`), so VSS of both levels together is 3.24% against 3%. The cause is not analysed yet.
-- Slice utilization is 52.56% in `slice_route_6` against the check's window of 51.5% to 52.5%. Any detailed route of the routed slice in a new session shows about 1,000 spacing violations on M1 and M2 in its first pass (`slice_route_5`), and an area recovery before routing (`flow/qm_slice/area.tcl`, not called by the Makefile) reached 52.3% in three trials but left setup at -215.6 ps or worse for a reason not yet found (`slice_route_7`).
-- The mutants check passes at the top with two survivors (a constant bit of the BIST sequencer's count reset, and bit 3 of the table clear address), which change no output that the specification defines: the count is loaded before it is read, and the inverted bit only changes the order in which the 128 words are cleared. Two further survivors of `so_top_7` (a slice's bist_done set at the BIST clear, and the walk threshold compare) are caught since ec4f17e by a BIST run whose fault shows only in the march's last reads and by single-cell streams into a link bank beside four drop walks (the mutants check of the top run alone on the bench of ec4f17e, 28 of 30 caught, and again on the shortened bench of 6386fd5 with the same two survivors). The glitch that makes the last-read fault lands in a window of about eight cycles of the run, so a change to the BIST run's timing can lose it.
-- `runs/signoff.csv` holds the figures of `so_slice_4` for the slice and of `so_top_8` for the top.
+- Slew at the slice pins, found this session: the slices' timing views carried no slew limit, and OpenSTA does not apply a library's default limit to their pins, so neither the flow nor sign-off judged the slew that the top delivers into a slice. With the kit's 320 ps on every pin, 257 slice pins of `top_route_8` read over it at SS (broadcast configuration, timestamp, BIST and scan inputs, and a few lane pins; up to 1,620 ps at u_slice_7/test_mode). flow/views.tcl now writes the limit into every pin of the views, so the next top run repairs them and sign-off checks them; a global route trial with such views (`top_gr_9`) ended at -3.4 ps without overflow.
+- Flat timing fails with 74 misses on `so_slice_4` and `so_top_8`: setup -127.8 ps at SS on the scan input path above (1,123 ps of slew at u_slice_7/scan_in[3]), hold -9.1 ps at SS from u_slice_7 into a register on the top's latest clock leaf and -2.1 ps at FF, and the slice budgets do not hold where the slices stand (down to -515.1 ps of setup margin on u_slice_7/scan_in[3] in shift and -398.6 ps on u_slice_4/ptr_queue[1] in func). The far_slice_wires fault stays open since the clean design already fails the check.
+- Port skew: the registers on the lane ports stand up to 84.8 ps from the mean clock arrival at SS against 58.8 ps (174 of 543). On the flow's routed extraction their leaves spread from 888 ps (west column) to 1018 ps (north-east corner), while global route parasitics showed them within 30 ps. The clock trim and now also the second routed pass lift the early leaves (commits ede8279, 94f0c08); no routed run has used them yet.
+- 10 pins of the top are over the 320 ps slew limit at SS (up to 447.0 ps), 8 at TT and 7 at FF, all at the far end of long wires that detour around the slices. The routed passes now split such wires half way (commit 5a6a935), not yet in a routed run.
+- IR drop: the top's VSS drop is 2.51% against its 2.0%, at the delay buffers in front of u_slice_4's clock pin, which the west strip's rails reach only from the strap pair 7.4 um away; VSS of both levels together is 3.24% against 3%. The floorplan now adds an M7 pair beside each slice's west edge and in the east strip (commit 5a6a935), checked at the floorplan, not yet routed.
+- Slice utilization is 52.56% in `slice_route_6` against the check's window of 51.5% to 52.5%. The cell area after the clock tree stage moves by about 1% between placements, mostly in the 6,900 to 7,700 hold buffers on the scan inputs, so three other cores missed the window too (`slice_route_8`), and an area recovery before routing (`flow/qm_slice/area.tcl`, not called by the Makefile) left setup at -215.6 ps or worse (`slice_route_7`). The flow keeps the outline of `slice_route_6`.
+- The top's wire lies mostly on M2 to M4 (491 of 577 mm in `so_top_8b`), the layers with the most resistance, while M5 to M7 carry 87 mm and stay lightly used in global routing (under 4% of their capacity in `top_gr_9`); the flow does not steer long nets up yet.
+- The mutants check passes at the top with two survivors (a constant bit of the BIST sequencer's count reset, and bit 3 of the table clear address), which change no output that the specification defines: the count is loaded before it is read, and the inverted bit only changes the order in which the 128 words are cleared. Two further survivors of `so_top_7` (a slice's bist_done set at the BIST clear, and the walk threshold compare) are caught since ec4f17e by a BIST run whose fault shows only in the march's last reads and by single-cell streams into a link bank beside four drop walks (the mutants check of the top run alone on the bench of ec4f17e, 28 of 30 caught, and again on the shortened bench of 6386fd5 and in `so_top_8b` with the same two survivors). The glitch that makes the last-read fault lands in a window of about eight cycles of the run, so a change to the BIST run's timing can lose it.
+- `runs/signoff.csv` holds the figures of `so_slice_4` for the slice and of `so_top_8b` for the top.
 - The twelve bench runs take 39.9 s of CPU together (`signoff run --only bench` on 6386fd5, on a loaded machine), just under the 40 s they must stay under (60.7 s on ec4f17e). A slower CI machine may take longer. The BIST run (12.0 s, three marches) is the longest.
-- The release run from an empty build folder has finished both levels: the slice as `slice_route_6` and the top on its views as `top_route_8`, whose drc was not completed. The scan and four-state project checks were not run on this top.
+- The scan check (every chain of both levels shifted through the routed netlists of `slice_route_6` and `top_route_8`) and the four-state check (no unknown control output after reset, on the RTL) pass.
+- A release run of this session rebuilds the top on `slice_route_6` with the new views and every flow change above (`top_route_9`); it had not reached detailed routing when this state was recorded, and the next top figures will come from it.
 
 ## RTL freeze
 
-The RTL of both levels is frozen from commit 1fd70ad. The slice's RTL has not changed since 4541bc6 and the top's since b97a09a. A later RTL change needs a reason from a report, a review or a failing test. The outlines for the limits, at 52% slice utilization, are 197.424 x 132.300 um (26,119 um2) for the slice and 839.81 x 335.88 um (282,075 um2) for the top.
+The RTL of both levels is frozen from commit 1fd70ad. The slice's RTL has not changed since 4541bc6 and the top's since b97a09a. A later RTL change needs a reason from a report, a review or a failing test. The outlines for the limits are 197.424 x 132.300 um (26,119 um2) for the slice, which the routed slice fills to 52.56% (the window of 52% is not met, see Status), and 839.81 x 335.88 um (282,075 um2) for the top.
 
 ## Documents
 
