@@ -16,7 +16,7 @@ slice_place_5,56f8c42,place,-6.5,-27.9,0.1,,,10217.8
 slice_cts_2,56f8c42,cts,0.1,0.0,-0.2,,,10868.3
 slice_route_2,56f8c42,global route (detailed not started),-0.1,-0.1,0.0,0,,10893.8
 slice_cts_3,4541bc6,cts,0.0,0.0,0.0,,,10861.9
-slice_route_3,13ddc48,final (routed, GDS and views),7.4,0.0,-7.6,0,0,10876.3
+slice_route_3,13ddc48,"final (routed, GDS and views)",7.4,0.0,-7.6,0,0,10876.3
 top_place_6,uncommitted,place (stopped in the timing-driven repair),,,,,,
 top_place_7,uncommitted,place,0.7,0.0,-12.7,,,3044.6
 top_cts_2,uncommitted,cts,-119.0,-176.9,-19.4,,,3628.0
@@ -26,10 +26,10 @@ top_cts_4,uncommitted,cts,-32.7,-32.7,5.0,,,3380.1
 top_place_9,b97a09a,place,129.1,0.0,-26.6,,,2983.6
 top_cts_5,b97a09a,cts,35.8,0.0,9.5,,,3470.7
 top_route_1,b97a09a,global route (repair stopped with GRT-0228),-272.3,-5379.6,,0,,
-slice_route_4,90156d1,final (routed, repaired, GDS, views and sign-off run so_slice_1),11.5,0.0,6.4,0,0,11280.8
+slice_route_4,90156d1,"final (routed, repaired, GDS, views and sign-off run so_slice_1)",11.5,0.0,6.4,0,0,11280.8
 slice_route_4b,e4055cc,final (slew swap in the routed repair; sign-off run so_slice_2),11.5,0.0,6.4,0,0,11280.8
 slice_route_4c,250f20f,final (routed repair with the macro margin; sign-off run so_slice_3),11.5,0.0,6.4,0,0,11280.8
-top_route_2,1fd70ad,final (routed, buffer repair after routing, GDS and views; sign-off runs so_top_2 and so_top_ir),-6.2,-15.0,-29.3,0,0,3764.7
+top_route_2,1fd70ad,"final (routed, buffer repair after routing, GDS and views; sign-off runs so_top_2 and so_top_ir)",-6.2,-15.0,-29.3,0,0,3764.7
 slice_route_5,19cf7d1,area recovery of the routed slice (not adopted: detailed route stopped with DRT-1231),,,,,,
 top_route_3,19cf7d1,global route (stopped at the -30 ps floor with a padded register tree),-69.3,-261.1,,0,,
 top_route_4,19cf7d1,final (routed repair with 20% slew margins; timing and IR sign-off run so_top_4t),-105.4,-549.3,-27.0,0,0,
