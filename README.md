@@ -49,7 +49,7 @@ The bench passes all twelve runs at both levels, coverage and mutants pass at bo
 - `runs/signoff.csv` holds the figures of `so_slice_4` for the slice and of `so_top_8b` for the top.
 - The twelve bench runs take 39.9 s of CPU together (`signoff run --only bench` on 6386fd5, on a loaded machine), just under the 40 s they must stay under (60.7 s on ec4f17e). A slower CI machine may take longer. The BIST run (12.0 s, three marches) is the longest.
 - The scan check (every chain of both levels shifted through the routed netlists of `slice_route_6` and `top_route_8`) and the four-state check (no unknown control output after reset, on the RTL) pass.
-- A release run of this session rebuilds the top on `slice_route_6` with the new views and every flow change above (`top_route_9`); it had not reached detailed routing when this state was recorded, and the next top figures will come from it.
+- A release run of this session rebuilds the top on `slice_route_6` with the new views and every flow change above (`top_route_9`): through global routing it ended at -3.4 ps without overflow, as the trial `top_gr_9` did; its detailed route was still running when this state was recorded, so the next top figures will come from it.
 
 ## RTL freeze
 
