@@ -273,6 +273,7 @@ package qm_model_pkg;
         int broken_time;
         int drop_outstanding;
         int last_drop_time;
+        int queued;
 
         function new();
             clear();
@@ -292,6 +293,7 @@ package qm_model_pkg;
             broken_time = NEVER;
             drop_outstanding = 0;
             last_drop_time = LONG_AGO;
+            queued = 0;
         endfunction
 
         // A walk may still hold the queue, so its occupancy is not known
@@ -299,10 +301,9 @@ package qm_model_pkg;
             return drop_outstanding > 0 || cycle - last_drop_time < 64;
         endfunction
 
+        // Count cells as packets gain and lose them, since the scheduler asks about every queue in every cycle
         function int pending();
-            int count = 0;
-            foreach (packets[index]) count += packets[index].cells.size();
-            return count;
+            return queued;
         endfunction
     endclass
 
@@ -347,6 +348,7 @@ package qm_model_pkg;
         int last_issued_bank;
         int last_issued_cycle;
         int dropped_total;
+        int queued_total;
 
         function new(int slice, qm_settings settings);
             this.slice = slice;
@@ -374,6 +376,7 @@ package qm_model_pkg;
                 cell_break_free[pointer] = 0;
                 cell_must_free[pointer] = 0;
             end
+            queued_total = 0;
             credit_waiting.delete();
             credit_grants = 0;
             requests.delete();
@@ -478,6 +481,7 @@ package qm_model_pkg;
                     entry.drop_outstanding++;
                 end
             end
+            count_queued(packet.queue, -packet.cells.size());
             packet.cells.delete();
             entry.last_drop_time = cycle;
             for (index = 0; index < entry.packets.size(); index++) begin
@@ -578,6 +582,7 @@ package qm_model_pkg;
             end else begin
                 state[pointer] = CELL_QUEUED;
                 packet.cells.push_back(pointer);
+                count_queued(queue, 1);
             end
         endfunction
 
@@ -685,9 +690,15 @@ package qm_model_pkg;
             foreach (packet.cells[position]) begin
                 if (packet.cells[position] == pointer) begin
                     packet.cells.delete(position);
+                    count_queued(packet.queue, -1);
                     return;
                 end
             end
+        endfunction
+
+        function void count_queued(int queue, int change);
+            queues[queue].queued += change;
+            queued_total += change;
         endfunction
 
         // Dequeue link
@@ -915,9 +926,7 @@ package qm_model_pkg;
         // Counts
 
         function int pending_total();
-            int count = 0;
-            foreach (queues[queue]) count += queues[queue].pending();
-            return count;
+            return queued_total;
         endfunction
 
         // Cells still queued in queues that can be drained

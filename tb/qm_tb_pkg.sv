@@ -578,13 +578,15 @@ package qm_tb_pkg;
                 deq_accumulator = 100;
                 return 0;
             end
-            for (int step = 0; step < QUEUES; step++) begin
-                int queue = (deq_pointer + step) % QUEUES;
-                if (eligible(queue, cycle)) begin
-                    deq_pointer = (queue + 1) % QUEUES;
-                    deq_accumulator -= 100;
-                    send_dequeue(cycle, queue);
-                    return 1;
+            if (model.pending_total() > 0) begin
+                for (int step = 0; step < QUEUES; step++) begin
+                    int queue = (deq_pointer + step) % QUEUES;
+                    if (eligible(queue, cycle)) begin
+                        deq_pointer = (queue + 1) % QUEUES;
+                        deq_accumulator -= 100;
+                        send_dequeue(cycle, queue);
+                        return 1;
+                    end
                 end
             end
             deq_accumulator = 100;
