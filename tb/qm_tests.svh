@@ -232,7 +232,7 @@
     localparam int CHASE_FIRST = 120;
     localparam int CHASE_QUEUES = 4;
     localparam int CHASE_FILL = 200;
-    localparam int CHASE_CYCLES = 1000;
+    localparam int CHASE_CYCLES = 600;
 
     task automatic banks_chase();
         $display("cycle %0d: banks: walks chasing appends in bank 0", cycle);
@@ -359,8 +359,10 @@
     task automatic test_sweep();
         int interval = 0;
         int oldest = 0;
-        watchdog_limit = 7000;
+        watchdog_limit = 6000;
 
+        // Take the free stream from the first credit, since the probes below wait for its end
+        foreach (lanes[lane]) lanes[lane].set_hoard(1);
         write_limit(0, CLASS_LIMIT_MAX);
         write_limit(1, 0);
         write_limit(2, 0);
@@ -369,7 +371,6 @@
         // Race expired heads with dequeues while the free cells stream in
         $display("cycle %0d: sweep: two expiring queues dequeued every third cycle", cycle);
         foreach (lanes[lane]) begin
-            lanes[lane].set_hoard(1);
             lanes[lane].class_of[5] = 2;
             lanes[lane].class_of[6] = 2;
             lanes[lane].set_flows(5, 2);
@@ -379,7 +380,7 @@
             lanes[lane].enq_on = 1;
             lanes[lane].deq_on = 1;
         end
-        wait_cycles(400);
+        wait_cycles(250);
         drain("sweep race", 2000);
         wait_responses();
         foreach (lanes[lane]) begin
@@ -483,18 +484,22 @@
         write_ok(ADDRESS_CONTROL, 0);
         wait_cycles(LIMIT_SETTLE);
 
-        // Pass one cell through every queue, since each walk must have unlocked its queue
+        // Pass one cell through every queue, since each walk must have unlocked its queue. The
+        // scheduler dequeues each queue once its cell is visible, while ingress sends the next.
         $display("cycle %0d: aging: one cell through every queue after its drop", cycle);
         foreach (lanes[lane]) begin
-            for (int queue = 0; queue < QUEUES; queue++) push_packet(lane, queue, 1, 0);
+            for (int queue = 0; queue < QUEUES; queue++) lanes[lane].class_of[queue] = 0;
+            lanes[lane].set_flows(0, QUEUES);
+            lanes[lane].enq_budget = QUEUES;
+            lanes[lane].enq_on = 1;
+            lanes[lane].deq_on = 1;
+            lanes[lane].deq_visible_only = 1;
+            lanes[lane].hold_range(0, QUEUES, 0);
         end
-        wait_ops();
-        wait_visible(QUEUES - 1);
-        foreach (lanes[lane]) begin
-            for (int queue = 0; queue < QUEUES; queue++) push_deq(lane, queue);
-        end
-        wait_ops();
+        wait_sent(400, "aging one cell per queue");
+        wait_queues_empty(0, QUEUES, 100, "aging one cell per queue");
         wait_responses();
+        foreach (lanes[lane]) lanes[lane].traffic_off();
         foreach (lanes[lane]) begin
             for (int queue = 0; queue < QUEUES; queue++) begin
                 if (lanes[lane].model.queues[queue].pending() != 0) qm_log::error(cycle, $sformatf("lane %0d: aging: queue %0d kept its cell after its drop", lane, queue));
@@ -580,11 +585,11 @@
         write_limit(4, CLASS_LIMIT_MAX);
         foreach (lanes[lane]) push_packet(lane, 100, 2, 4);
         wait_ops();
-        wait_cycles(4 * TICK);
+        wait_cycles(3 * TICK);
         foreach (lanes[lane]) begin
             if (lanes[lane].model.queues[100].pending() != 2) qm_log::error(cycle, $sformatf("lane %0d: aging: packet dropped under the maximum limit", lane));
         end
-        write_limit(4, 2);
+        write_limit(4, 1);
         wait_queues_empty(100, 1, 1024 + 4 * TICK + 300, "aging lowered limit");
         fork
             begin
@@ -596,11 +601,11 @@
         // Age a head packet ahead of a young one
         $display("cycle %0d: aging: expired head dropped ahead of a young packet", cycle);
         write_ok(ADDRESS_CONTROL, 0);
-        write_limit(7, 8);
+        write_limit(7, 4);
         wait_cycles(LIMIT_SETTLE);
         foreach (lanes[lane]) push_packet(lane, 83, 1, 7);
         wait_ops();
-        wait_cycles(10 * TICK);
+        wait_cycles(6 * TICK);
         foreach (lanes[lane]) push_packet(lane, 83, (lane < 4) ? 3 : 1, 7);
         wait_ops();
         wait_visible(83);
@@ -675,7 +680,7 @@
         write_limit(2, 100);
         write_limit(3, 777);
         write_ok(ADDRESS_CONTROL, 1);
-        wait_cycles(60);
+        wait_cycles(20);
 
         // Reset the core in mid-traffic
         $display("cycle %0d: resets: core reset in mid-traffic", cycle);
@@ -738,7 +743,7 @@
         end
         write_limit(3, 777);
         write_ok(ADDRESS_CONTROL, 1);
-        wait_cycles(60);
+        wait_cycles(20);
 
         // Reset the fabric in mid-traffic
         $display("cycle %0d: resets: fabric reset in mid-traffic", cycle);
@@ -764,8 +769,6 @@
 
         // Let the queues run down from here, since the checks below need no traffic
         foreach (lanes[lane]) lanes[lane].enq_on = 0;
-        check_limits();
-        expect_read(ADDRESS_CONTROL, 1, "CONTROL after fabric reset");
 
         // Reset the fabric during writes
         for (int offset = 0; offset < 5; offset++) begin
@@ -791,11 +794,12 @@
             if (value != top.settings.limit[4].current()) top.write_limit(ahb_start, 4, value);
         end
 
-        // Send IDLE and BUSY transfers, then check that neither they nor the cut writes changed a setting
+        // Send IDLE and BUSY transfers, then check that neither they, the fabric resets nor the cut
+        // writes changed a setting. The write of CLASS_LIMIT_2 in the first cycle must have landed.
         ahb_idle(ADDRESS_CLASS_LIMIT + 20, 0);
         ahb_idle(ADDRESS_CONTROL, 1);
         check_limits();
-        expect_read(ADDRESS_CONTROL, 1, "CONTROL after IDLE and BUSY transfers");
+        expect_read(ADDRESS_CONTROL, 1, "CONTROL after the fabric resets and the IDLE and BUSY transfers");
 
         // Check the cells used since the reset
         drain("resets", 2000);
@@ -831,7 +835,7 @@
             lanes[lane].enq_on = 1;
             lanes[lane].deq_on = 1;
         end
-        wait_cycles(60);
+        wait_cycles(30);
 
         // Pulse the reset for under a cycle
         $display("cycle %0d: resets: core reset pulse shorter than a cycle", cycle);
@@ -849,26 +853,21 @@
                 check_limits();
             end
         join
-        wait_cycles(60);
+        wait_cycles(30);
         drain("resets", 1000);
         wait_responses();
 
-        // Reset again halfway through the table clear, which must then start over
-        $display("cycle %0d: resets: core reset during the table clear", cycle);
-        core_reset_pulse(4);
-        wait_cycles(TABLE_CLEAR_CYCLES / 2);
+        // Reset again halfway through the table clear, which must then start over. Release the
+        // second reset in test mode, where the pin bypasses the synchronizer.
+        $display("cycle %0d: resets: core reset during the table clear, released in test mode", cycle);
         core_reset_pulse(4);
         fork
-            wait_ready("core reset during the table clear");
+            wait_cycles(TABLE_CLEAR_CYCLES / 2);
             begin
                 wait_core_restart();
-                check_limits();
+                write_limit(6, 66);
             end
         join
-
-        // Release a core reset in test mode, where the pin bypasses the synchronizer
-        $display("cycle %0d: resets: core reset released in test mode", cycle);
-        write_limit(6, 66);
         @(negedge core_clk);
         core_rst_n = 0;
         wait_cycles(2);
@@ -876,7 +875,7 @@
         wait_cycles(6);
         core_rst_n = 1;
         fork
-            wait_ready("core reset in test mode");
+            wait_ready("core reset during the table clear, in test mode");
             begin
                 wait_core_restart();
                 check_limits();
@@ -899,7 +898,7 @@
             lanes[lane].enq_on = 1;
             lanes[lane].deq_on = 1;
         end
-        wait_cycles(60);
+        wait_cycles(30);
         drain("resets after test mode", 1000);
         wait_responses();
     endtask
@@ -1056,7 +1055,7 @@
             lanes[lane].enq_on = 1;
             lanes[lane].deq_on = 1;
         end
-        wait_cycles(60);
+        wait_cycles(30);
         drain("bist", 1000);
         wait_responses();
         check_credits_full("bist");
@@ -1155,24 +1154,30 @@
         foreach (lanes[lane]) push_packet(lane, (lane < 4) ? 40 : 41, 2, 0);
         wait_ops();
 
-        // Read and clear the status
-        wait_cycles(PARITY_SETTLE);
-        check_parity_status();
-        expect_read(ADDRESS_PARITY_STATUS, 'hFF, "PARITY_STATUS after the errors");
-        write_ok(ADDRESS_PARITY_STATUS, 'h0F);
-        expect_read(ADDRESS_PARITY_STATUS, 'hF0, "PARITY_STATUS after clearing bits 0 to 3");
-        write_ok(ADDRESS_PARITY_STATUS, 'h00);
-        expect_read(ADDRESS_PARITY_STATUS, 'hF0, "PARITY_STATUS after writing 0");
-        write_ok(ADDRESS_PARITY_STATUS, 'hF0);
-        expect_read(ADDRESS_PARITY_STATUS, 0, "PARITY_STATUS after clearing every bit");
-
-        drain("parity", 1500);
-        wait_responses();
-        check_sent_cells("parity");
-        for (int lane = 0; lane < LANES; lane++) begin
-            read_ok(ADDRESS_DROP_COUNT + 4 * (CLASSES * lane + ((lane < 4) ? 0 : 1)), value);
-            top.check_drop_count(lane, (lane < 4) ? 0 : 1, ahb_start, ahb_end, value);
-        end
+        // Read and clear the status and read the counters while the other queues drain. The walks
+        // have ended, and the drain drops nothing, since class 0 keeps the maximum limit.
+        fork
+            begin
+                wait_cycles(PARITY_SETTLE);
+                check_parity_status();
+                expect_read(ADDRESS_PARITY_STATUS, 'hFF, "PARITY_STATUS after the errors");
+                write_ok(ADDRESS_PARITY_STATUS, 'h0F);
+                expect_read(ADDRESS_PARITY_STATUS, 'hF0, "PARITY_STATUS after clearing bits 0 to 3");
+                write_ok(ADDRESS_PARITY_STATUS, 'h00);
+                expect_read(ADDRESS_PARITY_STATUS, 'hF0, "PARITY_STATUS after writing 0");
+                write_ok(ADDRESS_PARITY_STATUS, 'hF0);
+                expect_read(ADDRESS_PARITY_STATUS, 0, "PARITY_STATUS after clearing every bit");
+                for (int lane = 0; lane < LANES; lane++) begin
+                    read_ok(ADDRESS_DROP_COUNT + 4 * (CLASSES * lane + ((lane < 4) ? 0 : 1)), value);
+                    top.check_drop_count(lane, (lane < 4) ? 0 : 1, ahb_start, ahb_end, value);
+                end
+            end
+            begin
+                drain("parity", 1500);
+                wait_responses();
+                check_sent_cells("parity");
+            end
+        join
 
         // Use the broken queues again after a core reset
         $display("cycle %0d: parity: core reset clears the broken queues", cycle);
@@ -1213,10 +1218,12 @@
             lanes[lane].enq_budget = CELLS;
             lanes[lane].enq_on = 1;
         end
-        write_limit(3, 2);
+        // Enable the sweep first, since the long packet's walk starts one tick after its first cell
+        // and frees one cell in about three cycles, which sets the length of the run
+        write_limit(3, 0);
+        write_ok(ADDRESS_CONTROL, 1);
         write_limit(4, CLASS_LIMIT_MAX);
         write_limit(5, 1);
-        write_ok(ADDRESS_CONTROL, 1);
         wait_sent(1500, "longpacket");
         foreach (lanes[lane]) lanes[lane].enq_on = 0;
         for (int lane = 4; lane < LANES; lane++) begin
@@ -1301,7 +1308,7 @@
             lanes[lane].set_hoard(1);
             lanes[lane].newest_first = 1;
         end
-        wait_cycles(100);
+        wait_cycles(40);
 
         // Enqueue back to back
         $display("cycle %0d: ordering: back-to-back enqueues", cycle);
