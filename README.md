@@ -45,9 +45,9 @@ The bench passes all twelve runs at both levels, coverage and mutants pass at bo
 - IR drop: the top's VSS drop is 2.51% against its 2.0%, at the delay buffers in front of u_slice_4's clock pin, which the west strip's rails reach only from the strap pair 7.4 um away; VSS of both levels together is 3.24% against 3%. The floorplan now adds an M7 pair beside each slice's west edge and in the east strip (commit 5a6a935), checked at the floorplan, not yet routed.
 - Slice utilization is 52.56% in `slice_route_6` against the check's window of 51.5% to 52.5%. The cell area after the clock tree stage moves by about 1% between placements, mostly in the 6,900 to 7,700 hold buffers on the scan inputs, so three other cores missed the window too (`slice_route_8`), and an area recovery before routing (`flow/qm_slice/area.tcl`, not called by the Makefile) left setup at -215.6 ps or worse (`slice_route_7`). The flow keeps the outline of `slice_route_6`.
 - The top's wire lies mostly on M2 to M4 (491 of 577 mm in `so_top_8b`), the layers with the most resistance, while M5 to M7 carry 87 mm and stay lightly used in global routing (under 4% of their capacity in `top_gr_9`); the flow does not steer long nets up yet.
-- The mutants check passes at the top with two survivors (a constant bit of the BIST sequencer's count reset, and bit 3 of the table clear address), which change no output that the specification defines: the count is loaded before it is read, and the inverted bit only changes the order in which the 128 words are cleared. Two further survivors of `so_top_7` (a slice's bist_done set at the BIST clear, and the walk threshold compare) are caught since ec4f17e by a BIST run whose fault shows only in the march's last reads and by single-cell streams into a link bank beside four drop walks (the mutants check of the top run alone on the bench of ec4f17e, 28 of 30 caught, and again on the shortened bench of 6386fd5 and in `so_top_8b` with the same two survivors). The glitch that makes the last-read fault lands in a window of about eight cycles of the run, so a change to the BIST run's timing can lose it.
+- The mutants check passes at the top with two survivors (a constant bit of the BIST sequencer's count reset, and bit 3 of the table clear address), which change no output that the specification defines: the count is loaded before it is read, and the inverted bit only changes the order in which the 128 words are cleared. Two further survivors of `so_top_7` (a slice's bist_done set at the BIST clear, and the walk threshold compare) are caught since ec4f17e by a BIST run whose fault shows only in the march's last reads and by single-cell streams into a link bank beside four drop walks (the mutants check of the top run alone on the bench of ec4f17e, 28 of 30 caught, and again on the shortened benches of 6386fd5 and 4cdb27d and in `so_top_8b` with the same two survivors). The glitch that makes the last-read fault lands in a window of about eight cycles of the run, so a change to the BIST run's timing can lose it.
 - `runs/signoff.csv` holds the figures of `so_slice_4` for the slice and of `so_top_8b` for the top.
-- The twelve bench runs take 39.9 s of CPU together (`signoff run --only bench` on 6386fd5, on a loaded machine), just under the 40 s they must stay under (60.7 s on ec4f17e). A slower CI machine may take longer. The BIST run (12.0 s, three marches) is the longest.
+- The twelve bench runs take 45.6 s of CPU together (`signoff run --only bench` on 4cdb27d, on a loaded machine), against 48.2 s for the bench of 6386fd5 measured back to back with it, and so stay over the 40 s they should take. The design's own evaluation takes over 90% of the instructions, about 1.4 million per core cycle whether the slices are busy or idle, so the time follows the cycle count (43,198 cycles, from 45,359). Nearly half of it cannot be shortened without dropping a check: the three marches of the BIST run (5,130 cycles each, 14.1 s), the walk that frees the longpacket run's 1,024-cell packet at about three cycles a cell, the workload run whose activity gives the power figure, and the power-up reset and table clear of every run. A core-domain register access takes about 22 core cycles, and the register reads set the length of the aging and resets runs.
 - The scan check (every chain of both levels shifted through the routed netlists of `slice_route_6` and `top_route_8`) and the four-state check (no unknown control output after reset, on the RTL) pass.
 - A release run of this session rebuilds the top on `slice_route_6` with the new views and every flow change above (`top_route_9`): through global routing it ended at -3.4 ps without overflow, as the trial `top_gr_9` did; its detailed route was still running when this state was recorded, so the next top figures will come from it.
 
