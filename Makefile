@@ -61,7 +61,7 @@ $(SLICE)/3_place.odb: $(SLICE)/place.stamp
 	$(call openroad_stage,qm_slice,place)
 
 $(SLICE)/cts.stamp: $(SLICE)/3_place.odb FORCE
-	@$(STAMP) $@ $< flow/cts.tcl flow/qm_slice/clock.tcl flow/qm_slice/eco.tcl $(SLICE_SETUP)
+	@$(STAMP) $@ $< flow/cts.tcl flow/qm_slice/clock.tcl flow/qm_slice/scan_order.tcl flow/qm_slice/eco.tcl $(SLICE_SETUP)
 $(SLICE)/4_cts.odb: $(SLICE)/cts.stamp
 	$(call openroad_stage,qm_slice,cts)
 

@@ -66,3 +66,8 @@ dict for {name pins} $macro_pins {
     $buffer setPlacementStatus PLACED
     note "$name clocked by [$buffer getName] beside [$leaf_buffer getName] on [$branch_net getName]"
 }
+
+# Order the scan chains by clock leaf, now that the leaves are known
+source flow/lib/scan.tcl
+source flow/qm_slice/scan_order.tcl
+reorder_scan_chains_by_leaf $scan_in_ports
