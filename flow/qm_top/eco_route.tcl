@@ -210,6 +210,12 @@ proc split_long_wires {} {
         }
         set iterm [sta::sta_to_db_pin $pin]
         set net [$iterm getNet]
+        # Leave clock nets to the tree stages. A split net loses its
+        # extraction, and a split tree wire (top_route_9) hid a late leaf
+        # from the hold repair, so the reset inputs missed hold by 126 ps.
+        if {[$net getSigType] eq "CLOCK"} {
+            continue
+        }
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} {
             continue
