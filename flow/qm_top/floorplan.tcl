@@ -347,7 +347,8 @@ foreach {layer straps} [list M7 $strap_m7 M8 $strap_m8 M9 $strap_m9] {
 # so_top_8 the west strip's rows ran 7.4 um from the pair at x = 2.8 um to
 # clock_delay_247, the top's worst VSS drop (17.6 mV, 2.51%). Each pair
 # stands half a micron outside the slice's halo, moved away from the slice
-# in steps of two sites if it would come within a micron of a regular strap.
+# in steps of two sites if it would come within a micron of a regular strap,
+# as far as the channel or strip allows.
 set side_pairs {}
 set pair_width [expr {2 * [dict get [lindex $strap_m7 0] width] + [dict get [lindex $strap_m7 0] spacing]}]
 set regular {}
@@ -368,16 +369,17 @@ proc clear_of_regular {x1 x2 regular} {
     return 1
 }
 set pair_starts {}
+set west_limit $core_margin
 foreach x $slice_x {
-    lappend pair_starts [list [expr {$x - $macro_halo - 0.5 - $pair_width}] -1]
+    lappend pair_starts [list [expr {$x - $macro_halo - 0.5 - $pair_width}] -1 $west_limit]
+    set west_limit [expr {$x + $slice_width + $macro_halo + 0.5}]
 }
-lappend pair_starts [list [expr {[lindex $slice_x end] + $slice_width + $macro_halo + 0.5}] 1]
+lappend pair_starts [list $west_limit 1 [expr {$die_width - $core_margin - $pair_width}]]
 foreach entry $pair_starts {
-    lassign $entry x direction
-    set steps 0
+    lassign $entry x direction limit
     while {![clear_of_regular $x [expr {$x + $pair_width}] $regular]} {
         set x [expr {$x + $direction * 2 * $site_width}]
-        if {[incr steps] > 20} {
+        if {($x - $limit) * $direction > 0} {
             error "no room for the M7 pair beside the slice edge near x = $x um"
         }
     }
