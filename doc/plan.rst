@@ -155,29 +155,35 @@ The macro area is 4 x 8.36 x 42.0 + 2 x 8.36 x 33.6 = 1,966 um2. The flow
 applies the formula to the cell area of the scan netlist, grown for the
 buffers, clock tree and hold cells that the routed netlist adds, and keeps
 a core margin of 1.08 um on each side. The first estimate of 24,000 cells
-at 0.12 um2 gave a die of about 122 x 82 um. The growth follows the
-placement by about 1% either way, mostly in the hold buffers of the clock
-tree stage (6,877 and 7,667 in two builds, for about 6,100 endpoints each),
-and row snapping allows only a few cores near 52%:
+at 0.12 um2 gave a die of about 122 x 82 um.
+
+Stitched by location at placement, a chain changes clock leaf at almost
+every link, and the clock tree stage put 6,877 to 7,667 hold buffers on the
+scan inputs (about 6,100 endpoints) in every build, which moved the cell
+area by about 1% between placements, as wide as the outline check's window
+of 51.5% to 52.5%. The clock tree stage therefore orders each chain by clock
+leaf once the tree is built, and the hold buffers of that stage fall to
+1,646 (``slice_route_9``). Row snapping allows only a few cores near 52%:
 
 ============ ================= ================ =====================================
 Growth       Core              Core area        Utilization
 ============ ================= ================ =====================================
-1.10         195.26 x 130.14   25,412 um2       52.56% routed (``slice_route_6``)
+1.10         195.26 x 130.14   25,412 um2       52.56% routed (``slice_route_6``,
+                                                chains by location)
 1.116        196.45 x 130.95   25,725 um2       51.35% after the clock tree stage
 1.109        195.59 x 130.41   25,507 um2       52.8% after the clock tree stage
 1.112        196.02 x 130.68   25,616 um2       52.50% after the clock tree stage,
                                                 52.6% after global routing
+1.078        193.64 x 129.06   24,991 um2       51.8% after the clock tree stage,
+                                                51.9% after global routing
+                                                (``slice_route_9``, chains by leaf)
 ============ ================= ================ =====================================
 
-None of the cores lands inside the outline check's window of 51.5% to
-52.5% for certain, since the spread between builds is as wide as the window
-(``slice_route_8``). The flow keeps the growth of 1.10 and the outline of
-``slice_route_6``: a core of 195.26 x 130.14 um and a die of
-197.42 x 132.30 um (26,119 um2), 3:2 within 1%. The hold buffers on the
-scan inputs (7,056 in ``slice_route_6``, 6,108 of them driving an SI pin)
-carry both the growth and its spread; fewer, slower hold cells would
-narrow it.
+The flow uses the growth of 1.078 with the chains ordered by leaf: a core of
+193.64 x 129.06 um and a die of 195.80 x 131.22 um (25,693 um2), 3:2 within
+0.1%. The routed slice of ``slice_route_9`` was not yet finished when this
+was written; the signed-off figures of the slice still come from
+``slice_route_6`` with its die of 197.42 x 132.30 um.
 
 The placed slice fills less than the 52% because the flow removes the
 buffers that synthesis inserts and the growth allowance is used only
@@ -636,8 +642,11 @@ qm_top    4          958 each, one lockup latch top_route_5
 ========= ========== ========================== ============================
 
 Both levels are within 1 flop of their longest chain. At 100 MHz the
-longest chain loads in about 15 us. The project's scan check shifts a
-pattern through every chain of the routed netlists. The slice has only
+longest chain loads in about 15 us. The slice's chains are stitched by
+location at placement and then, once the clock tree is built, each chain
+is walked again leaf by leaf, nearest flop first, keeping its ends and
+members. The project's scan check shifts a pattern through every chain of
+the routed netlists. The slice has only
 ``core_clk`` flops, so its chains need no lockup latch. At the top the
 ``fabric_clk`` flops sit together at the end of one chain, and that chain
 crosses from ``core_clk`` once, through a lockup latch (DLLx1). No chain

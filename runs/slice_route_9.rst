@@ -1,0 +1,79 @@
+qm_slice: scan chains ordered by clock leaf (in progress)
+========================================================
+
+Every build of the slice so far put about 6,900 to 7,700 hold buffers on
+the scan inputs in the clock tree stage, and their count moved the cell
+area by about 1% between placements (``slice_route_8``), as wide as the
+outline check's window. The chains are stitched by location at placement,
+before the tree exists, so consecutive flops mostly sit on different clock
+leaves, and a link whose launching flop is clocked earlier than its
+capturing flop misses the flow's 10 ps hold margin. On the routed slice of
+``slice_route_6`` at FF, the scan inputs with no hold buffer had a median
+hold slack of 19.2 ps, and the 5,463 with one buffer would have had about
+10 ps without it.
+
+The clock tree stage now reorders each chain once the leaves are known
+(``flow/qm_slice/scan_order.tcl``, called from ``flow/qm_slice/clock.tcl``).
+Each run of a chain between fixed points (its input, a lockup latch, its
+output) keeps its first and last flop, and the flops between them are
+regrouped by the leaf net that clocks them. Chains keep their members and
+lengths (8 chains of 1,505 and 1,506 flops), so the scan balance is
+unchanged, and no chain ends on a synchronizer's first stage.
+
+Runs
+----
+
+All runs are in a scratch worktree at 6 threads, from the placement of
+commit fbcda9e, which reproduced the placement of ``slice_route_6`` exactly
+(67,576 cells, WNS -2.3 ps). Two walk orders were tried: groups in the
+order of their mean place in the location walk, and a nearest-neighbour
+walk (to the nearest flop of a group not yet visited, then through that
+group nearest flop first), which the flow keeps.
+
+================================ ============ ============ ============ ==========
+Figure                           Location     Mean place,  Mean place,  Nearest,
+                                 (route_6)    core 1.10    core 1.078   core 1.078
+================================ ============ ============ ============ ==========
+Chain links between leaves       8,574        1,965        1,971        1,972
+Chain wire (placed, Manhattan)   not measured not measured not measured 37.4 mm
+Hold endpoints before repair     6,111        558          582          1,313
+Hold buffers, clock tree stage   6,877        673          726          1,646
+Cells after the clock tree       76,795       70,824       70,832       71,481
+Utilization after the clock tree 52.5%        50.9%        51.8%        51.8%
+Global route wire                741.5 mm     not run      859.9 mm     753.0 mm
+Global route usage               38.13%       not run      45.99%       39.56%
+Hold buffers, global route stage 179          not run      stopped      56
+Utilization after global route   52.6%        not run      stopped      51.9%
+WNS after global route           +0.5 ps      not run      stopped      +1.8 ps
+================================ ============ ============ ============ ==========
+
+On the placement of the 1.078 core, the location order changed leaf at
+8,720 links over 20.3 mm of chain. The core of growth 1.078 is
+193.64 x 129.06 um (24,991 um2, die 195.80 x 131.22 um), against
+195.26 x 130.14 um for 1.10.
+
+.. code-block:: text
+
+   qm_slice cts: reordered 12013 flops in 8 runs over 1965 leaf groups: links between leaves 8720 before, 1972 after; 20330 um of chain before, 37363 um after
+   [INFO RSZ-0046] Found 1313 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 1646 hold buffers.
+   qm_slice cts: cells 71481, flops 12604, utilization 51.8%, SLVT 0.5%, WNS 0.4 ps, TNS 0.0 ps
+   [INFO GRT-0018] Total wirelength: 752981 um
+   qm_slice global_route: cells 71548, flops 12604, utilization 51.9%, SLVT 0.8%, WNS 1.8 ps, TNS 0.0 ps
+
+The mean-place order left fewer hold misses, because its links are longer,
+but its groups jump across the slice: global routing needed 118 mm more
+wire and its repair was still running after 35 minutes, so it was stopped.
+The nearest-neighbour walk adds 17 mm of chain and 11.5 mm of routed wire.
+Global routing's setup repair started from -62.9 ps on 449 endpoints
+(-65.5 ps on 393 for ``slice_route_6``) and ended at +0.3 ps.
+
+Decision
+--------
+
+Commit 6b538fe adopts the nearest-neighbour order and a growth allowance
+of 1.078. The slice is being routed from that commit at 6 threads in the
+scratch worktree (``make THREADS=6 views-slice``); its detailed route, the
+routed repair, the final stage and the sign-off are still to come, and the
+top has not yet been built on it. The released figures of both levels
+still stand on ``slice_route_6``.
