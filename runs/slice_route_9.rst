@@ -1,5 +1,5 @@
-qm_slice: scan chains ordered by clock leaf (in progress)
-========================================================
+qm_slice: scan chains ordered by clock leaf (not yet routed in detail)
+======================================================================
 
 Every build of the slice so far put about 6,900 to 7,700 hold buffers on
 the scan inputs in the clock tree stage, and their count moved the cell
@@ -72,8 +72,17 @@ Decision
 --------
 
 Commit 6b538fe adopts the nearest-neighbour order and a growth allowance
-of 1.078. The slice is being routed from that commit at 6 threads in the
-scratch worktree (``make THREADS=6 views-slice``); its detailed route, the
-routed repair, the final stage and the sign-off are still to come, and the
-top has not yet been built on it. The released figures of both levels
-still stand on ``slice_route_6``.
+of 1.078. A detailed route of that commit's global route database was
+started at 6 threads in the scratch worktree (``make THREADS=6
+views-slice``) beside other runs, reached 80% of its first pass in 65
+minutes with 12,335 violations, and was stopped before it ended. The
+routed slice, its routed repair, final stage and sign-off, and a top on its
+views are still to come. The released figures of both levels still stand
+on ``slice_route_6``.
+
+The top's floorplan on this slice's early views stopped at first, since
+the east strip's M7 pair found no room within its search; commit d370631
+lets each pair search its whole channel or strip, and the top then
+floorplans at a core of 831.17 x 331.29 um (die 833.33 x 333.45 um). Its
+placement was started on the clocked views and stopped after the scan
+stitching, to leave the cores to the other runs.
