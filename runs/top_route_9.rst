@@ -113,7 +113,18 @@ Each adds about 137 um of M7 to the run on M6, which the slices block
 over their own area, so the route leaves the pins' row to reach open M6
 tracks and comes back. The placement estimate sees only the 138 to 213 um
 between the pins, over the clock tree stage's 150 um cap in three cases.
-The geometry of each detour was not drawn.
+The geometry of each detour was not drawn. The clock tree stage's own
+database already holds 13 clock nets with a load more than 150 um from its
+driver (23 over 120 um), up to 224.0 um on net10471, in spite of
+``repair_clock_nets -max_wire_length 150``; the clock trim does not change
+them:
+
+.. code-block:: text
+
+   224.0 net10471                     wire10476                      3 pins
+   212.5 net10484                     max_length10489                2 pins
+   193.7 clknet_5_23_0_core_clk_regs  clkbuf_5_23_0_core_clk_regs    2 pins
+   176.1 net10498                     wire10503                      2 pins
 
 Commit 28f102e leaves clock nets out of the splits, so that the routed
 repair times every clock branch on its extraction. The late branch itself
