@@ -11,10 +11,42 @@ set_propagated_clock [all_clocks]
 # A tree net that crosses a slice row runs on M7 over the slice and detours
 # through the channels, and routed nets of 200 to 340 um had up to 453 ps of
 # slew at the repeaters they drive (so_top_2).
-# The repeaters go along the wire, also over the slices, so legalize them
-# before the tree is measured.
-repair_clock_nets -max_wire_length 150
-detailed_placement
+# The repeaters go along the wire, also over the slices, and legalizing
+# moves them out to the channels, which left 13 tree nets with a load more
+# than 150 um from its driver in top_route_9 (up to 224 um). Repeat the
+# repair on the legalized tree until no tree wire is that long.
+proc long_clock_wires {limit} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set count 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        lassign [$driver getAvgXY] found dx dy
+        foreach iterm [$net getITerms] {
+            lassign [$iterm getAvgXY] found x y
+            if {abs($x - $dx) + abs($y - $dy) > $limit * $dbu} {
+                incr count
+                break
+            }
+        }
+    }
+    return $count
+}
+for {set round 1} {$round <= 4} {incr round} {
+    repair_clock_nets -max_wire_length 150
+    detailed_placement
+    set long [long_clock_wires 150.0]
+    note "clock wire repair round $round: $long tree nets with a load over 150 um from the driver"
+    if {$long == 0} {
+        break
+    }
+}
 estimate_parasitics -placement
 
 # Clock balancing procedures
