@@ -20,7 +20,7 @@ slice_route_3,13ddc48,"final (routed, GDS and views)",7.4,0.0,-7.6,0,0,10876.3
 top_place_6,uncommitted,place (stopped in the timing-driven repair),,,,,,
 top_place_7,uncommitted,place,0.7,0.0,-12.7,,,3044.6
 top_cts_2,uncommitted,cts,-119.0,-176.9,-19.4,,,3628.0
-top_cts_3,uncommitted,cts,-32.2,-55.5,7.3,,,3545.4
+top_cts_3,9bc1a97,cts,-32.2,-55.5,7.3,,,3545.4
 top_place_8,uncommitted,place,18.6,0.0,-26.5,,,2918.2
 top_cts_4,uncommitted,cts,-32.7,-32.7,5.0,,,3380.1
 top_place_9,b97a09a,place,129.1,0.0,-26.6,,,2983.6
@@ -43,4 +43,4 @@ slice_route_8,1b71598,global route (three cores for 52% utilization: 51.35% and 
 top_gr_9,94f0c08,global route (trial on slice_route_6 views with pin slew limits; M7 pairs at the slice edges; port leaf trim),-3.4,-5.5,4.4,0,,
 top_route_9,0d17ec3,routed repair (second pass; its database was lost when the pass stopped on a changed script; no final stage or sign-off; hold is the shift-mode core_rst_n miss at FF on the first pass extraction),-25.0,-29.0,-126.2,0,0,
 slice_route_9,6b538fe,global route (scan chains ordered by clock leaf; growth 1.078; 51.9% utilization; detailed route stopped before it ended),1.8,0.0,10.0,0,,
-top_cts_3,uncommitted,clock tree (long tree wires repaired until none is over 150 um; on top_route_9 placement),44.9,0.0,,,,
+top_cts_3,9bc1a97,clock tree (long tree wires repaired until none is over 150 um; on top_route_9 placement),44.9,0.0,,,,
