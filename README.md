@@ -49,7 +49,7 @@ The bench passes all twelve runs at both levels, coverage and mutants pass at bo
 - `runs/signoff.csv` holds the figures of `so_slice_4` for the slice and of `so_top_8b` for the top.
 - The twelve bench runs take 45.6 s of CPU together (`signoff run --only bench` on 4cdb27d, on a loaded machine), against 48.2 s for the bench of 6386fd5 measured back to back with it, and so stay over the 40 s they should take. The design's own evaluation takes over 90% of the instructions, about 1.4 million per core cycle whether the slices are busy or idle, so the time follows the cycle count (43,198 cycles, from 45,359). Nearly half of it cannot be shortened without dropping a check: the three marches of the BIST run (5,130 cycles each, 14.1 s), the walk that frees the longpacket run's 1,024-cell packet at about three cycles a cell, the workload run whose activity gives the power figure, and the power-up reset and table clear of every run. A core-domain register access takes about 22 core cycles, and the register reads set the length of the aging and resets runs.
 - The scan check (every chain of both levels shifted through the routed netlists of `slice_route_6` and `top_route_8`) and the four-state check (no unknown control output after reset, on the RTL) pass.
-- `top_route_9` rebuilt the top on `slice_route_6` with the new views and the flow changes above. It routed clean and ran both routed passes, but the second pass's database was lost when the pass stopped on its own script, which had been changed on disk while it ran, and make deleted the failed target. Its routed extraction showed a clock branch 150 ps late at FF behind a detoured repeater wire, so the core_rst_n inputs of the reset stretch registers missed hold in shift mode by up to 142 ps. The first pass split that wire, timed it on estimates and left the miss (-126.2 ps after its route), and the second pass ended its repair at -12.4 ps. Late clock branches behind detoured clock wires are open for the next top run.
+- `top_route_9` rebuilt the top on `slice_route_6` with the new views and the flow changes above. It routed clean and ran both routed passes, but the second pass's database was lost when the pass stopped on its own script, which had been changed on disk while it ran, and make deleted the failed target. Its routed extraction showed a clock branch 150 ps late at FF behind a detoured repeater wire, so the core_rst_n inputs of the reset stretch registers missed hold in shift mode by up to 142 ps. The first pass split that wire, timed it on estimates and left the miss (-126.2 ps after its route), and the second pass ended its repair at -12.4 ps. The clock tree stage had already left 13 tree nets over its 150 um cap there; it now repeats its long-wire repair until none is left (commit 9bc1a97, `top_cts_3`: WNS +44.9 ps after that stage against +16.4 ps), but no routed run has used it yet.
 - The bench's sweep run exercises the sweep candidate against dequeues, but its race phase drops no packet (none per lane at full dequeue rate, nor at 40%), so a drop that races a dequeue is not exercised by that run.
 
 ## RTL freeze
