@@ -46,6 +46,7 @@ The bench passes all twelve runs at both levels, coverage and mutants pass at bo
 - Slice utilization is 52.56% in `slice_route_6` against the check's window of 51.5% to 52.5%. The cell area after the clock tree stage moved by about 1% between placements, mostly in the 6,900 to 7,700 hold buffers on the scan inputs, so three other cores missed the window too (`slice_route_8`), and an area recovery before routing (`flow/qm_slice/area.tcl`, not called by the Makefile) left setup at -215.6 ps or worse (`slice_route_7`). The chains were stitched by location before the clock tree existed, so most links joined two leaves. The clock tree stage now orders each chain by leaf (commit 6b538fe): its hold buffers fell from 6,877 to 1,646, and with the core shrunk to 193.64 x 129.06 um the slice reached 51.9% after global routing at +1.8 ps (`slice_route_9`). Its detailed route was started and stopped before it ended; the routed slice, its sign-off and a top on its views are still to come.
 - The top's wire lies mostly on M2 to M4 (491 of 577 mm in `so_top_8b`), the layers with the most resistance, while M5 to M7 carry 87 mm and stay lightly used in global routing (under 4% of their capacity in `top_gr_9`); the flow does not steer long nets up yet.
 - The mutants check passes at the top with two survivors (a constant bit of the BIST sequencer's count reset, and bit 3 of the table clear address), which change no output that the specification defines: the count is loaded before it is read, and the inverted bit only changes the order in which the 128 words are cleared. Two further survivors of `so_top_7` (a slice's bist_done set at the BIST clear, and the walk threshold compare) are caught since ec4f17e by a BIST run whose fault shows only in the march's last reads and by single-cell streams into a link bank beside four drop walks (the mutants check of the top run alone on the bench of ec4f17e, 28 of 30 caught, and again on the shortened benches of 6386fd5 and 4cdb27d and in `so_top_8b` with the same two survivors). The glitch that makes the last-read fault lands in a window of about eight cycles of the run, so a change to the BIST run's timing can lose it.
+- The mutants check passes at the slice (26 of 30, at least 85%, and 15 of 20 control mutants, at least 70%, in the CI run of commit bf81486 and in the bench's own runs of 4cdb27d), but its survivors have no test that catches them yet: the sweep's compare_entry reset value inverted (qm_age_sweep), the drop walk's word_valid reset held off (qm_drop_walk), the table clear's running flag stuck at 1 (qm_table_clear), the head update store's sweep clear held off (qm_head_update_store), and among the control mutants the class gate enable's reset term held off (qm_queue_state, two copies), the drop walk's request_hold stuck at 1, and a write buffer's read pointer compare stuck at 0 (qm_write_buffer, two copies). Whether each changes an output that the specification defines was not worked out.
 - `runs/signoff.csv` holds the figures of `so_slice_4` for the slice and of `so_top_8b` for the top.
 - The twelve bench runs take 45.6 s of CPU together (`signoff run --only bench` on 4cdb27d, on a loaded machine), against 48.2 s for the bench of 6386fd5 measured back to back with it, and so stay over the 40 s they should take. The design's own evaluation takes over 90% of the instructions, about 1.4 million per core cycle whether the slices are busy or idle, so the time follows the cycle count (43,198 cycles, from 45,359). Nearly half of it cannot be shortened without dropping a check: the three marches of the BIST run (5,130 cycles each, 14.1 s), the walk that frees the longpacket run's 1,024-cell packet at about three cycles a cell, the workload run whose activity gives the power figure, and the power-up reset and table clear of every run. A core-domain register access takes about 22 core cycles, and the register reads set the length of the aging and resets runs.
 - The scan check (every chain of both levels shifted through the routed netlists of `slice_route_6` and `top_route_8`) and the four-state check (no unknown control output after reset, on the RTL) pass.
