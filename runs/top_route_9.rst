@@ -126,7 +126,7 @@ them:
    193.7 clknet_5_23_0_core_clk_regs  clkbuf_5_23_0_core_clk_regs    2 pins
    176.1 net10498                     wire10503                      2 pins
 
-Commit 28f102e leaves clock nets out of the splits, so that the routed
+Commit 22ebbf8 leaves clock nets out of the splits, so that the routed
 repair times every clock branch on its extraction. The late branch itself
 is a clock tree matter: the clock tree stage caps a clock wire at 150 um
 (``repair_clock_nets -max_wire_length 150``) on placement estimates, and

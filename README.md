@@ -8,7 +8,7 @@ The picture is the placement density of the routed top of `top_route_8`, with th
 
 ## Targets and results
 
-The design is not signed off. Bench figures come from the sign-off runs named in the table. Flow runs are recorded in `runs/`: `so_slice_4` is the full sign-off run of the routed slice of `slice_route_6`, rebuilt from an empty build folder with the 800 um lane budgets and its port buffers at the pins, and `so_top_8` the sign-off run, with every check but drc, of the routed top of `top_route_8`, rebuilt on that slice's views. `so_top_8b` is the same run on `top_route_8b`, which is `top_route_8`'s routed database after the last Vt swap pass that the Makefile now runs (18 cells changed Vt, no wire moved). drc passed on the GDS of `top_route_8` (`so_top_8_drc2`, 572 of the die's 2,856 windows); it was not run again on `top_route_8b`. Rows that still name `so_top_7` or `top_route_7` are figures of the earlier top on the slice of `slice_route_4c`, where later runs did not measure them again. Timing figures rest on the SRAMs' typical-only views, so they are estimates. The top's sign-off times each slice from its Liberty view, and the project's flat timing times both levels together, with the slice-side wires stitched into each net that crosses a slice pin. The flow has moved on since these runs: commit 6b538fe orders the slice's scan chains by clock leaf and shrinks its core (`slice_route_9`, not yet routed in detail), and commit 28f102e keeps clock nets out of the top's long-wire splits. Neither is in a signed-off run yet. `top_route_9`, a top release on `slice_route_6` with the new views, was lost in its second routed pass, so the top's figures below still come from `top_route_8b`.
+The design is not signed off. Bench figures come from the sign-off runs named in the table. Flow runs are recorded in `runs/`: `so_slice_4` is the full sign-off run of the routed slice of `slice_route_6`, rebuilt from an empty build folder with the 800 um lane budgets and its port buffers at the pins, and `so_top_8` the sign-off run, with every check but drc, of the routed top of `top_route_8`, rebuilt on that slice's views. `so_top_8b` is the same run on `top_route_8b`, which is `top_route_8`'s routed database after the last Vt swap pass that the Makefile now runs (18 cells changed Vt, no wire moved). drc passed on the GDS of `top_route_8` (`so_top_8_drc2`, 572 of the die's 2,856 windows); it was not run again on `top_route_8b`. Rows that still name `so_top_7` or `top_route_7` are figures of the earlier top on the slice of `slice_route_4c`, where later runs did not measure them again. Timing figures rest on the SRAMs' typical-only views, so they are estimates. The top's sign-off times each slice from its Liberty view, and the project's flat timing times both levels together, with the slice-side wires stitched into each net that crosses a slice pin. The flow has moved on since these runs: commit 6b538fe orders the slice's scan chains by clock leaf and shrinks its core (`slice_route_9`, not yet routed in detail), and commit 22ebbf8 keeps clock nets out of the top's long-wire splits. Neither is in a signed-off run yet. `top_route_9`, a top release on `slice_route_6` with the new views, was lost in its second routed pass, so the top's figures below still come from `top_route_8b`.
 
 | Target | Requirement | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -41,12 +41,12 @@ The bench passes all twelve runs at both levels, coverage and mutants pass at bo
 - Slew at the slice pins, found on `top_route_8`: the slices' timing views carried no slew limit, and OpenSTA does not apply a library's default limit to their pins, so neither the flow nor sign-off judged the slew that the top delivers into a slice. With the kit's 320 ps on every pin, 257 slice pins of `top_route_8` read over it at SS (broadcast configuration, timestamp, BIST and scan inputs, and a few lane pins; up to 1,620 ps at u_slice_7/test_mode). flow/views.tcl now writes the limit into every pin of the views, so the next top run repairs them and sign-off checks them; a global route trial with such views (`top_gr_9`) ended at -3.4 ps without overflow.
 - Flat timing fails with 74 misses on `so_slice_4` and `so_top_8`: setup -127.8 ps at SS on the scan input path above (1,123 ps of slew at u_slice_7/scan_in[3]), hold -9.1 ps at SS from u_slice_7 into a register on the top's latest clock leaf and -2.1 ps at FF, and the slice budgets do not hold where the slices stand (down to -515.1 ps of setup margin on u_slice_7/scan_in[3] in shift and -398.6 ps on u_slice_4/ptr_queue[1] in func). The far_slice_wires fault stays open since the clean design already fails the check.
 - Port skew: the registers on the lane ports stand up to 84.8 ps from the mean clock arrival at SS against 58.8 ps (174 of 543). On the flow's routed extraction their leaves spread from 888 ps (west column) to 1018 ps (north-east corner), while global route parasitics showed them within 30 ps. The clock trim and now also the second routed pass lift the early leaves (commits ede8279, 94f0c08); no routed run has used them yet.
-- 10 pins of the top are over the 320 ps slew limit at SS (up to 447.0 ps), 8 at TT and 7 at FF, all at the far end of long wires that detour around the slices. The routed passes now split such wires half way (commit 5a6a935): in `top_route_9` the first pass split 109 wires and the second pass started with 2 pins over the limit, against 118 after the Vt swaps, but that run ended before sign-off. Some of the long wires are clock tree repeater wires (up to 325 um of M6 and M7 for 176 um between the pins), which the splits now leave alone (commit 28f102e), so their slew is open.
+- 10 pins of the top are over the 320 ps slew limit at SS (up to 447.0 ps), 8 at TT and 7 at FF, all at the far end of long wires that detour around the slices. The routed passes now split such wires half way (commit 5a6a935): in `top_route_9` the first pass split 109 wires and the second pass started with 2 pins over the limit, against 118 after the Vt swaps, but that run ended before sign-off. Some of the long wires are clock tree repeater wires (up to 325 um of M6 and M7 for 176 um between the pins), which the splits now leave alone (commit 22ebbf8), so their slew is open.
 - IR drop: the top's VSS drop is 2.51% against its 2.0%, at the delay buffers in front of u_slice_4's clock pin, which the west strip's rails reach only from the strap pair 7.4 um away; VSS of both levels together is 3.24% against 3%. The floorplan now adds an M7 pair beside each slice's west edge and in the east strip (commit 5a6a935), checked at the floorplan, not yet routed.
 - Slice utilization is 52.56% in `slice_route_6` against the check's window of 51.5% to 52.5%. The cell area after the clock tree stage moved by about 1% between placements, mostly in the 6,900 to 7,700 hold buffers on the scan inputs, so three other cores missed the window too (`slice_route_8`), and an area recovery before routing (`flow/qm_slice/area.tcl`, not called by the Makefile) left setup at -215.6 ps or worse (`slice_route_7`). The chains were stitched by location before the clock tree existed, so most links joined two leaves. The clock tree stage now orders each chain by leaf (commit 6b538fe): its hold buffers fell from 6,877 to 1,646, and with the core shrunk to 193.64 x 129.06 um the slice reached 51.9% after global routing at +1.8 ps (`slice_route_9`). Its detailed route was started and stopped before it ended; the routed slice, its sign-off and a top on its views are still to come.
 - The top's wire lies mostly on M2 to M4 (491 of 577 mm in `so_top_8b`), the layers with the most resistance, while M5 to M7 carry 87 mm and stay lightly used in global routing (under 4% of their capacity in `top_gr_9`); the flow does not steer long nets up yet.
 - The mutants check passes at the top with two survivors (a constant bit of the BIST sequencer's count reset, and bit 3 of the table clear address), which change no output that the specification defines: the count is loaded before it is read, and the inverted bit only changes the order in which the 128 words are cleared. Two further survivors of `so_top_7` (a slice's bist_done set at the BIST clear, and the walk threshold compare) are caught since ec4f17e by a BIST run whose fault shows only in the march's last reads and by single-cell streams into a link bank beside four drop walks (the mutants check of the top run alone on the bench of ec4f17e, 28 of 30 caught, and again on the shortened benches of 6386fd5 and 4cdb27d and in `so_top_8b` with the same two survivors). The glitch that makes the last-read fault lands in a window of about eight cycles of the run, so a change to the BIST run's timing can lose it.
-- The mutants check passes at the slice (26 of 30, at least 85%, and 15 of 20 control mutants, at least 70%, in the CI run of commit bf81486 and in the bench's own runs of 4cdb27d), but its survivors have no test that catches them yet: the sweep's compare_entry reset value inverted (qm_age_sweep), the drop walk's word_valid reset held off (qm_drop_walk), the table clear's running flag stuck at 1 (qm_table_clear), the head update store's sweep clear held off (qm_head_update_store), and among the control mutants the class gate enable's reset term held off (qm_queue_state, two copies), the drop walk's request_hold stuck at 1, and a write buffer's read pointer compare stuck at 0 (qm_write_buffer, two copies). Whether each changes an output that the specification defines was not worked out.
+- The mutants check passes at the slice (26 of 30 against at least 85%, and 15 of 20 control mutants against at least 70%, on the bench of 4cdb27d, in its own sign-off run and again in a CI dry run), but its survivors have no test that catches them yet: the sweep's compare_entry reset value inverted (qm_age_sweep), the drop walk's word_valid reset held off (qm_drop_walk), the table clear's running flag stuck at 1 (qm_table_clear), the head update store's sweep clear held off (qm_head_update_store), and among the control mutants the class gate enable's reset term held off (qm_queue_state, two copies), the drop walk's request_hold stuck at 1, and a write buffer's read pointer compare stuck at 0 (qm_write_buffer, two copies). Whether each changes an output that the specification defines was not worked out.
 - `runs/signoff.csv` holds the figures of `so_slice_4` for the slice and of `so_top_8b` for the top.
 - The twelve bench runs take 45.6 s of CPU together (`signoff run --only bench` on 4cdb27d, on a loaded machine), against 48.2 s for the bench of 6386fd5 measured back to back with it, and so stay over the 40 s they should take. The design's own evaluation takes over 90% of the instructions, about 1.4 million per core cycle whether the slices are busy or idle, so the time follows the cycle count (43,198 cycles, from 45,359). Nearly half of it cannot be shortened without dropping a check: the three marches of the BIST run (5,130 cycles each, 14.1 s), the walk that frees the longpacket run's 1,024-cell packet at about three cycles a cell, the workload run whose activity gives the power figure, and the power-up reset and table clear of every run. A core-domain register access takes about 22 core cycles, and the register reads set the length of the aging and resets runs.
 - The scan check (every chain of both levels shifted through the routed netlists of `slice_route_6` and `top_route_8`) and the four-state check (no unknown control output after reset, on the RTL) pass.
