@@ -1193,6 +1193,26 @@
         check_credits_full("parity after reset");
     endtask
 
+    // A lone walk reads about one cell in three cycles, so the long packet's walk may take at most
+    // 3.25 cycles a cell from its first freed cell to its last
+    localparam int LONG_WALK_CYCLES = CELLS * 13 / 4;
+
+    int long_walk_first[4];
+
+    // Note the cycle of each long packet's first freed cell
+    task automatic watch_long_walk();
+        long_walk_first = '{LONG_AGO, LONG_AGO, LONG_AGO, LONG_AGO};
+        for (int waited = 0; waited < 2000; waited++) begin
+            bit all = 1;
+            for (int lane = 0; lane < 4; lane++) begin
+                if (long_walk_first[lane] == LONG_AGO) long_walk_first[lane] = lanes[lane].model.queues[7].last_drop_time;
+                if (long_walk_first[lane] == LONG_AGO) all = 0;
+            end
+            if (all) break;
+            wait_cycles(1);
+        end
+    endtask
+
     // Drop long and open packets
     task automatic test_longpacket();
         int total;
@@ -1218,6 +1238,10 @@
             lanes[lane].enq_budget = CELLS;
             lanes[lane].enq_on = 1;
         end
+        fork
+            watch_long_walk();
+        join_none
+
         // Enable the sweep first, since the long packet's walk starts one tick after its first cell
         // and frees one cell in about three cycles, which sets the length of the run
         write_limit(3, 0);
@@ -1270,9 +1294,16 @@
                 end
             end
 
-            // Reuse the long packet's queue once its walk has ended
+            // Time the long packet's walk from its first freed cell to its last, then reuse its queue
             begin
                 wait_emptied(0, 4, 7, 1, 5000, "longpacket");
+                for (int lane = 0; lane < 4; lane++) begin
+                    int span = lanes[lane].model.queues[7].last_drop_time - long_walk_first[lane];
+                    $display("cycle %0d: longpacket lane %0d: the walk freed %0d cells in %0d cycles", cycle, lane, CELLS, span);
+                    if (long_walk_first[lane] == LONG_AGO || span > LONG_WALK_CYCLES) begin
+                        qm_log::error(cycle, $sformatf("lane %0d: longpacket: the walk took %0d cycles for %0d cells, over %0d", lane, span, CELLS, LONG_WALK_CYCLES));
+                    end
+                end
                 $display("cycle %0d: longpacket: long packet dropped on lanes 0 to 3, reusing its queue", cycle);
                 for (int lane = 0; lane < 4; lane++) begin
                     if (lanes[lane].model.dropped_total != 1) qm_log::error(cycle, $sformatf("lane %0d: longpacket: %0d packets dropped, expected 1", lane, lanes[lane].model.dropped_total));
@@ -1300,6 +1331,11 @@
             top.check_drop_count(lane, 3, ahb_start, ahb_end, value);
         end
     endtask
+
+    localparam int HOLDER_QUEUE = 50;
+    localparam int HOLDER_CELLS = 12;
+    localparam int BUFFERED_QUEUE = 56;
+    localparam int BUFFERED_CELLS = 20;
 
     // Race requests on one queue
     task automatic test_ordering();
@@ -1381,6 +1417,35 @@
         dequeue_each(13, 1, 3);
         wait_visible(14);
         dequeue_each(14, 1, 3);
+        wait_responses();
+
+        // Dequeue a packet while its link words wait in a write buffer. Every cell is in the lane's bank
+        // (lane s in bank s mod 4), and the dequeues of a second queue in that bank keep the buffer from
+        // draining, so each append rewrites a word that is still buffered and the next-head reads are
+        // served from the buffer.
+        $display("cycle %0d: ordering: dequeues behind buffered appends, lane s in bank s mod 4", cycle);
+        foreach (lanes[lane]) begin
+            for (int index = 0; index < HOLDER_CELLS; index++) begin
+                push_enq(lane, HOLDER_QUEUE, index == 0, index == HOLDER_CELLS - 1, 2, 'h300, (lane % 4) << 8);
+            end
+        end
+        wait_ops();
+        wait_visible(HOLDER_QUEUE);
+        foreach (lanes[lane]) begin
+            lanes[lane].set_flows(BUFFERED_QUEUE, 1);
+            lanes[lane].packet_min = BUFFERED_CELLS;
+            lanes[lane].packet_max = BUFFERED_CELLS;
+            lanes[lane].pick_mask = 'h300;
+            lanes[lane].pick_value = (lane % 4) << 8;
+            lanes[lane].enq_budget = BUFFERED_CELLS;
+            lanes[lane].enq_on = 1;
+            lanes[lane].deq_on = 1;
+            lanes[lane].deq_visible_only = 1;
+        end
+        wait_sent(200, "ordering buffered appends");
+        wait_emptied(0, LANES, BUFFERED_QUEUE, 1, 200, "ordering buffered appends");
+        wait_emptied(0, LANES, HOLDER_QUEUE, 1, 200, "ordering buffered appends");
+        foreach (lanes[lane]) lanes[lane].traffic_off();
         wait_responses();
 
         // Send three cells over old words
