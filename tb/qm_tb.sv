@@ -400,6 +400,11 @@ module qm_tb;
         fabric_rst_n <= #0.05 1;
     endtask
 
+    task automatic wait_power_up();
+        wait_ready("power-up reset");
+        $display("cycle %0d: every lane has its credits", cycle);
+    endtask
+
     task automatic restart(string what);
         core_reset_pulse(8);
         wait_ready(what);
@@ -666,14 +671,28 @@ module qm_tb;
         wait_ops();
     endtask
 
-    // With ingress holding every pointer, wait for free_ to fall quiet and check every cell
+    // Count the cells that ingress should hold but does not
+    function automatic int cells_missing();
+        int count = 0;
+        foreach (lanes[lane]) begin
+            foreach (lanes[lane].model.state[pointer]) begin
+                count += lanes[lane].model.state[pointer] inside {CELL_FREE, CELL_DELIVERED, CELL_DROPPED};
+            end
+        end
+        return count;
+    endfunction
+
+    // With ingress holding every pointer, wait for every cell to come back and check them all. Keep
+    // watching free_ for 16 cycles after the last cell, so that a pointer sent twice is still seen,
+    // and stop after 48 quiet cycles if a cell never comes back.
     task automatic check_cells(string what);
         int waited = 0;
         foreach (lanes[lane]) lanes[lane].set_hoard(1);
         forever begin
-            bit quiet = 1;
-            foreach (lanes[lane]) if (cycle - lanes[lane].last_free_cycle < 48) quiet = 0;
-            if (quiet && waited >= 48) break;
+            int quiet = NEVER;
+            foreach (lanes[lane]) if (cycle - lanes[lane].last_free_cycle < quiet) quiet = cycle - lanes[lane].last_free_cycle;
+            if (quiet >= 16 && cells_missing() == 0) break;
+            if (quiet >= 48 && waited >= 48) break;
             waited++;
             if (waited > 2000) break;
             wait_cycles(1);
@@ -800,9 +819,8 @@ module qm_tb;
         repeat (6) @(negedge core_clk);
         #(core_period / 8.0);
         core_rst_n = 1;
-        wait_ready("power-up reset");
-        $display("cycle %0d: every lane has its credits", cycle);
 
+        // Each test waits for the credits itself, so that it can write registers during the table clear
         case (test_name)
             "workload": test_workload();
             "shallow": test_shallow();
@@ -816,7 +834,10 @@ module qm_tb;
             "ordering": test_ordering();
             "cases": test_cases();
             "random": test_random();
-            default: qm_log::error(cycle, $sformatf("unknown test %s", test_name));
+            default: begin
+                wait_power_up();
+                qm_log::error(cycle, $sformatf("unknown test %s", test_name));
+            end
         endcase
         finish_bench();
     end

@@ -96,6 +96,7 @@
     // Run full rate on every lane
     task automatic test_workload();
         watchdog_limit = 3000;
+        wait_power_up();
         foreach (lanes[lane]) begin
             lanes[lane].set_flows(0, 32);
             lanes[lane].flows_random = 1;
@@ -132,8 +133,14 @@
     // Run short packets with one class held and dropped
     task automatic test_shallow();
         watchdog_limit = 3000;
-        write_limit(5, 1);
-        write_ok(ADDRESS_CONTROL, 1);
+        fork
+            wait_power_up();
+            begin
+                wait_core_ready();
+                write_limit(5, 1);
+                write_ok(ADDRESS_CONTROL, 1);
+            end
+        join
         foreach (lanes[lane]) begin
             lanes[lane].set_flows(0, QUEUES);
             lanes[lane].flows_random = 1;
@@ -165,6 +172,7 @@
     // Spread the banks, then hold 990 cells
     task automatic test_banks();
         watchdog_limit = 6000;
+        wait_power_up();
         foreach (lanes[lane]) begin
             lanes[lane].set_flows(0, 12);
             lanes[lane].packet_min = 8;
@@ -363,6 +371,7 @@
 
         // Take the free stream from the first credit, since the probes below wait for its end
         foreach (lanes[lane]) lanes[lane].set_hoard(1);
+        wait_power_up();
         write_limit(0, CLASS_LIMIT_MAX);
         write_limit(1, 0);
         write_limit(2, 0);
@@ -426,9 +435,12 @@
         start_window();
         wait_cycles(1300);
         stop_window();
+        // Stop the enqueues but keep dequeuing at 80% while the last probes wait, so that they see
+        // the same load and the backlog is mostly gone before the drain
         foreach (lanes[lane]) begin
             lanes[lane].probe_on = 0;
             lanes[lane].probe_measure = 0;
+            lanes[lane].enq_on = 0;
         end
         for (int waited = 0; waited < 1300; waited++) begin
             int left = 0;
@@ -463,16 +475,26 @@
         int dropped_before[LANES];
         watchdog_limit = 6000;
 
-        // Write the limits while one packet of class 1 to 7 goes into every queue
+        // Write the limits during the table clear, while one packet of class 1 to 7 goes into every
+        // queue. The classes go in from the highest limit down, so that the last class to expire is
+        // queued first.
         $display("cycle %0d: aging: class limit registers, one packet of class 1 to 7 in every queue", cycle);
         foreach (lanes[lane]) begin
             lanes[lane].set_hoard(1);
             lanes[lane].hold_range(0, QUEUES, 1);
-            for (int queue = 0; queue < QUEUES; queue++) push_packet(lane, queue, 1, 1 + queue % 7);
+            for (int class_index = CLASSES - 1; class_index >= 1; class_index--) begin
+                for (int queue = 0; queue < QUEUES; queue++) if (1 + queue % 7 == class_index) push_packet(lane, queue, 1, class_index);
+            end
         end
-        check_limits();
-        for (int class_index = 0; class_index < CLASSES; class_index++) write_limit(class_index, limits[class_index]);
-        expect_read(ADDRESS_CONTROL, 0, "CONTROL after reset");
+        fork
+            wait_power_up();
+            begin
+                wait_core_ready();
+                check_limits();
+                for (int class_index = 0; class_index < CLASSES; class_index++) write_limit(class_index, limits[class_index]);
+                expect_read(ADDRESS_CONTROL, 0, "CONTROL after reset");
+            end
+        join
         wait_ops();
 
         // Drop one packet from every queue, and read the counters of class 0 meanwhile, which no packet uses
@@ -676,10 +698,16 @@
             lanes[lane].deq_percent = 90;
             lanes[lane].deq_visible_only = 1;
         end
+        fork
+            wait_power_up();
+            begin
+                wait_core_ready();
+                write_limit(2, 100);
+                write_limit(3, 777);
+                write_ok(ADDRESS_CONTROL, 1);
+            end
+        join
         $display("cycle %0d: resets: traffic on every lane", cycle);
-        write_limit(2, 100);
-        write_limit(3, 777);
-        write_ok(ADDRESS_CONTROL, 1);
         wait_cycles(20);
 
         // Reset the core in mid-traffic
@@ -767,39 +795,12 @@
         if (error) qm_log::error(cycle, "CLASS_LIMIT_2 write in the first cycle after fabric reset got ERROR");
         else apply_write(ADDRESS_CLASS_LIMIT + 8, 200, ahb_end);
 
-        // Let the queues run down from here, since the checks below need no traffic
+        // Check that the fabric resets changed no setting and that the write of CLASS_LIMIT_2 in the
+        // first cycle landed. The fabric resets during writes run in the bist test, where the bus is
+        // free while the march runs.
         foreach (lanes[lane]) lanes[lane].enq_on = 0;
-
-        // Reset the fabric during writes
-        for (int offset = 0; offset < 5; offset++) begin
-            int old_value = top.settings.limit[4].current();
-            int new_value = 1000 + offset;
-            fork
-                begin
-                    bit unused;
-                    reg_write(ADDRESS_CLASS_LIMIT + 16, new_value, unused);
-                end
-                begin
-                    repeat (offset + 1) @(posedge fabric_clk);
-                    fabric_rst_n <= #0.05 0;
-                    repeat (2) @(posedge fabric_clk);
-                    fabric_rst_n <= #0.05 1;
-                end
-            join
-            wait_cycles(8);
-            read_ok(ADDRESS_CLASS_LIMIT + 16, value);
-            if (value != old_value && value != new_value) begin
-                qm_log::error(cycle, $sformatf("CLASS_LIMIT_4 reads %0d after a fabric reset during the write of %0d over %0d", value, new_value, old_value));
-            end
-            if (value != top.settings.limit[4].current()) top.write_limit(ahb_start, 4, value);
-        end
-
-        // Send IDLE and BUSY transfers, then check that neither they, the fabric resets nor the cut
-        // writes changed a setting. The write of CLASS_LIMIT_2 in the first cycle must have landed.
-        ahb_idle(ADDRESS_CLASS_LIMIT + 20, 0);
-        ahb_idle(ADDRESS_CONTROL, 1);
         check_limits();
-        expect_read(ADDRESS_CONTROL, 1, "CONTROL after the fabric resets and the IDLE and BUSY transfers");
+        expect_read(ADDRESS_CONTROL, 1, "CONTROL after the fabric resets");
 
         // Check the cells used since the reset
         drain("resets", 2000);
@@ -903,6 +904,39 @@
         wait_responses();
     endtask
 
+    // Reset the fabric during writes, then send IDLE and BUSY transfers, and check that neither they,
+    // the fabric resets nor the cut writes changed a setting
+    task automatic fabric_resets_in_writes();
+        int value;
+        $display("cycle %0d: fabric resets during writes", cycle);
+        for (int offset = 0; offset < 5; offset++) begin
+            int old_value = top.settings.limit[4].current();
+            int new_value = 1000 + offset;
+            fork
+                begin
+                    bit unused;
+                    reg_write(ADDRESS_CLASS_LIMIT + 16, new_value, unused);
+                end
+                begin
+                    repeat (offset + 1) @(posedge fabric_clk);
+                    fabric_rst_n <= #0.05 0;
+                    repeat (2) @(posedge fabric_clk);
+                    fabric_rst_n <= #0.05 1;
+                end
+            join
+            wait_cycles(8);
+            read_ok(ADDRESS_CLASS_LIMIT + 16, value);
+            if (value != old_value && value != new_value) begin
+                qm_log::error(cycle, $sformatf("CLASS_LIMIT_4 reads %0d after a fabric reset during the write of %0d over %0d", value, new_value, old_value));
+            end
+            if (value != top.settings.limit[4].current()) top.write_limit(ahb_start, 4, value);
+        end
+        ahb_idle(ADDRESS_CLASS_LIMIT + 20, 0);
+        ahb_idle(ADDRESS_CONTROL, 1);
+        check_limits();
+        expect_read(ADDRESS_CONTROL, top.control, "CONTROL after the fabric resets and the IDLE and BUSY transfers");
+    endtask
+
     // Drop mbist_mode in mid-march, against the mode rules, because nothing else at the pins makes a
     // macro fail. The collars lose those cycles' operations and each slice's table clear writes zeros
     // into the tables. Drop it for two cycles where the checkerboard r1 w0 element starts, near word
@@ -924,21 +958,25 @@
         return mask;
     endfunction
 
+    // Read BIST_STATUS back to back until it shows done, and return that value
+    task automatic wait_bist_done(output int value);
+        int polls = 0;
+        value = 0;
+        while (!value[1] && polls < 1000) begin
+            read_ok(ADDRESS_BIST_STATUS, value);
+            polls++;
+        end
+    endtask
+
     task automatic bist_glitch_run(int offset, int length, logic [47:0] expected, string what);
         int value;
-        int polls = 0;
         write_ok(ADDRESS_BIST_CONTROL, 1);
         wait_cycles(offset - (cycle - ahb_end));
         mbist_mode = 0;
         wait_cycles(length);
         mbist_mode = 1;
-        value = 0;
-        while (!value[1] && polls < 1000) begin
-            wait_cycles(16);
-            read_ok(ADDRESS_BIST_STATUS, value);
-            polls++;
-        end
-        expect_read(ADDRESS_BIST_STATUS, 6, {"BIST_STATUS after a ", what});
+        wait_bist_done(value);
+        if (value != 6) qm_log::error(cycle, $sformatf("BIST_STATUS reads %08h after a %s, expected 00000006", value, what));
         expect_read(ADDRESS_BIST_FAIL_LOW, expected[31:0], {"BIST_FAIL_LOW after a ", what});
         expect_read(ADDRESS_BIST_FAIL_HIGH, {16'd0, expected[47:32]}, {"BIST_FAIL_HIGH after a ", what});
     endtask
@@ -951,8 +989,8 @@
         logic [47:0] fail_map;
         int cycles;
         int started;
-        int polls = 0;
         watchdog_limit = 22000;
+        wait_power_up();
 
         // Start outside BIST mode, with traffic running
         foreach (lanes[lane]) begin
@@ -965,7 +1003,6 @@
             lanes[lane].deq_percent = 90;
         end
         write_ok(ADDRESS_BIST_CONTROL, 1);
-        wait_cycles(40);
         expect_read(ADDRESS_BIST_STATUS, 0, "BIST_STATUS after a start in func mode");
         expect_read(ADDRESS_BIST_CONTROL, 0, "BIST_CONTROL");
 
@@ -988,21 +1025,18 @@
         $display("cycle %0d: bist: march with mbist_mode dropped for the last reads of the link banks", cycle);
         bist_glitch_run(BIST_GLITCH_LAST_READS, BIST_GLITCH_LAST_READS_CYCLES, {48{1'b1}}, "march broken in the last reads");
 
-        // Run the march, with a second start ignored while it is busy
+        // Run the march, with a second start ignored while it is busy. The bus is free until the
+        // march ends, so the fabric resets during writes run meanwhile.
         $display("cycle %0d: bist: clean march", cycle);
         write_ok(ADDRESS_BIST_CONTROL, 1);
         started = ahb_end;
         expect_read(ADDRESS_BIST_STATUS, 1, "BIST_STATUS while the march runs");
         write_ok(ADDRESS_BIST_CONTROL, 1);
-        value = 0;
-        while (!value[1] && polls < 1000) begin
-            wait_cycles(16);
-            read_ok(ADDRESS_BIST_STATUS, value);
-            polls++;
-        end
+        fabric_resets_in_writes();
+        wait_bist_done(value);
         cycles = cycle - started;
         $display("cycle %0d: bist: done within %0d cycles of the start", cycle, cycles);
-        expect_read(ADDRESS_BIST_STATUS, 2, "BIST_STATUS after the march");
+        if (value != 2) qm_log::error(cycle, $sformatf("BIST_STATUS reads %08h after the march, expected 00000002", value));
 
         // Print each macro's result as read over AHB-Lite
         read_ok(ADDRESS_BIST_FAIL_LOW, fail_low);
@@ -1033,8 +1067,16 @@
         mbist_mode = 0;
         wait_cycles(4);
         core_rst_n = 1;
+        // Dequeue every cleared queue while the results are read
         fork
-            wait_ready("BIST exit");
+            begin
+                wait_ready("BIST exit");
+                for (int queue = 0; queue < QUEUES; queue++) begin
+                    foreach (lanes[lane]) push_deq(lane, queue);
+                end
+                wait_ops();
+                wait_responses();
+            end
             begin
                 wait_core_restart();
                 expect_read(ADDRESS_BIST_STATUS, 0, "BIST_STATUS after BIST exit");
@@ -1042,13 +1084,6 @@
                 expect_read(ADDRESS_BIST_CYCLES, 0, "BIST_CYCLES after BIST exit");
             end
         join
-
-        // Dequeue every cleared queue
-        for (int queue = 0; queue < QUEUES; queue++) begin
-            foreach (lanes[lane]) push_deq(lane, queue);
-        end
-        wait_ops();
-        wait_responses();
 
         foreach (lanes[lane]) begin
             lanes[lane].set_flows(0, 32);
@@ -1067,8 +1102,14 @@
         int value;
         watchdog_limit = 4000;
 
-        write_limit(1, CLASS_LIMIT_MAX);
-        write_ok(ADDRESS_CONTROL, 1);
+        fork
+            wait_power_up();
+            begin
+                wait_core_ready();
+                write_limit(1, CLASS_LIMIT_MAX);
+                write_ok(ADDRESS_CONTROL, 1);
+            end
+        join
         foreach (lanes[lane]) begin
             lanes[lane].set_hoard(1);
             for (int queue = 0; queue < QUEUES; queue++) lanes[lane].class_of[queue] = 0;
@@ -1130,32 +1171,8 @@
             end
         end
 
-        // Deliver from every other queue
-        $display("cycle %0d: parity: one cell through each of queues 42 to 127", cycle);
-        foreach (lanes[lane]) begin
-            for (int queue = 42; queue < QUEUES; queue++) push_packet(lane, queue, 1, 0);
-        end
-        wait_ops();
-        wait_visible(QUEUES - 1);
-        foreach (lanes[lane]) begin
-            for (int queue = 42; queue < QUEUES; queue++) push_deq(lane, queue);
-        end
-        wait_ops();
-        wait_responses();
-        foreach (lanes[lane]) begin
-            for (int queue = 42; queue < QUEUES; queue++) begin
-                if (lanes[lane].model.queues[queue].pending() != 0) begin
-                    qm_log::error(cycle, $sformatf("lane %0d: parity: queue %0d did not deliver after the error in queue %0d", lane, queue, (lane < 4) ? 40 : 41));
-                end
-            end
-        end
-
-        // Enqueue to the broken queues
-        foreach (lanes[lane]) push_packet(lane, (lane < 4) ? 40 : 41, 2, 0);
-        wait_ops();
-
-        // Read and clear the status and read the counters while the other queues drain. The walks
-        // have ended, and the drain drops nothing, since class 0 keeps the maximum limit.
+        // Read and clear the status and read the counters while the other queues deliver. The walks
+        // have ended, and no packet is dropped from here, since class 0 keeps the maximum limit.
         fork
             begin
                 wait_cycles(PARITY_SETTLE);
@@ -1173,6 +1190,29 @@
                 end
             end
             begin
+                // Deliver from every other queue
+                $display("cycle %0d: parity: one cell through each of queues 42 to 127", cycle);
+                foreach (lanes[lane]) begin
+                    for (int queue = 42; queue < QUEUES; queue++) push_packet(lane, queue, 1, 0);
+                end
+                wait_ops();
+                wait_visible(QUEUES - 1);
+                foreach (lanes[lane]) begin
+                    for (int queue = 42; queue < QUEUES; queue++) push_deq(lane, queue);
+                end
+                wait_ops();
+                wait_responses();
+                foreach (lanes[lane]) begin
+                    for (int queue = 42; queue < QUEUES; queue++) begin
+                        if (lanes[lane].model.queues[queue].pending() != 0) begin
+                            qm_log::error(cycle, $sformatf("lane %0d: parity: queue %0d did not deliver after the error in queue %0d", lane, queue, (lane < 4) ? 40 : 41));
+                        end
+                    end
+                end
+
+                // Enqueue to the broken queues
+                foreach (lanes[lane]) push_packet(lane, (lane < 4) ? 40 : 41, 2, 0);
+                wait_ops();
                 drain("parity", 1500);
                 wait_responses();
                 check_sent_cells("parity");
@@ -1218,12 +1258,18 @@
             lanes[lane].enq_budget = CELLS;
             lanes[lane].enq_on = 1;
         end
-        // Enable the sweep first, since the long packet's walk starts one tick after its first cell
-        // and frees one cell in about three cycles, which sets the length of the run
-        write_limit(3, 0);
-        write_ok(ADDRESS_CONTROL, 1);
-        write_limit(4, CLASS_LIMIT_MAX);
-        write_limit(5, 1);
+        // Enable the sweep during the table clear, since the long packet's walk starts one tick after
+        // its first cell and frees one cell in about three cycles, which sets the length of the run
+        fork
+            wait_power_up();
+            begin
+                wait_core_ready();
+                write_limit(3, 0);
+                write_ok(ADDRESS_CONTROL, 1);
+                write_limit(4, CLASS_LIMIT_MAX);
+                write_limit(5, 1);
+            end
+        join
         wait_sent(1500, "longpacket");
         foreach (lanes[lane]) lanes[lane].enq_on = 0;
         for (int lane = 4; lane < LANES; lane++) begin
@@ -1290,15 +1336,21 @@
             end
         join
 
-        drain("longpacket", 1000);
-        wait_responses();
-        check_cells("longpacket");
-        wait_cycles(DROP_SETTLE);
-        for (int lane = 0; lane < 4; lane++) begin
-            int value;
-            read_ok(ADDRESS_DROP_COUNT + 4 * (CLASSES * lane + 3), value);
-            top.check_drop_count(lane, 3, ahb_start, ahb_end, value);
-        end
+        fork
+            begin
+                drain("longpacket", 1000);
+                wait_responses();
+                check_cells("longpacket");
+            end
+            begin
+                wait_cycles(DROP_SETTLE);
+                for (int lane = 0; lane < 4; lane++) begin
+                    int value;
+                    read_ok(ADDRESS_DROP_COUNT + 4 * (CLASSES * lane + 3), value);
+                    top.check_drop_count(lane, 3, ahb_start, ahb_end, value);
+                end
+            end
+        join
     endtask
 
     // Race requests on one queue
@@ -1308,7 +1360,7 @@
             lanes[lane].set_hoard(1);
             lanes[lane].newest_first = 1;
         end
-        wait_cycles(40);
+        wait_power_up();
 
         // Enqueue back to back
         $display("cycle %0d: ordering: back-to-back enqueues", cycle);
@@ -1440,6 +1492,7 @@
         string line;
         int count = 0;
         string words[$];
+        wait_power_up();
         list = $fopen({case_folder, "/index"}, "r");
         if (list == 0) begin
             qm_log::error(cycle, $sformatf("cases: %s/index cannot be read", case_folder));
@@ -1630,7 +1683,13 @@
         bit running = 1;
         watchdog_limit = 6000;
 
-        write_ok(ADDRESS_CONTROL, 1);
+        fork
+            wait_power_up();
+            begin
+                wait_core_ready();
+                write_ok(ADDRESS_CONTROL, 1);
+            end
+        join
         fork
             begin
                 for (int epoch = 0; epoch < epochs; epoch++) begin
@@ -1645,16 +1704,22 @@
         join
         drain("random", 3000);
         wait_responses();
-        check_sent_cells("random");
-        wait_cycles(DROP_SETTLE);
-        foreach (lanes[lane]) begin
-            repeat (2) begin
-                int class_index = random.range(0, CLASSES - 1);
-                int value;
-                read_ok(ADDRESS_DROP_COUNT + 4 * (CLASSES * lane + class_index), value);
-                top.check_drop_count(lane, class_index, ahb_start, ahb_end, value);
+
+        // Read the counters while the cells come back, since no packet is dropped after the drain
+        fork
+            check_sent_cells("random");
+            begin
+                wait_cycles(DROP_SETTLE);
+                foreach (lanes[lane]) begin
+                    repeat (2) begin
+                        int class_index = random.range(0, CLASSES - 1);
+                        int value;
+                        read_ok(ADDRESS_DROP_COUNT + 4 * (CLASSES * lane + class_index), value);
+                        top.check_drop_count(lane, class_index, ahb_start, ahb_end, value);
+                    end
+                end
             end
-        end
+        join
     endtask
 
     task automatic random_epoch(int epoch);
