@@ -229,7 +229,14 @@
         // dequeues. The check at the end of the walks then sees every cell come back after a core
         // reset with cells queued.
         foreach (lanes[lane]) lanes[lane].traffic_off();
-        restart("banks reset");
+        fork
+            restart("banks reset");
+            begin
+                wait_core_restart();
+                write_limit(1, 0);
+                write_ok(ADDRESS_CONTROL, 1);
+            end
+        join
         banks_chase();
         banks_walks();
     endtask
@@ -245,8 +252,6 @@
     task automatic banks_chase();
         $display("cycle %0d: banks: walks chasing appends in bank 0", cycle);
         watchdog_limit = cycle + 4000;
-        write_limit(1, 0);
-        write_ok(ADDRESS_CONTROL, 1);
 
         // Build a backlog of bank 0 cells
         foreach (lanes[lane]) begin
@@ -303,10 +308,8 @@
         int stalls = 0;
         $display("cycle %0d: banks: single-cell streams beside four walks in the same bank, lane s in bank s mod 4", cycle);
         watchdog_limit = cycle + 2000;
-        write_limit(4, CLASS_LIMIT_MAX);
-        write_limit(3, CLASS_LIMIT_MAX);
 
-        // Queue four packets in the lane's bank
+        // Queue four packets in the lane's bank while the limits are written
         foreach (lanes[lane]) begin
             int bank = lane % 4;
             lanes[lane].traffic_off();
@@ -318,7 +321,13 @@
                 end
             end
         end
-        wait_ops();
+        fork
+            begin
+                write_limit(4, CLASS_LIMIT_MAX);
+                write_limit(3, CLASS_LIMIT_MAX);
+            end
+            wait_ops();
+        join
         wait_cycles(TICK);
 
         // Keep a pointer of the bank in hand for every packet of the stream
@@ -752,8 +761,6 @@
                 wait_core_restart();
                 check_limits();
                 expect_read(ADDRESS_CONTROL, 0, "CONTROL after core reset");
-                check_parity_status();
-                check_drop_counts(0, 1);
             end
         join
         check_credits_full("after core reset");
@@ -802,11 +809,20 @@
         check_limits();
         expect_read(ADDRESS_CONTROL, 1, "CONTROL after the fabric resets");
 
-        // Check the cells used since the reset
-        drain("resets", 2000);
-        wait_responses();
-        check_sent_cells("resets");
-        check_credits_full("resets");
+        // Check the cells used since the reset, and meanwhile the parity status and the drop counters
+        // that the core reset cleared. No packet of this traffic can age past its limit.
+        fork
+            begin
+                drain("resets", 2000);
+                wait_responses();
+                check_sent_cells("resets");
+                check_credits_full("resets");
+            end
+            begin
+                check_parity_status();
+                check_drop_counts(0, 1);
+            end
+        join
 
         // Reset the core during a read
         $display("cycle %0d: resets: core reset during an AHB read", cycle);
@@ -1683,13 +1699,8 @@
         bit running = 1;
         watchdog_limit = 6000;
 
-        fork
-            wait_power_up();
-            begin
-                wait_core_ready();
-                write_ok(ADDRESS_CONTROL, 1);
-            end
-        join
+        wait_power_up();
+        write_ok(ADDRESS_CONTROL, 1);
         fork
             begin
                 for (int epoch = 0; epoch < epochs; epoch++) begin
