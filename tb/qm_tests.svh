@@ -802,12 +802,39 @@
         if (error) qm_log::error(cycle, "CLASS_LIMIT_2 write in the first cycle after fabric reset got ERROR");
         else apply_write(ADDRESS_CLASS_LIMIT + 8, 200, ahb_end);
 
-        // Check that the fabric resets changed no setting and that the write of CLASS_LIMIT_2 in the
-        // first cycle landed. The fabric resets during writes run in the bist test, where the bus is
-        // free while the march runs.
+        // Let the queues run down from here, since the checks below need no traffic
         foreach (lanes[lane]) lanes[lane].enq_on = 0;
+
+        // Reset the fabric during writes
+        for (int offset = 0; offset < 5; offset++) begin
+            int old_value = top.settings.limit[4].current();
+            int new_value = 1000 + offset;
+            fork
+                begin
+                    bit unused;
+                    reg_write(ADDRESS_CLASS_LIMIT + 16, new_value, unused);
+                end
+                begin
+                    repeat (offset + 1) @(posedge fabric_clk);
+                    fabric_rst_n <= #0.05 0;
+                    repeat (2) @(posedge fabric_clk);
+                    fabric_rst_n <= #0.05 1;
+                end
+            join
+            wait_cycles(8);
+            read_ok(ADDRESS_CLASS_LIMIT + 16, value);
+            if (value != old_value && value != new_value) begin
+                qm_log::error(cycle, $sformatf("CLASS_LIMIT_4 reads %0d after a fabric reset during the write of %0d over %0d", value, new_value, old_value));
+            end
+            if (value != top.settings.limit[4].current()) top.write_limit(ahb_start, 4, value);
+        end
+
+        // Send IDLE and BUSY transfers, then check that neither they, the fabric resets nor the cut
+        // writes changed a setting. The write of CLASS_LIMIT_2 in the first cycle must have landed.
+        ahb_idle(ADDRESS_CLASS_LIMIT + 20, 0);
+        ahb_idle(ADDRESS_CONTROL, 1);
         check_limits();
-        expect_read(ADDRESS_CONTROL, 1, "CONTROL after the fabric resets");
+        expect_read(ADDRESS_CONTROL, 1, "CONTROL after the fabric resets and the IDLE and BUSY transfers");
 
         // Check the cells used since the reset, and meanwhile the parity status and the drop counters
         // that the core reset cleared. No packet of this traffic can age past its limit.
@@ -920,39 +947,6 @@
         wait_responses();
     endtask
 
-    // Reset the fabric during writes, then send IDLE and BUSY transfers, and check that neither they,
-    // the fabric resets nor the cut writes changed a setting
-    task automatic fabric_resets_in_writes();
-        int value;
-        $display("cycle %0d: fabric resets during writes", cycle);
-        for (int offset = 0; offset < 5; offset++) begin
-            int old_value = top.settings.limit[4].current();
-            int new_value = 1000 + offset;
-            fork
-                begin
-                    bit unused;
-                    reg_write(ADDRESS_CLASS_LIMIT + 16, new_value, unused);
-                end
-                begin
-                    repeat (offset + 1) @(posedge fabric_clk);
-                    fabric_rst_n <= #0.05 0;
-                    repeat (2) @(posedge fabric_clk);
-                    fabric_rst_n <= #0.05 1;
-                end
-            join
-            wait_cycles(8);
-            read_ok(ADDRESS_CLASS_LIMIT + 16, value);
-            if (value != old_value && value != new_value) begin
-                qm_log::error(cycle, $sformatf("CLASS_LIMIT_4 reads %0d after a fabric reset during the write of %0d over %0d", value, new_value, old_value));
-            end
-            if (value != top.settings.limit[4].current()) top.write_limit(ahb_start, 4, value);
-        end
-        ahb_idle(ADDRESS_CLASS_LIMIT + 20, 0);
-        ahb_idle(ADDRESS_CONTROL, 1);
-        check_limits();
-        expect_read(ADDRESS_CONTROL, top.control, "CONTROL after the fabric resets and the IDLE and BUSY transfers");
-    endtask
-
     // Drop mbist_mode in mid-march, against the mode rules, because nothing else at the pins makes a
     // macro fail. The collars lose those cycles' operations and each slice's table clear writes zeros
     // into the tables. Drop it for two cycles where the checkerboard r1 w0 element starts, near word
@@ -1041,14 +1035,12 @@
         $display("cycle %0d: bist: march with mbist_mode dropped for the last reads of the link banks", cycle);
         bist_glitch_run(BIST_GLITCH_LAST_READS, BIST_GLITCH_LAST_READS_CYCLES, {48{1'b1}}, "march broken in the last reads");
 
-        // Run the march, with a second start ignored while it is busy. The bus is free until the
-        // march ends, so the fabric resets during writes run meanwhile.
+        // Run the march, with a second start ignored while it is busy
         $display("cycle %0d: bist: clean march", cycle);
         write_ok(ADDRESS_BIST_CONTROL, 1);
         started = ahb_end;
         expect_read(ADDRESS_BIST_STATUS, 1, "BIST_STATUS while the march runs");
         write_ok(ADDRESS_BIST_CONTROL, 1);
-        fabric_resets_in_writes();
         wait_bist_done(value);
         cycles = cycle - started;
         $display("cycle %0d: bist: done within %0d cycles of the start", cycle, cycles);
