@@ -229,14 +229,7 @@
         // dequeues. The check at the end of the walks then sees every cell come back after a core
         // reset with cells queued.
         foreach (lanes[lane]) lanes[lane].traffic_off();
-        fork
-            restart("banks reset");
-            begin
-                wait_core_restart();
-                write_limit(1, 0);
-                write_ok(ADDRESS_CONTROL, 1);
-            end
-        join
+        restart("banks reset");
         banks_chase();
         banks_walks();
     endtask
@@ -252,6 +245,8 @@
     task automatic banks_chase();
         $display("cycle %0d: banks: walks chasing appends in bank 0", cycle);
         watchdog_limit = cycle + 4000;
+        write_limit(1, 0);
+        write_ok(ADDRESS_CONTROL, 1);
 
         // Build a backlog of bank 0 cells
         foreach (lanes[lane]) begin
@@ -308,8 +303,10 @@
         int stalls = 0;
         $display("cycle %0d: banks: single-cell streams beside four walks in the same bank, lane s in bank s mod 4", cycle);
         watchdog_limit = cycle + 2000;
+        write_limit(4, CLASS_LIMIT_MAX);
+        write_limit(3, CLASS_LIMIT_MAX);
 
-        // Queue four packets in the lane's bank while the limits are written
+        // Queue four packets in the lane's bank
         foreach (lanes[lane]) begin
             int bank = lane % 4;
             lanes[lane].traffic_off();
@@ -321,13 +318,7 @@
                 end
             end
         end
-        fork
-            begin
-                write_limit(4, CLASS_LIMIT_MAX);
-                write_limit(3, CLASS_LIMIT_MAX);
-            end
-            wait_ops();
-        join
+        wait_ops();
         wait_cycles(TICK);
 
         // Keep a pointer of the bank in hand for every packet of the stream
