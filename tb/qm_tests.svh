@@ -96,6 +96,7 @@
     // Run full rate on every lane
     task automatic test_workload();
         watchdog_limit = 3000;
+        wait_power_up();
         foreach (lanes[lane]) begin
             lanes[lane].set_flows(0, 32);
             lanes[lane].flows_random = 1;
@@ -132,8 +133,14 @@
     // Run short packets with one class held and dropped
     task automatic test_shallow();
         watchdog_limit = 3000;
-        write_limit(5, 1);
-        write_ok(ADDRESS_CONTROL, 1);
+        fork
+            wait_power_up();
+            begin
+                wait_core_ready();
+                write_limit(5, 1);
+                write_ok(ADDRESS_CONTROL, 1);
+            end
+        join
         foreach (lanes[lane]) begin
             lanes[lane].set_flows(0, QUEUES);
             lanes[lane].flows_random = 1;
@@ -165,6 +172,7 @@
     // Spread the banks, then hold 990 cells
     task automatic test_banks();
         watchdog_limit = 6000;
+        wait_power_up();
         foreach (lanes[lane]) begin
             lanes[lane].set_flows(0, 12);
             lanes[lane].packet_min = 8;
@@ -363,6 +371,7 @@
 
         // Take the free stream from the first credit, since the probes below wait for its end
         foreach (lanes[lane]) lanes[lane].set_hoard(1);
+        wait_power_up();
         write_limit(0, CLASS_LIMIT_MAX);
         write_limit(1, 0);
         write_limit(2, 0);
@@ -426,9 +435,12 @@
         start_window();
         wait_cycles(1300);
         stop_window();
+        // Stop the enqueues but keep dequeuing at 80% while the last probes wait, so that they see
+        // the same load and the backlog is mostly gone before the drain
         foreach (lanes[lane]) begin
             lanes[lane].probe_on = 0;
             lanes[lane].probe_measure = 0;
+            lanes[lane].enq_on = 0;
         end
         for (int waited = 0; waited < 1300; waited++) begin
             int left = 0;
@@ -463,16 +475,26 @@
         int dropped_before[LANES];
         watchdog_limit = 6000;
 
-        // Write the limits while one packet of class 1 to 7 goes into every queue
+        // Write the limits during the table clear, while one packet of class 1 to 7 goes into every
+        // queue. The classes go in from the highest limit down, so that the last class to expire is
+        // queued first.
         $display("cycle %0d: aging: class limit registers, one packet of class 1 to 7 in every queue", cycle);
         foreach (lanes[lane]) begin
             lanes[lane].set_hoard(1);
             lanes[lane].hold_range(0, QUEUES, 1);
-            for (int queue = 0; queue < QUEUES; queue++) push_packet(lane, queue, 1, 1 + queue % 7);
+            for (int class_index = CLASSES - 1; class_index >= 1; class_index--) begin
+                for (int queue = 0; queue < QUEUES; queue++) if (1 + queue % 7 == class_index) push_packet(lane, queue, 1, class_index);
+            end
         end
-        check_limits();
-        for (int class_index = 0; class_index < CLASSES; class_index++) write_limit(class_index, limits[class_index]);
-        expect_read(ADDRESS_CONTROL, 0, "CONTROL after reset");
+        fork
+            wait_power_up();
+            begin
+                wait_core_ready();
+                check_limits();
+                for (int class_index = 0; class_index < CLASSES; class_index++) write_limit(class_index, limits[class_index]);
+                expect_read(ADDRESS_CONTROL, 0, "CONTROL after reset");
+            end
+        join
         wait_ops();
 
         // Drop one packet from every queue, and read the counters of class 0 meanwhile, which no packet uses
@@ -676,10 +698,16 @@
             lanes[lane].deq_percent = 90;
             lanes[lane].deq_visible_only = 1;
         end
+        fork
+            wait_power_up();
+            begin
+                wait_core_ready();
+                write_limit(2, 100);
+                write_limit(3, 777);
+                write_ok(ADDRESS_CONTROL, 1);
+            end
+        join
         $display("cycle %0d: resets: traffic on every lane", cycle);
-        write_limit(2, 100);
-        write_limit(3, 777);
-        write_ok(ADDRESS_CONTROL, 1);
         wait_cycles(20);
 
         // Reset the core in mid-traffic
@@ -724,8 +752,6 @@
                 wait_core_restart();
                 check_limits();
                 expect_read(ADDRESS_CONTROL, 0, "CONTROL after core reset");
-                check_parity_status();
-                check_drop_counts(0, 1);
             end
         join
         check_credits_full("after core reset");
@@ -801,11 +827,20 @@
         check_limits();
         expect_read(ADDRESS_CONTROL, 1, "CONTROL after the fabric resets and the IDLE and BUSY transfers");
 
-        // Check the cells used since the reset
-        drain("resets", 2000);
-        wait_responses();
-        check_sent_cells("resets");
-        check_credits_full("resets");
+        // Check the cells used since the reset, and meanwhile the parity status and the drop counters
+        // that the core reset cleared. No packet of this traffic can age past its limit.
+        fork
+            begin
+                drain("resets", 2000);
+                wait_responses();
+                check_sent_cells("resets");
+                check_credits_full("resets");
+            end
+            begin
+                check_parity_status();
+                check_drop_counts(0, 1);
+            end
+        join
 
         // Reset the core during a read
         $display("cycle %0d: resets: core reset during an AHB read", cycle);
@@ -924,21 +959,25 @@
         return mask;
     endfunction
 
+    // Read BIST_STATUS back to back until it shows done, and return that value
+    task automatic wait_bist_done(output int value);
+        int polls = 0;
+        value = 0;
+        while (!value[1] && polls < 1000) begin
+            read_ok(ADDRESS_BIST_STATUS, value);
+            polls++;
+        end
+    endtask
+
     task automatic bist_glitch_run(int offset, int length, logic [47:0] expected, string what);
         int value;
-        int polls = 0;
         write_ok(ADDRESS_BIST_CONTROL, 1);
         wait_cycles(offset - (cycle - ahb_end));
         mbist_mode = 0;
         wait_cycles(length);
         mbist_mode = 1;
-        value = 0;
-        while (!value[1] && polls < 1000) begin
-            wait_cycles(16);
-            read_ok(ADDRESS_BIST_STATUS, value);
-            polls++;
-        end
-        expect_read(ADDRESS_BIST_STATUS, 6, {"BIST_STATUS after a ", what});
+        wait_bist_done(value);
+        if (value != 6) qm_log::error(cycle, $sformatf("BIST_STATUS reads %08h after a %s, expected 00000006", value, what));
         expect_read(ADDRESS_BIST_FAIL_LOW, expected[31:0], {"BIST_FAIL_LOW after a ", what});
         expect_read(ADDRESS_BIST_FAIL_HIGH, {16'd0, expected[47:32]}, {"BIST_FAIL_HIGH after a ", what});
     endtask
@@ -951,8 +990,8 @@
         logic [47:0] fail_map;
         int cycles;
         int started;
-        int polls = 0;
         watchdog_limit = 22000;
+        wait_power_up();
 
         // Start outside BIST mode, with traffic running
         foreach (lanes[lane]) begin
@@ -965,7 +1004,6 @@
             lanes[lane].deq_percent = 90;
         end
         write_ok(ADDRESS_BIST_CONTROL, 1);
-        wait_cycles(40);
         expect_read(ADDRESS_BIST_STATUS, 0, "BIST_STATUS after a start in func mode");
         expect_read(ADDRESS_BIST_CONTROL, 0, "BIST_CONTROL");
 
@@ -994,15 +1032,10 @@
         started = ahb_end;
         expect_read(ADDRESS_BIST_STATUS, 1, "BIST_STATUS while the march runs");
         write_ok(ADDRESS_BIST_CONTROL, 1);
-        value = 0;
-        while (!value[1] && polls < 1000) begin
-            wait_cycles(16);
-            read_ok(ADDRESS_BIST_STATUS, value);
-            polls++;
-        end
+        wait_bist_done(value);
         cycles = cycle - started;
         $display("cycle %0d: bist: done within %0d cycles of the start", cycle, cycles);
-        expect_read(ADDRESS_BIST_STATUS, 2, "BIST_STATUS after the march");
+        if (value != 2) qm_log::error(cycle, $sformatf("BIST_STATUS reads %08h after the march, expected 00000002", value));
 
         // Print each macro's result as read over AHB-Lite
         read_ok(ADDRESS_BIST_FAIL_LOW, fail_low);
@@ -1033,8 +1066,16 @@
         mbist_mode = 0;
         wait_cycles(4);
         core_rst_n = 1;
+        // Dequeue every cleared queue while the results are read
         fork
-            wait_ready("BIST exit");
+            begin
+                wait_ready("BIST exit");
+                for (int queue = 0; queue < QUEUES; queue++) begin
+                    foreach (lanes[lane]) push_deq(lane, queue);
+                end
+                wait_ops();
+                wait_responses();
+            end
             begin
                 wait_core_restart();
                 expect_read(ADDRESS_BIST_STATUS, 0, "BIST_STATUS after BIST exit");
@@ -1042,13 +1083,6 @@
                 expect_read(ADDRESS_BIST_CYCLES, 0, "BIST_CYCLES after BIST exit");
             end
         join
-
-        // Dequeue every cleared queue
-        for (int queue = 0; queue < QUEUES; queue++) begin
-            foreach (lanes[lane]) push_deq(lane, queue);
-        end
-        wait_ops();
-        wait_responses();
 
         foreach (lanes[lane]) begin
             lanes[lane].set_flows(0, 32);
@@ -1067,8 +1101,14 @@
         int value;
         watchdog_limit = 4000;
 
-        write_limit(1, CLASS_LIMIT_MAX);
-        write_ok(ADDRESS_CONTROL, 1);
+        fork
+            wait_power_up();
+            begin
+                wait_core_ready();
+                write_limit(1, CLASS_LIMIT_MAX);
+                write_ok(ADDRESS_CONTROL, 1);
+            end
+        join
         foreach (lanes[lane]) begin
             lanes[lane].set_hoard(1);
             for (int queue = 0; queue < QUEUES; queue++) lanes[lane].class_of[queue] = 0;
@@ -1130,32 +1170,8 @@
             end
         end
 
-        // Deliver from every other queue
-        $display("cycle %0d: parity: one cell through each of queues 42 to 127", cycle);
-        foreach (lanes[lane]) begin
-            for (int queue = 42; queue < QUEUES; queue++) push_packet(lane, queue, 1, 0);
-        end
-        wait_ops();
-        wait_visible(QUEUES - 1);
-        foreach (lanes[lane]) begin
-            for (int queue = 42; queue < QUEUES; queue++) push_deq(lane, queue);
-        end
-        wait_ops();
-        wait_responses();
-        foreach (lanes[lane]) begin
-            for (int queue = 42; queue < QUEUES; queue++) begin
-                if (lanes[lane].model.queues[queue].pending() != 0) begin
-                    qm_log::error(cycle, $sformatf("lane %0d: parity: queue %0d did not deliver after the error in queue %0d", lane, queue, (lane < 4) ? 40 : 41));
-                end
-            end
-        end
-
-        // Enqueue to the broken queues
-        foreach (lanes[lane]) push_packet(lane, (lane < 4) ? 40 : 41, 2, 0);
-        wait_ops();
-
-        // Read and clear the status and read the counters while the other queues drain. The walks
-        // have ended, and the drain drops nothing, since class 0 keeps the maximum limit.
+        // Read and clear the status and read the counters while the other queues deliver. The walks
+        // have ended, and no packet is dropped from here, since class 0 keeps the maximum limit.
         fork
             begin
                 wait_cycles(PARITY_SETTLE);
@@ -1173,6 +1189,29 @@
                 end
             end
             begin
+                // Deliver from every other queue
+                $display("cycle %0d: parity: one cell through each of queues 42 to 127", cycle);
+                foreach (lanes[lane]) begin
+                    for (int queue = 42; queue < QUEUES; queue++) push_packet(lane, queue, 1, 0);
+                end
+                wait_ops();
+                wait_visible(QUEUES - 1);
+                foreach (lanes[lane]) begin
+                    for (int queue = 42; queue < QUEUES; queue++) push_deq(lane, queue);
+                end
+                wait_ops();
+                wait_responses();
+                foreach (lanes[lane]) begin
+                    for (int queue = 42; queue < QUEUES; queue++) begin
+                        if (lanes[lane].model.queues[queue].pending() != 0) begin
+                            qm_log::error(cycle, $sformatf("lane %0d: parity: queue %0d did not deliver after the error in queue %0d", lane, queue, (lane < 4) ? 40 : 41));
+                        end
+                    end
+                end
+
+                // Enqueue to the broken queues
+                foreach (lanes[lane]) push_packet(lane, (lane < 4) ? 40 : 41, 2, 0);
+                wait_ops();
                 drain("parity", 1500);
                 wait_responses();
                 check_sent_cells("parity");
@@ -1242,12 +1281,18 @@
             watch_long_walk();
         join_none
 
-        // Enable the sweep first, since the long packet's walk starts one tick after its first cell
-        // and frees one cell in about three cycles, which sets the length of the run
-        write_limit(3, 0);
-        write_ok(ADDRESS_CONTROL, 1);
-        write_limit(4, CLASS_LIMIT_MAX);
-        write_limit(5, 1);
+        // Enable the sweep during the table clear, since the long packet's walk starts one tick after
+        // its first cell and frees one cell in about three cycles, which sets the length of the run
+        fork
+            wait_power_up();
+            begin
+                wait_core_ready();
+                write_limit(3, 0);
+                write_ok(ADDRESS_CONTROL, 1);
+                write_limit(4, CLASS_LIMIT_MAX);
+                write_limit(5, 1);
+            end
+        join
         wait_sent(1500, "longpacket");
         foreach (lanes[lane]) lanes[lane].enq_on = 0;
         for (int lane = 4; lane < LANES; lane++) begin
@@ -1321,15 +1366,21 @@
             end
         join
 
-        drain("longpacket", 1000);
-        wait_responses();
-        check_cells("longpacket");
-        wait_cycles(DROP_SETTLE);
-        for (int lane = 0; lane < 4; lane++) begin
-            int value;
-            read_ok(ADDRESS_DROP_COUNT + 4 * (CLASSES * lane + 3), value);
-            top.check_drop_count(lane, 3, ahb_start, ahb_end, value);
-        end
+        fork
+            begin
+                drain("longpacket", 1000);
+                wait_responses();
+                check_cells("longpacket");
+            end
+            begin
+                wait_cycles(DROP_SETTLE);
+                for (int lane = 0; lane < 4; lane++) begin
+                    int value;
+                    read_ok(ADDRESS_DROP_COUNT + 4 * (CLASSES * lane + 3), value);
+                    top.check_drop_count(lane, 3, ahb_start, ahb_end, value);
+                end
+            end
+        join
     endtask
 
     localparam int HOLDER_QUEUE = 50;
@@ -1344,7 +1395,7 @@
             lanes[lane].set_hoard(1);
             lanes[lane].newest_first = 1;
         end
-        wait_cycles(40);
+        wait_power_up();
 
         // Enqueue back to back
         $display("cycle %0d: ordering: back-to-back enqueues", cycle);
@@ -1505,6 +1556,7 @@
         string line;
         int count = 0;
         string words[$];
+        wait_power_up();
         list = $fopen({case_folder, "/index"}, "r");
         if (list == 0) begin
             qm_log::error(cycle, $sformatf("cases: %s/index cannot be read", case_folder));
@@ -1695,6 +1747,7 @@
         bit running = 1;
         watchdog_limit = 6000;
 
+        wait_power_up();
         write_ok(ADDRESS_CONTROL, 1);
         fork
             begin
@@ -1710,16 +1763,22 @@
         join
         drain("random", 3000);
         wait_responses();
-        check_sent_cells("random");
-        wait_cycles(DROP_SETTLE);
-        foreach (lanes[lane]) begin
-            repeat (2) begin
-                int class_index = random.range(0, CLASSES - 1);
-                int value;
-                read_ok(ADDRESS_DROP_COUNT + 4 * (CLASSES * lane + class_index), value);
-                top.check_drop_count(lane, class_index, ahb_start, ahb_end, value);
+
+        // Read the counters while the cells come back, since no packet is dropped after the drain
+        fork
+            check_sent_cells("random");
+            begin
+                wait_cycles(DROP_SETTLE);
+                foreach (lanes[lane]) begin
+                    repeat (2) begin
+                        int class_index = random.range(0, CLASSES - 1);
+                        int value;
+                        read_ok(ADDRESS_DROP_COUNT + 4 * (CLASSES * lane + class_index), value);
+                        top.check_drop_count(lane, class_index, ahb_start, ahb_end, value);
+                    end
+                end
             end
-        end
+        join
     endtask
 
     task automatic random_epoch(int epoch);
