@@ -30,8 +30,18 @@ route_globally $report_dir/congestion.rpt
 note [format "global route done: setup WNS %.1f ps" [worst_slack -max -corner [lindex $flow_corners 0]]]
 
 # Repair on the first route's parasitics, then route every net again. The
-# router's incremental update stopped this stage with GRT-0228 (an edge
-# usage of 65,535) on the nets that the repair had changed.
+# router's incremental updates during the repair stopped this stage with
+# GRT-0228 (an edge usage of 65,535) and GRT-0183 (a heap underflow in the
+# 3D maze route of a changed net running round a slice), so the repair
+# never calls the router. Read the route's parasitics back over placement
+# estimates: the nets that the repair changes are estimated from placement
+# until the next route.
+estimate_parasitics -global_routing -spef_file $build_dir/5_global_route_first.spef
+estimate_parasitics -placement
+foreach corner $flow_corners {
+    read_spef -corner $corner $build_dir/5_global_route_first_$corner.spef
+}
+note [format "first route's parasitics read back: setup WNS %.1f ps" [worst_slack -max -corner [lindex $flow_corners 0]]]
 repair_round $hold_margin
 set text [route_globally $report_dir/congestion_repair.rpt]
 global_connect
