@@ -152,7 +152,7 @@
             for (int queue = 0; queue < QUEUES; queue++) lanes[lane].hold[queue] = lanes[lane].class_of[queue] == 5;
         end
         $display("cycle %0d: shallow: 1 to 3 cell packets on 128 queues, class 5 held and dropped", cycle);
-        wait_cycles(200);
+        wait_cycles(50);
         start_window();
         wait_cycles(800);
         stop_window();
@@ -467,6 +467,7 @@
 
     // Check limits, drops and counters
     bit aging_class_4_final = 0;
+    bit aging_held_settled = 0;
     bit aging_counts_read = 0;
 
     task automatic test_aging();
@@ -497,14 +498,29 @@
         join
         wait_ops();
 
-        // Drop one packet from every queue, and read the counters of class 0 meanwhile, which no packet uses
+        // Drop one packet from every queue. Meanwhile saturate CLASS_LIMIT_7 and read the counters of
+        // class 0, which no packet uses.
         write_ok(ADDRESS_CONTROL, 1);
         fork
             wait_queues_empty(0, QUEUES, 1024 + 8 * TICK + 300, "aging every queue");
-            check_class_drop_counts(0);
+            begin
+                // Restore the limit long before the class 7 packets expire at 7 ticks
+                foreach (saturating[index]) begin
+                    write_limit(7, saturating[index]);
+                    expect_read(ADDRESS_CLASS_LIMIT + 4 * 7, CLASS_LIMIT_MAX, "CLASS_LIMIT_7 after a write above the maximum");
+                end
+                write_limit(7, limits[7]);
+                check_class_drop_counts(0);
+            end
         join
         write_ok(ADDRESS_CONTROL, 0);
         wait_cycles(LIMIT_SETTLE);
+
+        // Lower the limits of classes 4 to 7 to 2 ticks while the cells pass, so that every held
+        // packet below has expired after 3 ticks
+        fork
+            for (int class_index = 4; class_index < CLASSES; class_index++) write_limit(class_index, 2);
+        join_none
 
         // Pass one cell through every queue, since each walk must have unlocked its queue. The
         // scheduler dequeues each queue once its cell is visible, while ingress sends the next.
@@ -561,18 +577,11 @@
         foreach (lanes[lane]) push_deq(lane, 90);
         wait_ops();
 
-        // Check for drops while disabled, and saturate and read back the limits meanwhile
+        // Check for drops while disabled, and read back the limits meanwhile
         foreach (lanes[lane]) dropped_before[lane] = lanes[lane].model.dropped_total;
         fork
-            wait_cycles(8 * TICK);
-            begin
-                foreach (saturating[index]) begin
-                    write_limit(7, saturating[index]);
-                    expect_read(ADDRESS_CLASS_LIMIT + 4 * 7, CLASS_LIMIT_MAX, "CLASS_LIMIT_7 after a write above the maximum");
-                end
-                write_limit(7, limits[7]);
-                check_limits();
-            end
+            wait_cycles(3 * TICK);
+            check_limits();
         join
         foreach (lanes[lane]) begin
             if (lanes[lane].model.dropped_total != dropped_before[lane]) qm_log::error(cycle, $sformatf("lane %0d: aging: drops with the sweep disabled", lane));
@@ -581,24 +590,34 @@
         $display("cycle %0d: aging: sweep enabled", cycle);
         write_ok(ADDRESS_CONTROL, 1);
         expect_read(ADDRESS_CONTROL, 1, "CONTROL");
+
+        // Read each counter once its class has had its last drop. The reads share the bus with the
+        // steps below, which only need their writes in order. Queue 80 holds packets of classes 3 and 6.
+        fork
+            begin
+                $display("cycle %0d: aging: reading the drop counters of classes 1 to 3, 5 and 6 as their queues empty", cycle);
+                for (int class_index = 1; class_index < CLASSES; class_index++) begin
+                    if (class_index == 4 || class_index == 7) continue;
+                    wait_emptied(0, LANES, 64 + class_index, 1, 1024 + 8 * TICK + 300, "aging");
+                    if (class_index == 3 || class_index == 6) wait_emptied(0, LANES, 80, 1, 1024 + 8 * TICK + 300, "aging");
+                    if (!aging_held_settled) wait_cycles(DROP_SETTLE);
+                    check_class_drop_counts(class_index);
+                end
+                wait (aging_class_4_final);
+                check_class_drop_counts(4);
+                aging_counts_read = 1;
+            end
+        join_none
+
         wait_queues_empty(65, 7, 1024 + 8 * TICK + 300, "aging");
         wait_queues_empty(80, 1, 100, "aging");
         foreach (lanes[lane]) begin
             if (lanes[lane].model.queues[90].pending() != 2) qm_log::error(cycle, $sformatf("lane %0d: aging: the started packet lost cells", lane));
         end
-
-        // Read each counter once its class has had its last drop. The reads share the bus with the
-        // steps below, which only need their writes in order.
         fork
             begin
                 wait_cycles(DROP_SETTLE);
-                $display("cycle %0d: aging: reading the drop counters of classes 1 to 3, 5 and 6", cycle);
-                for (int class_index = 1; class_index < CLASSES; class_index++) begin
-                    if (class_index != 4 && class_index != 7) check_class_drop_counts(class_index);
-                end
-                wait (aging_class_4_final);
-                check_class_drop_counts(4);
-                aging_counts_read = 1;
+                aging_held_settled = 1;
             end
         join_none
 
@@ -827,20 +846,11 @@
         check_limits();
         expect_read(ADDRESS_CONTROL, 1, "CONTROL after the fabric resets and the IDLE and BUSY transfers");
 
-        // Check the cells used since the reset, and meanwhile the parity status and the drop counters
-        // that the core reset cleared. No packet of this traffic can age past its limit.
-        fork
-            begin
-                drain("resets", 2000);
-                wait_responses();
-                check_sent_cells("resets");
-                check_credits_full("resets");
-            end
-            begin
-                check_parity_status();
-                check_drop_counts(0, 1);
-            end
-        join
+        // Check the cells used since the reset
+        drain("resets", 2000);
+        wait_responses();
+        check_sent_cells("resets");
+        check_credits_full("resets");
 
         // Reset the core during a read
         $display("cycle %0d: resets: core reset during an AHB read", cycle);
@@ -924,18 +934,26 @@
         test_mode = 0;
         wait_cycles(6);
         core_rst_n = 1;
+        // Read the parity status and the drop counters that the core resets cleared during the table
+        // clear, when the bus is otherwise idle. No packet of this run can age past its limit.
         fork
-            wait_ready("core reset leaving test mode");
-            wait_core_restart();
+            begin
+                wait_ready("core reset leaving test mode");
+                foreach (lanes[lane]) begin
+                    lanes[lane].set_flows(0, 16);
+                    lanes[lane].enq_on = 1;
+                    lanes[lane].deq_on = 1;
+                end
+                wait_cycles(30);
+                drain("resets after test mode", 1000);
+                wait_responses();
+            end
+            begin
+                wait_core_restart();
+                check_parity_status();
+                check_drop_counts(0, 1);
+            end
         join
-        foreach (lanes[lane]) begin
-            lanes[lane].set_flows(0, 16);
-            lanes[lane].enq_on = 1;
-            lanes[lane].deq_on = 1;
-        end
-        wait_cycles(30);
-        drain("resets after test mode", 1000);
-        wait_responses();
     endtask
 
     // Drop mbist_mode in mid-march, against the mode rules, because nothing else at the pins makes a
@@ -1220,9 +1238,13 @@
 
         // Use the broken queues again after a core reset
         $display("cycle %0d: parity: core reset clears the broken queues", cycle);
-        restart("parity reset");
-        wait_core_ready();
-        expect_read(ADDRESS_PARITY_STATUS, 0, "PARITY_STATUS after core reset");
+        fork
+            restart("parity reset");
+            begin
+                wait_core_restart();
+                expect_read(ADDRESS_PARITY_STATUS, 0, "PARITY_STATUS after core reset");
+            end
+        join
         foreach (lanes[lane]) push_packet(lane, (lane < 4) ? 40 : 41, 2, 0);
         wait_ops();
         wait_visible(40);
@@ -1745,10 +1767,17 @@
     task automatic test_random();
         int epochs = 4;
         bit running = 1;
+        bit drained = 0;
+        int counter_classes[LANES][2];
         watchdog_limit = 6000;
 
-        wait_power_up();
-        write_ok(ADDRESS_CONTROL, 1);
+        fork
+            wait_power_up();
+            begin
+                wait_core_ready();
+                write_ok(ADDRESS_CONTROL, 1);
+            end
+        join
         fork
             begin
                 for (int epoch = 0; epoch < epochs; epoch++) begin
@@ -1761,24 +1790,37 @@
                 while (running) random_access();
             end
         join
-        drain("random", 3000);
-        wait_responses();
+        // Draw the counters to read
+        foreach (lanes[lane]) begin
+            foreach (counter_classes[lane][index]) counter_classes[lane][index] = random.range(0, CLASSES - 1);
+        end
 
-        // Read the counters while the cells come back, since no packet is dropped after the drain
+        // Read the counters of classes 0 to 3 during the drain, since their limits stay at the maximum
+        // and they never drop. The others are read once the drain ends, while the cells come back.
         fork
-            check_sent_cells("random");
             begin
+                drain("random", 3000);
+                wait_responses();
+                drained = 1;
+                check_sent_cells("random");
+            end
+            begin
+                foreach (lanes[lane]) begin
+                    foreach (counter_classes[lane][index]) if (counter_classes[lane][index] < 4) check_one_drop_count(lane, counter_classes[lane][index]);
+                end
+                wait (drained);
                 wait_cycles(DROP_SETTLE);
                 foreach (lanes[lane]) begin
-                    repeat (2) begin
-                        int class_index = random.range(0, CLASSES - 1);
-                        int value;
-                        read_ok(ADDRESS_DROP_COUNT + 4 * (CLASSES * lane + class_index), value);
-                        top.check_drop_count(lane, class_index, ahb_start, ahb_end, value);
-                    end
+                    foreach (counter_classes[lane][index]) if (counter_classes[lane][index] >= 4) check_one_drop_count(lane, counter_classes[lane][index]);
                 end
             end
         join
+    endtask
+
+    task automatic check_one_drop_count(int lane, int class_index);
+        int value;
+        read_ok(ADDRESS_DROP_COUNT + 4 * (CLASSES * lane + class_index), value);
+        top.check_drop_count(lane, class_index, ahb_start, ahb_end, value);
     endtask
 
     task automatic random_epoch(int epoch);
@@ -1811,10 +1853,14 @@
             random_pause = 1;
             while (ahb_busy) wait_cycles(1);
             core_reset_pulse(random.range(2, 12));
-            wait_ready("random core reset");
-            wait_core_ready();
-            write_ok(ADDRESS_CONTROL, 1);
-            for (int class_index = 4; class_index < CLASSES; class_index++) write_limit(class_index, random.range(0, 6));
+            fork
+                wait_ready("random core reset");
+                begin
+                    wait_core_restart();
+                    write_ok(ADDRESS_CONTROL, 1);
+                    for (int class_index = 4; class_index < CLASSES; class_index++) write_limit(class_index, random.range(0, 6));
+                end
+            join
             foreach (lanes[lane]) begin
                 lanes[lane].enq_on = 1;
                 lanes[lane].deq_on = 1;
