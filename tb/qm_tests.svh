@@ -152,7 +152,7 @@
             for (int queue = 0; queue < QUEUES; queue++) lanes[lane].hold[queue] = lanes[lane].class_of[queue] == 5;
         end
         $display("cycle %0d: shallow: 1 to 3 cell packets on 128 queues, class 5 held and dropped", cycle);
-        wait_cycles(50);
+        wait_cycles(200);
         start_window();
         wait_cycles(800);
         stop_window();
