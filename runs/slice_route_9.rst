@@ -1,5 +1,5 @@
-qm_slice: scan chains ordered by clock leaf (not yet routed in detail)
-======================================================================
+qm_slice: scan chains ordered by clock leaf, routed in detail
+=============================================================
 
 Every build of the slice so far put about 6,900 to 7,700 hold buffers on
 the scan inputs in the clock tree stage, and their count moved the cell
@@ -75,9 +75,22 @@ Commit 6b538fe adopts the nearest-neighbour order and a growth allowance
 of 1.078. A detailed route of that commit's global route database was
 started at 6 threads in the scratch worktree (``make THREADS=6
 views-slice``) beside other runs, reached 80% of its first pass in 65
-minutes with 12,335 violations, and was stopped before it ended. The
-routed slice, its routed repair, final stage and sign-off, and a top on its
-views are still to come. The released figures of both levels still stand
+minutes with 12,335 violations, and was stopped before it ended. A second
+detailed route of the same database, at 8 threads from the build folder with
+``make THREADS=8 views-slice`` at commit 01731b4 (whose slice flow is that
+of 6b538fe), ended clean:
+
+.. code-block:: text
+
+   Number of violations = 22052.   (first pass)
+   Number of violations = 2896.    (second pass; 2860 in slice_route_6)
+   Number of violations = 0.
+   qm_slice route: detailed route done with 0 violations
+
+It took 5 h 21 min beside other runs (4 h 6 min for ``slice_route_6``),
+peaking at 27.4 GB. The routed repair stage had started when the session's
+work stopped, so the routed repair, final stage, views and sign-off, and a
+top on its views are still to come. The released figures of both levels still stand
 on ``slice_route_6``.
 
 The top's floorplan on this slice's early views stopped at first, since

@@ -8,7 +8,7 @@ The picture is the placement density of the routed top of `top_route_8`, with th
 
 ## Targets and results
 
-The design is not signed off. Bench figures come from the sign-off runs named in the table. Flow runs are recorded in `runs/`: `so_slice_4` is the full sign-off run of the routed slice of `slice_route_6`, rebuilt from an empty build folder with the 800 um lane budgets and its port buffers at the pins, and `so_top_8` the sign-off run, with every check but drc, of the routed top of `top_route_8`, rebuilt on that slice's views. `so_top_8b` is the same run on `top_route_8b`, which is `top_route_8`'s routed database after the last Vt swap pass that the Makefile now runs (18 cells changed Vt, no wire moved). drc passed on the GDS of `top_route_8` (`so_top_8_drc2`, 572 of the die's 2,856 windows); it was not run again on `top_route_8b`. Rows that still name `so_top_7` or `top_route_7` are figures of the earlier top on the slice of `slice_route_4c`, where later runs did not measure them again. Timing figures rest on the SRAMs' typical-only views, so they are estimates. The top's sign-off times each slice from its Liberty view, and the project's flat timing times both levels together, with the slice-side wires stitched into each net that crosses a slice pin. The flow has moved on since these runs: commit 6b538fe orders the slice's scan chains by clock leaf and shrinks its core (`slice_route_9`, not yet routed in detail), and commit 22ebbf8 keeps clock nets out of the top's long-wire splits. Neither is in a signed-off run yet. `top_route_9`, a top release on `slice_route_6` with the new views, was lost in its second routed pass, so the top's figures below still come from `top_route_8b`.
+The design is not signed off. Bench figures come from the sign-off runs named in the table. Flow runs are recorded in `runs/`: `so_slice_4` is the full sign-off run of the routed slice of `slice_route_6`, rebuilt from an empty build folder with the 800 um lane budgets and its port buffers at the pins, and `so_top_8` the sign-off run, with every check but drc, of the routed top of `top_route_8`, rebuilt on that slice's views. `so_top_8b` is the same run on `top_route_8b`, which is `top_route_8`'s routed database after the last Vt swap pass that the Makefile now runs (18 cells changed Vt, no wire moved). drc passed on the GDS of `top_route_8` (`so_top_8_drc2`, 572 of the die's 2,856 windows); it was not run again on `top_route_8b`. Rows that still name `so_top_7` or `top_route_7` are figures of the earlier top on the slice of `slice_route_4c`, where later runs did not measure them again. Timing figures rest on the SRAMs' typical-only views, so they are estimates. The top's sign-off times each slice from its Liberty view, and the project's flat timing times both levels together, with the slice-side wires stitched into each net that crosses a slice pin. The flow has moved on since these runs: commit 6b538fe orders the slice's scan chains by clock leaf and shrinks its core (`slice_route_9`, since routed in detail with 0 violations, its routed repair not yet run), and commit 22ebbf8 keeps clock nets out of the top's long-wire splits. Neither is in a signed-off run yet. `top_route_9`, a top release on `slice_route_6` with the new views, was lost in its second routed pass, so the top's figures below still come from `top_route_8b`.
 
 | Target | Requirement | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -21,7 +21,7 @@ The design is not signed off. Bench figures come from the sign-off runs named in
 | Enqueues and dequeues per slice | one of each per cycle | 1,000 and 1,000 per 1,000 cycles | so_slice_4 | 38203f5 |
 | Age sweep at 80% dequeue load | every head at least once per 1,024 cycles | longest interval 658 cycles | so_slice_4 | 38203f5 |
 | Setup slack on macro paths | at least 40 ps | 40.2 ps out of the head table on the slice alone, 51.1 ps or more in every copy in flat timing | so_slice_4, macro margin check, flat timing | 38203f5, 1a13a8f |
-| Slice utilization | 52% | 52.56% in `slice_route_6`, over the project check's window of 51.5% to 52.5%; with the scan chains ordered by clock leaf and a core of 193.64 x 129.06 um, the flow of 6b538fe reaches 51.9% after global routing (`slice_route_9`, not yet routed in detail); two recoveries did not work: 438 hold buffers taken out of the routed slice did not route (slice_route_5), and making inner cells smaller before routing reached 52.3% but left setup at -215.6 ps or worse (slice_route_7); three other cores came out at 51.35% and 52.8% after the clock tree and 52.6% after global routing, since the cell area moves by about 1% between placements (slice_route_8) | slice_route_6, slice_route_5, slice_route_7, slice_route_8, slice_route_9 | 38203f5, 19cf7d1, 6fdd711, 1b71598, 6b538fe |
+| Slice utilization | 52% | 52.56% in `slice_route_6`, over the project check's window of 51.5% to 52.5%; with the scan chains ordered by clock leaf and a core of 193.64 x 129.06 um, the flow of 6b538fe reaches 51.9% after global routing (`slice_route_9`, since routed in detail with 0 violations, its routed repair not yet run); two recoveries did not work: 438 hold buffers taken out of the routed slice did not route (slice_route_5), and making inner cells smaller before routing reached 52.3% but left setup at -215.6 ps or worse (slice_route_7); three other cores came out at 51.35% and 52.8% after the clock tree and 52.6% after global routing, since the cell area moves by about 1% between placements (slice_route_8) | slice_route_6, slice_route_5, slice_route_7, slice_route_8, slice_route_9 | 38203f5, 19cf7d1, 6fdd711, 1b71598, 6b538fe |
 | Static IR drop per rail, 2.0 mW per SRAM | 3% (slice 1.0%, top 2.0%) | not met: slice 0.69% on VDD and 0.73% on VSS; top 1.67% on VDD and 2.51% on VSS against its 2.0%, at the delay buffers in front of u_slice_4's clock pin, 7.4 um of rail from the nearest strap pair (1.77% in so_top_7); together 2.36% on VDD and 3.24% on VSS against 3% | so_slice_4, so_top_8b, IR split check | 38203f5, 5a6a935 |
 | SLVT share per level | at most 32% of cells | slice 0.6%, top 0.5% | slice_route_6, top_route_8 | 38203f5, 1a13a8f |
 | Memory BIST | all 48 macros in at most 20,000 core cycles, result per macro over AHB-Lite | 5,130 cycles, all 48 macros pass as read over AHB-Lite | so_top_8, bist check | 1a13a8f |
@@ -43,7 +43,7 @@ The bench passes all twelve runs at both levels, coverage and mutants pass at bo
 - Port skew: the registers on the lane ports stand up to 84.8 ps from the mean clock arrival at SS against 58.8 ps (174 of 543). On the flow's routed extraction their leaves spread from 888 ps (west column) to 1018 ps (north-east corner), while global route parasitics showed them within 30 ps. The clock trim and now also the second routed pass lift the early leaves (commits ede8279, 94f0c08); no routed run has used them yet.
 - 10 pins of the top are over the 320 ps slew limit at SS (up to 447.0 ps), 8 at TT and 7 at FF, all at the far end of long wires that detour around the slices. The routed passes now split such wires half way (commit 5a6a935): in `top_route_9` the first pass split 109 wires and the second pass started with 2 pins over the limit, against 118 after the Vt swaps, but that run ended before sign-off. Some of the long wires are clock tree repeater wires (up to 325 um of M6 and M7 for 176 um between the pins), which the splits now leave alone (commit 22ebbf8), so their slew is open.
 - IR drop: the top's VSS drop is 2.51% against its 2.0%, at the delay buffers in front of u_slice_4's clock pin, which the west strip's rails reach only from the strap pair 7.4 um away; VSS of both levels together is 3.24% against 3%. The floorplan now adds an M7 pair beside each slice's west edge and in the east strip (commit 5a6a935), checked at the floorplan, not yet routed.
-- Slice utilization is 52.56% in `slice_route_6` against the check's window of 51.5% to 52.5%. The cell area after the clock tree stage moved by about 1% between placements, mostly in the 6,900 to 7,700 hold buffers on the scan inputs, so three other cores missed the window too (`slice_route_8`), and an area recovery before routing (`flow/qm_slice/area.tcl`, not called by the Makefile) left setup at -215.6 ps or worse (`slice_route_7`). The chains were stitched by location before the clock tree existed, so most links joined two leaves. The clock tree stage now orders each chain by leaf (commit 6b538fe): its hold buffers fell from 6,877 to 1,646, and with the core shrunk to 193.64 x 129.06 um the slice reached 51.9% after global routing at +1.8 ps (`slice_route_9`). Its detailed route was started and stopped before it ended; the routed slice, its sign-off and a top on its views are still to come.
+- Slice utilization is 52.56% in `slice_route_6` against the check's window of 51.5% to 52.5%. The cell area after the clock tree stage moved by about 1% between placements, mostly in the 6,900 to 7,700 hold buffers on the scan inputs, so three other cores missed the window too (`slice_route_8`), and an area recovery before routing (`flow/qm_slice/area.tcl`, not called by the Makefile) left setup at -215.6 ps or worse (`slice_route_7`). The chains were stitched by location before the clock tree existed, so most links joined two leaves. The clock tree stage now orders each chain by leaf (commit 6b538fe): its hold buffers fell from 6,877 to 1,646, and with the core shrunk to 193.64 x 129.06 um the slice reached 51.9% after global routing at +1.8 ps (`slice_route_9`). Its detailed route ended with 0 violations; its routed repair, final stage, sign-off and a top on its views are still to come.
 - The top's wire lies mostly on M2 to M4 (491 of 577 mm in `so_top_8b`), the layers with the most resistance, while M5 to M7 carry 87 mm and stay lightly used in global routing (under 4% of their capacity in `top_gr_9`); the flow does not steer long nets up yet.
 - The mutants check passes at the top with two survivors (a constant bit of the BIST sequencer's count reset, and bit 3 of the table clear address), which change no output that the specification defines: the count is loaded before it is read, and the inverted bit only changes the order in which the 128 words are cleared. Two further survivors of `so_top_7` (a slice's bist_done set at the BIST clear, and the walk threshold compare) are caught since ec4f17e by a BIST run whose fault shows only in the march's last reads and by single-cell streams into a link bank beside four drop walks (the mutants check of the top run alone on the bench of ec4f17e, 28 of 30 caught, and again on the shortened benches of 6386fd5 and 4cdb27d and in `so_top_8b` with the same two survivors; on the benches of de9bbed and 7968e2e it catches 28 of 30 with the same two survivors and 20 of 20 control mutants, runs `so_top_mut12` and `so_top_mut12b`). The glitch that makes the last-read fault lands in a window of about eight cycles of the run, so a change to the BIST run's timing can lose it.
 - The mutants check passes at the slice with 26 of 30 (at least 85%) and 17 of 20 control mutants (at least 70%) on the benches of de9bbed and 7968e2e (runs `so_slice_mut12` and `so_slice_mut12b`). Two former survivors are caught since 2fe46ba. The longpacket run now times the lone walk that frees the 1,024-cell packet and fails above 3.25 cycles a cell (the plan's Link banks section gives about three; the run measures 3,068 cycles for 1,024 cells), which catches the walk's chain term stuck at 1 (qm_drop_walk request_hold). The ordering run dequeues a packet whose link words wait in the write buffer behind a second queue's dequeues in the same bank, which catches a rewrite merged beside its buffered word instead of replacing it (qm_write_buffer, bank 1, slot 4). That catch depends on the buffer's position when the step starts, and the banks run's chase phase catches the write buffer's slot_address[11] stuck at 0 only through its exact timing, so a change to earlier traffic in those runs can lose a catch without a test failing. Six survivors change no output that the specification defines, by reading of the RTL (not proved): the sweep's compare_entry reset value (read only together with compare_valid, which the same reset clears), the drop walk's word_valid reset (it takes 0 on the second reset edge, and the core reset holds a slice for more than two edges), the table clear's running flag stuck at 1 (it only gates the sweep, which finds every queue empty during the clear), the sweep clear of head update store entry 109 (the entry keeps the word that the sweep has just written to the head table), and the class gate's reset term of queues 91 and 113 (the class is read only for an occupied queue, and the enqueue that fills a queue writes its class on the same edge). One survivor can reach an output and has no test: bank 1's write buffer merging a reused cell's own word at slot 8 beside its old word. It needs a delivered cell's word to wait in the buffer beyond the 16-cycle reuse distance, which no run makes happen.
