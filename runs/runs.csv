@@ -42,6 +42,6 @@ top_route_8b,5a6a935,final (Vt swap pass on top_route_8's routed database; sign-
 slice_route_8,1b71598,global route (three cores for 52% utilization: 51.35% and 52.8% after the clock tree and 52.6% after global routing; not adopted),0.0,0.0,,0,,
 top_gr_9,94f0c08,global route (trial on slice_route_6 views with pin slew limits; M7 pairs at the slice edges; port leaf trim),-3.4,-5.5,4.4,0,,
 top_route_9,0d17ec3,routed repair (second pass; its database was lost when the pass stopped on a changed script; no final stage or sign-off; hold is the shift-mode core_rst_n miss at FF on the first pass extraction),-25.0,-29.0,-126.2,0,0,
-slice_route_9,6b538fe,detailed route (scan chains ordered by clock leaf; growth 1.078; 51.9% utilization after global routing; routed clean with 0 violations; routed repair not reached; timing figures after global routing),1.8,0.0,10.0,0,0,
+slice_route_9,78e230c,signed off (so_slice_5b: SIGNOFF PASS; scan chains ordered by clock leaf; 51.86% utilization; routed clean; routed repair by Vt swaps alone),8.2,0.0,3.9,0,0,10896
 top_cts_3,9bc1a97,clock tree (long tree wires repaired until none is over 150 um; on top_route_9 placement),44.9,0.0,,,,
 top_gr_10,67fc6ef,global route (trial on slice_route_9 clocked views at 4 threads; first route's parasitics read back for the repair after GRT-0183 stopped it; no detailed route),-39.6,-120.9,,0,,

@@ -99,3 +99,50 @@ lets each pair search its whole channel or strip, and the top then
 floorplans at a core of 831.17 x 331.29 um (die 833.33 x 333.45 um). Its
 placement was started on the clocked views and stopped after the scan
 stitching, to leave the cores to the other runs.
+
+Routed repair, views and sign-off
+---------------------------------
+
+The routed repair, final stage and views were run from the routed database
+with ``make THREADS=8 views-slice`` at commit 78e230c. The repair found
+setup at +8.2 ps and hold at +2.4 ps on the routed extraction, and closed
+the few endpoints under its margins with Vt swaps alone:
+
+.. code-block:: text
+
+   qm_slice eco: before repair: setup WNS 8.2 ps, hold WNS 2.4 ps
+   qm_slice eco: min pass 1: 5 endpoints below 6.0 ps
+   qm_slice eco: 6 hold, 34 setup and 2 slew swaps, 0 pins still over their slew limit
+   qm_slice final: cells 71548, flops 12604, utilization 51.9%, SLVT 0.8%, WNS 8.2 ps, TNS 0.0 ps
+
+.. image:: slice_route_9.png
+   :width: 480
+
+``so_slice_5`` is the full sign-off run of this database. Every check passed
+but faults, which failed only on the pending row of the outline fault (the
+clean slice now passes the outline check, so the planted fault is seen to
+fail it), and record, since the figures of ``so_slice_4`` were still
+recorded. Commit 9860fe2 takes the row out and records the new figures, and
+``so_slice_5b`` repeats the full run on that commit.
+
+.. code-block:: text
+
+   setup/func/SS   0.008156 ns, enq_free_cell[7]_reg/QN to u_link_arbiter.g_bank[0].u_buffer.g_slot[8].u_gate.u_icg/ENA
+   hold/func/SS    0.018339 ns, scan_in[4] to u_store.g_entry[40].head_entry[3]_reg/SI
+   drop/VDD        0.695 % (at most 1), 4.87 mV at clkbuf_macro_73239
+   drop/VSS        0.72914 % (at most 1), 5.1 mV at u_tail_table.u_macro
+   port_skew/func/SS/core_clk  0.033238 ns (at most 0.0588); 0 of 147 port registers over
+   routing         0 violations, 0 of 71900 signal nets open, 0 nets above M6
+   cells           60728 cells (at most 72000), buffers and ties aside
+
+The project checks on this database: outline 195.80 x 131.22 um, aspect
+1.492, utilization 51.86% (window 51.5% to 52.5%); SLVT 0.8% (578 of
+71,548 cells); macro margin 40.0 ps out of the head table into
+``u_link_arbiter.deq_bypass_q[61]_reg`` on the netlist and SS parasitics of
+``so_slice_5``; scan, 8 chains of 1,505 to 1,506 flops, every chain shifted
+through the routed netlist.
+
+``so_slice_5b`` ended ``SIGNOFF PASS qm_slice: 30 passed; not applicable:
+frozen, antenna, rebuilt, levels``, with the same figures. The top is being
+rebuilt on these views (``top_route_10``); the released top of
+``top_route_8b`` still holds the slice of ``slice_route_6``.
