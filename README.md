@@ -8,31 +8,31 @@ The picture is the placement density of the routed top of `top_route_8`, with th
 
 ## Targets and results
 
-The design is not signed off. Bench figures come from the sign-off runs named in the table. Flow runs are recorded in `runs/`: `so_slice_4` is the full sign-off run of the routed slice of `slice_route_6`, rebuilt from an empty build folder with the 800 um lane budgets and its port buffers at the pins, and `so_top_8` the sign-off run, with every check but drc, of the routed top of `top_route_8`, rebuilt on that slice's views. `so_top_8b` is the same run on `top_route_8b`, which is `top_route_8`'s routed database after the last Vt swap pass that the Makefile now runs (18 cells changed Vt, no wire moved). drc passed on the GDS of `top_route_8` (`so_top_8_drc2`, 572 of the die's 2,856 windows); it was not run again on `top_route_8b`. Rows that still name `so_top_7` or `top_route_7` are figures of the earlier top on the slice of `slice_route_4c`, where later runs did not measure them again. Timing figures rest on the SRAMs' typical-only views, so they are estimates. The top's sign-off times each slice from its Liberty view, and the project's flat timing times both levels together, with the slice-side wires stitched into each net that crosses a slice pin. The flow has moved on since these runs: commit 6b538fe orders the slice's scan chains by clock leaf and shrinks its core (`slice_route_9`, since routed in detail with 0 violations, its routed repair not yet run), and commit 22ebbf8 keeps clock nets out of the top's long-wire splits. Neither is in a signed-off run yet. `top_route_9`, a top release on `slice_route_6` with the new views, was lost in its second routed pass, so the top's figures below still come from `top_route_8b`.
+The slice is signed off and the top is not. Bench figures come from the sign-off runs named in the table. Flow runs are recorded in `runs/`: `so_slice_5b` is the full sign-off run of the routed slice of `slice_route_9` (SIGNOFF PASS), with its scan chains ordered by clock leaf and a core of 193.64 x 129.06 um. `so_slice_4` is the earlier sign-off run of the routed slice of `slice_route_6`, and `so_top_8` the sign-off run, with every check but drc, of the routed top of `top_route_8`, rebuilt on the views of `slice_route_6`. `so_top_8b` is the same run on `top_route_8b`, which is `top_route_8`'s routed database after the last Vt swap pass that the Makefile now runs (18 cells changed Vt, no wire moved). drc passed on the GDS of `top_route_8` (`so_top_8_drc2`, 572 of the die's 2,856 windows); it was not run again on `top_route_8b`. Rows that still name `so_top_7` or `top_route_7` are figures of the earlier top on the slice of `slice_route_4c`, where later runs did not measure them again. Timing figures rest on the SRAMs' typical-only views, so they are estimates. The top's sign-off times each slice from its Liberty view, and the project's flat timing times both levels together, with the slice-side wires stitched into each net that crosses a slice pin. The top's figures below still come from `top_route_8b`, on the slice of `slice_route_6`: `top_route_9`, a top release on `slice_route_6` with the new views, was lost in its second routed pass, and `top_route_10`, the top on the views of `slice_route_9` with the clock tree and global route changes of commits 22ebbf8, 9bc1a97 and 67fc6ef, is not signed off yet.
 
 | Target | Requirement | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock, func mode, slice | 850 MHz at SS (0.63 V, 100 C), 5% OCV | setup passes in every mode at SS in sign-off, WNS +4.2 ps | so_slice_4 | 38203f5 |
+| Core clock, func mode, slice | 850 MHz at SS (0.63 V, 100 C), 5% OCV | setup passes in every mode at SS in sign-off, WNS +8.2 ps | so_slice_5b | 9860fe2 |
 | Core clock, func mode, top | 850 MHz at SS | met in sign-off, WNS +7.3 ps (-27.4 ps in `so_top_8` before the last Vt swap pass); not met in flat timing: -127.8 ps at SS on a scan input path into u_slice_7, whose top wire reaches the slice pin with 1,123 ps of slew | so_top_8b, flat timing on so_top_8 | 5a6a935, 1a13a8f |
-| Hold, func mode | at SS and FF, 8 ps uncertainty | slice +6.2 ps in sign-off; top met in sign-off at SS (+10.4 ps), TT (+10.5 ps) and FF (+6.3 ps); not met in flat timing: -9.1 ps at SS (from u_slice_7 into ptr_cell[79]_reg, a register on the top's latest clock leaf) and -2.1 ps at FF (BIST results) | so_slice_4, so_top_8b, flat timing on so_top_8 | 38203f5, 5a6a935, 1a13a8f |
-| Shift and bist modes | 100 MHz shift and 850 MHz bist, at SS and FF | slice passes both; top: setup and hold met in both modes at every corner | so_slice_4, so_top_8b | 38203f5, 5a6a935 |
+| Hold, func mode | at SS and FF, 8 ps uncertainty | slice +3.9 ps in sign-off (`so_slice_5b`); top met in sign-off at SS (+10.4 ps), TT (+10.5 ps) and FF (+6.3 ps); not met in flat timing: -9.1 ps at SS (from u_slice_7 into ptr_cell[79]_reg, a register on the top's latest clock leaf) and -2.1 ps at FF (BIST results) | so_slice_4, so_top_8b, flat timing on so_top_8 | 38203f5, 5a6a935, 1a13a8f |
+| Shift and bist modes | 100 MHz shift and 850 MHz bist, at SS and FF | slice passes both; top: setup and hold met in both modes at every corner | so_slice_5b, so_top_8b | 9860fe2, 5a6a935 |
 | Port delays at the top pins | enq_ 470 ps, deq_ 590 ps, free_ 470 ps, ptr_ 530 ps, AHB-Lite 1.25 ns | in the top's constraints; met; the port registers stand up to 84.8 ps from the mean clock arrival at SS against 58.8 ps (174 of 543) | so_top_8b | 5a6a935 |
 | Dequeue request to cell pointer | at most 9 core cycles, every slice | 6 cycles on every lane, from the netlists and the bench | so_top_8, latency check | 1a13a8f |
-| Enqueues and dequeues per slice | one of each per cycle | 1,000 and 1,000 per 1,000 cycles | so_slice_4 | 38203f5 |
-| Age sweep at 80% dequeue load | every head at least once per 1,024 cycles | longest interval 658 cycles | so_slice_4 | 38203f5 |
-| Setup slack on macro paths | at least 40 ps | 40.2 ps out of the head table on the slice alone, 51.1 ps or more in every copy in flat timing | so_slice_4, macro margin check, flat timing | 38203f5, 1a13a8f |
-| Slice utilization | 52% | 52.56% in `slice_route_6`, over the project check's window of 51.5% to 52.5%; with the scan chains ordered by clock leaf and a core of 193.64 x 129.06 um, the flow of 6b538fe reaches 51.9% after global routing (`slice_route_9`, since routed in detail with 0 violations, its routed repair not yet run); two recoveries did not work: 438 hold buffers taken out of the routed slice did not route (slice_route_5), and making inner cells smaller before routing reached 52.3% but left setup at -215.6 ps or worse (slice_route_7); three other cores came out at 51.35% and 52.8% after the clock tree and 52.6% after global routing, since the cell area moves by about 1% between placements (slice_route_8) | slice_route_6, slice_route_5, slice_route_7, slice_route_8, slice_route_9 | 38203f5, 19cf7d1, 6fdd711, 1b71598, 6b538fe |
-| Static IR drop per rail, 2.0 mW per SRAM | 3% (slice 1.0%, top 2.0%) | not met: slice 0.69% on VDD and 0.73% on VSS; top 1.67% on VDD and 2.51% on VSS against its 2.0%, at the delay buffers in front of u_slice_4's clock pin, 7.4 um of rail from the nearest strap pair (1.77% in so_top_7); together 2.36% on VDD and 3.24% on VSS against 3% | so_slice_4, so_top_8b, IR split check | 38203f5, 5a6a935 |
-| SLVT share per level | at most 32% of cells | slice 0.6%, top 0.5% | slice_route_6, top_route_8 | 38203f5, 1a13a8f |
+| Enqueues and dequeues per slice | one of each per cycle | 1,000 and 1,000 per 1,000 cycles | so_slice_5b | 9860fe2 |
+| Age sweep at 80% dequeue load | every head at least once per 1,024 cycles | longest interval 658 cycles | so_slice_5b | 9860fe2 |
+| Setup slack on macro paths | at least 40 ps | 40.0 ps out of the head table on the slice alone (netlist and SS parasitics of `so_slice_5`, the same database as `so_slice_5b`); in flat timing, on the slice of `slice_route_6`, 51.1 ps or more in every copy | macro margin check, flat timing | 38203f5, 1a13a8f |
+| Slice utilization | 52% | 51.86% in `slice_route_9`, inside the project check's window of 51.5% to 52.5%, with the scan chains ordered by clock leaf (its hold buffers after the clock tree fell from 6,877 to 1,646) and a core of 193.64 x 129.06 um; `slice_route_6` had 52.56% | slice_route_9, outline check | 6b538fe, 78e230c |
+| Static IR drop per rail, 2.0 mW per SRAM | 3% (slice 1.0%, top 2.0%) | not met: slice 0.70% on VDD and 0.73% on VSS (`so_slice_5b`); top 1.67% on VDD and 2.51% on VSS against its 2.0%, at the delay buffers in front of u_slice_4's clock pin, 7.4 um of rail from the nearest strap pair (1.77% in so_top_7); together 2.36% on VDD and 3.24% on VSS against 3% | so_slice_5b, so_top_8b, IR split check | 9860fe2, 5a6a935 |
+| SLVT share per level | at most 32% of cells | slice 0.8%, top 0.5% | slice_route_9, top_route_8 | 78e230c, 1a13a8f |
 | Memory BIST | all 48 macros in at most 20,000 core cycles, result per macro over AHB-Lite | 5,130 cycles, all 48 macros pass as read over AHB-Lite | so_top_8, bist check | 1a13a8f |
-| Scan chains | 8 per slice and 4 at the top, each within 10% of its level's longest | slice 8 of 1,505 to 1,506 flops, shifted in simulation; top 4 of 958 with one lockup latch; the scan check shifted every chain of both levels through the routed netlists of slice_route_6 and top_route_8 (68 chains at the top, the slices' included) | slice_route_6, top_route_8, scan check | 38203f5, 1a13a8f |
+| Scan chains | 8 per slice and 4 at the top, each within 10% of its level's longest | slice 8 of 1,505 to 1,506 flops, every chain shifted by the scan check through the routed netlist of slice_route_9 (chains ordered by clock leaf); top 4 of 958 with one lockup latch, every chain shifted through the routed netlists of slice_route_6 and top_route_8 (68 chains at the top, the slices' included) | slice_route_9, top_route_8, scan check | 78e230c, 1a13a8f |
 | Slice budgets | derived from the farthest placed position, held in every position | not met: flat timing on the slice of `slice_route_6` (640 ps in, 560 ps out on the lanes) finds margins down to -515.1 ps (setup, u_slice_7/scan_in[3] in shift; -398.6 ps at u_slice_4/ptr_queue[1] in func) and -65.2 ps (hold, u_slice_7/ptr_queue[0] in shift) | flat timing | 1a13a8f |
 | Flat timing | both levels with extracted parasitics, every mode and corner | run on the netlists of so_slice_4 and so_top_8 in func, shift and bist at SS and FF, with the slice-side wires stitched into the 1,200 boundary nets: fails with 74 misses, setup -127.8 ps at SS (a scan input path inside u_slice_7), hold -9.1 ps at SS and -2.1 ps at FF, slice budget margins as above, macro paths 51.1 ps or more in every copy; the mean clock arrival at the slices' registers spreads over 100 ps at SS (862.0 to 962.0 ps) | flat timing | 1a13a8f |
-| Size | about 24,000 cells and 6 SRAMs per slice, 14,000 cells at the top, 206,000 in all | not met, 76,982 cells per slice (`slice_route_6`) and 25,709 at the top (`top_route_8`) after routing, about 641,600 in all | slice_route_6, top_route_8 | 38203f5, 1a13a8f |
+| Size | about 24,000 cells and 6 SRAMs per slice, 14,000 cells at the top, 206,000 in all | not met, 71,548 cells per slice (`slice_route_9`) and 25,709 at the top (`top_route_8`) after routing, about 598,100 in all | slice_route_9, top_route_8 | 78e230c, 1a13a8f |
 | Drop walks per slice | 4 to 16, 8 planned | 4 | design parameter | 56f8c42 |
-| Outlines | top 5:2, channels at most 10 um, slice 3:2, never mirrored east to west | slice 197.424 x 132.300 um (26,119 um2), top 839.81 x 335.88 um (282,075 um2), channels 8 um, slices in R0 | slice_route_4c, top_route_7 | 250f20f, fde6102 |
-| Routing layers | slices M1 to M6, top up to M7, M8 and M9 power | slice on M2 to M6 and top on M2 to M7, both with 0 router violations and a passing routing check | so_slice_4, so_top_8 | 38203f5, 1a13a8f |
-| Sign-off | both levels in all three modes | not signed off; slice OPEN with 29 checks passing in `so_slice_4` and only faults open; top FAIL in `so_top_8b` with 23 checks passing (among them LVS, routing, power, equivalence, gate-level simulation, the bench, coverage and mutants), slack and record failing only on the pending rows and recorded figure of the old setup miss (both since updated), ir, clocks, electrical, levels and faults open; drc passed on `top_route_8`'s GDS | so_slice_4, so_top_8b, so_top_8_drc2 | 38203f5, 5a6a935, 1a13a8f |
+| Outlines | top 5:2, channels at most 10 um, slice 3:2, never mirrored east to west | slice 195.80 x 131.22 um (25,693 um2), aspect 1.492; top 839.81 x 335.88 um (282,075 um2), channels 8 um, slices in R0 | slice_route_9, top_route_7 | 6b538fe, fde6102 |
+| Routing layers | slices M1 to M6, top up to M7, M8 and M9 power | slice on M2 to M6 and top on M2 to M7, both with 0 router violations and a passing routing check | so_slice_5b, so_top_8 | 9860fe2, 1a13a8f |
+| Sign-off | both levels in all three modes | slice signed off, SIGNOFF PASS with 30 checks passing in `so_slice_5b`; top not signed off, FAIL in `so_top_8b` with 23 checks passing (among them LVS, routing, power, equivalence, gate-level simulation, the bench, coverage and mutants), slack and record failing only on the pending rows and recorded figure of the old setup miss (both since updated), ir, clocks, electrical, levels and faults open; drc passed on `top_route_8`'s GDS | so_slice_5b, so_top_8b, so_top_8_drc2 | 9860fe2, 5a6a935, 1a13a8f |
 
 ## Status
 
@@ -43,20 +43,20 @@ The bench passes all twelve runs at both levels, coverage and mutants pass at bo
 - Port skew: the registers on the lane ports stand up to 84.8 ps from the mean clock arrival at SS against 58.8 ps (174 of 543). On the flow's routed extraction their leaves spread from 888 ps (west column) to 1018 ps (north-east corner), while global route parasitics showed them within 30 ps. The clock trim and now also the second routed pass lift the early leaves (commits ede8279, 94f0c08); no routed run has used them yet.
 - 10 pins of the top are over the 320 ps slew limit at SS (up to 447.0 ps), 8 at TT and 7 at FF, all at the far end of long wires that detour around the slices. The routed passes now split such wires half way (commit 5a6a935): in `top_route_9` the first pass split 109 wires and the second pass started with 2 pins over the limit, against 118 after the Vt swaps, but that run ended before sign-off. Some of the long wires are clock tree repeater wires (up to 325 um of M6 and M7 for 176 um between the pins), which the splits now leave alone (commit 22ebbf8), so their slew is open.
 - IR drop: the top's VSS drop is 2.51% against its 2.0%, at the delay buffers in front of u_slice_4's clock pin, which the west strip's rails reach only from the strap pair 7.4 um away; VSS of both levels together is 3.24% against 3%. The floorplan now adds an M7 pair beside each slice's west edge and in the east strip (commit 5a6a935), checked at the floorplan, not yet routed.
-- Slice utilization is 52.56% in `slice_route_6` against the check's window of 51.5% to 52.5%. The cell area after the clock tree stage moved by about 1% between placements, mostly in the 6,900 to 7,700 hold buffers on the scan inputs, so three other cores missed the window too (`slice_route_8`), and an area recovery before routing (`flow/qm_slice/area.tcl`, not called by the Makefile) left setup at -215.6 ps or worse (`slice_route_7`). The chains were stitched by location before the clock tree existed, so most links joined two leaves. The clock tree stage now orders each chain by leaf (commit 6b538fe): its hold buffers fell from 6,877 to 1,646, and with the core shrunk to 193.64 x 129.06 um the slice reached 51.9% after global routing at +1.8 ps (`slice_route_9`). Its detailed route ended with 0 violations; its routed repair, final stage, sign-off and a top on its views are still to come.
+- The slice's utilization window is met since `slice_route_9` (51.86%). Before it, the chains were stitched by location before the clock tree existed, so most links joined two leaves, and the 6,900 to 7,700 hold buffers on the scan inputs moved the cell area by about 1% between placements (`slice_route_6` at 52.56%, `slice_route_8`). The clock tree stage now orders each chain by leaf (commit 6b538fe), which left 1,646 hold buffers, and the core shrank to 193.64 x 129.06 um. The top's released figures still stand on `slice_route_6`, so the top's own runs, flat timing and the IR split do not cover this slice yet.
 - The top's wire lies mostly on M2 to M4 (491 of 577 mm in `so_top_8b`), the layers with the most resistance, while M5 to M7 carry 87 mm and stay lightly used in global routing (under 4% of their capacity in `top_gr_9`); the flow does not steer long nets up yet.
 - The mutants check passes at the top with two survivors (a constant bit of the BIST sequencer's count reset, and bit 3 of the table clear address), which change no output that the specification defines: the count is loaded before it is read, and the inverted bit only changes the order in which the 128 words are cleared. Two further survivors of `so_top_7` (a slice's bist_done set at the BIST clear, and the walk threshold compare) are caught since ec4f17e by a BIST run whose fault shows only in the march's last reads and by single-cell streams into a link bank beside four drop walks (the mutants check of the top run alone on the bench of ec4f17e, 28 of 30 caught, and again on the shortened benches of 6386fd5 and 4cdb27d and in `so_top_8b` with the same two survivors; on the benches of de9bbed and 7968e2e it catches 28 of 30 with the same two survivors and 20 of 20 control mutants, runs `so_top_mut12` and `so_top_mut12b`). The glitch that makes the last-read fault lands in a window of about eight cycles of the run, so a change to the BIST run's timing can lose it.
 - The mutants check passes at the slice with 26 of 30 (at least 85%) and 17 of 20 control mutants (at least 70%) on the benches of de9bbed and 7968e2e (runs `so_slice_mut12` and `so_slice_mut12b`). Two former survivors are caught since 2fe46ba. The longpacket run now times the lone walk that frees the 1,024-cell packet and fails above 3.25 cycles a cell (the plan's Link banks section gives about three; the run measures 3,068 cycles for 1,024 cells), which catches the walk's chain term stuck at 1 (qm_drop_walk request_hold). The ordering run dequeues a packet whose link words wait in the write buffer behind a second queue's dequeues in the same bank, which catches a rewrite merged beside its buffered word instead of replacing it (qm_write_buffer, bank 1, slot 4). That catch depends on the buffer's position when the step starts, and the banks run's chase phase catches the write buffer's slot_address[11] stuck at 0 only through its exact timing, so a change to earlier traffic in those runs can lose a catch without a test failing. Six survivors change no output that the specification defines, by reading of the RTL (not proved): the sweep's compare_entry reset value (read only together with compare_valid, which the same reset clears), the drop walk's word_valid reset (it takes 0 on the second reset edge, and the core reset holds a slice for more than two edges), the table clear's running flag stuck at 1 (it only gates the sweep, which finds every queue empty during the clear), the sweep clear of head update store entry 109 (the entry keeps the word that the sweep has just written to the head table), and the class gate's reset term of queues 91 and 113 (the class is read only for an occupied queue, and the enqueue that fills a queue writes its class on the same edge). One survivor can reach an output and has no test: bank 1's write buffer merging a reused cell's own word at slot 8 beside its old word. It needs a delivered cell's word to wait in the buffer beyond the 16-cycle reuse distance, which no run makes happen.
-- `runs/signoff.csv` holds the figures of `so_slice_4` for the slice and of `so_top_8b` for the top.
+- `runs/signoff.csv` holds the figures of `so_slice_5` for the slice (the same as `so_slice_5b`) and of `so_top_8b` for the top.
 - The twelve bench runs take 41,369 core cycles together on the bench of 7968e2e, from 43,198 on 01731b4. Seven runs write their register setup during the power-up table clear, the sweep run stops its live enqueues when its window closes, the BIST run polls back to back, several runs read their registers and counters while the queues drain or a table clear runs, a cell check ends once every cell is back, and the aging run lowers the limits of its held packets to 2 ticks and reads each class's counters as its queues empty (commits b945ed3 to f25e4c0, 86da05d and 7968e2e); the longpacket and ordering checks of 2fe46ba add 75 cycles. The 40 s that the runs should take together is not shown to be met. On an idle machine the bench of 01731b4 took 41.5 s (`signoff run --only bench`, run `bench_idle`), about 0.97 ms per core cycle, which would put the bench of 7968e2e at about 39.7 s. Measured with the machine's only other job paused, the bench of a5e4c02 (the same bench) took 44.6 s (run `bench_idle_b`), and on the loaded machine it took 39.6 s in `so_slice_mut12b` and 44.2 s in `so_top_mut12b`. The same run's speed moves by more than the cuts between these runs (the BIST run took 0.80 ms per core cycle in `bench_idle` and 0.95 ms in `bench_idle_b`), so the seconds follow the machine more than the bench. The design's own evaluation takes over 90% of the instructions, about 1.4 million per core cycle whether the slices are busy or idle. The three marches of the BIST run take 15,390 of the cycles and each is needed: a fail flag is valid only once BIST_STATUS.done is 1, a core reset clears the results, and every drop of mbist_mode clears the fail flags, so a march carries one injected fault and is judged at its end (the last-read fault, the solid-background fault and the clean march). Most of the rest is set by the longpacket walk, the sweep run's free stream and window (held by its figure), the workload run (its activity gives the power figure), the banks run's 990 held cells and the aging run's 61 register accesses after its last held drops. A shorter warm-up of the shallow run lost the catch of a drop walk mutant at the top, and was taken back.
-- The scan check (every chain of both levels shifted through the routed netlists of `slice_route_6` and `top_route_8`) and the four-state check (no unknown control output after reset, on the RTL) pass.
+- The scan check (every chain of both levels shifted through the routed netlists of `slice_route_6` and `top_route_8`, and again for the slice of `slice_route_9`) and the four-state check (no unknown control output after reset, on the RTL) pass.
 - `top_route_9` rebuilt the top on `slice_route_6` with the new views and the flow changes above. It routed clean and ran both routed passes, but the second pass's database was lost when the pass stopped on its own script, which had been changed on disk while it ran, and make deleted the failed target. Its routed extraction showed a clock branch 150 ps late at FF behind a detoured repeater wire, so the core_rst_n inputs of the reset stretch registers missed hold in shift mode by up to 142 ps. The first pass split that wire, timed it on estimates and left the miss (-126.2 ps after its route), and the second pass ended its repair at -12.4 ps. The clock tree stage had already left 13 tree nets over its 150 um cap there; it now repeats its long-wire repair until none is left (commit 9bc1a97, `top_cts_3`: WNS +44.9 ps after that stage against +16.4 ps), but no routed run has used it yet.
 - A top trial on the clocked views of `slice_route_9` (`top_gr_10`, 4 threads) stopped in the global route stage's repair: the router, routing a net that the repair had just changed, ended the stage with GRT-0183 (a heap underflow in its 3D maze route) on a net running round a slice, and three ways round it inside the router failed too. The repair now reads the first route's parasitics back from SPEF over placement estimates and never calls the router (commit 67fc6ef). The trial then found 556 slew violations, inserted 542 buffers and 1,025 hold buffers, and ended the stage at -39.6 ps (TNS -120.9 ps) without overflow, where a repair on placement estimates alone found nothing and ended at -51.7 ps. The clock tree stage's four rounds left one tree net over 150 um, and the port registers spread 78 ps on global route parasitics (964.8 to 1043.2 ps). The trial was not routed in detail.
 - The bench's sweep run exercises the sweep candidate against dequeues, but its race phase drops no packet (none per lane at full dequeue rate, nor at 40%), so a drop that races a dequeue is not exercised by that run.
 
 ## RTL freeze
 
-The RTL of both levels is frozen from commit 1fd70ad. The slice's RTL has not changed since 4541bc6 and the top's since b97a09a. A later RTL change needs a reason from a report, a review or a failing test. The outlines of the signed-off runs are 197.424 x 132.300 um (26,119 um2) for the slice, which the routed slice of `slice_route_6` fills to 52.56% (the window of 52% is not met, see Status), and 839.81 x 335.88 um (282,075 um2) for the top. The flow of commit 6b538fe, with the scan chains ordered by clock leaf, sizes the slice at 195.80 x 131.22 um (25,693 um2), which global routing fills to 51.9% (`slice_route_9`), and the top's floorplan on that slice's early views (commit d370631) at 833.33 x 333.45 um (277,874 um2). These become the outlines for the limits once that slice is routed and signed off.
+The RTL of both levels is frozen from commit 1fd70ad. The slice's RTL has not changed since 4541bc6 and the top's since b97a09a. A later RTL change needs a reason from a report, a review or a failing test. The slice's signed-off outline is 195.80 x 131.22 um (25,693 um2), which the routed slice of `slice_route_9` fills to 51.86%. The top's floorplan on that slice's views (commit d370631) is 833.33 x 333.45 um (277,874 um2); the released top of `top_route_8b` is 839.81 x 335.88 um (282,075 um2).
 
 ## Documents
 
