@@ -742,16 +742,28 @@ module qm_tb;
         lanes[lane].ops.push_back(op);
     endfunction
 
-    function void push_enqdeq(int lane, int queue, bit sop, bit eop, int class_index);
+    function void push_enqdeq(int lane, int queue, bit sop, bit eop, int class_index, int pick_mask = 0, int pick_value = 0);
         op_t op;
         op.kind = OP_ENQDEQ;
         op.queue = queue;
         op.sop = sop;
         op.eop = eop;
         op.class_index = class_index;
+        op.pick_mask = pick_mask;
+        op.pick_value = pick_value;
+        lanes[lane].ops.push_back(op);
+    endfunction
+
+    function void push_pause(int lane, int cycles);
+        op_t op;
+        op.kind = OP_PAUSE;
+        op.queue = 0;
+        op.sop = 0;
+        op.eop = 0;
+        op.class_index = 0;
         op.pick_mask = 0;
         op.pick_value = 0;
-        lanes[lane].ops.push_back(op);
+        repeat (cycles) lanes[lane].ops.push_back(op);
     endfunction
 
     function void push_packet(int lane, int queue, int size, int class_index);

@@ -34,7 +34,8 @@ package qm_tb_pkg;
     typedef enum int {
         OP_ENQ,
         OP_DEQ,
-        OP_ENQDEQ
+        OP_ENQDEQ,
+        OP_PAUSE
     } op_kind_e;
 
     // An enqueue takes a pointer whose bits under pick_mask equal pick_value (mask 0 takes any)
@@ -106,6 +107,7 @@ package qm_tb_pkg;
         int deq_accumulator;
         bit hold[QUEUES];
         bit deq_visible_only;
+        bit deq_beside_ops;
         int deq_pointer;
         int last_request[QUEUES];
 
@@ -199,6 +201,7 @@ package qm_tb_pkg;
             chase_count = 0;
             chase_burst = 0;
             deq_visible_only = 0;
+            deq_beside_ops = 0;
             deq_pointer = 0;
             for (int queue = 0; queue < QUEUES; queue++) begin
                 hold[queue] = 0;
@@ -393,7 +396,14 @@ package qm_tb_pkg;
                             ops_done++;
                         end
                     end
+                    OP_PAUSE: begin
+                        void'(ops.pop_front());
+                        ops_done++;
+                    end
                 endcase
+
+                // Fill the dequeue slot that the directed operation leaves free
+                if (deq_beside_ops && deq_on && !out_deq_valid) void'(own_dequeue(cycle));
                 if (measuring) window_cycles++;
                 return;
             end

@@ -1409,6 +1409,18 @@
     localparam int HOLDER_CELLS = 12;
     localparam int BUFFERED_QUEUE = 56;
     localparam int BUFFERED_CELLS = 20;
+    localparam int REUSE_HOLDER = 60;
+    localparam int REUSE_HOLDER_CELLS = 24;
+    localparam int REUSE_CHAIN = 63;
+    localparam int REUSE_TAIL = 64;
+    localparam int REUSE_EMPTY = 65;
+    localparam int REUSE_FIRST_CELLS = 8;
+    localparam int REUSE_SECOND_CELLS = 3;
+    localparam int REUSE_BEFORE_DRAINS = 4;
+    localparam int REUSE_CELLS = REUSE_FIRST_CELLS + 2 + REUSE_SECOND_CELLS;
+
+    int reuse_cells[LANES][$];
+    int reuse_phase[LANES];
 
     // Race requests on one queue
     task automatic test_ordering();
@@ -1567,10 +1579,166 @@
             if (lanes[lane].retries != 2) qm_log::error(cycle, $sformatf("lane %0d: ordering: %0d retry codes, expected 2", lane, lanes[lane].retries));
         end
 
+        // Reuse cells over their own buffered words. Three holder queues take every free dequeue slot,
+        // so the bank is read in every cycle and its write buffer drains only on the empty dequeues below.
+        // Each chain cell is delivered, comes back on free_ and is appended to the tail queue while its old
+        // word still waits, and the tail queue's next dequeue reads that word. Nine chain words and the
+        // rewritten word of the tail queue's second cell fill ten of the twelve entries, and three drains
+        // and three more chain cells carry the test round the other two.
+        $display("cycle %0d: ordering: cells reused over their buffered words, lane s in bank s mod 4", cycle);
+        foreach (lanes[lane]) begin
+            choose_reused(lane);
+            for (int holder = 0; holder < 3; holder++) begin
+                push_packet_in_bank(lane, REUSE_HOLDER + holder, REUSE_HOLDER_CELLS, 'h300, (lane % 4) << 8);
+            end
+        end
+        wait_ops();
+        foreach (lanes[lane]) begin
+            foreach (reuse_cells[lane][index]) lanes[lane].free_pool.push_back(reuse_cells[lane][index]);
+            push_enq(lane, REUSE_TAIL, 1, 1, 3, 'h3ff, reuse_cells[lane][REUSE_FIRST_CELLS]);
+            push_enq(lane, REUSE_TAIL, 1, 1, 3, 'h3ff, reuse_cells[lane][REUSE_FIRST_CELLS + 1]);
+        end
+        wait_ops();
+        wait_visible(REUSE_TAIL);
+        wait_cycles(4);
+
+        // Start the holders and fill the buffer with the chain
+        foreach (lanes[lane]) begin
+            for (int queue = 0; queue < QUEUES; queue++) lanes[lane].hold[queue] = !(queue inside {[REUSE_HOLDER:REUSE_HOLDER + 2]});
+            lanes[lane].deq_on = 1;
+            lanes[lane].deq_visible_only = 1;
+            lanes[lane].deq_beside_ops = 1;
+            for (int index = 0; index < REUSE_FIRST_CELLS; index++) push_enq(lane, REUSE_CHAIN, 1, 1, 3, 'h3ff, reuse_cells[lane][index]);
+            reuse_phase[lane] = 0;
+        end
+
+        // Move each lane on as soon as its own operations are done
+        for (int waited = 0; waited < 2000; waited++) begin
+            bit busy = 0;
+            foreach (lanes[lane]) begin
+                if (reuse_phase[lane] < 3 && lanes[lane].ops.size() == 0) begin
+                    reuse_step(lane);
+                    reuse_phase[lane]++;
+                end
+                if (reuse_phase[lane] < 3) busy = 1;
+            end
+            if (!busy) break;
+            wait_cycles(1);
+        end
+        foreach (lanes[lane]) begin
+            if (reuse_phase[lane] < 3) begin
+                qm_log::error(cycle, $sformatf("lane %0d: ordering: reused cells not back after 2000 cycles", lane));
+                lanes[lane].ops.delete();
+                lanes[lane].traffic_off();
+            end
+        end
+        wait_responses();
+
         drain("ordering", 2000);
         wait_responses();
         check_sent_cells("ordering");
     endtask
+
+    // Queue the next operations of the reuse step on one lane. The cells to append again are the first
+    // chain cells and the tail queue's second cell, in the order in which they go out.
+    function automatic void reuse_step(int lane);
+        int again[$];
+        again = reuse_cells[lane][0:REUSE_FIRST_CELLS - 2];
+        again.push_back(reuse_cells[lane][REUSE_FIRST_CELLS + 1]);
+        case (reuse_phase[lane])
+            0: begin
+                // Deliver all chain cells but the last, and append the first four again
+                for (int index = 0; index < REUSE_FIRST_CELLS - 1; index++) begin
+                    push_deq(lane, REUSE_CHAIN);
+                    push_pause(lane, 2);
+                end
+                for (int index = 0; index < REUSE_BEFORE_DRAINS; index++) begin
+                    push_reuse(lane, again[index], index == 0);
+                    if (index < REUSE_BEFORE_DRAINS - 1) push_pause(lane, 2);
+                end
+
+                // Drain the three oldest words and add three chain cells
+                for (int index = 0; index < REUSE_SECOND_CELLS; index++) push_deq(lane, REUSE_EMPTY + index);
+                for (int index = 0; index < REUSE_SECOND_CELLS; index++) begin
+                    push_enq(lane, REUSE_CHAIN, 1, 1, 3, 'h3ff, reuse_cells[lane][REUSE_FIRST_CELLS + 2 + index]);
+                end
+            end
+            1: begin
+                // Append the rest again beside the last chain deliveries
+                for (int index = REUSE_BEFORE_DRAINS; index < again.size(); index++) begin
+                    push_reuse(lane, again[index], 0);
+                    push_deq(lane, REUSE_CHAIN);
+                    push_pause(lane, 1);
+                end
+                for (int index = REUSE_FIRST_CELLS - 1; index < REUSE_CELLS; index++) begin
+                    if (index == REUSE_FIRST_CELLS || index == REUSE_FIRST_CELLS + 1) continue;
+                    push_reuse(lane, reuse_cells[lane][index], 0, index == REUSE_CELLS - 1);
+                    push_pause(lane, 2);
+                end
+                push_deq(lane, REUSE_TAIL);
+            end
+            default: begin
+                // Check that the holders read the bank up to the last dequeue
+                for (int holder = REUSE_HOLDER; holder < REUSE_HOLDER + 3; holder++) begin
+                    if (lanes[lane].model.queues[holder].pending() == 0) begin
+                        qm_log::error(cycle, $sformatf("lane %0d: ordering: holder queue %0d ran dry before the reused cells were read", lane, holder));
+                    end
+                end
+                lanes[lane].traffic_off();
+            end
+        endcase
+    endfunction
+
+    // Set aside the cells that go out and come back, the lowest of the lane's bank, taking no two in a row
+    // from one group of 16 where the pool allows. This design sends the lowest free cell of a bank first and
+    // seldom two of one group within three cycles, so these cells come back soon after the reuse distance
+    // and the holders last. Nothing checks that order.
+    function automatic void choose_reused(int lane);
+        int cells[$];
+        foreach (lanes[lane].free_pool[index]) begin
+            if (lanes[lane].free_pool[index] >> 8 == lane % 4) cells.push_back(lanes[lane].free_pool[index]);
+        end
+        cells.sort();
+        reuse_cells[lane].delete();
+        while (reuse_cells[lane].size() < REUSE_CELLS && cells.size() > 0) begin
+            int pick = 0;
+            foreach (cells[index]) begin
+                bit recent = 0;
+                foreach (reuse_cells[lane][taken]) begin
+                    if (taken >= reuse_cells[lane].size() - 2 && cells[index] >> 4 == reuse_cells[lane][taken] >> 4) recent = 1;
+                end
+                if (!recent) begin
+                    pick = index;
+                    break;
+                end
+            end
+            reuse_cells[lane].push_back(cells[pick]);
+            cells.delete(pick);
+        end
+        if (reuse_cells[lane].size() < REUSE_CELLS) qm_log::error(cycle, $sformatf("lane %0d: ordering: ingress holds too few cells of bank %0d", lane, lane % 4));
+
+        // Keep them out of the holders
+        foreach (reuse_cells[lane][taken]) begin
+            foreach (lanes[lane].free_pool[index]) begin
+                if (lanes[lane].free_pool[index] == reuse_cells[lane][taken]) begin
+                    lanes[lane].free_pool.delete(index);
+                    break;
+                end
+            end
+        end
+    endfunction
+
+    // Append a cell that came back on free_ to the tail queue's packet, dequeuing the queue's head. Its
+    // word then differs from the old one in SOP or EOP, since every chain cell is a packet of its own.
+    function void push_reuse(int lane, int pointer, bit first, bit last = 0);
+        push_enqdeq(lane, REUSE_TAIL, first, last, 3, 'h3ff, pointer);
+    endfunction
+
+    function void push_packet_in_bank(int lane, int queue, int size, int pick_mask, int pick_value);
+        for (int index = 0; index < size; index++) begin
+            push_enq(lane, queue, index == 0, index == size - 1, 3, pick_mask, pick_value);
+        end
+    endfunction
 
     // Replay the case files
     task automatic test_cases();
