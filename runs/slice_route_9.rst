@@ -146,3 +146,9 @@ through the routed netlist.
 frozen, antenna, rebuilt, levels``, with the same figures. The top is being
 rebuilt on these views (``top_route_10``); the released top of
 ``top_route_8b`` still holds the slice of ``slice_route_6``.
+
+``so_slice_5c`` repeats the full run on commit 449adf2, whose bench adds the
+ordering run's reuse step: ``SIGNOFF PASS qm_slice: 30 passed``, with the
+mutants check at 26 of 30 and 18 of 20 control mutants and coverage at
+99.1% of lines and 98.8% of branches. It is the slice's run in the build
+folder's sign-off area, which the top's levels check reads.

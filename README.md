@@ -8,7 +8,7 @@ The picture is the placement density of the routed top of `top_route_8`, with th
 
 ## Targets and results
 
-The slice is signed off and the top is not. Bench figures come from the sign-off runs named in the table. Flow runs are recorded in `runs/`: `so_slice_5b` is the full sign-off run of the routed slice of `slice_route_9` (SIGNOFF PASS), with its scan chains ordered by clock leaf and a core of 193.64 x 129.06 um. `so_slice_4` is the earlier sign-off run of the routed slice of `slice_route_6`, and `so_top_8` the sign-off run, with every check but drc, of the routed top of `top_route_8`, rebuilt on the views of `slice_route_6`. `so_top_8b` is the same run on `top_route_8b`, which is `top_route_8`'s routed database after the last Vt swap pass that the Makefile now runs (18 cells changed Vt, no wire moved). drc passed on the GDS of `top_route_8` (`so_top_8_drc2`, 572 of the die's 2,856 windows); it was not run again on `top_route_8b`. Rows that still name `so_top_7` or `top_route_7` are figures of the earlier top on the slice of `slice_route_4c`, where later runs did not measure them again. Timing figures rest on the SRAMs' typical-only views, so they are estimates. The top's sign-off times each slice from its Liberty view, and the project's flat timing times both levels together, with the slice-side wires stitched into each net that crosses a slice pin. The top's figures below still come from `top_route_8b`, on the slice of `slice_route_6`: `top_route_9`, a top release on `slice_route_6` with the new views, was lost in its second routed pass, and `top_route_10`, the top on the views of `slice_route_9` with the clock tree and global route changes of commits 22ebbf8, 9bc1a97 and 67fc6ef, is not signed off yet.
+The slice is signed off and the top is not. Bench figures come from the sign-off runs named in the table. Flow runs are recorded in `runs/`: `so_slice_5b` is the full sign-off run of the routed slice of `slice_route_9` (SIGNOFF PASS), with its scan chains ordered by clock leaf and a core of 193.64 x 129.06 um, and `so_slice_5c` the same full run on the bench of 449adf2 (SIGNOFF PASS), which the top's runs read. `so_slice_4` is the earlier sign-off run of the routed slice of `slice_route_6`, and `so_top_8` the sign-off run, with every check but drc, of the routed top of `top_route_8`, rebuilt on the views of `slice_route_6`. `so_top_8b` is the same run on `top_route_8b`, which is `top_route_8`'s routed database after the last Vt swap pass that the Makefile now runs (18 cells changed Vt, no wire moved). drc passed on the GDS of `top_route_8` (`so_top_8_drc2`, 572 of the die's 2,856 windows); it was not run again on `top_route_8b`. Rows that still name `so_top_7` or `top_route_7` are figures of the earlier top on the slice of `slice_route_4c`, where later runs did not measure them again. Timing figures rest on the SRAMs' typical-only views, so they are estimates. The top's sign-off times each slice from its Liberty view, and the project's flat timing times both levels together, with the slice-side wires stitched into each net that crosses a slice pin. The top's figures below still come from `top_route_8b`, on the slice of `slice_route_6`: `top_route_9`, a top release on `slice_route_6` with the new views, was lost in its second routed pass, and `top_route_10`, the top on the views of `slice_route_9` with the clock tree and global route changes of commits 22ebbf8, 9bc1a97 and 67fc6ef, is not signed off yet.
 
 | Target | Requirement | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -32,7 +32,7 @@ The slice is signed off and the top is not. Bench figures come from the sign-off
 | Drop walks per slice | 4 to 16, 8 planned | 4 | design parameter | 56f8c42 |
 | Outlines | top 5:2, channels at most 10 um, slice 3:2, never mirrored east to west | slice 195.80 x 131.22 um (25,693 um2), aspect 1.492; top 839.81 x 335.88 um (282,075 um2), channels 8 um, slices in R0 | slice_route_9, top_route_7 | 6b538fe, fde6102 |
 | Routing layers | slices M1 to M6, top up to M7, M8 and M9 power | slice on M2 to M6 and top on M2 to M7, both with 0 router violations and a passing routing check | so_slice_5b, so_top_8 | 9860fe2, 1a13a8f |
-| Sign-off | both levels in all three modes | slice signed off, SIGNOFF PASS with 30 checks passing in `so_slice_5b`; top not signed off, FAIL in `so_top_8b` with 23 checks passing (among them LVS, routing, power, equivalence, gate-level simulation, the bench, coverage and mutants), slack and record failing only on the pending rows and recorded figure of the old setup miss (both since updated), ir, clocks, electrical, levels and faults open; drc passed on `top_route_8`'s GDS | so_slice_5b, so_top_8b, so_top_8_drc2 | 9860fe2, 5a6a935, 1a13a8f |
+| Sign-off | both levels in all three modes | slice signed off, SIGNOFF PASS with 30 checks passing in `so_slice_5b` and again in `so_slice_5c` on the bench of 449adf2; top not signed off, FAIL in `so_top_8b` with 23 checks passing (among them LVS, routing, power, equivalence, gate-level simulation, the bench, coverage and mutants), slack and record failing only on the pending rows and recorded figure of the old setup miss (both since updated), ir, clocks, electrical, levels and faults open; drc passed on `top_route_8`'s GDS | so_slice_5b, so_top_8b, so_top_8_drc2 | 9860fe2, 5a6a935, 1a13a8f |
 
 ## Status
 
@@ -46,7 +46,7 @@ The bench passes all twelve runs at both levels, coverage and mutants pass at bo
 - The slice's utilization window is met since `slice_route_9` (51.86%). Before it, the chains were stitched by location before the clock tree existed, so most links joined two leaves, and the 6,900 to 7,700 hold buffers on the scan inputs moved the cell area by about 1% between placements (`slice_route_6` at 52.56%, `slice_route_8`). The clock tree stage now orders each chain by leaf (commit 6b538fe), which left 1,646 hold buffers, and the core shrank to 193.64 x 129.06 um. The top's released figures still stand on `slice_route_6`, so the top's own runs, flat timing and the IR split do not cover this slice yet.
 - The top's wire lies mostly on M2 to M4 (491 of 577 mm in `so_top_8b`), the layers with the most resistance, while M5 to M7 carry 87 mm and stay lightly used in global routing (under 4% of their capacity in `top_gr_9`); the flow does not steer long nets up yet.
 - The mutants check passes at the top with two survivors (a constant bit of the BIST sequencer's count reset, and bit 3 of the table clear address), which change no output that the specification defines: the count is loaded before it is read, and the inverted bit only changes the order in which the 128 words are cleared. Two further survivors of `so_top_7` (a slice's bist_done set at the BIST clear, and the walk threshold compare) are caught since ec4f17e by a BIST run whose fault shows only in the march's last reads and by single-cell streams into a link bank beside four drop walks (the mutants check of the top run alone on the bench of ec4f17e, 28 of 30 caught, and again on the shortened benches of 6386fd5 and 4cdb27d and in `so_top_8b` with the same two survivors; on the benches of de9bbed, 7968e2e and 3ac99b5 it catches 28 of 30 with the same two survivors and 20 of 20 control mutants, runs `so_top_mut12`, `so_top_mut12b` and `so_top_mut13`; coverage of 449adf2 at the top is 99.4% of lines and 99.3% of branches, run `top_cov13`). The glitch that makes the last-read fault lands in a window of about eight cycles of the run, so a change to the BIST run's timing can lose it.
-- The mutants check passes at the slice with 26 of 30 (at least 85%) and 18 of 20 control mutants (at least 70%) on the bench of 3ac99b5, merged as 449adf2 (run `so_slice_mut13`), from 17 of 20 on the benches of de9bbed and 7968e2e (`so_slice_mut12`, `so_slice_mut12b`). Three former survivors are caught by later tests. The longpacket run times the lone walk that frees the 1,024-cell packet and fails above 3.25 cycles a cell (the plan's Link banks section gives about three; the run measures 3,068 cycles for 1,024 cells), which catches the walk's chain term stuck at 1 (qm_drop_walk request_hold). The ordering run dequeues a packet whose link words wait in the write buffer behind a second queue's dequeues in the same bank, which catches a rewrite merged beside its buffered word instead of replacing it (qm_write_buffer, bank 1, slot 4). Since 3ac99b5 the ordering run also reuses delivered cells while their old link words still wait in a write buffer: three holder queues keep the bank read in every cycle, each chain cell goes out, comes back after the reuse distance and is appended again as a middle cell of another packet, and that queue's next dequeue reads its word, so that a merge into any of the twelve entries is tested in every lane. It catches bank 1's slot 8 merge stuck off (qm_write_buffer, mutant 99), whose two copies of one word make a later lookup return their OR. The step takes the bank's lowest cells, which this design's free list returns first; the interface leaves that order open, and under another order the step fails on its own holder check instead of passing untested. The slot 4 catch depends on the buffer's position when its step starts, and the banks run's chase phase catches the write buffer's slot_address[11] stuck at 0 only through its exact timing, so a change to earlier traffic in those runs can lose a catch without a test failing. Six survivors change no output that the specification defines, by reading of the RTL (not proved): the sweep's compare_entry reset value (read only together with compare_valid, which the same reset clears), the drop walk's word_valid reset (it takes 0 on the second reset edge, and the core reset holds a slice for more than two edges), the table clear's running flag stuck at 1 (it only gates the sweep, which finds every queue empty during the clear), the sweep clear of head update store entry 109 (the entry keeps the word that the sweep has just written to the head table), and the class gate's reset term of queues 91 and 113 (the class is read only for an occupied queue, and the enqueue that fills a queue writes its class on the same edge).
+- The mutants check passes at the slice with 26 of 30 (at least 85%) and 18 of 20 control mutants (at least 70%) on the bench of 3ac99b5, merged as 449adf2 (runs `so_slice_mut13` and the full sign-off run `so_slice_5c`), from 17 of 20 on the benches of de9bbed and 7968e2e (`so_slice_mut12`, `so_slice_mut12b`). Three former survivors are caught by later tests. The longpacket run times the lone walk that frees the 1,024-cell packet and fails above 3.25 cycles a cell (the plan's Link banks section gives about three; the run measures 3,068 cycles for 1,024 cells), which catches the walk's chain term stuck at 1 (qm_drop_walk request_hold). The ordering run dequeues a packet whose link words wait in the write buffer behind a second queue's dequeues in the same bank, which catches a rewrite merged beside its buffered word instead of replacing it (qm_write_buffer, bank 1, slot 4). Since 3ac99b5 the ordering run also reuses delivered cells while their old link words still wait in a write buffer: three holder queues keep the bank read in every cycle, each chain cell goes out, comes back after the reuse distance and is appended again as a middle cell of another packet, and that queue's next dequeue reads its word, so that a merge into any of the twelve entries is tested in every lane. It catches bank 1's slot 8 merge stuck off (qm_write_buffer, mutant 99), whose two copies of one word make a later lookup return their OR. The step takes the bank's lowest cells, which this design's free list returns first; the interface leaves that order open, and under another order the step fails on its own holder check instead of passing untested. The slot 4 catch depends on the buffer's position when its step starts, and the banks run's chase phase catches the write buffer's slot_address[11] stuck at 0 only through its exact timing, so a change to earlier traffic in those runs can lose a catch without a test failing. Six survivors change no output that the specification defines, by reading of the RTL (not proved): the sweep's compare_entry reset value (read only together with compare_valid, which the same reset clears), the drop walk's word_valid reset (it takes 0 on the second reset edge, and the core reset holds a slice for more than two edges), the table clear's running flag stuck at 1 (it only gates the sweep, which finds every queue empty during the clear), the sweep clear of head update store entry 109 (the entry keeps the word that the sweep has just written to the head table), and the class gate's reset term of queues 91 and 113 (the class is read only for an occupied queue, and the enqueue that fills a queue writes its class on the same edge).
 - `runs/signoff.csv` holds the figures of `so_slice_5` for the slice (the same as `so_slice_5b`) and of `so_top_8b` for the top.
 - The twelve bench runs take 41,562 core cycles together on the bench of 449adf2, and 38.2 s when sign-off runs them one at a time (`signoff run signoff/qm_top.toml --only lock,design,bench -j 1`, run `bench_j1b`, beside an 8-thread flow stage and a 4-job sign-off run, with no note on the runs' time). The bench of 78e230c (41,369 cycles) took 34.6 s in the same way beside an 8-thread flow stage (run `bench_j1`). Sign-off runs the twelve side by side unless told otherwise, and then they slow each other: the same benches read 41 to 45 s (44.2 s in `so_top_mut12b` and 44 s in `so_slice_5b`), so the 40 s is met when each run's own time is measured, and not when four or more share the machine. The cycles came down from 43,198 on 01731b4. Seven runs write their register setup during the power-up table clear, the sweep run stops its live enqueues when its window closes, the BIST run polls back to back, several runs read their registers and counters while the queues drain or a table clear runs, a cell check ends once every cell is back, and the aging run lowers the limits of its held packets to 2 ticks and reads each class's counters as its queues empty (commits b945ed3 to f25e4c0, 86da05d and 7968e2e). The longpacket and ordering checks of 2fe46ba add 75 cycles and the ordering run's reuse step of 3ac99b5 adds 193. The three marches of the BIST run take 15,390 of the cycles and each is needed: a fail flag is valid only once BIST_STATUS.done is 1, a core reset clears the results, and every drop of mbist_mode clears the fail flags, so a march carries one injected fault and is judged at its end (the last-read fault, the solid-background fault and the clean march). A shorter warm-up of the shallow run lost the catch of a drop walk mutant at the top, and was taken back.
 - The scan check (every chain of both levels shifted through the routed netlists of `slice_route_6` and `top_route_8`, and again for the slice of `slice_route_9`) and the four-state check (no unknown control output after reset, on the RTL) pass.
