@@ -46,4 +46,4 @@ slice_route_9,78e230c,signed off (so_slice_5b: SIGNOFF PASS; scan chains ordered
 top_cts_3,9bc1a97,clock tree (long tree wires repaired until none is over 150 um; on top_route_9 placement),44.9,0.0,,,,
 top_gr_10,67fc6ef,global route (trial on slice_route_9 clocked views at 4 threads; first route's parasitics read back for the repair after GRT-0183 stopped it; no detailed route),-39.6,-120.9,,0,,
 bench_13,449adf2,"bench (twelve runs one at a time; 41,562 cycles in 38.2 s; 34.6 s for 78e230c)",,,,,,
-top_route_10,78e230c,"routed repair, second pass (on slice_route_9 views; first pass routed clean; second pass ECO route running at the landing; no final stage or sign-off; figures of the extraction after the first pass, before the second repair)",-93.1,-422.2,1.7,0,0,
+top_route_10,78e230c,routed repair (on slice_route_9 views; both routed passes routed clean; last Vt swap pass left 7 setup endpoints below 0 and 244 hold endpoints below its 6 ps margin; no final stage or sign-off; figures of the extraction after the second pass),-121.2,-532.7,-76.8,0,0,

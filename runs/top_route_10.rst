@@ -82,15 +82,31 @@ up to 943.8 ps of slew), upsized 5 drivers, and read +11.6 ps setup and
    qm_top eco_route: 2 pins over their slew limit after the splits and the upsizing
    qm_top eco_route: pass 2 after repair: setup WNS 11.6 ps, hold WNS 10.0 ps
 
+The second pass's ECO route ended with 0 violations after 1 h 9 min. The
+last Vt swap pass, on the extraction after it, found the second pass had
+made things worse and could not recover them with swaps alone:
+
+.. code-block:: text
+
+   qm_top eco: cells 29595, flops 3835, utilization 76.3%, SLVT 0.6%, WNS -121.2 ps, TNS -532.7 ps
+   qm_top eco: before repair: setup WNS -121.2 ps, hold WNS -76.8 ps
+   qm_top eco: min pass 4: 244 endpoints below 6.0 ps
+   qm_top eco: max pass 3: 7 endpoints below 0.0 ps
+   qm_top eco: 240 hold, 69 setup and 99 slew swaps, 113 pins still over their slew limit
+
+Each routed pass read 80 to 130 ps worse on the next extraction than on its
+own estimates, and the splits of the second pass landed behind buffers
+that the first pass had placed, so the passes do not converge on this
+placement. The paths behind the figures above were not read before the
+landing.
+
 Open
 ----
 
-The second pass's ECO route (11,847 violations after its first iteration)
-was still running when the work of this session was landed, so its
-routed figures, the last Vt swap pass, the final stage, the views and the
-top's sign-off are still to come, and the released top is still
-``top_route_8b``. Each routed pass moves setup by about 80 to 90 ps between
-its estimates and the next extraction, mostly on the split wires, so the
-routed figure of the second pass is not yet known. The port registers'
-spread (114.5 ps after global routing) points to the port skew row staying
-open.
+The final stage and views were starting when the work of this session was
+landed, and the top's sign-off was not run, so the released top is still
+``top_route_8b``. The routed repair does not converge here: the next step
+is to read the worst setup and hold paths of the last extraction and the
+wires the two passes split, before any further routed run. The port
+registers' spread (114.5 ps after global routing) points to the port skew
+row staying open.

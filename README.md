@@ -52,7 +52,7 @@ The bench passes all twelve runs at both levels, coverage and mutants pass at bo
 - The scan check (every chain of both levels shifted through the routed netlists of `slice_route_6` and `top_route_8`, and again for the slice of `slice_route_9`) and the four-state check (no unknown control output after reset, on the RTL) pass.
 - `top_route_9` rebuilt the top on `slice_route_6` with the new views and the flow changes above. It routed clean and ran both routed passes, but the second pass's database was lost when the pass stopped on its own script, which had been changed on disk while it ran, and make deleted the failed target. Its routed extraction showed a clock branch 150 ps late at FF behind a detoured repeater wire, so the core_rst_n inputs of the reset stretch registers missed hold in shift mode by up to 142 ps. The first pass split that wire, timed it on estimates and left the miss (-126.2 ps after its route), and the second pass ended its repair at -12.4 ps. The clock tree stage had already left 13 tree nets over its 150 um cap there; it now repeats its long-wire repair until none is left (commit 9bc1a97, `top_cts_3`: WNS +44.9 ps after that stage against +16.4 ps), but no routed run has used it yet.
 - A top trial on the clocked views of `slice_route_9` (`top_gr_10`, 4 threads) stopped in the global route stage's repair: the router, routing a net that the repair had just changed, ended the stage with GRT-0183 (a heap underflow in its 3D maze route) on a net running round a slice, and three ways round it inside the router failed too. The repair now reads the first route's parasitics back from SPEF over placement estimates and never calls the router (commit 67fc6ef). The trial then found 556 slew violations, inserted 542 buffers and 1,025 hold buffers, and ended the stage at -39.6 ps (TNS -120.9 ps) without overflow, where a repair on placement estimates alone found nothing and ended at -51.7 ps. The clock tree stage's four rounds left one tree net over 150 um, and the port registers spread 78 ps on global route parasitics (964.8 to 1043.2 ps). The trial was not routed in detail.
-- `top_route_10` rebuilds the top on the hand-off views of `slice_route_9`. It placed at +66.8 ps, built its clock tree at +86.4 ps with no tree net over 150 um, ended global routing at -51.9 ps without overflow after 845 hold buffers, and routed in detail with 0 violations. The first routed pass split 292 long wires, inserted 1,084 hold buffers and its ECO route ended clean. On the next extraction setup read -93.1 ps (TNS -422.2 ps) and hold +1.7 ps, and the second pass's ECO route was still running when this work was landed, so its final stage, views and sign-off are still to come. The port registers spread 114.5 ps on global route parasitics, so the port skew row is likely to stay open.
+- `top_route_10` rebuilds the top on the hand-off views of `slice_route_9`. It placed at +66.8 ps, built its clock tree at +86.4 ps with no tree net over 150 um, ended global routing at -51.9 ps without overflow after 845 hold buffers, and routed in detail with 0 violations. The first routed pass split 292 long wires, inserted 1,084 hold buffers and its ECO route ended clean. On the next extraction setup read -93.1 ps (TNS -422.2 ps) and hold +1.7 ps. The second pass split 143 more wires and also routed clean, but its extraction read -121.2 ps setup and -76.8 ps hold, and the last Vt swap pass left 7 setup endpoints below 0 and 244 hold endpoints below its 6 ps margin, so the routed passes do not converge on this placement. The paths behind these figures are still to be read; the final stage, views and sign-off of this top are still to come. The port registers spread 114.5 ps on global route parasitics, so the port skew row is likely to stay open.
 - The bench's sweep run exercises the sweep candidate against dequeues, but its race phase drops no packet (none per lane at full dequeue rate, nor at 40%), so a drop that races a dequeue is not exercised by that run.
 
 ## RTL freeze
