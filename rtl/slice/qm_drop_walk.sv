@@ -3,264 +3,209 @@
 module qm_drop_walk #(
     parameter int DROP_WALKS = 4
 ) (
-    input  logic        clk,
-    input  logic        rst_n,
+    input  logic                          clk,
+    input  logic                          rst_n,
 
-    input  logic        start_valid,
-    input  logic [6:0]  start_queue,
-    input  logic [9:0]  start_cell,
-    input  logic [2:0]  start_class,
-    output logic        context_available,
+    input  logic                          enable,
+    input  logic [15:0]                   timestamp,
+    input  logic [7:0][14:0]              class_limit,
 
-    output logic        read_valid,
-    output logic [9:0]  read_cell,
-    input  logic        read_grant,
-    input  logic [31:0] read_data,
+    input  logic                          start_valid,
+    input  logic [6:0]                    start_queue,
+    input  logic [9:0]                    start_cell,
+    input  logic [2:0]                    start_class,
+    output logic                          context_available,
 
-    output logic [6:0]  state_queue,
-    input  logic        state_one,
-    output logic        state_decrement,
-    output logic        state_unlock,
-    output logic        state_discard_set,
-    output logic        state_broken_set,
+    output logic [DROP_WALKS-1:0]         read_valid,
+    output logic [DROP_WALKS-1:0][9:0]    read_cell,
+    input  logic [DROP_WALKS-1:0]         read_grant,
+    input  logic [3:0][31:0]              read_data,
 
-    output logic        decide_valid,
-    output logic [6:0]  decide_queue,
+    output logic [DROP_WALKS-1:0][6:0]    state_queue,
+    input  logic [DROP_WALKS-1:0]         state_one,
+    output logic [DROP_WALKS-1:0]         state_decrement,
+    output logic [6:0]                    state_port_queue,
+    output logic                          state_unlock,
+    output logic                          state_discard_set,
+    output logic                          state_broken_set,
 
-    output logic        free_valid,
-    output logic [9:0]  free_cell,
-    output logic        post_valid,
-    output logic [6:0]  post_queue,
-    output logic [9:0]  post_head_cell,
-    output logic        post_head_sop,
-    output logic        post_head_eop,
-    output logic [15:0] post_head_timestamp,
-    output logic        post_next_valid,
-    output logic [9:0]  post_next,
-    output logic        clear_valid,
-    output logic [6:0]  clear_queue,
-    output logic        drop_valid,
-    output logic [2:0]  drop_class,
-    output logic        parity_error
+    output logic [DROP_WALKS-1:0]         decide_valid,
+    output logic [DROP_WALKS-1:0][6:0]    decide_queue,
+
+    output logic [DROP_WALKS-1:0]         free_valid,
+    output logic [DROP_WALKS-1:0][9:0]    free_cell,
+    output logic                          post_valid,
+    output logic [6:0]                    post_queue,
+    output logic [9:0]                    post_head_cell,
+    output logic                          post_head_sop,
+    output logic                          post_head_eop,
+    output logic [15:0]                   post_head_timestamp,
+    output logic                          post_next_valid,
+    output logic [9:0]                    post_next,
+    output logic                          clear_valid,
+    output logic [6:0]                    clear_queue,
+    output logic                          drop_valid,
+    output logic [2:0]                    drop_class,
+    output logic                          parity_error
 );
 
-    logic [DROP_WALKS-1:0]       walk_valid;
-    logic [DROP_WALKS-1:0]       walk_busy;
-    logic [DROP_WALKS-1:0]       walk_head_phase;
-    logic [DROP_WALKS-1:0][6:0]  walk_queue;
-    logic [DROP_WALKS-1:0][9:0]  walk_cell;
-    logic [DROP_WALKS-1:0][2:0]  walk_class;
-    logic [15:0]                 ready;
-    logic [15:0]                 head_phase_all;
-    logic [3:0]                  start_index;
-    logic [3:0]                  turn;
-    logic                        choose;
-    logic [3:0]                  chosen;
-    logic [4:0]                  candidate;
+    localparam int INDEX = (DROP_WALKS > 2) ? $clog2(DROP_WALKS) : 1;
 
-    logic                        request_valid;
-    logic [3:0]                  request_index;
-    logic                        request_head_phase;
-    logic [6:0]                  request_queue;
-    logic [9:0]                  request_cell;
-    logic [2:0]                  request_class;
+    logic [DROP_WALKS-1:0]         walk_valid;
+    logic [DROP_WALKS-1:0]         walk_head_phase;
+    logic [DROP_WALKS-1:0][6:0]    walk_queue;
+    logic [DROP_WALKS-1:0][9:0]    walk_cell;
+    logic [DROP_WALKS-1:0][2:0]    walk_class;
+    logic [DROP_WALKS-1:0]         read_busy;
+    logic [DROP_WALKS-1:0][1:0]    read_bank;
+    logic [DROP_WALKS-1:0]         word_valid;
+    logic [DROP_WALKS-1:0][31:0]   word;
+    logic [INDEX-1:0]              start_index;
 
-    logic                        granted_valid;
-    logic [3:0]                  granted_index;
-    logic                        granted_head_phase;
-    logic [6:0]                  granted_queue;
-    logic [9:0]                  granted_cell;
-    logic [2:0]                  granted_class;
-
-    logic                        word_valid;
-    logic [3:0]                  word_index;
-    logic                        word_head_phase;
-    logic [6:0]                  word_queue;
-    logic [9:0]                  word_cell;
-    logic [2:0]                  word_class;
-    logic [31:0]                 word;
-
-    logic                        parity_bad;
-    logic                        successor_null;
-    logic                        again;
-    logic                        free_now;
-    logic                        finish;
-    logic                        empty_now;
-    logic                        drop_now;
-    logic                        post_now;
-    logic                        advance;
-    logic                        chain;
-    logic                        request_hold;
+    logic [DROP_WALKS-1:0]         parity_bad;
+    logic [DROP_WALKS-1:0]         expired;
+    logic [DROP_WALKS-1:0]         cells_phase;
+    logic [DROP_WALKS-1:0]         again;
+    logic [DROP_WALKS-1:0]         free_now;
+    logic [DROP_WALKS-1:0]         empty_now;
+    logic [DROP_WALKS-1:0]         drop_now;
+    logic [DROP_WALKS-1:0]         finish;
+    logic [DROP_WALKS-1:0]         needs_port;
+    logic [DROP_WALKS-1:0]         decide;
+    logic [(1 << INDEX)-1:0]       port_request;
+    logic [INDEX-1:0]              port_turn;
+    logic                          port_valid;
+    logic [INDEX-1:0]              port_owner;
+    logic [INDEX:0]                candidate;
 
     // Take the lowest free context for a new walk
     always_comb begin
-        start_index = 4'd0;
+        start_index = '0;
         for (int index = DROP_WALKS - 1; index >= 0; index--) begin
             if (!walk_valid[index]) begin
-                start_index = 4'(index);
+                start_index = INDEX'(index);
             end
         end
     end
 
     assign context_available = ~&walk_valid;
 
-    // Choose one waiting context per cycle in turn
-    assign ready = {{(16 - DROP_WALKS){1'b0}}, walk_valid & ~walk_busy};
-    assign head_phase_all = {{(16 - DROP_WALKS){1'b0}}, walk_head_phase};
+    // Ask for a link read from every context that holds no read or word
+    for (genvar index = 0; index < DROP_WALKS; index++) begin : g_request
+        assign read_valid[index] = walk_valid[index] & ~read_busy[index] & ~word_valid[index];
+        assign read_cell[index] = walk_cell[index];
+    end
+
+    // Decide every context from its word and the occupancy of its queue
+    always_comb begin
+        for (int index = 0; index < DROP_WALKS; index++) begin
+            state_queue[index] = walk_queue[index];
+            parity_bad[index] = ^{word[index][28], word[index][7:0]}
+                              | ^{word[index][29], word[index][15:8]}
+                              | ^{word[index][30], word[index][23:16]}
+                              | ^{word[index][31], word[index][27:24]};
+            expired[index] = 16'(timestamp - word[index][27:12]) > {1'b0, class_limit[walk_class[index]]};
+            cells_phase[index] = ~walk_head_phase[index]
+                               | (enable & word[index][10] & expired[index] & ~parity_bad[index]);
+            again[index] = ~parity_bad[index] & (word[index][9:0] == walk_cell[index]) & ~state_one[index];
+            free_now[index] = ~again[index] & ~parity_bad[index] & cells_phase[index];
+            empty_now[index] = free_now[index] & state_one[index];
+            drop_now[index] = free_now[index] & (state_one[index] | word[index][11]);
+            finish[index] = ~again[index] & (parity_bad[index] | ~cells_phase[index] | state_one[index]);
+            needs_port[index] = word_valid[index] & (finish[index] | drop_now[index]);
+        end
+    end
+
+    // Give the port of the store, the flags and the drop report to one context in turn
+    assign port_request = (1 << INDEX)'(needs_port);
 
     always_comb begin
-        choose = 1'b0;
-        chosen = 4'd0;
+        port_valid = 1'b0;
+        port_owner = '0;
         for (int step = DROP_WALKS - 1; step >= 0; step--) begin
-            candidate = 5'(turn) + 5'(step);
-            if (candidate >= 5'(DROP_WALKS)) begin
-                candidate = candidate - 5'(DROP_WALKS);
+            candidate = (INDEX + 1)'(port_turn) + (INDEX + 1)'(step);
+            if (candidate >= (INDEX + 1)'(DROP_WALKS)) begin
+                candidate = candidate - (INDEX + 1)'(DROP_WALKS);
             end
-            if (ready[candidate[3:0]]) begin
-                choose = 1'b1;
-                chosen = candidate[3:0];
+            if (port_request[candidate[INDEX-1:0]]) begin
+                port_valid = 1'b1;
+                port_owner = candidate[INDEX-1:0];
             end
+        end
+        for (int index = 0; index < DROP_WALKS; index++) begin
+            decide[index] = word_valid[index] & (~needs_port[index] | (port_valid && port_owner == INDEX'(index)));
+            state_decrement[index] = decide[index] & free_now[index];
         end
     end
 
-    // Register the request on edge K, holding one that is not granted
-    assign request_hold = request_valid & ~read_grant;
-
-    always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            turn <= 4'd0;
-            request_valid <= 1'b0;
-            request_index <= 4'd0;
-            request_head_phase <= 1'b0;
-            request_queue <= 7'd0;
-            request_cell <= 10'd0;
-            request_class <= 3'd0;
-        end else if (request_hold) begin
-            request_valid <= 1'b1;
-        end else if (chain) begin
-            request_valid <= 1'b1;
-            request_index <= word_index;
-            request_head_phase <= again ? word_head_phase : word[11];
-            request_queue <= word_queue;
-            request_cell <= again ? word_cell : word[9:0];
-            request_class <= word_class;
-        end else begin
-            if (choose) begin
-                turn <= (32'(chosen) == DROP_WALKS - 1) ? 4'd0 : chosen + 4'd1;
-            end
-            request_valid <= choose;
-            request_index <= chosen;
-            request_head_phase <= head_phase_all[chosen];
-            request_queue <= walk_queue[chosen];
-            request_cell <= walk_cell[chosen];
-            request_class <= walk_class[chosen];
-        end
-    end
-
-    assign read_valid = request_valid;
-    assign read_cell = request_cell;
-
-    // Follow the granted read and register its word
-    always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            granted_valid <= 1'b0;
-            granted_index <= 4'd0;
-            granted_head_phase <= 1'b0;
-            granted_queue <= 7'd0;
-            granted_cell <= 10'd0;
-            granted_class <= 3'd0;
-            word_valid <= 1'b0;
-            word_index <= 4'd0;
-            word_head_phase <= 1'b0;
-            word_queue <= 7'd0;
-            word_cell <= 10'd0;
-            word_class <= 3'd0;
-            word <= 32'd0;
-        end else begin
-            granted_valid <= request_valid & read_grant;
-            granted_index <= request_index;
-            granted_head_phase <= request_head_phase;
-            granted_queue <= request_queue;
-            granted_cell <= request_cell;
-            granted_class <= request_class;
-            word_valid <= granted_valid;
-            word_index <= granted_index;
-            word_head_phase <= granted_head_phase;
-            word_queue <= granted_queue;
-            word_cell <= granted_cell;
-            word_class <= granted_class;
-            word <= read_data;
-        end
-    end
-
-    // Tell the enqueue which queue is decided, so that it does not commit there
+    // Stall the enqueue of a queue whose context holds a word
     assign decide_valid = word_valid;
-    assign decide_queue = word_queue;
+    assign decide_queue = walk_queue;
 
-    // Decide from the word and the queue state
-    assign state_queue = word_queue;
-    assign parity_bad = ^{word[28], word[7:0]}
-                      | ^{word[29], word[15:8]}
-                      | ^{word[30], word[23:16]}
-                      | ^{word[31], word[27:24]};
-    assign successor_null = word[9:0] == word_cell;
-    assign again = ~parity_bad & successor_null & ~state_one;
-    assign advance = word_valid & ~again;
+    // Commit the port owner's flags
+    assign state_port_queue = walk_queue[port_owner];
+    assign state_unlock = port_valid & finish[port_owner];
+    assign state_discard_set = port_valid & empty_now[port_owner] & ~word[port_owner][11];
+    assign state_broken_set = port_valid & parity_bad[port_owner];
 
-    assign free_now = advance & ~parity_bad & ~word_head_phase;
-    assign empty_now = free_now & state_one;
-    assign post_now = advance & ~parity_bad & word_head_phase;
-    assign finish = advance & (parity_bad | word_head_phase | state_one);
-    assign drop_now = advance & ((parity_bad & word_head_phase) | post_now | empty_now);
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            port_turn <= '0;
+        end else if (port_valid) begin
+            port_turn <= (32'(port_owner) == DROP_WALKS - 1) ? '0 : port_owner + INDEX'(1);
+        end
+    end
 
-    // Send a walk that goes on back to the waiting contexts while a request is held
-    assign chain = word_valid & ~finish & ~request_hold;
-
-    // Commit to the queue state on edge K + 3
-    assign state_decrement = free_now;
-    assign state_unlock = finish;
-    assign state_discard_set = empty_now & ~word[11];
-    assign state_broken_set = advance & parity_bad;
-
+    // Step each context through request, read and decision
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             walk_valid <= '0;
-            walk_busy <= '0;
             walk_head_phase <= '0;
             walk_queue <= '0;
             walk_cell <= '0;
             walk_class <= '0;
+            read_busy <= '0;
+            read_bank <= '0;
+            word_valid <= '0;
+            word <= '0;
         end else begin
             for (int index = 0; index < DROP_WALKS; index++) begin
-                if (start_valid && start_index == 4'(index)) begin
+                read_busy[index] <= read_valid[index] & read_grant[index];
+                if (read_valid[index]) begin
+                    read_bank[index] <= walk_cell[index][9:8];
+                end
+                if (read_busy[index]) begin
+                    word[index] <= read_data[read_bank[index]];
+                end
+                if (read_busy[index]) begin
+                    word_valid[index] <= 1'b1;
+                end else if (decide[index]) begin
+                    word_valid[index] <= 1'b0;
+                end
+                if (start_valid && start_index == INDEX'(index)) begin
                     walk_valid[index] <= 1'b1;
                     walk_head_phase[index] <= 1'b0;
                     walk_queue[index] <= start_queue;
                     walk_cell[index] <= start_cell;
                     walk_class[index] <= start_class;
-                end else if (word_valid && word_index == 4'(index)) begin
-                    if (finish) begin
+                end else if (decide[index]) begin
+                    if (finish[index]) begin
                         walk_valid[index] <= 1'b0;
                     end
-                    if (free_now) begin
-                        walk_cell[index] <= word[9:0];
-                        walk_head_phase[index] <= word[11];
+                    if (free_now[index]) begin
+                        walk_cell[index] <= word[index][9:0];
+                        walk_head_phase[index] <= word[index][11];
                     end
-                end
-                if (choose && !chain && !request_hold && chosen == 4'(index)) begin
-                    walk_busy[index] <= 1'b1;
-                end else if (word_valid && !chain && word_index == 4'(index)) begin
-                    walk_busy[index] <= 1'b0;
                 end
             end
         end
     end
 
-    // Free, post and report on edge K + 4
+    // Free, post and report one edge after the decision
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            free_valid <= 1'b0;
-            free_cell <= 10'd0;
+            free_valid <= '0;
+            free_cell <= '0;
             post_valid <= 1'b0;
             post_queue <= 7'd0;
             post_head_cell <= 10'd0;
@@ -275,21 +220,23 @@ module qm_drop_walk #(
             drop_class <= 3'd0;
             parity_error <= 1'b0;
         end else begin
-            free_valid <= free_now;
-            free_cell <= word_cell;
-            post_valid <= post_now;
-            post_queue <= word_queue;
-            post_head_cell <= word_cell;
-            post_head_sop <= word[10];
-            post_head_eop <= word[11];
-            post_head_timestamp <= word[27:12];
-            post_next_valid <= ~state_one;
-            post_next <= word[9:0];
-            clear_valid <= empty_now;
-            clear_queue <= word_queue;
-            drop_valid <= drop_now;
-            drop_class <= word_class;
-            parity_error <= advance & parity_bad;
+            for (int index = 0; index < DROP_WALKS; index++) begin
+                free_valid[index] <= state_decrement[index];
+                free_cell[index] <= walk_cell[index];
+            end
+            post_valid <= port_valid & ~parity_bad[port_owner] & ~cells_phase[port_owner];
+            post_queue <= walk_queue[port_owner];
+            post_head_cell <= walk_cell[port_owner];
+            post_head_sop <= word[port_owner][10];
+            post_head_eop <= word[port_owner][11];
+            post_head_timestamp <= word[port_owner][27:12];
+            post_next_valid <= ~state_one[port_owner];
+            post_next <= word[port_owner][9:0];
+            clear_valid <= port_valid & empty_now[port_owner];
+            clear_queue <= walk_queue[port_owner];
+            drop_valid <= port_valid & drop_now[port_owner];
+            drop_class <= walk_class[port_owner];
+            parity_error <= port_valid & parity_bad[port_owner];
         end
     end
 

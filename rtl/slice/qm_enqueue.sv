@@ -1,6 +1,8 @@
 // Enqueue pipeline
 
-module qm_enqueue (
+module qm_enqueue #(
+    parameter int DROP_WALKS = 4
+) (
     input  logic             clk,
     input  logic             rst_n,
 
@@ -35,8 +37,8 @@ module qm_enqueue (
 
     input  logic             deq_deliver,
     input  logic [6:0]       deq_queue,
-    input  logic             walk_decide_valid,
-    input  logic [6:0]       walk_decide_queue,
+    input  logic [DROP_WALKS-1:0]      walk_decide_valid,
+    input  logic [DROP_WALKS-1:0][6:0] walk_decide_queue,
 
     input  logic [3:0][3:0]  buffer_count,
     output logic [1:0]       write_valid,
@@ -185,8 +187,16 @@ module qm_enqueue (
         end
     end
 
-    // Stay off the queue a walk is deciding on
-    assign walk_block = walk_decide_valid & (walk_decide_queue == lookup.queue_number);
+    // Stay off a queue of one cell while a walk decides on it. With more cells the walk
+    // neither frees the tail nor posts a second cell, so both can commit.
+    always_comb begin
+        walk_block = 1'b0;
+        for (int index = 0; index < DROP_WALKS; index++) begin
+            if (walk_decide_valid[index] && walk_decide_queue[index] == lookup.queue_number) begin
+                walk_block = state_one;
+            end
+        end
+    end
 
     // Stall for buffer room only when the cell is linked
     assign commit = lookup_valid & (room | refuse) & ~walk_block;

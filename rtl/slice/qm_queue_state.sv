@@ -1,6 +1,8 @@
 // Per-queue state
 
-module qm_queue_state (
+module qm_queue_state #(
+    parameter int DROP_WALKS = 4
+) (
     input  logic         clk,
     input  logic         rst_n,
     input  logic         test_enable,
@@ -25,9 +27,10 @@ module qm_queue_state (
     input  logic [2:0]   enq_class,
     input  logic         enq_discard_clear,
 
-    input  logic [6:0]   walk_queue,
-    output logic         walk_one,
-    input  logic         walk_decrement,
+    input  logic [DROP_WALKS-1:0][6:0] walk_queue,
+    output logic [DROP_WALKS-1:0]      walk_one,
+    input  logic [DROP_WALKS-1:0]      walk_decrement,
+    input  logic [6:0]   walk_port_queue,
     input  logic         walk_unlock,
     input  logic         walk_discard_set,
     input  logic         walk_broken_set,
@@ -51,14 +54,23 @@ module qm_queue_state (
     for (genvar queue = 0; queue < 128; queue++) begin : g_queue
         logic increment;
         logic decrement;
+        logic walk_taken;
         logic count_clock;
         logic class_clock;
         logic [2:0] class_entry;
 
         // Count cells, holding the count when an enqueue and a dequeue meet
         assign increment = enq_increment & (enq_queue == 7'(queue));
-        assign decrement = (deq_decrement & (deq_queue == 7'(queue)))
-                         | (walk_decrement & (walk_queue == 7'(queue)));
+        always_comb begin
+            walk_taken = 1'b0;
+            for (int index = 0; index < DROP_WALKS; index++) begin
+                if (walk_decrement[index] && walk_queue[index] == 7'(queue)) begin
+                    walk_taken = 1'b1;
+                end
+            end
+        end
+
+        assign decrement = (deq_decrement & (deq_queue == 7'(queue))) | walk_taken;
 
         qm_clock_gate u_count_gate (
             .clk         (clk),
@@ -108,14 +120,14 @@ module qm_queue_state (
             end else begin
                 if (lock_set && lock_queue == 7'(queue)) begin
                     locked[queue] <= 1'b1;
-                end else if (walk_unlock && walk_queue == 7'(queue)) begin
+                end else if (walk_unlock && walk_port_queue == 7'(queue)) begin
                     locked[queue] <= 1'b0;
                 end
                 if ((deq_broken_set && deq_broken_queue == 7'(queue))
-                        || (walk_broken_set && walk_queue == 7'(queue))) begin
+                        || (walk_broken_set && walk_port_queue == 7'(queue))) begin
                     broken[queue] <= 1'b1;
                 end
-                if (walk_discard_set && walk_queue == 7'(queue)) begin
+                if (walk_discard_set && walk_port_queue == 7'(queue)) begin
                     discard[queue] <= 1'b1;
                 end else if (enq_discard_clear && enq_queue == 7'(queue)) begin
                     discard[queue] <= 1'b0;
@@ -136,7 +148,9 @@ module qm_queue_state (
     assign enq_broken = broken[enq_queue];
     assign enq_discard = discard[enq_queue];
 
-    assign walk_one = one[walk_queue];
+    for (genvar index = 0; index < DROP_WALKS; index++) begin : g_walk
+        assign walk_one[index] = one[walk_queue[index]];
+    end
 
     assign class_value = queue_class[class_queue];
 

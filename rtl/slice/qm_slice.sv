@@ -179,20 +179,21 @@ module qm_slice #(
 
     // Walk signals
     logic             context_available;
-    logic             walk_read_valid;
-    logic [9:0]       walk_read_cell;
-    logic             walk_read_grant;
-    logic [31:0]      walk_read_data;
-    logic [6:0]       walk_state_queue;
-    logic             walk_one;
-    logic             walk_decrement;
+    logic [DROP_WALKS-1:0]      walk_read_valid;
+    logic [DROP_WALKS-1:0][9:0] walk_read_cell;
+    logic [DROP_WALKS-1:0]      walk_read_grant;
+    logic [3:0][31:0]           walk_read_data;
+    logic [DROP_WALKS-1:0][6:0] walk_state_queue;
+    logic [DROP_WALKS-1:0]      walk_one;
+    logic [DROP_WALKS-1:0]      walk_decrement;
+    logic [6:0]       walk_port_queue;
     logic             walk_unlock;
     logic             walk_discard_set;
     logic             walk_broken_set;
-    logic             walk_decide_valid;
-    logic [6:0]       walk_decide_queue;
-    logic             walk_free_valid;
-    logic [9:0]       walk_free_cell;
+    logic [DROP_WALKS-1:0]      walk_decide_valid;
+    logic [DROP_WALKS-1:0][6:0] walk_decide_queue;
+    logic [DROP_WALKS-1:0]      walk_free_valid;
+    logic [DROP_WALKS-1:0][9:0] walk_free_cell;
     logic             walk_post_valid;
     logic [6:0]       walk_post_queue;
     logic [9:0]       walk_post_cell;
@@ -285,7 +286,9 @@ module qm_slice #(
         .error_parity     (error_parity)
     );
 
-    qm_queue_state u_queue_state (
+    qm_queue_state #(
+        .DROP_WALKS (DROP_WALKS)
+    ) u_queue_state (
         .clk               (core_clk),
         .rst_n             (reset_n),
         .test_enable       (scan_enable),
@@ -310,6 +313,7 @@ module qm_slice #(
         .walk_queue        (walk_state_queue),
         .walk_one          (walk_one),
         .walk_decrement    (walk_decrement),
+        .walk_port_queue   (walk_port_queue),
         .walk_unlock       (walk_unlock),
         .walk_discard_set  (walk_discard_set),
         .walk_broken_set   (walk_broken_set),
@@ -374,7 +378,9 @@ module qm_slice #(
         .parity_error      (deq_parity_error)
     );
 
-    qm_enqueue u_enqueue (
+    qm_enqueue #(
+        .DROP_WALKS (DROP_WALKS)
+    ) u_enqueue (
         .clk                 (core_clk),
         .rst_n               (reset_n),
         .enq_valid           (enq_valid),
@@ -507,6 +513,9 @@ module qm_slice #(
     ) u_drop_walk (
         .clk                 (core_clk),
         .rst_n               (reset_n),
+        .enable              (sweep_enable & running),
+        .timestamp           (timestamp_q),
+        .class_limit         (class_limit),
         .start_valid         (start_valid),
         .start_queue         (start_queue),
         .start_cell          (start_cell),
@@ -519,6 +528,7 @@ module qm_slice #(
         .state_queue         (walk_state_queue),
         .state_one           (walk_one),
         .state_decrement     (walk_decrement),
+        .state_port_queue    (walk_port_queue),
         .state_unlock        (walk_unlock),
         .state_discard_set   (walk_discard_set),
         .state_broken_set    (walk_broken_set),
@@ -541,7 +551,9 @@ module qm_slice #(
         .parity_error        (walk_parity_error)
     );
 
-    qm_free_list u_free_list (
+    qm_free_list #(
+        .DROP_WALKS (DROP_WALKS)
+    ) u_free_list (
         .clk             (core_clk),
         .rst_n           (reset_n),
         .free_credit     (free_credit),
@@ -555,7 +567,9 @@ module qm_slice #(
         .dropped_cell    (walk_free_cell)
     );
 
-    qm_link_arbiter u_link_arbiter (
+    qm_link_arbiter #(
+        .DROP_WALKS (DROP_WALKS)
+    ) u_link_arbiter (
         .clk             (core_clk),
         .rst_n           (reset_n),
         .test_enable     (scan_enable),
