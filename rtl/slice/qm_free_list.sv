@@ -28,18 +28,12 @@ module qm_free_list #(
     logic [3:0][15:0]      group_any;
     logic [3:0][15:0][3:0] group_first;
     logic [3:0][255:0]     available;
+    logic [1023:0]         returned;
+    logic [1023:0]         taken;
     logic [1:0]            chosen_bank;
     logic [1:0]            last_bank;
     logic [1:0]            previous_bank;
     logic [3:0]            bank_any;
-    logic [63:0]           set_group_a;
-    logic [15:0]           set_bit_a;
-    logic [63:0]           set_group_b;
-    logic [15:0]           set_bit_b;
-    logic [DROP_WALKS-1:0][63:0] set_group_c;
-    logic [DROP_WALKS-1:0][15:0] set_bit_c;
-    logic [63:0]           clear_group;
-    logic [15:0]           clear_bit;
     logic [1:0]            choice;
     logic [15:0]           group_open;
     logic [3:0]            open_group;
@@ -57,23 +51,23 @@ module qm_free_list #(
         end
     end
 
-    // Decode the three returns and the clear by group of 16 cells
+    // Decode the returns and the clear
     always_comb begin
-        for (int group = 0; group < 64; group++) begin
-            set_group_a[group] = delay_valid[DELAY-1] & (delay_cell[DELAY-1][9:4] == 6'(group));
-            set_group_b[group] = refused_valid & (refused_cell[9:4] == 6'(group));
-            for (int walk = 0; walk < DROP_WALKS; walk++) begin
-                set_group_c[walk][group] = dropped_valid[walk] & (dropped_cell[walk][9:4] == 6'(group));
-            end
-            clear_group[group] = free_valid & (free_cell[9:4] == 6'(group));
+        returned = '0;
+        if (delay_valid[DELAY-1]) begin
+            returned[delay_cell[DELAY-1]] = 1'b1;
         end
-        for (int index = 0; index < 16; index++) begin
-            set_bit_a[index] = delay_cell[DELAY-1][3:0] == 4'(index);
-            set_bit_b[index] = refused_cell[3:0] == 4'(index);
-            for (int walk = 0; walk < DROP_WALKS; walk++) begin
-                set_bit_c[walk][index] = dropped_cell[walk][3:0] == 4'(index);
+        if (refused_valid) begin
+            returned[refused_cell] = 1'b1;
+        end
+        for (int walk = 0; walk < DROP_WALKS; walk++) begin
+            if (dropped_valid[walk]) begin
+                returned[dropped_cell[walk]] = 1'b1;
             end
-            clear_bit[index] = free_cell[3:0] == 4'(index);
+        end
+        taken = '0;
+        if (free_valid) begin
+            taken[free_cell] = 1'b1;
         end
     end
 
@@ -82,22 +76,7 @@ module qm_free_list #(
         if (!rst_n) begin
             bitmap <= '1;
         end else begin
-            for (int group = 0; group < 64; group++) begin
-                for (int index = 0; index < 16; index++) begin
-                    logic dropped;
-                    dropped = 1'b0;
-                    for (int walk = 0; walk < DROP_WALKS; walk++) begin
-                        dropped = dropped | (set_group_c[walk][group] & set_bit_c[walk][index]);
-                    end
-                    if ((set_group_a[group] && set_bit_a[index])
-                            || (set_group_b[group] && set_bit_b[index])
-                            || dropped) begin
-                        bitmap[group / 16][16 * (group % 16) + index] <= 1'b1;
-                    end else if (clear_group[group] && clear_bit[index]) begin
-                        bitmap[group / 16][16 * (group % 16) + index] <= 1'b0;
-                    end
-                end
-            end
+            bitmap <= (bitmap & ~taken) | returned;
         end
     end
 
