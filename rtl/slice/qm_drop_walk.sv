@@ -32,8 +32,8 @@ module qm_drop_walk #(
     output logic [DROP_WALKS-1:0]         decide_valid,
     output logic [DROP_WALKS-1:0][6:0]    decide_queue,
 
-    output logic [DROP_WALKS-1:0]         free_valid,
-    output logic [DROP_WALKS-1:0][9:0]    free_cell,
+    output logic [1:0]                    free_valid,
+    output logic [1:0][9:0]               free_cell,
     output logic                          post_valid,
     output logic [6:0]                    post_queue,
     output logic [9:0]                    post_head_cell,
@@ -72,6 +72,9 @@ module qm_drop_walk #(
     logic [DROP_WALKS-1:0]         finish;
     logic [DROP_WALKS-1:0]         needs_port;
     logic [DROP_WALKS-1:0]         decide;
+    logic [DROP_WALKS-1:0]         free_grant;
+    logic [1:0]                    free_taken;
+    logic [1:0][INDEX-1:0]         free_owner;
     logic [(1 << INDEX)-1:0]       port_request;
     logic [INDEX-1:0]              port_turn;
     logic                          port_valid;
@@ -132,8 +135,28 @@ module qm_drop_walk #(
                 port_owner = candidate[INDEX-1:0];
             end
         end
+
+        // Give each of the two free ports to one context of its half, the port owner first
+        free_grant = '0;
+        free_taken = '0;
+        free_owner = '0;
+        if (port_valid && free_now[port_owner]) begin
+            free_grant[port_owner] = 1'b1;
+            free_taken[port_owner[0]] = 1'b1;
+            free_owner[port_owner[0]] = port_owner;
+        end
         for (int index = 0; index < DROP_WALKS; index++) begin
-            decide[index] = word_valid[index] & (~needs_port[index] | (port_valid && port_owner == INDEX'(index)));
+            if (word_valid[index] && free_now[index] && !needs_port[index] && !free_taken[index % 2]) begin
+                free_grant[index] = 1'b1;
+                free_taken[index % 2] = 1'b1;
+                free_owner[index % 2] = INDEX'(index);
+            end
+        end
+
+        for (int index = 0; index < DROP_WALKS; index++) begin
+            decide[index] = word_valid[index]
+                          & (~needs_port[index] | (port_valid && port_owner == INDEX'(index)))
+                          & (~free_now[index] | free_grant[index]);
             state_decrement[index] = decide[index] & free_now[index];
         end
     end
@@ -220,9 +243,9 @@ module qm_drop_walk #(
             drop_class <= 3'd0;
             parity_error <= 1'b0;
         end else begin
-            for (int index = 0; index < DROP_WALKS; index++) begin
-                free_valid[index] <= state_decrement[index];
-                free_cell[index] <= walk_cell[index];
+            for (int port = 0; port < 2; port++) begin
+                free_valid[port] <= free_taken[port];
+                free_cell[port] <= walk_cell[free_owner[port]];
             end
             post_valid <= port_valid & ~parity_bad[port_owner] & ~cells_phase[port_owner];
             post_queue <= walk_queue[port_owner];

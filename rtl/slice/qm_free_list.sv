@@ -1,8 +1,6 @@
 // Free cell bitmaps and allocator
 
-module qm_free_list #(
-    parameter int DROP_WALKS = 4
-) (
+module qm_free_list (
     input  logic       clk,
     input  logic       rst_n,
 
@@ -14,8 +12,8 @@ module qm_free_list #(
     input  logic [9:0] delivered_cell,
     input  logic       refused_valid,
     input  logic [9:0] refused_cell,
-    input  logic [DROP_WALKS-1:0]      dropped_valid,
-    input  logic [DROP_WALKS-1:0][9:0] dropped_cell
+    input  logic [1:0]       dropped_valid,
+    input  logic [1:0][9:0]  dropped_cell
 );
 
     localparam int DELAY = 13;
@@ -51,7 +49,7 @@ module qm_free_list #(
         end
     end
 
-    // Decode the returns and the clear
+    // Decode the returns and the cell chosen in this cycle
     always_comb begin
         returned = '0;
         if (delay_valid[DELAY-1]) begin
@@ -60,14 +58,14 @@ module qm_free_list #(
         if (refused_valid) begin
             returned[refused_cell] = 1'b1;
         end
-        for (int walk = 0; walk < DROP_WALKS; walk++) begin
-            if (dropped_valid[walk]) begin
-                returned[dropped_cell[walk]] = 1'b1;
+        for (int port = 0; port < 2; port++) begin
+            if (dropped_valid[port]) begin
+                returned[dropped_cell[port]] = 1'b1;
             end
         end
         taken = '0;
-        if (free_valid) begin
-            taken[free_cell] = 1'b1;
+        if (allocate) begin
+            taken[allocate_cell] = 1'b1;
         end
     end
 
@@ -80,16 +78,15 @@ module qm_free_list #(
         end
     end
 
-    // Leave out the cells sent on the last edge and chosen in this cycle, whose bitmap
-    // bits are not cleared yet, so that every group register is exact in the next cycle
+    // Leave the cell chosen in this cycle out of its group, so that every group register
+    // is exact in the next cycle
     always_comb begin
-        available = bitmap;
-        if (free_valid) begin
-            available[free_cell[9:8]][free_cell[7:0]] = 1'b0;
-        end
-        for (int group = 0; group < 16; group++) begin
-            if (allocate && open_group == 4'(group)) begin
-                available[chosen_bank][{4'(group), group_first[chosen_bank][group]}] = 1'b0;
+        for (int bank = 0; bank < 4; bank++) begin
+            for (int group = 0; group < 16; group++) begin
+                available[bank][16 * group +: 16] = bitmap[bank][16 * group +: 16];
+                if (allocate && chosen_bank == 2'(bank) && open_group == 4'(group)) begin
+                    available[bank][16 * group + 32'(group_first[bank][group])] = 1'b0;
+                end
             end
         end
     end

@@ -192,8 +192,8 @@ module qm_slice #(
     logic             walk_broken_set;
     logic [DROP_WALKS-1:0]      walk_decide_valid;
     logic [DROP_WALKS-1:0][6:0] walk_decide_queue;
-    logic [DROP_WALKS-1:0]      walk_free_valid;
-    logic [DROP_WALKS-1:0][9:0] walk_free_cell;
+    logic [1:0]       walk_free_valid;
+    logic [1:0][9:0]  walk_free_cell;
     logic             walk_post_valid;
     logic [6:0]       walk_post_queue;
     logic [9:0]       walk_post_cell;
@@ -551,9 +551,7 @@ module qm_slice #(
         .parity_error        (walk_parity_error)
     );
 
-    qm_free_list #(
-        .DROP_WALKS (DROP_WALKS)
-    ) u_free_list (
+    qm_free_list u_free_list (
         .clk             (core_clk),
         .rst_n           (reset_n),
         .free_credit     (free_credit),
