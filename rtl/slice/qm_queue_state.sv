@@ -51,26 +51,28 @@ module qm_queue_state #(
     logic [127:0]       one;
     logic [127:0]       two;
 
+    logic [127:0]       walk_taken;
+
+    // Decode the queues whose cells the walks free
+    always_comb begin
+        walk_taken = '0;
+        for (int index = 0; index < DROP_WALKS; index++) begin
+            if (walk_decrement[index]) begin
+                walk_taken[walk_queue[index]] = 1'b1;
+            end
+        end
+    end
+
     for (genvar queue = 0; queue < 128; queue++) begin : g_queue
         logic increment;
         logic decrement;
-        logic walk_taken;
         logic count_clock;
         logic class_clock;
         logic [2:0] class_entry;
 
         // Count cells, holding the count when an enqueue and a dequeue meet
         assign increment = enq_increment & (enq_queue == 7'(queue));
-        always_comb begin
-            walk_taken = 1'b0;
-            for (int index = 0; index < DROP_WALKS; index++) begin
-                if (walk_decrement[index] && walk_queue[index] == 7'(queue)) begin
-                    walk_taken = 1'b1;
-                end
-            end
-        end
-
-        assign decrement = (deq_decrement & (deq_queue == 7'(queue))) | walk_taken;
+        assign decrement = (deq_decrement & (deq_queue == 7'(queue))) | walk_taken[queue];
 
         qm_clock_gate u_count_gate (
             .clk         (clk),
