@@ -305,8 +305,11 @@ the old tail's bank as unknown. A linking commit is allowed when, for every
 bank ``b``, the buffer entries in use, plus the writes of the previous
 commit that are still to arrive, plus one, plus one more when ``b`` is the
 bank of the new cell, is at most the buffer depth of 12. The commit also
-stalls for one cycle while a walk decides on the same queue (see Drop
-walks). A walk on another queue never stalls it, since the walk posts a new
+stalls while a walk context holds a word for the same queue and the queue
+holds one cell, because the walk may then free the cell that the enqueue
+links behind (see Drop walks). With two cells or more the walk neither
+frees the tail nor posts a second cell, so both commit on the same edge. A
+walk on another queue never stalls the enqueue, since the walk posts a new
 head on its own port of the store. While the commit stalls, the stalled
 descriptor has its tail-table word read again on every edge, so its word is
 fresh when it commits.
@@ -319,17 +322,25 @@ order:
 
 1. the dequeue read of the next head,
 2. a drop-walk read, while the bank's write buffer holds fewer than 7
-   entries and none of them has the walk's address,
+   entries, or after the drain has taken 15 free slots in a row while the
+   walk waited, and in both cases only when no buffer entry has the walk's
+   address,
 3. the oldest write of the bank's write buffer.
 
-A walk read whose address is in the buffer waits until that entry has been
-written to the bank, and it does not block the drain meanwhile. With 7
-entries or more the oldest write goes first. The threshold keeps a walk from
-causing a credit stall. A walk grant holds back one drain, so a buffer of
-at most 6 entries holds at most 8 after the next edge, and the next commit
-then counts 8 entries, 2 writes still to arrive and 2 of its own, which is
-within the depth of 12. The room check never counts on a drain, so the
-buffers cannot overflow whatever the walks take.
+Every walk context whose next cell lies in a bank asks for that bank, so
+up to four walk reads are granted per cycle, one per bank. Among the
+contexts that ask for one bank, the first after the context last granted
+there is chosen. A walk read whose address is in the buffer waits until
+that entry has been written to the bank, and it leaves the slot to the
+drain meanwhile. With 7 entries or more the oldest write goes first, so
+that walks do not hold back the enqueue, but never for more than 15 free
+slots in a row, so that a walk read is granted within 16 free slots of its
+bank whatever the enqueue writes there. A free slot is one that the dequeue
+does not take. The dequeue reads a bank in consecutive cycles only while
+its queues hold consecutive cells of that bank, and the write buffer of a
+bank that is read in every cycle fills and stalls the enqueue, so such a run
+is bounded by the bank's 256 cells. The room check never counts on a drain,
+so the buffers cannot overflow whatever the walks take.
 
 Each bank has a write buffer of 12 entries (address 8 bits, word 32 bits),
 kept in arrival order. A write to an address that is already waiting in any
@@ -378,10 +389,11 @@ walk reads a null successor while an   The walk decides from the occupancy of it
 append is in flight                    A null successor with more than one cell in the queue
                                        means that the rewrite is not yet visible, and the walk
                                        reads the same cell again.
-walk and enqueue commit on one queue   The enqueue stalls for that cycle, and the walk
-in one cycle                           commits. The walk therefore never waits for the
-                                       enqueue, even when ingress appends to the walked
-                                       queue in every cycle.
+walk and enqueue commit on one queue   With one cell in the queue the enqueue stalls while
+in one cycle                           the walk holds its word, and the walk commits. The walk
+                                       therefore never waits for the enqueue, even when
+                                       ingress appends to the walked queue in every cycle.
+                                       With more cells both commit.
 walk start while a dequeue of the      The sweep drops the visit or cancels the start, as given
 queue is in flight                     under Age sweep.
 dequeue while a walk holds the queue   retry code, nothing changes
@@ -443,31 +455,35 @@ the enqueue posted to the queue on edge S + 1 or S + 2.
 Drop walks
 ----------
 
-``qm_drop_walk`` holds DROP_WALKS contexts (4 in this design, legal 4 to 16), each
-with its queue, current cell, class and phase. The phase is ``cells`` while
-the walk frees the packet and ``head`` while it reads the new head. One link
-read is requested per cycle. A walk that goes on after its commit requests
-its next read on the commit edge itself, so one walk reads a cell every
-three cycles. In any other cycle a waiting context is chosen in
-round-robin order.
+``qm_drop_walk`` holds DROP_WALKS contexts (4 in this design, legal 4 to
+16), each with its queue, current cell, class and phase. The phase is
+``cells`` while the walk frees a packet and ``head`` while it reads the new
+head. Every context runs on its own: it asks the link arbiter for its
+cell's bank, the word arrives one cycle after the grant and is registered,
+and the context decides in the next cycle. A context that goes on asks
+again on the decision edge, so one walk reads a cell every three cycles, and
+the walks of different banks read in the same cycle.
 
 ====== ================================== =============================================
 Edge   Register or macro input            Work in the cycle before the edge
 ====== ================================== =============================================
-K      walk request (context, cell)       the request not yet granted, else the walk
-                                          that commits, else a waiting context
+K      context asks for its cell          walk start, or the decision on the last word
 K + 1  link read address                  granted by the link arbiter
 K + 2  link word register                 macro output
-K + 3  commit                             parity, successor and queue state, decide
+K + 3  commit, the context asks again     parity, successor, queue state and age,
+                                          decide
 K + 4  free, post on the walk port of the
        store or clear, ``drop_valid``
 ====== ================================== =============================================
 
-A request that is not granted stays in the request register and asks again
-on every edge. While it waits no other context is chosen, and a walk that
-commits and goes on returns to the waiting contexts instead of taking the
-register. Otherwise edge K + 3 of one read is edge K of the next read of the
-same walk.
+A decision that frees a cell needs one of two free ports, one for the
+contexts of even index and one for odd. A decision that reports a drop or
+ends the walk needs the walk port, which carries the post, the clear, the
+unlock, the discard and broken flags and ``drop_valid``, so at most one drop
+is reported per cycle. The port goes to the waiting contexts in turn, and
+its owner also has the first free port of its half. A context that does not
+get what it needs keeps its word and decides again in the next cycle from
+the queue state of that cycle.
 
 In the ``cells`` phase the commit frees the current cell and decrements the
 occupancy, unless it must read the cell again:
@@ -481,69 +497,72 @@ successor is null and the queue holds more  read the cell again
 than one cell
 EOP, and the cell was the last              free, queue empty, unlocked, store entry cleared,
                                             drop reported
-EOP, with cells behind it                   free, phase ``head`` at the successor
+EOP, with cells behind it                   free, drop reported, phase ``head`` at the
+                                            successor
 no EOP, and the cell was the last           free, queue empty with discard set, unlocked,
                                             store entry cleared, drop reported
 no EOP, with cells behind it                free, continue at the successor
 =========================================== ===================================================
 
-In the ``head`` phase the word of the new head is read and nothing is freed:
+In the ``head`` phase the word of the new head is read. When that head is
+an SOP, its age is greater than the class limit and ``sweep_enable`` is 1,
+the walk drops that packet too, and the word is decided as in the ``cells``
+phase. Otherwise nothing is freed:
 
 =========================================== ===================================================
 Condition at commit                         Action
 =========================================== ===================================================
-parity error                                queue broken, unlocked, ``error_parity``, drop
-                                            reported
+parity error                                queue broken, unlocked, ``error_parity``
 successor is null and the queue holds more  read the cell again
 than one cell
-otherwise                                   post the new head, unlock, drop reported
+otherwise                                   post the new head, unlock
 =========================================== ===================================================
 
-At most one walk commits per cycle, so ``drop_valid`` carries at most one
-drop.
+A walk therefore frees every expired packet at the head of its queue before
+it unlocks the queue, and ingress can keep appending to it meanwhile. The
+age is taken as in the sweep, from the registered timestamp.
 
 Free list
 ---------
 
 ``qm_free_list`` keeps one 256-bit bitmap per link bank, with 1 for a free
-cell, and a free count per bank. After reset every cell is free. Cells are
-returned by three sources, each with its own port:
+cell. After reset every cell is free. Cells are returned by three sources,
+each with its own port:
 
 ================================= ==============================================
 Source                            Delay
 ================================= ==============================================
 cells delivered by the dequeue    13-stage delay line, entered from ``ptr_``
-cells freed by a walk             none
+cells freed by a walk             none, two ports
 cells refused by the enqueue      none
 ================================= ==============================================
 
 The delay line sets the bitmap bit 14 edges after the ``ptr_`` register
-edge, and the first allocation stage and the ``free_`` register add two
-more, so a delivered cell reaches the ``free_`` register no earlier than 16
-edges after it left on ``ptr_``. Both ports pass one station in the top, so
-the same distance holds at the top pins.
+edge, and the group registers and the ``free_`` register add two more, so a
+delivered cell reaches the ``free_`` register no earlier than 16 edges
+after it left on ``ptr_``. Both ports pass one station in the top, so the
+same distance holds at the top pins.
 
-Allocation takes three stages:
+Allocation takes two stages:
 
 1. For each bank and each group of 16 cells, the lowest free index of the
-   group and whether the group has a free cell are registered.
-2. The bank with the most free cells is registered. Ties are broken by a
-   16-bit LFSR (x^16 + x^14 + x^13 + x^11 + 1, 0xACE1 after reset) that
-   advances every cycle: among the tied banks, the first at or after
-   ``lfsr[1:0]`` is chosen.
-3. In the chosen bank, the lowest group that has a free cell gives the
+   group and whether the group has a free cell are registered. The cell
+   allocated in the same cycle is left out, so the registers are exact in
+   the next cycle, and its bitmap bit is cleared on the same edge.
+2. In the chosen bank, the lowest group that has a free cell gives the
    cell, which is registered on ``free_valid`` and ``free_cell`` while the
    free-pointer credit count is above zero.
 
-The bitmap bit of an allocated cell is cleared one edge after the allocation
-and reaches the group registers one edge later. Stage 3 therefore passes
-over the groups of the allocations made on the two previous edges that lie
-in the chosen bank. An older allocation masks nothing, so a bank whose free
-cells lie only in those groups gives a cell again after two cycles. If the
-chosen bank has no group left to give, nothing is allocated in that cycle.
-The free count drops on the allocation edge. The free-pointer credit count
-is 5 bits, resets to zero and counts the ``free_credit`` pulses less the
-pointers sent.
+The bank is chosen one cycle ahead, in turn: the first bank after the bank
+of the latest allocation that has a free cell in its group registers, or
+that same bank when no other bank has one. Consecutive pointers therefore
+come from different banks while two banks have free cells, and ingress that
+uses its pointers in the order it received them spreads its link writes
+over the four banks. A returned cell can be allocated once it has reached
+the group registers, so the slice sends a pointer in every cycle in which it
+holds a credit and has such a cell. The free-pointer credit count is 5
+bits, resets to zero and counts the ``free_credit`` pulses less the pointers
+sent.
 
 Table clear
 -----------

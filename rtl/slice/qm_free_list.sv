@@ -32,6 +32,11 @@ module qm_free_list (
     logic [1:0]            last_bank;
     logic [1:0]            previous_bank;
     logic [3:0]            bank_any;
+    logic [15:0]           lfsr;
+    logic [3:0]            round_used;
+    logic [3:0]            round_now;
+    logic [3:0]            candidates;
+    logic                  round_end;
     logic [1:0]            choice;
     logic [15:0]           group_open;
     logic [3:0]            open_group;
@@ -111,18 +116,38 @@ module qm_free_list (
         end
     end
 
-    // Choose the next bank in turn after the bank of the latest allocation, passing over
-    // banks without a free cell, so that consecutive pointers share a bank only when no
-    // other bank has a free cell
+    // Advance the LFSR that orders each round of banks
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            lfsr <= 16'hACE1;
+        end else begin
+            lfsr <= {lfsr[14:0], lfsr[15] ^ lfsr[13] ^ lfsr[12] ^ lfsr[10]};
+        end
+    end
+
+    // Choose the next bank. Allocation runs in rounds that take every bank with a free
+    // cell once, in an order drawn from the LFSR, and a round never starts with the bank
+    // that ended the last one. The banks stay evenly used, consecutive pointers share a
+    // bank only when no other bank has a free cell, and a flow that takes every fourth
+    // pointer still gets cells of every bank.
     always_comb begin
         for (int bank = 0; bank < 4; bank++) begin
             bank_any[bank] = |group_any[bank];
         end
         previous_bank = allocate ? chosen_bank : last_bank;
+        round_now = round_used | ({3'd0, allocate} << chosen_bank);
+        candidates = bank_any & ~round_now;
+        round_end = candidates == 4'd0;
+        if (round_end) begin
+            candidates = bank_any & ~(4'd1 << previous_bank);
+        end
+        if (candidates == 4'd0) begin
+            candidates = bank_any;
+        end
         choice = previous_bank;
-        for (int step = 3; step >= 1; step--) begin
-            if (bank_any[2'(previous_bank + 2'(step))]) begin
-                choice = 2'(previous_bank + 2'(step));
+        for (int step = 3; step >= 0; step--) begin
+            if (candidates[2'(lfsr[1:0] + 2'(step))]) begin
+                choice = 2'(lfsr[1:0] + 2'(step));
             end
         end
     end
@@ -131,9 +156,11 @@ module qm_free_list (
         if (!rst_n) begin
             chosen_bank <= 2'd0;
             last_bank <= 2'd3;
+            round_used <= 4'd0;
         end else begin
             chosen_bank <= choice;
             last_bank <= previous_bank;
+            round_used <= round_end ? 4'd0 : round_now;
         end
     end
 
