@@ -270,10 +270,10 @@ interface carries their fixes.
        last free cells in one or two banks, and three live queues then
        needed more than those banks' slots.
      - serious
-     - Allocate from the bank with the most free cells, with ties broken at
-       random. Rotation on ties was rejected because it brings back the
-       twelve-flow pattern of B4 (Thunersee-QM interface, Free pointers and
-       reuse). Fixed.
+     - Allocate in rounds that take every bank with a free cell once, so
+       the banks are used evenly, in an order drawn from an LFSR, since a
+       fixed rotation brings back the twelve-flow pattern of B4 (Thunersee-QM
+       slice, Free list). Fixed.
      - ``+test=banks`` passes
    * - F3
      - The ``free_`` credits after a core reset were undefined, so a lane
@@ -332,9 +332,11 @@ Murphi models, and each fix is in the design or the interface.
        The pipeline model's progress note showed the case.
      - serious
      - The link arbiter grants a walk read while the bank's buffer holds
-       fewer than 7 entries, none of them for the walk's address.
-     - ``+test=shallow`` and ``+test=banks`` pass, pipeline model (not
-       rerun)
+       fewer than 7 entries, and above that after the drain has taken 15
+       free slots in a row, in both cases when no entry has the walk's
+       address. A threshold alone held a walk off for good while the
+       enqueue kept the buffer at 7 or more (R10).
+     - ``+test=shallow`` and ``+test=banks`` pass, pipeline model
    * - R3
      - The bench drove the AHB-Lite inputs on the fabric clock edge, so the
        simulator's ordering within one time step decided what the slave
@@ -379,6 +381,39 @@ Murphi models, and each fix is in the design or the interface.
        models, Rules).
      - bench case ``second_cell_post_clear``, not in the bench run of
        commit 56f8c42, pipeline model (not rerun)
+   * - R8
+     - The allocator passed over the groups of its two previous allocations
+       and sent nothing when the chosen bank had no other group, so it
+       paused while it held credit and free cells.
+     - serious
+     - The group registers are built with the allocated cell left out, so
+       they are exact, and nothing is passed over (Thunersee-QM slice, Free
+       list).
+     - bench, free-pointer checks
+   * - R9
+     - The walks shared one request register, so they read one link word per
+       cycle whatever DROP_WALKS was, and one sweep visit dropped one
+       packet. A held class was dropped at about half a cell per cycle.
+     - serious
+     - Every walk context asks for its own bank, one walk read per bank per
+       cycle, two free ports, and a walk frees every expired packet at the
+       head of its queue (Thunersee-QM slice, Drop walks).
+     - bench, drop-rate check
+   * - R10
+     - A walk read waited while its bank's write buffer held 7 entries or
+       more, which the enqueue can keep up without end, and the waiting read
+       held every other walk.
+     - serious
+     - As in R2, and the walks no longer share a request register.
+     - bench, walk starvation check
+   * - R11
+     - The allocator chose the bank with the most free cells one cycle late,
+       so its choice followed the returns of the dequeue, and runs of one
+       bank in allocation, writes and reads stalled the enqueue on buffer
+       room with pointers used in order.
+     - serious
+     - Allocation in rounds, as in F2.
+     - bench, twelve-flow enqueue check
 
 A later change to the architecture is reviewed in the same way, and its
 findings are added here.

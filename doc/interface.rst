@@ -268,10 +268,11 @@ Free pointers and reuse
 
 After a core reset all 1,024 cells of a slice are free. The slice sends
 one free pointer per cycle while it holds a free-pointer credit and has a
-free cell that may be issued. It picks a link bank with the most free
-cells, as counted one cycle earlier, breaking ties at random, and a free
-cell of that bank. Which free cell of the bank is sent is not specified,
-so a checker must not predict it.
+free cell that may be issued. Consecutive pointers come from different
+link banks while two banks have free cells, and each bank is taken once in
+every round of four pointers while all four have one. Which bank and which
+free cell of it are sent is not specified, so a checker must not predict
+it.
 
 A cell delivered on ``ptr_`` in cycle ``t`` at the east pins is not sent on
 ``free_`` at the west pins before cycle ``t + 16`` (REUSE_DISTANCE), so
@@ -295,8 +296,8 @@ dropped.
 If the packet's EOP is not yet enqueued when the walk reaches the tail, the
 queue becomes empty and enters discard state. Later enqueues to that queue
 are freed up to and including the next cell with EOP, and the queue then
-leaves discard state. The drop counter is counted once, at the end of the
-walk.
+leaves discard state. The drop counter counts each packet once, when the
+walk frees its last cell.
 
 Class limits are in ticks, 0 to 32,767. A write above 32,767 stores 32,767.
 Since a packet becomes expired at least 32,768 ticks before its age could

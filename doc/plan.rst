@@ -469,9 +469,12 @@ drop-walk read goes ahead of the buffer's oldest write under the rule
 below.
 
 A walk needs the successor from one read before it can issue the next, so
-one walk reads about one cell in three cycles (estimate). The drop rate is
-therefore the smaller of DROP_WALKS / 3 cells per cycle and the slots left
-over.
+one walk reads one cell in three cycles, and the walks of different banks
+read in the same cycle. A walk frees every expired packet at the head of
+its queue before it lets the queue go. The drop rate is therefore the
+smallest of DROP_WALKS / 3 cells per cycle, the slots left over and the two
+free ports of the walks, and at most one packet per cycle is reported on
+``drop_``.
 
 =============================== ======== ========= ============== ==========================
 Traffic                         Dequeue  Enqueue   Left for walks Cells dropped per cycle,
@@ -487,14 +490,16 @@ walks the banks rather than DROP_WALKS set the drop rate. When a class is
 held by the scheduler and ingress keeps sending it at one cell per cycle,
 the walks must free at least one cell per cycle to keep up, which needs at
 least three walks. The figures above count slots over all banks. A walk
-waits when its next cell is in a busy bank, and the allocator's choice of
-the bank with the most free cells keeps the banks evenly used.
+waits when its next cell is in a busy bank, and the allocator, which takes
+every bank once in each round of four pointers, keeps the banks evenly
+used.
 
 Under full traffic a bank's write buffer can stay non-empty for as long as
 the traffic lasts, so a walk read that waited for an empty buffer could be
 held off without end. The arbiter therefore grants a walk read while the
-bank's buffer holds fewer than 7 entries, none of them for the walk's
-address, as the Thunersee-QM slice chapter states.
+bank's buffer holds fewer than 7 entries, and above that after the drain
+has taken 15 free slots in a row, in both cases when no entry has the
+walk's address, as the Thunersee-QM slice chapter states.
 
 Head table ports
 ----------------

@@ -553,12 +553,17 @@ Allocation takes two stages:
    cell, which is registered on ``free_valid`` and ``free_cell`` while the
    free-pointer credit count is above zero.
 
-The bank is chosen one cycle ahead, in turn: the first bank after the bank
-of the latest allocation that has a free cell in its group registers, or
-that same bank when no other bank has one. Consecutive pointers therefore
-come from different banks while two banks have free cells, and ingress that
-uses its pointers in the order it received them spreads its link writes
-over the four banks. A returned cell can be allocated once it has reached
+The bank is chosen one cycle ahead, in rounds. A round takes every bank
+that has a free cell in its group registers once, in an order drawn from a
+16-bit LFSR (x^16 + x^14 + x^13 + x^11 + 1, 0xACE1 after reset), and the
+next round never starts with the bank that ended the last one. When no
+other bank has a free cell, the bank of the latest allocation is taken
+again. Consecutive pointers therefore come from different banks while two
+banks have free cells, the banks are used evenly, and ingress that uses its
+pointers in the order it received them spreads its link writes over the
+four banks. The random order also spreads the cells of a flow that takes
+every fourth pointer over all banks, which plain rotation would keep in
+one. A returned cell can be allocated once it has reached
 the group registers, so the slice sends a pointer in every cycle in which it
 holds a credit and has such a cell. The free-pointer credit count is 5
 bits, resets to zero and counts the ``free_credit`` pulses less the pointers
