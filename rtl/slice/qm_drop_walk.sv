@@ -71,13 +71,16 @@ module qm_drop_walk #(
     logic [DROP_WALKS-1:0]         drop_now;
     logic [DROP_WALKS-1:0]         finish;
     logic [DROP_WALKS-1:0]         needs_port;
+    logic [DROP_WALKS-1:0]         may_need_port;
     logic [DROP_WALKS-1:0]         decide;
     logic [DROP_WALKS-1:0]         free_grant;
     logic [1:0]                    free_taken;
+    logic [1:0]                    free_has;
     logic [1:0][INDEX-1:0]         free_owner;
     logic [(1 << INDEX)-1:0]       port_request;
     logic [INDEX-1:0]              port_turn;
     logic                          port_valid;
+    logic                          port_used;
     logic [INDEX-1:0]              port_owner;
     logic [INDEX:0]                candidate;
 
@@ -116,11 +119,19 @@ module qm_drop_walk #(
             drop_now[index] = free_now[index] & (state_one[index] | word[index][11]);
             finish[index] = ~again[index] & (parity_bad[index] | ~cells_phase[index] | state_one[index]);
             needs_port[index] = word_valid[index] & (finish[index] | drop_now[index]);
+            may_need_port[index] = word_valid[index]
+                                 & (walk_head_phase[index] | word[index][11] | parity_bad[index]
+                                    | (word[index][9:0] == walk_cell[index]));
         end
     end
 
-    // Give the port of the store, the flags and the drop report to one context in turn
-    assign port_request = (1 << INDEX)'(needs_port);
+    // Give the port of the store, the flags and the drop report to one context in turn.
+    // The choice is made before the decisions, among the contexts whose word can need
+    // the port (a decision that ends the walk or reports a drop always has EOP, a null
+    // successor, a parity error or the head phase), so that it leaves the decisions
+    // off the path to the queue state. A context that needs the port without owning it
+    // decides again in the next cycle.
+    assign port_request = (1 << INDEX)'(may_need_port);
 
     always_comb begin
         port_valid = 1'b0;
@@ -136,21 +147,24 @@ module qm_drop_walk #(
             end
         end
 
-        // Give each of the two free ports to one context of its half, the port owner first
-        free_grant = '0;
-        free_taken = '0;
-        free_owner = '0;
-        if (port_valid && free_now[port_owner]) begin
-            free_grant[port_owner] = 1'b1;
-            free_taken[port_owner[0]] = 1'b1;
-            free_owner[port_owner[0]] = port_owner;
+        // Give each of the two free ports to one context of its half that holds a word,
+        // the port owner first
+        for (int port = 0; port < 2; port++) begin
+            free_has[port] = 1'b0;
+            free_owner[port] = '0;
+            for (int index = DROP_WALKS - 1; index >= 0; index--) begin
+                if (index % 2 == port && word_valid[index]) begin
+                    free_has[port] = 1'b1;
+                    free_owner[port] = INDEX'(index);
+                end
+            end
+            if (port_valid && 32'(port_owner) % 2 == port) begin
+                free_has[port] = 1'b1;
+                free_owner[port] = port_owner;
+            end
         end
         for (int index = 0; index < DROP_WALKS; index++) begin
-            if (word_valid[index] && free_now[index] && !needs_port[index] && !free_taken[index % 2]) begin
-                free_grant[index] = 1'b1;
-                free_taken[index % 2] = 1'b1;
-                free_owner[index % 2] = INDEX'(index);
-            end
+            free_grant[index] = free_has[index % 2] && free_owner[index % 2] == INDEX'(index);
         end
 
         for (int index = 0; index < DROP_WALKS; index++) begin
@@ -159,6 +173,9 @@ module qm_drop_walk #(
                           & (~free_now[index] | free_grant[index]);
             state_decrement[index] = decide[index] & free_now[index];
         end
+        for (int port = 0; port < 2; port++) begin
+            free_taken[port] = free_has[port] & state_decrement[free_owner[port]];
+        end
     end
 
     // Stall the enqueue of a queue whose context holds a word
@@ -166,10 +183,11 @@ module qm_drop_walk #(
     assign decide_queue = walk_queue;
 
     // Commit the port owner's flags
+    assign port_used = port_valid & needs_port[port_owner];
     assign state_port_queue = walk_queue[port_owner];
-    assign state_unlock = port_valid & finish[port_owner];
-    assign state_discard_set = port_valid & empty_now[port_owner] & ~word[port_owner][11];
-    assign state_broken_set = port_valid & parity_bad[port_owner];
+    assign state_unlock = port_used & finish[port_owner];
+    assign state_discard_set = port_used & empty_now[port_owner] & ~word[port_owner][11];
+    assign state_broken_set = port_used & parity_bad[port_owner];
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -247,7 +265,7 @@ module qm_drop_walk #(
                 free_valid[port] <= free_taken[port];
                 free_cell[port] <= walk_cell[free_owner[port]];
             end
-            post_valid <= port_valid & ~parity_bad[port_owner] & ~cells_phase[port_owner];
+            post_valid <= port_used & ~parity_bad[port_owner] & ~cells_phase[port_owner];
             post_queue <= walk_queue[port_owner];
             post_head_cell <= walk_cell[port_owner];
             post_head_sop <= word[port_owner][10];
@@ -255,11 +273,11 @@ module qm_drop_walk #(
             post_head_timestamp <= word[port_owner][27:12];
             post_next_valid <= ~state_one[port_owner];
             post_next <= word[port_owner][9:0];
-            clear_valid <= port_valid & empty_now[port_owner];
+            clear_valid <= port_used & empty_now[port_owner];
             clear_queue <= walk_queue[port_owner];
-            drop_valid <= port_valid & drop_now[port_owner];
+            drop_valid <= port_used & drop_now[port_owner];
             drop_class <= walk_class[port_owner];
-            parity_error <= port_valid & parity_bad[port_owner];
+            parity_error <= port_used & parity_bad[port_owner];
         end
     end
 

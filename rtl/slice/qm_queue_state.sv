@@ -150,8 +150,19 @@ module qm_queue_state #(
     assign enq_broken = broken[enq_queue];
     assign enq_discard = discard[enq_queue];
 
-    for (genvar index = 0; index < DROP_WALKS; index++) begin : g_walk
-        assign walk_one[index] = one[walk_queue[index]];
+    // Register the one-cell flag of each walk's queue for its next decision. Only an
+    // append changes the count of a locked queue between the walk's own decisions, so
+    // the flag after the edge is the flag before it without a matching increment. A
+    // context reads the flag at least two edges after it took its queue.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            walk_one <= '0;
+        end else begin
+            for (int index = 0; index < DROP_WALKS; index++) begin
+                walk_one[index] <= one[walk_queue[index]]
+                                 & ~(enq_increment & (enq_queue == walk_queue[index]));
+            end
+        end
     end
 
     assign class_value = queue_class[class_queue];
