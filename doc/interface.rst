@@ -171,7 +171,11 @@ free\_    slice        ingress        granted by ingress, 1 to FREE_DEPTH_MAX
 ========= ============ ============== ====================================
 
 Each slice accepts one enqueue and one dequeue per cycle for any pattern of
-queues, and sends at most one free pointer per cycle. At full rate the
+queues when ingress enqueues its free pointers in the order it received
+them, and it sends at most one free pointer per cycle. Any other order is
+served correctly, but more slowly when cells of one link bank follow each
+other, down to about half rate, because linking such a cell writes two
+words into one single-port bank. At full rate the
 round trip of every credit fits in its depth, so a sender that always holds
 work sends in every cycle.
 
@@ -220,10 +224,10 @@ ptr_empty ptr_error Meaning
 
 Unless a cell is delivered, ``ptr_cell``, ``ptr_sop`` and ``ptr_eop`` are 0.
 ``ptr_empty`` alone means that the queue held none of the enqueues whose
-``enq_credit`` was seen at the west pins before the request was launched.
-A scheduler that stops requesting a queue on an empty answer must request
-it again if an enqueue to that queue was sent without its credit seen
-before that launch, or was sent after it. After a retry the
+``enq_credit`` pulse was launched at the west pins on or before the edge
+that launched the request. A scheduler that stops requesting a queue on an
+empty answer must request it again for every enqueue to that queue whose
+``enq_credit`` pulse is launched after that edge. After a retry the
 scheduler must request the queue again. A drop walk holds its lock until
 it has freed the packet, at least one cycle per cell.
 
@@ -241,11 +245,10 @@ Requests that meet on one queue
 ======================================= ======================================================
 Case                                    Outcome
 ======================================= ======================================================
-first enqueue to an empty queue, then a A dequeue launched in or after the cycle in which the
-dequeue                                 ``enq_credit`` pulse that returns the enqueue's FIFO
-                                        entry is seen at the west pins delivers the cell. An
-                                        earlier one may deliver it or answer empty; the order
-                                        is free.
+first enqueue to an empty queue, then a A dequeue launched on or after the edge that launches,
+dequeue                                 at the west pins, the ``enq_credit`` pulse that returns
+                                        the enqueue's FIFO entry delivers the cell. An earlier
+                                        one may deliver it or answer empty; the order is free.
 enqueue and dequeue of one queue in one Each completes. The dequeue delivers the head as it was
 cycle                                   before the enqueue unless the queue was empty, in which
                                         case the rule above applies.
@@ -386,8 +389,8 @@ Address Name            Domain Access Reset     Fields
                                                 [1] mbist_mode as seen by the core
 0x010   CONTROL         core   RW     0         [0] sweep_enable
 0x014   PARITY_INJECT   core   WO     0         [7:0] slice mask; each slice in the mask writes
-                                                the link words of its next enqueue with byte 0's
-                                                parity inverted. Reads return 0.
+                                                the link words of its next enqueue that links a
+                                                cell with byte 0's parity inverted. Reads return 0.
 0x018   PARITY_STATUS   core   RW1C   0         [7:0] parity error seen, one bit per slice
 0x020   CLASS_LIMIT_0   core   RW     32767     [15:0] limit in ticks, saturated at 32,767;
 ...                                             class ``c`` at 0x020 + 4*c
@@ -408,7 +411,9 @@ Macro ``m`` of slice ``s`` has BIST index ``6*s + m``: link banks 0 to 3 are
 once BIST_STATUS.done is 1, and 0 means the macro passed both data
 backgrounds of the march.
 
-A DROP_COUNT read returns the counter as it stood in one core cycle during
+Bits outside the listed fields read as 0, and writing them has no effect,
+except that a class limit write saturates on the whole 32-bit word. A
+DROP_COUNT read returns the counter as it stood in one core cycle during
 the access. Writes to read-only registers are ignored with an OKAY
 response.
 
