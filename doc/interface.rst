@@ -376,10 +376,14 @@ Registers
 All registers are 32 bits wide and are accessed with 32-bit transfers at
 word-aligned addresses. A transfer of another size, to an address that is
 not listed, or to a core-domain register while the core is in reset, gets a
-two-cycle ERROR response and changes nothing. Core-domain registers take a
-few fabric cycles, during which ``hreadyout`` is low. A core-domain access
-in flight when the core reset asserts gets an ERROR response, and a write
-in flight then may or may not land.
+two-cycle ERROR response and changes nothing. With the fabric clock period
+between 2,400 and 2,600 ps and the core clock period between 1,170 and
+1,182 ps, an access to a core-domain register takes 8 or 9 wait states, or
+8 to 10 when its address phase is taken on the edge that completes another
+core-domain access. Each synchronizer that resolves late adds at most one
+wait state. A core-domain access in flight when the core reset asserts
+gets ERROR, or OKAY if the core side completed it first, and the reset
+clears what a write stored either way.
 
 ======= =============== ====== ====== ========= ==================================================
 Address Name            Domain Access Reset     Fields

@@ -81,7 +81,7 @@ carries it across the crossing and answers OKAY or ERROR.
 Transfer                                    Data phase
 =========================================== ==============================================
 ID or STATUS                                no wait states, OKAY
-core-domain register, core out of reset     8 or 9 wait states (10 if a synchronizer resolves late), OKAY
+core-domain register, core out of reset     8 to 10 wait states (see Clock crossings), OKAY
 core-domain register, ``core_ready`` low    3 wait states, then the two-cycle ERROR
 bad size, alignment or address              the two-cycle ERROR
 =========================================== ==============================================
@@ -107,6 +107,21 @@ side synchronizes the acknowledge, takes ``read_hold`` into
 then drops the acknowledge, and the fabric side starts no new request until
 it has seen the acknowledge low. The held registers on both sides have no
 reset.
+
+The wait states of a core-domain access follow from this sequence, for a
+fabric clock period of 2,400 to 2,600 ps and a core clock period of 1,170
+to 1,182 ps. The request rises two fabric edges after the address phase is
+taken. The acknowledge rises six core edges after the first core edge that
+samples the request, 7.02 to 8.27 ns after the request, so the fabric
+synchronizer first samples it three or four fabric edges after the request.
+``hreadyout`` rises three fabric edges later, which gives 2 + 3 + 3 = 8 or
+2 + 4 + 3 = 9 wait states. The acknowledge falls two to three core periods
+after the request falls, and the fabric synchronizer first samples it low
+one or two fabric edges after the request falls. In the second case, an
+access whose address phase is taken on the edge that completes another
+core-domain access raises its request one fabric cycle late, for 8 to 10
+wait states. A synchronizer that resolves late delays its signal by one
+cycle of its own clock and so adds at most one wait state.
 
 ================================================ ========== ========== ===========================================
 Signal                                           From       To         Scheme
