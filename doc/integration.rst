@@ -120,16 +120,14 @@ Traffic around a core reset
 ---------------------------
 
 When ``core_rst_n`` is asserted, ingress and the egress scheduler discard
-the credits and free pointers they hold, and ignore the credit and
-``free_`` wires until the reset is released. Egress ignores ``ptr_valid``
-during the reset. After the release each slice clears its tables for 128
-cycles and then returns its 8 enqueue and 8 dequeue credits as one pulse
-per cycle. The first ``enq_credit`` reaches the top pins about 135 cycles
-after ``core_rst_n`` rises (estimate). Because the reset reaches the
+the credits and free pointers they hold. Because the reset reaches the
 stations up to 4 cycles after the pin, traffic from before a short pulse
 can still appear, so ingress and the scheduler ignore the credit and
-``free_`` wires, and egress ignores ``ptr_valid``, until 8 cycles after
-the release. Ingress grants its free-pointer
+``free_`` wires, and egress ignores ``ptr_valid``, from the assertion
+until 8 cycles after the release. After the release each slice clears its
+tables for 128 cycles and then returns its 8 enqueue and 8 dequeue credits
+as one pulse per cycle. The first ``enq_credit`` reaches the top pins 152
+cycles after ``core_rst_n`` rises. Ingress grants its free-pointer
 depth (1 to 31) only after it receives the lane's first ``enq_credit``
 after the reset, so no grant is lost while the slice is still in reset.
 The depth must cover ingress's own round trip if it is to receive a free

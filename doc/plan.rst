@@ -98,21 +98,20 @@ uncertainty. The SRAMs have only a typical Liberty view, so they carry a
 
 The core reset pin ``core_rst_n`` is asserted asynchronously. In the top,
 ``qm_reset_sync`` asserts its output at once and releases it two core
-edges after the pin rises. A counter then holds the synchronized reset
-asserted for at least five cycles, which is the depth of the reset
-pipeline (three registers) plus two. The pipeline is one register at the
-synchronizer, one register per slice in the top and the input register
-of the slice on ``core_rst_n``. The stretch makes a pin pulse shorter than a
-cycle reach the end of the pipeline and hold the slice registers in reset
-for at least two edges.
+edges after the pin rises. A counter then holds the top's core reset for
+16 more cycles, and two pipeline registers carry it to the slice pins,
+where each slice registers it once more. The Thunersee-QM top (Reset
+sequencing) gives the reasons for the stretch.
 
 ========================================================== ===========================
-Event after the pin rises                                  Core edge (estimate)
+Event after the pin rises                                  Core edge
 ========================================================== ===========================
 synchronizer releases                                      2
-slice logic leaves reset (two top registers, slice input)  5
-table clear ends (128 cycles)                              133
-first ``enq_credit`` and ``deq_credit`` at the top pins    about 135
+top core logic released                                    18
+slice pins released                                        20
+slice logic leaves reset (slice input register)            21
+table clear ends (128 cycles)                              149
+first ``enq_credit`` and ``deq_credit`` at the top pins    152
 ========================================================== ===========================
 
 ``fabric_rst_n`` is HRESETn. The fabric releases it synchronously to
