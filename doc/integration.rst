@@ -3,19 +3,20 @@ Thunersee-QM integration notes
 
 Thunersee-QM is delivered as one hardened block, ``qm_top``, which contains
 eight copies of the hardened slice ``qm_slice``. You place it as a 5:2
-rectangle of 810.4 x 324.3 um with its lanes on the west and east edges,
+rectangle of 839.81 x 335.88 um with its lanes on the west and east edges,
 AHB-Lite on the north edge and clock, reset and test on the south edge. The
 block routes signals up to M7 and carries power on M8 and M9. The
 specification of its ports and registers is the Thunersee-QM interface, and
 its floorplan and budgets are in the Thunersee-QM plan.
 
-Note that the block is not signed off and its RTL is not frozen. The
-outline above is the one that the flow derived from a slice of
-190.08 x 127.44 um. The current slice RTL places at 196.99 x 132.03 um
-(``slice_place_5``), so the outline will grow when the top is laid out
-again. There is no routed
-database of either level yet, so none of the hand-off views below exists,
-and the top misses timing by about 600 ps (``top_place_4``).
+The RTL of both levels is frozen, and both levels are routed to GDS with
+their hand-off views. The slice of ``slice_route_9`` is signed off. The
+released top (``top_route_8b``) holds the earlier routed slice of
+``slice_route_6`` and meets setup and hold in every mode at every corner in
+its sign-off run (``so_top_8b``). Note that the top is not signed off,
+because its VSS drop, the skew of its port registers, the slew at ten pins
+and the flat timing of both levels are still open. A top on the signed-off
+slice floorplans smaller and fits inside this outline.
 
 Pins of the top
 ---------------
@@ -67,7 +68,7 @@ and above the bumps is not part of these figures.
 
 The top needs VDD and VSS bumps 40 um apart on each rail, each a 16 um pad
 on the M9 straps, and a row of bumps over each row of slice macros. For the
-present outline this gives the pattern below, with the origin at the lower
+outline above this gives the pattern below, with the origin at the lower
 left corner of the block. The positions move with the outline. The final
 list is the one that the top's sign-off ``ir`` check takes as its sources.
 
@@ -79,7 +80,7 @@ VSS    14 to 294, every 40                 48 to 808, every 40
 ====== =================================== ===================================
 
 Every pad lies wholly inside the die. The slice macro rows lie at about
-y = 40 to 82 um (south row) and y = 176 to 218 um (north row), and at a
+y = 34 to 76 um (south row) and y = 175 to 217 um (north row), and at a
 pitch of 40 um each has a VDD and a VSS row over it. The grid
 is a mesh on M8 and M9, joined to the slices by M7 straps. Under each
 column of pads lie four M9 straps of the pad's rail, 1.6 um wide on a 4 um
@@ -111,8 +112,8 @@ memory BIST:
 6. Write the class limits and CONTROL again.
 
 The reset in step 5 clears the BIST results, so read them first. A run
-took 5,130 core cycles in the bench at commit 56f8c42 (``so_top3``), against
-the specification's 20,000. An AHB
+takes 5,130 core cycles in the bench (``so_top_8``), against the
+specification's 20,000. An AHB
 access to a core-domain register while the core is in reset gets an ERROR
 response.
 
@@ -138,10 +139,9 @@ A fabric reset does not affect traffic.
 Hand-off views
 --------------
 
-``make handoff`` builds the views of both levels from a clean checkout,
-after the flow has reached GDS, and writes them under
-``build/handoff/qm_slice/`` and ``build/handoff/qm_top/``. No level has
-reached GDS yet, so the views have not been built.
+``make handoff`` builds the views of both levels, the top on the routed
+slice's views, and writes them under ``build/qm_slice/views/`` and
+``build/qm_top/views/``.
 
 ========= ===================================================================
 View      Contents
@@ -150,15 +150,22 @@ GDS       the routed layout, with the slices' GDS merged into the top's
 LEF       the abstract
 Liberty   one file for each corner (SS, TT, FF), each written in a session
           of its own with only that corner loaded
-netlist   the final Verilog netlist
-SPEF      extracted parasitics for each corner
-SDC       the func, shift and bist constraints
+netlist   the final Verilog netlist, without tap and fill cells
+SPEF      the parasitics of the routed block, from one extraction that the
+          flow reads at every corner
+SDC       the func constraints as the flow timed the block, with the mode
+          pins left free
+pin list  edge, layer and position of every pin (``qm_slice_pins.txt``,
+          ``qm_top_pins.txt``)
 ========= ===================================================================
 
 The Liberty views are written from the constraints without a driving cell
-on the clock port, so that no driver delay is counted into every arc. The
-scan chain list and the per-macro BIST order (macro ``m`` of slice ``s`` is
-index ``6*s + m``) come with the views. Figures that rest on the SRAMs'
+on any input, so that no driver delay is counted into every arc. Sign-off
+times each mode with its own constraints, which are in the checkout's
+``constraints`` folder. The scan check (``make -f flow/checks.mk
+check-scan``) writes the scan chain list of each level under
+``build/own/scan/``, and the BIST index of every macro is given in the
+Thunersee-QM interface (Registers). Figures that rest on the SRAMs'
 typical-only views are estimates.
 
 Slice pins
@@ -180,7 +187,11 @@ south  ``scan_in``, ``scan_out``, ``scan_enable``, ``test_mode``,
        ``mbist_mode``, ``bist_*``, east of the macro row
 ====== ========================================================================
 
-The slice budgets are the input and output delays of the Slice port
-budgets section of the plan. They were derived for a station hop of about
-540 um, and the present outline makes the longest hop about 800 um, so
-they must be derived again before you can rely on them in every position.
+The slice budgets are the input and output delays of the plan's Slice port
+budgets section, which the slice constraints carry. The lane budgets are
+derived for the longest station hop of this outline, about 800 um. Flat
+timing on ``top_route_8``, which differs from the released top only in the
+Vt of 18 cells, finds that the budgets do not hold in every position, with
+setup margins down to -398.6 ps on the lanes in the func mode
+(``u_slice_4/ptr_queue[1]``) and -515.1 ps on the scan inputs in the shift
+mode (``u_slice_7/scan_in[3]``).
