@@ -19,6 +19,7 @@ SLICE_SDC := $(wildcard constraints/qm_slice/*.sdc)
 TOP_SDC := $(wildcard constraints/qm_top/*.sdc)
 SLICE_SETUP := flow/qm_slice/setup.tcl $(FLOW_LIB) $(SLICE_SDC)
 TOP_SETUP := flow/qm_top/setup.tcl $(FLOW_LIB) $(TOP_SDC)
+SCAN_TRACE := scripts/scan_chains.tcl scripts/check_common.tcl
 
 # Run one openroad stage: level, stage
 define openroad_stage
@@ -87,7 +88,7 @@ $(SLICE)/final.gds: $(SLICE)/final.stamp
 	$(call openroad_stage,qm_slice,final)
 
 $(SLICE)/views.stamp: $(SLICE)/final.gds FORCE
-	@$(STAMP) $@ $(SLICE)/final.odb flow/views.tcl $(SLICE_SETUP)
+	@$(STAMP) $@ $(SLICE)/final.odb flow/views.tcl $(SCAN_TRACE) $(SLICE_SETUP)
 $(SLICE)/views/qm_slice.lef: $(SLICE)/views.stamp
 	$(call openroad_stage,qm_slice,views)
 
@@ -96,13 +97,13 @@ $(SLICE)/views/qm_slice.lef: $(SLICE)/views.stamp
 # slice's for the top's layout. The placed slice's clock pin still carries
 # every register, which no tree at the top can drive.
 $(SLICE)/early.stamp: $(SLICE)/3_place.odb FORCE
-	@$(STAMP) $@ $< flow/views.tcl $(SLICE_SETUP)
+	@$(STAMP) $@ $< flow/views.tcl $(SCAN_TRACE) $(SLICE_SETUP)
 $(SLICE)/early/qm_slice.lef: $(SLICE)/early.stamp
 	mkdir -p $(SLICE)/logs
 	LEVEL=qm_slice STAGE=views VIEW_SOURCE=early $(OPENROAD) flow/views.tcl 2>&1 | tee $(SLICE)/logs/early.log
 
 $(SLICE)/clocked.stamp: $(SLICE)/4_cts.odb FORCE
-	@$(STAMP) $@ $< flow/views.tcl $(SLICE_SETUP)
+	@$(STAMP) $@ $< flow/views.tcl $(SCAN_TRACE) $(SLICE_SETUP)
 $(SLICE)/clocked/qm_slice.lef: $(SLICE)/clocked.stamp
 	mkdir -p $(SLICE)/logs
 	LEVEL=qm_slice STAGE=views VIEW_SOURCE=clocked $(OPENROAD) flow/views.tcl 2>&1 | tee $(SLICE)/logs/clocked.log
@@ -179,7 +180,7 @@ $(TOP)/final.gds: $(TOP)/final.stamp
 	$(call openroad_stage,qm_top,final)
 
 $(TOP)/views.stamp: $(TOP)/final.gds FORCE
-	@$(STAMP) $@ $(TOP)/final.odb flow/views.tcl $(TOP_SETUP)
+	@$(STAMP) $@ $(TOP)/final.odb $(SLICE)/$(SLICE_VIEWS)/qm_slice.chains flow/views.tcl $(SCAN_TRACE) $(TOP_SETUP)
 $(TOP)/views/qm_top.lef: $(TOP)/views.stamp
 	$(call openroad_stage,qm_top,views)
 
@@ -193,8 +194,9 @@ model:
 test:
 	bash .ci/run
 
-# Hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF and SDC,
-# the top laid out on the routed slice's views
+# Hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF, an SDC
+# for each mode and the scan chain list, the top laid out on the routed
+# slice's views
 handoff:
 	$(MAKE) early-slice views-slice
 	$(MAKE) SLICE_VIEWS=views views-top

@@ -142,25 +142,41 @@ Hand-off views
 
 ``make handoff`` builds the views of both levels from a clean checkout,
 after the flow has reached GDS, and writes them under
-``build/handoff/qm_slice/`` and ``build/handoff/qm_top/``. No level has
+``build/qm_slice/views/`` and ``build/qm_top/views/``. No level has
 reached GDS yet, so the views have not been built.
 
-========= ===================================================================
-View      Contents
-========= ===================================================================
-GDS       the routed layout, with the slices' GDS merged into the top's
-LEF       the abstract
-Liberty   one file for each corner (SS, TT, FF), each written in a session
-          of its own with only that corner loaded
-netlist   the final Verilog netlist
-SPEF      extracted parasitics for each corner
-SDC       the func, shift and bist constraints
-========= ===================================================================
+=========== =================================================================
+View        Contents
+=========== =================================================================
+GDS         the routed layout, with the slices' GDS merged into the top's
+LEF         the abstract
+Liberty     one file for each corner (SS, TT, FF), each written in a session
+            of its own with only that corner loaded
+netlist     the final Verilog netlist
+SPEF        extracted parasitics for each corner
+SDC         one file for each mode (``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+            and ``LEVEL_bist.sdc``) with the constraints that sign-off reads
+scan chains ``LEVEL.chains``, traced on the database that the other views
+            are written from
+=========== =================================================================
 
-The Liberty views are written from the constraints without a driving cell
-on the clock port, so that no driver delay is counted into every arc. The
-scan chain list and the per-macro BIST order (macro ``m`` of slice ``s`` is
-index ``6*s + m``) come with the views. Figures that rest on the SRAMs'
+The Liberty views are written from the functional constraints without a
+driving cell on the clock port, so that no driver delay is counted into
+every arc. Each SDC view is that mode's committed constraints, read alone
+on the routed database with the clocks propagated and written out by
+OpenSTA. A port budget then counts from the clock pin of the register
+nearest the mean clock arrival at SS and FF, which the file names as the
+reference pin. The layout flow times the three modes together on its own
+working constraints, which are not handed over.
+
+The scan chain list has one line for each chain, ``chain INDEX IN OUT
+FLOPS LOCKUPS INVERSIONS``, followed by its elements from the input port to
+the output port: ``flop NAME``, ``lockup NAME`` and, at the top, ``slice
+INSTANCE IN OUT FLOPS`` where a chain passes through a slice. Each scan flop
+inverts (SDFH has only QN), and INVERSIONS counts every inversion on the
+chain, so a chain with an odd count shifts out the complement of what it
+was given. The per-macro BIST order (macro ``m`` of slice ``s`` is index
+``6*s + m``) comes with the views. Figures that rest on the SRAMs'
 typical-only views are estimates.
 
 Slice pins

@@ -60,6 +60,34 @@ if {[info exists ::env(VIEW_CORNER)]} {
     exit 0
 }
 
+# Write one mode's constraints in a session of its own, read as sign-off
+# reads them: the committed SDC alone, with its case analysis and without
+# the flow's bounds on the mode pins. write_sdc resolves each budget to the
+# register nearest the mean clock arrival at the flow corners.
+if {[info exists ::env(VIEW_MODE)]} {
+    set mode $::env(VIEW_MODE)
+    read_db $odb
+    read_kit_libs
+    set_parasitics
+    if {$source eq "final"} {
+        foreach corner $flow_corners {
+            read_spef -corner $corner $build_dir/final.spef
+        }
+    } else {
+        estimate_parasitics -placement
+    }
+    if {$source ne "early"} {
+        set clock_tree_built 1
+    }
+    read_sdc constraints/$design/$mode.sdc
+    if {$source ne "early"} {
+        set_propagated_clock [all_clocks]
+    }
+    write_sdc $view_dir/${design}_$mode.sdc
+    note "wrote the $mode constraints"
+    exit 0
+}
+
 # Write the abstract, netlist and pin order
 read_db $odb
 write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
@@ -82,11 +110,27 @@ foreach name [lsort -dictionary [lmap bterm [$block getBTerms] {$bterm getName}]
 close $channel
 note "wrote the abstract, netlist and pin order"
 
-# Copy the layout, parasitics and constraints of the routed block
+# Trace the scan chains of the same database
+set chain_dir $build_dir/scan/$source
+set trace_env [list DATABASE=$odb OUT_DIR=$chain_dir]
+if {[info exists slice_views]} {
+    lappend trace_env SLICE_CHAINS=$slice_views/qm_slice.chains
+}
+exec env {*}$trace_env openroad -threads $::env(THREADS) -no_init -exit scripts/scan_chains.tcl >@ stdout 2>@ stderr
+file copy -force $chain_dir/$design.chains $view_dir/$design.chains
+note "wrote the scan chain list"
+
+# Copy the layout and parasitics of the routed block
 if {!$early} {
     file copy -force $build_dir/final.gds $view_dir/$design.gds
     file copy -force $build_dir/final.spef $view_dir/$design.spef
-    file copy -force $build_dir/final.sdc $view_dir/$design.sdc
+}
+
+# Write the constraints of each signed-off mode, one session each. The
+# flow's working SDC (final.sdc) frees the mode pins and is not a view.
+file delete $view_dir/$design.sdc
+foreach mode {func shift bist} {
+    exec env VIEW_MODE=$mode openroad -threads $::env(THREADS) -no_init -exit flow/views.tcl >@ stdout 2>@ stderr
 }
 
 # Write the timing views, one session each

@@ -76,7 +76,7 @@ The other targets run outside CI:
 ```
 make model      # Murphi models of the link protocol
 make signoff    # every level from a clean checkout to GDS, then sign-off
-make handoff    # GDS, LEF, Liberty, netlist, SPEF and SDC of both levels
+make handoff    # GDS, LEF, Liberty, netlist, SPEF, SDC of each mode and scan chain list of both levels
 ```
 
 `make signoff` takes hours. Build outputs go to `build/`, which is never committed.
