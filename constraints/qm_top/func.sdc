@@ -18,7 +18,11 @@ source [file join [file dirname [info script]] interfaces.sdc]
 # South edge, scan chains
 # The last flop of each chain drives its scan output in every mode, so the
 # chain ports keep a budget outside shift too. The outputs are timed against
-# core_clk, so every chain must end on a core_clk flop.
+# core_clk. The stitcher walks the fabric_clk flops last, so chains 0 to 2
+# end on core_clk flops and chain 3 on the fabric_clk flop that the walk
+# reaches last, which depends on the placement (hrdata[3]_reg in the routed
+# top). Its path to scan_out[3] falls under the fabric_clk to core_clk bound
+# of the register crossing below, and nothing reads that port outside shift.
 set scan_inputs [get_ports {scan_in* slice_scan_in*}]
 set_input_delay {*}$core_outside -max 400 $scan_inputs
 set_input_delay {*}$core_outside -min 0 $scan_inputs
