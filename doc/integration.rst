@@ -143,29 +143,41 @@ Hand-off views
 slice's views, and writes them under ``build/qm_slice/views/`` and
 ``build/qm_top/views/``.
 
-========= ===================================================================
-View      Contents
-========= ===================================================================
-GDS       the routed layout, with the slices' GDS merged into the top's
-LEF       the abstract
-Liberty   one file for each corner (SS, TT, FF), each written in a session
-          of its own with only that corner loaded
-netlist   the final Verilog netlist, without tap and fill cells
-SPEF      the parasitics of the routed block, from one extraction that the
-          flow reads at every corner
-SDC       the func constraints as the flow timed the block, with the mode
-          pins left free
-pin list  edge, layer and position of every pin (``qm_slice_pins.txt``,
-          ``qm_top_pins.txt``)
-========= ===================================================================
+=========== =================================================================
+View        Contents
+=========== =================================================================
+GDS         the routed layout, with the slices' GDS merged into the top's
+LEF         the abstract
+Liberty     one file for each corner (SS, TT, FF), each written in a session
+            of its own with only that corner loaded
+netlist     the final Verilog netlist, without tap and fill cells
+SPEF        the parasitics of the routed block, from one extraction that the
+            flow reads at every corner
+SDC         one file for each mode (``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+            and ``LEVEL_bist.sdc``) with the constraints that sign-off reads
+scan chains ``LEVEL.chains``, traced on the database that the other views
+            are written from
+pin list    edge, layer and position of every pin (``qm_slice_pins.txt``,
+            ``qm_top_pins.txt``)
+=========== =================================================================
 
 The Liberty views are written from the constraints without a driving cell
-on any input, so that no driver delay is counted into every arc. Sign-off
-times each mode with its own constraints, which are in the checkout's
-``constraints`` folder. The scan check (``make -f flow/checks.mk
-check-scan``) writes the scan chain list of each level under
-``build/own/scan/``, and the BIST index of every macro is given in the
-Thunersee-QM interface (Registers). Figures that rest on the SRAMs'
+on any input, so that no driver delay is counted into every arc. Each SDC
+view is that mode's committed constraints, read alone on the routed
+database with the clocks propagated and written out by OpenSTA. A port
+budget then counts from the clock pin of the register nearest the mean
+clock arrival at SS and FF, which the file names as the reference pin. The
+layout flow times the three modes together on its own working constraints,
+which are not handed over.
+
+The scan chain list has one line for each chain, ``chain INDEX IN OUT
+FLOPS LOCKUPS INVERSIONS``, followed by its elements from the input port to
+the output port: ``flop NAME``, ``lockup NAME`` and, at the top, ``slice
+INSTANCE IN OUT FLOPS`` where a chain passes through a slice. Each scan flop
+inverts (SDFH has only QN), and INVERSIONS counts every inversion on the
+chain, so a chain with an odd count shifts out the complement of what it
+was given. The BIST index of every macro is given in the Thunersee-QM
+interface (Registers). Figures that rest on the SRAMs'
 typical-only views are estimates.
 
 Slice pins
