@@ -68,6 +68,8 @@ package qm_tb_pkg;
         int free_received;
         bit hoard;
         bit newest_first;
+        int reserve_mask;
+        int reserve_value;
         int pick_mask;
         int pick_value;
 
@@ -176,6 +178,8 @@ package qm_tb_pkg;
             ops_done = 0;
             hoard = 0;
             newest_first = 0;
+            reserve_mask = 0;
+            reserve_value = 0;
             traffic_off();
             link_reset();
             clear_counts();
@@ -464,8 +468,17 @@ package qm_tb_pkg;
             return oldest;
         endfunction
 
-        // Index in the pool of the pointer to send next, or -1
+        // Index in the pool of the pointer to send next, or -1. Without a pick mask, pointers
+        // whose bits under reserve_mask equal reserve_value are passed over.
         function int pick_pointer(int mask, int value);
+            if (mask == 0 && reserve_mask != 0) begin
+                if (newest_first) begin
+                    for (int index = free_pool.size() - 1; index >= 0; index--) if ((free_pool[index] & reserve_mask) != reserve_value) return index;
+                end else begin
+                    foreach (free_pool[index]) if ((free_pool[index] & reserve_mask) != reserve_value) return index;
+                end
+                return -1;
+            end
             if (mask == 0) return (free_pool.size() == 0) ? -1 : (newest_first ? free_pool.size() - 1 : 0);
             if (newest_first) begin
                 for (int index = free_pool.size() - 1; index >= 0; index--) if ((free_pool[index] & mask) == value) return index;

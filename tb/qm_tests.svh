@@ -1410,7 +1410,7 @@
     localparam int BUFFERED_QUEUE = 56;
     localparam int BUFFERED_CELLS = 20;
     localparam int REUSE_HOLDER = 60;
-    localparam int REUSE_HOLDER_CELLS = 24;
+    localparam int REUSE_HOLDER_CELLS = 23;
     localparam int REUSE_CHAIN = 63;
     localparam int REUSE_TAIL = 64;
     localparam int REUSE_EMPTY = 65;
@@ -1533,9 +1533,13 @@
         foreach (lanes[lane]) lanes[lane].traffic_off();
         wait_responses();
 
-        // Send three cells over old words
+        // Send three cells over old words. From here on, traffic without a pick mask leaves the lane's
+        // bank to the reuse step, which needs about 90 of its cells while the slice sends one pointer in
+        // four from each bank.
         $display("cycle %0d: ordering: three-cell packet after traffic", cycle);
         foreach (lanes[lane]) begin
+            lanes[lane].reserve_mask = 'h300;
+            lanes[lane].reserve_value = (lane % 4) << 8;
             lanes[lane].set_flows(20, 24);
             lanes[lane].flows_random = 1;
             lanes[lane].packet_min = 1;
@@ -1584,7 +1588,8 @@
         // Each chain cell is delivered, comes back on free_ and is appended to the tail queue while its old
         // word still waits, and the tail queue's next dequeue reads that word. Nine chain words and the
         // rewritten word of the tail queue's second cell fill ten of the twelve entries, and three drains
-        // and three more chain cells carry the test round the other two.
+        // and three more chain cells carry the test round the other two. The holders are sized for the
+        // step as this design allocates, with two to four cells left at its end.
         $display("cycle %0d: ordering: cells reused over their buffered words, lane s in bank s mod 4", cycle);
         foreach (lanes[lane]) begin
             choose_reused(lane);
@@ -1689,33 +1694,34 @@
         endcase
     endfunction
 
-    // Set aside the cells that go out and come back, the lowest of the lane's bank, taking no two in a row
-    // from one group of 16 where the pool allows. This design sends the lowest free cell of a bank first and
-    // seldom two of one group within three cycles, so these cells come back soon after the reuse distance
-    // and the holders last. Nothing checks that order.
+    // Set aside the cells that go out and come back, the lowest that ingress holds in the lane's bank.
+    // This design sends the lowest free cell of a bank and takes each bank with a free cell once per
+    // round, so a returned cell waits behind every lower free cell of its bank at one in four pointers.
+    // The chain cells that come back last therefore take the lowest numbers, ahead of the second returns
+    // of the first chain cells and of the tail queue's cells, and the holders take higher cells. Nothing
+    // checks that order.
     function automatic void choose_reused(int lane);
         int cells[$];
+        int roles[$];
         foreach (lanes[lane].free_pool[index]) begin
             if (lanes[lane].free_pool[index] >> 8 == lane % 4) cells.push_back(lanes[lane].free_pool[index]);
         end
         cells.sort();
-        reuse_cells[lane].delete();
-        while (reuse_cells[lane].size() < REUSE_CELLS && cells.size() > 0) begin
-            int pick = 0;
-            foreach (cells[index]) begin
-                bit recent = 0;
-                foreach (reuse_cells[lane][taken]) begin
-                    if (taken >= reuse_cells[lane].size() - 2 && cells[index] >> 4 == reuse_cells[lane][taken] >> 4) recent = 1;
-                end
-                if (!recent) begin
-                    pick = index;
-                    break;
-                end
-            end
-            reuse_cells[lane].push_back(cells[pick]);
-            cells.delete(pick);
+
+        // Give the lowest cells to the second chain pass
+        roles.push_back(REUSE_FIRST_CELLS - 1);
+        for (int index = REUSE_FIRST_CELLS + 2; index < REUSE_CELLS; index++) roles.push_back(index);
+        for (int index = 0; index < REUSE_FIRST_CELLS - 1; index++) roles.push_back(index);
+        roles.push_back(REUSE_FIRST_CELLS + 1);
+        roles.push_back(REUSE_FIRST_CELLS);
+        reuse_cells[lane] = {};
+        repeat (REUSE_CELLS) reuse_cells[lane].push_back(-1);
+        foreach (roles[rank]) begin
+            if (rank < cells.size()) reuse_cells[lane][roles[rank]] = cells[rank];
         end
-        if (reuse_cells[lane].size() < REUSE_CELLS) qm_log::error(cycle, $sformatf("lane %0d: ordering: ingress holds too few cells of bank %0d", lane, lane % 4));
+        if (cells.size() < REUSE_CELLS) begin
+            qm_log::error(cycle, $sformatf("lane %0d: ordering: ingress holds too few cells of bank %0d", lane, lane % 4));
+        end
 
         // Keep them out of the holders
         foreach (reuse_cells[lane][taken]) begin
