@@ -779,6 +779,7 @@ module qm_tb;
             lanes[lane].window_enq = 0;
             lanes[lane].window_delivered = 0;
             lanes[lane].window_stalls = 0;
+            lanes[lane].window_credit_stalls = 0;
         end
     endfunction
 

@@ -108,6 +108,7 @@ package qm_tb_pkg;
         bit hold[QUEUES];
         bit deq_visible_only;
         bit deq_beside_ops;
+        bit deq_rotate;
         int deq_pointer;
         int last_request[QUEUES];
 
@@ -156,7 +157,18 @@ package qm_tb_pkg;
         int window_enq;
         int window_delivered;
         int window_stalls;
+        int window_credit_stalls;
         int last_free_cycle;
+        code_e last_code[QUEUES];
+        int last_answer[QUEUES];
+
+        // The first CELLS free pointers after a reset
+        int stream_first;
+        int stream_last;
+        int stream_pauses;
+        int stream_gap_max;
+        int stream_held_low;
+        int stream_free_at_pause;
 
         function new(int lane, qm_slice_model model, int seed);
             this.lane = lane;
@@ -202,6 +214,7 @@ package qm_tb_pkg;
             chase_burst = 0;
             deq_visible_only = 0;
             deq_beside_ops = 0;
+            deq_rotate = 0;
             deq_pointer = 0;
             for (int queue = 0; queue < QUEUES; queue++) begin
                 hold[queue] = 0;
@@ -220,6 +233,7 @@ package qm_tb_pkg;
             window_enq = 0;
             window_delivered = 0;
             window_stalls = 0;
+            window_credit_stalls = 0;
         endfunction
 
         // Drop every credit and pointer, as the senders do in a core reset
@@ -243,6 +257,8 @@ package qm_tb_pkg;
                 flow_left[queue] = 0;
                 chase_left[queue] = 0;
                 last_request[queue] = LONG_AGO;
+                last_code[queue] = CODE_EMPTY;
+                last_answer[queue] = LONG_AGO;
                 armed[queue] = 0;
                 probe_cell_of[queue] = -1;
                 probe_sent[queue] = 0;
@@ -252,6 +268,12 @@ package qm_tb_pkg;
                 probe_queue_of[pointer] = -1;
             end
             last_free_cycle = LONG_AGO;
+            stream_first = NEVER;
+            stream_last = NEVER;
+            stream_pauses = 0;
+            stream_gap_max = 0;
+            stream_held_low = NEVER;
+            stream_free_at_pause = -1;
             out_enq_valid = 0;
             out_deq_valid = 0;
             out_free_credit = 0;
@@ -332,6 +354,18 @@ package qm_tb_pkg;
                 else free_uncredited++;
             end
 
+            // Time the stream of the first CELLS pointers. In a cycle without one, the slice holds
+            // every credit sent two edges ago or earlier that it has not used.
+            if (free_valid && free_received <= CELLS) begin
+                if (free_received == 1) stream_first = cycle;
+                else if (cycle - stream_last - 1 > stream_gap_max) stream_gap_max = cycle - stream_last - 1;
+                stream_last = cycle;
+            end else if (!free_valid && free_received > 0 && free_received < CELLS) begin
+                stream_pauses++;
+                if (free_sent_before - free_received < stream_held_low) stream_held_low = free_sent_before - free_received;
+                if (stream_free_at_pause < 0) stream_free_at_pause = CELLS - free_received;
+            end
+
             // A credit driven on one edge can return a pointer two edges later at the earliest
             free_sent_before = free_credits_sent;
 
@@ -339,6 +373,8 @@ package qm_tb_pkg;
                 code_e code = code_of(ptr_empty, ptr_error);
                 int latency = model.response(cycle, ptr_queue, code, ptr_cell, ptr_sop, ptr_eop);
                 check_expected(cycle, ptr_queue, code);
+                last_code[ptr_queue] = code;
+                last_answer[ptr_queue] = cycle;
                 if (latency > latency_max) latency_max = latency;
                 case (code)
                     CODE_CELL: begin
@@ -516,6 +552,7 @@ package qm_tb_pkg;
             if (enq_accumulator < 100) return probe_on ? send_probe(cycle) : 0;
             if (enq_credits == 0 || pick_pointer(pick_mask, pick_value) < 0) begin
                 if (measuring) window_stalls++;
+                if (measuring && enq_credits == 0) window_credit_stalls++;
                 enq_accumulator = 100;
                 return 0;
             end
@@ -587,6 +624,14 @@ package qm_tb_pkg;
             if (deq_credits == 0) begin
                 deq_accumulator = 100;
                 return 0;
+            end
+            // Request the flows in turn, whatever they hold
+            if (deq_rotate) begin
+                int queue = flows[deq_pointer % flows.size()];
+                deq_pointer = (deq_pointer + 1) % flows.size();
+                deq_accumulator -= 100;
+                send_dequeue(cycle, queue);
+                return 1;
             end
             if (model.pending_total() > 0) begin
                 for (int step = 0; step < QUEUES; step++) begin

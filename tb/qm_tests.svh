@@ -167,6 +167,157 @@
         drain("shallow", 3000);
         wait_responses();
         check_credits_full("shallow");
+
+        shallow_free_stream();
+        watchdog_limit = cycle + HELD_WARMUP + HELD_WINDOW + BUFFER_FILL + WALK_BOUND;
+        fork
+            shallow_held_class();
+            shallow_walk_beside_buffer();
+        join
+    endtask
+
+    // A held class at limit 0 on lane 0. Ingress keeps four ticks of its traffic in reserve: cells
+    // wait up to a tick to expire and about a tick more for their walks, so the reserve lasts
+    // whenever the walks free one cell per cycle. The window opens after four ticks of traffic, and
+    // no cycle in it may lack a credit or a pointer.
+    localparam int HELD_CLASS = 5;
+    localparam int HELD_RESERVE = 4 * TICK;
+    localparam int HELD_WARMUP = 4 * TICK;
+    localparam int HELD_WINDOW = 22 * TICK;
+
+    // An expired packet beside a busy write buffer on lane 1. Its cells must be back within a tick
+    // to expire, the 1,024 cycles in which the sweep visits every head, and 256 cycles for the walk,
+    // about ten times what six link reads take.
+    localparam int WALKED_CLASS = 2;
+    localparam int WALKED_QUEUE = 82;
+    localparam int WALKED_PACKET = 6;
+    localparam int BUFFER_FILL = 4 * TICK;
+    localparam int WALK_BOUND = TICK + 1024 + 256;
+
+    // Take every free pointer after a core reset, with no traffic and one credit returned for each.
+    // The slice holds a credit in every cycle and has cells it has not sent yet, so the 1,024
+    // pointers must come in 1,024 consecutive cycles.
+    task automatic shallow_free_stream();
+        int waited = 0;
+        $display("cycle %0d: shallow: free pointer stream after a core reset", cycle);
+        watchdog_limit = cycle + 2 * CELLS;
+        foreach (lanes[lane]) begin
+            lanes[lane].traffic_off();
+            lanes[lane].set_hoard(1);
+        end
+        // Write the settings of the next steps meanwhile
+        fork
+            restart("shallow free stream");
+            begin
+                wait_core_restart();
+                write_limit(HELD_CLASS, 0);
+                write_limit(WALKED_CLASS, 0);
+                write_ok(ADDRESS_CONTROL, 1);
+            end
+        join
+        forever begin
+            bit all = 1;
+            foreach (lanes[lane]) if (lanes[lane].free_received < CELLS) all = 0;
+            if (all || waited > CELLS + 256) break;
+            waited++;
+            wait_cycles(1);
+        end
+        foreach (lanes[lane]) begin
+            qm_lane agent = lanes[lane];
+            int span = (agent.free_received < CELLS) ? NEVER : agent.stream_last - agent.stream_first + 1;
+            $display("cycle %0d: shallow free stream lane %0d: %0d pointers in %0d cycles, %0d cycles without one, longest gap %0d",
+                     cycle, lane, agent.free_received, span, agent.stream_pauses, agent.stream_gap_max);
+            if (span != CELLS) begin
+                qm_log::error(cycle, $sformatf("lane %0d: shallow free stream: %0d pointers took %0d cycles, expected %0d; the first of %0d pauses came with %0d cells unsent, and the slice held %0d or more credits in each",
+                                               lane, agent.free_received, span, CELLS, agent.stream_pauses, agent.stream_free_at_pause, agent.stream_held_low));
+            end
+        end
+    endtask
+
+    // Send a held class at full rate while the walks drop it
+    task automatic shallow_held_class();
+        qm_lane agent = lanes[0];
+        int returned;
+        $display("cycle %0d: shallow: lane 0 sends class %0d at limit 0 and full rate, %0d pointers in reserve", cycle, HELD_CLASS, HELD_RESERVE);
+
+        // Set aside the newest pointers beyond the reserve
+        while (agent.free_pool.size() > HELD_RESERVE) void'(agent.free_pool.pop_back());
+        agent.set_hoard(0);
+        for (int queue = HELD_CLASS; queue < QUEUES; queue += CLASSES) agent.flows.push_back(queue);
+        agent.hold_range(0, QUEUES, 1);
+        agent.flows_random = 1;
+        agent.packet_min = 1;
+        agent.packet_max = 8;
+        agent.enq_on = 1;
+        wait_cycles(HELD_WARMUP);
+        returned = agent.free_received;
+        start_window();
+        wait_cycles(HELD_WINDOW);
+        stop_window();
+        returned = agent.free_received - returned;
+        agent.enq_on = 0;
+        $display("cycle %0d: shallow held class lane 0: %0d enqueues per 1000 cycles over %0d cycles, %0d cycles without a credit or pointer, %0d cells dropped and sent back (%0d per 1000 cycles)",
+                 cycle, agent.enq_per_kcycle(), agent.window_cycles, agent.window_stalls, returned, (returned * 1000 + agent.window_cycles / 2) / agent.window_cycles);
+        if (agent.window_stalls != 0) begin
+            qm_log::error(cycle, $sformatf("lane 0: shallow held class: ingress waited in %0d of %0d cycles, expected none; the walks freed %0d cells, fewer than one per cycle",
+                                           agent.window_stalls, agent.window_cycles, returned));
+        end
+    endtask
+
+    // Keep the bank 3 write buffer busy with appends and dequeues of bank 3 cells while an expired
+    // packet of bank 3 cells waits for its walk. A request could take the packet before its walk,
+    // so the queue is left alone and its cells are watched on free_.
+    task automatic shallow_walk_beside_buffer();
+        qm_lane agent = lanes[1];
+        qm_queue entry = agent.model.queues[WALKED_QUEUE];
+        int last_cell;
+        int linked;
+        int enq_before;
+        int delivered_before;
+        int answered;
+        $display("cycle %0d: shallow: lane 1 appends and dequeues bank 3 cells on 96 queues at 60%% dequeue load", cycle);
+        for (int queue = 0; queue < QUEUES; queue++) begin
+            if (!(agent.class_of[queue] inside {WALKED_CLASS, HELD_CLASS})) agent.flows.push_back(queue);
+        end
+        agent.flows_random = 1;
+        agent.packet_min = 1;
+        agent.packet_max = 4;
+        agent.pick_mask = 'h300;
+        agent.pick_value = 'h300;
+        agent.hold[WALKED_QUEUE] = 1;
+        agent.deq_percent = 60;
+        agent.deq_visible_only = 1;
+        agent.enq_on = 1;
+        agent.deq_on = 1;
+        wait_cycles(BUFFER_FILL);
+
+        // Queue the packet that will expire and wait for its last cell to link
+        for (int index = 0; index < WALKED_PACKET; index++) push_enq(1, WALKED_QUEUE, index == 0, index == WALKED_PACKET - 1, WALKED_CLASS, 'h300, 'h300);
+        while (agent.ops.size() > 0) wait_cycles(1);
+        last_cell = entry.packets[0].cells[WALKED_PACKET - 1];
+        while (agent.model.cell_credit_time[last_cell] == NEVER) wait_cycles(1);
+        linked = cycle;
+        enq_before = agent.enq_sent;
+        delivered_before = agent.delivered;
+        $display("cycle %0d: shallow: six-cell packet of class %0d linked in queue %0d of lane 1", cycle, WALKED_CLASS, WALKED_QUEUE);
+
+        // Wait for its cells
+        while (entry.pending() + entry.drop_outstanding > 0 && cycle - linked <= WALK_BOUND) wait_cycles(1);
+        $display("cycle %0d: shallow walk lane 1: %0d of %0d cells back on free_ %0d cycles after the link; beside it %0d enqueues and %0d cells delivered",
+                 cycle, WALKED_PACKET - entry.pending() - entry.drop_outstanding, WALKED_PACKET, cycle - linked,
+                 agent.enq_sent - enq_before, agent.delivered - delivered_before);
+
+        // Request the queue once, which must answer empty
+        answered = agent.last_answer[WALKED_QUEUE];
+        agent.enq_on = 0;
+        agent.deq_on = 0;
+        push_deq(1, WALKED_QUEUE);
+        while (agent.last_answer[WALKED_QUEUE] == answered) wait_cycles(1);
+        $display("cycle %0d: shallow walk lane 1: queue %0d answered %s", cycle, WALKED_QUEUE, code_name(agent.last_code[WALKED_QUEUE]));
+        if (entry.pending() + entry.drop_outstanding > 0 || agent.last_code[WALKED_QUEUE] != CODE_EMPTY) begin
+            qm_log::error(cycle, $sformatf("lane 1: shallow walk: queue %0d answers %s and %0d of its expired cells are not back %0d cycles after their link, expected empty with every cell back within %0d",
+                                           WALKED_QUEUE, code_name(agent.last_code[WALKED_QUEUE]), entry.pending() + entry.drop_outstanding, cycle - linked, WALK_BOUND));
+        end
     endtask
 
     // Spread the banks, then hold 990 cells
@@ -232,6 +383,61 @@
         restart("banks reset");
         banks_chase();
         banks_walks();
+        banks_long_flows();
+    endtask
+
+    // Run twelve flows of long packets at full rate, with the pointers used in the order they were
+    // issued and the twelve queues requested in turn, one per cycle. Ingress must find an enqueue
+    // credit and a pointer in every cycle. The banks of the allocated cells follow the dequeue
+    // stream, and runs of one bank build up over a few thousand cycles, so each lane starts its
+    // scheduler 20 cycles after the one before and ends up with its own bank pattern. The window
+    // can be lengthened with +long_window=N.
+    localparam int LONG_FLOWS = 12;
+    localparam int LONG_FLOW_STAGGER = 20;
+    int long_flow_window = 2400;
+
+    task automatic banks_long_flows();
+        void'($value$plusargs("long_window=%d", long_flow_window));
+        foreach (lanes[lane]) begin
+            lanes[lane].traffic_off();
+            lanes[lane].set_hoard(0);
+            lanes[lane].newest_first = 0;
+        end
+        restart("banks long flows reset");
+        $display("cycle %0d: banks: twelve flows of 40 to 200 cell packets in turn at full rate for %0d cycles, pointers in issue order",
+                 cycle, long_flow_window);
+        watchdog_limit = cycle + long_flow_window + 1200;
+        foreach (lanes[lane]) begin
+            for (int index = 0; index < LONG_FLOWS; index++) lanes[lane].flows.push_back(3 + 10 * index);
+            lanes[lane].packet_min = 40;
+            lanes[lane].packet_max = 200;
+            lanes[lane].deq_rotate = 1;
+            lanes[lane].enq_on = 1;
+        end
+        start_window();
+        fork
+            wait_cycles(long_flow_window);
+            foreach (lanes[lane]) begin
+                wait_cycles(LONG_FLOW_STAGGER);
+                lanes[lane].deq_on = 1;
+            end
+        join
+        stop_window();
+        report_rates("banks long flows");
+        foreach (lanes[lane]) begin
+            if (lanes[lane].window_stalls != 0) begin
+                qm_log::error(cycle, $sformatf("lane %0d: banks long flows: ingress had no enqueue credit in %0d and no free pointer in %0d of %0d cycles, expected an enqueue in every cycle",
+                                               lane, lanes[lane].window_credit_stalls, lanes[lane].window_stalls - lanes[lane].window_credit_stalls, lanes[lane].window_cycles));
+            end
+        end
+
+        // End every open packet with its next cell, so that the drain is short
+        foreach (lanes[lane]) begin
+            lanes[lane].deq_rotate = 0;
+            foreach (lanes[lane].flows[index]) if (lanes[lane].flow_left[lanes[lane].flows[index]] > 1) lanes[lane].flow_left[lanes[lane].flows[index]] = 1;
+        end
+        drain("banks long flows", 1000);
+        wait_responses();
     endtask
 
     // Chase bursts of appends to four expired queues with their drop walks. Every cell comes from bank 0,
