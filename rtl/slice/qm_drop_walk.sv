@@ -29,8 +29,8 @@ module qm_drop_walk #(
     output logic                          state_discard_set,
     output logic                          state_broken_set,
 
-    output logic [DROP_WALKS-1:0]         decide_valid,
-    output logic [DROP_WALKS-1:0][6:0]    decide_queue,
+    input  logic                          enq_pending_valid,
+    input  logic [6:0]                    enq_pending_queue,
 
     output logic [1:0]                    free_valid,
     output logic [1:0][9:0]               free_cell,
@@ -58,9 +58,17 @@ module qm_drop_walk #(
     logic [DROP_WALKS-1:0][2:0]    walk_class;
     logic [DROP_WALKS-1:0]         read_busy;
     logic [DROP_WALKS-1:0][1:0]    read_bank;
+    logic [DROP_WALKS-1:0]         read_keep;
     logic [DROP_WALKS-1:0]         word_valid;
     logic [DROP_WALKS-1:0][31:0]   word;
     logic [INDEX-1:0]              start_index;
+    logic                          any_free;
+    logic                          take_waiting;
+    logic                          start_direct;
+    logic                          waiting_valid;
+    logic [6:0]                    waiting_queue;
+    logic [9:0]                    waiting_cell;
+    logic [2:0]                    waiting_class;
 
     logic [DROP_WALKS-1:0]         parity_bad;
     logic [DROP_WALKS-1:0]         expired;
@@ -94,12 +102,37 @@ module qm_drop_walk #(
         end
     end
 
-    assign context_available = ~&walk_valid;
+    // Hold one start while every context is busy. Its queue is locked from the start, so
+    // its head cannot change while it waits.
+    assign any_free = ~&walk_valid;
+    assign context_available = ~waiting_valid | any_free;
+    assign take_waiting = waiting_valid & any_free;
+    assign start_direct = start_valid & ~waiting_valid & any_free;
 
-    // Ask for a link read from every context that holds no read or word
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            waiting_valid <= 1'b0;
+            waiting_queue <= 7'd0;
+            waiting_cell <= 10'd0;
+            waiting_class <= 3'd0;
+        end else if (start_valid && !start_direct) begin
+            waiting_valid <= 1'b1;
+            waiting_queue <= start_queue;
+            waiting_cell <= start_cell;
+            waiting_class <= start_class;
+        end else if (take_waiting) begin
+            waiting_valid <= 1'b0;
+        end
+    end
+
+    // Ask for a link read from every context that holds no read. A context that holds a
+    // word with a successor already asks for the successor while it decides, and keeps
+    // that read only if the decision moves it there, so that a walk reads a cell every
+    // two cycles.
     for (genvar index = 0; index < DROP_WALKS; index++) begin : g_request
-        assign read_valid[index] = walk_valid[index] & ~read_busy[index] & ~word_valid[index];
-        assign read_cell[index] = walk_cell[index];
+        assign read_valid[index] = walk_valid[index] & ~read_busy[index]
+                                 & (~word_valid[index] | (word[index][9:0] != walk_cell[index]));
+        assign read_cell[index] = word_valid[index] ? word[index][9:0] : walk_cell[index];
     end
 
     // Decide every context from its word and the occupancy of its queue
@@ -167,8 +200,12 @@ module qm_drop_walk #(
             free_grant[index] = free_has[index % 2] && free_owner[index % 2] == INDEX'(index);
         end
 
+        // Leave a queue of one cell to an enqueue that may commit to it in this cycle. The
+        // walk could free the cell that the enqueue links behind, and in the next cycle the
+        // queue holds two cells or the enqueue still waits.
         for (int index = 0; index < DROP_WALKS; index++) begin
             decide[index] = word_valid[index]
+                          & ~(state_one[index] & enq_pending_valid & (enq_pending_queue == walk_queue[index]))
                           & (~needs_port[index] | (port_valid && port_owner == INDEX'(index)))
                           & (~free_now[index] | free_grant[index]);
             state_decrement[index] = decide[index] & free_now[index];
@@ -178,12 +215,9 @@ module qm_drop_walk #(
         end
     end
 
-    // Stall the enqueue of a queue whose context holds a word
-    assign decide_valid = word_valid;
-    assign decide_queue = walk_queue;
 
     // Commit the port owner's flags
-    assign port_used = port_valid & needs_port[port_owner];
+    assign port_used = port_valid & needs_port[port_owner] & decide[port_owner];
     assign state_port_queue = walk_queue[port_owner];
     assign state_unlock = port_used & finish[port_owner];
     assign state_discard_set = port_used & empty_now[port_owner] & ~word[port_owner][11];
@@ -207,28 +241,30 @@ module qm_drop_walk #(
             walk_class <= '0;
             read_busy <= '0;
             read_bank <= '0;
+            read_keep <= '0;
             word_valid <= '0;
             word <= '0;
         end else begin
             for (int index = 0; index < DROP_WALKS; index++) begin
                 read_busy[index] <= read_valid[index] & read_grant[index];
+                read_keep[index] <= ~word_valid[index] | (decide[index] & free_now[index] & ~empty_now[index]);
                 if (read_valid[index]) begin
-                    read_bank[index] <= walk_cell[index][9:8];
+                    read_bank[index] <= read_cell[index][9:8];
                 end
-                if (read_busy[index]) begin
+                if (read_busy[index] && read_keep[index]) begin
                     word[index] <= read_data[read_bank[index]];
                 end
-                if (read_busy[index]) begin
+                if (read_busy[index] && read_keep[index]) begin
                     word_valid[index] <= 1'b1;
                 end else if (decide[index]) begin
                     word_valid[index] <= 1'b0;
                 end
-                if (start_valid && start_index == INDEX'(index)) begin
+                if ((take_waiting || start_direct) && start_index == INDEX'(index)) begin
                     walk_valid[index] <= 1'b1;
-                    walk_head_phase[index] <= 1'b0;
-                    walk_queue[index] <= start_queue;
-                    walk_cell[index] <= start_cell;
-                    walk_class[index] <= start_class;
+                    walk_head_phase[index] <= 1'b1;
+                    walk_queue[index] <= take_waiting ? waiting_queue : start_queue;
+                    walk_cell[index] <= take_waiting ? waiting_cell : start_cell;
+                    walk_class[index] <= take_waiting ? waiting_class : start_class;
                 end else if (decide[index]) begin
                     if (finish[index]) begin
                         walk_valid[index] <= 1'b0;

@@ -1,8 +1,6 @@
 // Enqueue pipeline
 
-module qm_enqueue #(
-    parameter int DROP_WALKS = 4
-) (
+module qm_enqueue (
     input  logic             clk,
     input  logic             rst_n,
 
@@ -37,8 +35,8 @@ module qm_enqueue #(
 
     input  logic             deq_deliver,
     input  logic [6:0]       deq_queue,
-    input  logic [DROP_WALKS-1:0]      walk_decide_valid,
-    input  logic [DROP_WALKS-1:0][6:0] walk_decide_queue,
+    output logic             pending_valid,
+    output logic [6:0]       pending_queue,
 
     input  logic [3:0][3:0]  buffer_count,
     output logic [1:0]       write_valid,
@@ -111,7 +109,6 @@ module qm_enqueue #(
     logic                   becomes_second;
     logic                   rewrite;
     logic                   commit;
-    logic                   walk_block;
     logic                   own_valid;
     logic [9:0]             own_cell;
     logic [27:0]            own_fields;
@@ -187,19 +184,12 @@ module qm_enqueue #(
         end
     end
 
-    // Stay off a queue of one cell while a walk decides on it. With more cells the walk
-    // neither frees the tail nor posts a second cell, so both can commit.
-    always_comb begin
-        walk_block = 1'b0;
-        for (int index = 0; index < DROP_WALKS; index++) begin
-            if (walk_decide_valid[index] && walk_decide_queue[index] == lookup.queue_number) begin
-                walk_block = state_one;
-            end
-        end
-    end
+    // Tell the walks which queue may commit next
+    assign pending_valid = lookup_valid;
+    assign pending_queue = lookup.queue_number;
 
     // Stall for buffer room only when the cell is linked
-    assign commit = lookup_valid & (room | refuse) & ~walk_block;
+    assign commit = lookup_valid & (room | refuse);
 
     // Take the tail from the newest linked commit of the queue, else from the table
     always_comb begin

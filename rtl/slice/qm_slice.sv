@@ -190,8 +190,8 @@ module qm_slice #(
     logic             walk_unlock;
     logic             walk_discard_set;
     logic             walk_broken_set;
-    logic [DROP_WALKS-1:0]      walk_decide_valid;
-    logic [DROP_WALKS-1:0][6:0] walk_decide_queue;
+    logic             enq_pending_valid;
+    logic [6:0]       enq_pending_queue;
     logic [1:0]       walk_free_valid;
     logic [1:0][9:0]  walk_free_cell;
     logic             walk_post_valid;
@@ -378,9 +378,7 @@ module qm_slice #(
         .parity_error      (deq_parity_error)
     );
 
-    qm_enqueue #(
-        .DROP_WALKS (DROP_WALKS)
-    ) u_enqueue (
+    qm_enqueue u_enqueue (
         .clk                 (core_clk),
         .rst_n               (reset_n),
         .enq_valid           (enq_valid),
@@ -410,8 +408,8 @@ module qm_slice #(
         .state_discard_clear (enq_discard_clear),
         .deq_deliver         (deq_request_deliver),
         .deq_queue           (deq_request_queue),
-        .walk_decide_valid   (walk_decide_valid),
-        .walk_decide_queue   (walk_decide_queue),
+        .pending_valid       (enq_pending_valid),
+        .pending_queue       (enq_pending_queue),
         .buffer_count        (buffer_count),
         .write_valid         (write_valid),
         .write_cell          (write_cell),
@@ -532,8 +530,8 @@ module qm_slice #(
         .state_unlock        (walk_unlock),
         .state_discard_set   (walk_discard_set),
         .state_broken_set    (walk_broken_set),
-        .decide_valid        (walk_decide_valid),
-        .decide_queue        (walk_decide_queue),
+        .enq_pending_valid   (enq_pending_valid),
+        .enq_pending_queue   (enq_pending_queue),
         .free_valid          (walk_free_valid),
         .free_cell           (walk_free_cell),
         .post_valid          (walk_post_valid),
