@@ -389,23 +389,25 @@ Murphi models, and each fix is in the design or the interface.
      - The group registers are built with the allocated cell left out, so
        they are exact, and nothing is passed over (Thunersee-QM slice, Free
        list).
-     - bench, free-pointer checks
+     - ``+test=shallow``, free pointer stream after a core reset
    * - R9
      - The walks shared one request register, so they read one link word per
        cycle whatever DROP_WALKS was, and one sweep visit dropped one
        packet. A held class was dropped at about half a cell per cycle.
      - serious
-     - Every walk context asks for its own bank, one walk read per bank per
-       cycle, two free ports, and a walk frees every expired packet at the
-       head of its queue (Thunersee-QM slice, Drop walks).
-     - bench, drop-rate check
+     - Every walk context asks for its own bank and reads ahead to the
+       successor, one walk read per bank per cycle, two free ports, one
+       waiting start, and a walk frees every expired packet at the head of
+       its queue. A walk waits for an append to a one-cell queue instead of
+       stalling the enqueue (Thunersee-QM slice, Drop walks).
+     - ``+test=shallow``, held class at full rate
    * - R10
      - A walk read waited while its bank's write buffer held 7 entries or
        more, which the enqueue can keep up without end, and the waiting read
        held every other walk.
      - serious
      - As in R2, and the walks no longer share a request register.
-     - bench, walk starvation check
+     - ``+test=shallow``, walk beside a full write buffer
    * - R11
      - The allocator chose the bank with the most free cells one cycle late,
        so its choice followed the returns of the dequeue, and runs of one
@@ -413,7 +415,7 @@ Murphi models, and each fix is in the design or the interface.
        room with pointers used in order.
      - serious
      - Allocation in rounds, as in F2.
-     - bench, twelve-flow enqueue check
+     - ``+test=banks``, twelve flows requested in turn
 
 A later change to the architecture is reviewed in the same way, and its
 findings are added here.

@@ -467,13 +467,14 @@ writes pass through a write buffer per bank, which reads bypass, and a
 drop-walk read goes ahead of the buffer's oldest write under the rule
 below.
 
-A walk needs the successor from one read before it can issue the next, so
-one walk reads one cell in three cycles, and the walks of different banks
-read in the same cycle. A walk frees every expired packet at the head of
-its queue before it lets the queue go. The drop rate is therefore the
-smallest of DROP_WALKS / 3 cells per cycle, the slots left over and the two
+A walk needs the successor from one read before it can issue the next. It
+asks for the successor while it decides on the word, so one walk reads one
+cell in two cycles, and the walks of different banks read in the same
+cycle. A walk frees every expired packet at the head of its queue before it
+lets the queue go. The drop rate is therefore the
+smallest of DROP_WALKS / 2 cells per cycle, the slots left over and the two
 free ports of the walks, and at most one packet per cycle is reported on
-``drop_``.
+``drop_``. The table counts slots and is an estimate.
 
 =============================== ======== ========= ============== ==========================
 Traffic                         Dequeue  Enqueue   Left for walks Cells dropped per cycle,
@@ -481,14 +482,17 @@ Traffic                         Dequeue  Enqueue   Left for walks Cells dropped 
 =============================== ======== ========= ============== ==========================
 full rate both ways             1        2         1              1 (1)
 80% dequeue, full enqueue       0.8      2         1.2            1.2 (1.2)
-no dequeue, full enqueue        0        2         2              2 (1.3)
+no dequeue, full enqueue        0        2         2              2 (2)
 =============================== ======== ========= ============== ==========================
 
 At full rate three of the four slots are in use, so beyond two or three
 walks the banks rather than DROP_WALKS set the drop rate. When a class is
 held by the scheduler and ingress keeps sending it at one cell per cycle,
 the walks must free at least one cell per cycle to keep up, which needs at
-least three walks. The figures above count slots over all banks. A walk
+least two walks, and more to catch up after the cells of a timestamp tick
+expire together. The bench's held-class check sends class 5 at limit 0 and
+full rate to 16 queues with DROP_WALKS = 4, and ingress then never waits
+(1,000 enqueues and 1,000 cells back per 1,000 cycles). The figures above count slots over all banks. A walk
 waits when its next cell is in a busy bank, and the allocator, which takes
 every bank once in each round of four pointers, keeps the banks evenly
 used.

@@ -304,15 +304,11 @@ waits for buffer room. The check uses only registered state, so it counts
 the old tail's bank as unknown. A linking commit is allowed when, for every
 bank ``b``, the buffer entries in use, plus the writes of the previous
 commit that are still to arrive, plus one, plus one more when ``b`` is the
-bank of the new cell, is at most the buffer depth of 12. The commit also
-stalls while a walk context holds a word for the same queue and the queue
-holds one cell, because the walk may then free the cell that the enqueue
-links behind (see Drop walks). With two cells or more the walk neither
-frees the tail nor posts a second cell, so both commit on the same edge. A
-walk on another queue never stalls the enqueue, since the walk posts a new
-head on its own port of the store. While the commit stalls, the stalled
-descriptor has its tail-table word read again on every edge, so its word is
-fresh when it commits.
+bank of the new cell, is at most the buffer depth of 12. A walk never
+stalls the enqueue: on a queue of one cell the walk waits instead (see Drop
+walks), and the walk posts a new head on its own port of the store. While
+the commit stalls, the stalled descriptor has its tail-table word read
+again on every edge, so its word is fresh when it commits.
 
 Link arbiter
 ------------
@@ -389,11 +385,13 @@ walk reads a null successor while an   The walk decides from the occupancy of it
 append is in flight                    A null successor with more than one cell in the queue
                                        means that the rewrite is not yet visible, and the walk
                                        reads the same cell again.
-walk and enqueue commit on one queue   With one cell in the queue the enqueue stalls while
-in one cycle                           the walk holds its word, and the walk commits. The walk
-                                       therefore never waits for the enqueue, even when
-                                       ingress appends to the walked queue in every cycle.
-                                       With more cells both commit.
+walk and enqueue commit on one queue   With one cell in the queue the walk does not decide
+in one cycle                           while the enqueue holds a descriptor of the queue at
+                                       its commit stage, and decides in a later cycle, when
+                                       the append has made two cells or the descriptor still
+                                       waits for buffer room. With more cells both commit, since
+                                       the walk neither frees the tail nor posts a second cell.
+                                       The enqueue therefore never waits for a walk.
 walk start while a dequeue of the      The sweep drops the visit or cancels the start, as given
 queue is in flight                     under Age sweep.
 dequeue while a walk holds the queue   retry code, nothing changes
@@ -438,9 +436,9 @@ S + 3  walk start: lock, context,         take the lowest free walk context
 ====== ================================== =============================================
 
 A head is expired when its age is greater than the limit of the queue's
-class. An expired head whose SOP is set starts a walk if a context is free.
-An expired head without SOP is left alone, and one that finds no free
-context is passed over until the next round.
+class. An expired head whose SOP is set starts a walk if a context or the
+waiting start register is free. An expired head without SOP is left alone,
+and one that finds neither free is passed over until the next round.
 
 A dequeue request of the queue that reads the head table on edge S + 1,
 S + 2 or S + 3 cancels the walk start but not the drain. Here, as on edges
@@ -460,9 +458,16 @@ Drop walks
 ``cells`` while the walk frees a packet and ``head`` while it reads the new
 head. Every context runs on its own: it asks the link arbiter for its
 cell's bank, the word arrives one cycle after the grant and is registered,
-and the context decides in the next cycle. A context that goes on asks
-again on the decision edge, so one walk reads a cell every three cycles, and
-the walks of different banks read in the same cycle.
+and the context decides in the next cycle. While it decides on a word with
+a successor, the context already asks for the successor's word, and keeps
+that read only if the decision moves it to the successor. One walk
+therefore reads a cell every two cycles, and the walks of different banks
+read in the same cycle.
+
+A walk starts in the ``head`` phase at the head that the sweep found
+expired, so its first decision checks the age again with the limit of that
+cycle. When every context is busy, one more start waits in a register with
+its queue already locked, and takes the first context that ends.
 
 ====== ================================== =============================================
 Edge   Register or macro input            Work in the cycle before the edge
@@ -470,10 +475,10 @@ Edge   Register or macro input            Work in the cycle before the edge
 K      context asks for its cell          walk start, or the decision on the last word
 K + 1  link read address                  granted by the link arbiter
 K + 2  link word register                 macro output
-K + 3  commit, the context asks again     parity, successor, queue state and age,
-                                          decide
-K + 4  free, post on the walk port of the
-       store or clear, ``drop_valid``
+K + 3  commit, and the successor's read   parity, successor, queue state and age,
+       address                            decide, and ask for the successor
+K + 4  free, post on the walk port of the the successor's word arrives, so edge K + 4
+       store or clear, ``drop_valid``     is edge K + 2 of the next read
 ====== ================================== =============================================
 
 A decision that frees a cell needs one of two free ports, one for the
@@ -483,7 +488,12 @@ unlock, the discard and broken flags and ``drop_valid``, so at most one drop
 is reported per cycle. The port goes to the waiting contexts in turn, and
 its owner also has the first free port of its half. A context that does not
 get what it needs keeps its word and decides again in the next cycle from
-the queue state of that cycle.
+the queue state of that cycle. A context also waits while its queue holds
+one cell and the enqueue holds a descriptor of that queue at its commit
+stage, since the walk could free the cell that the append links behind.
+The one-cell flag of each walk's queue is registered: between the walk's own
+decisions only an append changes the count of a locked queue, so the flag
+after an edge is the flag before it without a matching increment.
 
 In the ``cells`` phase the commit frees the current cell and decrements the
 occupancy, unless it must read the cell again:
