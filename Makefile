@@ -62,7 +62,7 @@ $(SLICE)/3_place.odb: $(SLICE)/place.stamp
 	$(call openroad_stage,qm_slice,place)
 
 $(SLICE)/cts.stamp: $(SLICE)/3_place.odb FORCE
-	@$(STAMP) $@ $< flow/cts.tcl flow/qm_slice/clock.tcl flow/qm_slice/scan_order.tcl flow/qm_slice/eco.tcl $(SLICE_SETUP)
+	@$(STAMP) $@ $< flow/cts.tcl flow/cts_repair.tcl flow/qm_slice/clock.tcl flow/qm_slice/scan_order.tcl flow/qm_slice/eco.tcl $(SLICE_SETUP)
 $(SLICE)/4_cts.odb: $(SLICE)/cts.stamp
 	$(call openroad_stage,qm_slice,cts)
 
@@ -147,7 +147,7 @@ $(TOP)/3_place.odb: $(TOP)/place.stamp
 	$(call openroad_stage,qm_top,place)
 
 $(TOP)/cts.stamp: $(TOP)/3_place.odb FORCE
-	@$(STAMP) $@ $< flow/cts.tcl flow/qm_top/clock.tcl flow/qm_top/balance.tcl flow/qm_top/eco.tcl $(TOP_SETUP)
+	@$(STAMP) $@ $< flow/cts.tcl flow/cts_repair.tcl flow/qm_top/clock.tcl flow/qm_top/balance.tcl flow/qm_top/eco.tcl $(TOP_SETUP)
 $(TOP)/4_cts.odb: $(TOP)/cts.stamp
 	$(call openroad_stage,qm_top,cts)
 

@@ -18,19 +18,8 @@ detailed_placement
 report_clock_skew
 note "clock tree built"
 
-# Read the constraints again, so that port delays count from the built tree
-set clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-
-# Repair setup and hold
-repair_round $hold_margin
-global_connect
-estimate_parasitics -placement
-report_stage 4_cts
-sta::redirect_file_append_begin $report_dir/4_cts.rpt
-report_clock_skew
-report_clock_latency -include_internal_latency
-sta::redirect_file_end
-save_stage $build_dir/4_cts.odb
+# Repair in a session of its own. The scan chain order above edits the
+# netlist through the database, and the resizer of this session keeps
+# drivers that those edits destroyed, so its repair crashes on them.
+save_stage $build_dir/4_cts_tree.odb
+exec openroad -threads $::env(THREADS) -no_init -exit flow/cts_repair.tcl >@ stdout 2>@ stderr
