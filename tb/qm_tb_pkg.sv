@@ -172,6 +172,12 @@ package qm_tb_pkg;
         int stream_held_low;
         int stream_free_at_pause;
 
+        // Cells timed on their return to free_
+        bit drain_watch[CELLS];
+        int drain_seen;
+        int drain_first;
+        int drain_last;
+
         function new(int lane, qm_slice_model model, int seed);
             this.lane = lane;
             this.model = model;
@@ -187,6 +193,8 @@ package qm_tb_pkg;
             probe_pointer = 0;
             probe_interval_max = 0;
             probe_samples = 0;
+            foreach (drain_watch[pointer]) drain_watch[pointer] = 0;
+            drain_seen = 0;
             ops_done = 0;
             hoard = 0;
             newest_first = 0;
@@ -354,6 +362,7 @@ package qm_tb_pkg;
                 model.free_cell(cycle, free_cell);
                 free_pool.push_back(free_cell);
                 if (probe_queue_of[free_cell] >= 0) probe_returned(cycle, free_cell);
+                if (drain_watch[free_cell]) drain_returned(cycle, free_cell);
                 if (hoard) free_credit_due++;
                 else free_uncredited++;
             end
@@ -475,6 +484,29 @@ package qm_tb_pkg;
                 probe_samples++;
                 if (cycle - probe_sent[queue] > probe_interval_max) probe_interval_max = cycle - probe_sent[queue];
             end
+        endfunction
+
+        // Start timing the return of every cell queued in one class
+        function void watch_class(int class_index);
+            foreach (drain_watch[pointer]) drain_watch[pointer] = 0;
+            drain_seen = 0;
+            drain_first = NEVER;
+            drain_last = NEVER;
+            foreach (model.queues[queue]) begin
+                foreach (model.queues[queue].packets[index]) begin
+                    qm_packet packet = model.queues[queue].packets[index];
+                    if (packet.class_main == class_index) begin
+                        foreach (packet.cells[position]) drain_watch[packet.cells[position]] = 1;
+                    end
+                end
+            end
+        endfunction
+
+        function void drain_returned(int cycle, int pointer);
+            drain_watch[pointer] = 0;
+            if (drain_seen == 0) drain_first = cycle;
+            drain_last = cycle;
+            drain_seen++;
         endfunction
 
         function bit send_probe(int cycle);

@@ -174,6 +174,7 @@
             shallow_held_class();
             shallow_walk_beside_buffer();
         join
+        if ($test$plusargs("drain_rate")) shallow_drain_rate();
     endtask
 
     // A held class at limit 0 on lane 0. Ingress keeps four ticks of its traffic in reserve: cells
@@ -318,6 +319,134 @@
             qm_log::error(cycle, $sformatf("lane 1: shallow walk: queue %0d answers %s and %0d of its expired cells are not back %0d cycles after their link, expected empty with every cell back within %0d",
                                            WALKED_QUEUE, code_name(agent.last_code[WALKED_QUEUE]), entry.pending() + entry.drop_outstanding, cycle - linked, WALK_BOUND));
         end
+    endtask
+
+    // Drain rate of the walks on lane 0, run only with +drain_rate. Sixteen held queues of one
+    // class are filled at the largest limit, and the limit is then written as 0. Their cells
+    // come back on free_ at one per cycle at most, so the drain is timed from the first cell on
+    // free_ to the poll of the drop counter that counts the last packet. The step times the
+    // drain once with no dequeue traffic and once with the scheduler on 80% of the dequeue
+    // slots, on 32 queues of classes 0 to 3 that ingress keeps busy. It judges no rate.
+    localparam int DRAIN_CLASS = 6;
+    localparam int DRAIN_FILL = 800;
+    localparam int DRAIN_BACKLOG = 128;
+    localparam int DRAIN_TIMEOUT = 4000;
+    localparam int DRAIN_RETURN_TIMEOUT = 8000;
+
+    task automatic shallow_drain_rate();
+        $display("cycle %0d: shallow: drain rate of the walks on lane 0", cycle);
+        watchdog_limit = cycle + 600 + 2 * (2 * CELLS + 4 * TICK + DRAIN_RETURN_TIMEOUT) + 5000;
+        foreach (lanes[lane]) begin
+            lanes[lane].traffic_off();
+            lanes[lane].set_hoard(1);
+        end
+        restart("shallow drain rate");
+        for (int class_index = 0; class_index < CLASSES; class_index++) write_limit(class_index, CLASS_LIMIT_MAX);
+        write_ok(ADDRESS_CONTROL, 1);
+        shallow_drain_pass("no dequeue load", 0);
+        shallow_drain_pass("80% dequeue load", 80);
+        drain("shallow drain rate", 3000);
+        wait_responses();
+        check_cells("shallow drain rate");
+    endtask
+
+    task automatic shallow_drain_pass(string load, int deq_percent);
+        qm_lane agent = lanes[0];
+        int address = ADDRESS_DROP_COUNT + 4 * DRAIN_CLASS;
+        int cells = 0;
+        int packets = 0;
+        int count_before;
+        int value;
+        int written;
+        int middle;
+        int previous_middle;
+        int finished = NEVER;
+        int delivered_before;
+        int delivered_window = 0;
+        int window = 0;
+        int span;
+        int pin_span;
+
+        // Fill the class at the largest limit
+        $display("cycle %0d: shallow drain rate, %s: filling 16 queues of class %0d", cycle, load, DRAIN_CLASS);
+        write_limit(DRAIN_CLASS, CLASS_LIMIT_MAX);
+        agent.traffic_off();
+        agent.hold_range(0, QUEUES, 1);
+        for (int queue = DRAIN_CLASS; queue < QUEUES; queue += CLASSES) agent.flows.push_back(queue);
+        agent.flows_random = 1;
+        agent.packet_min = 1;
+        agent.packet_max = 8;
+        agent.enq_on = 1;
+        while (agent.model.pending_total() < DRAIN_FILL) wait_cycles(1);
+        agent.flow_finish = 1;
+        while (agent.open_packets()) wait_cycles(1);
+        agent.traffic_off();
+        agent.hold_range(0, QUEUES, 1);
+
+        // Build a backlog on 32 other queues and run them at the load
+        if (deq_percent > 0) begin
+            for (int queue = 0; queue < 64; queue++) begin
+                if (agent.class_of[queue] < 4) begin
+                    agent.flows.push_back(queue);
+                    agent.hold[queue] = 0;
+                end
+            end
+            agent.flows_random = 1;
+            agent.packet_min = 1;
+            agent.packet_max = 4;
+            agent.enq_budget = DRAIN_BACKLOG;
+            agent.enq_on = 1;
+            while (agent.enq_budget != 0) wait_cycles(1);
+            agent.enq_budget = -1;
+            agent.enq_percent = deq_percent;
+            agent.deq_percent = deq_percent;
+            agent.deq_visible_only = 1;
+            agent.deq_on = 1;
+        end
+
+        // Let every cell of the class age past one tick
+        wait_cycles(2 * TICK);
+        for (int queue = DRAIN_CLASS; queue < QUEUES; queue += CLASSES) begin
+            cells += agent.model.queues[queue].pending();
+            packets += agent.model.queues[queue].packets.size();
+        end
+        agent.watch_class(DRAIN_CLASS);
+        read_ok(address, count_before);
+        top.check_drop_count(0, DRAIN_CLASS, ahb_start, ahb_end, count_before);
+
+        // Expire the class and poll its drop counter until it has counted every packet
+        write_limit(DRAIN_CLASS, 0);
+        written = cycle;
+        delivered_before = agent.delivered;
+        previous_middle = ahb_end;
+        while (cycle - written < DRAIN_TIMEOUT) begin
+            read_ok(address, value);
+            top.check_drop_count(0, DRAIN_CLASS, ahb_start, ahb_end, value);
+            middle = (ahb_start + ahb_end) / 2;
+            if (value - count_before >= packets) begin
+                finished = (previous_middle + middle) / 2;
+                delivered_window = agent.delivered - delivered_before;
+                window = cycle - written;
+                break;
+            end
+            previous_middle = middle;
+        end
+        // Wait for the cells on free_, which under load carries the delivered cells as well
+        while (agent.drain_seen < cells && cycle - written < DRAIN_RETURN_TIMEOUT) wait_cycles(1);
+        agent.deq_on = 0;
+        agent.enq_on = 0;
+
+        // Report
+        if (finished == NEVER || agent.drain_seen < cells) begin
+            qm_log::error(cycle, $sformatf("lane 0: shallow drain rate, %s: %0d of %0d packets counted and %0d of %0d cells back on free_ %0d cycles after the limit write",
+                                           load, value - count_before, packets, agent.drain_seen, cells, cycle - written));
+            return;
+        end
+        span = finished - agent.drain_first;
+        pin_span = agent.drain_last - agent.drain_first + 1;
+        $display("DRAIN RATE %s: %0d cells in %0d packets freed in %0d cycles (+-%0d), %0.2f cells per cycle; %0.2f cells delivered per cycle meanwhile; back on free_ in %0d cycles, %0.2f per cycle",
+                 load, cells, packets, span, (middle - previous_middle + 1) / 2, real'(cells) / real'(span),
+                 real'(delivered_window) / real'(window), pin_span, real'(cells) / real'(pin_span));
     endtask
 
     // Spread the banks, then hold 990 cells
