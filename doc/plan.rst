@@ -490,7 +490,7 @@ no dequeue, full enqueue        0        2         2              2 (2)
 the walks as they drop about 830 queued cells of one class (packets of 1
 to 8 cells in 16 queues of one slice), with no other traffic and with the
 scheduler taking 80% of the dequeue slots on other queues. The rates are in
-cells per cycle, each within about 0.04:
+cells per cycle, each within about 0.04 (run ``drop_rate_14``):
 
 ========== ================= =================
 DROP_WALKS No other traffic  80% dequeue load
