@@ -890,21 +890,146 @@
             end
         end
 
-        // Read the counters of class 7 while the class 0 traffic drains
+        // Drain the class 0 traffic, then hold four walks of class 7 on their first word
         foreach (lanes[lane]) lanes[lane].enq_on = 0;
+        drain("aging", 1500);
+        wait_responses();
+        aging_first_word();
+
+        // Read the counters of class 7 while the cells come back
         fork
             begin
-                wait_cycles(DROP_SETTLE);
                 wait (aging_counts_read);
                 $display("cycle %0d: aging: reading the drop counters of class 7", cycle);
                 check_class_drop_counts(7);
             end
-            begin
-                drain("aging", 1500);
-                wait_responses();
-                check_cells("aging");
-            end
+            check_cells("aging");
         join
+    endtask
+
+    // Start a walk in every context on an expired head with a young packet behind it, and raise the
+    // class limit before the walks read their first word. Each walk must check its head again with
+    // the raised limit, post it and unlock, so both packets of every walk queue are delivered and no
+    // drop is counted. The walks are held by the dequeues of three holder queues in the heads' bank,
+    // which take one slot in two while the sweep starts the walks and every slot otherwise. The words
+    // that link the young packets wait in the bank's write buffer behind older writes, and appends to
+    // the holders keep 7 entries or more in it, so no walk reads until the holders stop. Lane s puts
+    // the heads in bank s mod 4 and the young packets in bank s + 2 mod 4.
+    localparam int FIRST_WORD_QUEUE = 120;
+    localparam int FIRST_WORD_WALKS = 4;
+    localparam int FIRST_WORD_HOLDER = 124;
+    localparam int FIRST_WORD_HOLDER_CELLS = 36;
+    localparam int FIRST_WORD_FILLERS = 4;
+    localparam int FIRST_WORD_START = 36;
+    localparam int FIRST_WORD_LIMIT = 2;
+    localparam int FIRST_WORD_LEAD = 40;
+
+    task automatic aging_first_word();
+        int dropped_before[LANES];
+        int heads_sent;
+        int young_sent;
+        int raised;
+        int fewest = NEVER;
+        $display("cycle %0d: aging: %0d walks held on their first word while their class limit rises, lane s in bank s mod 4",
+                 cycle, FIRST_WORD_WALKS);
+
+        // Queue the heads, then fill the holders with single-cell packets
+        foreach (lanes[lane]) begin
+            int bank = lane % 4;
+            lanes[lane].traffic_off();
+            lanes[lane].set_hoard(1);
+            lanes[lane].hold_range(0, QUEUES, 1);
+            dropped_before[lane] = lanes[lane].model.dropped_total;
+            for (int queue = FIRST_WORD_QUEUE; queue < FIRST_WORD_QUEUE + FIRST_WORD_WALKS; queue++) begin
+                push_enq(lane, queue, 1, 1, 7, 'h300, bank << 8);
+            end
+            for (int index = 0; index < 3 * FIRST_WORD_HOLDER_CELLS; index++) begin
+                push_enq(lane, FIRST_WORD_HOLDER + index % 3, 1, 1, 0, 'h300, bank << 8);
+            end
+        end
+        heads_sent = cycle + FIRST_WORD_WALKS;
+        wait_ops();
+        while (cycle < heads_sent + (FIRST_WORD_LIMIT + 1) * TICK - FIRST_WORD_LEAD) wait_cycles(1);
+
+        // Dequeue the holders in every cycle, and buffer a few appends to them behind the reads
+        foreach (lanes[lane]) begin
+            for (int queue = FIRST_WORD_HOLDER; queue < FIRST_WORD_HOLDER + 3; queue++) lanes[lane].class_of[queue] = 0;
+            lanes[lane].set_flows(FIRST_WORD_HOLDER, 3);
+            lanes[lane].hold_range(FIRST_WORD_HOLDER, 3, 0);
+            lanes[lane].pick_mask = 'h300;
+            lanes[lane].pick_value = (lane % 4) << 8;
+            lanes[lane].deq_beside_ops = 1;
+            lanes[lane].deq_on = 1;
+        end
+        wait_cycles(8);
+        foreach (lanes[lane]) begin
+            lanes[lane].enq_budget = FIRST_WORD_FILLERS;
+            lanes[lane].enq_on = 1;
+        end
+        wait_sent(100, "aging first word");
+
+        // Let the heads expire, and append the young packets behind them
+        write_limit(7, FIRST_WORD_LIMIT);
+        young_sent = cycle;
+        foreach (lanes[lane]) begin
+            for (int queue = FIRST_WORD_QUEUE; queue < FIRST_WORD_QUEUE + FIRST_WORD_WALKS; queue++) begin
+                push_enq(lane, queue, 1, 1, 7, 'h300, ((lane + 2) % 4) << 8);
+            end
+        end
+
+        // Wait until the heads have seen three ticks
+        while (cycle < heads_sent + (FIRST_WORD_LIMIT + 1) * TICK + 8) wait_cycles(1);
+
+        // Leave one dequeue slot in two to the sweep while the appends keep the buffer full
+        foreach (lanes[lane]) begin
+            lanes[lane].enq_budget = -1;
+            lanes[lane].deq_percent = 50;
+        end
+        wait_cycles(FIRST_WORD_START);
+        foreach (lanes[lane]) begin
+            lanes[lane].enq_on = 0;
+            lanes[lane].deq_percent = 100;
+        end
+
+        // Raise the limit, and check that a walk holds every walk queue
+        write_limit(7, CLASS_LIMIT_MAX);
+        raised = ahb_end;
+        wait_cycles(LIMIT_SETTLE);
+        foreach (lanes[lane]) begin
+            for (int queue = FIRST_WORD_QUEUE; queue < FIRST_WORD_QUEUE + FIRST_WORD_WALKS; queue++) begin
+                lanes[lane].armed[queue] = 1;
+                lanes[lane].armed_code[queue] = CODE_RETRY;
+                push_deq(lane, queue);
+            end
+        end
+        wait_ops();
+
+        // Let the walks read, and check that the holders read the bank up to here
+        foreach (lanes[lane]) begin
+            for (int queue = FIRST_WORD_HOLDER; queue < FIRST_WORD_HOLDER + 3; queue++) begin
+                if (lanes[lane].model.queues[queue].pending() < 2) begin
+                    qm_log::error(cycle, $sformatf("lane %0d: aging first word: holder queue %0d ran dry before the limit rose", lane, queue));
+                end
+                if (lanes[lane].model.queues[queue].pending() < fewest) fewest = lanes[lane].model.queues[queue].pending();
+            end
+            lanes[lane].deq_on = 0;
+        end
+        $display("cycle %0d: aging: limit raised %0d cycles after the young packets were sent, walks released with %0d cells left in the shortest holder",
+                 cycle, raised - young_sent, fewest);
+        if (raised + LIMIT_SETTLE - young_sent >= FIRST_WORD_LIMIT * TICK) begin
+            qm_log::error(cycle, $sformatf("aging first word: the young packets saw the lowered limit for %0d cycles, so they may have expired",
+                                           raised + LIMIT_SETTLE - young_sent));
+        end
+
+        // Deliver both packets of every walk queue
+        drain("aging first word", 500);
+        wait_responses();
+        foreach (lanes[lane]) begin
+            if (lanes[lane].model.dropped_total != dropped_before[lane]) begin
+                qm_log::error(cycle, $sformatf("lane %0d: aging first word: %0d packets dropped after their limit rose under the waiting walks",
+                                               lane, lanes[lane].model.dropped_total - dropped_before[lane]));
+            end
+        end
     endtask
 
     // Reset each domain alone
