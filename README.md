@@ -8,7 +8,7 @@ The picture is the placement density of the routed top of `top_route_8`, with th
 
 ## Targets and results
 
-The slice is signed off and the top is not. Bench figures come from the sign-off runs named in the table. Flow runs are recorded in `runs/`: `so_slice_5b` is the full sign-off run of the routed slice of `slice_route_9` (SIGNOFF PASS), with its scan chains ordered by clock leaf and a core of 193.64 x 129.06 um, and `so_slice_5c` the same full run on the bench of 449adf2 (SIGNOFF PASS), which the top's runs read. `so_slice_4` is the earlier sign-off run of the routed slice of `slice_route_6`, and `so_top_8` the sign-off run, with every check but drc, of the routed top of `top_route_8`, rebuilt on the views of `slice_route_6`. `so_top_8b` is the same run on `top_route_8b`, which is `top_route_8`'s routed database after the last Vt swap pass that the Makefile now runs (18 cells changed Vt, no wire moved). drc passed on the GDS of `top_route_8` (`so_top_8_drc2`, 572 of the die's 2,856 windows); it was not run again on `top_route_8b`. Rows that still name `so_top_7` or `top_route_7` are figures of the earlier top on the slice of `slice_route_4c`, where later runs did not measure them again. Timing figures rest on the SRAMs' typical-only views, so they are estimates. The top's sign-off times each slice from its Liberty view, and the project's flat timing times both levels together, with the slice-side wires stitched into each net that crosses a slice pin. The top's figures below still come from `top_route_8b`, on the slice of `slice_route_6`: `top_route_9`, a top release on `slice_route_6` with the new views, was lost in its second routed pass, and `top_route_10`, the top on the views of `slice_route_9` with the clock tree and global route changes of commits 22ebbf8, 9bc1a97 and 67fc6ef, is not signed off yet.
+The slice's RTL changed after its sign-off (see RTL freeze), so every slice figure below that comes from a layout or sign-off run is of the RTL before that change, and the mended slice is not signed off. It is being placed and routed again (`slice_route_10`), and the top has not been laid out on it. The top is not signed off. Bench figures come from the sign-off runs named in the table. Flow runs are recorded in `runs/`: `so_slice_5b` is the full sign-off run of the routed slice of `slice_route_9` (SIGNOFF PASS), with its scan chains ordered by clock leaf and a core of 193.64 x 129.06 um, and `so_slice_5c` the same full run on the bench of 449adf2 (SIGNOFF PASS), which the top's runs read. `so_slice_4` is the earlier sign-off run of the routed slice of `slice_route_6`, and `so_top_8` the sign-off run, with every check but drc, of the routed top of `top_route_8`, rebuilt on the views of `slice_route_6`. `so_top_8b` is the same run on `top_route_8b`, which is `top_route_8`'s routed database after the last Vt swap pass that the Makefile now runs (18 cells changed Vt, no wire moved). drc passed on the GDS of `top_route_8` (`so_top_8_drc2`, 572 of the die's 2,856 windows); it was not run again on `top_route_8b`. Rows that still name `so_top_7` or `top_route_7` are figures of the earlier top on the slice of `slice_route_4c`, where later runs did not measure them again. Timing figures rest on the SRAMs' typical-only views, so they are estimates. The top's sign-off times each slice from its Liberty view, and the project's flat timing times both levels together, with the slice-side wires stitched into each net that crosses a slice pin. The top's figures below still come from `top_route_8b`, on the slice of `slice_route_6`: `top_route_9`, a top release on `slice_route_6` with the new views, was lost in its second routed pass, and `top_route_10`, the top on the views of `slice_route_9` with the clock tree and global route changes of commits 22ebbf8, 9bc1a97 and 67fc6ef, is not signed off yet.
 
 | Target | Requirement | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -29,14 +29,14 @@ The slice is signed off and the top is not. Bench figures come from the sign-off
 | Slice budgets | derived from the farthest placed position, held in every position | not met: flat timing on the slice of `slice_route_6` (640 ps in, 560 ps out on the lanes) finds margins down to -515.1 ps (setup, u_slice_7/scan_in[3] in shift; -398.6 ps at u_slice_4/ptr_queue[1] in func) and -65.2 ps (hold, u_slice_7/ptr_queue[0] in shift) | flat timing | 1a13a8f |
 | Flat timing | both levels with extracted parasitics, every mode and corner | run on the netlists of so_slice_4 and so_top_8 in func, shift and bist at SS and FF, with the slice-side wires stitched into the 1,200 boundary nets: fails with 74 misses, setup -127.8 ps at SS (a scan input path inside u_slice_7), hold -9.1 ps at SS and -2.1 ps at FF, slice budget margins as above, macro paths 51.1 ps or more in every copy; the mean clock arrival at the slices' registers spreads over 100 ps at SS (862.0 to 962.0 ps) | flat timing | 1a13a8f |
 | Size | about 24,000 cells and 6 SRAMs per slice, 14,000 cells at the top, 206,000 in all | not met, 71,548 cells per slice (`slice_route_9`) and 25,709 at the top (`top_route_8`) after routing, about 598,100 in all | slice_route_9, top_route_8 | 78e230c, 1a13a8f |
-| Drop walks per slice | 4 to 16, 8 planned | 4 | design parameter | 56f8c42 |
+| Drop walks per slice | 4 to 16, 8 planned | 4 (design parameter, 56f8c42); the walks drain a held class at 1.55, 1.77 and 1.69 cells per cycle at 4, 8 and 16 walks with no other traffic, and at 1.17, 1.34 and 1.52 at 80% dequeue load; a class sent at one cell per cycle is dropped with no ingress wait | drop_rate_14, bench | 382a725 |
 | Outlines | top 5:2, channels at most 10 um, slice 3:2, never mirrored east to west | slice 195.80 x 131.22 um (25,693 um2), aspect 1.492; top 839.81 x 335.88 um (282,075 um2), channels 8 um, slices in R0 | slice_route_9, top_route_7 | 6b538fe, fde6102 |
 | Routing layers | slices M1 to M6, top up to M7, M8 and M9 power | slice on M2 to M6 and top on M2 to M7, both with 0 router violations and a passing routing check | so_slice_5b, so_top_8 | 9860fe2, 1a13a8f |
-| Sign-off | both levels in all three modes | slice signed off, SIGNOFF PASS with 30 checks passing in `so_slice_5b` and again in `so_slice_5c` on the bench of 449adf2; top not signed off, FAIL in `so_top_8b` with 23 checks passing (among them LVS, routing, power, equivalence, gate-level simulation, the bench, coverage and mutants), slack and record failing only on the pending rows and recorded figure of the old setup miss (both since updated), ir, clocks, electrical, levels and faults open; drc passed on `top_route_8`'s GDS | so_slice_5b, so_top_8b, so_top_8_drc2 | 9860fe2, 5a6a935, 1a13a8f |
+| Sign-off | both levels in all three modes | slice of the RTL before the mends signed off, SIGNOFF PASS with 30 checks passing in `so_slice_5b` and again in `so_slice_5c` on the bench of 449adf2, and the mended slice not laid out yet; top not signed off, FAIL in `so_top_8b` with 23 checks passing (among them LVS, routing, power, equivalence, gate-level simulation, the bench, coverage and mutants), slack and record failing only on the pending rows and recorded figure of the old setup miss (both since updated), ir, clocks, electrical, levels and faults open; drc passed on `top_route_8`'s GDS | so_slice_5b, so_top_8b, so_top_8_drc2 | 9860fe2, 5a6a935, 1a13a8f |
 
 ## Status
 
-The bench passes all twelve runs at both levels, coverage and mutants pass at both levels. Both levels are routed to GDS with hand-off views. The slice of `slice_route_9` is signed off (SIGNOFF PASS in `so_slice_5b` and `so_slice_5c`). The released top of `top_route_8b`, on the earlier slice of `slice_route_6`, passes its function, layout and logic checks, setup and hold in every mode at every corner in sign-off (`so_top_8b`), and drc on `top_route_8`'s GDS; the top on the signed-off slice (`top_route_10`) is in its second routed pass. The RTL is frozen (see below). The following is open, and `signoff/pending` lists each miss with its figure:
+The bench passes all twelve runs at both levels, coverage and mutants pass at both levels. The slice's RTL was mended for four faults found in simulation (free pointers paused while the slice held credit and free cells, drop walks freed about half a cell per cycle for a held class whatever DROP_WALKS was, a walk read could be held off for good beside a busy write buffer, and the enqueue stalled on buffer room with pointers used in order); the bench checks each and `runs/slice_route_10.rst` gives the figures before and after. The mended slice is being placed and routed again (`slice_route_10`), so its sign-off, the top on its views and the hand-off views of both levels are still to come. Both levels were routed to GDS with hand-off views before the change. The slice of `slice_route_9`, of the RTL before the mends, is signed off (SIGNOFF PASS in `so_slice_5b` and `so_slice_5c`). The released top of `top_route_8b`, on the earlier slice of `slice_route_6`, passes its function, layout and logic checks, setup and hold in every mode at every corner in sign-off (`so_top_8b`), and drc on `top_route_8`'s GDS; the top on the signed-off slice (`top_route_10`) is in its second routed pass. The RTL is frozen (see below). The following is open, and `signoff/pending` lists each miss with its figure:
 
 - Slew at the slice pins, found on `top_route_8`: the slices' timing views carried no slew limit, and OpenSTA does not apply a library's default limit to their pins, so neither the flow nor sign-off judged the slew that the top delivers into a slice. With the kit's 320 ps on every pin, 257 slice pins of `top_route_8` read over it at SS (broadcast configuration, timestamp, BIST and scan inputs, and a few lane pins; up to 1,620 ps at u_slice_7/test_mode). flow/views.tcl now writes the limit into every pin of the views, so the next top run repairs them and sign-off checks them; a global route trial with such views (`top_gr_9`) ended at -3.4 ps without overflow.
 - Flat timing fails with 74 misses on `so_slice_4` and `so_top_8`: setup -127.8 ps at SS on the scan input path above (1,123 ps of slew at u_slice_7/scan_in[3]), hold -9.1 ps at SS from u_slice_7 into a register on the top's latest clock leaf and -2.1 ps at FF, and the slice budgets do not hold where the slices stand (down to -515.1 ps of setup margin on u_slice_7/scan_in[3] in shift and -398.6 ps on u_slice_4/ptr_queue[1] in func). The far_slice_wires fault stays open since the clean design already fails the check.
@@ -57,7 +57,7 @@ The bench passes all twelve runs at both levels, coverage and mutants pass at bo
 
 ## RTL freeze
 
-The RTL of both levels is frozen from commit 1fd70ad. The slice's RTL has not changed since 4541bc6 and the top's since b97a09a. A later RTL change needs a reason from a report, a review or a failing test. The slice's signed-off outline is 195.80 x 131.22 um (25,693 um2), which the routed slice of `slice_route_9` fills to 51.86%. The top's floorplan on that slice's views (commit d370631) is 833.33 x 333.45 um (277,874 um2); the released top of `top_route_8b` is 839.81 x 335.88 um (282,075 um2).
+The RTL of both levels is frozen from commit 1fd70ad. The top's RTL has not changed since b97a09a. The slice's RTL changed in the merge of the mends (see Status and `runs/slice_route_10.rst`), for faults that the bench's free pointer, held class, walk and twelve-flow checks show, after 4541bc6. A later RTL change needs a reason from a report, a review or a failing test. The slice's signed-off outline is 195.80 x 131.22 um (25,693 um2), which the routed slice of `slice_route_9` fills to 51.86%. The top's floorplan on that slice's views (commit d370631) is 833.33 x 333.45 um (277,874 um2); the released top of `top_route_8b` is 839.81 x 335.88 um (282,075 um2).
 
 ## Documents
 
@@ -77,6 +77,7 @@ The other targets run outside CI:
 make model      # Murphi models of the link protocol
 make signoff    # every level from a clean checkout to GDS, then sign-off
 make handoff    # GDS, LEF, Liberty, netlist, SPEF, SDC of each mode and scan chain list of both levels
+scripts/drop_rate.sh   # drain rate of the drop walks at DROP_WALKS 4, 8 and 16, into build/drop_rate
 ```
 
 `make signoff` takes hours. Build outputs go to `build/`, which is never committed.
