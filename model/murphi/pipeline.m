@@ -8,11 +8,19 @@ const
   ENQ_CREDITS: 2;
   FREE_DEPTH: 2;
   BUFFER_DEPTH: 3;
-  -- The design grants a walk read below 7 of 12 buffer entries. With two
-  -- cells per bank a buffer holds at most four entries, so the model scales
-  -- the threshold to 2 of 3, which keeps both a waiting and a granted walk
-  -- read in reach.
+  -- The design grants a walk read below 7 of 12 buffer entries, and at the
+  -- free slot after 15 in a row that went to the drain. The model scales
+  -- these to 2 of 3 and one slot. Bank 1 grants below 1 entry, because an
+  -- owed read passes the threshold only if the buffer is at the threshold
+  -- again without the walk's address, and at threshold 2 that takes a third
+  -- write of the bank's other cell.
   WALK_THRESHOLD: 2;
+  LOW_THRESHOLD: 1;
+  WALK_PATIENCE: 2;
+  -- A context that loses a port to another context keeps its word. The
+  -- model has one context and lets it keep the word for up to three cycles
+  -- in a row, the longest wait for the store port among four contexts.
+  HOLD_LIMIT: 3;
   PROGRESS_LIMIT: 10;
   WARMUP_CYCLES: 40;
   WARMUPS: 5;
@@ -24,6 +32,7 @@ type
   occupancy_t: 0..CELL_COUNT;
 
   code_t: enum { Delivered, Empty, Retry };
+  walk_input_t: enum { WalkDecides, WalkExpired, WalkHolds };
   post_t: enum { NoPost, FirstCell, SecondCell };
   phase_t: enum { CellsPhase, HeadPhase };
 
@@ -168,6 +177,7 @@ type
     queue: queue_t;
     cell: cell_t;
     phase: phase_t;
+    unreported: boolean;
   end;
 
   walk_read_t: record
@@ -226,14 +236,15 @@ type
 
     -- drop walk
     walk: walk_context_t;
-    walk_request: boolean;
     walk_read: walk_read_t;
     walk_word: walk_read_t;
+    walk_held: 0..HOLD_LIMIT;
+    walk_refused: 0..WALK_PATIENCE-1;
     walk_effect: walk_effect_t;
 
     -- free list
     bitmap: bitmap_t;
-    allocated: array [0..1] of cell_slot_t;
+    last_bank: bank_t;
     free_out: cell_slot_t;
     delay: cell_slot_t;
     free_credits: 0..FREE_DEPTH;
@@ -347,7 +358,18 @@ end;
 
 function walk_in_flight(): boolean;
 begin
-  return slice.walk_request | slice.walk_read.valid | slice.walk_word.valid;
+  return slice.walk_read.valid | slice.walk_word.valid;
+end;
+
+function walk_threshold(b: bank_t): 1..WALK_THRESHOLD;
+begin
+  return (b = 0 ? WALK_THRESHOLD : LOW_THRESHOLD);
+end;
+
+-- A context asks for a link read whenever it holds no read and no word
+function walk_requests(): boolean;
+begin
+  return slice.walk.active & !walk_in_flight();
 end;
 
 procedure clear_visit(var visit: visit_t);
@@ -427,9 +449,7 @@ function holders(c: cell_t): 0..16;
 var count: 0..16;
 begin
   count := 0;
-  if slice.bitmap[c] & !(slice.allocated[0].valid & slice.allocated[0].cell = c) then
-    count := count + 1;
-  end;
+  if slice.bitmap[c] then count := count + 1; end;
   if slice.free_out.valid & slice.free_out.cell = c then count := count + 1; end;
   if slice.pool[c] then count := count + 1; end;
   if slice.enq_input.valid & slice.enq_input.item.cell = c then count := count + 1; end;
@@ -478,18 +498,9 @@ begin
     & (forall b: bank_t do slice.buffer[b].count = 0 end);
 end;
 
-function allocatable(b: bank_t): 0..CELLS_PER_BANK;
-var count: 0..CELLS_PER_BANK;
+function bank_has_free(b: bank_t): boolean;
 begin
-  count := 0;
-  for cell: cell_t do
-    if bank_of(cell) = b & slice.bitmap[cell]
-       & !(slice.allocated[0].valid & slice.allocated[0].cell = cell)
-       & !(slice.allocated[1].valid & slice.allocated[1].cell = cell) then
-      count := count + 1;
-    end;
-  end;
-  return count;
+  return exists cell: cell_t do bank_of(cell) = b & slice.bitmap[cell] end;
 end;
 
 -- The scheduler requests only a queue that holds cells, and keeps the
@@ -504,15 +515,39 @@ end;
 -- The inputs of a cycle are the enqueue (0 none, else queue and EOP), the
 -- dequeue (0 none, else queue + 1), a request for one of the queues that
 -- the model leaves out, which takes the head-table read slot from the
--- sweep, and the result of the age compare. Packets have one or two cells.
--- Ages are not modelled, so any SOP head may be expired. The result is
--- drawn on edge S + 1 rather than S + 2, and also for an untrusted word, so
--- that a walk start on it is caught.
+-- sweep, the result of the age compare and what the walk does with a word
+-- it holds. Packets have one or two cells. Ages are not modelled, so any
+-- SOP head may be expired. The sweep's result is drawn on edge S + 1 rather
+-- than S + 2, and also for an untrusted word, so that a walk start on it is
+-- caught. The walk may decide, decide with an expired SOP head in the head
+-- phase, or hold its word as if another context had taken its port.
+
+function walk_reads_again(): boolean;
+var link: link_word_t;
+begin
+  link := slice.walk_word.word;
+  if isundefined(link.successor) then
+    return false;
+  end;
+  return link.successor = slice.walk_word.cell & occupancy(slice.walk.queue) > 1;
+end;
 
 function inputs_allowed(enq_choice: 0..2*QUEUE_COUNT; deq_choice: 0..QUEUE_COUNT;
-                        expired: boolean): boolean;
+                        expired: boolean; walk_input: walk_input_t): boolean;
 var word: head_word_t;
 begin
+  if walk_input != WalkDecides then
+    if !slice.walk_word.valid | walk_reads_again() then return false; end;
+  end;
+  if walk_input = WalkExpired then
+    if slice.walk.phase != HeadPhase then return false; end;
+    if !isundefined(slice.walk_word.word.sop) then
+      if !slice.walk_word.word.sop then return false; end;
+    end;
+  end;
+  if walk_input = WalkHolds then
+    if slice.walk_held = HOLD_LIMIT then return false; end;
+  end;
   if enq_choice > 0 then
     if slice.enq_credits = 0 | pool_size() = 0 then return false; end;
     if slice.packet_open[(enq_choice - 1) / 2] & (enq_choice - 1) % 2 = 0 then return false; end;
@@ -531,7 +566,7 @@ begin
 end;
 
 procedure clock(enq_choice: 0..2*QUEUE_COUNT; deq_choice: 0..QUEUE_COUNT;
-                slot_taken: boolean; expired: boolean);
+                slot_taken: boolean; expired: boolean; walk_input: walk_input_t);
 var next: slice_t;
 var q: queue_t;
 var wq: queue_t;
@@ -557,6 +592,9 @@ var enq_rewrite: boolean;
 var stall: boolean;
 var room: boolean;
 var walk_commits: boolean;
+var walk_again: boolean;
+var walk_frees: boolean;
+var walk_reports: boolean;
 var sweep_reads: boolean;
 var scan_from: 0..QUEUE_COUNT;
 var found: boolean;
@@ -645,8 +683,8 @@ begin
         end;
       end;
     end;
-    -- stay off the queue that a walk decides on in this cycle
-    walk_block := slice.walk_word.valid & slice.walk.queue = q;
+    -- stay off a queue of one cell while the walk holds a word of it
+    walk_block := slice.walk_word.valid & slice.walk.queue = q & occupancy(q) = 1;
     stall := walk_block | !room;
     enq_commit := !stall;
   end;
@@ -698,11 +736,12 @@ begin
     end;
   end;
 
-  ---- Drop walk, edge K + 3: commit
+  ---- Drop walk: decide on the word
 
   undefine next.walk_effect;
   next.walk_effect.valid := false;
   next.walk_word := slice.walk_read;
+  next.walk_held := 0;
   if slice.walk_word.valid then
     wq := slice.walk.queue;
     c := slice.walk_word.cell;
@@ -711,14 +750,38 @@ begin
       error "drop walk read an unwritten link word";
     end;
 
-    if slice.walk.phase = CellsPhase then
-      if link.successor = c & occupancy(wq) > 1 then
-        next.walk_request := true;
-      else
-        walk_commits := true;
-        if slice.reference[wq].entry[0].cell != c then
+    -- A null successor with more than one cell sends the walk to read the
+    -- cell again, which it asks for in the next cycle.
+    walk_again := link.successor = c & occupancy(wq) > 1;
+
+    -- keep the word for a later cycle
+    if !walk_again & walk_input = WalkHolds then
+      if slice.walk_read.valid then
+        error "drop walk read while it held a word";
+      end;
+      next.walk_word := slice.walk_word;
+      next.walk_held := slice.walk_held + 1;
+
+    -- free the cell, or post the new head and unlock
+    elsif !walk_again then
+      walk_commits := true;
+      walk_frees := slice.walk.phase = CellsPhase | walk_input = WalkExpired;
+      if slice.reference[wq].entry[0].cell != c
+         | slice.reference[wq].entry[0].sop != link.sop
+         | slice.reference[wq].entry[0].eop != link.eop then
+        if walk_frees then
           error "drop walk freed a cell that is not the head";
+        else
+          error "drop walk posted a wrong head";
         end;
+      end;
+
+      if walk_frees then
+        -- report the drop at EOP or when the queue empties
+        if link.sop = slice.walk.unreported then
+          error "drop walk freed a cell outside one dropped packet";
+        end;
+        walk_reports := link.eop | occupancy(wq) = 1;
         pop_reference(next.reference[wq]);
         popped[1].valid := true;
         popped[1].cell := c;
@@ -729,6 +792,9 @@ begin
         next.walk_effect.post := false;
         next.walk_effect.clears := false;
         if occupancy(wq) = 1 then
+          if !walk_reports then
+            error "drop walk ended before it reported its packet";
+          end;
           next.walk_effect.clears := true;
           next.flags[wq].locked := false;
           next.flags[wq].discard := !link.eop;
@@ -736,21 +802,16 @@ begin
           next.walk.active := false;
         else
           next.walk.cell := link.successor;
-          next.walk_request := true;
+          next.walk.unreported := !walk_reports;
           if link.eop then
             next.walk.phase := HeadPhase;
+          else
+            next.walk.phase := CellsPhase;
           end;
         end;
-      end;
-    else
-      if link.successor = c & occupancy(wq) > 1 then
-        next.walk_request := true;
       else
-        walk_commits := true;
-        if slice.reference[wq].entry[0].cell != c
-           | slice.reference[wq].entry[0].sop != link.sop
-           | slice.reference[wq].entry[0].eop != link.eop then
-          error "drop walk posted a wrong head";
+        if slice.walk.unreported then
+          error "drop walk ended before it reported its packet";
         end;
         next.walk_effect.valid := true;
         next.walk_effect.queue := wq;
@@ -826,28 +887,30 @@ begin
     end;
   end;
 
-  ---- Drop walk, edges K and K + 1: request and grant
+  ---- Drop walk: read request and grant
 
-  -- grant a walk read below the threshold when no entry holds its address
+  -- A walk read whose address waits in the buffer leaves the slot to the
+  -- drain. Otherwise it goes ahead below the threshold, and above it once
+  -- the drain has had its run of free slots.
   undefine next.walk_read;
   next.walk_read.valid := false;
   for bank: bank_t do
     walk_bank[bank] := false;
   end;
-  if slice.walk_request then
+  if walk_requests() then
     c := slice.walk.cell;
     b := bank_of(c);
-    if !(deq_read & deq_read_bank = b) & slice.buffer[b].count < WALK_THRESHOLD
-       & !buffer_holds(b, c) then
-      walk_bank[b] := true;
-      next.walk_read.valid := true;
-      next.walk_read.cell := c;
-      next.walk_read.word := slice.link[c];
-      next.walk_request := false;
+    if !(deq_read & deq_read_bank = b) & !buffer_holds(b, c) then
+      if slice.buffer[b].count < walk_threshold(b) | slice.walk_refused = WALK_PATIENCE - 1 then
+        walk_bank[b] := true;
+        next.walk_read.valid := true;
+        next.walk_read.cell := c;
+        next.walk_read.word := slice.link[c];
+        next.walk_refused := 0;
+      else
+        next.walk_refused := slice.walk_refused + 1;
+      end;
     end;
-  end;
-  if slice.walk.active & !walk_in_flight() then
-    next.walk_request := true;
   end;
 
   ---- Link banks: dequeue read, walk read, then the oldest buffered write
@@ -977,7 +1040,7 @@ begin
     word := slice.visit_compare.word;
     if slice.visit_compare.expired & !slice.visit_compare.cancel_walk
        & !(slice.request.valid & slice.request.queue = q)
-       & !slice.walk.active & !walk_in_flight() & !next.walk.active then
+       & !slice.walk.active then
       if isundefined(word.head_sop) | isundefined(word.head) then
         error "sweep judged an untrusted head word";
       end;
@@ -997,6 +1060,7 @@ begin
         next.walk.queue := q;
         next.walk.cell := word.head;
         next.walk.phase := CellsPhase;
+        next.walk.unreported := false;
       end;
     end;
   end;
@@ -1067,14 +1131,6 @@ begin
 
   ---- Free list
 
-  -- clear the bit of the allocation one edge back
-  if slice.allocated[0].valid then
-    if !slice.bitmap[slice.allocated[0].cell] then
-      error "allocated a cell that was not free";
-    end;
-    next.bitmap[slice.allocated[0].cell] := false;
-  end;
-
   -- return cells
   if slice.delay.valid then
     progress := true;
@@ -1087,37 +1143,29 @@ begin
     release_bit(next.bitmap, slice.commit.item.cell);
   end;
 
-  -- allocate from the bank with more cells to give, passing over the cells
-  -- of the two previous allocations, and break a tie away from the bank of
-  -- the last allocation in place of the LFSR
-  next.allocated[1] := slice.allocated[0];
-  clear_slot(next.allocated[0]);
+  -- allocate the lowest free cell of the next bank in turn after the latest
+  -- allocation, passing over banks without a free cell
   clear_slot(next.free_out);
   if slice.free_credits > 0 then
     found := false;
-    if allocatable(0) > allocatable(1) then
-      b := 0;
-    elsif allocatable(1) > allocatable(0) then
-      b := 1;
-    elsif slice.allocated[0].valid then
-      b := 1 - bank_of(slice.allocated[0].cell);
-    elsif slice.allocated[1].valid then
-      b := 1 - bank_of(slice.allocated[1].cell);
-    else
-      b := 0;
-    end;
-    for cell: cell_t do
-      if !found & bank_of(cell) = b & slice.bitmap[cell]
-         & !(slice.allocated[0].valid & slice.allocated[0].cell = cell)
-         & !(slice.allocated[1].valid & slice.allocated[1].cell = cell) then
+    for step := 1 to BANK_COUNT do
+      if !found & bank_has_free((slice.last_bank + step) % BANK_COUNT) then
         found := true;
-        next.free_out.valid := true;
-        next.free_out.cell := cell;
-        next.allocated[0] := next.free_out;
-        next.free_credits := slice.free_credits - 1;
+        b := (slice.last_bank + step) % BANK_COUNT;
       end;
     end;
     if found then
+      found := false;
+      for cell: cell_t do
+        if !found & bank_of(cell) = b & slice.bitmap[cell] then
+          found := true;
+          next.free_out.valid := true;
+          next.free_out.cell := cell;
+          next.bitmap[cell] := false;
+          next.last_bank := b;
+          next.free_credits := slice.free_credits - 1;
+        end;
+      end;
       progress := true;
     end;
   end;
@@ -1300,16 +1348,16 @@ begin
   clear_visit(slice.visit_compare);
 
   slice.walk.active := false;
-  slice.walk_request := false;
   slice.walk_read.valid := false;
   slice.walk_word.valid := false;
+  slice.walk_held := 0;
+  slice.walk_refused := 0;
   slice.walk_effect.valid := false;
 
   for c: cell_t do
     slice.bitmap[c] := true;
   end;
-  clear_slot(slice.allocated[0]);
-  clear_slot(slice.allocated[1]);
+  slice.last_bank := BANK_COUNT - 1;
   clear_slot(slice.free_out);
   clear_slot(slice.delay);
   slice.free_credits := FREE_DEPTH;
@@ -1375,7 +1423,7 @@ begin
     for cycle := 1 to WARMUP_CYCLES do
       if !done then
         enq_choice := warmup_enqueue(warmup, n);
-        if enq_choice > 0 & !inputs_allowed(enq_choice, 0, false) then
+        if enq_choice > 0 & !inputs_allowed(enq_choice, 0, false, WalkDecides) then
           enq_choice := 0;
         end;
         if enq_choice > 0 then
@@ -1384,9 +1432,9 @@ begin
         expired := false;
         if warmup_drop(warmup) > 0 & warmup_enqueue(warmup, n) = 0 & slice.visit_read.valid then
           expired := slice.visit_read.queue = warmup_drop(warmup) - 1
-            & inputs_allowed(0, 0, true);
+            & inputs_allowed(0, 0, true, WalkDecides);
         end;
-        clock(enq_choice, 0, false, expired);
+        clock(enq_choice, 0, false, expired, WalkDecides);
         if !state_consistent() then
           error "warm-up left an inconsistent state";
         end;
@@ -1406,13 +1454,13 @@ end;
 end;
 
 ruleset enq_choice: 0..2*QUEUE_COUNT; deq_choice: 0..QUEUE_COUNT;
-        slot_taken: boolean; expired: boolean do
+        slot_taken: boolean; expired: boolean; walk_input: walk_input_t do
 rule "clock edge"
-  inputs_allowed(enq_choice, deq_choice, expired)
-  & (!slot_taken | slice.candidate.valid & !slice.request.valid)
+  (!slot_taken | slice.candidate.valid & !slice.request.valid)
+  & inputs_allowed(enq_choice, deq_choice, expired, walk_input)
 ==>
 begin
-  clock(enq_choice, deq_choice, slot_taken, expired);
+  clock(enq_choice, deq_choice, slot_taken, expired, walk_input);
 end;
 end;
 
