@@ -8,8 +8,8 @@ slice, the egress scheduler and buffer read across the ``enq_``, ``deq_``,
 (``pipeline.m``) steps the slice pipeline of the Thunersee-QM slice chapter
 one clock edge at a time, with both tables, the link words, the per-queue
 state, the head update store, the write buffers, the free list, the age
-sweep and a drop walk. Both check cell ownership, the data and order of
-every delivered cell, and that the slice cannot hang.
+sweep and one drop walk context. Both check cell ownership, the data and
+order of every delivered cell, and that the slice cannot hang.
 
 The rules that the models forced are listed under Rules, and the slice RTL
 and the testbench follow them. Each counterexample is also a bench case in
@@ -59,6 +59,10 @@ core reset    asserts at the pin, reaches the slice later, is released at
               the table clear
 ============= ==============================================================
 
+A walk ends at the EOP of its packet or when its queue empties. The sweep
+can start the next walk of the same queue at once, which covers a walk of
+the design that goes on to the next expired packet.
+
 Time is not modelled, and two timing facts stand in as guards. A delivered
 cell returns to the free list only after buffer read has released it,
 which is what REUSE_DISTANCE provides, and the table clear ends only after
@@ -99,42 +103,74 @@ The pipeline model has two queues and four cells in two link banks of two
 cells each. One rule fires per clock edge and computes every register from
 the state before the edge, so the model follows the edge tables of the
 slice chapter: dequeue edges 1 to 4, enqueue edges 1, R, R + 1 and R + 2,
-sweep edges S - 1 to S + 3 and walk edges K to K + 4. The inputs of each
-cycle are free within the limits below: an enqueue to either queue, a
-dequeue request for either queue, a request for a queue outside the model
-that takes the head-table read slot from the sweep, and the result of the
-age compare.
+and sweep edges S - 1 to S + 3. The walk context asks for its link read in
+every cycle in which it holds neither a read nor a word, starting in the
+cycle after the walk start. Its word is registered one edge after the
+grant, it decides on the word in the next cycle, and it frees, posts or
+clears one edge after the decision. The inputs of each cycle are free
+within the limits below: an enqueue to either queue, a dequeue request for
+either queue, a request for a queue outside the model that takes the
+head-table read slot from the sweep, the result of the age compare, and
+what the walk does with the word it holds.
 
-========================= ========== ==========================================================
-Item                      Design     Model
-========================= ========== ==========================================================
-queues, cells             128, 1,024 2, 4 (two banks of two cells)
-enqueue credits, FIFO     8          2
-free-pointer depth        up to 31   2
-write buffer per bank     12         3, with the same room check
-walk read grant           below 7    below 2 buffer entries, none for the walk's address
-reuse delay line          16         1 stage, since ingress can hold a pointer for any time
-drop walk contexts        4          1
-sweep candidate           rescanned  held until its read slot, then checked again
+========================= ============= ========================================================
+Item                      Design        Model
+========================= ============= ========================================================
+queues, cells             128, 1,024    2, 4 (two banks of two cells)
+enqueue credits, FIFO     8             2
+free-pointer depth        up to 31      2
+write buffer per bank     12            3, with the same room check
+walk read threshold       below 7       below 2 entries in bank 0, below 1 in bank 1
+walk read patience        16th slot     2nd free slot
+drop walk contexts        4             1, which can keep its word for up to 3 cycles
+walk free ports           2             1
+reuse delay line          16            1 stage, since ingress can hold a pointer for any time
+sweep candidate           rescanned     held until its read slot, then checked again
                           each cycle
-sweep revisit             16 cycles  not while the queue's visit is in flight
-allocator tie break       LFSR       away from the bank of the last allocation
-allocator stage 1         registered folded in, so a freed cell can be given one cycle early
-tail bypass entry         kept       dropped two edges after its commit, when the table
-                                     holds its tail
-age compare               ages       free for an SOP head, drawn on edge S + 1
-packets                   any length one or two cells
-scheduler                 any queue  queues that hold cells, at most once in three cycles
-========================= ========== ==========================================================
+sweep revisit             16 cycles     not while the queue's visit is in flight
+allocator stage 1         registered    folded in, so a freed cell can be given one cycle early
+tail bypass entry         kept          dropped two edges after its commit, when the table
+                                        holds its tail
+age compare               ages          free for an SOP head, drawn on edge S + 1, and for the
+                                        SOP word of a walk in the head phase
+packets                   any length    one or two cells
+scheduler                 any queue     queues that hold cells, at most once in three cycles
+========================= ============= ========================================================
 
 Timestamps, classes and parity are left out. A timestamp travels with SOP
 and EOP in every word, so the checks on SOP and EOP cover its path.
 
-The walk threshold is scaled with the buffer. A buffer holds at most two
-entries per address, so with two cells per bank it never holds more than
-four, and a threshold of 7 would never hold a walk back. With 2 of 3 a walk
-read can be granted past a waiting write and can also be held back by the
-count, and the model reaches both.
+The walk threshold and its patience are scaled with the buffer. A buffer
+holds at most two entries per address, so with two cells per bank it never
+holds more than four, and a threshold of 7 would never hold a walk back.
+With 2 of 3 a walk read can be granted ahead of a waiting write and can
+also be held back by the count. The design gives the slot to the drain for
+at most 15 free slots in a row while a walk read waits, and the model for
+one, so the walk is owed the next free slot. A read that is owed its slot
+passes the threshold only when the buffer is at the threshold again without
+the walk's address. With two cells per bank that needs a third write of the
+bank's other cell, which the model cannot reach at threshold 2. Bank 1
+therefore grants a walk read below 1 entry, and bank 0 below 2. The model
+then reaches a walk read ahead of a buffered write, the drain going first
+because of the count, and an owed read granted past a buffered write.
+
+The design has several walk contexts. They share one port for the store
+posts, clears, unlocks, queue flags and the drop report, and two ports of
+the free list. A context that does not get the ports that its decision
+needs keeps its word and decides again in a later cycle, from the queue
+state of that cycle. The model has one context, and the other contexts are
+represented by letting it keep its word for up to three cycles in a row.
+That is the longest wait for the port among four contexts, which take it in
+turn. A word that sends the walk to read its cell again is never kept,
+because that decision needs no port.
+
+In the head phase the age compare of the new head is drawn whenever its
+word shows SOP. An expired head is then freed as a word of the cells phase,
+as the design does while the sweep is enabled, so one walk can drop several
+packets in turn. Next to the walk context the model keeps whether the walk
+has freed part of a packet that it has not reported yet, and it checks that
+every dropped packet is reported once, at the free of its EOP cell or at
+the free that empties the queue.
 
 The buffers follow the merge rule of the design. A write to an address that
 waits in a newer entry replaces that entry's word, and a write to the
@@ -180,9 +216,14 @@ next pointer and head write                 the dequeue follows and writes the r
 tail                                        each linked enqueue writes after the reference
                                             tail
 walk start and frees                        a walk starts at the SOP head of an occupied,
-                                            unlocked queue and frees the reference head
+                                            unlocked queue and frees the reference head,
+                                            with its SOP and EOP
 walk post                                   the new head and its successor match the
                                             reference
+drop report                                 every packet that a walk frees, whole or up to
+                                            an empty queue, is reported once, and a walk
+                                            that posts or empties its queue has reported
+                                            them all
 untrusted words                             no decision uses a word of an empty queue or
                                             of a cell outside its queue
 ports                                       write buffer overflow, two head-table writes
@@ -199,82 +240,117 @@ progress                                    while the inputs are idle, at most 1
 Results
 -------
 
-Both models pass. The pipeline model was updated for the link arbiter and
-the head update store of the current slice chapter: a walk read goes ahead
-of the buffered writes below the threshold, the store has a post port for
-the walks, and the enqueue stalls only for a walk that decides on its own
-queue. The run found no counterexample, so it adds no bench case.
+Both models pass. In the pipeline model the enqueue stalls for the walk
+only on a queue of one cell, a walk decision can wait for its ports, a walk in the head phase goes on through
+expired packets and reports each drop at its EOP, a waiting walk read is
+owed a slot after a run of drains, and the allocator takes the banks in
+turn. The run found no counterexample, so it adds no bench case.
 
-======== ========================================== ============ ============ ======== ======
-Model    Configuration                              States       Rules fired  Time (s) Result
-======== ========================================== ============ ============ ======== ======
-messages 2 queues, 3 cells, credits 2, 1 and 2      4,038,516    21,814,769   169      pass
-pipeline 2 queues, 4 cells, 12 cycles from 5 starts 7,548,769    16,171,872   276      pass
-======== ========================================== ============ ============ ======== ======
+======== ============================================= ========== =========== ======== ======
+Model    Configuration                                 States     Rules fired Time (s) Result
+======== ============================================= ========== =========== ======== ======
+messages 2 queues, 3 cells, credits 2, 1 and 2         4,038,516  21,814,769  84       pass
+pipeline 2 queues, 4 cells, 12 cycles from 5 starts    7,035,015  14,129,475  137      pass
+pipeline the same, with no enqueue stall for the walk  97,006     179,163     6        fail
+pipeline the same, with the stall only on two or more  96,672     179,163     6        fail
+         cells
+======== ============================================= ========== =========== ======== ======
 
-These figures come from one run of the model Makefile with ``THREADS=2``
-on a shared machine with a load of about 15, and the translation and
-compile of both models took another 98 seconds. An earlier run of the same
-models with two threads took 161 and 238 seconds. The pipeline model is
-therefore close to the limit of five minutes on two threads, so run it
-with the four threads that the Makefile sets. The earlier pipeline model,
-with the enqueue stall on every head-phase decision and walk reads only
-from an empty buffer, passed with 6,748,223 to 6,781,995 states in 105 to
-126 seconds on four threads.
+The two passes come from one run of ``make model`` with four threads on a
+shared machine with a load of about 9, and the translation and compile of
+both models took another 93 seconds. A second run of the pipeline model
+gave 7,041,986 states in 134 seconds.
+
+The two failing rows test rule 5 below. They were run with one thread, and
+both report ``dequeue delivered a cell out of order`` eight cycles after
+warm-up 1. Queue 1 holds a single-cell packet, and the walk frees its cell
+in the cycle in which an enqueue to queue 1 commits. The enqueue sees one
+cell, so it rewrites the freed cell's word as the old tail and posts its
+own cell as the second. That post lands on the edge of the walk's clear and
+outlives it, the head table still names the freed cell, and the next
+dequeue of queue 1 delivers the freed cell instead of the new one.
 
 Each rule of the slice chapter below was also removed from the model in
 turn, with one thread. Each removal gives a counterexample, so none of them
-can be dropped:
+can be dropped. The figures are the states explored until the error and the
+time of the verifier:
 
-================================================== ==================================================
-Rule removed                                       Check that fails
-================================================== ==================================================
-tail bypass                                        enqueue linked after an untrusted tail word
-``same`` in the enqueue cases                      dequeue followed a wrong next pointer
-write-buffer bypass of the dequeue read            dequeue used an unwritten link word
-visit cancel for a dequeue read on S - 2 or S - 1  drop walk started on a stale head
-walk-start cancel for a dequeue read on S + 1 to   drop walk started on an empty queue
+================================================== ================================================== ========= ========
+Rule removed                                       Check that fails                                   States    Time (s)
+================================================== ================================================== ========= ========
+tail bypass                                        enqueue linked after an untrusted tail word, in    1         0
+                                                   warm-up 1
+``same`` in the enqueue cases                      dequeue followed a wrong next pointer              51,369    3
+write-buffer bypass of the dequeue read            dequeue used an unwritten link word                18,043    1
+visit cancel for a dequeue read on S - 2 or S - 1  drop walk started on a stale head                  17,127    1
+walk-start cancel for a dequeue read on S + 1 to   drop walk started on an empty queue                858       0
 S + 3
-drain clear kept for a post on S + 1 or S + 2      dequeue followed an untrusted next pointer
-walk reads again on a null successor (cells phase) drop walk read an unwritten link word
-walk reads again on a null successor (head phase)  drop walk posted a wrong next head
-enqueue stall while a walk decides on its queue    dequeue delivered a cell out of order
-rule 2 below                                       sweep judged an untrusted head word
-rule 3 below                                       dequeue delivered a cell out of order
-================================================== ==================================================
+drain clear kept for a post on S + 1 or S + 2      dequeue followed an untrusted next pointer         1,167,217 86
+walk reads again on a null successor (cells phase) drop walk read an unwritten link word              287,689   21
+walk reads again on a null successor (head phase)  drop walk posted a wrong next head                 4,942,706 364
+enqueue stall for the walk on a queue of one cell  dequeue delivered a cell out of order              97,006    6
+the same, with the walk never keeping its word     dequeue delivered a cell out of order              80,580    5
+drop report when the queue empties mid-packet      drop walk ended before it reported its packet      1,195     0
+drop report at EOP, made at the post instead       drop walk freed a cell outside one dropped packet  19,261    1
+rule 2 below                                       sweep judged an untrusted head word                178,571   12
+rule 3 below                                       dequeue delivered a cell out of order              3,262,701 230
+================================================== ================================================== ========= ========
 
-The variants below pass. The first two show a gap of the model, which is
-explained under What the models leave out. The others show that at this
-size no check depends on the exact threshold or on the merge rule.
+The variants below pass, with four threads. The first two show a gap of
+the model, which is explained under What the models leave out. The
+threshold, patience and merge rows show that at this size no check depends
+on the exact threshold, on the patience or on the merge rule. The last row
+is a stall wider than rule 5, which passes as well.
 
 ======================================================== ========== ==================
 Variant                                                  States     Result
 ======================================================== ========== ==================
-walk read without the wait on a buffered write of its    7,590,012  pass
+walk read without the wait on a buffered write of its    7,137,098  pass
 address
-the same with threshold 4, so the count never holds a    7,613,102  pass
-walk read back
-walk read only from an empty buffer (threshold 1, the    7,498,099  pass
-earlier rule)
-threshold 3                                              7,563,038  pass
-threshold 4                                              7,563,038  pass
-a write to the address of the oldest entry replaces it   7,563,582  pass
+the same with threshold 4 in both banks, so the count    7,083,925  pass
+never holds a walk read back
+walk read only from an empty buffer (threshold 1 in      7,014,775  pass
+both banks)
+threshold 2 in both banks                                7,055,274  pass
+threshold 3 in both banks                                7,035,305  pass
+threshold 4 in both banks                                7,055,122  pass
+no patience, so a walk read waits while the count is at  7,069,432  pass
+the threshold
+a write to the address of the oldest entry replaces it   7,063,472  pass
+enqueue stall whenever the walk holds a word of the      7,061,020  pass
+queue, whatever its occupancy
 ======================================================== ========== ==================
 
 To show that the new cases are reached, each event below was made an error
-in turn. Every one of them is found, after the number of states given:
+in turn and run with one thread. Every one of them is found, after the
+number of states given:
 
 =========================================================== ==========
 Event                                                       States
 =========================================================== ==========
-a walk read is granted past a buffered write                21,529
-a walk read waits for its address to leave the buffer       6,999
-a walk read waits because the buffer holds 2 entries        676,850
-one address is held twice in a buffer                       161,161
-the enqueue stalls for a walk on its queue                  24,809
-the enqueue commits while a walk decides on another queue   24,715
-a walk frees and the enqueue refuses a cell on one edge     3,065,162
-both store ports post on one edge                           7,099,184
+a walk read is granted ahead of a buffered write (bank 0)   10,718
+a walk read waits for its address to leave the buffer       28,427
+a walk read waits because the buffer of bank 0 holds 2      1,287,159
+entries
+an owed walk read is granted past the threshold             2,658,318
+one address is held twice in a buffer                       178,497
+the enqueue stalls for the walk on a queue of one cell      11,722
+the enqueue still stalls after the walk has kept its word   282,095
+for three cycles
+the walk frees or posts on its queue of two or more cells   83,587
+on the edge on which the enqueue commits to that queue
+the walk posts a new head on the edge on which the enqueue  420,502
+commits to that queue
+the enqueue commits to the walk's queue while the walk      83,588
+keeps its word
+the enqueue commits while the walk decides on another queue 11,586
+the walk keeps its word                                     1,076
+a walk in the head phase frees an expired head and goes on  19,261
+a walk in the head phase frees an expired head that is the  4,940,868
+last cell of its queue, without EOP
+a walk empties its queue in the middle of a packet          1,195
+a walk frees and the enqueue refuses a cell on one edge     1,158,078
+both store ports post on one edge                           1,138,379
 =========================================================== ==========
 
 In the message model, each of the reset rules of the interface is needed
@@ -308,25 +384,32 @@ open.
    next_valid but not head_valid.
 4. A visit or a walk start is cancelled by every valid request of the queue
    in the windows of the slice chapter, whatever its code.
-5. The enqueue stalls in every cycle in which a walk decides on the queue
-   of the commit, in either phase and also when the walk then reads its
-   cell again. A commit to another queue goes ahead, because the walk posts
-   on its own store port and frees on its own free-list port. The walk
+5. The enqueue stalls in every cycle in which a walk context holds a word
+   of the commit's queue and that queue holds exactly one cell, whether the
+   walk decides in that cycle or keeps its word. With two or more cells the
+   walk neither frees the tail nor posts a second cell, so both commit on
+   one edge. A commit to another queue goes ahead, because the walks post
+   on their own store port and free on their own free-list ports. The walk
    never waits for the enqueue.
 6. A commit that refuses its cell (discard or broken queue) writes no link
    word, so it never stalls for buffer room.
 7. When both writes of one enqueue go to one bank, the own word enters the
    buffer before the old tail's word.
-8. The allocator passes over the groups of the allocations made on the two
-   previous edges, not the last two allocations of the bank whatever their
-   age. A bank whose only free cells lie in those groups gives a cell again
-   two cycles later, and nothing is allocated in a cycle in which the
-   chosen bank has no cell to give.
-9. A walk request that is not granted stays in the request register and
-   asks again on every edge.
+8. The allocator takes the lowest free cell of the next bank in turn after
+   the bank of the latest allocation, passing over banks without a free
+   cell. The cell's bitmap bit clears on its allocation edge, so no later
+   allocation needs to pass over it.
+9. A walk context asks for its link read in every cycle in which it holds
+   neither a read nor a word, and a read that is not granted asks again in
+   the next cycle. A context that holds a word decides in the first cycle
+   in which it gets the ports that its decision needs, from the queue state
+   of that cycle. Reading the cell again needs no port.
 10. The drain clear of a visit is skipped whole when the enqueue posts to
     the queue on edge S + 1 or S + 2. The entry then still matches the
     head-table word, so nothing is lost.
+11. A walk reports a drop when it frees an EOP cell or empties its queue,
+    not when it posts the new head. A walk that goes on through several
+    expired packets therefore reports each of them once.
 
 Counterexamples
 ---------------
@@ -362,20 +445,28 @@ What the models leave out
 
 Neither model covers parity errors in the pipeline, the class of a queue
 and the drop counters, timestamps and the age arithmetic, the retry for a
-request inside three cycles, more than one walk context, the BIST mode or
-the fabric reset. The message model abstracts the timing of every wire.
-The pipeline model has no reset and is bounded as described above, its
-only traffic of other queues is the read slot they take from the sweep (not
-their link-bank slots or buffer writes), and it does not exercise the
-allocator's stage-1 register, so the pass-over of the allocation two edges
-back is not checked.
+request inside three cycles, the BIST mode or the fabric reset. The message
+model abstracts the timing of every wire. The pipeline model has no reset
+and is bounded as described above, and its only traffic of other queues is
+the read slot they take from the sweep (not their link-bank slots or buffer
+writes). It folds the allocator's stage-1 registers in, so a freed cell can
+be given one cycle earlier than in the design and the exact group registers
+are not checked.
+
+The pipeline model has one walk context, and the others appear only as the
+cycles for which it keeps its word. It does not cover two walks on one
+edge, the two free ports and their order among the contexts of each half,
+the turn of the store port, or the choice among the contexts that ask to
+read one bank. The enqueue stall concerns only the context that holds the
+lock of the commit's queue, and the kept words cover the cycles in which
+that context waits for its ports.
 
 The wait of a walk read on a buffered write of its own address is modelled
 but not covered. A buffered rewrite leaves the cell's own word in the bank,
 which the walk reads again as a null successor, so only a buffered own word
 can mislead a walk. With two cells per bank such a word leaves its buffer
 before a walk asks for its cell, and removing the wait gives no
-counterexample at threshold 2 or 4. This case is left to the bench.
+counterexample at the model's thresholds or at threshold 4. This case is left to the bench.
 The margin of the design's threshold (7 of 12 entries, which keeps a walk
 from causing a credit stall) is not checked either, because the model's
 buffers never hold 7 entries. The buffers cannot overflow at any threshold,
@@ -386,6 +477,8 @@ design scans the candidate's group again in every cycle and can change or
 drop the candidate. Both check the candidate again in the cycle of its
 read, and that check is what the model covers.
 
-The progress check holds only while the inputs are idle, so the model does
-not show that a waiting walk read is granted within a bounded time under
-traffic.
+The progress check holds only while the inputs are idle. The model reaches
+the owed grant of a walk read, but it does not show that a waiting walk
+read is granted within 16 free slots under traffic, because its buffers
+cannot stay at the threshold for long. The model without the patience
+passes as well.
