@@ -84,6 +84,8 @@ module qm_drop_walk #(
     logic [DROP_WALKS-1:0]         free_grant;
     logic [1:0]                    free_taken;
     logic [1:0]                    free_has;
+    logic [1:0][INDEX-1:0]         free_turn;
+    logic [INDEX:0]                free_candidate;
     logic [1:0][INDEX-1:0]         free_owner;
     logic [(1 << INDEX)-1:0]       port_request;
     logic [INDEX-1:0]              port_turn;
@@ -181,14 +183,18 @@ module qm_drop_walk #(
         end
 
         // Give each of the two free ports to one context of its half that holds a word,
-        // the port owner first
+        // the port owner first, then in turn from the context after the last one served
         for (int port = 0; port < 2; port++) begin
             free_has[port] = 1'b0;
             free_owner[port] = '0;
-            for (int index = DROP_WALKS - 1; index >= 0; index--) begin
-                if (index % 2 == port && word_valid[index]) begin
+            for (int step = DROP_WALKS - 1; step >= 0; step--) begin
+                free_candidate = (INDEX + 1)'(free_turn[port]) + (INDEX + 1)'(step);
+                if (free_candidate >= (INDEX + 1)'(DROP_WALKS)) begin
+                    free_candidate = free_candidate - (INDEX + 1)'(DROP_WALKS);
+                end
+                if (32'(free_candidate) % 2 == port && word_valid[free_candidate[INDEX-1:0]]) begin
                     free_has[port] = 1'b1;
-                    free_owner[port] = INDEX'(index);
+                    free_owner[port] = free_candidate[INDEX-1:0];
                 end
             end
             if (port_valid && 32'(port_owner) % 2 == port) begin
@@ -226,8 +232,16 @@ module qm_drop_walk #(
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             port_turn <= '0;
-        end else if (port_valid) begin
-            port_turn <= (32'(port_owner) == DROP_WALKS - 1) ? '0 : port_owner + INDEX'(1);
+            free_turn <= '0;
+        end else begin
+            if (port_valid) begin
+                port_turn <= (32'(port_owner) == DROP_WALKS - 1) ? '0 : port_owner + INDEX'(1);
+            end
+            for (int port = 0; port < 2; port++) begin
+                if (free_taken[port]) begin
+                    free_turn[port] <= (32'(free_owner[port]) == DROP_WALKS - 1) ? '0 : free_owner[port] + INDEX'(1);
+                end
+            end
         end
     end
 
