@@ -486,7 +486,8 @@ contexts of even index and one for odd. A decision that reports a drop or
 ends the walk needs the walk port, which carries the post, the clear, the
 unlock, the discard and broken flags and ``drop_valid``, so at most one drop
 is reported per cycle. The port goes to the waiting contexts in turn, and
-its owner also has the first free port of its half. A context that does not
+its owner also has the free port of its half. The other contexts of a half
+take its free port in turn, from the one after the context served last. A context that does not
 get what it needs keeps its word and decides again in the next cycle from
 the queue state of that cycle. A context also waits while its queue holds
 one cell and the enqueue holds a descriptor of that queue at its commit
