@@ -1024,6 +1024,7 @@
         drain("aging", 1500);
         wait_responses();
         aging_first_word();
+        aging_stale_words();
 
         // Read the counters of class 7 while the cells come back
         fork
@@ -1159,6 +1160,95 @@
                                                lane, lanes[lane].model.dropped_total - dropped_before[lane]));
             end
         end
+    endtask
+
+    // Drop a packet whose link words wait in the write buffer over older words of the same cells. The
+    // chain cells first carry a packet in one order and are delivered, so the bank keeps their words
+    // with other successors. They are then appended in reverse order behind an expired head, one every
+    // STALE_SPACING cycles, while three holder queues read the bank in two cycles of three. The walk
+    // then asks for most chain words while they still wait in the buffer, a few entries behind the
+    // appends and with fewer than 7 entries held, so it passes every buffer entry in turn. It must free
+    // the head and every chain cell exactly once. Lane s uses bank s mod 4, with bit 3 of the address
+    // set in the chain cells.
+    localparam int STALE_QUEUE = 112;
+    localparam int STALE_FIRST_QUEUE = 113;
+    localparam int STALE_CELLS = 24;
+    localparam int STALE_SPACING = 7;
+    localparam int STALE_HOLDER_CELLS = 50;
+    localparam int STALE_LEAD = 20;
+
+    task automatic aging_stale_words();
+        int chain[LANES][$];
+        int dropped_before[LANES];
+        $display("cycle %0d: aging: walk over %0d buffered words of reused cells, lane s in bank s mod 4", cycle, STALE_CELLS);
+
+        // Expire class 7 at once, with the sweep stopped until the chain has started
+        write_ok(ADDRESS_CONTROL, 0);
+        write_limit(7, 0);
+
+        // Queue the first use of the chain cells, then the holders and the head
+        foreach (lanes[lane]) begin
+            int bank = lane % 4;
+            lanes[lane].traffic_off();
+            lanes[lane].set_hoard(1);
+            lanes[lane].hold_range(0, QUEUES, 1);
+            dropped_before[lane] = lanes[lane].model.dropped_total;
+            foreach (lanes[lane].free_pool[index]) begin
+                int pointer = lanes[lane].free_pool[index];
+                if ((pointer & 'h308) == ((bank << 8) | 'h8) && chain[lane].size() < STALE_CELLS) chain[lane].push_back(pointer);
+            end
+            if (chain[lane].size() < STALE_CELLS) begin
+                qm_log::error(cycle, $sformatf("lane %0d: aging stale words: ingress holds only %0d chain cells", lane, chain[lane].size()));
+            end
+            foreach (chain[lane][index]) push_enq(lane, STALE_FIRST_QUEUE, index == 0, index == chain[lane].size() - 1, 0, 'h3FF, chain[lane][index]);
+            for (int index = 0; index < 3 * STALE_HOLDER_CELLS; index++) begin
+                push_enq(lane, FIRST_WORD_HOLDER + index % 3, 1, 1, 0, 'h300, bank << 8);
+            end
+            push_enq(lane, STALE_QUEUE, 1, 0, 7, 'h300, bank << 8);
+        end
+        wait_ops();
+
+        // Deliver the first use
+        wait_visible(STALE_FIRST_QUEUE);
+        dequeue_each(STALE_FIRST_QUEUE, STALE_CELLS, 3);
+        wait_responses();
+
+        // Append the chain in reverse order while the holders take two cycles in three
+        foreach (lanes[lane]) begin
+            for (int queue = FIRST_WORD_HOLDER; queue < FIRST_WORD_HOLDER + 3; queue++) lanes[lane].class_of[queue] = 0;
+            lanes[lane].set_flows(FIRST_WORD_HOLDER, 3);
+            lanes[lane].hold_range(FIRST_WORD_HOLDER, 3, 0);
+            lanes[lane].deq_beside_ops = 1;
+            lanes[lane].deq_percent = 67;
+            lanes[lane].deq_on = 1;
+            for (int index = chain[lane].size() - 1; index >= 0; index--) begin
+                push_enq(lane, STALE_QUEUE, 0, index == 0, 7, 'h3FF, chain[lane][index]);
+                push_pause(lane, STALE_SPACING - 1);
+            end
+        end
+
+        // Start the walk once the first chain cells are linked
+        wait_cycles(STALE_LEAD);
+        write_ok(ADDRESS_CONTROL, 1);
+        wait_ops();
+        wait_queues_empty(STALE_QUEUE, 1, 300, "aging stale words");
+
+        // Check that the holders read the bank up to the end of the walk
+        foreach (lanes[lane]) begin
+            for (int queue = FIRST_WORD_HOLDER; queue < FIRST_WORD_HOLDER + 3; queue++) begin
+                if (lanes[lane].model.queues[queue].pending() < 2) begin
+                    qm_log::error(cycle, $sformatf("lane %0d: aging stale words: holder queue %0d ran dry before the walk ended", lane, queue));
+                end
+            end
+            lanes[lane].deq_on = 0;
+            if (lanes[lane].model.dropped_total != dropped_before[lane] + 1) begin
+                qm_log::error(cycle, $sformatf("lane %0d: aging stale words: %0d packets dropped, not one",
+                                               lane, lanes[lane].model.dropped_total - dropped_before[lane]));
+            end
+        end
+        $display("cycle %0d: aging: walk over the reused cells ended", cycle);
+        drain("aging stale words", 500);
+        wait_responses();
     endtask
 
     // Reset each domain alone
