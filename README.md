@@ -46,9 +46,9 @@ The bench passes all twelve runs at both levels, coverage and mutants pass at bo
 - The slice's utilization window is met since `slice_route_9` (51.86%). Before it, the chains were stitched by location before the clock tree existed, so most links joined two leaves, and the 6,900 to 7,700 hold buffers on the scan inputs moved the cell area by about 1% between placements (`slice_route_6` at 52.56%, `slice_route_8`). The clock tree stage now orders each chain by leaf (commit 6b538fe), which left 1,646 hold buffers, and the core shrank to 193.64 x 129.06 um. The top's released figures still stand on `slice_route_6`, so the top's own runs, flat timing and the IR split do not cover this slice yet.
 - The top's wire lies mostly on M2 to M4 (491 of 577 mm in `so_top_8b`), the layers with the most resistance, while M5 to M7 carry 87 mm and stay lightly used in global routing (under 4% of their capacity in `top_gr_9`); the flow does not steer long nets up yet.
 - The mutants check passes at the top with two survivors (a constant bit of the BIST sequencer's count reset, and bit 3 of the table clear address), which change no output that the specification defines: the count is loaded before it is read, and the inverted bit only changes the order in which the 128 words are cleared. Two further survivors of `so_top_7` (a slice's bist_done set at the BIST clear, and the walk threshold compare) are caught since ec4f17e by a BIST run whose fault shows only in the march's last reads and by single-cell streams into a link bank beside four drop walks (the mutants check of the top run alone on the bench of ec4f17e, 28 of 30 caught, and again on the shortened benches of 6386fd5 and 4cdb27d and in `so_top_8b` with the same two survivors; on the benches of de9bbed, 7968e2e and 3ac99b5 it catches 28 of 30 with the same two survivors and 20 of 20 control mutants, runs `so_top_mut12`, `so_top_mut12b` and `so_top_mut13`; coverage of 449adf2 at the top is 99.4% of lines and 99.3% of branches, run `top_cov13`). The glitch that makes the last-read fault lands in a window of about eight cycles of the run, so a change to the BIST run's timing can lose it.
-- The mutants check passes at the slice with 26 of 30 (at least 85%) and 18 of 20 control mutants (at least 70%) on the bench of 3ac99b5, merged as 449adf2 (runs `so_slice_mut13` and the full sign-off run `so_slice_5c`), from 17 of 20 on the benches of de9bbed and 7968e2e (`so_slice_mut12`, `so_slice_mut12b`). Three former survivors are caught by later tests. The longpacket run times the lone walk that frees the 1,024-cell packet and fails above 3.25 cycles a cell (the plan's Link banks section gives about three; the run measures 3,068 cycles for 1,024 cells), which catches the walk's chain term stuck at 1 (qm_drop_walk request_hold). The ordering run dequeues a packet whose link words wait in the write buffer behind a second queue's dequeues in the same bank, which catches a rewrite merged beside its buffered word instead of replacing it (qm_write_buffer, bank 1, slot 4). Since 3ac99b5 the ordering run also reuses delivered cells while their old link words still wait in a write buffer: three holder queues keep the bank read in every cycle, each chain cell goes out, comes back after the reuse distance and is appended again as a middle cell of another packet, and that queue's next dequeue reads its word, so that a merge into any of the twelve entries is tested in every lane. It catches bank 1's slot 8 merge stuck off (qm_write_buffer, mutant 99), whose two copies of one word make a later lookup return their OR. The step takes the bank's lowest cells, which this design's free list returns first; the interface leaves that order open, and under another order the step fails on its own holder check instead of passing untested. The slot 4 catch depends on the buffer's position when its step starts, and the banks run's chase phase catches the write buffer's slot_address[11] stuck at 0 only through its exact timing, so a change to earlier traffic in those runs can lose a catch without a test failing. Six survivors change no output that the specification defines, by reading of the RTL (not proved): the sweep's compare_entry reset value (read only together with compare_valid, which the same reset clears), the drop walk's word_valid reset (it takes 0 on the second reset edge, and the core reset holds a slice for more than two edges), the table clear's running flag stuck at 1 (it only gates the sweep, which finds every queue empty during the clear), the sweep clear of head update store entry 109 (the entry keeps the word that the sweep has just written to the head table), and the class gate's reset term of queues 91 and 113 (the class is read only for an occupied queue, and the enqueue that fills a queue writes its class on the same edge).
+- The mutants check passes at the slice with 27 of 30 (at least 85%) and 18 of 20 control mutants (at least 70%) on the mended RTL and the bench of fa1a84b (run `rtl_slice_mut11`); the mended RTL changed the draw, so mutant numbers differ from earlier runs. Two steps of the aging run were added for survivors of the mended RTL. The walk re-check step holds four walks per slice on heads that were expired while a write buffer stays at its threshold, raises the class limit before their first read, and requires every walk to post its head and unlock, with both packets of each queue delivered; it catches the drop walk's age term inverted in context 3 (cells_phase). The stale word step lets a walk follow a 24-cell chain of reused cells whose new link words still wait in the write buffer over older words with other successors; it catches bank 0's walk-address compare stuck at 0 in slot 11, and a scratch copy of the RTL with that fault in each of the twelve slots was caught in all twelve. Its walk leads the appends by two or three cells, so a change to the run's earlier timing can make it stop testing the stale word without failing. The ordering run's reuse step takes the lowest cells of the lane's bank, and the traffic before it passes over that bank, since the allocator now gives a bank one pointer in four; at the end of the step 2 to 4 cells are left in each holder queue (2, 2 and 3 on lanes 2 and 6). The longpacket run times the lone walk that frees the 1,024-cell packet and fails above 3.25 cycles a cell; with the read-ahead the walk takes 2,045 cycles (3,068 before), so the check no longer tells a walk of two cycles a cell from one of three. Three survivors change no output that the specification defines, by reading of the RTL (not proved): the sweep's compare_entry reset value (read only together with compare_valid, which the same reset clears), the table clear's running flag stuck at 1 (it only gates the sweep, which finds every queue empty during the clear), and the sweep clear of head update store entry 109 (the entry keeps the word that the sweep has just written to the head table); so do the two control survivors, the class gate's reset term of queues 91 and 113 (the class is read only for an occupied queue, and the enqueue that fills a queue writes its class on the same edge).
 - `runs/signoff.csv` holds the figures of `so_slice_5` for the slice (the same as `so_slice_5b`) and of `so_top_8b` for the top.
-- The twelve bench runs take 41,562 core cycles together on the bench of 449adf2, and 38.2 s when sign-off runs them one at a time (`signoff run signoff/qm_top.toml --only lock,design,bench -j 1`, run `bench_j1b`, beside an 8-thread flow stage and a 4-job sign-off run, with no note on the runs' time). The bench of 78e230c (41,369 cycles) took 34.6 s in the same way beside an 8-thread flow stage (run `bench_j1`). Sign-off runs the twelve side by side unless told otherwise, and then they slow each other: the same benches read 41 to 45 s (44.2 s in `so_top_mut12b` and 44 s in `so_slice_5b`), so the 40 s is met when each run's own time is measured, and not when four or more share the machine. The cycles came down from 43,198 on 01731b4. Seven runs write their register setup during the power-up table clear, the sweep run stops its live enqueues when its window closes, the BIST run polls back to back, several runs read their registers and counters while the queues drain or a table clear runs, a cell check ends once every cell is back, and the aging run lowers the limits of its held packets to 2 ticks and reads each class's counters as its queues empty (commits b945ed3 to f25e4c0, 86da05d and 7968e2e). The longpacket and ordering checks of 2fe46ba add 75 cycles and the ordering run's reuse step of 3ac99b5 adds 193. The three marches of the BIST run take 15,390 of the cycles and each is needed: a fail flag is valid only once BIST_STATUS.done is 1, a core reset clears the results, and every drop of mbist_mode clears the fail flags, so a march carries one injected fault and is judged at its end (the last-read fault, the solid-background fault and the clean march). A shorter warm-up of the shallow run lost the catch of a drop walk mutant at the top, and was taken back.
+- The twelve bench runs take 46,995 core cycles together on the bench of fa1a84b, and sign-off reports 29.7 s of simulation for them (run `rtl_top_b11`, beside an 8-thread flow stage and other runs). The checks of the slice mends added about 5,600 cycles: the free pointer stream after a core reset and the held class and walk steps of the shallow run, and the twelve flows requested in turn in the banks run; the aging run's walk re-check and stale word steps add 173 and 518, and the ordering run grew from 903 to 1,090 cycles under the new allocation order. Before them the twelve runs took 41,562 cycles on the bench of 449adf2 and 38.2 s when sign-off ran them one at a time (`bench_j1b`); the cycles came down from 43,198 on 01731b4 (commits b945ed3 to f25e4c0, 86da05d and 7968e2e). The three marches of the BIST run take 15,390 of the cycles and each is needed: a fail flag is valid only once BIST_STATUS.done is 1, a core reset clears the results, and every drop of mbist_mode clears the fail flags, so a march carries one injected fault and is judged at its end (the last-read fault, the solid-background fault and the clean march). A shorter warm-up of the shallow run lost the catch of a drop walk mutant at the top, and was taken back.
 - The scan check (every chain of both levels shifted through the routed netlists of `slice_route_6` and `top_route_8`, and again for the slice of `slice_route_9`) and the four-state check (no unknown control output after reset, on the RTL) pass.
 - `top_route_9` rebuilt the top on `slice_route_6` with the new views and the flow changes above. It routed clean and ran both routed passes, but the second pass's database was lost when the pass stopped on its own script, which had been changed on disk while it ran, and make deleted the failed target. Its routed extraction showed a clock branch 150 ps late at FF behind a detoured repeater wire, so the core_rst_n inputs of the reset stretch registers missed hold in shift mode by up to 142 ps. The first pass split that wire, timed it on estimates and left the miss (-126.2 ps after its route), and the second pass ended its repair at -12.4 ps. The clock tree stage had already left 13 tree nets over its 150 um cap there; it now repeats its long-wire repair until none is left (commit 9bc1a97, `top_cts_3`: WNS +44.9 ps after that stage against +16.4 ps), but no routed run has used it yet.
 - A top trial on the clocked views of `slice_route_9` (`top_gr_10`, 4 threads) stopped in the global route stage's repair: the router, routing a net that the repair had just changed, ended the stage with GRT-0183 (a heap underflow in its 3D maze route) on a net running round a slice, and three ways round it inside the router failed too. The repair now reads the first route's parasitics back from SPEF over placement estimates and never calls the router (commit 67fc6ef). The trial then found 556 slew violations, inserted 542 buffers and 1,025 hold buffers, and ended the stage at -39.6 ps (TNS -120.9 ps) without overflow, where a repair on placement estimates alone found nothing and ended at -51.7 ps. The clock tree stage's four rounds left one tree net over 150 um, and the port registers spread 78 ps on global route parasitics (964.8 to 1043.2 ps). The trial was not routed in detail.
