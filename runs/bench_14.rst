@@ -13,7 +13,7 @@ Run                          Result                                           Ch
 ``rtl_slice_b11``            design 14 of 14, bench 15 of 15                  lock,design,bench
                                                                               (qm_slice)
 ``rtl_slice_mut11``          27 of 30 caught, 18 of 20 control                mutants (qm_slice)
-``rtl_top_mut11``            see below                                        mutants (qm_top)
+``rtl_top_mut11``            28 of 30 caught, 18 of 20 control                mutants (qm_top)
 ``rtl_slice_cov11``          99.1% of lines, 99.0% of branches                coverage (qm_slice)
 ``rtl_top_cov11``            99.4% of lines, 99.4% of branches                coverage (qm_top)
 ============================ ================================================ ==================
@@ -30,7 +30,11 @@ Run                          Result                                           Ch
 The slice's survivors are the sweep's compare_entry reset value, the table
 clear's running flag stuck at 1 and the sweep clear of head update store
 entry 109, and the control survivors are the class gate's reset term of
-queues 91 and 113, all argued in the README. Seeds 2 to 5 of the shallow
+queues 91 and 113, all argued in the README. At the top the survivors are
+the BIST sequencer's count reset bit 9 and the table clear address bit 3 of
+u_slice_5, and the control survivors the drop walk's read-ahead condition
+stuck at 1 (link slots only) and head update store entry 43 of u_slice_5
+deaf to the walk's post, which is observable and has no check yet. Seeds 2 to 5 of the shallow
 run and of the banks run with a 20,000-cycle twelve-flow window
 (``+long_window=20000``) also pass, run from a debug build of the same RTL.
 Not run on this commit: gate-level simulation and every layout check,
