@@ -8,7 +8,7 @@ slice, the egress scheduler and buffer read across the ``enq_``, ``deq_``,
 (``pipeline.m``) steps the slice pipeline of the Thunersee-QM slice chapter
 one clock edge at a time, with both tables, the link words, the per-queue
 state, the head update store, the write buffers, the free list, the age
-sweep and one drop walk context. Both check cell ownership, the data and
+sweep, one drop walk context and the waiting walk start. Both check cell ownership, the data and
 order of every delivered cell, and that the slice cannot hang.
 
 The rules that the models forced are listed under Rules, and the slice RTL
@@ -103,15 +103,19 @@ The pipeline model has two queues and four cells in two link banks of two
 cells each. One rule fires per clock edge and computes every register from
 the state before the edge, so the model follows the edge tables of the
 slice chapter: dequeue edges 1 to 4, enqueue edges 1, R, R + 1 and R + 2,
-and sweep edges S - 1 to S + 3. The walk context asks for its link read in
-every cycle in which it holds neither a read nor a word, starting in the
+sweep edges S - 1 to S + 3 and walk edges K to K + 4. A walk starts in the
+head phase at the head that the sweep found expired. The walk context asks
+for a link read in every cycle in which it holds no read, starting in the
 cycle after the walk start. Its word is registered one edge after the
 grant, it decides on the word in the next cycle, and it frees, posts or
-clears one edge after the decision. The inputs of each cycle are free
-within the limits below: an enqueue to either queue, a dequeue request for
-either queue, a request for a queue outside the model that takes the
-head-table read slot from the sweep, the result of the age compare, and
-what the walk does with the word it holds.
+clears one edge after the decision. While it decides on a word whose
+successor is not null, it already asks for the successor's word, and the
+word is registered only if the decision moves the walk to the successor. A
+walk that frees cells therefore decides in every second cycle. The inputs
+of each cycle are free within the limits below: an enqueue to either queue,
+a dequeue request for either queue, a request for a queue outside the model
+that takes the head-table read slot from the sweep, the result of the age
+compare, and what the walk does with the word it holds.
 
 ========================= ============= ========================================================
 Item                      Design        Model
@@ -123,6 +127,7 @@ write buffer per bank     12            3, with the same room check
 walk read threshold       below 7       below 2 entries in bank 0, below 1 in bank 1
 walk read patience        16th slot     2nd free slot
 drop walk contexts        4             1, which can keep its word for up to 3 cycles
+waiting walk starts       1             1
 walk free ports           2             1
 reuse delay line          16            1 stage, since ingress can hold a pointer for any time
 sweep candidate           rescanned     held until its read slot, then checked again
@@ -162,15 +167,35 @@ state of that cycle. The model has one context, and the other contexts are
 represented by letting it keep its word for up to three cycles in a row.
 That is the longest wait for the port among four contexts, which take it in
 turn. A word that sends the walk to read its cell again is never kept,
-because that decision needs no port.
+because that decision needs no port. A read of the successor that the
+context asked for while it kept its word is dropped, and the context asks
+again after the decision.
 
-In the head phase the age compare of the new head is drawn whenever its
-word shows SOP. An expired head is then freed as a word of the cells phase,
-as the design does while the sweep is enabled, so one walk can drop several
-packets in turn. Next to the walk context the model keeps whether the walk
-has freed part of a packet that it has not reported yet, and it checks that
-every dropped packet is reported once, at the free of its EOP cell or at
-the free that empties the queue.
+The walk does not decide while its queue holds exactly one cell and the
+enqueue holds a descriptor of that queue at its commit stage, whether that
+descriptor commits in the cycle, waits for buffer room or is refused. It
+decides in a later cycle from the queue state of that cycle, when the
+append has made two cells or the descriptor has left. The enqueue never
+waits for a walk. The model takes the one-cell condition from the
+occupancy of the cycle, which the per-context flag of the design follows.
+
+When the context is busy, the sweep puts one more start into the waiting
+start register and locks its queue. The waiting start takes the context on
+the edge after the one that ends the walk, in the head phase at the head
+that it locked, and the sweep starts a walk only while the context or the
+register is free. With two queues the model reaches a walk of each queue,
+one running and one waiting.
+
+Every walk starts in the head phase, so its first decision is on the word
+of the head that the sweep found expired, and the age compare is drawn
+again for it. The walk then either frees that packet or posts the same head
+and unlocks the queue. In the head phase the age compare of the head is
+drawn whenever its word shows SOP. An expired head is then freed as a word
+of the cells phase, as the design does while the sweep is enabled, so one
+walk can drop several packets in turn. Next to the walk context the model
+keeps whether the walk has freed part of a packet that it has not reported
+yet, and it checks that every dropped packet is reported once, at the free
+of its EOP cell or at the free that empties the queue.
 
 The buffers follow the merge rule of the design. A write to an address that
 waits in a newer entry replaces that entry's word, and a write to the
@@ -215,9 +240,12 @@ next pointer and head write                 the dequeue follows and writes the r
                                             successor
 tail                                        each linked enqueue writes after the reference
                                             tail
-walk start and frees                        a walk starts at the SOP head of an occupied,
-                                            unlocked queue and frees the reference head,
-                                            with its SOP and EOP
+walk start and frees                        a walk starts, or waits, at the SOP head of an
+                                            occupied, unlocked queue, a waiting start
+                                            still finds its head when it takes the
+                                            context, and the walk frees the reference
+                                            head, with its SOP and EOP, and goes on to
+                                            the reference successor
 walk post                                   the new head and its successor match the
                                             reference
 drop report                                 every packet that a walk frees, whole or up to
@@ -230,8 +258,9 @@ ports                                       write buffer overflow, two head-tabl
                                             on one edge, two store posts to one queue on
                                             one edge, a cell freed twice, a pointer beyond
                                             the free depth
-lock and discard                            a queue is locked exactly while a walk holds
-                                            it, and a queue in discard state is empty
+lock and discard                            a queue is locked exactly while the walk or
+                                            the waiting start holds it, and a queue in
+                                            discard state is empty
 progress                                    while the inputs are idle, at most 10 cycles
                                             pass without progress unless the slice is at
                                             rest
@@ -240,118 +269,146 @@ progress                                    while the inputs are idle, at most 1
 Results
 -------
 
-Both models pass. In the pipeline model the enqueue stalls for the walk
-only on a queue of one cell, a walk decision can wait for its ports, a walk in the head phase goes on through
-expired packets and reports each drop at its EOP, a waiting walk read is
-owed a slot after a run of drains, and the allocator takes the banks in
-turn. The run found no counterexample, so it adds no bench case.
+Both models pass. In the pipeline model a walk starts in the head phase,
+reads one cell ahead, yields to a pending enqueue on a queue of one cell
+and can have one start waiting while its context is busy. Its decisions
+can wait for their ports, a walk in the head phase goes on through expired
+packets and reports each drop at its EOP, a waiting walk read is owed a
+slot after a run of drains, and the allocator takes the banks in turn. The
+run found no counterexample, so it adds no bench case.
 
 ======== ============================================= ========== =========== ======== ======
 Model    Configuration                                 States     Rules fired Time (s) Result
 ======== ============================================= ========== =========== ======== ======
-messages 2 queues, 3 cells, credits 2, 1 and 2         4,038,516  21,814,769  84       pass
-pipeline 2 queues, 4 cells, 12 cycles from 5 starts    7,035,015  14,129,475  137      pass
-pipeline the same, with no enqueue stall for the walk  97,006     179,163     6        fail
-pipeline the same, with the stall only on two or more  96,672     179,163     6        fail
-         cells
+messages 2 queues, 3 cells, credits 2, 1 and 2         4,038,516  21,814,769  86       pass
+pipeline 2 queues, 4 cells, 12 cycles from 5 starts    8,294,713  17,523,187  180      pass
+pipeline the same, with no yield of the walk           33,929     59,181      3        fail
+pipeline the same, yielding on two or more cells       33,929     59,181      2        fail
+         instead of one
+pipeline the same, yielding only when the walk would   118,652    232,325     8        fail
+         post, not when it would free
 ======== ============================================= ========== =========== ======== ======
 
 The two passes come from one run of ``make model`` with four threads on a
-shared machine with a load of about 9, and the translation and compile of
-both models took another 93 seconds. A second run of the pipeline model
-gave 7,041,986 states in 134 seconds.
+shared machine with a load of about 12, which took 266 seconds in all with
+both verifiers already built. The translation and compile of the pipeline
+model take about 90 seconds more. Two earlier runs of the same state space
+gave 8,301,987 states in 171 seconds and 8,301,888 states in 176 seconds.
 
-The two failing rows test rule 5 below. They were run with one thread, and
-both report ``dequeue delivered a cell out of order`` eight cycles after
-warm-up 1. Queue 1 holds a single-cell packet, and the walk frees its cell
-in the cycle in which an enqueue to queue 1 commits. The enqueue sees one
-cell, so it rewrites the freed cell's word as the old tail and posts its
-own cell as the second. That post lands on the edge of the walk's clear and
-outlives it, the head table still names the freed cell, and the next
-dequeue of queue 1 delivers the freed cell instead of the new one.
+The three failing rows test rule 5 below, with one thread. In each of them
+the walk may decide on a queue of one cell in the cycle in which the
+enqueue commits to it. The first two report ``two store posts to one queue
+on one edge`` seven cycles after warm-up 1. Queue 1 holds a single-cell
+packet whose head the sweep found expired, and the walk that starts there
+finds the head no longer expired, so it posts that head without a
+successor. An enqueue of queue 1 commits in the same cycle, sees one cell
+and posts its cell as the second, and both posts reach the store on one
+edge. The third row keeps the yield for a post, so the walk frees the cell
+instead. It reports ``dequeue delivered a cell out of order`` eight cycles
+after warm-up 1. The enqueue rewrites the freed cell's word as the old tail
+and posts its own cell as the second. That post lands on the edge of the
+walk's clear and outlives it, the head table still names the freed cell,
+and the next dequeue of queue 1 delivers the freed cell instead of the new
+one.
 
 Each rule of the slice chapter below was also removed from the model in
 turn, with one thread. Each removal gives a counterexample, so none of them
 can be dropped. The figures are the states explored until the error and the
-time of the verifier:
+time of the verifier. Without the check that a walk goes on to the
+reference successor, the removal of the cells-phase read-again passes
+(9,084,977 states), because the wrong free shows only at the walk's next
+read, after the bound.
 
 ================================================== ================================================== ========= ========
 Rule removed                                       Check that fails                                   States    Time (s)
 ================================================== ================================================== ========= ========
 tail bypass                                        enqueue linked after an untrusted tail word, in    1         0
                                                    warm-up 1
-``same`` in the enqueue cases                      dequeue followed a wrong next pointer              51,369    3
-write-buffer bypass of the dequeue read            dequeue used an unwritten link word                18,043    1
-visit cancel for a dequeue read on S - 2 or S - 1  drop walk started on a stale head                  17,127    1
+``same`` in the enqueue cases                      dequeue followed a wrong next pointer              63,388    5
+write-buffer bypass of the dequeue read            dequeue used an unwritten link word                21,537    1
+visit cancel for a dequeue read on S - 2 or S - 1  drop walk started on a stale head                  20,405    1
 walk-start cancel for a dequeue read on S + 1 to   drop walk started on an empty queue                858       0
 S + 3
-drain clear kept for a post on S + 1 or S + 2      dequeue followed an untrusted next pointer         1,167,217 86
-walk reads again on a null successor (cells phase) drop walk read an unwritten link word              287,689   21
-walk reads again on a null successor (head phase)  drop walk posted a wrong next head                 4,942,706 364
-enqueue stall for the walk on a queue of one cell  dequeue delivered a cell out of order              97,006    6
-the same, with the walk never keeping its word     dequeue delivered a cell out of order              80,580    5
-drop report when the queue empties mid-packet      drop walk ended before it reported its packet      1,195     0
-drop report at EOP, made at the post instead       drop walk freed a cell outside one dropped packet  19,261    1
-rule 2 below                                       sweep judged an untrusted head word                178,571   12
-rule 3 below                                       dequeue delivered a cell out of order              3,262,701 230
+drain clear kept for a post on S + 1 or S + 2      dequeue followed an untrusted next pointer         1,472,301 120
+walk reads again on a null successor (cells phase) drop walk went on to a wrong successor             840,854   61
+walk reads again on a null successor (head phase)  drop walk posted a wrong next head                 14,361    1
+walk yield to a pending enqueue on a queue of one  two store posts to one queue on one edge           33,929    3
+cell
+the same, kept only for a post                     dequeue delivered a cell out of order              118,652   8
+drop report when the queue empties mid-packet      drop walk ended before it reported its packet      1,256     0
+drop report at EOP, made at the post instead       drop walk ended before it reported its packet      8,478     1
+rule 2 below                                       sweep judged an untrusted head word                224,978   18
+rule 3 below                                       dequeue delivered a cell out of order              3,936,814 321
 ================================================== ================================================== ========= ========
 
-The variants below pass, with four threads. The first two show a gap of
-the model, which is explained under What the models leave out. The
-threshold, patience and merge rows show that at this size no check depends
-on the exact threshold, on the patience or on the merge rule. The last row
-is a stall wider than rule 5, which passes as well.
+The variants below pass. The yield that waits only for a descriptor that
+commits in the cycle, rather than for every descriptor at the commit stage,
+was run with one thread on this model before the check of the walk's
+successor was added, and gave 9,078,958 states in 769 seconds. At this size
+no check depends on the difference, which the design needs only because the
+commit is known too late for the walk's decision.
+
+The other variants were run with four threads on the model before the
+walks read ahead, yielded to the enqueue and started in the head phase, and
+have not been run again. The first two show a gap of the model, which is
+explained under What the models leave out. The threshold, patience and
+merge rows show that no check depended on the exact threshold, on the
+patience or on the merge rule at this size.
 
 ======================================================== ========== ==================
 Variant                                                  States     Result
 ======================================================== ========== ==================
-walk read without the wait on a buffered write of its    7,137,098  pass
+the walk yields only to a descriptor that commits        9,078,958  pass
+walk read without the wait on a buffered write of its    7,137,098  pass, not rerun
 address
-the same with threshold 4 in both banks, so the count    7,083,925  pass
+the same with threshold 4 in both banks, so the count    7,083,925  pass, not rerun
 never holds a walk read back
-walk read only from an empty buffer (threshold 1 in      7,014,775  pass
+walk read only from an empty buffer (threshold 1 in      7,014,775  pass, not rerun
 both banks)
-threshold 2 in both banks                                7,055,274  pass
-threshold 3 in both banks                                7,035,305  pass
-threshold 4 in both banks                                7,055,122  pass
-no patience, so a walk read waits while the count is at  7,069,432  pass
+threshold 2 in both banks                                7,055,274  pass, not rerun
+threshold 3 in both banks                                7,035,305  pass, not rerun
+threshold 4 in both banks                                7,055,122  pass, not rerun
+no patience, so a walk read waits while the count is at  7,069,432  pass, not rerun
 the threshold
-a write to the address of the oldest entry replaces it   7,063,472  pass
-enqueue stall whenever the walk holds a word of the      7,061,020  pass
-queue, whatever its occupancy
+a write to the address of the oldest entry replaces it   7,063,472  pass, not rerun
 ======================================================== ========== ==================
 
-To show that the new cases are reached, each event below was made an error
-in turn and run with one thread. Every one of them is found, after the
-number of states given:
+The pipeline model counts the events below with ``cover`` statements.
+Rumur reports a cover that is never hit as an error, so ``make model``
+fails unless every one of them is reached, and the log lists how often
+each was hit. The counts come from the passing run above and vary slightly
+between runs with four threads.
 
-=========================================================== ==========
-Event                                                       States
-=========================================================== ==========
-a walk read is granted ahead of a buffered write (bank 0)   10,718
-a walk read waits for its address to leave the buffer       28,427
-a walk read waits because the buffer of bank 0 holds 2      1,287,159
-entries
-an owed walk read is granted past the threshold             2,658,318
-one address is held twice in a buffer                       178,497
-the enqueue stalls for the walk on a queue of one cell      11,722
-the enqueue still stalls after the walk has kept its word   282,095
-for three cycles
-the walk frees or posts on its queue of two or more cells   83,587
-on the edge on which the enqueue commits to that queue
-the walk posts a new head on the edge on which the enqueue  420,502
-commits to that queue
-the enqueue commits to the walk's queue while the walk      83,588
-keeps its word
-the enqueue commits while the walk decides on another queue 11,586
-the walk keeps its word                                     1,076
-a walk in the head phase frees an expired head and goes on  19,261
-a walk in the head phase frees an expired head that is the  4,940,868
-last cell of its queue, without EOP
-a walk empties its queue in the middle of a packet          1,195
-a walk frees and the enqueue refuses a cell on one edge     1,158,078
-both store ports post on one edge                           1,138,379
-=========================================================== ==========
+============================================================================ ==========
+Event                                                                        Times hit
+============================================================================ ==========
+One address is held twice in a buffer                                        26,410
+Walk yields to a descriptor that commits                                     168,834
+Walk keeps its word                                                          1,019,346
+Walk decides on a queue of two or more cells as the enqueue commits to it    72,342
+Enqueue commits to another queue as the walk decides                         332,748
+Walk frees an expired head in the head phase and goes on                     347,943
+Walk frees an expired head that is its queue's last cell, without EOP        140,577
+Walk empties its queue in the middle of a packet                             140,577
+Walk posts as the enqueue commits to its queue                               36,025
+Walk read waits for its address to leave the buffer                          313,220
+Walk read granted ahead of a buffered write                                  79,659
+Owed walk read granted past the threshold                                    989
+Walk keeps the successor's word that it read ahead                           170,295
+Walk drops the successor's word that it read ahead                           315,691
+Walk read waits for the buffer count                                         36,168
+Both store ports post on one edge                                            53,435
+Waiting start takes the context                                              13,541
+Start waits while the context is busy                                        126,817
+Walk frees and the enqueue refuses a cell on one edge                        138
+============================================================================ ==========
+
+Two more events of rule 5 are not reached, so the model has no cover for
+them. A walk does not meet a descriptor of its one-cell queue that waits
+for buffer room within the bound, and it never meets a refused one, since
+a queue in discard state is empty. The yield for a descriptor that does
+not commit is therefore not exercised, which matches the passing variant
+above.
 
 In the message model, each of the reset rules of the interface is needed
 in the same way. Ingress that grants its free credits when ``core_rst_n``
@@ -384,13 +441,14 @@ open.
    next_valid but not head_valid.
 4. A visit or a walk start is cancelled by every valid request of the queue
    in the windows of the slice chapter, whatever its code.
-5. The enqueue stalls in every cycle in which a walk context holds a word
-   of the commit's queue and that queue holds exactly one cell, whether the
-   walk decides in that cycle or keeps its word. With two or more cells the
-   walk neither frees the tail nor posts a second cell, so both commit on
-   one edge. A commit to another queue goes ahead, because the walks post
-   on their own store port and free on their own free-list ports. The walk
-   never waits for the enqueue.
+5. A walk context does not decide while its queue holds exactly one cell
+   and the enqueue holds a descriptor of that queue at its commit stage,
+   whether or not that descriptor commits in the cycle. It decides in a
+   later cycle from the queue state of that cycle. With two or more cells
+   the walk neither frees the tail nor posts a second cell, so both commit
+   on one edge. A commit to another queue goes ahead, because the walks
+   post on their own store port and free on their own free-list ports. The
+   enqueue never waits for a walk.
 6. A commit that refuses its cell (discard or broken queue) writes no link
    word, so it never stalls for buffer room.
 7. When both writes of one enqueue go to one bank, the own word enters the
@@ -400,10 +458,13 @@ open.
    cell. The cell's bitmap bit clears on its allocation edge, so no later
    allocation needs to pass over it.
 9. A walk context asks for its link read in every cycle in which it holds
-   neither a read nor a word, and a read that is not granted asks again in
-   the next cycle. A context that holds a word decides in the first cycle
-   in which it gets the ports that its decision needs, from the queue state
-   of that cycle. Reading the cell again needs no port.
+   no read, and a read that is not granted asks again in the next cycle.
+   While the context holds a word whose successor is not null, it asks for
+   the successor's word and keeps that read only if its decision in the
+   same cycle frees the cell without emptying the queue. A context that
+   holds a word decides in the first cycle in which it gets the ports that
+   its decision needs and rule 5 lets it, from the queue state of that
+   cycle. Reading the cell again needs no port.
 10. The drain clear of a visit is skipped whole when the enqueue posts to
     the queue on edge S + 1 or S + 2. The entry then still matches the
     head-table word, so nothing is lost.
@@ -457,9 +518,11 @@ The pipeline model has one walk context, and the others appear only as the
 cycles for which it keeps its word. It does not cover two walks on one
 edge, the two free ports and their order among the contexts of each half,
 the turn of the store port, or the choice among the contexts that ask to
-read one bank. The enqueue stall concerns only the context that holds the
-lock of the commit's queue, and the kept words cover the cycles in which
-that context waits for its ports.
+read one bank. The yield of rule 5 concerns only the context that holds the
+lock of the descriptor's queue, and the kept words cover the cycles in
+which that context waits for its ports. One start can wait, as in the
+design, but the model cannot show a waiting start that finds several
+contexts busy or a choice among free contexts.
 
 The wait of a walk read on a buffered write of its own address is modelled
 but not covered. A buffered rewrite leaves the cell's own word in the bank,

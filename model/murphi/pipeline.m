@@ -184,6 +184,13 @@ type
     valid: boolean;
     cell: cell_t;
     word: link_word_t;
+    keep: boolean;
+  end;
+
+  waiting_start_t: record
+    valid: boolean;
+    queue: queue_t;
+    cell: cell_t;
   end;
 
   walk_effect_t: record
@@ -239,6 +246,7 @@ type
     walk_read: walk_read_t;
     walk_word: walk_read_t;
     walk_held: 0..HOLD_LIMIT;
+    waiting: waiting_start_t;
     walk_refused: 0..WALK_PATIENCE-1;
     walk_effect: walk_effect_t;
 
@@ -366,10 +374,36 @@ begin
   return (b = 0 ? WALK_THRESHOLD : LOW_THRESHOLD);
 end;
 
--- A context asks for a link read whenever it holds no read and no word
+-- A context asks for a link read whenever it holds no read. While it holds
+-- a word with a successor it asks for the successor's word.
 function walk_requests(): boolean;
 begin
-  return slice.walk.active & !walk_in_flight();
+  if !slice.walk.active | slice.walk_read.valid then
+    return false;
+  end;
+  if !slice.walk_word.valid then
+    return true;
+  end;
+  return slice.walk_word.word.successor != slice.walk_word.cell;
+end;
+
+function walk_request_cell(): cell_t;
+begin
+  return (slice.walk_word.valid ? slice.walk_word.word.successor : slice.walk.cell);
+end;
+
+-- The walk leaves a queue of one cell alone while the enqueue holds a
+-- descriptor of that queue at its commit stage, whether it commits or not.
+function walk_yields(): boolean;
+begin
+  return slice.walk_word.valid & occupancy(slice.walk.queue) = 1
+    & slice.tail_read.valid & slice.tail_read.item.queue = slice.walk.queue;
+end;
+
+function locked_by_walk(q: queue_t): boolean;
+begin
+  return slice.walk.active & slice.walk.queue = q
+    | slice.waiting.valid & slice.waiting.queue = q;
 end;
 
 procedure clear_visit(var visit: visit_t);
@@ -426,6 +460,8 @@ begin
     end;
   end;
   if !found then
+    cover "one address is held twice in a buffer"
+      keep_oldest & buffer.count > 0 & buffer.entry[0].cell = c;
     if buffer.count = BUFFER_DEPTH then
       error "write buffer overflow";
     end;
@@ -483,7 +519,7 @@ function state_consistent(): boolean;
 begin
   return (forall c: cell_t do holders(c) = 1 end)
     & (forall q: queue_t do
-         slice.flags[q].locked = (slice.walk.active & slice.walk.queue = q)
+         slice.flags[q].locked = locked_by_walk(q)
          & (slice.flags[q].discard -> occupancy(q) = 0)
        end);
 end;
@@ -494,6 +530,7 @@ begin
     & !slice.commit.valid
     & !slice.request.valid & !slice.head_read.valid & !slice.head_write.valid
     & !slice.walk.active & !walk_in_flight() & !slice.walk_effect.valid
+    & !slice.waiting.valid
     & !slice.delay.valid
     & (forall b: bank_t do slice.buffer[b].count = 0 end);
 end;
@@ -520,7 +557,8 @@ end;
 -- SOP head may be expired. The sweep's result is drawn on edge S + 1 rather
 -- than S + 2, and also for an untrusted word, so that a walk start on it is
 -- caught. The walk may decide, decide with an expired SOP head in the head
--- phase, or hold its word as if another context had taken its port.
+-- phase, or hold its word as if another context had taken its port. While
+-- it yields to a pending enqueue it does none of these.
 
 function walk_reads_again(): boolean;
 var link: link_word_t;
@@ -537,7 +575,7 @@ function inputs_allowed(enq_choice: 0..2*QUEUE_COUNT; deq_choice: 0..QUEUE_COUNT
 var word: head_word_t;
 begin
   if walk_input != WalkDecides then
-    if !slice.walk_word.valid | walk_reads_again() then return false; end;
+    if !slice.walk_word.valid | walk_reads_again() | walk_yields() then return false; end;
   end;
   if walk_input = WalkExpired then
     if slice.walk.phase != HeadPhase then return false; end;
@@ -582,7 +620,7 @@ var own: link_word_t;
 var deq_delivers: boolean;
 var deq_read: boolean;
 var deq_read_bank: bank_t;
-var walk_block: boolean;
+var walk_moves: boolean;
 var walk_bank: array [bank_t] of boolean;
 var drained: array [bank_t] of boolean;
 var enq_commit: boolean;
@@ -683,9 +721,7 @@ begin
         end;
       end;
     end;
-    -- stay off a queue of one cell while the walk holds a word of it
-    walk_block := slice.walk_word.valid & slice.walk.queue = q & occupancy(q) = 1;
-    stall := walk_block | !room;
+    stall := !room;
     enq_commit := !stall;
   end;
 
@@ -740,8 +776,14 @@ begin
 
   undefine next.walk_effect;
   next.walk_effect.valid := false;
-  next.walk_word := slice.walk_read;
+  undefine next.walk_word;
+  next.walk_word.valid := false;
+  if slice.walk_read.valid & slice.walk_read.keep then
+    next.walk_word := slice.walk_read;
+    undefine next.walk_word.keep;
+  end;
   next.walk_held := 0;
+  walk_moves := false;
   if slice.walk_word.valid then
     wq := slice.walk.queue;
     c := slice.walk_word.cell;
@@ -754,16 +796,24 @@ begin
     -- cell again, which it asks for in the next cycle.
     walk_again := link.successor = c & occupancy(wq) > 1;
 
+    -- wait for a pending enqueue of a one-cell queue
+    if walk_yields() then
+      cover "walk yields to a descriptor that commits" enq_commit & enq_linked;
+      next.walk_word := slice.walk_word;
+      next.walk_held := slice.walk_held;
+
     -- keep the word for a later cycle
-    if !walk_again & walk_input = WalkHolds then
-      if slice.walk_read.valid then
-        error "drop walk read while it held a word";
-      end;
+    elsif !walk_again & walk_input = WalkHolds then
+      cover "walk keeps its word" true;
       next.walk_word := slice.walk_word;
       next.walk_held := slice.walk_held + 1;
 
     -- free the cell, or post the new head and unlock
     elsif !walk_again then
+      cover "walk decides on a queue of two or more cells as the enqueue commits to it"
+        enq_commit & enq_item.queue = wq & occupancy(wq) >= 2;
+      cover "enqueue commits to another queue as the walk decides"
+        enq_commit & enq_item.queue != wq;
       walk_commits := true;
       walk_frees := slice.walk.phase = CellsPhase | walk_input = WalkExpired;
       if slice.reference[wq].entry[0].cell != c
@@ -782,6 +832,12 @@ begin
           error "drop walk freed a cell outside one dropped packet";
         end;
         walk_reports := link.eop | occupancy(wq) = 1;
+        cover "walk frees an expired head in the head phase and goes on"
+          slice.walk.phase = HeadPhase & occupancy(wq) > 1;
+        cover "walk frees an expired head that is its queue's last cell, without EOP"
+          slice.walk.phase = HeadPhase & occupancy(wq) = 1 & !link.eop;
+        cover "walk empties its queue in the middle of a packet"
+          occupancy(wq) = 1 & !link.eop;
         pop_reference(next.reference[wq]);
         popped[1].valid := true;
         popped[1].cell := c;
@@ -801,6 +857,10 @@ begin
           undefine next.walk;
           next.walk.active := false;
         else
+          if link.successor != slice.reference[wq].entry[1].cell then
+            error "drop walk went on to a wrong successor";
+          end;
+          walk_moves := true;
           next.walk.cell := link.successor;
           next.walk.unreported := !walk_reports;
           if link.eop then
@@ -818,6 +878,8 @@ begin
         next.walk_effect.frees := false;
         next.walk_effect.post := true;
         next.walk_effect.clears := false;
+        cover "walk posts as the enqueue commits to its queue"
+          enq_commit & enq_item.queue = wq;
         next.walk_effect.word.head := c;
         next.walk_effect.word.head_sop := link.sop;
         next.walk_effect.word.head_eop := link.eop;
@@ -898,16 +960,27 @@ begin
     walk_bank[bank] := false;
   end;
   if walk_requests() then
-    c := slice.walk.cell;
+    c := walk_request_cell();
     b := bank_of(c);
+    cover "walk read waits for its address to leave the buffer"
+      !(deq_read & deq_read_bank = b) & buffer_holds(b, c);
     if !(deq_read & deq_read_bank = b) & !buffer_holds(b, c) then
       if slice.buffer[b].count < walk_threshold(b) | slice.walk_refused = WALK_PATIENCE - 1 then
+        cover "walk read granted ahead of a buffered write" slice.buffer[b].count > 0;
+        cover "owed walk read granted past the threshold"
+          slice.buffer[b].count >= walk_threshold(b);
+        cover "walk keeps the successor's word that it read ahead"
+          slice.walk_word.valid & walk_moves;
+        cover "walk drops the successor's word that it read ahead"
+          slice.walk_word.valid & !walk_moves;
         walk_bank[b] := true;
         next.walk_read.valid := true;
         next.walk_read.cell := c;
         next.walk_read.word := slice.link[c];
+        next.walk_read.keep := !slice.walk_word.valid | walk_moves;
         next.walk_refused := 0;
       else
+        cover "walk read waits for the buffer count" true;
         next.walk_refused := slice.walk_refused + 1;
       end;
     end;
@@ -1005,6 +1078,9 @@ begin
      & slice.commit.item.queue = slice.walk_effect.queue then
     error "two store posts to one queue on one edge";
   end;
+  cover "both store ports post on one edge"
+    slice.commit.valid & slice.commit.post != NoPost
+    & slice.walk_effect.valid & slice.walk_effect.post;
   if slice.commit.valid & slice.commit.post != NoPost then
     item := slice.commit.item;
     if slice.commit.post = FirstCell then
@@ -1034,13 +1110,30 @@ begin
 
   ---- Age sweep: read slot, overlay, compare, walk start
 
+  -- hand the waiting start to the context once it is free
+  if slice.waiting.valid & !slice.walk.active then
+    cover "waiting start takes the context" true;
+    q := slice.waiting.queue;
+    if !slice.flags[q].locked | occupancy(q) = 0
+       | slice.reference[q].entry[0].cell != slice.waiting.cell then
+      error "waiting walk start lost its head";
+    end;
+    next.walk.active := true;
+    next.walk.queue := q;
+    next.walk.cell := slice.waiting.cell;
+    next.walk.phase := HeadPhase;
+    next.walk.unreported := false;
+    undefine next.waiting;
+    next.waiting.valid := false;
+  end;
+
   -- walk start and drain clear, edge S + 3
   if slice.visit_compare.valid then
     q := slice.visit_compare.queue;
     word := slice.visit_compare.word;
     if slice.visit_compare.expired & !slice.visit_compare.cancel_walk
        & !(slice.request.valid & slice.request.queue = q)
-       & !slice.walk.active then
+       & (!slice.waiting.valid | !slice.walk.active) then
       if isundefined(word.head_sop) | isundefined(word.head) then
         error "sweep judged an untrusted head word";
       end;
@@ -1056,11 +1149,20 @@ begin
           error "drop walk started on a locked queue";
         end;
         next.flags[q].locked := true;
-        next.walk.active := true;
-        next.walk.queue := q;
-        next.walk.cell := word.head;
-        next.walk.phase := CellsPhase;
-        next.walk.unreported := false;
+
+        -- start in the head phase, or wait for the busy context
+        if !slice.waiting.valid & !slice.walk.active then
+          next.walk.active := true;
+          next.walk.queue := q;
+          next.walk.cell := word.head;
+          next.walk.phase := HeadPhase;
+          next.walk.unreported := false;
+        else
+          cover "start waits while the context is busy" true;
+          next.waiting.valid := true;
+          next.waiting.queue := q;
+          next.waiting.cell := word.head;
+        end;
       end;
     end;
   end;
@@ -1139,6 +1241,9 @@ begin
   if slice.walk_effect.valid & slice.walk_effect.frees then
     release_bit(next.bitmap, slice.walk_effect.cell);
   end;
+  cover "walk frees and the enqueue refuses a cell on one edge"
+    slice.walk_effect.valid & slice.walk_effect.frees
+    & slice.commit.valid & !slice.commit.linked;
   if slice.commit.valid & !slice.commit.linked then
     release_bit(next.bitmap, slice.commit.item.cell);
   end;
@@ -1351,6 +1456,8 @@ begin
   slice.walk_read.valid := false;
   slice.walk_word.valid := false;
   slice.walk_held := 0;
+  undefine slice.waiting;
+  slice.waiting.valid := false;
   slice.walk_refused := 0;
   slice.walk_effect.valid := false;
 
@@ -1471,9 +1578,9 @@ invariant "every cell has exactly one holder"
     holders(c) = 1
   end;
 
-invariant "the lock is held by the walk"
+invariant "the lock is held by the walk or the waiting start"
   forall q: queue_t do
-    slice.flags[q].locked = (slice.walk.active & slice.walk.queue = q)
+    slice.flags[q].locked = locked_by_walk(q)
   end;
 
 invariant "a queue in discard state is empty"
