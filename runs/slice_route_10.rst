@@ -74,7 +74,21 @@ At a growth allowance of 1.078 the core was 198.07 x 132.03 um, and the
 clock tree stage left 52.9%, above the outline check's 52.5%: the mended
 slice adds more hold buffers (1,911 against 1,646) and repair than the
 allowance held. The run was stopped in its global route repair, and the
-allowance is now 1.100.
+allowance is now 1.100, which gives a core of 199.69 x 133.11 um.
+
+The run that stands was started from synthesis at commit 78b9761 (the free
+ports taken in turn), at 8 threads:
+
+.. code-block:: text
+
+   qm_slice floorplan: cells 10754 um2, 12672 flops, macros 1966 um2, core 199.69 x 133.11 um
+   qm_slice place: cells 75182, flops 12672, utilization 49.1%, SLVT 1.1%, WNS -5.2 ps, TNS -28.1 ps
+   qm_slice cts: reordered 12079 flops in 8 runs over 1987 leaf groups: links between leaves 8670 before, 1993 after; 21439 um of chain before, 37517 um after
+
+Its clock tree stage was still repairing hold when the work of this change
+was landed, so the utilization after the clock tree, global and detailed
+routing, the routed repair, the views, the slice's sign-off and a top on
+its views are still to come.
 
 The first clock tree stage of this RTL stopped with signal 11 in the
 resizer's repair_design, on a driver that the scan chain order had
