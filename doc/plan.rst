@@ -176,13 +176,16 @@ Growth       Core              Core area        Utilization
 1.078        193.64 x 129.06   24,991 um2       51.8% after the clock tree stage,
                                                 51.9% after global routing
                                                 (``slice_route_9``, chains by leaf)
+1.078        198.07 x 132.03   26,151 um2       52.9% after the clock tree stage
+                                                (``slice_route_10``, mended RTL)
+1.100        199.69 x 133.11   26,581 um2       49.1% placed (``slice_route_10``)
 ============ ================= ================ =====================================
 
-The flow uses the growth of 1.078 with the chains ordered by leaf: a core of
-193.64 x 129.06 um and a die of 195.80 x 131.22 um (25,693 um2), 3:2 within
-0.1%. The routed slice of ``slice_route_9`` was not yet finished when this
-was written; the signed-off figures of the slice still come from
-``slice_route_6`` with its die of 197.42 x 132.30 um.
+The flow uses the growth of 1.100 for the mended RTL, whose clock tree
+stage adds more hold buffers than the RTL of ``slice_route_9`` (1,911
+against 1,646 at 1.078): a core of 199.69 x 133.11 um and a die of
+201.85 x 135.27 um. The signed-off slice of ``slice_route_9``, of the RTL
+before the mends, has a die of 195.80 x 131.22 um (25,693 um2).
 
 The placed slice fills less than the 52% because the flow removes the
 buffers that synthesis inserts and the growth allowance is used only
