@@ -57,7 +57,7 @@ The bench passes all twelve runs at both levels, coverage and mutants pass at bo
 
 ## RTL freeze
 
-The RTL of both levels is frozen from commit 1fd70ad. The top's RTL has not changed since b97a09a. The slice's RTL changed in the merge of the mends (see Status and `runs/slice_route_10.rst`), for faults that the bench's free pointer, held class, walk and twelve-flow checks show, after 4541bc6. A later RTL change needs a reason from a report, a review or a failing test. The slice's signed-off outline is 195.80 x 131.22 um (25,693 um2), which the routed slice of `slice_route_9` fills to 51.86%. The top's floorplan on that slice's views (commit d370631) is 833.33 x 333.45 um (277,874 um2); the released top of `top_route_8b` is 839.81 x 335.88 um (282,075 um2).
+The RTL of both levels is frozen from commit 1fd70ad. The top's RTL has not changed since b97a09a. The slice's RTL changed in the merge of the mends (see Status and `runs/slice_route_10.rst`), for faults that the bench's free pointer, held class, walk and twelve-flow checks show, after 4541bc6. A later RTL change needs a reason from a report, a review or a failing test. The slice's signed-off outline is 195.80 x 131.22 um (25,693 um2), which the routed slice of `slice_route_9` fills to 51.86%; the mended slice is floorplanned at 201.85 x 135.27 um (growth allowance 1.100, `slice_route_10`), and the top will grow with it. The top's floorplan on that slice's views (commit d370631) is 833.33 x 333.45 um (277,874 um2); the released top of `top_route_8b` is 839.81 x 335.88 um (282,075 um2).
 
 ## Documents
 
