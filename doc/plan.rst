@@ -176,13 +176,16 @@ Growth       Core              Core area        Utilization
 1.078        193.64 x 129.06   24,991 um2       51.8% after the clock tree stage,
                                                 51.9% after global routing
                                                 (``slice_route_9``, chains by leaf)
+1.078        198.07 x 132.03   26,151 um2       52.9% after the clock tree stage
+                                                (``slice_route_10``, mended RTL)
+1.100        199.69 x 133.11   26,581 um2       49.1% placed (``slice_route_10``)
 ============ ================= ================ =====================================
 
-The flow uses the growth of 1.078 with the chains ordered by leaf: a core of
-193.64 x 129.06 um and a die of 195.80 x 131.22 um (25,693 um2), 3:2 within
-0.1%. The routed slice of ``slice_route_9`` was not yet finished when this
-was written; the signed-off figures of the slice still come from
-``slice_route_6`` with its die of 197.42 x 132.30 um.
+The flow uses the growth of 1.100 for the mended RTL, whose clock tree
+stage adds more hold buffers than the RTL of ``slice_route_9`` (1,911
+against 1,646 at 1.078): a core of 199.69 x 133.11 um and a die of
+201.85 x 135.27 um. The signed-off slice of ``slice_route_9``, of the RTL
+before the mends, has a die of 195.80 x 131.22 um (25,693 um2).
 
 The placed slice fills less than the 52% because the flow removes the
 buffers that synthesis inserts and the growth allowance is used only
@@ -467,10 +470,15 @@ writes pass through a write buffer per bank, which reads bypass, and a
 drop-walk read goes ahead of the buffer's oldest write under the rule
 below.
 
-A walk needs the successor from one read before it can issue the next, so
-one walk reads about one cell in three cycles (estimate). The drop rate is
-therefore the smaller of DROP_WALKS / 3 cells per cycle and the slots left
-over.
+A walk needs the successor from one read before it can issue the next. It
+asks for the successor while it decides on the word, so one walk reads one
+cell in two cycles, and the walks of different banks read in the same
+cycle. A walk frees every expired packet at the head of its queue before it
+lets the queue go. The drop rate is therefore the
+smallest of DROP_WALKS / 2 cells per cycle, the slots left over and the two
+free ports of the walks, and at most one packet per cycle is reported on
+``drop_``. The table counts slots and is an estimate. The measured rates
+follow it.
 
 =============================== ======== ========= ============== ==========================
 Traffic                         Dequeue  Enqueue   Left for walks Cells dropped per cycle,
@@ -478,22 +486,46 @@ Traffic                         Dequeue  Enqueue   Left for walks Cells dropped 
 =============================== ======== ========= ============== ==========================
 full rate both ways             1        2         1              1 (1)
 80% dequeue, full enqueue       0.8      2         1.2            1.2 (1.2)
-no dequeue, full enqueue        0        2         2              2 (1.3)
+no dequeue, full enqueue        0        2         2              2 (2)
 =============================== ======== ========= ============== ==========================
+
+``scripts/drop_rate.sh`` builds the bench at each DROP_WALKS and times
+the walks as they drop about 830 queued cells of one class (packets of 1
+to 8 cells in 16 queues of one slice), with no other traffic and with the
+scheduler taking 80% of the dequeue slots on other queues. The rates are in
+cells per cycle, each within about 0.04 (run ``drop_rate_14``):
+
+========== ================= =================
+DROP_WALKS No other traffic  80% dequeue load
+========== ================= =================
+4          1.55              1.17
+8          1.77              1.34
+16         1.69              1.52
+========== ================= =================
+
+With no other traffic the rate stops rising above 8 walks, because the two
+free ports of the walks are busy in about three cycles of four, and the
+last queues of the drain are walked one context each. Under load more walks
+keep taking the link slots that the dequeue and the drains leave.
 
 At full rate three of the four slots are in use, so beyond two or three
 walks the banks rather than DROP_WALKS set the drop rate. When a class is
 held by the scheduler and ingress keeps sending it at one cell per cycle,
 the walks must free at least one cell per cycle to keep up, which needs at
-least three walks. The figures above count slots over all banks. A walk
-waits when its next cell is in a busy bank, and the allocator's choice of
-the bank with the most free cells keeps the banks evenly used.
+least two walks, and more to catch up after the cells of a timestamp tick
+expire together. The bench's held-class check sends class 5 at limit 0 and
+full rate to 16 queues with DROP_WALKS = 4, and ingress then never waits
+(1,000 enqueues and 1,000 cells back per 1,000 cycles). The figures above count slots over all banks. A walk
+waits when its next cell is in a busy bank, and the allocator, which takes
+every bank once in each round of four pointers, keeps the banks evenly
+used.
 
 Under full traffic a bank's write buffer can stay non-empty for as long as
 the traffic lasts, so a walk read that waited for an empty buffer could be
 held off without end. The arbiter therefore grants a walk read while the
-bank's buffer holds fewer than 7 entries, none of them for the walk's
-address, as the Thunersee-QM slice chapter states.
+bank's buffer holds fewer than 7 entries, and above that after the drain
+has taken 15 free slots in a row, in both cases when no entry has the
+walk's address, as the Thunersee-QM slice chapter states.
 
 Head table ports
 ----------------
@@ -568,8 +600,7 @@ slice in all                      71,226
 The walks are under 2% of the slice, so the slice is far above 24,000 cells
 at every legal DROP_WALKS. DROP_WALKS is 4 from commit 56f8c42, and the
 planned size is about 60,000 to 70,000 placed cells, from the placed counts
-in Floorplan. The drop rate at two values of DROP_WALKS has not been
-measured.
+in Floorplan. Link banks gives the drop rate at 4, 8 and 16 walks.
 
 Power and IR drop
 -----------------

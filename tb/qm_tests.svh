@@ -167,6 +167,286 @@
         drain("shallow", 3000);
         wait_responses();
         check_credits_full("shallow");
+
+        shallow_free_stream();
+        watchdog_limit = cycle + HELD_WARMUP + HELD_WINDOW + BUFFER_FILL + WALK_BOUND;
+        fork
+            shallow_held_class();
+            shallow_walk_beside_buffer();
+        join
+        if ($test$plusargs("drain_rate")) shallow_drain_rate();
+    endtask
+
+    // A held class at limit 0 on lane 0. Ingress keeps four ticks of its traffic in reserve: cells
+    // wait up to a tick to expire and about a tick more for their walks, so the reserve lasts
+    // whenever the walks free one cell per cycle. The window opens after four ticks of traffic, and
+    // no cycle in it may lack a credit or a pointer.
+    localparam int HELD_CLASS = 5;
+    localparam int HELD_RESERVE = 4 * TICK;
+    localparam int HELD_WARMUP = 4 * TICK;
+    localparam int HELD_WINDOW = 22 * TICK;
+
+    // An expired packet beside a busy write buffer on lane 1. Its cells must be back within a tick
+    // to expire, the 1,024 cycles in which the sweep visits every head, and 256 cycles for the walk,
+    // about ten times what six link reads take.
+    localparam int WALKED_CLASS = 2;
+    localparam int WALKED_QUEUE = 82;
+    localparam int WALKED_PACKET = 6;
+    localparam int BUFFER_FILL = 4 * TICK;
+    localparam int WALK_BOUND = TICK + 1024 + 256;
+
+    // Take every free pointer after a core reset, with no traffic and one credit returned for each.
+    // The slice holds a credit in every cycle and has cells it has not sent yet, so the 1,024
+    // pointers must come in 1,024 consecutive cycles.
+    task automatic shallow_free_stream();
+        int waited = 0;
+        $display("cycle %0d: shallow: free pointer stream after a core reset", cycle);
+        watchdog_limit = cycle + 2 * CELLS;
+        foreach (lanes[lane]) begin
+            lanes[lane].traffic_off();
+            lanes[lane].set_hoard(1);
+        end
+        // Write the settings of the next steps meanwhile
+        fork
+            restart("shallow free stream");
+            begin
+                wait_core_restart();
+                write_limit(HELD_CLASS, 0);
+                write_limit(WALKED_CLASS, 0);
+                write_ok(ADDRESS_CONTROL, 1);
+            end
+        join
+        forever begin
+            bit all = 1;
+            foreach (lanes[lane]) if (lanes[lane].free_received < CELLS) all = 0;
+            if (all || waited > CELLS + 256) break;
+            waited++;
+            wait_cycles(1);
+        end
+        foreach (lanes[lane]) begin
+            qm_lane agent = lanes[lane];
+            int span = (agent.free_received < CELLS) ? NEVER : agent.stream_last - agent.stream_first + 1;
+            $display("cycle %0d: shallow free stream lane %0d: %0d pointers in %0d cycles, %0d cycles without one, longest gap %0d",
+                     cycle, lane, agent.free_received, span, agent.stream_pauses, agent.stream_gap_max);
+            if (span != CELLS) begin
+                qm_log::error(cycle, $sformatf("lane %0d: shallow free stream: %0d pointers took %0d cycles, expected %0d; the first of %0d pauses came with %0d cells unsent, and the slice held %0d or more credits in each",
+                                               lane, agent.free_received, span, CELLS, agent.stream_pauses, agent.stream_free_at_pause, agent.stream_held_low));
+            end
+        end
+    endtask
+
+    // Send a held class at full rate while the walks drop it
+    task automatic shallow_held_class();
+        qm_lane agent = lanes[0];
+        int returned;
+        $display("cycle %0d: shallow: lane 0 sends class %0d at limit 0 and full rate, %0d pointers in reserve", cycle, HELD_CLASS, HELD_RESERVE);
+
+        // Set aside the newest pointers beyond the reserve
+        while (agent.free_pool.size() > HELD_RESERVE) void'(agent.free_pool.pop_back());
+        agent.set_hoard(0);
+        for (int queue = HELD_CLASS; queue < QUEUES; queue += CLASSES) agent.flows.push_back(queue);
+        agent.hold_range(0, QUEUES, 1);
+        agent.flows_random = 1;
+        agent.packet_min = 1;
+        agent.packet_max = 8;
+        agent.enq_on = 1;
+        wait_cycles(HELD_WARMUP);
+        returned = agent.free_received;
+        start_window();
+        wait_cycles(HELD_WINDOW);
+        stop_window();
+        returned = agent.free_received - returned;
+        agent.enq_on = 0;
+        $display("cycle %0d: shallow held class lane 0: %0d enqueues per 1000 cycles over %0d cycles, %0d cycles without a credit or pointer, %0d cells dropped and sent back (%0d per 1000 cycles)",
+                 cycle, agent.enq_per_kcycle(), agent.window_cycles, agent.window_stalls, returned, (returned * 1000 + agent.window_cycles / 2) / agent.window_cycles);
+        if (agent.window_stalls != 0) begin
+            qm_log::error(cycle, $sformatf("lane 0: shallow held class: ingress waited in %0d of %0d cycles, expected none; the walks freed %0d cells, fewer than one per cycle",
+                                           agent.window_stalls, agent.window_cycles, returned));
+        end
+    endtask
+
+    // Keep the bank 3 write buffer busy with appends and dequeues of bank 3 cells while an expired
+    // packet of bank 3 cells waits for its walk. A request could take the packet before its walk,
+    // so the queue is left alone and its cells are watched on free_.
+    task automatic shallow_walk_beside_buffer();
+        qm_lane agent = lanes[1];
+        qm_queue entry = agent.model.queues[WALKED_QUEUE];
+        int last_cell;
+        int linked;
+        int enq_before;
+        int delivered_before;
+        int answered;
+        $display("cycle %0d: shallow: lane 1 appends and dequeues bank 3 cells on 96 queues at 60%% dequeue load", cycle);
+        for (int queue = 0; queue < QUEUES; queue++) begin
+            if (!(agent.class_of[queue] inside {WALKED_CLASS, HELD_CLASS})) agent.flows.push_back(queue);
+        end
+        agent.flows_random = 1;
+        agent.packet_min = 1;
+        agent.packet_max = 4;
+        agent.pick_mask = 'h300;
+        agent.pick_value = 'h300;
+        agent.hold[WALKED_QUEUE] = 1;
+        agent.deq_percent = 60;
+        agent.deq_visible_only = 1;
+        agent.enq_on = 1;
+        agent.deq_on = 1;
+        wait_cycles(BUFFER_FILL);
+
+        // Queue the packet that will expire and wait for its last cell to link
+        for (int index = 0; index < WALKED_PACKET; index++) push_enq(1, WALKED_QUEUE, index == 0, index == WALKED_PACKET - 1, WALKED_CLASS, 'h300, 'h300);
+        while (agent.ops.size() > 0) wait_cycles(1);
+        last_cell = entry.packets[0].cells[WALKED_PACKET - 1];
+        while (agent.model.cell_credit_time[last_cell] == NEVER) wait_cycles(1);
+        linked = cycle;
+        enq_before = agent.enq_sent;
+        delivered_before = agent.delivered;
+        $display("cycle %0d: shallow: six-cell packet of class %0d linked in queue %0d of lane 1", cycle, WALKED_CLASS, WALKED_QUEUE);
+
+        // Wait for its cells
+        while (entry.pending() + entry.drop_outstanding > 0 && cycle - linked <= WALK_BOUND) wait_cycles(1);
+        $display("cycle %0d: shallow walk lane 1: %0d of %0d cells back on free_ %0d cycles after the link; beside it %0d enqueues and %0d cells delivered",
+                 cycle, WALKED_PACKET - entry.pending() - entry.drop_outstanding, WALKED_PACKET, cycle - linked,
+                 agent.enq_sent - enq_before, agent.delivered - delivered_before);
+
+        // Request the queue once, which must answer empty
+        answered = agent.last_answer[WALKED_QUEUE];
+        agent.enq_on = 0;
+        agent.deq_on = 0;
+        push_deq(1, WALKED_QUEUE);
+        while (agent.last_answer[WALKED_QUEUE] == answered) wait_cycles(1);
+        $display("cycle %0d: shallow walk lane 1: queue %0d answered %s", cycle, WALKED_QUEUE, code_name(agent.last_code[WALKED_QUEUE]));
+        if (entry.pending() + entry.drop_outstanding > 0 || agent.last_code[WALKED_QUEUE] != CODE_EMPTY) begin
+            qm_log::error(cycle, $sformatf("lane 1: shallow walk: queue %0d answers %s and %0d of its expired cells are not back %0d cycles after their link, expected empty with every cell back within %0d",
+                                           WALKED_QUEUE, code_name(agent.last_code[WALKED_QUEUE]), entry.pending() + entry.drop_outstanding, cycle - linked, WALK_BOUND));
+        end
+    endtask
+
+    // Drain rate of the walks on lane 0, run only with +drain_rate. Sixteen held queues of one
+    // class are filled at the largest limit, and the limit is then written as 0. Their cells
+    // come back on free_ at one per cycle at most, so the drain is timed from the first cell on
+    // free_ to the poll of the drop counter that counts the last packet. The step times the
+    // drain once with no dequeue traffic and once with the scheduler on 80% of the dequeue
+    // slots, on 32 queues of classes 0 to 3 that ingress keeps busy. It judges no rate.
+    localparam int DRAIN_CLASS = 6;
+    localparam int DRAIN_FILL = 800;
+    localparam int DRAIN_BACKLOG = 128;
+    localparam int DRAIN_TIMEOUT = 4000;
+    localparam int DRAIN_RETURN_TIMEOUT = 8000;
+
+    task automatic shallow_drain_rate();
+        $display("cycle %0d: shallow: drain rate of the walks on lane 0", cycle);
+        watchdog_limit = cycle + 600 + 2 * (2 * CELLS + 4 * TICK + DRAIN_RETURN_TIMEOUT) + 5000;
+        foreach (lanes[lane]) begin
+            lanes[lane].traffic_off();
+            lanes[lane].set_hoard(1);
+        end
+        restart("shallow drain rate");
+        for (int class_index = 0; class_index < CLASSES; class_index++) write_limit(class_index, CLASS_LIMIT_MAX);
+        write_ok(ADDRESS_CONTROL, 1);
+        shallow_drain_pass("no dequeue load", 0);
+        shallow_drain_pass("80% dequeue load", 80);
+        drain("shallow drain rate", 3000);
+        wait_responses();
+        check_cells("shallow drain rate");
+    endtask
+
+    task automatic shallow_drain_pass(string load, int deq_percent);
+        qm_lane agent = lanes[0];
+        int address = ADDRESS_DROP_COUNT + 4 * DRAIN_CLASS;
+        int cells = 0;
+        int packets = 0;
+        int count_before;
+        int value;
+        int written;
+        int middle;
+        int previous_middle;
+        int finished = NEVER;
+        int delivered_before;
+        int delivered_window = 0;
+        int window = 0;
+        int span;
+        int pin_span;
+
+        // Fill the class at the largest limit
+        $display("cycle %0d: shallow drain rate, %s: filling 16 queues of class %0d", cycle, load, DRAIN_CLASS);
+        write_limit(DRAIN_CLASS, CLASS_LIMIT_MAX);
+        agent.traffic_off();
+        agent.hold_range(0, QUEUES, 1);
+        for (int queue = DRAIN_CLASS; queue < QUEUES; queue += CLASSES) agent.flows.push_back(queue);
+        agent.flows_random = 1;
+        agent.packet_min = 1;
+        agent.packet_max = 8;
+        agent.enq_on = 1;
+        while (agent.model.pending_total() < DRAIN_FILL) wait_cycles(1);
+        agent.flow_finish = 1;
+        while (agent.open_packets()) wait_cycles(1);
+        agent.traffic_off();
+        agent.hold_range(0, QUEUES, 1);
+
+        // Build a backlog on 32 other queues and run them at the load
+        if (deq_percent > 0) begin
+            for (int queue = 0; queue < 64; queue++) begin
+                if (agent.class_of[queue] < 4) begin
+                    agent.flows.push_back(queue);
+                    agent.hold[queue] = 0;
+                end
+            end
+            agent.flows_random = 1;
+            agent.packet_min = 1;
+            agent.packet_max = 4;
+            agent.enq_budget = DRAIN_BACKLOG;
+            agent.enq_on = 1;
+            while (agent.enq_budget != 0) wait_cycles(1);
+            agent.enq_budget = -1;
+            agent.enq_percent = deq_percent;
+            agent.deq_percent = deq_percent;
+            agent.deq_visible_only = 1;
+            agent.deq_on = 1;
+        end
+
+        // Let every cell of the class age past one tick
+        wait_cycles(2 * TICK);
+        for (int queue = DRAIN_CLASS; queue < QUEUES; queue += CLASSES) begin
+            cells += agent.model.queues[queue].pending();
+            packets += agent.model.queues[queue].packets.size();
+        end
+        agent.watch_class(DRAIN_CLASS);
+        read_ok(address, count_before);
+        top.check_drop_count(0, DRAIN_CLASS, ahb_start, ahb_end, count_before);
+
+        // Expire the class and poll its drop counter until it has counted every packet
+        write_limit(DRAIN_CLASS, 0);
+        written = cycle;
+        delivered_before = agent.delivered;
+        previous_middle = ahb_end;
+        while (cycle - written < DRAIN_TIMEOUT) begin
+            read_ok(address, value);
+            top.check_drop_count(0, DRAIN_CLASS, ahb_start, ahb_end, value);
+            middle = (ahb_start + ahb_end) / 2;
+            if (value - count_before >= packets) begin
+                finished = (previous_middle + middle) / 2;
+                delivered_window = agent.delivered - delivered_before;
+                window = cycle - written;
+                break;
+            end
+            previous_middle = middle;
+        end
+        // Wait for the cells on free_, which under load carries the delivered cells as well
+        while (agent.drain_seen < cells && cycle - written < DRAIN_RETURN_TIMEOUT) wait_cycles(1);
+        agent.deq_on = 0;
+        agent.enq_on = 0;
+
+        // Report
+        if (finished == NEVER || agent.drain_seen < cells) begin
+            qm_log::error(cycle, $sformatf("lane 0: shallow drain rate, %s: %0d of %0d packets counted and %0d of %0d cells back on free_ %0d cycles after the limit write",
+                                           load, value - count_before, packets, agent.drain_seen, cells, cycle - written));
+            return;
+        end
+        span = finished - agent.drain_first;
+        pin_span = agent.drain_last - agent.drain_first + 1;
+        $display("DRAIN RATE %s: %0d cells in %0d packets freed in %0d cycles (+-%0d), %0.2f cells per cycle; %0.2f cells delivered per cycle meanwhile; back on free_ in %0d cycles, %0.2f per cycle",
+                 load, cells, packets, span, (middle - previous_middle + 1) / 2, real'(cells) / real'(span),
+                 real'(delivered_window) / real'(window), pin_span, real'(cells) / real'(pin_span));
     endtask
 
     // Spread the banks, then hold 990 cells
@@ -232,6 +512,61 @@
         restart("banks reset");
         banks_chase();
         banks_walks();
+        banks_long_flows();
+    endtask
+
+    // Run twelve flows of long packets at full rate, with the pointers used in the order they were
+    // issued and the twelve queues requested in turn, one per cycle. Ingress must find an enqueue
+    // credit and a pointer in every cycle. The banks of the allocated cells follow the dequeue
+    // stream, and runs of one bank build up over a few thousand cycles, so each lane starts its
+    // scheduler 20 cycles after the one before and ends up with its own bank pattern. The window
+    // can be lengthened with +long_window=N.
+    localparam int LONG_FLOWS = 12;
+    localparam int LONG_FLOW_STAGGER = 20;
+    int long_flow_window = 2400;
+
+    task automatic banks_long_flows();
+        void'($value$plusargs("long_window=%d", long_flow_window));
+        foreach (lanes[lane]) begin
+            lanes[lane].traffic_off();
+            lanes[lane].set_hoard(0);
+            lanes[lane].newest_first = 0;
+        end
+        restart("banks long flows reset");
+        $display("cycle %0d: banks: twelve flows of 40 to 200 cell packets in turn at full rate for %0d cycles, pointers in issue order",
+                 cycle, long_flow_window);
+        watchdog_limit = cycle + long_flow_window + 1200;
+        foreach (lanes[lane]) begin
+            for (int index = 0; index < LONG_FLOWS; index++) lanes[lane].flows.push_back(3 + 10 * index);
+            lanes[lane].packet_min = 40;
+            lanes[lane].packet_max = 200;
+            lanes[lane].deq_rotate = 1;
+            lanes[lane].enq_on = 1;
+        end
+        start_window();
+        fork
+            wait_cycles(long_flow_window);
+            foreach (lanes[lane]) begin
+                wait_cycles(LONG_FLOW_STAGGER);
+                lanes[lane].deq_on = 1;
+            end
+        join
+        stop_window();
+        report_rates("banks long flows");
+        foreach (lanes[lane]) begin
+            if (lanes[lane].window_stalls != 0) begin
+                qm_log::error(cycle, $sformatf("lane %0d: banks long flows: ingress had no enqueue credit in %0d and no free pointer in %0d of %0d cycles, expected an enqueue in every cycle",
+                                               lane, lanes[lane].window_credit_stalls, lanes[lane].window_stalls - lanes[lane].window_credit_stalls, lanes[lane].window_cycles));
+            end
+        end
+
+        // End every open packet with its next cell, so that the drain is short
+        foreach (lanes[lane]) begin
+            lanes[lane].deq_rotate = 0;
+            foreach (lanes[lane].flows[index]) if (lanes[lane].flow_left[lanes[lane].flows[index]] > 1) lanes[lane].flow_left[lanes[lane].flows[index]] = 1;
+        end
+        drain("banks long flows", 1000);
+        wait_responses();
     endtask
 
     // Chase bursts of appends to four expired queues with their drop walks. Every cell comes from bank 0,
@@ -684,21 +1019,236 @@
             end
         end
 
-        // Read the counters of class 7 while the class 0 traffic drains
+        // Drain the class 0 traffic, then hold four walks of class 7 on their first word
         foreach (lanes[lane]) lanes[lane].enq_on = 0;
+        drain("aging", 1500);
+        wait_responses();
+        aging_first_word();
+        aging_stale_words();
+
+        // Read the counters of class 7 while the cells come back
         fork
             begin
-                wait_cycles(DROP_SETTLE);
                 wait (aging_counts_read);
                 $display("cycle %0d: aging: reading the drop counters of class 7", cycle);
                 check_class_drop_counts(7);
             end
-            begin
-                drain("aging", 1500);
-                wait_responses();
-                check_cells("aging");
-            end
+            check_cells("aging");
         join
+    endtask
+
+    // Start a walk in every context on an expired head with a young packet behind it, and raise the
+    // class limit before the walks read their first word. Each walk must check its head again with
+    // the raised limit, post it and unlock, so both packets of every walk queue are delivered and no
+    // drop is counted. The walks are held by the dequeues of three holder queues in the heads' bank,
+    // which take one slot in two while the sweep starts the walks and every slot otherwise. The words
+    // that link the young packets wait in the bank's write buffer behind older writes, and appends to
+    // the holders keep 7 entries or more in it, so no walk reads until the holders stop. Lane s puts
+    // the heads in bank s mod 4 and the young packets in bank s + 2 mod 4.
+    localparam int FIRST_WORD_QUEUE = 120;
+    localparam int FIRST_WORD_WALKS = 4;
+    localparam int FIRST_WORD_HOLDER = 124;
+    localparam int FIRST_WORD_HOLDER_CELLS = 36;
+    localparam int FIRST_WORD_FILLERS = 4;
+    localparam int FIRST_WORD_START = 36;
+    localparam int FIRST_WORD_LIMIT = 2;
+    localparam int FIRST_WORD_LEAD = 40;
+
+    task automatic aging_first_word();
+        int dropped_before[LANES];
+        int heads_sent;
+        int young_sent;
+        int raised;
+        int fewest = NEVER;
+        $display("cycle %0d: aging: %0d walks held on their first word while their class limit rises, lane s in bank s mod 4",
+                 cycle, FIRST_WORD_WALKS);
+
+        // Queue the heads, then fill the holders with single-cell packets
+        foreach (lanes[lane]) begin
+            int bank = lane % 4;
+            lanes[lane].traffic_off();
+            lanes[lane].set_hoard(1);
+            lanes[lane].hold_range(0, QUEUES, 1);
+            dropped_before[lane] = lanes[lane].model.dropped_total;
+            for (int queue = FIRST_WORD_QUEUE; queue < FIRST_WORD_QUEUE + FIRST_WORD_WALKS; queue++) begin
+                push_enq(lane, queue, 1, 1, 7, 'h300, bank << 8);
+            end
+            for (int index = 0; index < 3 * FIRST_WORD_HOLDER_CELLS; index++) begin
+                push_enq(lane, FIRST_WORD_HOLDER + index % 3, 1, 1, 0, 'h300, bank << 8);
+            end
+        end
+        heads_sent = cycle + FIRST_WORD_WALKS;
+        wait_ops();
+        while (cycle < heads_sent + (FIRST_WORD_LIMIT + 1) * TICK - FIRST_WORD_LEAD) wait_cycles(1);
+
+        // Dequeue the holders in every cycle, and buffer a few appends to them behind the reads
+        foreach (lanes[lane]) begin
+            for (int queue = FIRST_WORD_HOLDER; queue < FIRST_WORD_HOLDER + 3; queue++) lanes[lane].class_of[queue] = 0;
+            lanes[lane].set_flows(FIRST_WORD_HOLDER, 3);
+            lanes[lane].hold_range(FIRST_WORD_HOLDER, 3, 0);
+            lanes[lane].pick_mask = 'h300;
+            lanes[lane].pick_value = (lane % 4) << 8;
+            lanes[lane].deq_beside_ops = 1;
+            lanes[lane].deq_on = 1;
+        end
+        wait_cycles(8);
+        foreach (lanes[lane]) begin
+            lanes[lane].enq_budget = FIRST_WORD_FILLERS;
+            lanes[lane].enq_on = 1;
+        end
+        wait_sent(100, "aging first word");
+
+        // Let the heads expire, and append the young packets behind them
+        write_limit(7, FIRST_WORD_LIMIT);
+        young_sent = cycle;
+        foreach (lanes[lane]) begin
+            for (int queue = FIRST_WORD_QUEUE; queue < FIRST_WORD_QUEUE + FIRST_WORD_WALKS; queue++) begin
+                push_enq(lane, queue, 1, 1, 7, 'h300, ((lane + 2) % 4) << 8);
+            end
+        end
+
+        // Wait until the heads have seen three ticks
+        while (cycle < heads_sent + (FIRST_WORD_LIMIT + 1) * TICK + 8) wait_cycles(1);
+
+        // Leave one dequeue slot in two to the sweep while the appends keep the buffer full
+        foreach (lanes[lane]) begin
+            lanes[lane].enq_budget = -1;
+            lanes[lane].deq_percent = 50;
+        end
+        wait_cycles(FIRST_WORD_START);
+        foreach (lanes[lane]) begin
+            lanes[lane].enq_on = 0;
+            lanes[lane].deq_percent = 100;
+        end
+
+        // Raise the limit, and check that a walk holds every walk queue
+        write_limit(7, CLASS_LIMIT_MAX);
+        raised = ahb_end;
+        wait_cycles(LIMIT_SETTLE);
+        foreach (lanes[lane]) begin
+            for (int queue = FIRST_WORD_QUEUE; queue < FIRST_WORD_QUEUE + FIRST_WORD_WALKS; queue++) begin
+                lanes[lane].armed[queue] = 1;
+                lanes[lane].armed_code[queue] = CODE_RETRY;
+                push_deq(lane, queue);
+            end
+        end
+        wait_ops();
+
+        // Let the walks read, and check that the holders read the bank up to here
+        foreach (lanes[lane]) begin
+            for (int queue = FIRST_WORD_HOLDER; queue < FIRST_WORD_HOLDER + 3; queue++) begin
+                if (lanes[lane].model.queues[queue].pending() < 2) begin
+                    qm_log::error(cycle, $sformatf("lane %0d: aging first word: holder queue %0d ran dry before the limit rose", lane, queue));
+                end
+                if (lanes[lane].model.queues[queue].pending() < fewest) fewest = lanes[lane].model.queues[queue].pending();
+            end
+            lanes[lane].deq_on = 0;
+        end
+        $display("cycle %0d: aging: limit raised %0d cycles after the young packets were sent, walks released with %0d cells left in the shortest holder",
+                 cycle, raised - young_sent, fewest);
+        if (raised + LIMIT_SETTLE - young_sent >= FIRST_WORD_LIMIT * TICK) begin
+            qm_log::error(cycle, $sformatf("aging first word: the young packets saw the lowered limit for %0d cycles, so they may have expired",
+                                           raised + LIMIT_SETTLE - young_sent));
+        end
+
+        // Deliver both packets of every walk queue
+        drain("aging first word", 500);
+        wait_responses();
+        foreach (lanes[lane]) begin
+            if (lanes[lane].model.dropped_total != dropped_before[lane]) begin
+                qm_log::error(cycle, $sformatf("lane %0d: aging first word: %0d packets dropped after their limit rose under the waiting walks",
+                                               lane, lanes[lane].model.dropped_total - dropped_before[lane]));
+            end
+        end
+    endtask
+
+    // Drop a packet whose link words wait in the write buffer over older words of the same cells. The
+    // chain cells first carry a packet in one order and are delivered, so the bank keeps their words
+    // with other successors. They are then appended in reverse order behind an expired head, one every
+    // STALE_SPACING cycles, while three holder queues read the bank in two cycles of three. The walk
+    // then asks for most chain words while they still wait in the buffer, a few entries behind the
+    // appends and with fewer than 7 entries held, so it passes every buffer entry in turn. It must free
+    // the head and every chain cell exactly once. Lane s uses bank s mod 4, with bit 3 of the address
+    // set in the chain cells.
+    localparam int STALE_QUEUE = 112;
+    localparam int STALE_FIRST_QUEUE = 113;
+    localparam int STALE_CELLS = 24;
+    localparam int STALE_SPACING = 7;
+    localparam int STALE_HOLDER_CELLS = 50;
+    localparam int STALE_LEAD = 20;
+
+    task automatic aging_stale_words();
+        int chain[LANES][$];
+        int dropped_before[LANES];
+        $display("cycle %0d: aging: walk over %0d buffered words of reused cells, lane s in bank s mod 4", cycle, STALE_CELLS);
+
+        // Expire class 7 at once, with the sweep stopped until the chain has started
+        write_ok(ADDRESS_CONTROL, 0);
+        write_limit(7, 0);
+
+        // Queue the first use of the chain cells, then the holders and the head
+        foreach (lanes[lane]) begin
+            int bank = lane % 4;
+            lanes[lane].traffic_off();
+            lanes[lane].set_hoard(1);
+            lanes[lane].hold_range(0, QUEUES, 1);
+            dropped_before[lane] = lanes[lane].model.dropped_total;
+            foreach (lanes[lane].free_pool[index]) begin
+                int pointer = lanes[lane].free_pool[index];
+                if ((pointer & 'h308) == ((bank << 8) | 'h8) && chain[lane].size() < STALE_CELLS) chain[lane].push_back(pointer);
+            end
+            if (chain[lane].size() < STALE_CELLS) begin
+                qm_log::error(cycle, $sformatf("lane %0d: aging stale words: ingress holds only %0d chain cells", lane, chain[lane].size()));
+            end
+            foreach (chain[lane][index]) push_enq(lane, STALE_FIRST_QUEUE, index == 0, index == chain[lane].size() - 1, 0, 'h3FF, chain[lane][index]);
+            for (int index = 0; index < 3 * STALE_HOLDER_CELLS; index++) begin
+                push_enq(lane, FIRST_WORD_HOLDER + index % 3, 1, 1, 0, 'h300, bank << 8);
+            end
+            push_enq(lane, STALE_QUEUE, 1, 0, 7, 'h300, bank << 8);
+        end
+        wait_ops();
+
+        // Deliver the first use
+        wait_visible(STALE_FIRST_QUEUE);
+        dequeue_each(STALE_FIRST_QUEUE, STALE_CELLS, 3);
+        wait_responses();
+
+        // Append the chain in reverse order while the holders take two cycles in three
+        foreach (lanes[lane]) begin
+            for (int queue = FIRST_WORD_HOLDER; queue < FIRST_WORD_HOLDER + 3; queue++) lanes[lane].class_of[queue] = 0;
+            lanes[lane].set_flows(FIRST_WORD_HOLDER, 3);
+            lanes[lane].hold_range(FIRST_WORD_HOLDER, 3, 0);
+            lanes[lane].deq_beside_ops = 1;
+            lanes[lane].deq_percent = 67;
+            lanes[lane].deq_on = 1;
+            for (int index = chain[lane].size() - 1; index >= 0; index--) begin
+                push_enq(lane, STALE_QUEUE, 0, index == 0, 7, 'h3FF, chain[lane][index]);
+                push_pause(lane, STALE_SPACING - 1);
+            end
+        end
+
+        // Start the walk once the first chain cells are linked
+        wait_cycles(STALE_LEAD);
+        write_ok(ADDRESS_CONTROL, 1);
+        wait_ops();
+        wait_queues_empty(STALE_QUEUE, 1, 300, "aging stale words");
+
+        // Check that the holders read the bank up to the end of the walk
+        foreach (lanes[lane]) begin
+            for (int queue = FIRST_WORD_HOLDER; queue < FIRST_WORD_HOLDER + 3; queue++) begin
+                if (lanes[lane].model.queues[queue].pending() < 2) begin
+                    qm_log::error(cycle, $sformatf("lane %0d: aging stale words: holder queue %0d ran dry before the walk ended", lane, queue));
+                end
+            end
+            lanes[lane].deq_on = 0;
+            if (lanes[lane].model.dropped_total != dropped_before[lane] + 1) begin
+                qm_log::error(cycle, $sformatf("lane %0d: aging stale words: %0d packets dropped, not one",
+                                               lane, lanes[lane].model.dropped_total - dropped_before[lane]));
+            end
+        end
+        $display("cycle %0d: aging: walk over the reused cells ended", cycle);
+        drain("aging stale words", 500);
+        wait_responses();
     endtask
 
     // Reset each domain alone
@@ -1410,7 +1960,7 @@
     localparam int BUFFERED_QUEUE = 56;
     localparam int BUFFERED_CELLS = 20;
     localparam int REUSE_HOLDER = 60;
-    localparam int REUSE_HOLDER_CELLS = 24;
+    localparam int REUSE_HOLDER_CELLS = 23;
     localparam int REUSE_CHAIN = 63;
     localparam int REUSE_TAIL = 64;
     localparam int REUSE_EMPTY = 65;
@@ -1533,9 +2083,13 @@
         foreach (lanes[lane]) lanes[lane].traffic_off();
         wait_responses();
 
-        // Send three cells over old words
+        // Send three cells over old words. From here on, traffic without a pick mask leaves the lane's
+        // bank to the reuse step, which needs about 90 of its cells while the slice sends one pointer in
+        // four from each bank.
         $display("cycle %0d: ordering: three-cell packet after traffic", cycle);
         foreach (lanes[lane]) begin
+            lanes[lane].reserve_mask = 'h300;
+            lanes[lane].reserve_value = (lane % 4) << 8;
             lanes[lane].set_flows(20, 24);
             lanes[lane].flows_random = 1;
             lanes[lane].packet_min = 1;
@@ -1584,7 +2138,8 @@
         // Each chain cell is delivered, comes back on free_ and is appended to the tail queue while its old
         // word still waits, and the tail queue's next dequeue reads that word. Nine chain words and the
         // rewritten word of the tail queue's second cell fill ten of the twelve entries, and three drains
-        // and three more chain cells carry the test round the other two.
+        // and three more chain cells carry the test round the other two. The holders are sized for the
+        // step as this design allocates, with two to four cells left at its end.
         $display("cycle %0d: ordering: cells reused over their buffered words, lane s in bank s mod 4", cycle);
         foreach (lanes[lane]) begin
             choose_reused(lane);
@@ -1689,33 +2244,34 @@
         endcase
     endfunction
 
-    // Set aside the cells that go out and come back, the lowest of the lane's bank, taking no two in a row
-    // from one group of 16 where the pool allows. This design sends the lowest free cell of a bank first and
-    // seldom two of one group within three cycles, so these cells come back soon after the reuse distance
-    // and the holders last. Nothing checks that order.
+    // Set aside the cells that go out and come back, the lowest that ingress holds in the lane's bank.
+    // This design sends the lowest free cell of a bank and takes each bank with a free cell once per
+    // round, so a returned cell waits behind every lower free cell of its bank at one in four pointers.
+    // The chain cells that come back last therefore take the lowest numbers, ahead of the second returns
+    // of the first chain cells and of the tail queue's cells, and the holders take higher cells. Nothing
+    // checks that order.
     function automatic void choose_reused(int lane);
         int cells[$];
+        int roles[$];
         foreach (lanes[lane].free_pool[index]) begin
             if (lanes[lane].free_pool[index] >> 8 == lane % 4) cells.push_back(lanes[lane].free_pool[index]);
         end
         cells.sort();
-        reuse_cells[lane].delete();
-        while (reuse_cells[lane].size() < REUSE_CELLS && cells.size() > 0) begin
-            int pick = 0;
-            foreach (cells[index]) begin
-                bit recent = 0;
-                foreach (reuse_cells[lane][taken]) begin
-                    if (taken >= reuse_cells[lane].size() - 2 && cells[index] >> 4 == reuse_cells[lane][taken] >> 4) recent = 1;
-                end
-                if (!recent) begin
-                    pick = index;
-                    break;
-                end
-            end
-            reuse_cells[lane].push_back(cells[pick]);
-            cells.delete(pick);
+
+        // Give the lowest cells to the second chain pass
+        roles.push_back(REUSE_FIRST_CELLS - 1);
+        for (int index = REUSE_FIRST_CELLS + 2; index < REUSE_CELLS; index++) roles.push_back(index);
+        for (int index = 0; index < REUSE_FIRST_CELLS - 1; index++) roles.push_back(index);
+        roles.push_back(REUSE_FIRST_CELLS + 1);
+        roles.push_back(REUSE_FIRST_CELLS);
+        reuse_cells[lane] = {};
+        repeat (REUSE_CELLS) reuse_cells[lane].push_back(-1);
+        foreach (roles[rank]) begin
+            if (rank < cells.size()) reuse_cells[lane][roles[rank]] = cells[rank];
         end
-        if (reuse_cells[lane].size() < REUSE_CELLS) qm_log::error(cycle, $sformatf("lane %0d: ordering: ingress holds too few cells of bank %0d", lane, lane % 4));
+        if (cells.size() < REUSE_CELLS) begin
+            qm_log::error(cycle, $sformatf("lane %0d: ordering: ingress holds too few cells of bank %0d", lane, lane % 4));
+        end
 
         // Keep them out of the holders
         foreach (reuse_cells[lane][taken]) begin

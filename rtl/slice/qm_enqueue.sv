@@ -35,8 +35,8 @@ module qm_enqueue (
 
     input  logic             deq_deliver,
     input  logic [6:0]       deq_queue,
-    input  logic             walk_decide_valid,
-    input  logic [6:0]       walk_decide_queue,
+    output logic             pending_valid,
+    output logic [6:0]       pending_queue,
 
     input  logic [3:0][3:0]  buffer_count,
     output logic [1:0]       write_valid,
@@ -109,7 +109,6 @@ module qm_enqueue (
     logic                   becomes_second;
     logic                   rewrite;
     logic                   commit;
-    logic                   walk_block;
     logic                   own_valid;
     logic [9:0]             own_cell;
     logic [27:0]            own_fields;
@@ -185,11 +184,12 @@ module qm_enqueue (
         end
     end
 
-    // Stay off the queue a walk is deciding on
-    assign walk_block = walk_decide_valid & (walk_decide_queue == lookup.queue_number);
+    // Tell the walks which queue may commit next
+    assign pending_valid = lookup_valid;
+    assign pending_queue = lookup.queue_number;
 
     // Stall for buffer room only when the cell is linked
-    assign commit = lookup_valid & (room | refuse) & ~walk_block;
+    assign commit = lookup_valid & (room | refuse);
 
     // Take the tail from the newest linked commit of the queue, else from the table
     always_comb begin

@@ -1,6 +1,8 @@
 // Per-queue state
 
-module qm_queue_state (
+module qm_queue_state #(
+    parameter int DROP_WALKS = 4
+) (
     input  logic         clk,
     input  logic         rst_n,
     input  logic         test_enable,
@@ -25,9 +27,10 @@ module qm_queue_state (
     input  logic [2:0]   enq_class,
     input  logic         enq_discard_clear,
 
-    input  logic [6:0]   walk_queue,
-    output logic         walk_one,
-    input  logic         walk_decrement,
+    input  logic [DROP_WALKS-1:0][6:0] walk_queue,
+    output logic [DROP_WALKS-1:0]      walk_one,
+    input  logic [DROP_WALKS-1:0]      walk_decrement,
+    input  logic [6:0]   walk_port_queue,
     input  logic         walk_unlock,
     input  logic         walk_discard_set,
     input  logic         walk_broken_set,
@@ -48,6 +51,18 @@ module qm_queue_state (
     logic [127:0]       one;
     logic [127:0]       two;
 
+    logic [127:0]       walk_taken;
+
+    // Decode the queues whose cells the walks free
+    always_comb begin
+        walk_taken = '0;
+        for (int index = 0; index < DROP_WALKS; index++) begin
+            if (walk_decrement[index]) begin
+                walk_taken[walk_queue[index]] = 1'b1;
+            end
+        end
+    end
+
     for (genvar queue = 0; queue < 128; queue++) begin : g_queue
         logic increment;
         logic decrement;
@@ -57,8 +72,7 @@ module qm_queue_state (
 
         // Count cells, holding the count when an enqueue and a dequeue meet
         assign increment = enq_increment & (enq_queue == 7'(queue));
-        assign decrement = (deq_decrement & (deq_queue == 7'(queue)))
-                         | (walk_decrement & (walk_queue == 7'(queue)));
+        assign decrement = (deq_decrement & (deq_queue == 7'(queue))) | walk_taken[queue];
 
         qm_clock_gate u_count_gate (
             .clk         (clk),
@@ -108,14 +122,14 @@ module qm_queue_state (
             end else begin
                 if (lock_set && lock_queue == 7'(queue)) begin
                     locked[queue] <= 1'b1;
-                end else if (walk_unlock && walk_queue == 7'(queue)) begin
+                end else if (walk_unlock && walk_port_queue == 7'(queue)) begin
                     locked[queue] <= 1'b0;
                 end
                 if ((deq_broken_set && deq_broken_queue == 7'(queue))
-                        || (walk_broken_set && walk_queue == 7'(queue))) begin
+                        || (walk_broken_set && walk_port_queue == 7'(queue))) begin
                     broken[queue] <= 1'b1;
                 end
-                if (walk_discard_set && walk_queue == 7'(queue)) begin
+                if (walk_discard_set && walk_port_queue == 7'(queue)) begin
                     discard[queue] <= 1'b1;
                 end else if (enq_discard_clear && enq_queue == 7'(queue)) begin
                     discard[queue] <= 1'b0;
@@ -136,7 +150,20 @@ module qm_queue_state (
     assign enq_broken = broken[enq_queue];
     assign enq_discard = discard[enq_queue];
 
-    assign walk_one = one[walk_queue];
+    // Register the one-cell flag of each walk's queue for its next decision. Only an
+    // append changes the count of a locked queue between the walk's own decisions, so
+    // the flag after the edge is the flag before it without a matching increment. A
+    // context reads the flag at least two edges after it took its queue.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            walk_one <= '0;
+        end else begin
+            for (int index = 0; index < DROP_WALKS; index++) begin
+                walk_one[index] <= one[walk_queue[index]]
+                                 & ~(enq_increment & (enq_queue == walk_queue[index]));
+            end
+        end
+    end
 
     assign class_value = queue_class[class_queue];
 

@@ -179,20 +179,21 @@ module qm_slice #(
 
     // Walk signals
     logic             context_available;
-    logic             walk_read_valid;
-    logic [9:0]       walk_read_cell;
-    logic             walk_read_grant;
-    logic [31:0]      walk_read_data;
-    logic [6:0]       walk_state_queue;
-    logic             walk_one;
-    logic             walk_decrement;
+    logic [DROP_WALKS-1:0]      walk_read_valid;
+    logic [DROP_WALKS-1:0][9:0] walk_read_cell;
+    logic [DROP_WALKS-1:0]      walk_read_grant;
+    logic [3:0][31:0]           walk_read_data;
+    logic [DROP_WALKS-1:0][6:0] walk_state_queue;
+    logic [DROP_WALKS-1:0]      walk_one;
+    logic [DROP_WALKS-1:0]      walk_decrement;
+    logic [6:0]       walk_port_queue;
     logic             walk_unlock;
     logic             walk_discard_set;
     logic             walk_broken_set;
-    logic             walk_decide_valid;
-    logic [6:0]       walk_decide_queue;
-    logic             walk_free_valid;
-    logic [9:0]       walk_free_cell;
+    logic             enq_pending_valid;
+    logic [6:0]       enq_pending_queue;
+    logic [1:0]       walk_free_valid;
+    logic [1:0][9:0]  walk_free_cell;
     logic             walk_post_valid;
     logic [6:0]       walk_post_queue;
     logic [9:0]       walk_post_cell;
@@ -285,7 +286,9 @@ module qm_slice #(
         .error_parity     (error_parity)
     );
 
-    qm_queue_state u_queue_state (
+    qm_queue_state #(
+        .DROP_WALKS (DROP_WALKS)
+    ) u_queue_state (
         .clk               (core_clk),
         .rst_n             (reset_n),
         .test_enable       (scan_enable),
@@ -310,6 +313,7 @@ module qm_slice #(
         .walk_queue        (walk_state_queue),
         .walk_one          (walk_one),
         .walk_decrement    (walk_decrement),
+        .walk_port_queue   (walk_port_queue),
         .walk_unlock       (walk_unlock),
         .walk_discard_set  (walk_discard_set),
         .walk_broken_set   (walk_broken_set),
@@ -404,8 +408,8 @@ module qm_slice #(
         .state_discard_clear (enq_discard_clear),
         .deq_deliver         (deq_request_deliver),
         .deq_queue           (deq_request_queue),
-        .walk_decide_valid   (walk_decide_valid),
-        .walk_decide_queue   (walk_decide_queue),
+        .pending_valid       (enq_pending_valid),
+        .pending_queue       (enq_pending_queue),
         .buffer_count        (buffer_count),
         .write_valid         (write_valid),
         .write_cell          (write_cell),
@@ -507,6 +511,9 @@ module qm_slice #(
     ) u_drop_walk (
         .clk                 (core_clk),
         .rst_n               (reset_n),
+        .enable              (sweep_enable & running),
+        .timestamp           (timestamp_q),
+        .class_limit         (class_limit),
         .start_valid         (start_valid),
         .start_queue         (start_queue),
         .start_cell          (start_cell),
@@ -519,11 +526,12 @@ module qm_slice #(
         .state_queue         (walk_state_queue),
         .state_one           (walk_one),
         .state_decrement     (walk_decrement),
+        .state_port_queue    (walk_port_queue),
         .state_unlock        (walk_unlock),
         .state_discard_set   (walk_discard_set),
         .state_broken_set    (walk_broken_set),
-        .decide_valid        (walk_decide_valid),
-        .decide_queue        (walk_decide_queue),
+        .enq_pending_valid   (enq_pending_valid),
+        .enq_pending_queue   (enq_pending_queue),
         .free_valid          (walk_free_valid),
         .free_cell           (walk_free_cell),
         .post_valid          (walk_post_valid),
@@ -555,7 +563,9 @@ module qm_slice #(
         .dropped_cell    (walk_free_cell)
     );
 
-    qm_link_arbiter u_link_arbiter (
+    qm_link_arbiter #(
+        .DROP_WALKS (DROP_WALKS)
+    ) u_link_arbiter (
         .clk             (core_clk),
         .rst_n           (reset_n),
         .test_enable     (scan_enable),

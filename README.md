@@ -8,7 +8,7 @@ The picture is the placement density of the routed top of `top_route_8`, with th
 
 ## Targets and results
 
-The slice is signed off and the top is not. Bench figures come from the sign-off runs named in the table. Flow runs are recorded in `runs/`: `so_slice_5b` is the full sign-off run of the routed slice of `slice_route_9` (SIGNOFF PASS), with its scan chains ordered by clock leaf and a core of 193.64 x 129.06 um, and `so_slice_5c` the same full run on the bench of 449adf2 (SIGNOFF PASS), which the top's runs read. `so_slice_4` is the earlier sign-off run of the routed slice of `slice_route_6`, and `so_top_8` the sign-off run, with every check but drc, of the routed top of `top_route_8`, rebuilt on the views of `slice_route_6`. `so_top_8b` is the same run on `top_route_8b`, which is `top_route_8`'s routed database after the last Vt swap pass that the Makefile now runs (18 cells changed Vt, no wire moved). drc passed on the GDS of `top_route_8` (`so_top_8_drc2`, 572 of the die's 2,856 windows); it was not run again on `top_route_8b`. Rows that still name `so_top_7` or `top_route_7` are figures of the earlier top on the slice of `slice_route_4c`, where later runs did not measure them again. Timing figures rest on the SRAMs' typical-only views, so they are estimates. The top's sign-off times each slice from its Liberty view, and the project's flat timing times both levels together, with the slice-side wires stitched into each net that crosses a slice pin. The top's figures below still come from `top_route_8b`, on the slice of `slice_route_6`: `top_route_9`, a top release on `slice_route_6` with the new views, was lost in its second routed pass, and `top_route_10`, the top on the views of `slice_route_9` with the clock tree and global route changes of commits 22ebbf8, 9bc1a97 and 67fc6ef, is not signed off yet.
+The slice's RTL changed after its sign-off (see RTL freeze), so every slice figure below that comes from a layout or sign-off run is of the RTL before that change, and the mended slice is not signed off. It is being placed and routed again (`slice_route_10`), and the top has not been laid out on it. The top is not signed off. Bench figures come from the sign-off runs named in the table. Flow runs are recorded in `runs/`: `so_slice_5b` is the full sign-off run of the routed slice of `slice_route_9` (SIGNOFF PASS), with its scan chains ordered by clock leaf and a core of 193.64 x 129.06 um, and `so_slice_5c` the same full run on the bench of 449adf2 (SIGNOFF PASS), which the top's runs read. `so_slice_4` is the earlier sign-off run of the routed slice of `slice_route_6`, and `so_top_8` the sign-off run, with every check but drc, of the routed top of `top_route_8`, rebuilt on the views of `slice_route_6`. `so_top_8b` is the same run on `top_route_8b`, which is `top_route_8`'s routed database after the last Vt swap pass that the Makefile now runs (18 cells changed Vt, no wire moved). drc passed on the GDS of `top_route_8` (`so_top_8_drc2`, 572 of the die's 2,856 windows); it was not run again on `top_route_8b`. Rows that still name `so_top_7` or `top_route_7` are figures of the earlier top on the slice of `slice_route_4c`, where later runs did not measure them again. Timing figures rest on the SRAMs' typical-only views, so they are estimates. The top's sign-off times each slice from its Liberty view, and the project's flat timing times both levels together, with the slice-side wires stitched into each net that crosses a slice pin. The top's figures below still come from `top_route_8b`, on the slice of `slice_route_6`: `top_route_9`, a top release on `slice_route_6` with the new views, was lost in its second routed pass, and `top_route_10`, the top on the views of `slice_route_9` with the clock tree and global route changes of commits 22ebbf8, 9bc1a97 and 67fc6ef, is not signed off yet.
 
 | Target | Requirement | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -29,14 +29,14 @@ The slice is signed off and the top is not. Bench figures come from the sign-off
 | Slice budgets | derived from the farthest placed position, held in every position | not met: flat timing on the slice of `slice_route_6` (640 ps in, 560 ps out on the lanes) finds margins down to -515.1 ps (setup, u_slice_7/scan_in[3] in shift; -398.6 ps at u_slice_4/ptr_queue[1] in func) and -65.2 ps (hold, u_slice_7/ptr_queue[0] in shift) | flat timing | 1a13a8f |
 | Flat timing | both levels with extracted parasitics, every mode and corner | run on the netlists of so_slice_4 and so_top_8 in func, shift and bist at SS and FF, with the slice-side wires stitched into the 1,200 boundary nets: fails with 74 misses, setup -127.8 ps at SS (a scan input path inside u_slice_7), hold -9.1 ps at SS and -2.1 ps at FF, slice budget margins as above, macro paths 51.1 ps or more in every copy; the mean clock arrival at the slices' registers spreads over 100 ps at SS (862.0 to 962.0 ps) | flat timing | 1a13a8f |
 | Size | about 24,000 cells and 6 SRAMs per slice, 14,000 cells at the top, 206,000 in all | not met, 71,548 cells per slice (`slice_route_9`) and 25,709 at the top (`top_route_8`) after routing, about 598,100 in all | slice_route_9, top_route_8 | 78e230c, 1a13a8f |
-| Drop walks per slice | 4 to 16, 8 planned | 4 | design parameter | 56f8c42 |
+| Drop walks per slice | 4 to 16, 8 planned | 4 (design parameter, 56f8c42); the walks drain a held class at 1.55, 1.77 and 1.69 cells per cycle at 4, 8 and 16 walks with no other traffic, and at 1.17, 1.34 and 1.52 at 80% dequeue load; a class sent at one cell per cycle is dropped with no ingress wait | drop_rate_14, bench | 382a725 |
 | Outlines | top 5:2, channels at most 10 um, slice 3:2, never mirrored east to west | slice 195.80 x 131.22 um (25,693 um2), aspect 1.492; top 839.81 x 335.88 um (282,075 um2), channels 8 um, slices in R0 | slice_route_9, top_route_7 | 6b538fe, fde6102 |
 | Routing layers | slices M1 to M6, top up to M7, M8 and M9 power | slice on M2 to M6 and top on M2 to M7, both with 0 router violations and a passing routing check | so_slice_5b, so_top_8 | 9860fe2, 1a13a8f |
-| Sign-off | both levels in all three modes | slice signed off, SIGNOFF PASS with 30 checks passing in `so_slice_5b` and again in `so_slice_5c` on the bench of 449adf2; top not signed off, FAIL in `so_top_8b` with 23 checks passing (among them LVS, routing, power, equivalence, gate-level simulation, the bench, coverage and mutants), slack and record failing only on the pending rows and recorded figure of the old setup miss (both since updated), ir, clocks, electrical, levels and faults open; drc passed on `top_route_8`'s GDS | so_slice_5b, so_top_8b, so_top_8_drc2 | 9860fe2, 5a6a935, 1a13a8f |
+| Sign-off | both levels in all three modes | slice of the RTL before the mends signed off, SIGNOFF PASS with 30 checks passing in `so_slice_5b` and again in `so_slice_5c` on the bench of 449adf2, and the mended slice not laid out yet; top not signed off, FAIL in `so_top_8b` with 23 checks passing (among them LVS, routing, power, equivalence, gate-level simulation, the bench, coverage and mutants), slack and record failing only on the pending rows and recorded figure of the old setup miss (both since updated), ir, clocks, electrical, levels and faults open; drc passed on `top_route_8`'s GDS | so_slice_5b, so_top_8b, so_top_8_drc2 | 9860fe2, 5a6a935, 1a13a8f |
 
 ## Status
 
-The bench passes all twelve runs at both levels, coverage and mutants pass at both levels. Both levels are routed to GDS with hand-off views. The slice of `slice_route_9` is signed off (SIGNOFF PASS in `so_slice_5b` and `so_slice_5c`). The released top of `top_route_8b`, on the earlier slice of `slice_route_6`, passes its function, layout and logic checks, setup and hold in every mode at every corner in sign-off (`so_top_8b`), and drc on `top_route_8`'s GDS; the top on the signed-off slice (`top_route_10`) is in its second routed pass. The RTL is frozen (see below). The following is open, and `signoff/pending` lists each miss with its figure:
+The bench passes all twelve runs at both levels, coverage and mutants pass at both levels. The slice's RTL was mended for four faults found in simulation (free pointers paused while the slice held credit and free cells, drop walks freed about half a cell per cycle for a held class whatever DROP_WALKS was, a walk read could be held off for good beside a busy write buffer, and the enqueue stalled on buffer room with pointers used in order); the bench checks each and `runs/slice_route_10.rst` gives the figures before and after. The mended slice is being placed and routed again (`slice_route_10`), so its sign-off, the top on its views and the hand-off views of both levels are still to come. Both levels were routed to GDS with hand-off views before the change. The slice of `slice_route_9`, of the RTL before the mends, is signed off (SIGNOFF PASS in `so_slice_5b` and `so_slice_5c`). The released top of `top_route_8b`, on the earlier slice of `slice_route_6`, passes its function, layout and logic checks, setup and hold in every mode at every corner in sign-off (`so_top_8b`), and drc on `top_route_8`'s GDS; the top on the signed-off slice (`top_route_10`) is in its second routed pass. The RTL is frozen (see below). The following is open, and `signoff/pending` lists each miss with its figure:
 
 - Slew at the slice pins, found on `top_route_8`: the slices' timing views carried no slew limit, and OpenSTA does not apply a library's default limit to their pins, so neither the flow nor sign-off judged the slew that the top delivers into a slice. With the kit's 320 ps on every pin, 257 slice pins of `top_route_8` read over it at SS (broadcast configuration, timestamp, BIST and scan inputs, and a few lane pins; up to 1,620 ps at u_slice_7/test_mode). flow/views.tcl now writes the limit into every pin of the views, so the next top run repairs them and sign-off checks them; a global route trial with such views (`top_gr_9`) ended at -3.4 ps without overflow.
 - Flat timing fails with 74 misses on `so_slice_4` and `so_top_8`: setup -127.8 ps at SS on the scan input path above (1,123 ps of slew at u_slice_7/scan_in[3]), hold -9.1 ps at SS from u_slice_7 into a register on the top's latest clock leaf and -2.1 ps at FF, and the slice budgets do not hold where the slices stand (down to -515.1 ps of setup margin on u_slice_7/scan_in[3] in shift and -398.6 ps on u_slice_4/ptr_queue[1] in func). The far_slice_wires fault stays open since the clean design already fails the check.
@@ -45,10 +45,10 @@ The bench passes all twelve runs at both levels, coverage and mutants pass at bo
 - IR drop: the top's VSS drop is 2.51% against its 2.0%, at the delay buffers in front of u_slice_4's clock pin, which the west strip's rails reach only from the strap pair 7.4 um away; VSS of both levels together is 3.24% against 3%. The floorplan now adds an M7 pair beside each slice's west edge and in the east strip (commit 5a6a935), checked at the floorplan, not yet routed.
 - The slice's utilization window is met since `slice_route_9` (51.86%). Before it, the chains were stitched by location before the clock tree existed, so most links joined two leaves, and the 6,900 to 7,700 hold buffers on the scan inputs moved the cell area by about 1% between placements (`slice_route_6` at 52.56%, `slice_route_8`). The clock tree stage now orders each chain by leaf (commit 6b538fe), which left 1,646 hold buffers, and the core shrank to 193.64 x 129.06 um. The top's released figures still stand on `slice_route_6`, so the top's own runs, flat timing and the IR split do not cover this slice yet.
 - The top's wire lies mostly on M2 to M4 (491 of 577 mm in `so_top_8b`), the layers with the most resistance, while M5 to M7 carry 87 mm and stay lightly used in global routing (under 4% of their capacity in `top_gr_9`); the flow does not steer long nets up yet.
-- The mutants check passes at the top with two survivors (a constant bit of the BIST sequencer's count reset, and bit 3 of the table clear address), which change no output that the specification defines: the count is loaded before it is read, and the inverted bit only changes the order in which the 128 words are cleared. Two further survivors of `so_top_7` (a slice's bist_done set at the BIST clear, and the walk threshold compare) are caught since ec4f17e by a BIST run whose fault shows only in the march's last reads and by single-cell streams into a link bank beside four drop walks (the mutants check of the top run alone on the bench of ec4f17e, 28 of 30 caught, and again on the shortened benches of 6386fd5 and 4cdb27d and in `so_top_8b` with the same two survivors; on the benches of de9bbed, 7968e2e and 3ac99b5 it catches 28 of 30 with the same two survivors and 20 of 20 control mutants, runs `so_top_mut12`, `so_top_mut12b` and `so_top_mut13`; coverage of 449adf2 at the top is 99.4% of lines and 99.3% of branches, run `top_cov13`). The glitch that makes the last-read fault lands in a window of about eight cycles of the run, so a change to the BIST run's timing can lose it.
-- The mutants check passes at the slice with 26 of 30 (at least 85%) and 18 of 20 control mutants (at least 70%) on the bench of 3ac99b5, merged as 449adf2 (runs `so_slice_mut13` and the full sign-off run `so_slice_5c`), from 17 of 20 on the benches of de9bbed and 7968e2e (`so_slice_mut12`, `so_slice_mut12b`). Three former survivors are caught by later tests. The longpacket run times the lone walk that frees the 1,024-cell packet and fails above 3.25 cycles a cell (the plan's Link banks section gives about three; the run measures 3,068 cycles for 1,024 cells), which catches the walk's chain term stuck at 1 (qm_drop_walk request_hold). The ordering run dequeues a packet whose link words wait in the write buffer behind a second queue's dequeues in the same bank, which catches a rewrite merged beside its buffered word instead of replacing it (qm_write_buffer, bank 1, slot 4). Since 3ac99b5 the ordering run also reuses delivered cells while their old link words still wait in a write buffer: three holder queues keep the bank read in every cycle, each chain cell goes out, comes back after the reuse distance and is appended again as a middle cell of another packet, and that queue's next dequeue reads its word, so that a merge into any of the twelve entries is tested in every lane. It catches bank 1's slot 8 merge stuck off (qm_write_buffer, mutant 99), whose two copies of one word make a later lookup return their OR. The step takes the bank's lowest cells, which this design's free list returns first; the interface leaves that order open, and under another order the step fails on its own holder check instead of passing untested. The slot 4 catch depends on the buffer's position when its step starts, and the banks run's chase phase catches the write buffer's slot_address[11] stuck at 0 only through its exact timing, so a change to earlier traffic in those runs can lose a catch without a test failing. Six survivors change no output that the specification defines, by reading of the RTL (not proved): the sweep's compare_entry reset value (read only together with compare_valid, which the same reset clears), the drop walk's word_valid reset (it takes 0 on the second reset edge, and the core reset holds a slice for more than two edges), the table clear's running flag stuck at 1 (it only gates the sweep, which finds every queue empty during the clear), the sweep clear of head update store entry 109 (the entry keeps the word that the sweep has just written to the head table), and the class gate's reset term of queues 91 and 113 (the class is read only for an occupied queue, and the enqueue that fills a queue writes its class on the same edge).
+- The mutants check passes at the top with 28 of 30 and 18 of 20 control mutants on the mended RTL and the bench of fa1a84b (run `rtl_top_mut11`). The two survivors are a constant bit of the BIST sequencer's count reset and bit 3 of the table clear address, which change no output that the specification defines: the count is loaded before it is read, and the inverted bit only changes the order in which the 128 words are cleared. Of the two control survivors, the drop walk's read-ahead condition stuck at 1 (a read of the cell's own word when its successor is null, which the walk never keeps) costs only link slots, by reading of the RTL. The other, head update store entry 43 of u_slice_5 deaf to the walk's post, is observable: a dequeue after a walk on that queue would take a stale head. No bench check walks that queue of that slice and then dequeues it, so it is open. Two further survivors of `so_top_7` (a slice's bist_done set at the BIST clear, and the walk threshold compare) are caught since ec4f17e by a BIST run whose fault shows only in the march's last reads and by single-cell streams into a link bank beside four drop walks. The glitch that makes the last-read fault lands in a window of about eight cycles of the run, so a change to the BIST run's timing can lose it. Coverage on fa1a84b is 99.4% of lines and 99.4% of branches at the top (`rtl_top_cov11`) and 99.1% and 99.0% at the slice (`rtl_slice_cov11`).
+- The mutants check passes at the slice with 27 of 30 (at least 85%) and 18 of 20 control mutants (at least 70%) on the mended RTL and the bench of fa1a84b (run `rtl_slice_mut11`); the mended RTL changed the draw, so mutant numbers differ from earlier runs. Two steps of the aging run were added for survivors of the mended RTL. The walk re-check step holds four walks per slice on heads that were expired while a write buffer stays at its threshold, raises the class limit before their first read, and requires every walk to post its head and unlock, with both packets of each queue delivered; it catches the drop walk's age term inverted in context 3 (cells_phase). The stale word step lets a walk follow a 24-cell chain of reused cells whose new link words still wait in the write buffer over older words with other successors; it catches bank 0's walk-address compare stuck at 0 in slot 11, and a scratch copy of the RTL with that fault in each of the twelve slots was caught in all twelve. Its walk leads the appends by two or three cells, so a change to the run's earlier timing can make it stop testing the stale word without failing. The ordering run's reuse step takes the lowest cells of the lane's bank, and the traffic before it passes over that bank, since the allocator now gives a bank one pointer in four; at the end of the step 2 to 4 cells are left in each holder queue (2, 2 and 3 on lanes 2 and 6). The longpacket run times the lone walk that frees the 1,024-cell packet and fails above 3.25 cycles a cell; with the read-ahead the walk takes 2,045 cycles (3,068 before), so the check no longer tells a walk of two cycles a cell from one of three. Three survivors change no output that the specification defines, by reading of the RTL (not proved): the sweep's compare_entry reset value (read only together with compare_valid, which the same reset clears), the table clear's running flag stuck at 1 (it only gates the sweep, which finds every queue empty during the clear), and the sweep clear of head update store entry 109 (the entry keeps the word that the sweep has just written to the head table); so do the two control survivors, the class gate's reset term of queues 91 and 113 (the class is read only for an occupied queue, and the enqueue that fills a queue writes its class on the same edge).
 - `runs/signoff.csv` holds the figures of `so_slice_5` for the slice (the same as `so_slice_5b`) and of `so_top_8b` for the top.
-- The twelve bench runs take 41,562 core cycles together on the bench of 449adf2, and 38.2 s when sign-off runs them one at a time (`signoff run signoff/qm_top.toml --only lock,design,bench -j 1`, run `bench_j1b`, beside an 8-thread flow stage and a 4-job sign-off run, with no note on the runs' time). The bench of 78e230c (41,369 cycles) took 34.6 s in the same way beside an 8-thread flow stage (run `bench_j1`). Sign-off runs the twelve side by side unless told otherwise, and then they slow each other: the same benches read 41 to 45 s (44.2 s in `so_top_mut12b` and 44 s in `so_slice_5b`), so the 40 s is met when each run's own time is measured, and not when four or more share the machine. The cycles came down from 43,198 on 01731b4. Seven runs write their register setup during the power-up table clear, the sweep run stops its live enqueues when its window closes, the BIST run polls back to back, several runs read their registers and counters while the queues drain or a table clear runs, a cell check ends once every cell is back, and the aging run lowers the limits of its held packets to 2 ticks and reads each class's counters as its queues empty (commits b945ed3 to f25e4c0, 86da05d and 7968e2e). The longpacket and ordering checks of 2fe46ba add 75 cycles and the ordering run's reuse step of 3ac99b5 adds 193. The three marches of the BIST run take 15,390 of the cycles and each is needed: a fail flag is valid only once BIST_STATUS.done is 1, a core reset clears the results, and every drop of mbist_mode clears the fail flags, so a march carries one injected fault and is judged at its end (the last-read fault, the solid-background fault and the clean march). A shorter warm-up of the shallow run lost the catch of a drop walk mutant at the top, and was taken back.
+- The twelve bench runs take 46,995 core cycles together on the bench of fa1a84b, and sign-off reports 29.7 s of simulation for them (run `rtl_top_b11`, beside an 8-thread flow stage and other runs). The checks of the slice mends added about 5,600 cycles: the free pointer stream after a core reset and the held class and walk steps of the shallow run, and the twelve flows requested in turn in the banks run; the aging run's walk re-check and stale word steps add 173 and 518, and the ordering run grew from 903 to 1,090 cycles under the new allocation order. Before them the twelve runs took 41,562 cycles on the bench of 449adf2 and 38.2 s when sign-off ran them one at a time (`bench_j1b`); the cycles came down from 43,198 on 01731b4 (commits b945ed3 to f25e4c0, 86da05d and 7968e2e). The three marches of the BIST run take 15,390 of the cycles and each is needed: a fail flag is valid only once BIST_STATUS.done is 1, a core reset clears the results, and every drop of mbist_mode clears the fail flags, so a march carries one injected fault and is judged at its end (the last-read fault, the solid-background fault and the clean march). A shorter warm-up of the shallow run lost the catch of a drop walk mutant at the top, and was taken back.
 - The scan check (every chain of both levels shifted through the routed netlists of `slice_route_6` and `top_route_8`, and again for the slice of `slice_route_9`) and the four-state check (no unknown control output after reset, on the RTL) pass.
 - `top_route_9` rebuilt the top on `slice_route_6` with the new views and the flow changes above. It routed clean and ran both routed passes, but the second pass's database was lost when the pass stopped on its own script, which had been changed on disk while it ran, and make deleted the failed target. Its routed extraction showed a clock branch 150 ps late at FF behind a detoured repeater wire, so the core_rst_n inputs of the reset stretch registers missed hold in shift mode by up to 142 ps. The first pass split that wire, timed it on estimates and left the miss (-126.2 ps after its route), and the second pass ended its repair at -12.4 ps. The clock tree stage had already left 13 tree nets over its 150 um cap there; it now repeats its long-wire repair until none is left (commit 9bc1a97, `top_cts_3`: WNS +44.9 ps after that stage against +16.4 ps), but no routed run has used it yet.
 - A top trial on the clocked views of `slice_route_9` (`top_gr_10`, 4 threads) stopped in the global route stage's repair: the router, routing a net that the repair had just changed, ended the stage with GRT-0183 (a heap underflow in its 3D maze route) on a net running round a slice, and three ways round it inside the router failed too. The repair now reads the first route's parasitics back from SPEF over placement estimates and never calls the router (commit 67fc6ef). The trial then found 556 slew violations, inserted 542 buffers and 1,025 hold buffers, and ended the stage at -39.6 ps (TNS -120.9 ps) without overflow, where a repair on placement estimates alone found nothing and ended at -51.7 ps. The clock tree stage's four rounds left one tree net over 150 um, and the port registers spread 78 ps on global route parasitics (964.8 to 1043.2 ps). The trial was not routed in detail.
@@ -57,7 +57,7 @@ The bench passes all twelve runs at both levels, coverage and mutants pass at bo
 
 ## RTL freeze
 
-The RTL of both levels is frozen from commit 1fd70ad. The slice's RTL has not changed since 4541bc6 and the top's since b97a09a. A later RTL change needs a reason from a report, a review or a failing test. The slice's signed-off outline is 195.80 x 131.22 um (25,693 um2), which the routed slice of `slice_route_9` fills to 51.86%. The top's floorplan on that slice's views (commit d370631) is 833.33 x 333.45 um (277,874 um2); the released top of `top_route_8b` is 839.81 x 335.88 um (282,075 um2).
+The RTL of both levels is frozen from commit 1fd70ad. The top's RTL has not changed since b97a09a. The slice's RTL changed in the merge of the mends (see Status and `runs/slice_route_10.rst`), for faults that the bench's free pointer, held class, walk and twelve-flow checks show, after 4541bc6. A later RTL change needs a reason from a report, a review or a failing test. The slice's signed-off outline is 195.80 x 131.22 um (25,693 um2), which the routed slice of `slice_route_9` fills to 51.86%; the mended slice is floorplanned at 201.85 x 135.27 um (growth allowance 1.100, `slice_route_10`), and the top will grow with it. The top's floorplan on that slice's views (commit d370631) is 833.33 x 333.45 um (277,874 um2); the released top of `top_route_8b` is 839.81 x 335.88 um (282,075 um2).
 
 ## Documents
 
@@ -77,6 +77,7 @@ The other targets run outside CI:
 make model      # Murphi models of the link protocol
 make signoff    # every level from a clean checkout to GDS, then sign-off
 make handoff    # GDS, LEF, Liberty, netlist, SPEF, SDC of each mode and scan chain list of both levels
+scripts/drop_rate.sh   # drain rate of the drop walks at DROP_WALKS 4, 8 and 16, into build/drop_rate
 ```
 
 `make signoff` takes hours. Build outputs go to `build/`, which is never committed.
