@@ -85,10 +85,19 @@ ports taken in turn), at 8 threads:
    qm_slice place: cells 75182, flops 12672, utilization 49.1%, SLVT 1.1%, WNS -5.2 ps, TNS -28.1 ps
    qm_slice cts: reordered 12079 flops in 8 runs over 1987 leaf groups: links between leaves 8670 before, 1993 after; 21439 um of chain before, 37517 um after
 
-Its clock tree stage was still repairing hold when the work of this change
-was landed, so the utilization after the clock tree, global and detailed
-routing, the routed repair, the views, the slice's sign-off and a top on
-its views are still to come.
+The clock tree stage, repaired in its own session, inserted 1,639 hold
+buffers for 1,307 endpoints, and the global route has no overflow:
+
+.. code-block:: text
+
+   qm_slice cts: cells 79172, flops 12672, utilization 51.6%, SLVT 2.1%, WNS -2.0 ps, TNS -2.0 ps
+   Total          2787519       1063167           38.14%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 781650 um
+
+51.6% is inside the outline check's window of 51.5% to 52.5%. The global
+route stage's repair was running when the work of this change was landed,
+so its figures, the detailed route, the routed repair, the views, the
+slice's sign-off and a top on its views are still to come.
 
 The first clock tree stage of this RTL stopped with signal 11 in the
 resizer's repair_design, on a driver that the scan chain order had
