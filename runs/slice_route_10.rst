@@ -94,7 +94,13 @@ buffers for 1,307 endpoints, and the global route has no overflow:
    Total          2787519       1063167           38.14%             0 /  0 /  0
    [INFO GRT-0018] Total wirelength: 781650 um
 
-51.6% is inside the outline check's window of 51.5% to 52.5%. The global
+51.6% is inside the outline check's window of 51.5% to 52.5%. The
+picture is the placement density of ``4_cts.odb``, with the six macros
+along the south edge:
+
+.. image:: slice_route_10.png
+   :width: 480
+ The global
 route stage's repair was running when the work of this change was landed,
 so its figures, the detailed route, the routed repair, the views, the
 slice's sign-off and a top on its views are still to come.
