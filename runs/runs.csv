@@ -49,4 +49,4 @@ bench_13,449adf2,"bench (twelve runs one at a time; 41,562 cycles in 38.2 s; 34.
 top_route_10,78e230c,routed repair (on slice_route_9 views; both routed passes routed clean; last Vt swap pass left 7 setup endpoints below 0 and 244 hold endpoints below its 6 ps margin; no final stage or sign-off; figures of the extraction after the second pass),-121.2,-532.7,-76.8,0,0,
 drop_rate_14,382a725,"bench drain step at DROP_WALKS 4, 8 and 16 (cells per cycle with no other traffic 1.55, 1.77, 1.69; at 80% dequeue load 1.17, 1.34, 1.52)",,,,,,
 bench_14,fa1a84b,"bench, mutants and coverage of the mended slice RTL (46,995 cycles; slice mutants 27 of 30 and 18 of 20 control; coverage slice 99.1%/99.0%, top 99.4%/99.4%)",,,,,,
-slice_route_10,78b9761,"global route (mended RTL at growth 1.100; 51.6% after the clock tree stage with 1,639 hold buffers; 781.7 mm without overflow; repair, detailed route and sign-off still to come)",-2.0,-2.0,,0,,
+slice_route_10,78b9761,"global route (mended RTL at growth 1.100; 51.6% after the clock tree stage with 1,639 hold buffers; 781.7 mm without overflow; repair ended at -18.3 ps on 8 occupancy clock gates; detailed route, routed repair and sign-off still to come)",-18.3,-65.3,,0,,

@@ -94,16 +94,30 @@ buffers for 1,307 endpoints, and the global route has no overflow:
    Total          2787519       1063167           38.14%             0 /  0 /  0
    [INFO GRT-0018] Total wirelength: 781650 um
 
-51.6% is inside the outline check's window of 51.5% to 52.5%. The
+51.6% is inside the outline check's window of 51.5% to 52.5%. The global
+route stage's repair started from -50.4 ps on 413 endpoints (worst into
+``u_link_arbiter.deq_bypass_q[86]_reg``) and ended short of the goal:
+
+.. code-block:: text
+
+   final |      22 |     519 |       31 |      0 |    98 |    +0.0% |  -18.253 |      -43.8 |      -62.6 |      8 | u_queue_state.g_queue[49].u_count_gate.u_icg/
+   [INFO RSZ-0032] Inserted 97 hold buffers.
+   qm_slice global_route: cells 79280, flops 12672, utilization 51.6%, SLVT 2.5%, WNS -18.3 ps, TNS -65.3 ps
+
+The eight endpoints left are the occupancy clock gates, at the end of a
+walk's decision and its decrement, the path that the registered one-cell
+flag shortened at placement. ``slice_route_9`` ended this stage at +1.8 ps.
+The
 picture is the placement density of ``4_cts.odb``, with the six macros
 along the south edge:
 
 .. image:: slice_route_10.png
    :width: 480
- The global
-route stage's repair was running when the work of this change was landed,
-so its figures, the detailed route, the routed repair, the views, the
-slice's sign-off and a top on its views are still to come.
+ The detailed
+route had started when the work of this change was landed, so it, the
+routed repair (whose Vt swaps must recover the 18.3 ps or the walk's
+decrement path must be shortened first), the views, the slice's sign-off
+and a top on its views are still to come.
 
 The first clock tree stage of this RTL stopped with signal 11 in the
 resizer's repair_design, on a driver that the scan chain order had
