@@ -107,14 +107,13 @@ route stage's repair started from -50.4 ps on 413 endpoints (worst into
 The eight endpoints left are the occupancy clock gates, at the end of a
 walk's decision and its decrement, the path that the registered one-cell
 flag shortened at placement. ``slice_route_9`` ended this stage at +1.8 ps.
-The
-picture is the placement density of ``4_cts.odb``, with the six macros
+The picture is the placement density of ``4_cts.odb``, with the six macros
 along the south edge:
 
 .. image:: slice_route_10.png
    :width: 480
- The detailed
-route had started when the work of this change was landed, so it, the
+
+The detailed route had started when the work of this change was landed, so it, the
 routed repair (whose Vt swaps must recover the 18.3 ps or the walk's
 decrement path must be shortened first), the views, the slice's sign-off
 and a top on its views are still to come.
