@@ -171,6 +171,10 @@ package qm_tb_pkg;
         int stream_gap_max;
         int stream_held_low;
         int stream_free_at_pause;
+        int stream_bank_count[4];
+        int stream_last_bank;
+        int stream_repeats;
+        int stream_first_repeat;
 
         // Cells timed on their return to free_
         bit drain_watch[CELLS];
@@ -286,6 +290,10 @@ package qm_tb_pkg;
             stream_gap_max = 0;
             stream_held_low = NEVER;
             stream_free_at_pause = -1;
+            foreach (stream_bank_count[bank]) stream_bank_count[bank] = 0;
+            stream_last_bank = -1;
+            stream_repeats = 0;
+            stream_first_repeat = -1;
             out_enq_valid = 0;
             out_deq_valid = 0;
             out_free_credit = 0;
@@ -322,6 +330,19 @@ package qm_tb_pkg;
                 if (flow_left[flows[index]] > 0) return 1;
             end
             return 0;
+        endfunction
+
+        // Count pointers of the bank of the pointer before while another bank had a free cell.
+        // Nothing returns during the stream, so a bank has free cells until it has sent its 256.
+        function void stream_bank(int bank);
+            bit other = 0;
+            foreach (stream_bank_count[index]) if (index != bank && stream_bank_count[index] < CELLS / 4) other = 1;
+            if (bank == stream_last_bank && other) begin
+                stream_repeats++;
+                if (stream_first_repeat < 0) stream_first_repeat = free_received;
+            end
+            stream_bank_count[bank]++;
+            stream_last_bank = bank;
         endfunction
 
         // Take the sampled outputs of this lane
@@ -373,6 +394,7 @@ package qm_tb_pkg;
                 if (free_received == 1) stream_first = cycle;
                 else if (cycle - stream_last - 1 > stream_gap_max) stream_gap_max = cycle - stream_last - 1;
                 stream_last = cycle;
+                stream_bank(free_cell / (CELLS / 4));
             end else if (!free_valid && free_received > 0 && free_received < CELLS) begin
                 stream_pauses++;
                 if (free_sent_before - free_received < stream_held_low) stream_held_low = free_sent_before - free_received;

@@ -168,6 +168,7 @@
         wait_responses();
         check_credits_full("shallow");
 
+        shallow_free_trickle();
         shallow_free_stream();
         watchdog_limit = cycle + HELD_WARMUP + HELD_WINDOW + BUFFER_FILL + WALK_BOUND;
         fork
@@ -194,6 +195,44 @@
     localparam int WALKED_PACKET = 6;
     localparam int BUFFER_FILL = 4 * TICK;
     localparam int WALK_BOUND = TICK + 1024 + 256;
+
+    // Grant a free-pointer depth of 1 to 3 after a core reset and return one credit for each pointer.
+    // Allocation pauses for want of credit, often at the end of a round of banks, and the next
+    // round must still start with another bank than the one that ended the last.
+    localparam int TRICKLE_POINTERS = 300;
+
+    task automatic shallow_free_trickle();
+        int waited = 0;
+        $display("cycle %0d: shallow: free pointers on a depth of 1 to 3 after a core reset", cycle);
+        watchdog_limit = cycle + 16 * TRICKLE_POINTERS;
+        foreach (lanes[lane]) begin
+            lanes[lane].traffic_off();
+            lanes[lane].set_hoard(1);
+            lanes[lane].free_depth = 1 + lane % 3;
+        end
+        restart("shallow free trickle");
+        forever begin
+            bit all = 1;
+            foreach (lanes[lane]) if (lanes[lane].free_received < TRICKLE_POINTERS) all = 0;
+            if (all || waited > 12 * TRICKLE_POINTERS) break;
+            waited++;
+            wait_cycles(1);
+        end
+        foreach (lanes[lane]) begin
+            qm_lane agent = lanes[lane];
+            $display("cycle %0d: shallow free trickle lane %0d: depth %0d, %0d pointers, %0d of them from the bank of the pointer before",
+                     cycle, lane, agent.free_depth, agent.free_received, agent.stream_repeats);
+            if (agent.free_received < TRICKLE_POINTERS) begin
+                qm_log::error(cycle, $sformatf("lane %0d: shallow free trickle: %0d of %0d pointers after %0d cycles",
+                                               lane, agent.free_received, TRICKLE_POINTERS, waited));
+            end
+            if (agent.stream_repeats != 0) begin
+                qm_log::error(cycle, $sformatf("lane %0d: shallow free trickle: %0d pointers came from the bank of the pointer before while another bank had a free cell, the first as pointer %0d",
+                                               lane, agent.stream_repeats, agent.stream_first_repeat));
+            end
+            agent.free_depth = FREE_DEPTH_MAX;
+        end
+    endtask
 
     // Take every free pointer after a core reset, with no traffic and one credit returned for each.
     // The slice holds a credit in every cycle and has cells it has not sent yet, so the 1,024
@@ -228,6 +267,10 @@
             int span = (agent.free_received < CELLS) ? NEVER : agent.stream_last - agent.stream_first + 1;
             $display("cycle %0d: shallow free stream lane %0d: %0d pointers in %0d cycles, %0d cycles without one, longest gap %0d",
                      cycle, lane, agent.free_received, span, agent.stream_pauses, agent.stream_gap_max);
+            if (agent.stream_repeats != 0) begin
+                qm_log::error(cycle, $sformatf("lane %0d: shallow free stream: %0d pointers came from the bank of the pointer before while another bank had a free cell, the first as pointer %0d",
+                                               lane, agent.stream_repeats, agent.stream_first_repeat));
+            end
             if (span != CELLS) begin
                 qm_log::error(cycle, $sformatf("lane %0d: shallow free stream: %0d pointers took %0d cycles, expected %0d; the first of %0d pauses came with %0d cells unsent, and the slice held %0d or more credits in each",
                                                lane, agent.free_received, span, CELLS, agent.stream_pauses, agent.stream_free_at_pause, agent.stream_held_low));

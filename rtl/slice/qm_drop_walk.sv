@@ -23,6 +23,7 @@ module qm_drop_walk #(
 
     output logic [DROP_WALKS-1:0][6:0]    state_queue,
     input  logic [DROP_WALKS-1:0]         state_one,
+    output logic [DROP_WALKS-1:0]         state_holding,
     output logic [DROP_WALKS-1:0]         state_decrement,
     output logic [6:0]                    state_port_queue,
     output logic                          state_unlock,
@@ -141,6 +142,7 @@ module qm_drop_walk #(
     always_comb begin
         for (int index = 0; index < DROP_WALKS; index++) begin
             state_queue[index] = walk_queue[index];
+            state_holding[index] = word_valid[index];
             parity_bad[index] = ^{word[index][28], word[index][7:0]}
                               | ^{word[index][29], word[index][15:8]}
                               | ^{word[index][30], word[index][23:16]}

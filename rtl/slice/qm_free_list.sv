@@ -127,9 +127,9 @@ module qm_free_list (
 
     // Choose the next bank. Allocation runs in rounds that take every bank with a free
     // cell once, in an order drawn from the LFSR, and a round never starts with the bank
-    // that ended the last one. The banks stay evenly used, consecutive pointers share a
-    // bank only when no other bank has a free cell, and a flow that takes every fourth
-    // pointer still gets cells of every bank.
+    // that ended the last one, also when allocation pauses between the rounds. The banks
+    // stay evenly used, consecutive pointers share a bank only when no other bank has a
+    // free cell, and a flow that takes every fourth pointer still gets cells of every bank.
     always_comb begin
         for (int bank = 0; bank < 4; bank++) begin
             bank_any[bank] = |group_any[bank];
@@ -138,7 +138,7 @@ module qm_free_list (
         round_now = round_used | ({3'd0, allocate} << chosen_bank);
         candidates = bank_any & ~round_now;
         round_end = candidates == 4'd0;
-        if (round_end) begin
+        if (round_end || round_now == 4'd0) begin
             candidates = bank_any & ~(4'd1 << previous_bank);
         end
         if (candidates == 4'd0) begin

@@ -29,6 +29,7 @@ module qm_queue_state #(
 
     input  logic [DROP_WALKS-1:0][6:0] walk_queue,
     output logic [DROP_WALKS-1:0]      walk_one,
+    input  logic [DROP_WALKS-1:0]      walk_holding,
     input  logic [DROP_WALKS-1:0]      walk_decrement,
     input  logic [6:0]   walk_port_queue,
     input  logic         walk_unlock,
@@ -51,12 +52,17 @@ module qm_queue_state #(
     logic [127:0]       one;
     logic [127:0]       two;
 
+    logic [127:0]       walk_near;
     logic [127:0]       walk_taken;
 
-    // Decode the queues whose cells the walks free
+    // Decode the queues of the walks' link words and the cells they free
     always_comb begin
+        walk_near = '0;
         walk_taken = '0;
         for (int index = 0; index < DROP_WALKS; index++) begin
+            if (walk_holding[index]) begin
+                walk_near[walk_queue[index]] = 1'b1;
+            end
             if (walk_decrement[index]) begin
                 walk_taken[walk_queue[index]] = 1'b1;
             end
@@ -66,6 +72,7 @@ module qm_queue_state #(
     for (genvar queue = 0; queue < 128; queue++) begin : g_queue
         logic increment;
         logic decrement;
+        logic count_enable;
         logic count_clock;
         logic class_clock;
         logic [2:0] class_entry;
@@ -74,9 +81,14 @@ module qm_queue_state #(
         assign increment = enq_increment & (enq_queue == 7'(queue));
         assign decrement = (deq_decrement & (deq_queue == 7'(queue))) | walk_taken[queue];
 
+        // Open the gate for every queue whose link word a walk holds. The walk's decision
+        // settles late in the cycle, too late for the gate's enable, so it only selects
+        // the next count.
+        assign count_enable = increment | (deq_decrement & (deq_queue == 7'(queue))) | walk_near[queue];
+
         qm_clock_gate u_count_gate (
             .clk         (clk),
-            .enable      ((increment ^ decrement) | ~rst_n),
+            .enable      (count_enable | ~rst_n),
             .test_enable (test_enable),
             .gated_clock (count_clock)
         );
@@ -84,9 +96,9 @@ module qm_queue_state #(
         always_ff @(posedge count_clock) begin
             if (!rst_n) begin
                 occupancy[queue] <= 11'd0;
-            end else if (increment) begin
+            end else if (increment & ~decrement) begin
                 occupancy[queue] <= occupancy[queue] + 11'd1;
-            end else begin
+            end else if (decrement & ~increment) begin
                 occupancy[queue] <= occupancy[queue] - 11'd1;
             end
         end

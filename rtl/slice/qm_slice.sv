@@ -185,6 +185,7 @@ module qm_slice #(
     logic [3:0][31:0]           walk_read_data;
     logic [DROP_WALKS-1:0][6:0] walk_state_queue;
     logic [DROP_WALKS-1:0]      walk_one;
+    logic [DROP_WALKS-1:0]      walk_holding;
     logic [DROP_WALKS-1:0]      walk_decrement;
     logic [6:0]       walk_port_queue;
     logic             walk_unlock;
@@ -312,6 +313,7 @@ module qm_slice #(
         .enq_discard_clear (enq_discard_clear),
         .walk_queue        (walk_state_queue),
         .walk_one          (walk_one),
+        .walk_holding      (walk_holding),
         .walk_decrement    (walk_decrement),
         .walk_port_queue   (walk_port_queue),
         .walk_unlock       (walk_unlock),
@@ -525,6 +527,7 @@ module qm_slice #(
         .read_data           (walk_read_data),
         .state_queue         (walk_state_queue),
         .state_one           (walk_one),
+        .state_holding       (walk_holding),
         .state_decrement     (walk_decrement),
         .state_port_queue    (walk_port_queue),
         .state_unlock        (walk_unlock),
