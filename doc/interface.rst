@@ -272,8 +272,9 @@ Free pointers and reuse
 After a core reset all 1,024 cells of a slice are free. The slice sends
 one free pointer per cycle while it holds a free-pointer credit and has a
 free cell that may be issued. Consecutive pointers come from different
-link banks while two banks have free cells, and each bank is taken once in
-every round of four pointers while all four have one. Which bank and which
+link banks while two banks have free cells, however ingress spaces its
+free-pointer credits, and each bank is taken once in every round of four
+pointers while all four have one. Which bank and which
 free cell of it are sent is not specified, so a checker must not predict
 it.
 

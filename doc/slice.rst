@@ -121,8 +121,11 @@ An enqueue and a dequeue of one queue can commit on the same edge, and the
 occupancy then stays as it was. A walk and a dequeue never commit on one
 queue, and the enqueue never commits to the queue on which a walk commits
 in the same cycle (see Drop walks). The occupancy of each queue has its own
-clock gate, enabled when exactly one of the increment and the decrement
-applies.
+clock gate, enabled by the queue's enqueue commit, its dequeue decrement, or
+a walk context that holds a link word of the queue. A walk's decision
+settles late in the cycle, so its decrement only selects the next count
+behind the gate, and the count holds when both or neither of the increment
+and the decrement apply.
 
 Head update store
 -----------------
@@ -567,7 +570,8 @@ Allocation takes two stages:
 The bank is chosen one cycle ahead, in rounds. A round takes every bank
 that has a free cell in its group registers once, in an order drawn from a
 16-bit LFSR (x^16 + x^14 + x^13 + x^11 + 1, 0xACE1 after reset), and the
-next round never starts with the bank that ended the last one. When no
+next round never starts with the bank that ended the last one, also when
+allocation pauses for want of credit before the next round starts. When no
 other bank has a free cell, the bank of the latest allocation is taken
 again. Consecutive pointers therefore come from different banks while two
 banks have free cells, the banks are used evenly, and ingress that uses its
