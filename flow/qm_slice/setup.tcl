@@ -36,7 +36,7 @@ set mode_ports {test_mode scan_enable mbist_mode}
 # Floorplan
 set utilization 0.52
 set aspect 1.5
-set cell_growth 1.100
+set cell_growth 1.115
 set core_margin 1.08
 set macro_halo 1.0
 set macro_orientations {R0 MY}
