@@ -852,7 +852,7 @@
         int limits[CLASSES] = '{CLASS_LIMIT_MAX, 0, 1, 2, 3, 4, 5, 6};
         int saturating[3] = '{40000, 'hFFFF, CLASS_LIMIT_MAX + 1};
         int dropped_before[LANES];
-        watchdog_limit = 6000;
+        watchdog_limit = 8000;
 
         // Write the limits during the table clear, while one packet of class 1 to 7 goes into every
         // queue. The classes go in from the highest limit down, so that the last class to expire is
@@ -1068,6 +1068,7 @@
         wait_responses();
         aging_first_word();
         aging_stale_words();
+        aging_walk_posts();
 
         // Read the counters of class 7 while the cells come back
         fork
@@ -1292,6 +1293,97 @@
         $display("cycle %0d: aging: walk over the reused cells ended", cycle);
         drain("aging stale words", 500);
         wait_responses();
+    endtask
+
+    // Drop an expired single-cell packet from the head of every queue of every lane, with a young
+    // packet of two cells behind it. Each walk frees the old packet, finds the young head within the
+    // limit and posts it with its successor to the head update store, and the young cells must then
+    // be delivered. The old packets are queued with the sweep stopped, and the young ones
+    // POST_GAP cycles later, so that at the limit of POST_LIMIT ticks every old head has expired
+    // when the sweep starts and no young head expires before the limit rises again.
+    localparam int POST_GAP = 700;
+    localparam int POST_LIMIT = 13;
+    localparam int POST_YOUNG_CELLS = 2;
+
+    task automatic aging_walk_posts();
+        int dropped_before[LANES];
+        int old_sent;
+        int young_first;
+        int enabled;
+        int raised;
+        int waited = 0;
+        $display("cycle %0d: aging: an expired head and a young packet in each of the %0d queues, walks post the young heads",
+                 cycle, QUEUES);
+
+        // Stop the sweep and queue the old packets
+        write_ok(ADDRESS_CONTROL, 0);
+        write_limit(7, POST_LIMIT);
+        foreach (lanes[lane]) begin
+            lanes[lane].traffic_off();
+            lanes[lane].set_hoard(1);
+            lanes[lane].hold_range(0, QUEUES, 1);
+            dropped_before[lane] = lanes[lane].model.dropped_total;
+            for (int queue = 0; queue < QUEUES; queue++) push_packet(lane, queue, 1, 7);
+        end
+        wait_ops();
+        old_sent = cycle;
+
+        // Append the young packets and start the sweep
+        while (cycle < old_sent + POST_GAP) wait_cycles(1);
+        young_first = cycle;
+        foreach (lanes[lane]) begin
+            for (int queue = 0; queue < QUEUES; queue++) push_packet(lane, queue, POST_YOUNG_CELLS, 7);
+        end
+        wait_ops();
+        wait_visible(QUEUES - 1);
+        write_ok(ADDRESS_CONTROL, 1);
+        enabled = ahb_end;
+        $display("cycle %0d: aging: sweep started %0d ticks after the last old packet and %0d after the first young one",
+                 cycle, (enabled - old_sent) / TICK, (enabled - young_first) / TICK);
+
+        // Wait for every old cell on free_
+        forever begin
+            bit settled = 1;
+            foreach (lanes[lane]) begin
+                if (lanes[lane].model.dropped_total < dropped_before[lane] + QUEUES) settled = 0;
+                for (int queue = 0; queue < QUEUES; queue++) begin
+                    if (lanes[lane].model.queues[queue].drop_outstanding > 0) settled = 0;
+                end
+            end
+            if (settled) break;
+            waited++;
+            if (waited > 1024 + 2 * TICK) begin
+                foreach (lanes[lane]) begin
+                    qm_log::error(cycle, $sformatf("lane %0d: aging walk posts: %0d of %0d old packets dropped after %0d cycles",
+                                                   lane, lanes[lane].model.dropped_total - dropped_before[lane], QUEUES, waited));
+                end
+                break;
+            end
+            wait_cycles(1);
+        end
+        write_limit(7, CLASS_LIMIT_MAX);
+        raised = ahb_end;
+        $display("cycle %0d: aging: old packets dropped %0d cycles after the sweep started, limit raised %0d ticks after the first young packet",
+                 cycle, raised - enabled, (raised - young_first) / TICK);
+
+        // Expect every young packet still queued
+        foreach (lanes[lane]) begin
+            if (lanes[lane].model.dropped_total != dropped_before[lane] + QUEUES) begin
+                qm_log::error(cycle, $sformatf("lane %0d: aging walk posts: %0d packets dropped, expected %0d",
+                                               lane, lanes[lane].model.dropped_total - dropped_before[lane], QUEUES));
+            end
+            for (int queue = 0; queue < QUEUES; queue++) begin
+                if (lanes[lane].model.queues[queue].pending() != POST_YOUNG_CELLS) begin
+                    qm_log::error(cycle, $sformatf("lane %0d: aging walk posts: queue %0d holds %0d cells behind its dropped head, expected %0d",
+                                                   lane, queue, lanes[lane].model.queues[queue].pending(), POST_YOUNG_CELLS));
+                end
+            end
+        end
+
+        // Deliver every young cell
+        drain("aging walk posts", 600);
+        wait_responses();
+        $display("cycle %0d: aging: young packets delivered behind the posted heads", cycle);
     endtask
 
     // Reset each domain alone
