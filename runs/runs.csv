@@ -52,3 +52,4 @@ bench_14,fa1a84b,"bench, mutants and coverage of the mended slice RTL (46,995 cy
 slice_route_10,78b9761,"global route (mended RTL at growth 1.100; 51.6% after the clock tree stage with 1,639 hold buffers; 781.7 mm without overflow; repair ended at -18.3 ps on 8 occupancy clock gates; detailed route, routed repair and sign-off still to come)",-18.3,-65.3,,0,,
 bench_15,c26aa13,"bench, mutants and coverage after the allocator mend (trickle step: 13/44/17 repeats before the mend, none after; 48,957 cycles; mutants slice 27 of 30 and 18 of 20 control, top 28 of 30 and 18 of 20; coverage slice 99.1%/99.0%, top 99.4%/99.4%)",,,,,,
 bench_15m,cc789e7,"aging run walk post step in every queue of every lane (top control mutant 95 caught; mutants top 28 of 30 and 19 of 20 control; 50,783 cycles; 36.6 s of simulation in top_mut)",,,,,,
+slice_route_11,54f8a95,"global route (allocator mend and occupancy gate of c26aa13 at growth 1.115; 51.9% after the clock tree stage with 1,889 hold buffers; 807.1 mm without overflow; repair ended at -0.9 ps; detailed route started)",-0.9,-2.5,,0,,

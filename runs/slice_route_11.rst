@@ -1,0 +1,70 @@
+qm_slice: the slice with the allocator mend and the occupancy gate
+=================================================================
+
+The slice's RTL changed twice more after ``slice_route_10`` (commit
+c26aa13). The free list now leaves the bank that ended a round out of the
+next choice also while allocation pauses (``runs/bench_15.rst``). The
+occupancy clock gates of the queue state open on every queue whose link
+word a walk holds, and the walk's decrement only selects the next count on
+the flops' data inputs. In ``slice_route_10`` the decrement drove the gates'
+enables, the path that ended the global route repair at -18.3 ps on eight
+of them.
+
+All stages ran with ``make THREADS=8 views-slice`` in the main checkout's
+build folder, beside a top trial and bench runs at 4 threads.
+
+Growth allowance
+----------------
+
+The first start, at the growth of 1.100, synthesized to 10,051 um2 (9,871
+in ``slice_route_10``) and placed 80,462 cells at 50.1% (49.1% before).
+The clock tree stage has added about 2.5 points in every run since the
+chains are ordered by leaf, which would leave about 52.6%, above the
+outline check's window of 51.5% to 52.5%. The run was stopped after
+placement, and the allowance is now 1.115 (commit 54f8a95):
+
+.. code-block:: text
+
+   qm_slice floorplan: cells 10934 um2, 12672 flops, macros 1966 um2, core 202.07 x 134.73 um
+   qm_slice place: cells 80147, flops 12672, utilization 49.4%, SLVT 2.6%, WNS -1.9 ps, TNS -4.9 ps
+   qm_slice cts: cells 84424, flops 12672, utilization 51.9%, SLVT 4.1%, WNS 0.4 ps, TNS 0.0 ps
+   qm_slice global_route: cells 84597, flops 12672, utilization 51.9%, SLVT 4.9%, WNS -0.9 ps, TNS -2.5 ps
+
+Stages
+------
+
+========================= ============== ============== ==============
+Figure                    slice_route_10 slice_route_11 Change
+                          (78b9761)      (54f8a95)
+========================= ============== ============== ==============
+Growth allowance          1.100          1.115
+Core                      199.69 x       202.07 x
+                          133.11 um      134.73 um
+Placed cells              75,182         80,147         +4,965
+Placement utilization     49.1%          49.4%
+Clock tree hold buffers   1,639          1,889
+After the clock tree      51.6%, -2.0 ps 51.9%, +0.4 ps
+Global route wire         781.7 mm       807.1 mm
+Global route overflow     0              0
+After global route repair -18.3 ps,      -0.9 ps,
+                          TNS -65.3 ps   TNS -2.5 ps
+========================= ============== ============== ==============
+
+The global route stage's repair started at -34.6 ps on 822 endpoints, the
+worst a write-buffer slot gate of link bank 0, and ended with six endpoints
+below zero, the worst an occupancy flop's data input:
+
+.. code-block:: text
+
+   0*  |  0 |   0 |  0 | 0 |  0 | +0.0% | -34.639 | -2243.3 | -8387.3 | 822 | u_link_arbiter.g_bank\[0\].u_buffer.g_slot\[7\].u_gate.u_icg/ENA
+   final | 11 | 756 | 63 | 3 | 98 | +0.1% |  -0.296 |  -926.3 |    -0.9 |   6 | u_queue_state.occupancy\[820\]_reg/D
+   [INFO RSZ-0032] Inserted 118 hold buffers.
+   Total          2857764       1096616           38.37%             0 /  0 /  0
+
+The picture is the placement density of ``4_cts.odb``, with the six macros
+along the west half of the south edge:
+
+.. image:: slice_route_11.png
+   :width: 480
+
+The detailed route started at 09:56.
