@@ -178,13 +178,19 @@ Growth       Core              Core area        Utilization
                                                 (``slice_route_9``, chains by leaf)
 1.078        198.07 x 132.03   26,151 um2       52.9% after the clock tree stage
                                                 (``slice_route_10``, mended RTL)
-1.100        199.69 x 133.11   26,581 um2       49.1% placed (``slice_route_10``)
+1.100        199.69 x 133.11   26,581 um2       49.1% placed, 51.6% after the clock
+                                                tree stage (``slice_route_10``)
+1.100        200.88 x 133.92   26,902 um2       50.1% placed (``slice_route_11``,
+                                                occupancy gates on the walks' words)
+1.115        202.07 x 134.73   27,225 um2       49.4% placed, 51.9% after the clock
+                                                tree stage and after global routing
+                                                (``slice_route_11``)
 ============ ================= ================ =====================================
 
-The flow uses the growth of 1.100 for the mended RTL, whose clock tree
-stage adds more hold buffers than the RTL of ``slice_route_9`` (1,911
-against 1,646 at 1.078): a core of 199.69 x 133.11 um and a die of
-201.85 x 135.27 um. The signed-off slice of ``slice_route_9``, of the RTL
+The flow uses the growth of 1.115 for the RTL of c26aa13, whose occupancy
+gates add a hold path to every count flop and whose clock tree stage adds
+1,889 hold buffers: a core of 202.07 x 134.73 um and a die of
+204.23 x 136.89 um. The signed-off slice of ``slice_route_9``, of the RTL
 before the mends, has a die of 195.80 x 131.22 um (25,693 um2).
 
 The placed slice fills less than the 52% because the flow removes the
