@@ -152,7 +152,7 @@ $(TOP)/4_cts.odb: $(TOP)/cts.stamp
 	$(call openroad_stage,qm_top,cts)
 
 $(TOP)/global_route.stamp: $(TOP)/4_cts.odb FORCE
-	@$(STAMP) $@ $< flow/qm_top/clock_trim.tcl flow/qm_top/global_route.tcl flow/qm_top/balance.tcl flow/qm_top/eco.tcl $(TOP_SETUP)
+	@$(STAMP) $@ $< flow/qm_top/clock_trim.tcl flow/qm_top/global_route.tcl flow/qm_top/balance.tcl flow/qm_top/long_wires.tcl flow/qm_top/eco.tcl $(TOP_SETUP)
 $(TOP)/5_global_route.odb: $(TOP)/global_route.stamp
 	LEVEL=qm_top STAGE=clock_trim $(OPENROAD) flow/qm_top/clock_trim.tcl 2>&1 | tee $(TOP)/logs/clock_trim.log
 	LEVEL=qm_top STAGE=global_route $(OPENROAD) flow/qm_top/global_route.tcl 2>&1 | tee $(TOP)/logs/global_route.log
@@ -163,7 +163,7 @@ $(TOP)/5_route.odb: $(TOP)/route.stamp
 	$(call openroad_stage,qm_top,route)
 
 $(TOP)/eco.stamp: $(TOP)/5_route.odb FORCE
-	@$(STAMP) $@ $< flow/extract.tcl flow/eco.tcl flow/qm_top/eco_route.tcl flow/qm_top/balance.tcl $(TOP_SETUP)
+	@$(STAMP) $@ $< flow/extract.tcl flow/eco.tcl flow/qm_top/eco_route.tcl flow/qm_top/balance.tcl flow/qm_top/long_wires.tcl $(TOP_SETUP)
 $(TOP)/6_eco.odb: $(TOP)/eco.stamp
 	$(call openroad_stage,qm_top,extract)
 	$(call openroad_stage,qm_top,eco)
