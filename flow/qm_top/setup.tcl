@@ -135,7 +135,11 @@ set macro_clock_pins {core_clk}
 # Routing
 set signal_layers M2-M7
 set clock_layers M4-M7
-set layer_adjustment {M2 0.50 M3 0.35 M4 0.25 M5 0.20 M6 0.20 M7 0.20}
+# Leave M7 its full capacity. It is the only layer that crosses a slice
+# and carries under 2% of its capacity. On a top placed on the clocked
+# views of slice_route_9, a global route with M7 free took setup from
+# -42.0 ps to -4.7 ps, and its M7 over the slices from 331 um to 530 um.
+set layer_adjustment {M2 0.50 M3 0.35 M4 0.25 M5 0.20 M6 0.20 M7 0.0}
 
 # Take a scratch build folder from the environment
 if {[info exists ::env(BUILD_DIR)]} {
