@@ -29,22 +29,39 @@ proc route_globally {report} {
 route_globally $report_dir/congestion.rpt
 note [format "global route done: setup WNS %.1f ps" [worst_slack -max -corner [lindex $flow_corners 0]]]
 
-# Repair on the first route's parasitics, then route every net again. The
-# router's incremental updates during the repair stopped this stage with
-# GRT-0228 (an edge usage of 65,535) and GRT-0183 (a heap underflow in the
-# 3D maze route of a changed net running round a slice), so the repair
-# never calls the router. Read the route's parasitics back over placement
-# estimates: the nets that the repair changes are estimated from placement
-# until the next route.
-estimate_parasitics -global_routing -spef_file $build_dir/5_global_route_first.spef
-estimate_parasitics -placement
-foreach corner $flow_corners {
-    read_spef -corner $corner $build_dir/5_global_route_first_$corner.spef
+# Repair on the route's parasitics, then route every net again, in two
+# rounds. The router's incremental updates during the repair stopped this
+# stage with GRT-0228 (an edge usage of 65,535) and GRT-0183 (a heap
+# underflow in the 3D maze route of a changed net running round a slice),
+# so the repair never calls the router. Read the route's parasitics back
+# over placement estimates: the nets that the repair changes are estimated
+# from placement until the next route. Those estimates miss the detours
+# round the slices, and the legalization after the repair moves a buffer
+# that repair_design put over a slice by up to 68 um, so one round read
+# +1.9 ps on its own estimates and -51.9 ps after the next route
+# (top_route_10). The second round repairs what that route shows.
+source flow/qm_top/long_wires.tcl
+for {set round 1} {$round <= 2} {incr round} {
+    estimate_parasitics -global_routing -spef_file $build_dir/5_global_route_$round.spef
+    estimate_parasitics -placement
+    foreach corner $flow_corners {
+        read_spef -corner $corner $build_dir/5_global_route_${round}_$corner.spef
+    }
+    note [format "round %d: route's parasitics read back: setup WNS %.1f ps, hold WNS %.1f ps, %d pins over their slew limit" \
+        $round [worst_slack -max -corner [lindex $flow_corners 0]] [worst_slack -min] [dict size [slew_violators]]]
+
+    # Split the long wires over the slew limit before repair_design buffers
+    # them, so that the buffer stands in a channel beside the slices
+    split_long_wires
+    repair_round $hold_margin
+    set text [route_globally $report_dir/congestion_repair_$round.rpt]
+    note [format "round %d: routed again: setup WNS %.1f ps" $round [worst_slack -max -corner [lindex $flow_corners 0]]]
 }
-note [format "first route's parasitics read back: setup WNS %.1f ps" [worst_slack -max -corner [lindex $flow_corners 0]]]
-repair_round $hold_margin
-set text [route_globally $report_dir/congestion_repair.rpt]
 global_connect
+
+# Write the final route's parasitics for the reports that read this stage
+estimate_parasitics -global_routing -spef_file $build_dir/5_global_route.spef
+
 # Report the slice clock pins, which flow/qm_top/clock_trim.tcl trimmed on
 # a first global route, on the final global route
 source flow/qm_top/balance.tcl

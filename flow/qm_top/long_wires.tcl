@@ -44,6 +44,82 @@ proc outside_slices {x y} {
     }
     return [list $x $y]
 }
+# Find the point half way along a net's global route from its driver to a
+# load, in database units. The guides of the route are walked box by box
+# from the driver's to the load's, each box joined to those that touch it
+# on its own layer or the next. Nothing is returned where the guides do
+# not join the two pins.
+proc box_distance {box x y} {
+    lassign $box level x1 y1 x2 y2
+    return [expr {max(0, $x1 - $x, $x - $x2) + max(0, $y1 - $y, $y - $y2)}]
+}
+proc route_midpoint {net driver load} {
+    set boxes {}
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        lappend boxes [list [[$guide getLayer] getRoutingLevel] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    if {[llength $boxes] == 0} {
+        return {}
+    }
+    lassign [$driver getAvgXY] found dx dy
+    lassign [$load getAvgXY] found lx ly
+    set start [lindex [lsort -integer -index 1 [lmap box $boxes {list $box [box_distance $box $dx $dy]}]] 0 0]
+    set end [lindex [lsort -integer -index 1 [lmap box $boxes {list $box [box_distance $box $lx $ly]}]] 0 0]
+
+    # Search the boxes breadth first from the driver's
+    set parent [dict create $start {}]
+    set front [list $start]
+    while {[llength $front] && ![dict exists $parent $end]} {
+        set next {}
+        foreach box $front {
+            lassign $box level x1 y1 x2 y2
+            foreach other $boxes {
+                lassign $other other_level ox1 oy1 ox2 oy2
+                if {[dict exists $parent $other] || abs($level - $other_level) > 1 ||
+                    $ox1 > $x2 || $ox2 < $x1 || $oy1 > $y2 || $oy2 < $y1} {
+                    continue
+                }
+                dict set parent $other $box
+                lappend next $other
+            }
+        }
+        set front $next
+    }
+    if {![dict exists $parent $end]} {
+        return {}
+    }
+
+    # List the points where the route passes from box to box
+    set points [list [list $lx $ly]]
+    set box $end
+    while {[set previous [dict get $parent $box]] ne {}} {
+        lassign $box level x1 y1 x2 y2
+        lassign $previous level px1 py1 px2 py2
+        lappend points [list [expr {(max($x1, $px1) + min($x2, $px2)) / 2}] [expr {(max($y1, $py1) + min($y2, $py2)) / 2}]]
+        set box $previous
+    }
+    lappend points [list $dx $dy]
+
+    # Walk half the length along them
+    set length 0
+    foreach a [lrange $points 0 end-1] b [lrange $points 1 end] {
+        set length [expr {$length + abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+    }
+    set left [expr {$length / 2.0}]
+    foreach a [lrange $points 0 end-1] b [lrange $points 1 end] {
+        lassign $a ax ay
+        lassign $b bx by
+        set step [expr {abs($ax - $bx) + abs($ay - $by)}]
+        if {$step >= $left && $step > 0} {
+            set part [expr {$left / $step}]
+            return [list [expr {$ax + $part * ($bx - $ax)}] [expr {$ay + $part * ($by - $ay)}] $length]
+        }
+        set left [expr {$left - $step}]
+    }
+    return [list $dx $dy $length]
+}
+
 proc split_long_wires {} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -74,6 +150,7 @@ proc split_long_wires {} {
         }
     }
     set split {}
+    set ::route_midpoints 0
     dict for {net_name loads} $far {
         lassign [[[$block findNet $net_name] getFirstOutput] getAvgXY] found dx dy
         set pins {}
@@ -88,7 +165,19 @@ proc split_long_wires {} {
         }
         set px [expr {$sum_x / [llength $loads]}]
         set py [expr {$sum_y / [llength $loads]}]
-        lassign [outside_slices [expr {($dx + $px) / 2.0 / $dbu}] [expr {($dy + $py) / 2.0 / $dbu}]] x y
+        set mx [expr {($dx + $px) / 2.0}]
+        set my [expr {($dy + $py) / 2.0}]
+
+        # Take the half way point of the route to the worst load where the
+        # route is known, since a midpoint between the pins that lies over
+        # a slice moves to a channel edge that the route may not pass
+        set net [$block findNet $net_name]
+        set midpoint [route_midpoint $net [$net getFirstOutput] [sta::sta_to_db_pin [lindex $pins 0]]]
+        if {[llength $midpoint]} {
+            lassign $midpoint mx my route_length
+            incr ::route_midpoints
+        }
+        lassign [outside_slices [expr {$mx / $dbu}] [expr {$my / $dbu}]] x y
         # insert_buffer appends a number to both names. A net that it
         # refuses is named in the note and left to the upsizing.
         if {[catch {insert_buffer -buffer_cell $::split_buffer -net [get_nets $net_name] -load_pins $pins \
@@ -99,5 +188,5 @@ proc split_long_wires {} {
         }
     }
     # Name the worst ten or so, since a global route can leave hundreds
-    note "[dict size $far] long wires split, the worst: [join [lrange $split 0 19] {, }]"
+    note "[dict size $far] long wires split, $::route_midpoints half way along their route, the worst: [join [lrange $split 0 19] {, }]"
 }
