@@ -127,7 +127,15 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 # slice clock pins read 29 to 141 ps late with M5 and from 64 ps early to
 # 44 ps late with M7.
 set clock_wire_layer M7
-set signal_wire_layers {M3 M4}
+# Estimate signal wires as the mean of M2 and M4 across and of M3 and M5
+# upright, the layers that carry nine tenths of the top's routed signal
+# wire. The long horizontal runs in the strips route on M2, and with M4
+# alone across, the estimate of a net of 100 um or more came out at half
+# its routed wire delay or less for one net in ten (median 0.92); with the
+# four layers it came out at 0.72 or more (median 1.05) on the global
+# route of top_gr_11. A free-cell return from u_slice_3 read +114.7 ps on
+# the old estimate and -24.1 ps routed, over 500 um of M2.
+set signal_wire_layers {M2 M3 M4 M5}
 set clock_cluster_size 12
 set clock_cluster_diameter 20
 set macro_clock_pins {core_clk}
