@@ -15,7 +15,7 @@ Cause
 -----
 
 Every repair before a route times the nets it changes on an estimate, and
-the estimates missed the routes in three ways.
+the estimates missed the routes in two ways.
 
 The routed passes (``flow/qm_top/eco_route.tcl``) read the extraction and
 never estimated anything, so a net that the repair changed lost its
@@ -57,13 +57,15 @@ M2 across, M3 up    0.94          1.32        1.96          +33.9 ps
 M2, M4 / M3, M5     0.72          1.05        1.48          +0.2 ps
 =================== ============= =========== ============= =====================
 
-The third miss is in the global route stage itself. Its repair reads the
-route's parasitics back over placement estimates. In the first run the
-second round's repair reported setup going from -30.0 to +5.1 ps with 4
-Vt swaps and no other change, and the next route read -24.8 ps. The
-likely cause is that the resizer estimates the nets at a resized cell's
-pins from placement again, as it does for a net that it buffers; this was
-not checked. Such a repair is judged only by the route after it.
+The global route stage's own repair does not lose the parasitics it
+reads back when it only resizes. A repair by Vt swaps alone on the
+second run's last route read -18.3 ps on its own view and -17.5 ps with
+the same parasitics read again (from -31.2 ps). What moves the figure is
+the next route, which routes every net again: in the first run the
+second round's repair reported +5.1 ps after 4 Vt swaps and 3 hold
+buffers, and the route after it read -24.8 ps. The stage cannot route
+only the changed nets (GRT-0183), so its last round is judged only by
+that route.
 
 Long nets and long wires
 ------------------------
