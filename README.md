@@ -8,7 +8,7 @@ The picture is the placement density of the routed top of `top_route_8`, with th
 
 ## Targets and results
 
-The slice's RTL changed after its sign-off (see RTL freeze), so every slice figure below that comes from a layout or sign-off run is of the RTL before that change, and the mended slice is not signed off. It is being placed and routed again (`slice_route_10`), and the top has not been laid out on it. The top is not signed off. Bench figures come from the sign-off runs named in the table. Flow runs are recorded in `runs/`: `so_slice_5b` is the full sign-off run of the routed slice of `slice_route_9` (SIGNOFF PASS), with its scan chains ordered by clock leaf and a core of 193.64 x 129.06 um, and `so_slice_5c` the same full run on the bench of 449adf2 (SIGNOFF PASS), which the top's runs read. `so_slice_4` is the earlier sign-off run of the routed slice of `slice_route_6`, and `so_top_8` the sign-off run, with every check but drc, of the routed top of `top_route_8`, rebuilt on the views of `slice_route_6`. `so_top_8b` is the same run on `top_route_8b`, which is `top_route_8`'s routed database after the last Vt swap pass that the Makefile now runs (18 cells changed Vt, no wire moved). drc passed on the GDS of `top_route_8` (`so_top_8_drc2`, 572 of the die's 2,856 windows); it was not run again on `top_route_8b`. Rows that still name `so_top_7` or `top_route_7` are figures of the earlier top on the slice of `slice_route_4c`, where later runs did not measure them again. Timing figures rest on the SRAMs' typical-only views, so they are estimates. The top's sign-off times each slice from its Liberty view, and the project's flat timing times both levels together, with the slice-side wires stitched into each net that crosses a slice pin. The top's figures below still come from `top_route_8b`, on the slice of `slice_route_6`: `top_route_9`, a top release on `slice_route_6` with the new views, was lost in its second routed pass, and `top_route_10`, the top on the views of `slice_route_9` with the clock tree and global route changes of commits 22ebbf8, 9bc1a97 and 67fc6ef, is not signed off yet.
+The slice's RTL changed after its sign-off (see RTL freeze), so every slice figure below that comes from a layout or sign-off run is of the RTL before that change, and the mended slice is not signed off. It is being placed and routed again (`slice_route_11`, RTL of c26aa13), and the top has been taken only through global route on its clocked views (`top_gr_11`). The top is not signed off. Bench figures come from the sign-off runs named in the table. Flow runs are recorded in `runs/`: `so_slice_5b` is the full sign-off run of the routed slice of `slice_route_9` (SIGNOFF PASS), with its scan chains ordered by clock leaf and a core of 193.64 x 129.06 um, and `so_slice_5c` the same full run on the bench of 449adf2 (SIGNOFF PASS), which the top's runs read. `so_slice_4` is the earlier sign-off run of the routed slice of `slice_route_6`, and `so_top_8` the sign-off run, with every check but drc, of the routed top of `top_route_8`, rebuilt on the views of `slice_route_6`. `so_top_8b` is the same run on `top_route_8b`, which is `top_route_8`'s routed database after the last Vt swap pass that the Makefile now runs (18 cells changed Vt, no wire moved). drc passed on the GDS of `top_route_8` (`so_top_8_drc2`, 572 of the die's 2,856 windows); it was not run again on `top_route_8b`. Rows that still name `so_top_7` or `top_route_7` are figures of the earlier top on the slice of `slice_route_4c`, where later runs did not measure them again. Timing figures rest on the SRAMs' typical-only views, so they are estimates. The top's sign-off times each slice from its Liberty view, and the project's flat timing times both levels together, with the slice-side wires stitched into each net that crosses a slice pin. The top's figures below still come from `top_route_8b`, on the slice of `slice_route_6`: `top_route_9`, a top release on `slice_route_6` with the new views, was lost in its second routed pass, and `top_route_10`, the top on the views of `slice_route_9` with the clock tree and global route changes of commits 22ebbf8, 9bc1a97 and 67fc6ef, is not signed off yet.
 
 | Target | Requirement | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -36,7 +36,7 @@ The slice's RTL changed after its sign-off (see RTL freeze), so every slice figu
 
 ## Status
 
-The bench passes all twelve runs at both levels, coverage and mutants pass at both levels. The slice's RTL was mended for four faults found in simulation (free pointers paused while the slice held credit and free cells, drop walks freed about half a cell per cycle for a held class whatever DROP_WALKS was, a walk read could be held off for good beside a busy write buffer, and the enqueue stalled on buffer room with pointers used in order); the bench checks each and `runs/slice_route_10.rst` gives the figures before and after. The mended slice is being placed and routed again (`slice_route_10`: 51.6% utilization after the clock tree stage, global route without overflow, -18.3 ps on 8 occupancy clock gates after its repair), so its detailed route, sign-off, the top on its views and the hand-off views of both levels are still to come. Both levels were routed to GDS with hand-off views before the change. The slice of `slice_route_9`, of the RTL before the mends, is signed off (SIGNOFF PASS in `so_slice_5b` and `so_slice_5c`). The released top of `top_route_8b`, on the earlier slice of `slice_route_6`, passes its function, layout and logic checks, setup and hold in every mode at every corner in sign-off (`so_top_8b`), and drc on `top_route_8`'s GDS; the top on the signed-off slice (`top_route_10`) is in its second routed pass. The RTL is frozen (see below). The following is open, and `signoff/pending` lists each miss with its figure:
+The bench passes all twelve runs at both levels, coverage and mutants pass at both levels. The slice's RTL was mended for four faults found in simulation (free pointers paused while the slice held credit and free cells, drop walks freed about half a cell per cycle for a held class whatever DROP_WALKS was, a walk read could be held off for good beside a busy write buffer, and the enqueue stalled on buffer room with pointers used in order); the bench checks each and `runs/slice_route_10.rst` gives the figures before and after. The allocator was mended again for consecutive pointers of one bank after a pause in allocation (`runs/bench_15.rst`), and the occupancy clock gates now open on the walks' link words, which took the walk's decrement off the gates' enables. The slice of that RTL (c26aa13) is being placed and routed at a growth allowance of 1.115 (`slice_route_11`: 51.9% after the clock tree stage, global route of 807.1 mm without overflow at -0.9 ps after its repair, detailed route running), so its sign-off, the top on its views and the hand-off views of both levels are still to come. Both levels were routed to GDS with hand-off views before the change. The slice of `slice_route_9`, of the RTL before the mends, is signed off (SIGNOFF PASS in `so_slice_5b` and `so_slice_5c`). The released top of `top_route_8b`, on the earlier slice of `slice_route_6`, passes its function, layout and logic checks, setup and hold in every mode at every corner in sign-off (`so_top_8b`), and drc on `top_route_8`'s GDS; the top on the signed-off slice (`top_route_10`) is in its second routed pass. The RTL is frozen (see below). The following is open, and `signoff/pending` lists each miss with its figure:
 
 - Slew at the slice pins, found on `top_route_8`: the slices' timing views carried no slew limit, and OpenSTA does not apply a library's default limit to their pins, so neither the flow nor sign-off judged the slew that the top delivers into a slice. With the kit's 320 ps on every pin, 257 slice pins of `top_route_8` read over it at SS (broadcast configuration, timestamp, BIST and scan inputs, and a few lane pins; up to 1,620 ps at u_slice_7/test_mode). flow/views.tcl now writes the limit into every pin of the views, so the next top run repairs them and sign-off checks them; a global route trial with such views (`top_gr_9`) ended at -3.4 ps without overflow.
 - Flat timing fails with 74 misses on `so_slice_4` and `so_top_8`: setup -127.8 ps at SS on the scan input path above (1,123 ps of slew at u_slice_7/scan_in[3]), hold -9.1 ps at SS from u_slice_7 into a register on the top's latest clock leaf and -2.1 ps at FF, and the slice budgets do not hold where the slices stand (down to -515.1 ps of setup margin on u_slice_7/scan_in[3] in shift and -398.6 ps on u_slice_4/ptr_queue[1] in func). The far_slice_wires fault stays open since the clean design already fails the check.
@@ -48,16 +48,17 @@ The bench passes all twelve runs at both levels, coverage and mutants pass at bo
 - The mutants check passes at the top with 28 of 30 and 19 of 20 control mutants on the RTL of c26aa13 and the bench of cc789e7 (run `top_mut` in `runs/bench_15m.rst`). The two survivors are a constant bit of the BIST sequencer's count reset and bit 3 of the table clear address, which change no output that the specification defines: the count is loaded before it is read, and the inverted bit only changes the order in which the 128 words are cleared. The control survivor, the drop walk's read-ahead condition stuck at 1 (a read of the cell's own word when its successor is null, which the walk never keeps), costs only link slots: with it in every slice, all twelve bench runs and the drain-rate step printed the same lines as the clean RTL, cycle for cycle, and the interface bounds no walk's duration, so it stays a listed survivor. The head update store entry deaf to the walk's post (mutant 95, entry 43 of u_slice_5) is caught since cc789e7 by the aging run's walk post step, which drops an expired head and posts a young one in every queue of every lane. Two further survivors of `so_top_7` (a slice's bist_done set at the BIST clear, and the walk threshold compare) are caught since ec4f17e by a BIST run whose fault shows only in the march's last reads and by single-cell streams into a link bank beside four drop walks. The glitch that makes the last-read fault lands in a window of about eight cycles of the run, so a change to the BIST run's timing can lose it. Coverage on c26aa13 is 99.4% of lines and 99.4% of branches at the top (`rtl_top_mut12`) and 99.1% and 99.0% at the slice (`rtl_slice_mut12`), the same after the walk post step (`top_mut`).
 - The mutants check passes at the slice with 27 of 30 (at least 85%) and 18 of 20 control mutants (at least 70%) on the RTL and bench of c26aa13 (run `rtl_slice_mut12`, the same survivors as `rtl_slice_mut11` on fa1a84b); the mended RTL changed the draw, so mutant numbers differ from earlier runs. Two steps of the aging run were added for survivors of the mended RTL. The walk re-check step holds four walks per slice on heads that were expired while a write buffer stays at its threshold, raises the class limit before their first read, and requires every walk to post its head and unlock, with both packets of each queue delivered; it catches the drop walk's age term inverted in context 3 (cells_phase). The stale word step lets a walk follow a 24-cell chain of reused cells whose new link words still wait in the write buffer over older words with other successors; it catches bank 0's walk-address compare stuck at 0 in slot 11, and a scratch copy of the RTL with that fault in each of the twelve slots was caught in all twelve. Its walk leads the appends by two or three cells, so a change to the run's earlier timing can make it stop testing the stale word without failing. The ordering run's reuse step takes the lowest cells of the lane's bank, and the traffic before it passes over that bank, since the allocator now gives a bank one pointer in four; at the end of the step 2 to 4 cells are left in each holder queue (2, 2 and 3 on lanes 2 and 6). The longpacket run times the lone walk that frees the 1,024-cell packet and fails above 3.25 cycles a cell; with the read-ahead the walk takes 2,045 cycles (3,068 before), so the check no longer tells a walk of two cycles a cell from one of three. Three survivors change no output that the specification defines, by reading of the RTL (not proved): the sweep's compare_entry reset value (read only together with compare_valid, which the same reset clears), the table clear's running flag stuck at 1 (it only gates the sweep, which finds every queue empty during the clear), and the sweep clear of head update store entry 109 (the entry keeps the word that the sweep has just written to the head table); so do the two control survivors, the class gate's reset term of queues 91 and 113 (the class is read only for an occupied queue, and the enqueue that fills a queue writes its class on the same edge).
 - `runs/signoff.csv` holds the figures of `so_slice_5` for the slice (the same as `so_slice_5b`) and of `so_top_8b` for the top.
-- The twelve bench runs take 46,995 core cycles together on the bench of fa1a84b, and sign-off reports 29.7 s of simulation for them (run `rtl_top_b11`, beside an 8-thread flow stage and other runs). The checks of the slice mends added about 5,600 cycles: the free pointer stream after a core reset and the held class and walk steps of the shallow run, and the twelve flows requested in turn in the banks run; the aging run's walk re-check and stale word steps add 173 and 518, and the ordering run grew from 903 to 1,090 cycles under the new allocation order. Before them the twelve runs took 41,562 cycles on the bench of 449adf2 and 38.2 s when sign-off ran them one at a time (`bench_j1b`); the cycles came down from 43,198 on 01731b4 (commits b945ed3 to f25e4c0, 86da05d and 7968e2e). The three marches of the BIST run take 15,390 of the cycles and each is needed: a fail flag is valid only once BIST_STATUS.done is 1, a core reset clears the results, and every drop of mbist_mode clears the fail flags, so a march carries one injected fault and is judged at its end (the last-read fault, the solid-background fault and the clean march). A shorter warm-up of the shallow run lost the catch of a drop walk mutant at the top, and was taken back.
+- The twelve bench runs take 50,783 core cycles together on the bench of cc789e7, and sign-off reports 36.6 s of simulation for them (run `top_mut` of `runs/bench_15m.rst`, on a loaded machine), under the 40 s that sign-off allows but close to it. The shallow run's free-pointer trickle step added 1,962 cycles and the aging run's walk post step 1,826. On the bench of fa1a84b the twelve runs took 46,995 cycles and 29.7 s (run `rtl_top_b11`, beside an 8-thread flow stage). The checks of the first slice mends added about 5,600 cycles: the free pointer stream after a core reset and the held class and walk steps of the shallow run, and the twelve flows requested in turn in the banks run; the aging run's walk re-check and stale word steps add 173 and 518, and the ordering run grew from 903 to 1,090 cycles under the new allocation order. Before them the twelve runs took 41,562 cycles on the bench of 449adf2 and 38.2 s when sign-off ran them one at a time (`bench_j1b`); the cycles came down from 43,198 on 01731b4 (commits b945ed3 to f25e4c0, 86da05d and 7968e2e). The three marches of the BIST run take 15,390 of the cycles and each is needed: a fail flag is valid only once BIST_STATUS.done is 1, a core reset clears the results, and every drop of mbist_mode clears the fail flags, so a march carries one injected fault and is judged at its end (the last-read fault, the solid-background fault and the clean march). A shorter warm-up of the shallow run lost the catch of a drop walk mutant at the top, and was taken back.
 - The scan check (every chain of both levels shifted through the routed netlists of `slice_route_6` and `top_route_8`, and again for the slice of `slice_route_9`) and the four-state check (no unknown control output after reset, on the RTL) pass.
 - `top_route_9` rebuilt the top on `slice_route_6` with the new views and the flow changes above. It routed clean and ran both routed passes, but the second pass's database was lost when the pass stopped on its own script, which had been changed on disk while it ran, and make deleted the failed target. Its routed extraction showed a clock branch 150 ps late at FF behind a detoured repeater wire, so the core_rst_n inputs of the reset stretch registers missed hold in shift mode by up to 142 ps. The first pass split that wire, timed it on estimates and left the miss (-126.2 ps after its route), and the second pass ended its repair at -12.4 ps. The clock tree stage had already left 13 tree nets over its 150 um cap there; it now repeats its long-wire repair until none is left (commit 9bc1a97, `top_cts_3`: WNS +44.9 ps after that stage against +16.4 ps), but no routed run has used it yet.
 - A top trial on the clocked views of `slice_route_9` (`top_gr_10`, 4 threads) stopped in the global route stage's repair: the router, routing a net that the repair had just changed, ended the stage with GRT-0183 (a heap underflow in its 3D maze route) on a net running round a slice, and three ways round it inside the router failed too. The repair now reads the first route's parasitics back from SPEF over placement estimates and never calls the router (commit 67fc6ef). The trial then found 556 slew violations, inserted 542 buffers and 1,025 hold buffers, and ended the stage at -39.6 ps (TNS -120.9 ps) without overflow, where a repair on placement estimates alone found nothing and ended at -51.7 ps. The clock tree stage's four rounds left one tree net over 150 um, and the port registers spread 78 ps on global route parasitics (964.8 to 1043.2 ps). The trial was not routed in detail.
 - `top_route_10` rebuilds the top on the hand-off views of `slice_route_9`. It placed at +66.8 ps, built its clock tree at +86.4 ps with no tree net over 150 um, ended global routing at -51.9 ps without overflow after 845 hold buffers, and routed in detail with 0 violations. The first routed pass split 292 long wires, inserted 1,084 hold buffers and its ECO route ended clean. On the next extraction setup read -93.1 ps (TNS -422.2 ps) and hold +1.7 ps. The second pass split 143 more wires and also routed clean, but its extraction read -121.2 ps setup and -76.8 ps hold, and the last Vt swap pass left 7 setup endpoints below 0 and 244 hold endpoints below its 6 ps margin, so the routed passes do not converge on this placement. The paths behind these figures are still to be read; the final stage, views and sign-off of this top are still to come. The port registers spread 114.5 ps on global route parasitics, so the port skew row is likely to stay open.
+- `top_gr_11` took the top through global routing on the clocked views of `slice_route_11` (die 867.02 x 346.95 um, 4 threads). The routed passes of `top_route_10` timed every net they changed as a wire of no length, since they read the extraction with no estimate behind it, and placement estimated the long strip wires as M4 while the router lays them on M2 (2.3 times the resistance). The routed passes now estimate from placement before they read the extraction, the signal estimate is the mean of M2 and M4 across and M3 and M5 upright, M7 keeps its full capacity over the slices, and the global route stage splits long wires along their route before its repair. Global routing ended at -32.0 ps (TNS -140.0 ps) without overflow, with 16 pins over the slew limit and none on a slice; a 12-register leaf of port registers stands 64.5 ps late against 58.8 ps. Whether the routed passes now converge is not known yet: a trial detailed route of that database at 4 threads was running at the landing.
 - The bench's sweep run exercises the sweep candidate against dequeues, but its race phase drops no packet (none per lane at full dequeue rate, nor at 40%), so a drop that races a dequeue is not exercised by that run.
 
 ## RTL freeze
 
-The RTL of both levels is frozen from commit 1fd70ad. The top's RTL has not changed since b97a09a. The slice's RTL changed in the merge of the mends (see Status and `runs/slice_route_10.rst`), for faults that the bench's free pointer, held class, walk and twelve-flow checks show, after 4541bc6. A later RTL change needs a reason from a report, a review or a failing test. The slice's signed-off outline is 195.80 x 131.22 um (25,693 um2), which the routed slice of `slice_route_9` fills to 51.86%; the mended slice is floorplanned at 201.85 x 135.27 um (growth allowance 1.100, `slice_route_10`), and the top will grow with it. The top's floorplan on that slice's views (commit d370631) is 833.33 x 333.45 um (277,874 um2); the released top of `top_route_8b` is 839.81 x 335.88 um (282,075 um2).
+The RTL of both levels is frozen from commit 1fd70ad. The top's RTL has not changed since b97a09a. The slice's RTL changed in the merge of the mends (see Status and `runs/slice_route_10.rst`), for faults that the bench's free pointer, held class, walk and twelve-flow checks show, after 4541bc6, and again in c26aa13, for consecutive free pointers of one bank after a pause in allocation (the shallow run's trickle step, `runs/bench_15.rst`), with the occupancy clock gates opened on the walks' link words so that the slice meets its clock (`runs/slice_route_11.rst`). A later RTL change needs a reason from a report, a review or a failing test. The slice's signed-off outline is 195.80 x 131.22 um (25,693 um2), which the routed slice of `slice_route_9` fills to 51.86%; the slice of c26aa13 is floorplanned at 204.23 x 136.89 um (growth allowance 1.115, `slice_route_11`), and the top will grow with it. The top's floorplan on the previous slice's views (commit d370631) is 833.33 x 333.45 um (277,874 um2); the released top of `top_route_8b` is 839.81 x 335.88 um (282,075 um2).
 
 ## Documents
 
