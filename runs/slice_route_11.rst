@@ -67,4 +67,12 @@ along the west half of the south edge:
 .. image:: slice_route_11.png
    :width: 480
 
-The detailed route started at 09:56.
+The detailed route started at 09:56 and ended at 12:34 with 0 violations
+(2 h 34 min at 8 threads, 29.6 GB at its peak, beside a top detailed route
+at 4 threads), from 23,838 violations after its first iteration and 3,467
+and 2,472 after the next two:
+
+.. code-block:: text
+
+   qm_slice route: detailed route done with 0 violations
+   [INFO DRT-0267] cpu time = 19:13:27, elapsed time = 02:34:18, memory = 24651.43 (MB), peak = 29606.22 (MB)
