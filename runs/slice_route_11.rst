@@ -61,12 +61,6 @@ below zero, the worst an occupancy flop's data input:
    [INFO RSZ-0032] Inserted 118 hold buffers.
    Total          2857764       1096616           38.37%             0 /  0 /  0
 
-The picture is the placement density of ``4_cts.odb``, with the six macros
-along the west half of the south edge:
-
-.. image:: slice_route_11.png
-   :width: 480
-
 The detailed route started at 09:56 and ended at 12:34 with 0 violations
 (2 h 34 min at 8 threads, 29.6 GB at its peak, beside a top detailed route
 at 4 threads), from 23,838 violations after its first iteration and 3,467
@@ -76,3 +70,33 @@ and 2,472 after the next two:
 
    qm_slice route: detailed route done with 0 violations
    [INFO DRT-0267] cpu time = 19:13:27, elapsed time = 02:34:18, memory = 24651.43 (MB), peak = 29606.22 (MB)
+
+Routed repair and final
+-----------------------
+
+On the routed extraction setup read +13.0 ps and hold +4.4 ps, and the
+Vt swap stage needed 4 hold and 10 setup swaps (no slew swap, no pin over
+its limit). The final database:
+
+.. code-block:: text
+
+   qm_slice eco: before repair: setup WNS 13.0 ps, hold WNS 4.4 ps
+   qm_slice eco: 4 hold, 10 setup and 0 slew swaps, 0 pins still over their slew limit
+   die_um 204.228 x 136.890
+   utilization_pct 51.9
+   cells 84597
+   slvt_pct 4.9
+   setup_wns_ps 13.0
+   hold_wns_SS_ps 23.6
+   hold_wns_FF_ps 6.2
+
+The routed wire is 634.2 mm with 1,000,360 vias. The worst setup path runs
+from ``deq_request_valid_reg`` into the head update store's snapshot
+(+13.0 ps); the walk's decrement into the occupancy flops is at +21.4 ps.
+The views were written at 12:49. The picture is the placement density of
+``final.odb``, with the six macros along the west half of the south edge:
+
+.. image:: slice_route_11.png
+   :width: 480
+
+Sign-off of this slice (``so_slice_6``) was started at 12:50.
