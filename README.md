@@ -8,7 +8,7 @@ The picture is the placement density of the routed top of `top_route_8`, with th
 
 ## Targets and results
 
-The slice's RTL changed after its sign-off (see RTL freeze), so every slice figure below that comes from a layout or sign-off run is of the RTL before that change, and the mended slice is not signed off. It is being placed and routed again (`slice_route_11`, RTL of c26aa13), and the top has been taken only through global route on its clocked views (`top_gr_11`). The top is not signed off. Bench figures come from the sign-off runs named in the table. Flow runs are recorded in `runs/`: `so_slice_5b` is the full sign-off run of the routed slice of `slice_route_9` (SIGNOFF PASS), with its scan chains ordered by clock leaf and a core of 193.64 x 129.06 um, and `so_slice_5c` the same full run on the bench of 449adf2 (SIGNOFF PASS), which the top's runs read. `so_slice_4` is the earlier sign-off run of the routed slice of `slice_route_6`, and `so_top_8` the sign-off run, with every check but drc, of the routed top of `top_route_8`, rebuilt on the views of `slice_route_6`. `so_top_8b` is the same run on `top_route_8b`, which is `top_route_8`'s routed database after the last Vt swap pass that the Makefile now runs (18 cells changed Vt, no wire moved). drc passed on the GDS of `top_route_8` (`so_top_8_drc2`, 572 of the die's 2,856 windows); it was not run again on `top_route_8b`. Rows that still name `so_top_7` or `top_route_7` are figures of the earlier top on the slice of `slice_route_4c`, where later runs did not measure them again. Timing figures rest on the SRAMs' typical-only views, so they are estimates. The top's sign-off times each slice from its Liberty view, and the project's flat timing times both levels together, with the slice-side wires stitched into each net that crosses a slice pin. The top's figures below still come from `top_route_8b`, on the slice of `slice_route_6`: `top_route_9`, a top release on `slice_route_6` with the new views, was lost in its second routed pass, and `top_route_10`, the top on the views of `slice_route_9` with the clock tree and global route changes of commits 22ebbf8, 9bc1a97 and 67fc6ef, is not signed off yet.
+The slice's RTL changed after its sign-off (see RTL freeze), so every slice figure below that comes from a layout or sign-off run is of the RTL before that change, and the mended slice is not signed off. It is routed again (`slice_route_11`, RTL of c26aa13) and not yet signed off, and the top has been taken only through global route on its clocked views (`top_gr_11`). The top is not signed off. Bench figures come from the sign-off runs named in the table. Flow runs are recorded in `runs/`: `so_slice_5b` is the full sign-off run of the routed slice of `slice_route_9` (SIGNOFF PASS), with its scan chains ordered by clock leaf and a core of 193.64 x 129.06 um, and `so_slice_5c` the same full run on the bench of 449adf2 (SIGNOFF PASS), which the top's runs read. `so_slice_4` is the earlier sign-off run of the routed slice of `slice_route_6`, and `so_top_8` the sign-off run, with every check but drc, of the routed top of `top_route_8`, rebuilt on the views of `slice_route_6`. `so_top_8b` is the same run on `top_route_8b`, which is `top_route_8`'s routed database after the last Vt swap pass that the Makefile now runs (18 cells changed Vt, no wire moved). drc passed on the GDS of `top_route_8` (`so_top_8_drc2`, 572 of the die's 2,856 windows); it was not run again on `top_route_8b`. Rows that still name `so_top_7` or `top_route_7` are figures of the earlier top on the slice of `slice_route_4c`, where later runs did not measure them again. Timing figures rest on the SRAMs' typical-only views, so they are estimates. The top's sign-off times each slice from its Liberty view, and the project's flat timing times both levels together, with the slice-side wires stitched into each net that crosses a slice pin. The top's figures below still come from `top_route_8b`, on the slice of `slice_route_6`: `top_route_9`, a top release on `slice_route_6` with the new views, was lost in its second routed pass, and `top_route_10`, the top on the views of `slice_route_9` with the clock tree and global route changes of commits 22ebbf8, 9bc1a97 and 67fc6ef, is not signed off yet.
 
 | Target | Requirement | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -36,7 +36,7 @@ The slice's RTL changed after its sign-off (see RTL freeze), so every slice figu
 
 ## Status
 
-The bench passes all twelve runs at both levels, coverage and mutants pass at both levels. The slice's RTL was mended for four faults found in simulation (free pointers paused while the slice held credit and free cells, drop walks freed about half a cell per cycle for a held class whatever DROP_WALKS was, a walk read could be held off for good beside a busy write buffer, and the enqueue stalled on buffer room with pointers used in order); the bench checks each and `runs/slice_route_10.rst` gives the figures before and after. The allocator was mended again for consecutive pointers of one bank after a pause in allocation (`runs/bench_15.rst`), and the occupancy clock gates now open on the walks' link words, which took the walk's decrement off the gates' enables. The slice of that RTL (c26aa13) is being placed and routed at a growth allowance of 1.115 (`slice_route_11`: 51.9% after the clock tree stage, global route of 807.1 mm without overflow at -0.9 ps after its repair, detailed route running), so its sign-off, the top on its views and the hand-off views of both levels are still to come. Both levels were routed to GDS with hand-off views before the change. The slice of `slice_route_9`, of the RTL before the mends, is signed off (SIGNOFF PASS in `so_slice_5b` and `so_slice_5c`). The released top of `top_route_8b`, on the earlier slice of `slice_route_6`, passes its function, layout and logic checks, setup and hold in every mode at every corner in sign-off (`so_top_8b`), and drc on `top_route_8`'s GDS; the top on the signed-off slice (`top_route_10`) is in its second routed pass. The RTL is frozen (see below). The following is open, and `signoff/pending` lists each miss with its figure:
+The bench passes all twelve runs at both levels, coverage and mutants pass at both levels. The slice's RTL was mended for four faults found in simulation (free pointers paused while the slice held credit and free cells, drop walks freed about half a cell per cycle for a held class whatever DROP_WALKS was, a walk read could be held off for good beside a busy write buffer, and the enqueue stalled on buffer room with pointers used in order); the bench checks each and `runs/slice_route_10.rst` gives the figures before and after. The allocator was mended again for consecutive pointers of one bank after a pause in allocation (`runs/bench_15.rst`), and the occupancy clock gates now open on the walks' link words, which took the walk's decrement off the gates' enables. The slice of that RTL (c26aa13) is routed at a growth allowance of 1.115 on a die of 204.23 x 136.89 um (`slice_route_11`: 51.9%, detailed route with 0 violations, setup +13.0 ps and hold +6.2 ps at FF on its routed extraction after 14 Vt swaps, views written), and its sign-off run `so_slice_6` had not ended at this landing; the top on its views and the top's hand-off views are still to come. Both levels were routed to GDS with hand-off views before the change. The slice of `slice_route_9`, of the RTL before the mends, is signed off (SIGNOFF PASS in `so_slice_5b` and `so_slice_5c`). The released top of `top_route_8b`, on the earlier slice of `slice_route_6`, passes its function, layout and logic checks, setup and hold in every mode at every corner in sign-off (`so_top_8b`), and drc on `top_route_8`'s GDS; the top on the signed-off slice (`top_route_10`) is in its second routed pass. The RTL is frozen (see below). The following is open, and `signoff/pending` lists each miss with its figure:
 
 - Slew at the slice pins, found on `top_route_8`: the slices' timing views carried no slew limit, and OpenSTA does not apply a library's default limit to their pins, so neither the flow nor sign-off judged the slew that the top delivers into a slice. With the kit's 320 ps on every pin, 257 slice pins of `top_route_8` read over it at SS (broadcast configuration, timestamp, BIST and scan inputs, and a few lane pins; up to 1,620 ps at u_slice_7/test_mode). flow/views.tcl now writes the limit into every pin of the views, so the next top run repairs them and sign-off checks them; a global route trial with such views (`top_gr_9`) ended at -3.4 ps without overflow.
 - Flat timing fails with 74 misses on `so_slice_4` and `so_top_8`: setup -127.8 ps at SS on the scan input path above (1,123 ps of slew at u_slice_7/scan_in[3]), hold -9.1 ps at SS from u_slice_7 into a register on the top's latest clock leaf and -2.1 ps at FF, and the slice budgets do not hold where the slices stand (down to -515.1 ps of setup margin on u_slice_7/scan_in[3] in shift and -398.6 ps on u_slice_4/ptr_queue[1] in func). The far_slice_wires fault stays open since the clean design already fails the check.
