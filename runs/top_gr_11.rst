@@ -192,3 +192,30 @@ What is open
 - The comparisons of router settings and of the split (the trial
   figures above) were made in a scratch folder on a top placed on the
   clocked views of ``slice_route_9``, not on this slice.
+
+Trial detailed route
+--------------------
+
+The second run's global route database was routed in detail with ``make
+THREADS=4 eco-top`` in the same worktree (11:15 to 12:35), with 0
+violations. On the routed extraction setup read -90.4 ps (TNS -380.7 ps)
+and hold -37.1 ps, against -32.0 ps at the end of the global route stage,
+so the estimates still miss the routed wires by about 60 ps. The Vt swap
+stage took setup to +1.1 ps (298 hold, 40 setup and 111 slew swaps) and
+left 100 pins over their slew limit and 109 hold endpoints below its
+6 ps margin. The first routed pass then split 96 long wires along their
+route and stopped in its setup repair:
+
+.. code-block:: text
+
+   qm_top eco: before repair: setup WNS -90.4 ps, hold WNS -37.1 ps
+   qm_top eco: 298 hold, 40 setup and 111 slew swaps, 100 pins still over their slew limit
+   qm_top eco_route: 96 long wires split, 96 half way along their route, the worst: place10251/A (519.3 ps, 212.1 um)
+   [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+   Error: eco_route.tcl, 179 GRT-0703
+
+The repair timed a net that the split had just made against the global
+route, which holds no segment for it. make deleted ``6_eco.odb``; the
+routed database ``5_route.odb`` of the trial is kept in the trial's build
+folder. The routed passes therefore have not run on this top, and whether
+they converge is still open.
