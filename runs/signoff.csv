@@ -3,19 +3,19 @@ qm_slice,bench_bist_cycles,5130
 qm_slice,bench_dequeue_latency_max,6
 qm_slice,bench_dequeue_per_kcycle,1000
 qm_slice,bench_enqueue_per_kcycle,1000
-qm_slice,bench_sweep_interval_max,658
-qm_slice,cell_area_um2,10895.8
-qm_slice,core_area_um2,24991.7
-qm_slice,die_area_um2,25693.4
+qm_slice,bench_sweep_interval_max,646
+qm_slice,cell_area_um2,12067.7
+qm_slice,core_area_um2,27224.6
+qm_slice,die_area_um2,27956.8
 qm_slice,excepted_endpoints,0
 qm_slice,exceptions,9
-qm_slice,hold_slack_ns,0.003852
+qm_slice,hold_slack_ns,0.006166
 qm_slice,period_ns,1.176
-qm_slice,power_mw,45.868
-qm_slice,setup_slack_ns,0.008156
-qm_slice,synth_cells,69618
-qm_slice,timed_endpoints,75090
-qm_slice,wire_length_um,595988
+qm_slice,power_mw,45.802
+qm_slice,setup_slack_ns,0.013034
+qm_slice,synth_cells,77213
+qm_slice,timed_endpoints,75498
+qm_slice,wire_length_um,634153
 qm_top,bench_bist_cycles,5130
 qm_top,bench_dequeue_latency_max,6
 qm_top,bench_dequeue_per_kcycle,1000

@@ -47,7 +47,7 @@ The bench passes all twelve runs at both levels, coverage and mutants pass at bo
 - The top's wire lies mostly on M2 to M4 (491 of 577 mm in `so_top_8b`), the layers with the most resistance, while M5 to M7 carry 87 mm and stay lightly used in global routing (under 4% of their capacity in `top_gr_9`); the flow does not steer long nets up yet.
 - The mutants check passes at the top with 28 of 30 and 19 of 20 control mutants on the RTL of c26aa13 and the bench of cc789e7 (run `top_mut` in `runs/bench_15m.rst`). The two survivors are a constant bit of the BIST sequencer's count reset and bit 3 of the table clear address, which change no output that the specification defines: the count is loaded before it is read, and the inverted bit only changes the order in which the 128 words are cleared. The control survivor, the drop walk's read-ahead condition stuck at 1 (a read of the cell's own word when its successor is null, which the walk never keeps), costs only link slots: with it in every slice, all twelve bench runs and the drain-rate step printed the same lines as the clean RTL, cycle for cycle, and the interface bounds no walk's duration, so it stays a listed survivor. The head update store entry deaf to the walk's post (mutant 95, entry 43 of u_slice_5) is caught since cc789e7 by the aging run's walk post step, which drops an expired head and posts a young one in every queue of every lane. Two further survivors of `so_top_7` (a slice's bist_done set at the BIST clear, and the walk threshold compare) are caught since ec4f17e by a BIST run whose fault shows only in the march's last reads and by single-cell streams into a link bank beside four drop walks. The glitch that makes the last-read fault lands in a window of about eight cycles of the run, so a change to the BIST run's timing can lose it. Coverage on c26aa13 is 99.4% of lines and 99.4% of branches at the top (`rtl_top_mut12`) and 99.1% and 99.0% at the slice (`rtl_slice_mut12`), the same after the walk post step (`top_mut`).
 - The mutants check passes at the slice with 27 of 30 (at least 85%) and 18 of 20 control mutants (at least 70%) on the RTL and bench of c26aa13 (run `rtl_slice_mut12`, the same survivors as `rtl_slice_mut11` on fa1a84b); the mended RTL changed the draw, so mutant numbers differ from earlier runs. Two steps of the aging run were added for survivors of the mended RTL. The walk re-check step holds four walks per slice on heads that were expired while a write buffer stays at its threshold, raises the class limit before their first read, and requires every walk to post its head and unlock, with both packets of each queue delivered; it catches the drop walk's age term inverted in context 3 (cells_phase). The stale word step lets a walk follow a 24-cell chain of reused cells whose new link words still wait in the write buffer over older words with other successors; it catches bank 0's walk-address compare stuck at 0 in slot 11, and a scratch copy of the RTL with that fault in each of the twelve slots was caught in all twelve. Its walk leads the appends by two or three cells, so a change to the run's earlier timing can make it stop testing the stale word without failing. The ordering run's reuse step takes the lowest cells of the lane's bank, and the traffic before it passes over that bank, since the allocator now gives a bank one pointer in four; at the end of the step 2 to 4 cells are left in each holder queue (2, 2 and 3 on lanes 2 and 6). The longpacket run times the lone walk that frees the 1,024-cell packet and fails above 3.25 cycles a cell; with the read-ahead the walk takes 2,045 cycles (3,068 before), so the check no longer tells a walk of two cycles a cell from one of three. Three survivors change no output that the specification defines, by reading of the RTL (not proved): the sweep's compare_entry reset value (read only together with compare_valid, which the same reset clears), the table clear's running flag stuck at 1 (it only gates the sweep, which finds every queue empty during the clear), and the sweep clear of head update store entry 109 (the entry keeps the word that the sweep has just written to the head table); so do the two control survivors, the class gate's reset term of queues 91 and 113 (the class is read only for an occupied queue, and the enqueue that fills a queue writes its class on the same edge).
-- `runs/signoff.csv` holds the figures of `so_slice_5` for the slice (the same as `so_slice_5b`) and of `so_top_8b` for the top.
+- `runs/signoff.csv` holds the figures of `so_slice_6` for the slice (the slice of `slice_route_11`) and of `so_top_8b` for the top.
 - The twelve bench runs take 50,783 core cycles together on the bench of cc789e7, and sign-off reports 36.6 s of simulation for them (run `top_mut` of `runs/bench_15m.rst`, on a loaded machine), under the 40 s that sign-off allows but close to it. The shallow run's free-pointer trickle step added 1,962 cycles and the aging run's walk post step 1,826. On the bench of fa1a84b the twelve runs took 46,995 cycles and 29.7 s (run `rtl_top_b11`, beside an 8-thread flow stage). The checks of the first slice mends added about 5,600 cycles: the free pointer stream after a core reset and the held class and walk steps of the shallow run, and the twelve flows requested in turn in the banks run; the aging run's walk re-check and stale word steps add 173 and 518, and the ordering run grew from 903 to 1,090 cycles under the new allocation order. Before them the twelve runs took 41,562 cycles on the bench of 449adf2 and 38.2 s when sign-off ran them one at a time (`bench_j1b`); the cycles came down from 43,198 on 01731b4 (commits b945ed3 to f25e4c0, 86da05d and 7968e2e). The three marches of the BIST run take 15,390 of the cycles and each is needed: a fail flag is valid only once BIST_STATUS.done is 1, a core reset clears the results, and every drop of mbist_mode clears the fail flags, so a march carries one injected fault and is judged at its end (the last-read fault, the solid-background fault and the clean march). A shorter warm-up of the shallow run lost the catch of a drop walk mutant at the top, and was taken back.
 - The scan check (every chain of both levels shifted through the routed netlists of `slice_route_6` and `top_route_8`, and again for the slice of `slice_route_9`) and the four-state check (no unknown control output after reset, on the RTL) pass.
 - `top_route_9` rebuilt the top on `slice_route_6` with the new views and the flow changes above. It routed clean and ran both routed passes, but the second pass's database was lost when the pass stopped on its own script, which had been changed on disk while it ran, and make deleted the failed target. Its routed extraction showed a clock branch 150 ps late at FF behind a detoured repeater wire, so the core_rst_n inputs of the reset stretch registers missed hold in shift mode by up to 142 ps. The first pass split that wire, timed it on estimates and left the miss (-126.2 ps after its route), and the second pass ended its repair at -12.4 ps. The clock tree stage had already left 13 tree nets over its 150 um cap there; it now repeats its long-wire repair until none is left (commit 9bc1a97, `top_cts_3`: WNS +44.9 ps after that stage against +16.4 ps), but no routed run has used it yet.
