@@ -52,5 +52,5 @@ bench_14,fa1a84b,"bench, mutants and coverage of the mended slice RTL (46,995 cy
 slice_route_10,78b9761,"global route (mended RTL at growth 1.100; 51.6% after the clock tree stage with 1,639 hold buffers; 781.7 mm without overflow; repair ended at -18.3 ps on 8 occupancy clock gates; detailed route, routed repair and sign-off still to come)",-18.3,-65.3,,0,,
 bench_15,c26aa13,"bench, mutants and coverage after the allocator mend (trickle step: 13/44/17 repeats before the mend, none after; 48,957 cycles; mutants slice 27 of 30 and 18 of 20 control, top 28 of 30 and 18 of 20; coverage slice 99.1%/99.0%, top 99.4%/99.4%)",,,,,,
 bench_15m,cc789e7,"aging run walk post step in every queue of every lane (top control mutant 95 caught; mutants top 28 of 30 and 19 of 20 control; 50,783 cycles; 36.6 s of simulation in top_mut)",,,,,,
-slice_route_11,54f8a95,"routed (allocator mend and occupancy gate of c26aa13 at growth 1.115; die 204.23 x 136.89 um; 51.9%; global route -0.9 ps without overflow; detailed route 0 violations in 2 h 34 min at 8 threads; 4 hold and 10 setup Vt swaps on the routed extraction)",13.0,0.0,6.2,0,0,12067.7
+slice_route_11,54f8a95,"signed off (so_slice_6b: SIGNOFF PASS at 4b484e4; allocator mend and occupancy gate of c26aa13 at growth 1.115; die 204.23 x 136.89 um; 51.9%; global route -0.9 ps without overflow; detailed route 0 violations in 2 h 34 min at 8 threads; 4 hold and 10 setup Vt swaps on the routed extraction)",13.0,0.0,6.2,0,0,12067.7
 top_gr_11,0ca00b8,"global route (mended slice of slice_route_11 at growth 1.115, clocked views, 4 threads; two repair rounds with long wires split half way along their route, M7 at full capacity, signal wires estimated on M2/M4 and M3/M5; 16 pins over the slew limit, none at a slice; port registers 12.1 ps early and 64.5 ps late on one leaf; first run at cb53986 with the old estimate: -24.8 ps, TNS -59.4 ps; no detailed route)",-32.0,-140.0,9.3,0,,

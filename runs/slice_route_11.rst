@@ -99,4 +99,34 @@ The views were written at 12:49. The picture is the placement density of
 .. image:: slice_route_11.png
    :width: 480
 
-Sign-off of this slice (``so_slice_6``) was started at 12:50.
+Sign-off
+--------
+
+``signoff run signoff/qm_slice.toml`` on this database (``so_slice_6``, at
+commit 0606f52) passed 29 checks and failed record only, whose figures were
+those of the slice of ``slice_route_9``:
+
+.. code-block:: text
+
+   FAIL  record       14 of 19 items passed, 0 s
+           fail cell_area_um2: 12068, recorded as 10896 (within 218)
+           fail core_area_um2: 27225, recorded as 24992 (within 500)
+   SIGNOFF FAIL qm_slice (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels
+
+With ``runs/signoff.csv`` holding this run's figures (commit 4b484e4), the
+whole run again (``so_slice_6b``) signed the slice off:
+
+.. code-block:: text
+
+   PASS  slack        54 of 54 items passed, 378 s
+   PASS  ir           2 of 2 items passed, 1428 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS qm_slice: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Static IR drop is 0.70% on VDD and 0.73% on VSS, the port registers stand
+within 37.4 ps of their mean clock arrival at SS, and no pin is over its
+slew limit. The project's own checks on the same database pass: outline
+(51.94%, aspect 1.492), SLVT share (4.9%), macro margin (181.8 ps into
+link bank 3) and scan (8 chains of 1,514 flops, every chain shifted). Not
+run on this slice: flat timing and the IR split check, which need a top on
+its views.

@@ -8,35 +8,35 @@ The picture is the placement density of the routed top of `top_route_8`, with th
 
 ## Targets and results
 
-The slice's RTL changed after its sign-off (see RTL freeze), so every slice figure below that comes from a layout or sign-off run is of the RTL before that change, and the mended slice is not signed off. It is routed again (`slice_route_11`, RTL of c26aa13) and not yet signed off, and the top has been taken only through global route on its clocked views (`top_gr_11`). The top is not signed off. Bench figures come from the sign-off runs named in the table. Flow runs are recorded in `runs/`: `so_slice_5b` is the full sign-off run of the routed slice of `slice_route_9` (SIGNOFF PASS), with its scan chains ordered by clock leaf and a core of 193.64 x 129.06 um, and `so_slice_5c` the same full run on the bench of 449adf2 (SIGNOFF PASS), which the top's runs read. `so_slice_4` is the earlier sign-off run of the routed slice of `slice_route_6`, and `so_top_8` the sign-off run, with every check but drc, of the routed top of `top_route_8`, rebuilt on the views of `slice_route_6`. `so_top_8b` is the same run on `top_route_8b`, which is `top_route_8`'s routed database after the last Vt swap pass that the Makefile now runs (18 cells changed Vt, no wire moved). drc passed on the GDS of `top_route_8` (`so_top_8_drc2`, 572 of the die's 2,856 windows); it was not run again on `top_route_8b`. Rows that still name `so_top_7` or `top_route_7` are figures of the earlier top on the slice of `slice_route_4c`, where later runs did not measure them again. Timing figures rest on the SRAMs' typical-only views, so they are estimates. The top's sign-off times each slice from its Liberty view, and the project's flat timing times both levels together, with the slice-side wires stitched into each net that crosses a slice pin. The top's figures below still come from `top_route_8b`, on the slice of `slice_route_6`: `top_route_9`, a top release on `slice_route_6` with the new views, was lost in its second routed pass, and `top_route_10`, the top on the views of `slice_route_9` with the clock tree and global route changes of commits 22ebbf8, 9bc1a97 and 67fc6ef, is not signed off yet.
+The slice of the mended RTL (c26aa13) is routed (`slice_route_11`) and signed off, SIGNOFF PASS in `so_slice_6b`, and the slice figures below come from it. The top has been laid out on it only as far as a trial route on its clocked views (`top_gr_11`), so the top's figures are still of the earlier slices. The top is not signed off. Bench figures come from the sign-off runs named in the table. Flow runs are recorded in `runs/`: `so_slice_5b` is the full sign-off run of the routed slice of `slice_route_9` (SIGNOFF PASS), with its scan chains ordered by clock leaf and a core of 193.64 x 129.06 um, and `so_slice_5c` the same full run on the bench of 449adf2 (SIGNOFF PASS), which the top's runs read. `so_slice_4` is the earlier sign-off run of the routed slice of `slice_route_6`, and `so_top_8` the sign-off run, with every check but drc, of the routed top of `top_route_8`, rebuilt on the views of `slice_route_6`. `so_top_8b` is the same run on `top_route_8b`, which is `top_route_8`'s routed database after the last Vt swap pass that the Makefile now runs (18 cells changed Vt, no wire moved). drc passed on the GDS of `top_route_8` (`so_top_8_drc2`, 572 of the die's 2,856 windows); it was not run again on `top_route_8b`. Rows that still name `so_top_7` or `top_route_7` are figures of the earlier top on the slice of `slice_route_4c`, where later runs did not measure them again. Timing figures rest on the SRAMs' typical-only views, so they are estimates. The top's sign-off times each slice from its Liberty view, and the project's flat timing times both levels together, with the slice-side wires stitched into each net that crosses a slice pin. The top's figures below still come from `top_route_8b`, on the slice of `slice_route_6`: `top_route_9`, a top release on `slice_route_6` with the new views, was lost in its second routed pass, and `top_route_10`, the top on the views of `slice_route_9` with the clock tree and global route changes of commits 22ebbf8, 9bc1a97 and 67fc6ef, is not signed off yet.
 
 | Target | Requirement | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock, func mode, slice | 850 MHz at SS (0.63 V, 100 C), 5% OCV | setup passes in every mode at SS in sign-off, WNS +8.2 ps | so_slice_5b | 9860fe2 |
+| Core clock, func mode, slice | 850 MHz at SS (0.63 V, 100 C), 5% OCV | setup passes in every mode at SS in sign-off, WNS +13.0 ps (slice of `slice_route_11`) | so_slice_6b | 4b484e4 |
 | Core clock, func mode, top | 850 MHz at SS | met in sign-off, WNS +7.3 ps (-27.4 ps in `so_top_8` before the last Vt swap pass); not met in flat timing: -127.8 ps at SS on a scan input path into u_slice_7, whose top wire reaches the slice pin with 1,123 ps of slew | so_top_8b, flat timing on so_top_8 | 5a6a935, 1a13a8f |
-| Hold, func mode | at SS and FF, 8 ps uncertainty | slice +3.9 ps in sign-off (`so_slice_5b`); top met in sign-off at SS (+10.4 ps), TT (+10.5 ps) and FF (+6.3 ps); not met in flat timing: -9.1 ps at SS (from u_slice_7 into ptr_cell[79]_reg, a register on the top's latest clock leaf) and -2.1 ps at FF (BIST results) | so_slice_4, so_top_8b, flat timing on so_top_8 | 38203f5, 5a6a935, 1a13a8f |
-| Shift and bist modes | 100 MHz shift and 850 MHz bist, at SS and FF | slice passes both; top: setup and hold met in both modes at every corner | so_slice_5b, so_top_8b | 9860fe2, 5a6a935 |
+| Hold, func mode | at SS and FF, 8 ps uncertainty | slice +6.2 ps at FF and +23.6 ps at SS in sign-off (`so_slice_6b`); top met in sign-off at SS (+10.4 ps), TT (+10.5 ps) and FF (+6.3 ps); not met in flat timing: -9.1 ps at SS (from u_slice_7 into ptr_cell[79]_reg, a register on the top's latest clock leaf) and -2.1 ps at FF (BIST results) | so_slice_6b, so_top_8b, flat timing on so_top_8 | 4b484e4, 5a6a935, 1a13a8f |
+| Shift and bist modes | 100 MHz shift and 850 MHz bist, at SS and FF | slice passes both; top: setup and hold met in both modes at every corner | so_slice_6b, so_top_8b | 4b484e4, 5a6a935 |
 | Port delays at the top pins | enq_ 470 ps, deq_ 590 ps, free_ 470 ps, ptr_ 530 ps, AHB-Lite 1.25 ns | in the top's constraints; met; the port registers stand up to 84.8 ps from the mean clock arrival at SS against 58.8 ps (174 of 543) | so_top_8b | 5a6a935 |
 | Dequeue request to cell pointer | at most 9 core cycles, every slice | 6 cycles on every lane, from the netlists and the bench | so_top_8, latency check | 1a13a8f |
-| Enqueues and dequeues per slice | one of each per cycle | 1,000 and 1,000 per 1,000 cycles | so_slice_5b | 9860fe2 |
-| Age sweep at 80% dequeue load | every head at least once per 1,024 cycles | longest interval 658 cycles | so_slice_5b | 9860fe2 |
-| Setup slack on macro paths | at least 40 ps | 40.0 ps out of the head table on the slice alone (netlist and SS parasitics of `so_slice_5`, the same database as `so_slice_5b`); in flat timing, on the slice of `slice_route_6`, 51.1 ps or more in every copy | macro margin check, flat timing | 38203f5, 1a13a8f |
-| Slice utilization | 52% | 51.86% in `slice_route_9`, inside the project check's window of 51.5% to 52.5%, with the scan chains ordered by clock leaf (its hold buffers after the clock tree fell from 6,877 to 1,646) and a core of 193.64 x 129.06 um; `slice_route_6` had 52.56% | slice_route_9, outline check | 6b538fe, 78e230c |
-| Static IR drop per rail, 2.0 mW per SRAM | 3% (slice 1.0%, top 2.0%) | not met: slice 0.70% on VDD and 0.73% on VSS (`so_slice_5b`); top 1.67% on VDD and 2.51% on VSS against its 2.0%, at the delay buffers in front of u_slice_4's clock pin, 7.4 um of rail from the nearest strap pair (1.77% in so_top_7); together 2.36% on VDD and 3.24% on VSS against 3% | so_slice_5b, so_top_8b, IR split check | 9860fe2, 5a6a935 |
-| SLVT share per level | at most 32% of cells | slice 0.8%, top 0.5% | slice_route_9, top_route_8 | 78e230c, 1a13a8f |
+| Enqueues and dequeues per slice | one of each per cycle | 1,000 and 1,000 per 1,000 cycles | so_slice_6b | 4b484e4 |
+| Age sweep at 80% dequeue load | every head at least once per 1,024 cycles | longest interval 646 cycles | so_slice_6b | 4b484e4 |
+| Setup slack on macro paths | at least 40 ps | 181.8 ps into link bank 3 on the slice alone (final database of `slice_route_11`, extracted parasitics); in flat timing, on the slice of `slice_route_6`, 51.1 ps or more in every copy | macro margin check, flat timing | 4b484e4, 1a13a8f |
+| Slice utilization | 52% | 51.94% in `slice_route_11`, inside the project check's window of 51.5% to 52.5%, with the scan chains ordered by clock leaf and a core of 202.07 x 134.73 um (growth allowance 1.115); `slice_route_9` had 51.86% and `slice_route_6` 52.56% | slice_route_11, outline check | 54f8a95, 4b484e4 |
+| Static IR drop per rail, 2.0 mW per SRAM | 3% (slice 1.0%, top 2.0%) | not met: slice 0.70% on VDD and 0.73% on VSS (`so_slice_6b`); top 1.67% on VDD and 2.51% on VSS against its 2.0%, at the delay buffers in front of u_slice_4's clock pin, 7.4 um of rail from the nearest strap pair (1.77% in so_top_7); together 2.36% on VDD and 3.24% on VSS against 3% | so_slice_6b, so_top_8b, IR split check | 4b484e4, 5a6a935 |
+| SLVT share per level | at most 32% of cells | slice 4.9%, top 0.5% | slice_route_11, top_route_8 | 54f8a95, 1a13a8f |
 | Memory BIST | all 48 macros in at most 20,000 core cycles, result per macro over AHB-Lite | 5,130 cycles, all 48 macros pass as read over AHB-Lite | so_top_8, bist check | 1a13a8f |
-| Scan chains | 8 per slice and 4 at the top, each within 10% of its level's longest | slice 8 of 1,505 to 1,506 flops, every chain shifted by the scan check through the routed netlist of slice_route_9 (chains ordered by clock leaf); top 4 of 958 with one lockup latch, every chain shifted through the routed netlists of slice_route_6 and top_route_8 (68 chains at the top, the slices' included) | slice_route_9, top_route_8, scan check | 78e230c, 1a13a8f |
+| Scan chains | 8 per slice and 4 at the top, each within 10% of its level's longest | slice 8 of 1,514 flops, every chain shifted by the scan check through the routed netlist of slice_route_11 (chains ordered by clock leaf); top 4 of 958 with one lockup latch, every chain shifted through the routed netlists of slice_route_6 and top_route_8 (68 chains at the top, the slices' included) | slice_route_11, top_route_8, scan check | 4b484e4, 1a13a8f |
 | Slice budgets | derived from the farthest placed position, held in every position | not met: flat timing on the slice of `slice_route_6` (640 ps in, 560 ps out on the lanes) finds margins down to -515.1 ps (setup, u_slice_7/scan_in[3] in shift; -398.6 ps at u_slice_4/ptr_queue[1] in func) and -65.2 ps (hold, u_slice_7/ptr_queue[0] in shift) | flat timing | 1a13a8f |
 | Flat timing | both levels with extracted parasitics, every mode and corner | run on the netlists of so_slice_4 and so_top_8 in func, shift and bist at SS and FF, with the slice-side wires stitched into the 1,200 boundary nets: fails with 74 misses, setup -127.8 ps at SS (a scan input path inside u_slice_7), hold -9.1 ps at SS and -2.1 ps at FF, slice budget margins as above, macro paths 51.1 ps or more in every copy; the mean clock arrival at the slices' registers spreads over 100 ps at SS (862.0 to 962.0 ps) | flat timing | 1a13a8f |
-| Size | about 24,000 cells and 6 SRAMs per slice, 14,000 cells at the top, 206,000 in all | not met, 71,548 cells per slice (`slice_route_9`) and 25,709 at the top (`top_route_8`) after routing, about 598,100 in all | slice_route_9, top_route_8 | 78e230c, 1a13a8f |
+| Size | about 24,000 cells and 6 SRAMs per slice, 14,000 cells at the top, 206,000 in all | not met, 84,597 cells per slice (`slice_route_11`) and 25,709 at the top (`top_route_8`) after routing, about 702,500 in all | slice_route_11, top_route_8 | 54f8a95, 1a13a8f |
 | Drop walks per slice | 4 to 16, 8 planned | 4 (design parameter, 56f8c42); the walks drain a held class at 1.55, 1.77 and 1.69 cells per cycle at 4, 8 and 16 walks with no other traffic, and at 1.17, 1.34 and 1.52 at 80% dequeue load; a class sent at one cell per cycle is dropped with no ingress wait | drop_rate_14, bench | 382a725 |
-| Outlines | top 5:2, channels at most 10 um, slice 3:2, never mirrored east to west | slice 195.80 x 131.22 um (25,693 um2), aspect 1.492; top 839.81 x 335.88 um (282,075 um2), channels 8 um, slices in R0 | slice_route_9, top_route_7 | 6b538fe, fde6102 |
-| Routing layers | slices M1 to M6, top up to M7, M8 and M9 power | slice on M2 to M6 and top on M2 to M7, both with 0 router violations and a passing routing check | so_slice_5b, so_top_8 | 9860fe2, 1a13a8f |
-| Sign-off | both levels in all three modes | slice of the RTL before the mends signed off, SIGNOFF PASS with 30 checks passing in `so_slice_5b` and again in `so_slice_5c` on the bench of 449adf2, and the mended slice not laid out yet; top not signed off, FAIL in `so_top_8b` with 23 checks passing (among them LVS, routing, power, equivalence, gate-level simulation, the bench, coverage and mutants), slack and record failing only on the pending rows and recorded figure of the old setup miss (both since updated), ir, clocks, electrical, levels and faults open; drc passed on `top_route_8`'s GDS | so_slice_5b, so_top_8b, so_top_8_drc2 | 9860fe2, 5a6a935, 1a13a8f |
+| Outlines | top 5:2, channels at most 10 um, slice 3:2, never mirrored east to west | slice 204.23 x 136.89 um (27,957 um2), aspect 1.492; top 839.81 x 335.88 um (282,075 um2) on the earlier slice, channels 8 um, slices in R0; the top on this slice is floorplanned at 867.02 x 346.95 um (`top_gr_11`) | slice_route_11, top_route_7 | 54f8a95, fde6102 |
+| Routing layers | slices M1 to M6, top up to M7, M8 and M9 power | slice on M2 to M6 and top on M2 to M7, both with 0 router violations and a passing routing check | so_slice_6b, so_top_8 | 4b484e4, 1a13a8f |
+| Sign-off | both levels in all three modes | slice of the RTL of c26aa13 signed off, SIGNOFF PASS in `so_slice_6b` (the routed slice of `slice_route_11`; `so_slice_6` passed every check but record, whose figures were of the earlier slice); top not signed off, FAIL in `so_top_8b` with 23 checks passing (among them LVS, routing, power, equivalence, gate-level simulation, the bench, coverage and mutants), slack and record failing only on the pending rows and recorded figure of the old setup miss (both since updated), ir, clocks, electrical, levels and faults open; drc passed on `top_route_8`'s GDS | so_slice_6b, so_top_8b, so_top_8_drc2 | 4b484e4, 5a6a935, 1a13a8f |
 
 ## Status
 
-The bench passes all twelve runs at both levels, coverage and mutants pass at both levels. The slice's RTL was mended for four faults found in simulation (free pointers paused while the slice held credit and free cells, drop walks freed about half a cell per cycle for a held class whatever DROP_WALKS was, a walk read could be held off for good beside a busy write buffer, and the enqueue stalled on buffer room with pointers used in order); the bench checks each and `runs/slice_route_10.rst` gives the figures before and after. The allocator was mended again for consecutive pointers of one bank after a pause in allocation (`runs/bench_15.rst`), and the occupancy clock gates now open on the walks' link words, which took the walk's decrement off the gates' enables. The slice of that RTL (c26aa13) is routed at a growth allowance of 1.115 on a die of 204.23 x 136.89 um (`slice_route_11`: 51.9%, detailed route with 0 violations, setup +13.0 ps and hold +6.2 ps at FF on its routed extraction after 14 Vt swaps, views written), and its sign-off run `so_slice_6` had not ended at this landing; the top on its views and the top's hand-off views are still to come. Both levels were routed to GDS with hand-off views before the change. The slice of `slice_route_9`, of the RTL before the mends, is signed off (SIGNOFF PASS in `so_slice_5b` and `so_slice_5c`). The released top of `top_route_8b`, on the earlier slice of `slice_route_6`, passes its function, layout and logic checks, setup and hold in every mode at every corner in sign-off (`so_top_8b`), and drc on `top_route_8`'s GDS; the top on the signed-off slice (`top_route_10`) is in its second routed pass. The RTL is frozen (see below). The following is open, and `signoff/pending` lists each miss with its figure:
+The bench passes all twelve runs at both levels, coverage and mutants pass at both levels. The slice's RTL was mended for four faults found in simulation (free pointers paused while the slice held credit and free cells, drop walks freed about half a cell per cycle for a held class whatever DROP_WALKS was, a walk read could be held off for good beside a busy write buffer, and the enqueue stalled on buffer room with pointers used in order); the bench checks each and `runs/slice_route_10.rst` gives the figures before and after. The allocator was mended again for consecutive pointers of one bank after a pause in allocation (`runs/bench_15.rst`), and the occupancy clock gates now open on the walks' link words, which took the walk's decrement off the gates' enables. The slice of that RTL (c26aa13) is routed at a growth allowance of 1.115 on a die of 204.23 x 136.89 um (`slice_route_11`: 51.9%, detailed route with 0 violations, setup +13.0 ps and hold +6.2 ps at FF on its routed extraction after 14 Vt swaps, views written), and it is signed off (SIGNOFF PASS in `so_slice_6b`, 30 checks; the scan, outline, SLVT and macro margin checks pass on it too); the top on its views and the top's hand-off views are still to come. Both levels were routed to GDS with hand-off views before the change. The slice of `slice_route_9`, of the RTL before the mends, was signed off in `so_slice_5b` and `so_slice_5c`. The released top of `top_route_8b`, on the earlier slice of `slice_route_6`, passes its function, layout and logic checks, setup and hold in every mode at every corner in sign-off (`so_top_8b`), and drc on `top_route_8`'s GDS; the top on the signed-off slice (`top_route_10`) is in its second routed pass. The RTL is frozen (see below). The following is open, and `signoff/pending` lists each miss with its figure:
 
 - Slew at the slice pins, found on `top_route_8`: the slices' timing views carried no slew limit, and OpenSTA does not apply a library's default limit to their pins, so neither the flow nor sign-off judged the slew that the top delivers into a slice. With the kit's 320 ps on every pin, 257 slice pins of `top_route_8` read over it at SS (broadcast configuration, timestamp, BIST and scan inputs, and a few lane pins; up to 1,620 ps at u_slice_7/test_mode). flow/views.tcl now writes the limit into every pin of the views, so the next top run repairs them and sign-off checks them; a global route trial with such views (`top_gr_9`) ended at -3.4 ps without overflow.
 - Flat timing fails with 74 misses on `so_slice_4` and `so_top_8`: setup -127.8 ps at SS on the scan input path above (1,123 ps of slew at u_slice_7/scan_in[3]), hold -9.1 ps at SS from u_slice_7 into a register on the top's latest clock leaf and -2.1 ps at FF, and the slice budgets do not hold where the slices stand (down to -515.1 ps of setup margin on u_slice_7/scan_in[3] in shift and -398.6 ps on u_slice_4/ptr_queue[1] in func). The far_slice_wires fault stays open since the clean design already fails the check.
