@@ -53,7 +53,7 @@ The bench passes all twelve runs at both levels, coverage and mutants pass at bo
 - `top_route_9` rebuilt the top on `slice_route_6` with the new views and the flow changes above. It routed clean and ran both routed passes, but the second pass's database was lost when the pass stopped on its own script, which had been changed on disk while it ran, and make deleted the failed target. Its routed extraction showed a clock branch 150 ps late at FF behind a detoured repeater wire, so the core_rst_n inputs of the reset stretch registers missed hold in shift mode by up to 142 ps. The first pass split that wire, timed it on estimates and left the miss (-126.2 ps after its route), and the second pass ended its repair at -12.4 ps. The clock tree stage had already left 13 tree nets over its 150 um cap there; it now repeats its long-wire repair until none is left (commit 9bc1a97, `top_cts_3`: WNS +44.9 ps after that stage against +16.4 ps), but no routed run has used it yet.
 - A top trial on the clocked views of `slice_route_9` (`top_gr_10`, 4 threads) stopped in the global route stage's repair: the router, routing a net that the repair had just changed, ended the stage with GRT-0183 (a heap underflow in its 3D maze route) on a net running round a slice, and three ways round it inside the router failed too. The repair now reads the first route's parasitics back from SPEF over placement estimates and never calls the router (commit 67fc6ef). The trial then found 556 slew violations, inserted 542 buffers and 1,025 hold buffers, and ended the stage at -39.6 ps (TNS -120.9 ps) without overflow, where a repair on placement estimates alone found nothing and ended at -51.7 ps. The clock tree stage's four rounds left one tree net over 150 um, and the port registers spread 78 ps on global route parasitics (964.8 to 1043.2 ps). The trial was not routed in detail.
 - `top_route_10` rebuilds the top on the hand-off views of `slice_route_9`. It placed at +66.8 ps, built its clock tree at +86.4 ps with no tree net over 150 um, ended global routing at -51.9 ps without overflow after 845 hold buffers, and routed in detail with 0 violations. The first routed pass split 292 long wires, inserted 1,084 hold buffers and its ECO route ended clean. On the next extraction setup read -93.1 ps (TNS -422.2 ps) and hold +1.7 ps. The second pass split 143 more wires and also routed clean, but its extraction read -121.2 ps setup and -76.8 ps hold, and the last Vt swap pass left 7 setup endpoints below 0 and 244 hold endpoints below its 6 ps margin, so the routed passes do not converge on this placement. The paths behind these figures are still to be read; the final stage, views and sign-off of this top are still to come. The port registers spread 114.5 ps on global route parasitics, so the port skew row is likely to stay open.
-- `top_gr_11` took the top through global routing on the clocked views of `slice_route_11` (die 867.02 x 346.95 um, 4 threads). The routed passes of `top_route_10` timed every net they changed as a wire of no length, since they read the extraction with no estimate behind it, and placement estimated the long strip wires as M4 while the router lays them on M2 (2.3 times the resistance). The routed passes now estimate from placement before they read the extraction, the signal estimate is the mean of M2 and M4 across and M3 and M5 upright, M7 keeps its full capacity over the slices, and the global route stage splits long wires along their route before its repair. Global routing ended at -32.0 ps (TNS -140.0 ps) without overflow, with 16 pins over the slew limit and none on a slice; a 12-register leaf of port registers stands 64.5 ps late against 58.8 ps. A trial detailed route of that database (4 threads) ended with 0 violations, but its routed extraction read -90.4 ps of setup and -37.1 ps of hold, so the estimates still miss the routes by about 60 ps, and the first routed pass stopped with GRT-0703 in its setup repair, right after its splits, timing a new net against a global route that holds no segment for it. The routed passes have therefore not run on this top, and whether they converge is open.
+- `top_gr_11` took the top through global routing on the clocked views of `slice_route_11` (die 867.02 x 346.95 um, 4 threads). The routed passes of `top_route_10` timed every net they changed as a wire of no length, since they read the extraction with no estimate behind it, and placement estimated the long strip wires as M4 while the router lays them on M2 (2.3 times the resistance). The routed passes now estimate from placement before they read the extraction, the signal estimate is the mean of M2 and M4 across and M3 and M5 upright, M7 keeps its full capacity over the slices, and the global route stage splits long wires along their route before its repair. Global routing ended at -32.0 ps (TNS -140.0 ps) without overflow, with 16 pins over the slew limit and none on a slice; a 12-register leaf of port registers stands 64.5 ps late against 58.8 ps. A trial detailed route of that database (4 threads) ended with 0 violations, but its routed extraction read -90.4 ps of setup and -37.1 ps of hold, so the estimates still miss the routes by about 60 ps, and the first routed pass stopped with GRT-0703 in its setup repair, right after its splits, timing a new net against a global route that holds no segment for it. The routed passes have therefore not run on this top, and whether they converge is open. A top release on the hand-off views of `slice_route_11` (`top_route_11`, `make THREADS=8 SLICE_VIEWS=views global-route-top` at 8715e98) was started shortly before this landing and had not reached global routing.
 - The bench's sweep run exercises the sweep candidate against dequeues, but its race phase drops no packet (none per lane at full dequeue rate, nor at 40%), so a drop that races a dequeue is not exercised by that run.
 
 ## RTL freeze
