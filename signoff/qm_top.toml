@@ -327,6 +327,7 @@ sources.VSS = [
     ["M9", 54.000, 214.000], ["M9", 50.000, 214.000], ["M9", 46.000, 214.000], ["M9", 42.000, 214.000],
     ["M9", 54.000, 254.000], ["M9", 50.000, 254.000], ["M9", 46.000, 254.000], ["M9", 42.000, 254.000],
     ["M9", 54.000, 294.000], ["M9", 50.000, 294.000], ["M9", 46.000, 294.000], ["M9", 42.000, 294.000],
+    ["M9", 54.000, 334.000], ["M9", 50.000, 334.000], ["M9", 46.000, 334.000], ["M9", 42.000, 334.000],
     ["M9", 94.000, 14.000], ["M9", 90.000, 14.000], ["M9", 86.000, 14.000], ["M9", 82.000, 14.000],
     ["M9", 94.000, 54.000], ["M9", 90.000, 54.000], ["M9", 86.000, 54.000], ["M9", 82.000, 54.000],
     ["M9", 94.000, 94.000], ["M9", 90.000, 94.000], ["M9", 86.000, 94.000], ["M9", 82.000, 94.000],
@@ -335,6 +336,7 @@ sources.VSS = [
     ["M9", 94.000, 214.000], ["M9", 90.000, 214.000], ["M9", 86.000, 214.000], ["M9", 82.000, 214.000],
     ["M9", 94.000, 254.000], ["M9", 90.000, 254.000], ["M9", 86.000, 254.000], ["M9", 82.000, 254.000],
     ["M9", 94.000, 294.000], ["M9", 90.000, 294.000], ["M9", 86.000, 294.000], ["M9", 82.000, 294.000],
+    ["M9", 94.000, 334.000], ["M9", 90.000, 334.000], ["M9", 86.000, 334.000], ["M9", 82.000, 334.000],
     ["M9", 134.000, 14.000], ["M9", 130.000, 14.000], ["M9", 126.000, 14.000], ["M9", 122.000, 14.000],
     ["M9", 134.000, 54.000], ["M9", 130.000, 54.000], ["M9", 126.000, 54.000], ["M9", 122.000, 54.000],
     ["M9", 134.000, 94.000], ["M9", 130.000, 94.000], ["M9", 126.000, 94.000], ["M9", 122.000, 94.000],
@@ -343,6 +345,7 @@ sources.VSS = [
     ["M9", 134.000, 214.000], ["M9", 130.000, 214.000], ["M9", 126.000, 214.000], ["M9", 122.000, 214.000],
     ["M9", 134.000, 254.000], ["M9", 130.000, 254.000], ["M9", 126.000, 254.000], ["M9", 122.000, 254.000],
     ["M9", 134.000, 294.000], ["M9", 130.000, 294.000], ["M9", 126.000, 294.000], ["M9", 122.000, 294.000],
+    ["M9", 134.000, 334.000], ["M9", 130.000, 334.000], ["M9", 126.000, 334.000], ["M9", 122.000, 334.000],
     ["M9", 174.000, 14.000], ["M9", 170.000, 14.000], ["M9", 166.000, 14.000], ["M9", 162.000, 14.000],
     ["M9", 174.000, 54.000], ["M9", 170.000, 54.000], ["M9", 166.000, 54.000], ["M9", 162.000, 54.000],
     ["M9", 174.000, 94.000], ["M9", 170.000, 94.000], ["M9", 166.000, 94.000], ["M9", 162.000, 94.000],
@@ -351,6 +354,7 @@ sources.VSS = [
     ["M9", 174.000, 214.000], ["M9", 170.000, 214.000], ["M9", 166.000, 214.000], ["M9", 162.000, 214.000],
     ["M9", 174.000, 254.000], ["M9", 170.000, 254.000], ["M9", 166.000, 254.000], ["M9", 162.000, 254.000],
     ["M9", 174.000, 294.000], ["M9", 170.000, 294.000], ["M9", 166.000, 294.000], ["M9", 162.000, 294.000],
+    ["M9", 174.000, 334.000], ["M9", 170.000, 334.000], ["M9", 166.000, 334.000], ["M9", 162.000, 334.000],
     ["M9", 214.000, 14.000], ["M9", 210.000, 14.000], ["M9", 206.000, 14.000], ["M9", 202.000, 14.000],
     ["M9", 214.000, 54.000], ["M9", 210.000, 54.000], ["M9", 206.000, 54.000], ["M9", 202.000, 54.000],
     ["M9", 214.000, 94.000], ["M9", 210.000, 94.000], ["M9", 206.000, 94.000], ["M9", 202.000, 94.000],
@@ -359,6 +363,7 @@ sources.VSS = [
     ["M9", 214.000, 214.000], ["M9", 210.000, 214.000], ["M9", 206.000, 214.000], ["M9", 202.000, 214.000],
     ["M9", 214.000, 254.000], ["M9", 210.000, 254.000], ["M9", 206.000, 254.000], ["M9", 202.000, 254.000],
     ["M9", 214.000, 294.000], ["M9", 210.000, 294.000], ["M9", 206.000, 294.000], ["M9", 202.000, 294.000],
+    ["M9", 214.000, 334.000], ["M9", 210.000, 334.000], ["M9", 206.000, 334.000], ["M9", 202.000, 334.000],
     ["M9", 254.000, 14.000], ["M9", 250.000, 14.000], ["M9", 246.000, 14.000], ["M9", 242.000, 14.000],
     ["M9", 254.000, 54.000], ["M9", 250.000, 54.000], ["M9", 246.000, 54.000], ["M9", 242.000, 54.000],
     ["M9", 254.000, 94.000], ["M9", 250.000, 94.000], ["M9", 246.000, 94.000], ["M9", 242.000, 94.000],
@@ -367,6 +372,7 @@ sources.VSS = [
     ["M9", 254.000, 214.000], ["M9", 250.000, 214.000], ["M9", 246.000, 214.000], ["M9", 242.000, 214.000],
     ["M9", 254.000, 254.000], ["M9", 250.000, 254.000], ["M9", 246.000, 254.000], ["M9", 242.000, 254.000],
     ["M9", 254.000, 294.000], ["M9", 250.000, 294.000], ["M9", 246.000, 294.000], ["M9", 242.000, 294.000],
+    ["M9", 254.000, 334.000], ["M9", 250.000, 334.000], ["M9", 246.000, 334.000], ["M9", 242.000, 334.000],
     ["M9", 294.000, 14.000], ["M9", 290.000, 14.000], ["M9", 286.000, 14.000], ["M9", 282.000, 14.000],
     ["M9", 294.000, 54.000], ["M9", 290.000, 54.000], ["M9", 286.000, 54.000], ["M9", 282.000, 54.000],
     ["M9", 294.000, 94.000], ["M9", 290.000, 94.000], ["M9", 286.000, 94.000], ["M9", 282.000, 94.000],
@@ -375,6 +381,7 @@ sources.VSS = [
     ["M9", 294.000, 214.000], ["M9", 290.000, 214.000], ["M9", 286.000, 214.000], ["M9", 282.000, 214.000],
     ["M9", 294.000, 254.000], ["M9", 290.000, 254.000], ["M9", 286.000, 254.000], ["M9", 282.000, 254.000],
     ["M9", 294.000, 294.000], ["M9", 290.000, 294.000], ["M9", 286.000, 294.000], ["M9", 282.000, 294.000],
+    ["M9", 294.000, 334.000], ["M9", 290.000, 334.000], ["M9", 286.000, 334.000], ["M9", 282.000, 334.000],
     ["M9", 334.000, 14.000], ["M9", 330.000, 14.000], ["M9", 326.000, 14.000], ["M9", 322.000, 14.000],
     ["M9", 334.000, 54.000], ["M9", 330.000, 54.000], ["M9", 326.000, 54.000], ["M9", 322.000, 54.000],
     ["M9", 334.000, 94.000], ["M9", 330.000, 94.000], ["M9", 326.000, 94.000], ["M9", 322.000, 94.000],
@@ -383,6 +390,7 @@ sources.VSS = [
     ["M9", 334.000, 214.000], ["M9", 330.000, 214.000], ["M9", 326.000, 214.000], ["M9", 322.000, 214.000],
     ["M9", 334.000, 254.000], ["M9", 330.000, 254.000], ["M9", 326.000, 254.000], ["M9", 322.000, 254.000],
     ["M9", 334.000, 294.000], ["M9", 330.000, 294.000], ["M9", 326.000, 294.000], ["M9", 322.000, 294.000],
+    ["M9", 334.000, 334.000], ["M9", 330.000, 334.000], ["M9", 326.000, 334.000], ["M9", 322.000, 334.000],
     ["M9", 374.000, 14.000], ["M9", 370.000, 14.000], ["M9", 366.000, 14.000], ["M9", 362.000, 14.000],
     ["M9", 374.000, 54.000], ["M9", 370.000, 54.000], ["M9", 366.000, 54.000], ["M9", 362.000, 54.000],
     ["M9", 374.000, 94.000], ["M9", 370.000, 94.000], ["M9", 366.000, 94.000], ["M9", 362.000, 94.000],
@@ -391,6 +399,7 @@ sources.VSS = [
     ["M9", 374.000, 214.000], ["M9", 370.000, 214.000], ["M9", 366.000, 214.000], ["M9", 362.000, 214.000],
     ["M9", 374.000, 254.000], ["M9", 370.000, 254.000], ["M9", 366.000, 254.000], ["M9", 362.000, 254.000],
     ["M9", 374.000, 294.000], ["M9", 370.000, 294.000], ["M9", 366.000, 294.000], ["M9", 362.000, 294.000],
+    ["M9", 374.000, 334.000], ["M9", 370.000, 334.000], ["M9", 366.000, 334.000], ["M9", 362.000, 334.000],
     ["M9", 414.000, 14.000], ["M9", 410.000, 14.000], ["M9", 406.000, 14.000], ["M9", 402.000, 14.000],
     ["M9", 414.000, 54.000], ["M9", 410.000, 54.000], ["M9", 406.000, 54.000], ["M9", 402.000, 54.000],
     ["M9", 414.000, 94.000], ["M9", 410.000, 94.000], ["M9", 406.000, 94.000], ["M9", 402.000, 94.000],
@@ -399,6 +408,7 @@ sources.VSS = [
     ["M9", 414.000, 214.000], ["M9", 410.000, 214.000], ["M9", 406.000, 214.000], ["M9", 402.000, 214.000],
     ["M9", 414.000, 254.000], ["M9", 410.000, 254.000], ["M9", 406.000, 254.000], ["M9", 402.000, 254.000],
     ["M9", 414.000, 294.000], ["M9", 410.000, 294.000], ["M9", 406.000, 294.000], ["M9", 402.000, 294.000],
+    ["M9", 414.000, 334.000], ["M9", 410.000, 334.000], ["M9", 406.000, 334.000], ["M9", 402.000, 334.000],
     ["M9", 454.000, 14.000], ["M9", 450.000, 14.000], ["M9", 446.000, 14.000], ["M9", 442.000, 14.000],
     ["M9", 454.000, 54.000], ["M9", 450.000, 54.000], ["M9", 446.000, 54.000], ["M9", 442.000, 54.000],
     ["M9", 454.000, 94.000], ["M9", 450.000, 94.000], ["M9", 446.000, 94.000], ["M9", 442.000, 94.000],
@@ -407,6 +417,7 @@ sources.VSS = [
     ["M9", 454.000, 214.000], ["M9", 450.000, 214.000], ["M9", 446.000, 214.000], ["M9", 442.000, 214.000],
     ["M9", 454.000, 254.000], ["M9", 450.000, 254.000], ["M9", 446.000, 254.000], ["M9", 442.000, 254.000],
     ["M9", 454.000, 294.000], ["M9", 450.000, 294.000], ["M9", 446.000, 294.000], ["M9", 442.000, 294.000],
+    ["M9", 454.000, 334.000], ["M9", 450.000, 334.000], ["M9", 446.000, 334.000], ["M9", 442.000, 334.000],
     ["M9", 494.000, 14.000], ["M9", 490.000, 14.000], ["M9", 486.000, 14.000], ["M9", 482.000, 14.000],
     ["M9", 494.000, 54.000], ["M9", 490.000, 54.000], ["M9", 486.000, 54.000], ["M9", 482.000, 54.000],
     ["M9", 494.000, 94.000], ["M9", 490.000, 94.000], ["M9", 486.000, 94.000], ["M9", 482.000, 94.000],
@@ -415,6 +426,7 @@ sources.VSS = [
     ["M9", 494.000, 214.000], ["M9", 490.000, 214.000], ["M9", 486.000, 214.000], ["M9", 482.000, 214.000],
     ["M9", 494.000, 254.000], ["M9", 490.000, 254.000], ["M9", 486.000, 254.000], ["M9", 482.000, 254.000],
     ["M9", 494.000, 294.000], ["M9", 490.000, 294.000], ["M9", 486.000, 294.000], ["M9", 482.000, 294.000],
+    ["M9", 494.000, 334.000], ["M9", 490.000, 334.000], ["M9", 486.000, 334.000], ["M9", 482.000, 334.000],
     ["M9", 534.000, 14.000], ["M9", 530.000, 14.000], ["M9", 526.000, 14.000], ["M9", 522.000, 14.000],
     ["M9", 534.000, 54.000], ["M9", 530.000, 54.000], ["M9", 526.000, 54.000], ["M9", 522.000, 54.000],
     ["M9", 534.000, 94.000], ["M9", 530.000, 94.000], ["M9", 526.000, 94.000], ["M9", 522.000, 94.000],
@@ -423,6 +435,7 @@ sources.VSS = [
     ["M9", 534.000, 214.000], ["M9", 530.000, 214.000], ["M9", 526.000, 214.000], ["M9", 522.000, 214.000],
     ["M9", 534.000, 254.000], ["M9", 530.000, 254.000], ["M9", 526.000, 254.000], ["M9", 522.000, 254.000],
     ["M9", 534.000, 294.000], ["M9", 530.000, 294.000], ["M9", 526.000, 294.000], ["M9", 522.000, 294.000],
+    ["M9", 534.000, 334.000], ["M9", 530.000, 334.000], ["M9", 526.000, 334.000], ["M9", 522.000, 334.000],
     ["M9", 574.000, 14.000], ["M9", 570.000, 14.000], ["M9", 566.000, 14.000], ["M9", 562.000, 14.000],
     ["M9", 574.000, 54.000], ["M9", 570.000, 54.000], ["M9", 566.000, 54.000], ["M9", 562.000, 54.000],
     ["M9", 574.000, 94.000], ["M9", 570.000, 94.000], ["M9", 566.000, 94.000], ["M9", 562.000, 94.000],
@@ -431,6 +444,7 @@ sources.VSS = [
     ["M9", 574.000, 214.000], ["M9", 570.000, 214.000], ["M9", 566.000, 214.000], ["M9", 562.000, 214.000],
     ["M9", 574.000, 254.000], ["M9", 570.000, 254.000], ["M9", 566.000, 254.000], ["M9", 562.000, 254.000],
     ["M9", 574.000, 294.000], ["M9", 570.000, 294.000], ["M9", 566.000, 294.000], ["M9", 562.000, 294.000],
+    ["M9", 574.000, 334.000], ["M9", 570.000, 334.000], ["M9", 566.000, 334.000], ["M9", 562.000, 334.000],
     ["M9", 614.000, 14.000], ["M9", 610.000, 14.000], ["M9", 606.000, 14.000], ["M9", 602.000, 14.000],
     ["M9", 614.000, 54.000], ["M9", 610.000, 54.000], ["M9", 606.000, 54.000], ["M9", 602.000, 54.000],
     ["M9", 614.000, 94.000], ["M9", 610.000, 94.000], ["M9", 606.000, 94.000], ["M9", 602.000, 94.000],
@@ -439,6 +453,7 @@ sources.VSS = [
     ["M9", 614.000, 214.000], ["M9", 610.000, 214.000], ["M9", 606.000, 214.000], ["M9", 602.000, 214.000],
     ["M9", 614.000, 254.000], ["M9", 610.000, 254.000], ["M9", 606.000, 254.000], ["M9", 602.000, 254.000],
     ["M9", 614.000, 294.000], ["M9", 610.000, 294.000], ["M9", 606.000, 294.000], ["M9", 602.000, 294.000],
+    ["M9", 614.000, 334.000], ["M9", 610.000, 334.000], ["M9", 606.000, 334.000], ["M9", 602.000, 334.000],
     ["M9", 654.000, 14.000], ["M9", 650.000, 14.000], ["M9", 646.000, 14.000], ["M9", 642.000, 14.000],
     ["M9", 654.000, 54.000], ["M9", 650.000, 54.000], ["M9", 646.000, 54.000], ["M9", 642.000, 54.000],
     ["M9", 654.000, 94.000], ["M9", 650.000, 94.000], ["M9", 646.000, 94.000], ["M9", 642.000, 94.000],
@@ -447,6 +462,7 @@ sources.VSS = [
     ["M9", 654.000, 214.000], ["M9", 650.000, 214.000], ["M9", 646.000, 214.000], ["M9", 642.000, 214.000],
     ["M9", 654.000, 254.000], ["M9", 650.000, 254.000], ["M9", 646.000, 254.000], ["M9", 642.000, 254.000],
     ["M9", 654.000, 294.000], ["M9", 650.000, 294.000], ["M9", 646.000, 294.000], ["M9", 642.000, 294.000],
+    ["M9", 654.000, 334.000], ["M9", 650.000, 334.000], ["M9", 646.000, 334.000], ["M9", 642.000, 334.000],
     ["M9", 694.000, 14.000], ["M9", 690.000, 14.000], ["M9", 686.000, 14.000], ["M9", 682.000, 14.000],
     ["M9", 694.000, 54.000], ["M9", 690.000, 54.000], ["M9", 686.000, 54.000], ["M9", 682.000, 54.000],
     ["M9", 694.000, 94.000], ["M9", 690.000, 94.000], ["M9", 686.000, 94.000], ["M9", 682.000, 94.000],
@@ -455,6 +471,7 @@ sources.VSS = [
     ["M9", 694.000, 214.000], ["M9", 690.000, 214.000], ["M9", 686.000, 214.000], ["M9", 682.000, 214.000],
     ["M9", 694.000, 254.000], ["M9", 690.000, 254.000], ["M9", 686.000, 254.000], ["M9", 682.000, 254.000],
     ["M9", 694.000, 294.000], ["M9", 690.000, 294.000], ["M9", 686.000, 294.000], ["M9", 682.000, 294.000],
+    ["M9", 694.000, 334.000], ["M9", 690.000, 334.000], ["M9", 686.000, 334.000], ["M9", 682.000, 334.000],
     ["M9", 734.000, 14.000], ["M9", 730.000, 14.000], ["M9", 726.000, 14.000], ["M9", 722.000, 14.000],
     ["M9", 734.000, 54.000], ["M9", 730.000, 54.000], ["M9", 726.000, 54.000], ["M9", 722.000, 54.000],
     ["M9", 734.000, 94.000], ["M9", 730.000, 94.000], ["M9", 726.000, 94.000], ["M9", 722.000, 94.000],
@@ -463,6 +480,7 @@ sources.VSS = [
     ["M9", 734.000, 214.000], ["M9", 730.000, 214.000], ["M9", 726.000, 214.000], ["M9", 722.000, 214.000],
     ["M9", 734.000, 254.000], ["M9", 730.000, 254.000], ["M9", 726.000, 254.000], ["M9", 722.000, 254.000],
     ["M9", 734.000, 294.000], ["M9", 730.000, 294.000], ["M9", 726.000, 294.000], ["M9", 722.000, 294.000],
+    ["M9", 734.000, 334.000], ["M9", 730.000, 334.000], ["M9", 726.000, 334.000], ["M9", 722.000, 334.000],
     ["M9", 774.000, 14.000], ["M9", 770.000, 14.000], ["M9", 766.000, 14.000], ["M9", 762.000, 14.000],
     ["M9", 774.000, 54.000], ["M9", 770.000, 54.000], ["M9", 766.000, 54.000], ["M9", 762.000, 54.000],
     ["M9", 774.000, 94.000], ["M9", 770.000, 94.000], ["M9", 766.000, 94.000], ["M9", 762.000, 94.000],
@@ -471,6 +489,7 @@ sources.VSS = [
     ["M9", 774.000, 214.000], ["M9", 770.000, 214.000], ["M9", 766.000, 214.000], ["M9", 762.000, 214.000],
     ["M9", 774.000, 254.000], ["M9", 770.000, 254.000], ["M9", 766.000, 254.000], ["M9", 762.000, 254.000],
     ["M9", 774.000, 294.000], ["M9", 770.000, 294.000], ["M9", 766.000, 294.000], ["M9", 762.000, 294.000],
+    ["M9", 774.000, 334.000], ["M9", 770.000, 334.000], ["M9", 766.000, 334.000], ["M9", 762.000, 334.000],
     ["M9", 814.000, 14.000], ["M9", 810.000, 14.000], ["M9", 806.000, 14.000], ["M9", 802.000, 14.000],
     ["M9", 814.000, 54.000], ["M9", 810.000, 54.000], ["M9", 806.000, 54.000], ["M9", 802.000, 54.000],
     ["M9", 814.000, 94.000], ["M9", 810.000, 94.000], ["M9", 806.000, 94.000], ["M9", 802.000, 94.000],
@@ -479,6 +498,16 @@ sources.VSS = [
     ["M9", 814.000, 214.000], ["M9", 810.000, 214.000], ["M9", 806.000, 214.000], ["M9", 802.000, 214.000],
     ["M9", 814.000, 254.000], ["M9", 810.000, 254.000], ["M9", 806.000, 254.000], ["M9", 802.000, 254.000],
     ["M9", 814.000, 294.000], ["M9", 810.000, 294.000], ["M9", 806.000, 294.000], ["M9", 802.000, 294.000],
+    ["M9", 814.000, 334.000], ["M9", 810.000, 334.000], ["M9", 806.000, 334.000], ["M9", 802.000, 334.000],
+    ["M9", 854.000, 14.000], ["M9", 850.000, 14.000], ["M9", 846.000, 14.000], ["M9", 842.000, 14.000],
+    ["M9", 854.000, 54.000], ["M9", 850.000, 54.000], ["M9", 846.000, 54.000], ["M9", 842.000, 54.000],
+    ["M9", 854.000, 94.000], ["M9", 850.000, 94.000], ["M9", 846.000, 94.000], ["M9", 842.000, 94.000],
+    ["M9", 854.000, 134.000], ["M9", 850.000, 134.000], ["M9", 846.000, 134.000], ["M9", 842.000, 134.000],
+    ["M9", 854.000, 174.000], ["M9", 850.000, 174.000], ["M9", 846.000, 174.000], ["M9", 842.000, 174.000],
+    ["M9", 854.000, 214.000], ["M9", 850.000, 214.000], ["M9", 846.000, 214.000], ["M9", 842.000, 214.000],
+    ["M9", 854.000, 254.000], ["M9", 850.000, 254.000], ["M9", 846.000, 254.000], ["M9", 842.000, 254.000],
+    ["M9", 854.000, 294.000], ["M9", 850.000, 294.000], ["M9", 846.000, 294.000], ["M9", 842.000, 294.000],
+    ["M9", 854.000, 334.000], ["M9", 850.000, 334.000], ["M9", 846.000, 334.000], ["M9", 842.000, 334.000],
 ]
 
 # Coverage exclusions

@@ -59,7 +59,28 @@ set masters [dict create]
 foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
-global_route -start_incremental
+# The repairs run with no incremental global route open. With one open,
+# the resizer times each net that it changes on the router's segments, and
+# the first pass on the trial route of top_gr_11 stopped with GRT-0703 in
+# its setup repair, on a net that a split had just made and that the route
+# had no segment for. The nets are timed on the placement estimate instead,
+# and every net whose pins changed is routed again after the legalization.
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+set net_pins_before [dict create]
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        dict set net_pins_before [$net getName] [net_pins $net]
+    }
+}
 # A register clock pin at the end of a long clock wire (so_top_6:
 # column_bist_address[31]_reg/CLK at 90.5 ps at TT, against the 60 ps clock
 # slew limit, beside the register-tree padding buffers on one net) gets a
@@ -198,9 +219,53 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+
+# Route again every net whose pins changed and every net of a new or
+# resized cell, which the legalization may have moved: drop its wires, and
+# touch it once the incremental router has read the others, so that it is
+# routed
+set changed [dict create]
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        continue
+    }
+    set name [$net getName]
+    if {![dict exists $net_pins_before $name] || [dict get $net_pins_before $name] ne [net_pins $net]} {
+        dict set changed $name 1
+    }
+}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set changed [$net getName] 1
+            }
+        }
+    }
+}
+set touched {}
+foreach name [dict keys $changed] {
+    set net [$block findNet $name]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm eq ""} {
+        error "changed net $name has no cell pin to route it by"
+    }
+    lappend touched $iterm $net
+}
+global_route -start_incremental
+foreach {iterm net} $touched {
+    $iterm disconnect
+    $iterm connect $net
+}
 global_route -end_incremental -congestion_report_file $report_dir/congestion_$eco_name.rpt
 global_connect
-note "repair done, routing again"
+note "repair done, [dict size $changed] changed nets routed globally, routing again"
 
 # Route in detail
 detailed_route -output_drc $report_dir/${eco_name}_drc.rpt -drc_report_iter_step 1 -verbose 1
