@@ -64,7 +64,7 @@ foreach inst [$block getInsts] {
 # the first pass on the trial route of top_gr_11 stopped with GRT-0703 in
 # its setup repair, on a net that a split had just made and that the route
 # had no segment for. The nets are timed on the placement estimate instead,
-# and every net whose pins changed is routed again after the legalization.
+# and after the legalization the whole design is routed globally again.
 proc net_pins {net} {
     set pins {}
     foreach iterm [$net getITerms] {
@@ -220,10 +220,14 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Route again every net whose pins changed and every net of a new or
-# resized cell, which the legalization may have moved: drop its wires, and
-# touch it once the incremental router has read the others, so that it is
-# routed
+# Drop the wires of every net whose pins changed and of every net of a
+# new or resized cell, which the legalization may have moved, and route the
+# whole design globally again, with the global route stage's settings, so
+# that the detailed route has guides for them. An incremental global route
+# opened in this session routed none of them: on the trial route of
+# top_gr_11 the 125 nets of the splits came out with no guide, and the old
+# guides of a changed net led the detailed route across a slice on M6, where
+# four shorts stayed through eight iterations.
 set changed [dict create]
 foreach net [$block getNets] {
     if {[$net isSpecial]} {
@@ -245,27 +249,25 @@ foreach inst [$block getInsts] {
         }
     }
 }
-set touched {}
 foreach name [dict keys $changed] {
-    set net [$block findNet $name]
-    set wire [$net getWire]
+    set wire [[$block findNet $name] getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
     }
-    set iterm [lindex [$net getITerms] 0]
-    if {$iterm eq ""} {
-        error "changed net $name has no cell pin to route it by"
+}
+pin_access
+global_route -resistance_aware -congestion_iterations 50 -congestion_report_file $report_dir/congestion_$eco_name.rpt -verbose
+set unguided {}
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getGuides]] == 0} {
+        lappend unguided [$net getName]
     }
-    lappend touched $iterm $net
 }
-global_route -start_incremental
-foreach {iterm net} $touched {
-    $iterm disconnect
-    $iterm connect $net
+if {[llength $unguided]} {
+    error "[llength $unguided] nets have no global route guide: [lrange $unguided 0 9]"
 }
-global_route -end_incremental -congestion_report_file $report_dir/congestion_$eco_name.rpt
 global_connect
-note "repair done, [dict size $changed] changed nets routed globally, routing again"
+note "repair done, [dict size $changed] changed nets lost their wires, design routed globally again"
 
 # Route in detail
 detailed_route -output_drc $report_dir/${eco_name}_drc.rpt -drc_report_iter_step 1 -verbose 1
