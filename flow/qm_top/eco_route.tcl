@@ -108,6 +108,17 @@ if {$eco_pass == 2} {
         }
     }
     note "buffered [expr {[llength $buffered] / 2}] register clock pins over $clock_pin_slew_limit ps: $buffered"
+    # Read the extraction again over a new placement estimate, since the
+    # delay buffers above are put in by the database alone: without this
+    # the splits below were refused and repair_design stopped with EST-0104
+    # (inconsistent parasitics state) in the second pass of top_route_11.
+    # The nets that the buffers split keep the extraction's networks with
+    # the moved pins left out (STA-1651).
+    estimate_parasitics -placement
+    foreach corner $flow_corners {
+        read_spef -corner $corner $build_dir/$eco_spef
+    }
+    note [format "after the clock edits: setup WNS %.1f ps, hold WNS %.1f ps" [worst_slack -max] [worst_slack -min]]
 }
 # Upsize the drivers of pins over their slew limit on the extraction.
 # repair_design times each net on its own wire estimate, and in top_route_7
