@@ -168,10 +168,12 @@ $(TOP)/6_eco.odb: $(TOP)/eco.stamp
 	$(call openroad_stage,qm_top,extract)
 	$(call openroad_stage,qm_top,eco)
 	LEVEL=qm_top STAGE=eco_route $(OPENROAD) flow/qm_top/eco_route.tcl 2>&1 | tee $(TOP)/logs/eco_route.log
+	# A last pass of Vt swaps on a new extraction, which moves no wire. The
+	# second routed pass (ECO_PASS=2 of flow/qm_top/eco_route.tcl) is not
+	# run: in top_route_11 it read +19.9 ps of setup on its own view and
+	# -90.7 ps setup and -47.6 ps hold on the next extraction, while the first
+	# pass with these swaps ended at +2.5 ps setup and +2.3 ps hold.
 	LEVEL=qm_top STAGE=extract EXTRACT_STAGE=6_eco $(OPENROAD) flow/extract.tcl 2>&1 | tee $(TOP)/logs/extract_2.log
-	LEVEL=qm_top STAGE=eco_route ECO_PASS=2 $(OPENROAD) flow/qm_top/eco_route.tcl 2>&1 | tee $(TOP)/logs/eco_route_2.log
-	# A last pass of Vt swaps on a new extraction, which moves no wire
-	LEVEL=qm_top STAGE=extract EXTRACT_STAGE=6_eco $(OPENROAD) flow/extract.tcl 2>&1 | tee $(TOP)/logs/extract_3.log
 	LEVEL=qm_top STAGE=eco ECO_SOURCE=6_eco $(OPENROAD) flow/eco.tcl 2>&1 | tee $(TOP)/logs/eco_swap.log
 
 $(TOP)/final.stamp: $(TOP)/6_eco.odb FORCE
