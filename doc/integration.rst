@@ -3,20 +3,20 @@ Thunersee-QM integration notes
 
 Thunersee-QM is delivered as one hardened block, ``qm_top``, which contains
 eight copies of the hardened slice ``qm_slice``. You place it as a 5:2
-rectangle of 839.81 x 335.88 um with its lanes on the west and east edges,
+rectangle of 867.02 x 346.95 um with its lanes on the west and east edges,
 AHB-Lite on the north edge and clock, reset and test on the south edge. The
 block routes signals up to M7 and carries power on M8 and M9. The
 specification of its ports and registers is the Thunersee-QM interface, and
 its floorplan and budgets are in the Thunersee-QM plan.
 
 The RTL of both levels is frozen, and both levels are routed to GDS with
-their hand-off views. The slice of ``slice_route_9`` is signed off. The
-released top (``top_route_8b``) holds the earlier routed slice of
-``slice_route_6`` and meets setup and hold in every mode at every corner in
-its sign-off run (``so_top_8b``). Note that the top is not signed off,
-because its VSS drop, the skew of its port registers, the slew at ten pins
-and the flat timing of both levels are still open. A top on the signed-off
-slice floorplans smaller and fits inside this outline.
+their hand-off views. The slice (``slice_route_11``) is signed off in
+``so_slice_6b``. The top (``top_route_11``) holds eight copies of it and
+is not signed off: its sign-off run (``so_top_9``) meets setup and hold in
+every mode at every corner and passes LVS, routing, IR drop and the
+function checks, while the skew of its port registers (73.1 ps against
+58.8 ps), the slew at five pins and at one register clock pin, and the flat
+timing of both levels are still open.
 
 Pins of the top
 ---------------
@@ -76,16 +76,16 @@ list is the one that the top's sign-off ``ir`` check takes as its sources.
 Rail   Rows (y, um)                        Columns (x, um)
 ====== =================================== ===================================
 VDD    34 to 314, every 40                 28 to 828, every 40
-VSS    14 to 294, every 40                 48 to 808, every 40
+VSS    14 to 334, every 40                 48 to 848, every 40
 ====== =================================== ===================================
 
-Every pad lies wholly inside the die. The slice macro rows lie at about
-y = 34 to 76 um (south row) and y = 175 to 217 um (north row), and at a
-pitch of 40 um each has a VDD and a VSS row over it. The grid
-is a mesh on M8 and M9, joined to the slices by M7 straps. Under each
-column of pads lie four M9 straps of the pad's rail, 1.6 um wide on a 4 um
-pitch, and each pad feeds the mesh at those four straps. M8 carries a VDD
-and a VSS strap every 10.8 um.
+This gives 168 VDD and 189 VSS bumps. Every pad lies wholly inside the
+die. The slice macro rows lie at y = 36.1 to 78.1 um (south row) and
+y = 181.1 to 223.1 um (north row), and each has a VDD and a VSS row of
+bumps over it. The grid is a mesh on M8 and M9, joined to the slices by
+M7 straps. Under each column of pads lie four M9 straps of the pad's rail,
+1.6 um wide on a 4 um pitch, and each pad feeds the mesh at those four
+straps. M8 carries a VDD and a VSS strap every 10.8 um.
 
 Reset and mode sequencing
 -------------------------
@@ -112,7 +112,7 @@ memory BIST:
 6. Write the class limits and CONTROL again.
 
 The reset in step 5 clears the BIST results, so read them first. A run
-takes 5,130 core cycles in the bench (``so_top_8``), against the
+takes 5,130 core cycles in the bench (``so_top_9``), against the
 specification's 20,000. An AHB
 access to a core-domain register while the core is in reset gets an ERROR
 response.
@@ -201,9 +201,10 @@ south  ``scan_in``, ``scan_out``, ``scan_enable``, ``test_mode``,
 
 The slice budgets are the input and output delays of the plan's Slice port
 budgets section, which the slice constraints carry. The lane budgets are
-derived for the longest station hop of this outline, about 800 um. Flat
-timing on ``top_route_8``, which differs from the released top only in the
-Vt of 18 cells, finds that the budgets do not hold in every position, with
-setup margins down to -398.6 ps on the lanes in the func mode
-(``u_slice_4/ptr_queue[1]``) and -515.1 ps on the scan inputs in the shift
-mode (``u_slice_7/scan_in[3]``).
+derived for a station hop of about 800 um, and the longest hop of this
+outline, about 840 um, uses part of their margin (the plan, Slice port
+budgets). Flat timing has not been run on this release. On the earlier
+release (the top of ``top_route_8`` on a smaller slice) it found that the
+budgets did not hold in every position, with setup margins down to
+-398.6 ps on the lanes in the func mode (``u_slice_4/ptr_queue[1]``) and
+-515.1 ps on the scan inputs in the shift mode (``u_slice_7/scan_in[3]``).

@@ -243,20 +243,21 @@ and repeaters. A strip on each side holds the top's logic:
 ============ ======================================================= ===========
 Strip        Contents                                                Size
 ============ ======================================================= ===========
-north        AHB-Lite slave, registers, timestamp, drop counters     about 21 um
+north        AHB-Lite slave, registers, timestamp, drop counters     30 um
              above each slice column, north row lanes
-south        BIST sequencer, scan ports, south row lanes             about 21 um
+south        BIST sequencer, scan ports, south row lanes             32.9 um
 west         west stations, west pins                                12 um
 east         east stations, east pins                                12 um
 ============ ======================================================= ===========
 
-The core width is 12 + 4 x 190.08 + 3 x 8 + 12 = 808.3 um, and with the
-core margin of 1.08 um on each side the die is 810.4 um wide. 5:2 makes
-the die 324.3 um tall. Two rows and the middle channel take
-2 x 127.44 + 8 = 262.9 um, so about 59 um remain for the strips. The north
-strip keeps its 21 um and the south strip takes the rest (38.2 um in
-``top_place_1``). The first estimate of 536 x 214 um followed from the
-122 x 82 um slice and is replaced by this outline.
+The flow derives the outline from the slice's abstract, so it follows the
+slice. With the slice of RTL commit c26aa13 (204.23 x 136.89 um) the core
+is 12 + 4 x 204.23 + 3 x 8 + 12 = 864.9 um wide, and with the core margin
+of 1.08 um on each side the die is 867.02 um wide. 5:2 makes the die
+346.95 um tall. Two rows and the middle channel take
+2 x 136.89 + 8 = 281.78 um, so about 63 um remain for the strips. The
+north strip takes 30 um and the south strip the rest. The top chapter
+(Floorplan) gives the derivation on the site grid and the rows.
 
 The top routes on M1 to M7. M7 is vertical and M8 carries power, so no
 horizontal top signal can cross a slice. The north row's lanes run west to
@@ -266,7 +267,7 @@ west lane to ``u_slice_3`` or ``u_slice_7`` is the longest. At the first
 outline it was about 60 um from the west station to the strip, 400 um along
 it and up to 80 um down the channel, which is the station hop of about
 540 um used in Slice port budgets. At the present outline the same lane is
-about 60 um, 610 um and up to 130 um, or about 800 um. The east
+about 60 um, 645 um and up to 137 um, or about 840 um. The east
 lanes of ``u_slice_0`` and ``u_slice_4`` run the same distance the other
 way. The north-edge signals of the south row cross the north row on M7,
 which the slices leave free.
@@ -288,8 +289,8 @@ end. The hop is taken to the farthest placed slice, so the same numbers
 hold for every instance.
 
 The table gives the figures in the slice constraints. The lane budgets
-come from the longest lane hop of the present outline, about 800 um,
-derived at the end of this section. The broadcast inputs and the north and
+come from a lane hop of about 800 um, derived at the end of this section,
+which also checks them against the present outline's 840 um. The broadcast inputs and the north and
 south outputs keep the figures derived first, for the 540 um hop of the
 first outline (see Floorplan), because the top registers them above each
 slice column.
@@ -384,7 +385,10 @@ with the 20% margin, and (377 + 31) x 1.05 + 40 = 468 ps for an output, so
 top register them above each slice column, which leaves a hop of about
 130 um. The slice then keeps 1,176 - 35 - 640 = 501 ps on the input side
 and 581 ps on the output side, still several times the 110 ps and 170 ps
-it needs.
+it needs. The present outline's hop of about 840 um takes about 396 ps
+of line, so an input needs (91 + 396) x 1.05 + 40 = 551 ps and an output
+(396 + 31) x 1.05 + 40 = 488 ps, which the 640 ps and 560 ps budgets hold
+with 16% and 15% of margin instead of 20%.
 
 ============== =============== ===============
 Group          540 um hop      800 um hop, in
@@ -634,16 +638,16 @@ slice logic                     about 12 mW  clock on 12,600 flops, 10% activity
 slice                           about 24 mW
 top                             about 10 mW  3,800 flops and the lane wires
 whole design                    about 200 mW
-power density                   0.76 W/mm2   over 810.4 x 324.3 um
+power density                   0.66 W/mm2   over 867.02 x 346.95 um
 drop inside a slice             about 0.2%   rails and straps by hand
-drop at the top                 about 0.4%   scaled from a bump pitch of 50 um
+drop at the top                 about 0.3%   scaled from a bump pitch of 50 um
 =============================== ============ ===================================
 
 The slice logic scales the first estimate (8 mW on 8,600 flops) by the
 measured flop count. The top figure scales the sign-off command's note on
 ASAP7 (1.3% at 1.6 W/mm2 with bumps 50 um apart and feed points on the
 straps under a 16 um pad) by the square of the bump pitch and by the power
-density: 1.3 x (40/50)^2 x 0.76/1.6 = 0.4%. Both levels are measured
+density: 1.3 x (40/50)^2 x 0.66/1.6 = 0.3%. Both levels are measured
 by the sign-off ``ir`` check, the top with the bumps given as its sources.
 The figures in the table are the estimates made before layout. The
 measured figures, from the sign-off runs with the bench's workload:
@@ -651,16 +655,16 @@ measured figures, from the sign-off runs with the bench's workload:
 =============================== ============ ===================================
 Item                            Measured     Run
 =============================== ============ ===================================
-slice                           45.74 mW     so_slice_3
-whole design                    378.2 mW     so_top_5
-drop inside a slice             0.69% VDD,   so_slice_3
+slice                           45.80 mW     so_slice_6b
+top's own cells                 13.3 mW      so_top_9
+drop inside a slice             0.70% VDD,   so_slice_6b
                                 0.73% VSS
-drop at the top                 1.68% VDD,   so_top_5 (3.40% and 3.46% in
-                                1.84% VSS    so_top_ir, with one M9 strap a
+drop at the top                 1.15% VDD,   so_top_9 (3.40% and 3.46% in
+                                1.29% VSS    so_top_ir, with one M9 strap a
                                              rail under each column of pads
                                              and M8 pairs 21.6 um apart)
-both levels together            2.37% VDD,   IR split check
-                                2.57% VSS
+both levels together            1.85% VDD,   slice of so_slice_6b (0.70% and
+                                2.02% VSS    0.73%) and top of so_top_9
 =============================== ============ ===================================
 
 Scan
@@ -673,7 +677,7 @@ flops, so that an ECO that adds flops still keeps the 10% rule.
 ========= ========== ========================== ============================
 Level     Chains     Length (flops)             Run
 ========= ========== ========================== ============================
-qm_slice  8          1,505 to 1,506             slice_route_4 (RTL 4541bc6)
+qm_slice  8          1,514 each                 slice_route_11 (RTL c26aa13)
 qm_top    4          958 each, one lockup latch top_route_5
 ========= ========== ========================== ============================
 

@@ -396,26 +396,28 @@ the slice's abstract:
 =========================== ======================================= ==========
 Size                        Derivation                              um
 =========================== ======================================= ==========
-slice                       abstract of RTL commit 56f8c42          196.99 x 132.03
-array width                 4 x 196.99 + 3 x 8                      811.97
-array height                2 x 132.03 + 8                          272.06
-core width                  12 + 811.97 + 12, on the site grid      835.92
-die width                   835.92 + 2 x 1.08                       838.08
-core height                 838.08 / 2.5 - 2 x 1.08, on the rows    333.18
-die height                  333.18 + 2 x 1.08                       335.34
-north and south strips      333.18 - 272.06                         61.12
+slice                       abstract of RTL commit c26aa13          204.23 x 136.89
+array width                 4 x 204.23 + 3 x 8                      840.92
+array height                2 x 136.89 + 8                          281.78
+core width                  12 + 840.92 + 12, on the site grid      864.86
+die width                   864.86 + 2 x 1.08                       867.02
+core height                 867.02 / 2.5 - 2 x 1.08, on the rows    344.79
+die height                  344.79 + 2 x 1.08                       346.95
+north and south strips      344.79 - 281.78                         63.01
 =========================== ======================================= ==========
 
-The north strip takes 30 um and the south strip the remaining 31 um. The
+The north strip takes 30 um and the south strip 32.9 um, which the flow
+computes before it rounds the core height up to whole rows, so the north
+strip also takes the 0.1 um of rounding. The
 strips are sized by the aspect ratio and not by the logic, because the
 top's own cells are small beside them. At the floorplan stage the top
-holds 2,525 um2 of cells with its scan flops, and at 60% all of it would
+holds 2,612 um2 of cells with its scan flops (``top_route_11``), and at 60% all of it would
 fit in a strip 5 um tall along the north edge. The north strip is the larger share of the logic because it
 holds the drop counters and the registers, and both strips carry the lane
 wires of their row, which cannot cross a slice on M2 to M6.
 
 The placed fill of each strip has not been measured. The whole top is at
-76.0% in ``top_place_9``, counting the slices.
+76.2% after placement in ``top_route_11``, counting the slices.
 
 Fences
 ~~~~~~
@@ -464,11 +466,14 @@ fence into another's.
 Power grid
 ~~~~~~~~~~
 
-The M9 straps stand in VSS and VDD pairs 40 um apart, with a VSS strap
-centre at x = 8 + 40k um and a VDD strap centre 20 um east of it. Every
-16 um bump pad of the integration notes' pattern then lies on a strap of
-its own rail. M8 keeps a pitch of 21.6 um and M7 joins the slices' M6
-pins at 10.8 um.
+The mesh is on M8 and M9, above M7 straps that join the slices' M6 pins.
+M9 carries four straps of each rail, 1.6 um wide on a 4 um pitch, under
+each column of bumps: VDD strap centres at 22, 26, 30 and 34 um and VSS
+strap centres at 42, 46, 50 and 54 um, repeated every 40 um. Every 16 um
+bump pad of the integration notes' pattern then lies over the four straps
+of its own rail. M8 carries a VDD and a VSS strap, 1.6 um wide, every
+10.8 um, and M7 a pair of 0.544 um straps every 10.8 um, with one more
+pair beside each slice column's west edge and one in the east strip.
 
 Scan
 ----

@@ -54,3 +54,4 @@ bench_15,c26aa13,"bench, mutants and coverage after the allocator mend (trickle 
 bench_15m,cc789e7,"aging run walk post step in every queue of every lane (top control mutant 95 caught; mutants top 28 of 30 and 19 of 20 control; 50,783 cycles; 36.6 s of simulation in top_mut)",,,,,,
 slice_route_11,54f8a95,"signed off (so_slice_6b: SIGNOFF PASS at 4b484e4; allocator mend and occupancy gate of c26aa13 at growth 1.115; die 204.23 x 136.89 um; 51.9%; global route -0.9 ps without overflow; detailed route 0 violations in 2 h 34 min at 8 threads; 4 hold and 10 setup Vt swaps on the routed extraction)",13.0,0.0,6.2,0,0,12067.7
 top_gr_11,0ca00b8,"global route (mended slice of slice_route_11 at growth 1.115, clocked views, 4 threads; two repair rounds with long wires split half way along their route, M7 at full capacity, signal wires estimated on M2/M4 and M3/M5; 16 pins over the slew limit, none at a slice; port registers 12.1 ps early and 64.5 ps late on one leaf; first run at cb53986 with the old estimate: -24.8 ps, TNS -59.4 ps; no detailed route)",-32.0,-140.0,9.3,0,,
+top_route_11,7d2e9a2,"routed to GDS on the hand-off views of slice_route_11 (die 867.02 x 346.95 um, 8 threads; global route -35.5 ps without overflow; detailed route 0 violations in 36 min; one routed pass, 70 splits, 1,272 new cells, 0 violations, then Vt swaps on its extraction; second routed pass diverged and is not run; so_top_9 every check but drc: setup +2.5 ps and hold +6.4 ps at FF in every mode, IR 1.15% VDD and 1.29% VSS; open: port skew 73.1 ps, slew 5 pins, clock slew 64.9 ps at TT)",2.5,0.0,6.4,0,0,4011.1
