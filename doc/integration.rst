@@ -16,7 +16,8 @@ is not signed off: its sign-off run (``so_top_9``) meets setup and hold in
 every mode at every corner and passes LVS, routing, IR drop and the
 function checks, while the skew of its port registers (73.1 ps against
 58.8 ps), the slew at five pins and at one register clock pin, and the flat
-timing of both levels are still open.
+timing of both levels (setup -17.7 ps and hold -2.5 ps in the func mode)
+are still open. Its drc run was not completed.
 
 Pins of the top
 ---------------
@@ -203,8 +204,8 @@ The slice budgets are the input and output delays of the plan's Slice port
 budgets section, which the slice constraints carry. The lane budgets are
 derived for a station hop of about 800 um, and the longest hop of this
 outline, about 840 um, uses part of their margin (the plan, Slice port
-budgets). Flat timing has not been run on this release. On the earlier
-release (the top of ``top_route_8`` on a smaller slice) it found that the
-budgets did not hold in every position, with setup margins down to
--398.6 ps on the lanes in the func mode (``u_slice_4/ptr_queue[1]``) and
--515.1 ps on the scan inputs in the shift mode (``u_slice_7/scan_in[3]``).
+budgets). Flat timing of this release in the func mode finds that the
+budgets do not hold in every position, with setup margins down to
+-382.5 ps (``u_slice_4/ptr_error``) and hold margins down to -79.9 ps
+(``u_slice_7/ptr_sop``) at SS; the shift and bist modes were not timed
+flat on this release.

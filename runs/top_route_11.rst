@@ -121,7 +121,9 @@ Sign-off ``so_top_9``
 
 ``signoff run signoff/qm_top.toml -j 6`` with every check but drc
 (``--only``), with ``build/signoff/qm_slice`` pointing at ``so_slice_6b``;
-drc runs on its own in ``so_top_9_drc`` (``-j 3``).
+drc was started on its own in ``so_top_9_drc`` (``-j 3``), and stopped
+by hand after 133 of its 609 windows, about 50 minutes in, since it would
+not have ended before the session; drc of this top is not known.
 
 .. code-block:: text
 
@@ -162,10 +164,28 @@ that the floorplan has added since ``top_route_8``; the VSS miss of
 ``so_top_8b`` (2.51%) is gone. The top's own cells draw 13.3 mW. The
 pending rows of the VSS drop and of the slice level were taken out after
 the run, and the port skew and slew rows now give this run's figures; the
-clock slew at ``column_cfg_data[61]_reg/CLK`` has a row of its own. At this
-record's landing the faults and record checks were still running (the
-faults check runs the project's flat timing on its clean copy, which had
-reached the func mode's FF corner), and so was the drc run.
+clock slew at ``column_cfg_data[61]_reg/CLK`` has a row of its own. The faults
+check ran the project's checks on a clean copy: latency passes (6 cycles
+on every lane) and four-state simulation passes, and flat timing in the
+func mode fails, so the far_slice_wires fault stays open. record failed on
+the earlier top's figures, and ``runs/signoff.csv`` now holds this run's.
+
+.. code-block:: text
+
+   SIGNOFF FAIL qm_top (not signed off): 24 passed; failed: ir, clocks, levels, record; open: electrical, faults; not applicable: frozen, antenna, rebuilt; not run: drc
+   flat_timing: func SS setup: worst slack -17.7 ps at u_slice_7/u_enqueue.input_descriptor[5]_reg/D
+   flat_timing: func SS hold: worst slack 5.9 ps at u_slice_1/u_store.g_entry[55].next_entry[3]_reg/SI
+   flat_timing: func FF hold: worst slack -2.5 ps at u_drop_counters.gen_bank[5].u_bank.event_class[0]_reg/D
+   flat_timing: func SS slice setup budgets: least margin -382.5 ps at u_slice_4/ptr_error
+   flat_timing: func SS slice hold budgets: least margin -79.9 ps at u_slice_7/ptr_sop
+   flat_timing: macro paths in every slice copy: worst 51.8 ps at u_slice_0/u_head_table.u_macro
+   FAIL flat_timing 24 misses, first: func SS setup -17.7 ps at u_slice_7/u_enqueue.input_descriptor[5]_reg/D
+
+In that flat run the mean register clock arrival of ``u_slice_1`` is
+1,075.3 ps at SS against 956.6 to 1,013.6 ps for the other slices, and
+618.3 ps at FF, within the others' spread; the cause was not read. The IR
+split check passes: 0.70% + 1.15% = 1.85% on VDD and 0.73% + 1.29% =
+2.02% on VSS against 3%.
 
 What is open
 ------------
@@ -175,6 +195,6 @@ What is open
   routed pass, which is not run. A pass that trims the port leaves and
   buffers clock pins without disturbing the rest of the routed timing is
   still to be found.
-- Flat timing, the slice budgets in every position and the IR split check
-  on this release.
+- Flat timing fails in the func mode (24 misses); the shift and bist modes
+  were not timed flat on this release.
 - The top's scan chains were not shifted through this release's netlists.
