@@ -163,7 +163,7 @@ $(TOP)/5_route.odb: $(TOP)/route.stamp
 	$(call openroad_stage,qm_top,route)
 
 $(TOP)/eco.stamp: $(TOP)/5_route.odb FORCE
-	@$(STAMP) $@ $< flow/extract.tcl flow/eco.tcl flow/qm_top/eco_route.tcl flow/qm_top/balance.tcl flow/qm_top/long_wires.tcl $(TOP_SETUP)
+	@$(STAMP) $@ $< flow/extract.tcl flow/eco.tcl flow/qm_top/eco_route.tcl flow/qm_top/eco_touch.tcl flow/qm_top/eco_corner.tcl flow/qm_top/eco_hold.tcl flow/qm_top/reroute.tcl flow/qm_top/balance.tcl flow/qm_top/long_wires.tcl $(TOP_SETUP)
 $(TOP)/6_eco.odb: $(TOP)/eco.stamp
 	$(call openroad_stage,qm_top,extract)
 	$(call openroad_stage,qm_top,eco)
@@ -175,6 +175,19 @@ $(TOP)/6_eco.odb: $(TOP)/eco.stamp
 	# pass with these swaps ended at +2.5 ps setup and +2.3 ps hold.
 	LEVEL=qm_top STAGE=extract EXTRACT_STAGE=6_eco $(OPENROAD) flow/extract.tcl 2>&1 | tee $(TOP)/logs/extract_2.log
 	LEVEL=qm_top STAGE=eco ECO_SOURCE=6_eco $(OPENROAD) flow/eco.tcl 2>&1 | tee $(TOP)/logs/eco_swap.log
+	# The targeted routed pass (port leaves, one clock pin, slew splits) on
+	# that extraction. After it the Vt swaps time one corner a session, as
+	# sign-off does, and leave the clock trees alone; the slice pins still
+	# short of hold then get buffers, and the swaps run once more.
+	LEVEL=qm_top STAGE=eco_touch ECO_SPLIT_CLOCK=1 $(OPENROAD) flow/qm_top/eco_touch.tcl 2>&1 | tee $(TOP)/logs/eco_touch.log
+	LEVEL=qm_top STAGE=extract EXTRACT_STAGE=6_eco $(OPENROAD) flow/extract.tcl 2>&1 | tee $(TOP)/logs/extract_3.log
+	LEVEL=qm_top STAGE=eco_corner CORNER_PASS=SS $(OPENROAD) flow/qm_top/eco_corner.tcl 2>&1 | tee $(TOP)/logs/eco_corner_ss.log
+	LEVEL=qm_top STAGE=eco_corner CORNER_PASS=FF $(OPENROAD) flow/qm_top/eco_corner.tcl 2>&1 | tee $(TOP)/logs/eco_corner_ff.log
+	LEVEL=qm_top STAGE=eco_hold HOLD_PASS=FF $(OPENROAD) flow/qm_top/eco_hold.tcl 2>&1 | tee $(TOP)/logs/eco_hold_ff.log
+	LEVEL=qm_top STAGE=eco_hold HOLD_PASS=SS $(OPENROAD) flow/qm_top/eco_hold.tcl 2>&1 | tee $(TOP)/logs/eco_hold.log
+	LEVEL=qm_top STAGE=extract EXTRACT_STAGE=6_eco $(OPENROAD) flow/extract.tcl 2>&1 | tee $(TOP)/logs/extract_4.log
+	LEVEL=qm_top STAGE=eco_corner CORNER_PASS=SS $(OPENROAD) flow/qm_top/eco_corner.tcl 2>&1 | tee $(TOP)/logs/eco_corner_ss_2.log
+	LEVEL=qm_top STAGE=eco_corner CORNER_PASS=FF $(OPENROAD) flow/qm_top/eco_corner.tcl 2>&1 | tee $(TOP)/logs/eco_corner_ff_2.log
 
 $(TOP)/final.stamp: $(TOP)/6_eco.odb FORCE
 	@$(STAMP) $@ $< $(SLICE)/$(SLICE_VIEWS)/qm_slice.gds flow/final.tcl flow/lib/merge_gds.py $(TOP_SETUP)
