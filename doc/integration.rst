@@ -11,13 +11,12 @@ its floorplan and budgets are in the Thunersee-QM plan.
 
 The RTL of both levels is frozen, and both levels are routed to GDS with
 their hand-off views. The slice (``slice_route_11``) is signed off in
-``so_slice_6b``. The top (``top_route_11``) holds eight copies of it and
-is not signed off: its sign-off run (``so_top_9``) meets setup and hold in
-every mode at every corner and passes LVS, routing, IR drop and the
-function checks, while the skew of its port registers (73.1 ps against
-58.8 ps), the slew at five pins and at one register clock pin, and the flat
-timing of both levels (setup -17.7 ps and hold -2.5 ps in the func mode)
-are still open. Its drc run was not completed.
+``so_slice_6b``. The top (``top_route_12``) holds eight copies of it and
+is not signed off: its sign-off run (``so_top_10``) meets setup in every
+mode at every corner and passes LVS, routing, IR drop and the function
+checks, while hold at FF on 13 slice input pins (down to -4.4 ps), the skew of its port registers
+(60.2 ps against 58.8 ps), the slew at one slice input and the flat timing
+of both levels are still open. Its drc has not been run.
 
 Pins of the top
 ---------------
@@ -113,7 +112,7 @@ memory BIST:
 6. Write the class limits and CONTROL again.
 
 The reset in step 5 clears the BIST results, so read them first. A run
-takes 5,130 core cycles in the bench (``so_top_9``), against the
+takes 5,130 core cycles in the bench (``so_top_10``), against the
 specification's 20,000. An AHB
 access to a core-domain register while the core is in reset gets an ERROR
 response.
@@ -204,8 +203,8 @@ The slice budgets are the input and output delays of the plan's Slice port
 budgets section, which the slice constraints carry. The lane budgets are
 derived for a station hop of about 800 um, and the longest hop of this
 outline, about 840 um, uses part of their margin (the plan, Slice port
-budgets). Flat timing of this release in the func mode finds that the
-budgets do not hold in every position, with setup margins down to
--382.5 ps (``u_slice_4/ptr_error``) and hold margins down to -79.9 ps
-(``u_slice_7/ptr_sop``) at SS; the shift and bist modes were not timed
-flat on this release.
+budgets). Flat timing of this release in the func mode (the clean run of the
+faults check of ``so_top_10``) finds that the budgets do not hold in every
+position, with setup margins down to -410.7 ps (``u_slice_4/ptr_error``)
+and hold margins down to -69.5 ps (``u_slice_7/ptr_sop``) at SS; the shift
+and bist modes were not timed flat on this release.

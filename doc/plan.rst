@@ -656,15 +656,15 @@ measured figures, from the sign-off runs with the bench's workload:
 Item                            Measured     Run
 =============================== ============ ===================================
 slice                           45.80 mW     so_slice_6b
-top's own cells                 13.3 mW      so_top_9
+top's own cells                 13.4 mW      so_top_10
 drop inside a slice             0.70% VDD,   so_slice_6b
                                 0.73% VSS
-drop at the top                 1.15% VDD,   so_top_9 (3.40% and 3.46% in
+drop at the top                 1.06% VDD,   so_top_10 (3.40% and 3.46% in
                                 1.29% VSS    so_top_ir, with one M9 strap a
                                              rail under each column of pads
                                              and M8 pairs 21.6 um apart)
-both levels together            1.85% VDD,   slice of so_slice_6b (0.70% and
-                                2.02% VSS    0.73%) and top of so_top_9
+both levels together            1.76% VDD,   slice of so_slice_6b (0.70% and
+                                2.02% VSS    0.73%) and top of so_top_10
 =============================== ============ ===================================
 
 Scan

@@ -55,3 +55,4 @@ bench_15m,cc789e7,"aging run walk post step in every queue of every lane (top co
 slice_route_11,54f8a95,"signed off (so_slice_6b: SIGNOFF PASS at 4b484e4; allocator mend and occupancy gate of c26aa13 at growth 1.115; die 204.23 x 136.89 um; 51.9%; global route -0.9 ps without overflow; detailed route 0 violations in 2 h 34 min at 8 threads; 4 hold and 10 setup Vt swaps on the routed extraction)",13.0,0.0,6.2,0,0,12067.7
 top_gr_11,0ca00b8,"global route (mended slice of slice_route_11 at growth 1.115, clocked views, 4 threads; two repair rounds with long wires split half way along their route, M7 at full capacity, signal wires estimated on M2/M4 and M3/M5; 16 pins over the slew limit, none at a slice; port registers 12.1 ps early and 64.5 ps late on one leaf; first run at cb53986 with the old estimate: -24.8 ps, TNS -59.4 ps; no detailed route)",-32.0,-140.0,9.3,0,,
 top_route_11,7d2e9a2,"routed to GDS on the hand-off views of slice_route_11 (die 867.02 x 346.95 um, 8 threads; global route -35.5 ps without overflow; detailed route 0 violations in 36 min; one routed pass, 70 splits, 1,272 new cells, 0 violations, then Vt swaps on its extraction; second routed pass diverged and is not run; so_top_9 every check but drc: setup +2.5 ps and hold +6.4 ps at FF in every mode, IR 1.15% VDD and 1.29% VSS; open: port skew 73.1 ps, slew 5 pins, clock slew 64.9 ps at TT)",2.5,0.0,6.4,0,0,4011.1
+top_route_12,4eca839,"routed repair of top_route_11 (same layout to detailed route): targeted pass (3 early port leaves lifted, one clock pin buffered, 2 clock wires and one slice-pin wire split, 16 nets rerouted, 0 violations in 46 min), Vt swaps one corner a session, 88 hold buffers at slice pins (176 nets, 0 violations in 33 min), swaps again; so_top_10 every check but drc: setup +5.1 ps, hold -4.4 ps at FF (13 slice pins), port skew 60.2 ps, one slew 332.9 ps, IR 1.06% VDD and 1.29% VSS, clock slew met",5.1,0.0,-4.4,0,0,4018.8

@@ -21,16 +21,16 @@ qm_top,bench_dequeue_latency_max,6
 qm_top,bench_dequeue_per_kcycle,1000
 qm_top,bench_enqueue_per_kcycle,1000
 qm_top,bench_sweep_interval_max,646
-qm_top,cell_area_um2,4011.1
-qm_top,core_area_um2,298196.5
-qm_top,die_area_um2,300814.0
+qm_top,cell_area_um2,4018.76
+qm_top,core_area_um2,298196
+qm_top,die_area_um2,300814
 qm_top,excepted_endpoints,352
 qm_top,exceptions,15
-qm_top,hold_slack_ns,0.006444
+qm_top,hold_slack_ns,-0.004417
 qm_top,max_delays_ns,1.176
 qm_top,period_ns,1.176
-qm_top,power_mw,379.75
-qm_top,setup_slack_ns,0.002521
+qm_top,power_mw,379.761
+qm_top,setup_slack_ns,0.005073
 qm_top,synth_cells,17278
 qm_top,timed_endpoints,26333
-qm_top,wire_length_um,590165.9
+qm_top,wire_length_um,590227
