@@ -206,5 +206,7 @@ outline, about 840 um, uses part of their margin (the plan, Slice port
 budgets). Flat timing of this release in the func mode (the clean run of the
 faults check of ``so_top_10``) finds that the budgets do not hold in every
 position, with setup margins down to -410.7 ps (``u_slice_4/ptr_error``)
-and hold margins down to -69.5 ps (``u_slice_7/ptr_sop``) at SS; the shift
-and bist modes were not timed flat on this release.
+and hold margins down to -69.5 ps (``u_slice_7/ptr_sop``) at SS, and in the
+shift mode (the project's flat timing check) setup margins down to
+-526.6 ps (``u_slice_7/scan_in[7]``); the bist mode gives the func mode's
+margins.

@@ -9,9 +9,10 @@ routed pass, Vt swaps timed one corner a session, and hold buffers at the
 slice pins with a second route. The passes ran in the main checkout's
 build folder and in scratch folders at 8 threads (Vt swap sessions at 6),
 with the scripts of commit 4eca839; the targeted pass ran with its
-snapshot and route written inline, before they moved unchanged into
-``flow/qm_top/reroute.tcl`` (a run of the moved script to the edits, in a
-scratch folder, printed the same edits and cell counts).
+snapshot and route written inline and with the clock splits always on,
+before they moved unchanged into ``flow/qm_top/reroute.tcl`` and the splits
+went behind ``ECO_SPLIT_CLOCK=1`` (a run of the moved script to the edits,
+in a scratch folder, printed the same edits and cell counts).
 
 Targeted routed pass
 --------------------
@@ -192,14 +193,32 @@ LEVELS=qm_top``) passes on this database: 4 chains of 958 flops (one
 lockup latch in chain 3) and the 64 slice chains, shifted through the
 netlists of this top and of ``slice_route_11`` over 1,578 cycles. The
 project's flat timing check of all three modes, run beside the first full
-sign-off run, was stopped by the machine for memory in its func SS session
-and was not run again; the shift and bist modes were not timed flat on
-this release.
+sign-off run, was stopped by the machine for memory in its func SS session.
+Run again after ``so_top_10`` in the shift mode alone (``MODES=shift
+SESSIONS=2``, 6 threads a session, 18 minutes), it fails with 23 misses:
+
+.. code-block:: text
+
+   flat_timing: shift SS setup: worst slack 4377.2 ps at request_data[27]_reg/SI
+   flat_timing: shift SS hold: worst slack 4.2 ps at u_slice_5/u_config.data_q[0]_reg/D
+   flat_timing: shift FF hold: worst slack -7.8 ps at u_slice_5/u_config.data_q[0]_reg/D
+   flat_timing: shift FF slice hold budgets: least margin -27.7 ps at u_slice_4/timestamp[12]
+   flat_timing: shift SS slice hold budgets: least margin -67.7 ps at u_slice_7/ptr_sop
+   flat_timing: shift SS slice setup budgets: least margin -526.6 ps at u_slice_7/scan_in[7]
+   FAIL flat_timing 23 misses, first: u_slice_0/ptr_queue[1] misses its shift SS setup budget by 357.7 ps
+
+In the bist mode alone (``MODES=bist``, 18 minutes) it fails with the same
+24 misses as the func mode (setup -24.8 ps at SS at
+``u_slice_7/u_enqueue.input_descriptor[5]_reg/D``, hold -7.8 ps at FF,
+budget margins down to -410.7 ps of setup and -69.5 ps of hold). So flat
+timing of this release has now run in all three modes.
 
 What is open
 ------------
 
 - drc of this top: not run to its end (above).
+- Flat timing fails in all three modes (above); the far_slice_wires fault
+  stays open while its clean run fails.
 
 - The 13 hold misses at FF, the port skew on the late side and the slew at
   ``u_slice_1/enq_cell[9]`` (above). A trial of a further pass (late port

@@ -8,7 +8,7 @@ The picture is the placement density of the routed top of `top_route_12`, with t
 
 ## Targets and results
 
-Both levels are laid out on the RTL of c26aa13. The slice (`slice_route_11`, die 204.23 x 136.89 um) is signed off: SIGNOFF PASS in `so_slice_6b`. The top (`top_route_12`, die 867.02 x 346.95 um: the layout of `top_route_11` with three more routed passes) is routed on the slice's hand-off views with 0 router violations, and its hand-off views are written; it is not signed off. Its sign-off run `so_top_10`, every check but drc, passes 25 checks, among them LVS, routing, IR drop, power, equivalence, RTL, gate-level simulation, the bench, coverage and mutants, and setup in every mode at every corner; slack (hold at FF), clocks (port skew), electrical (one slew) and faults are open on the rows below, and record wrote its figures to `runs/signoff.csv`. drc was not run to its end (see Status). Flow runs are recorded in `runs/` (`runs/runs.csv` lists them, and `runs/top_route_12.rst` and `runs/slice_route_11.rst` give the released layouts). Timing figures rest on the SRAMs' typical-only views, so they are estimates. The top's sign-off times each slice from its Liberty view; the project's flat timing check times both levels together. The flat timing of this release was run in the func mode only, as the clean run of the faults check of `so_top_10`; the shift and bist modes were not run (each session takes about 30 minutes and 18 GB). The top's scan shift passes on this release's netlists (4 chains of 958 flops with one lockup latch, and the 64 slice chains of 1,514 flops shifted through the netlist of `slice_route_11`).
+Both levels are laid out on the RTL of c26aa13. The slice (`slice_route_11`, die 204.23 x 136.89 um) is signed off: SIGNOFF PASS in `so_slice_6b`. The top (`top_route_12`, die 867.02 x 346.95 um: the layout of `top_route_11` with three more routed passes) is routed on the slice's hand-off views with 0 router violations, and its hand-off views are written; it is not signed off. Its sign-off run `so_top_10`, every check but drc, passes 25 checks, among them LVS, routing, IR drop, power, equivalence, RTL, gate-level simulation, the bench, coverage and mutants, and setup in every mode at every corner; slack (hold at FF), clocks (port skew), electrical (one slew) and faults are open on the rows below, and record wrote its figures to `runs/signoff.csv`. drc was not run to its end (see Status). Flow runs are recorded in `runs/` (`runs/runs.csv` lists them, and `runs/top_route_12.rst` and `runs/slice_route_11.rst` give the released layouts). Timing figures rest on the SRAMs' typical-only views, so they are estimates. The top's sign-off times each slice from its Liberty view; the project's flat timing check times both levels together. The flat timing of this release was run in the func mode as the clean run of the faults check of `so_top_10`, and in the shift and bist modes by the project's flat timing check (`MODES=shift`, then `MODES=bist`). The top's scan shift passes on this release's netlists (4 chains of 958 flops with one lockup latch, and the 64 slice chains of 1,514 flops shifted through the netlist of `slice_route_11`).
 
 | Target | Requirement | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -26,8 +26,8 @@ Both levels are laid out on the RTL of c26aa13. The slice (`slice_route_11`, die
 | SLVT share per level | at most 32% of cells | slice 4.9%, top 0.5% | slice_route_11, top_route_12, SLVT check | 54f8a95, 4eca839 |
 | Memory BIST | all 48 macros in at most 20,000 core cycles, result per macro over AHB-Lite | 5,130 cycles, all 48 macros pass as read over AHB-Lite | so_top_10 bench | 4eca839 |
 | Scan chains | 8 per slice and 4 at the top, each within 10% of its level's longest | slice 8 of 1,514 flops, shifted through the routed netlist of `slice_route_11`; top 4 of 958 with one lockup latch, shifted through the routed netlists of `top_route_12` and `slice_route_11` | scan check | 4b484e4, 4eca839 |
-| Slice budgets | derived from the farthest placed position, held in every position | not met: in the func mode the margins against the slice budgets go down to -410.7 ps of setup (u_slice_4/ptr_error at SS) and -69.5 ps of hold (u_slice_7/ptr_sop at SS); shift and bist not run on this release (on an earlier release down to -515.1 ps at u_slice_7/scan_in[3] in shift) | flat timing in so_top_10 faults, flat timing on so_top_8 | 4eca839, 1a13a8f |
-| Flat timing | both levels with extracted parasitics, every mode and corner | not met: func mode at SS and FF, 24 misses, setup -24.8 ps at SS (u_slice_7/u_enqueue.input_descriptor[5]_reg/D), hold -7.8 ps at FF (u_slice_5/u_config.data_q[0]_reg/D) and +4.2 ps at SS; the mean register clock arrival of u_slice_1 is 1,091.8 ps at SS against 973.4 to 1,030.2 ps for the other slices; shift and bist not run on this release | flat timing in so_top_10 faults | 4eca839 |
+| Slice budgets | derived from the farthest placed position, held in every position | not met: in the func mode the margins against the slice budgets go down to -410.7 ps of setup (u_slice_4/ptr_error at SS) and -69.5 ps of hold (u_slice_7/ptr_sop at SS); in the shift mode down to -526.6 ps of setup (u_slice_7/scan_in[7] at SS) and -67.7 ps of hold; in bist the same as in func | flat timing in so_top_10 faults, flat timing check (shift, bist) on so_top_10 | 4eca839 |
+| Flat timing | both levels with extracted parasitics, every mode and corner | not met in any mode: func mode at SS and FF, 24 misses, setup -24.8 ps at SS (u_slice_7/u_enqueue.input_descriptor[5]_reg/D), hold -7.8 ps at FF (u_slice_5/u_config.data_q[0]_reg/D) and +4.2 ps at SS; the mean register clock arrival of u_slice_1 is 1,091.8 ps at SS against 973.4 to 1,030.2 ps for the other slices; shift mode 23 misses (hold -7.8 ps at FF at the same register, budget margins down to -526.6 ps); bist mode the same 24 misses as func | flat timing in so_top_10 faults, flat timing check (shift, bist) on so_top_10 | 4eca839 |
 | Size | about 24,000 cells and 6 SRAMs per slice, 14,000 cells at the top, 206,000 in all | not met: 84,597 cells per slice and 28,808 at the top after routing, about 705,600 in all | slice_route_11, top_route_12 | 54f8a95, 4eca839 |
 | Drop walks per slice | 4 to 16, 8 planned | 4 (design parameter, 56f8c42); the walks drain a held class at 1.55, 1.77 and 1.69 cells per cycle at 4, 8 and 16 walks with no other traffic, and at 1.17, 1.34 and 1.52 at 80% dequeue load; a class sent at one cell per cycle is dropped with no ingress wait | drop_rate_14, bench | 382a725 |
 | Outlines | top 5:2, channels at most 10 um, slice 3:2, never mirrored east to west | slice 204.23 x 136.89 um (27,957 um2), aspect 1.492; top 867.02 x 346.95 um (300,813 um2), aspect 2.499, channels 8 um, slices in R0 | slice_route_11, top_route_12, outline check | 54f8a95, 4eca839 |
@@ -41,7 +41,7 @@ The bench passes all twelve runs at both levels, and coverage and mutants pass a
 - Hold at FF: 13 slice input pins of the top are short of hold in every mode, down to -4.4 ps at u_slice_4/timestamp[12] (12 of them on u_slice_4), after the routed hold pass of `top_route_12`, which buffered 88 other slice pins; the flow's FF view had put these 3.5 ps or more above the limit before that pass, and why they moved was not read (`runs/top_route_12.rst`).
 - Port skew: the registers on the lane ports stand up to 60.2 ps from the mean clock arrival at SS against 58.8 ps (31 of 543, so_top_10), now on the late side (ptr_queue[44]_reg); the routed pass of `top_route_12` lifted the three early leaves (73.1 ps early in so_top_9), and the late leaves moved 6 to 7 ps later at TT and FF in the hold pass. A faster Vt for the late leaf buffers was tried in a scratch folder and killed for memory before its route ended; nothing of it is judged.
 - Slew: one slice input (u_slice_1/enq_cell[9]) reads 332.9 ps at SS against 320 ps, behind an RVT INVx1; it was within the limit before the routed hold pass, and which edit of that pass moved it was not read. The clock wires of so_top_9 (417.0 ps) are split, and no register clock pin is over 60 ps any longer.
-- Flat timing fails in the func mode on this release (24 misses: setup -24.8 ps at SS at u_slice_7/u_enqueue.input_descriptor[5]_reg/D, hold -7.8 ps at FF at u_slice_5/u_config.data_q[0]_reg/D, slice budget margins down to -410.7 ps; the faults check of so_top_10), so the far_slice_wires fault stays open, since the clean design already fails the check that it must make fail. The shift and bist modes were not timed flat on this release.
+- Flat timing fails in the func mode on this release (24 misses: setup -24.8 ps at SS at u_slice_7/u_enqueue.input_descriptor[5]_reg/D, hold -7.8 ps at FF at u_slice_5/u_config.data_q[0]_reg/D, slice budget margins down to -410.7 ps; the faults check of so_top_10), so the far_slice_wires fault stays open, since the clean design already fails the check that it must make fail. In the shift mode flat timing has 23 misses (hold -7.8 ps at FF at the same register, slice budget margins down to -526.6 ps at u_slice_7/scan_in[7] at SS; setup +4,377.2 ps); in the bist mode the same 24 misses as in func.
 - Fourteen delay buffers in front of u_slice_1's clock pin are RVT where the other slices' are LVT; the pin reads 807.8 ps at SS against 683.4 to 742.7 ps for the others (probe of the release of `top_route_11`, whose clock tree this layout keeps), which is why u_slice_1's registers read about 100 ps late at SS only in flat timing. The step that made them RVT was not traced; the Vt swaps of `flow/eco.tcl`, which do not spare clock tree cells, are the likely one.
 - The flow's own two-corner timing reads the port paths against another reference register than sign-off (-79.5 ps of setup in the final report of `top_route_12`, where sign-off reads +5.1 ps), so the flow's final figure is not a sign-off estimate at the top; the routed passes time one corner a session.
 - The mutants check passes at the top with 28 of 30 and 19 of 20 control mutants, and at the slice with 27 of 30 and 18 of 20 (`runs/bench_15m.rst`); each survivor is named there with why it changes no output that the specification defines, by reading of the RTL (not proved). Control survivor 90 (the drop walk's read-ahead stuck at 1) costs only link slots.
